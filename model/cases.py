@@ -4,8 +4,6 @@
 
 from dataclasses import dataclass, field
 
-import numpy as np
-
 from .constants import scale_offset
 from .receiver import PingConfig, Receiver
 from .scene import Echo, Scene, render

@@ -35,9 +35,9 @@ def lane_samples(stream, lanes):
     return view[..., 0:4 * lanes:4, :]
 
 
-def correlate(stream, lanes, seed=None):
+def correlate(stream, lanes):
     """(I, Q) of every lane after j = 1015, 26-bit signed."""
-    ref_i, ref_q = references() if seed is None else references(seed)
+    ref_i, ref_q = references()
     samples = lane_samples(stream, lanes)
     return wrap(samples @ ref_i, ACC_BITS), wrap(samples @ ref_q, ACC_BITS)
 

@@ -2,7 +2,7 @@
 # receiver.py : ping sequence of one device from reset
 # ============================================================================
 
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, field
 
 import numpy as np
 

@@ -8,15 +8,15 @@ import time
 
 import numpy as np
 
-from . import cases, codes, nco
+from . import cases, nco
 from .capture import Capture
 from .codes import DitherLfsr, dither_step, mseq_chips, references
 from .constants import (BINS, DITHER_PERIOD, DITHER_SEED, HYPOTHESES, MSEQ_SEED,
                         NCO_FREQ, NCO_LOAD, REF_SAMPLES, STEPS, WINDOW_MAX,
                         scale_offset, step_from_offset)
-from .correlator import lane_error, magnitude, passes_of, run_passes
+from .correlator import lane_error, magnitude, run_passes
 from .memory import MapMemory, map_index, template_location, window_location
-from .resampler import coefficient_rows, interpolate_one, stream_positions
+from .resampler import coefficient_rows, interpolate_one
 
 # ----------------------------------------------------------------------------
 # Constants and generators
