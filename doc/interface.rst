@@ -1,0 +1,319 @@
+======================
+frontage-ecr interface
+======================
+
+1 Ports
+=======
+
+frontage-ecr has 37 signal pads and 16 supply pads. The signal ports are given in the following table, in the
+order of the top port list. Every output drives a board load of up to 10 pF. Input and output delays count from
+the clock pin of the named clock. In mode shift every port is timed instead with 10 ns of input and output delay
+against scan_clk.
+
+=====  ===============  ===  ===================  =======  ==============================================================
+Side   Port             Dir  Pad cell             Reset    Timing and use
+=====  ===============  ===  ===================  =======  ==============================================================
+West   adc_data[11:0]   in   sg13g2_IOPadIn                ADC code, offset binary. Input delay 14 ns to core_clk,
+                                                           captured 4 core edges after the tick edge. adc_data[3:0]
+                                                           are also scan inputs 0 to 3.
+West   adc_ovr          in   sg13g2_IOPadIn                ADC overrange, timed as adc_data
+West   adc_clk          out  sg13g2_IOPadOut16mA  0        ADC convert clock from the NCO. Output delay 14 ns over
+                                                           4 core cycles.
+South  tx_p, tx_n       out  sg13g2_IOPadOut16mA  0        Pulser drive pair. Output delay 14 ns over 4 core cycles.
+South  tx_en            out  sg13g2_IOPadOut16mA  0        Transmit enable, timed as tx_p
+East   host_data[7:0]   out  sg13g2_IOPadOut16mA  0x00     Host bus byte. Output delay 7.5 ns to host_clk at its pin.
+                                                           host_data[3:0] are scan outputs 0 to 3 while scan_en is 1.
+East   host_valid       out  sg13g2_IOPadOut16mA  0        A byte is on host_data, timed as host_data
+East   host_frame       out  sg13g2_IOPadOut16mA  0        First byte of a frame, timed as host_data
+East   host_irq         out  sg13g2_IOPadOut16mA  0        Interrupt, timed as host_data
+East   host_clk         out  sg13g2_IOPadOut16mA  0        Forwarded clock, core_clk / 2 (58.75 MHz)
+North  spi_sck          in   sg13g2_IOPadIn                SPI clock, up to 10 MHz, asynchronous to clk
+North  spi_cs_n         in   sg13g2_IOPadIn                SPI select, active low. Input delay 40 ns to spi_clk.
+North  spi_mosi         in   sg13g2_IOPadIn                SPI data in. Input delay 40 ns to spi_clk.
+North  spi_miso         out  sg13g2_IOPadOut16mA  0        SPI data out, always driven, 0 outside a read data phase.
+                                                           Output delay 40 ns to spi_clk.
+North  rst_n            in   sg13g2_IOPadIn                Reset, active low, asynchronous assertion
+North  clk              in   sg13g2_IOPadIn                Core clock, 117.5 MHz (8.51 ns)
+North  test_mode        in   sg13g2_IOPadIn                Static test mode, 0 in operation
+North  scan_en          in   sg13g2_IOPadIn                Scan enable, 0 in operation
+=====  ===============  ===  ===================  =======  ==============================================================
+
+The Reset column gives the level of each output while rst_n is low and until the first core edge after the core
+leaves reset. Each side also carries one sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and
+sg13g2_IOPadIOVss. The pin assignment is given in the integration notes, section 2.
+
+2 SPI
+=====
+
+2.1 Frame
+---------
+
+The SPI port is a slave in mode 0 (spi_sck idle low) that uses only the rising edge of spi_sck. The chip samples
+spi_mosi on each rising edge and launches spi_miso on each rising edge, and the master samples spi_miso on the
+next rising edge. Bits go most significant first. A frame is spi_cs_n low for exactly 32 rising edges of spi_sck.
+Frame bit b is sampled by both sides at rising edge b + 1. The bits are given in the following table.
+
+==========  ===========  =====================================  ===========================================
+Frame bits  Sampled at   spi_mosi                               spi_miso
+==========  ===========  =====================================  ===========================================
+0           edge 1       rw (1 read, 0 write)                   0
+1 to 7      edges 2-8    addr[6:0]                              0
+8 to 15     edges 9-16   turnaround, ignored                    0
+16 to 31    edges 17-32  write data [15:0], ignored for a read  read data [15:0], 0 for a write
+==========  ===========  =====================================  ===========================================
+
+Read data bit 15 is launched on edge 16 and bit 0 on edge 31. After edge 32 and while spi_cs_n is high, spi_miso
+is 0.
+
+A write takes effect in the register within 6 core cycles (51 ns) of edge 32. For a read the address is passed to
+the core after edge 8, and the core copies the register value within a few core cycles. The value read is the
+register contents at that moment. A read returns 0x0000 when the core has not answered by edge 16, which happens
+only when the core was in reset (section 7). Reads have no side effects.
+
+2.2 Timing
+----------
+
+The timing limits at the pins are given in the following table. They hold at every corner.
+
+==================================================================  ========  ========
+Parameter                                                           Min       Max
+==================================================================  ========  ========
+spi_sck period                                                      100 ns
+spi_mosi setup to a spi_sck rising edge                             60 ns
+spi_mosi hold after a spi_sck rising edge                           0 ns
+spi_cs_n low to the first spi_sck rising edge                       50 ns
+spi_cs_n high after edge 32                                         0 ns
+spi_cs_n high time between frames                                   200 ns
+spi_miso valid after a spi_sck rising edge                                    60 ns
+spi_miso held after a spi_sck rising edge                           0 ns
+==================================================================  ========  ========
+
+At the 100 ns period the setup and hold limits of spi_mosi are the 40 ns input delay of the timing constraints,
+so the master changes spi_mosi within 40 ns after a rising edge. A master that changes spi_mosi on the falling
+edge instead meets the setup only with an spi_sck period of at least 120 ns plus twice its own output delay.
+spi_sck must be low while spi_cs_n changes.
+
+3 Registers
+===========
+
+3.1 Register map
+----------------
+
+Registers are 16 bits wide at 7-bit addresses. Unused bits read 0 and ignore writes. Unmapped addresses read 0
+and ignore writes. The registers are given in the following table.
+
+============  =================  =======  ======  ======================================================================
+Address       Name               Access   Reset   Fields
+============  =================  =======  ======  ======================================================================
+0x00          ID                 RO       0xEC01  [15:0] design identifier
+0x01          CTRL               RW       0x0024  [0] START, [1] CONTINUOUS, [2] TX_EN, [3] MON_EN, [4] MAP_EN,
+                                                  [5] TPL_UPDATE_EN, [6] IRQ_EN
+0x02          STATUS             RO, W1C  0x0004  [0] BUSY, [1] DONE (W1C), [2] INIT_BUSY, [3] OVR (W1C), [4] DET_OVF
+0x03          WIN_LEN            RW       0x1800  [12:0] window length N in samples (6,144 after reset)
+0x04          TPL_SHIFT          RW       0x0007  [2:0] template shift k - 1
+0x05          NCO_FREQ_LO        RW       0xC0D1  [15:0] NCO word, low half
+0x06          NCO_FREQ_HI        RW       0x022D  [15:0] NCO word, high half
+0x07          MAG_SHIFT          RW       0x0008  [3:0] magnitude shift
+0x08          CFAR_ALPHA         RW       0x0040  [7:0] CFAR factor, 4.4 fixed point
+0x09          CFAR_MIN           RW       0x0100  [15:0] CFAR minimum magnitude
+0x0A          reserved           RO       0x0000  kept for the guard field of the late change
+0x10          N_BINS             RO       0x0000  [10:0] bins of the last ping
+0x11          DET_COUNT          RO       0x0000  [4:0] detections kept, [15:8] detections in total, saturating at 255
+0x12          PING_COUNT         RO       0x0000  [15:0] pings completed, wrapping from 0xFFFF to 0
+0x13          PASS_CYCLES        RO       0x0000  [15:0] longest pass of the last ping, in core cycles
+0x14          DETECT_CYCLES_LO   RO       0x0000  [15:0] detection time of the last ping, low half
+0x15          DETECT_CYCLES_HI   RO       0x0000  [15:0] detection time of the last ping, high half
+0x20 + 2 i    DET_POS[i]         RO       0x0000  [14:12] row, [9:0] bin of detection i (i = 0 to 15)
+0x21 + 2 i    DET_MAG[i]         RO       0x0000  [15:0] magnitude of detection i
+============  =================  =======  ======  ======================================================================
+
+STATUS reads 0x0004 after reset, because INIT_BUSY is set until the template initialisation ends (the
+specification, section 7.3). PASS_CYCLES and DETECT_CYCLES are defined in the specification, sections 11.1 and
+11.2. DETECT_CYCLES is a 32-bit count. DET_POS[i] and DET_MAG[i] read 0 for i at or above the kept count.
+
+3.2 Fields
+----------
+
+The CTRL and STATUS fields are given in the following table.
+
+=======================  =================================================================================
+Field                    Meaning
+=======================  =================================================================================
+CTRL.START               Write 1 to arm a ping (section 3.3). Reads 0.
+CTRL.CONTINUOUS          Arm the next ping when DONE is set
+CTRL.TX_EN               Transmit the code. 0 gives a listen-only ping.
+CTRL.MON_EN              Send a monitor frame for every captured sample
+CTRL.MAP_EN              Send the map rows after the detection frame
+CTRL.TPL_UPDATE_EN       Update the template from each sample without overrange
+CTRL.IRQ_EN              Drive host_irq from DONE
+STATUS.BUSY              1 from the accepted START until DONE is set
+STATUS.DONE              Set at the end of a ping, after the detection frame. Write 1 to clear.
+STATUS.INIT_BUSY         1 while the template is being initialised after reset
+STATUS.OVR               Set when any sample has adc_ovr = 1. Write 1 to clear.
+STATUS.DET_OVF           The last CFAR run found more than 16 detections. Cleared when the next CFAR run starts.
+=======================  =================================================================================
+
+WIN_LEN reads back as written. When it is latched at START it is limited to 16 to 6,144 and rounded down to a
+multiple of 4, and N_BINS is computed from the result (the specification, section 3.1). TPL_SHIFT sets k from 1
+to 8. The arithmetic that uses these fields is given in the specification, section 5.
+
+3.3 When settings act
+---------------------
+
+A ping uses the configuration copied at the moment it is armed. Writes made later act at the next ping. A write
+that sets CTRL.START arms the ping with the CTRL bits of that same write. The fields are grouped by the moment
+they act in the following table.
+
+====================================================================  =============================================
+Fields                                                                Act
+====================================================================  =============================================
+WIN_LEN, TPL_SHIFT, MAG_SHIFT, CFAR_ALPHA, CFAR_MIN, CTRL.TX_EN,       copied when a ping is armed
+CTRL.MON_EN, CTRL.MAP_EN, CTRL.TPL_UPDATE_EN
+CTRL.IRQ_EN                                                           at once (host_irq follows)
+CTRL.CONTINUOUS                                                       read when DONE is set
+NCO_FREQ_LO, NCO_FREQ_HI                                              at once, each half separately
+====================================================================  =============================================
+
+The NCO runs continuously, so the two halves of NCO_FREQ must be written while no ping is armed or running. The
+fixed phase load at the start of every ping makes a change between pings harmless.
+
+The result registers are final when DONE is set. During a ping they may show the ping in progress. N_BINS is set
+when the ping is armed. DET_POS, DET_MAG, DET_COUNT and STATUS.DET_OVF are cleared when the CFAR starts and fill
+while it runs. PASS_CYCLES and DETECT_CYCLES are updated by the passes and the detection frame.
+
+4 Host bus
+==========
+
+4.1 Signals and timing
+----------------------
+
+The host bus is an 8-bit output bus with a forwarded clock. host_clk is core_clk divided by 2. Its first rising
+edge comes on the first core edge after the core leaves reset, and it then rises every 2 core cycles and runs
+continuously. Every east output (host_data, host_valid, host_frame, host_irq) is a register that changes only on
+the core edge where host_clk rises. The host samples them on the next rising edge of host_clk, and they are valid
+at the pins at least 7.5 ns before that edge. One byte is sent per host_clk cycle at most, 58.75 Mbyte/s.
+host_valid is 1 in each host_clk cycle that carries a byte, and host_frame is 1 on the first byte of each frame.
+When no byte is sent the bus is idle: host_valid 0, host_frame 0 and host_data 0x00. Nothing is sent while the
+core is in reset.
+
+4.2 Frames
+----------
+
+Byte 0 of every frame is a header that names its kind. 16-bit values are sent high byte first. The frames are
+given in the following table.
+
+==========  ======================  ==============================================================================
+Frame       Header                  Following bytes
+==========  ======================  ==============================================================================
+monitor     0x20 \| (n & 0x1F)      D[15:8], D[7:0] of sample n
+detection   0x40 \| count           for each kept detection in list order: {row[2:0], 3'b000, bin[9:8]},
+                                    bin[7:0], M[15:8], M[7:0]
+map row     0x60 \| row             M[row][b][15:8], M[row][b][7:0] for b = 0 to n_bins - 1
+==========  ======================  ==============================================================================
+
+Headers therefore lie in 0x20 to 0x3F (monitor), 0x40 to 0x50 (detection, count 0 to 16) and 0x60 to 0x67 (map
+row). A monitor frame is 3 bytes, a detection frame 1 + 4 x count bytes and a map row frame 1 + 2 x n_bins bytes.
+A ping with no bins sends a detection frame of its header alone, and with MAP_EN eight map row frames of their
+headers alone.
+
+In every ping the detection frame is sent once after the CFAR. With MAP_EN set the map row frames for rows 0 to 7
+follow in order, after DONE has been set.
+
+4.3 Priority and interleaving
+-----------------------------
+
+A monitor frame is sent ahead of any other traffic. It can interrupt a detection or map row frame between two
+bytes. The interrupted frame then resumes with its next byte, with host_frame 0 and no new header. A monitor frame
+is never interrupted, and its three bytes go out in three consecutive host_clk cycles. A receiver therefore
+recognises a monitor frame by host_frame = 1 with a header from 0x20 to 0x3F, takes the next two valid bytes as its
+D, and continues any interrupted frame with the valid bytes after them. The bytes of a detection or map row frame
+can also be separated by idle cycles.
+
+Detection and map row frames never interleave with each other. The map row frames of one ping always end before
+the detection frame of the next ping, because that ping's passes do not start until the readout has finished.
+
+5 Echo monitor
+==============
+
+With CTRL.MON_EN set, every captured sample n = 0 to N - 1 of a ping is sent as one monitor frame, in sample
+order. D is the background-subtracted sample of the specification, section 5.3, a signed 16-bit value in units of
+1/16 ADC LSB. The low five bits of n in the header let the host detect a lost frame.
+
+The latency from the core edge that loads the sample into the west capture register to the edge that loads the
+header into the east output register is at most 9 core edges (5 to 8 by design, the specification, section
+11.3). Samples arrive at least 117 core cycles apart and a monitor frame occupies 6, so monitor frames never wait
+for each other and take about 5% of the bus.
+
+6 Interrupt
+===========
+
+host_irq is DONE and CTRL.IRQ_EN, registered like the other east outputs. It is a level. It rises on the first
+host_clk rising edge after DONE is set, and it falls within 8 core cycles of edge 32 of the SPI frame that writes 1
+to STATUS.DONE or clears CTRL.IRQ_EN.
+
+7 Concurrent requests and resets
+================================
+
+The outcome of every case in which two requests meet on one register, bus or memory, or a reset meets a transfer,
+is given in the following table. Where the table says the order is free, either outcome is correct and the
+testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SPI write of 1 to STATUS.DONE or STATUS.OVR in the core cycle in which the core sets that bit
+     - The core wins and the bit stays set.
+   * - SPI write to a read-only register or field while the core updates it
+     - The write is ignored and the core's update stands.
+   * - SPI read of a register in the cycle in which the core updates it
+     - The read returns either the old or the new value, never a mix of the two. The order is free.
+   * - Register reads during a ping
+     - Live values are returned (section 3.3). DET_POS, DET_MAG, DET_COUNT and DET_OVF change while the CFAR runs.
+       The two halves of DETECT_CYCLES are read by two frames and are consistent when both are read after DONE
+       and before the next ping ends its detection frame.
+   * - START while STATUS.BUSY is 1
+     - START is ignored. The other CTRL bits of the write are stored and act at the next ping.
+   * - START while STATUS.INIT_BUSY is 1
+     - START is ignored. The other CTRL bits of the write are stored.
+   * - START in the core cycle in which DONE is set
+     - The START is either taken as the next ping or ignored. The order is free, and STATUS.BUSY shows the outcome.
+   * - START while the map rows of the previous ping are still being sent
+     - The ping is armed. Its capture and monitor frames run beside the map readout, and its passes wait until
+       the readout has ended.
+   * - Configuration write during a ping
+     - The ping in progress is not affected. The value acts from the next ping (section 3.3).
+   * - NCO_FREQ write while a ping is armed or running
+     - Not supported. The sample timing of that ping is then undefined, and its results must be discarded.
+   * - Monitor frame against a detection or map row frame
+     - The monitor frame goes first, between two bytes of the other frame (section 4.3).
+   * - Detection frame against map row frames
+     - They never meet. Map row frames of ping P end before the passes of ping P + 1 start.
+   * - rst_n during an SPI frame
+     - The SPI domain is cleared at once and spi_miso goes to 0. The frame has no effect, since it ends with fewer
+       than 32 edges counted.
+   * - SPI frame whose edge 32 (write) or edge 8 (read) falls while the core is in reset or within its first 4
+       cycles after reset
+     - The write is dropped and the read returns 0x0000. For a toggle that flips in the last 2 core cycles of
+       that window the order is free. The write then takes effect completely or not at all, and the read returns
+       the register value or 0x0000.
+   * - SPI frame that starts after the core's first 4 cycles after reset
+     - Served normally. Writes during template initialisation are stored, except START, which is ignored.
+   * - rst_n during a ping
+     - The ping is abandoned. adc_clk, tx_p, tx_n and tx_en go low at once, and the east outputs go idle at once,
+       which can cut a frame short. The host must discard a frame cut by reset. Registers take their reset values
+       and the template is initialised again, so the learned background is lost.
+   * - rst_n during template initialisation
+     - The initialisation starts again from the first word after the core leaves reset.
+   * - spi_cs_n high during a frame (short frame)
+     - Nothing is written. A read that reached edge 8 makes the core copy the register, which has no effect on
+       later frames. spi_miso is 0 while spi_cs_n is high.
+   * - A read directly after a write or a read
+     - The read returns the register value after the earlier frame, because the core completes a write within
+       51 ns and the next frame's edge 8 comes at least 950 ns after edge 32.
+   * - spi_cs_n high while the core runs a ping
+     - No effect on the core.
+
+A frame with more than 32 rising edges is outside this specification, and the testbench does not apply one.
