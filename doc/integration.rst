@@ -30,9 +30,9 @@ and must be tied low on the board for operation.
 The package is the QFN-64 of the previous part, 16 pins a side, with an exposed paddle. The VSS and IOVSS pads of
 every side are down-bonded to the paddle, which is the only ground connection, so the paddle must be soldered to
 board ground. This lets the west side, with 18 pads, use all 16 of its pins. Pins are numbered counter-clockwise
-seen from the top, starting at the north end of the west side. The order of the pads within a side is set by
-this design, and the pad ring follows it, with each down-bonded pad placed beside its supply partner (VSS beside
-VDD, IOVSS beside IOVDD). Every VDD and IOVDD pin should have its own decoupling capacitor to the paddle ground.
+seen from the top, starting at the north end of the west side. The order of the pads within a side is set by this
+design, and the pad ring follows it, with each down-bonded pad placed beside its supply partner (VSS beside VDD,
+IOVSS beside IOVDD).
 
 The bond map is given in the following table. EP is the exposed paddle.
 
@@ -117,17 +117,17 @@ EP     IOVSS            North   sg13g2_IOPadIOVss
 =============
 
 Every output is timed into a board load of up to 10 pF, and every input is timed as driven by a sg13g2_buf_4. The
-kit's slow-corner table gives about 4.2 ns from the pad input to the pin for sg13g2_IOPadOut16mA into 10 pF. A
-larger load slows every output and eats the margins of sections 4 and 5.
+kit's slow-corner table gives about 4.2 ns from the core side of the pad to the pin for sg13g2_IOPadOut16mA into
+10 pF. A larger load slows every output and eats the margins of sections 4 and 5.
 
 4 ADC and pulser
 ================
 
-adc_clk is the ADC's convert clock. It runs continuously at the NCO rate (1 MS/s with the default word), high
-and low for 58 or 59 core cycles each. The ADC must start a conversion on the rising edge of adc_clk and present
-its result on adc_data and adc_ovr within 14 ns of that edge, and it must hold the result until at least 35 ns
-after that edge at its own pin. The chip takes sample n as the conversion started by tick n of the ping. An ADC with pipeline
-latency would therefore shift every range by its latency in samples.
+adc_clk is the ADC's convert clock. It runs continuously at the NCO rate (1 MS/s with the default word), high and
+low for 58 or 59 core cycles each. The ADC must start a conversion on the rising edge of adc_clk and present its
+result on adc_data and adc_ovr within 14 ns of that edge, and it must hold the result until at least 35 ns after
+that edge at its own pin. The chip takes sample n as the conversion started by tick n of the ping. An ADC with
+pipeline latency would therefore shift every range by its latency in samples.
 
 The chip loads adc_data and adc_ovr on the fourth core edge after the edge that raises adc_clk, 34.04 ns later.
 The loop from that edge back to the capture register is estimated in the following table for the slow corner.
@@ -160,11 +160,10 @@ The east outputs are launched on the core edge where host_clk rises and are capt
 rising edge of host_clk, 17.02 ns later. At the pins every change of host_data, host_valid, host_frame and
 host_irq follows the rising edge of host_clk at which it is launched, and it is valid at least 7.5 ns before the
 next rising edge. The host's setup time and the skew between the host_clk trace and the data traces must fit in
-7.5 ns. The chip guarantees only that a change does not reach the pins before the launching edge of host_clk
-(0 ns hold), so the host's hold time must be covered by the board, for example with data traces no shorter than
-the host_clk trace. host_clk is the output of
-a divide-by-2 register and has a duty cycle close to 50%. The framing of the bytes is given in the interface
-description, section 4.
+7.5 ns. The chip guarantees only that a change does not reach the pins before the launching edge of host_clk (0 ns
+hold), so the host's hold time must be covered by the board, for example with data traces no shorter than the
+host_clk trace. host_clk is the output of a divide-by-2 register and has a duty cycle close to 50%. The framing of
+the bytes is given in the interface description, section 4.
 
 6 SPI
 =====

@@ -70,7 +70,7 @@ The map readout takes 8 x (1 + 2 x 1,024) = 16,392 bytes, or 32,784 core cycles 
 plus about 5% for interleaved monitor frames. A ping that computes any bin captures at least 1,032 samples
 (121,260 core cycles with the default NCO word), so with the default NCO word the passes never wait for a readout.
 A full ping at N = 6,144 lasts 6,144 x 117.5 = 721,920 cycles of capture plus 319,520 cycles of detection at 32
-lanes (section 3.2), about 1,041,000 core cycles or 8.9 ms.
+lanes (section 3.3), about 1,041,000 core cycles or 8.9 ms.
 
 2 Signal processing overview
 ============================
@@ -94,7 +94,7 @@ monitor and the correlator see.
 
 ECR_LANES, written L below, is the number of correlator lanes. It is a package parameter in rtl/ecr_pkg.sv, legal
 from 16 to 48, never overridden at an instance, and every unit is written for any value in that range.
-**The design is built with ECR_LANES = 32.** Every figure below that depends on the lane count is given as a
+The design is built with ECR_LANES = 32. Every figure below that depends on the lane count is given as a
 formula and evaluated at 16, 32 and 48 lanes.
 
 A pass computes L consecutive lags of one hypothesis. Pass p of a hypothesis has first lag L0 = p x L, and lane k
@@ -121,7 +121,7 @@ The stream is therefore S = 1,016 + 4 (L - 1) samples long. Because the whole st
 sees lag 4 L0 + 4k (1 + a) rather than 4 (L0 + k), and the error grows across the pass to 4 (L - 1) abs(a), which is
 1.74 samples at 32 lanes. The start of every pass is offset by half that drift. The stream position of sample i is
 then 4 (L0 + k) + j (1 + a) + a (4k - 2 (L - 1)) for lane k and reference index j, so no lane is more than
-2 (L - 1) abs(a) from its bin: 0.42 samples at 16 lanes, 0.87 at 32 and 1.32 at 48. The reference model uses exactly
+2 (L - 1) abs(a) from its bin, which is 0.42 samples at 16 lanes, 0.87 at 32 and 1.32 at 48. The reference model uses
 the same positions (section 5.4).
 
 3.3 Cycle budget
@@ -147,13 +147,13 @@ Window end to last detection byte               sum of the two above      586,27
 Detection limit                                 320,000 x 32 / L          640,000    320,000    213,333
 ==============================================  ========================  =========  =========  =========
 
-Every pass stays below the specification's 1,250 cycles for any lane count up to 52, since S + 30 <= 1,250 for
-4 (L - 1) <= 204. The detection limit is 320,000 cycles at 32 lanes and scales as 32 / L, but the detection time
+Every pass stays below the specification's 1,250 cycles for any lane count up to 52, since S + 30 <= 1,250 for 4
+(L - 1) <= 204. The detection limit is 320,000 cycles at 32 lanes and scales as 32 / L, but the detection time
 does not scale exactly. The stream extension of 4 (L - 1) samples per pass adds about 32,000 cycles whatever the
-lane count, ceil(1,024 / L) wastes lanes where L does not divide 1,024, and the CFAR budget is fixed. With the 20,000-cycle CFAR budget the scaled limit
-holds from 16 to 28 lanes and at 32, and it is missed at 29 to 31 and above 32. At 48 lanes the passes alone take
-217,184 cycles, above the scaled 213,333. At 32 lanes the margin is 480 cycles, and the CFAR estimate of about
-8,600 cycles would add about 11,400 more.
+lane count, ceil(1,024 / L) wastes lanes where L does not divide 1,024, and the CFAR budget is fixed. With the
+20,000-cycle CFAR budget the scaled limit holds from 16 to 28 lanes and at 32, and it is missed at 29 to 31 and
+above 32. At 48 lanes the passes alone take 217,184 cycles, above the scaled 213,333. At 32 lanes the margin is
+480 cycles, and the CFAR estimate of about 8,600 cycles would add about 11,400 more.
 
 4 Memories
 ==========
@@ -372,9 +372,9 @@ The only crossings are between the SPI and core domains, and they use two scheme
   on the same edge as it flips the toggle and holds them until a later frame loads new ones, at least 950 ns
   later. The core takes the write within 51 ns, so it reads them as static values once it has seen the toggle.
 - A read is passed as a read toggle through ecr_sync after the address byte. The core loads the register value
-  into a holding register and answers with a ready toggle, which the SPI domain synchronises through ecr_sync on
-  spi_sck. The SPI domain records the synchronised ready value at the 8th SCK edge and, at the 16th edge, loads
-  the holding register into its shift register if the value has changed since, or 0x0000 if it has not.
+  into a holding register and answers by setting its ready toggle equal to the read toggle. The SPI domain
+  synchronises the ready toggle through ecr_sync on spi_sck and, at the 16th edge, loads the holding register into
+  its shift register if the two toggles are equal, or 0x0000 if they are not.
 
 In mode func the two domains are asynchronous clock groups. In mode shift they are one clock (section 8).
 
@@ -508,16 +508,17 @@ x (um)   Region                    Contents                                     
 762      column 3                  u_win1 (north), u_win2 (south)                                     west
 953      centre, 695 um            ecr_corr against the back of column 3 (about 520 x 1,100 um, from
                                    the south edge), then 175 um of rows in front of column 4 for the
-                                   map registers and ecr_magnitude; sequencer, SPI and register file
-                                   near the north pads; transmit near the south pads
+                                   map registers and ecr_magnitude. Sequencer, SPI and register file
+                                   near the north pads, transmit near the south pads.
 1,648    column 4                  u_map0 (north), u_map1 (south)                                     west
 1,849    column 5                  u_map2 (north), u_map3 (south), back to back with column 4         east
 2,040    east strip, 160 um        CFAR and detection list, host interface, east output registers
 =======  ========================  =================================================================  =========
 
-Every SRAM pin edge has at least 150 um of standard-cell rows in front of it: 150 um for column 1, 220 um for
-columns 2 and 3, 1,648 - 953 - 520 = 175 um for column 4 and 160 um for column 5. The read registers must sit
-within about 100 um of DOUT (section 11.6), and the rows also carry the address, data and mask nets of the macro.
+Every SRAM pin edge has at least 150 um of standard-cell rows in front of it. Column 1 faces the 150 um west
+strip, columns 2 and 3 face the 220 um channel from both sides, column 4 has 1,648 - 953 - 520 = 175 um and
+column 5 faces the 160 um east strip. The read registers must sit within about 100 um of DOUT (section 11.6), and
+the rows also carry the address, data and mask nets of the macro.
 The west strip, the channel and the east strip are kept below 50% density and carry banks of spare gates and
 flops placed after global placement, for the late change (section 12).
 
@@ -587,8 +588,8 @@ following table.
 ==========  ===========================================================================================
 Edge        Action
 ==========  ===========================================================================================
-0           sample loaded into the west capture register; the template word was read before, because
-            its address is the sample index
+0           sample loaded into the west capture register (the template word was read before, because
+            its address is the sample index)
 1           difference and saturation registered beside the template read registers
 2, 3        two repeater registers along the corridor
 4           host framing, monitor ahead of other traffic
