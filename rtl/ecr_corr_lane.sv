@@ -1,0 +1,92 @@
+// ============================================================================
+// ecr_corr_lane.sv : one lag, I and Q accumulators with clock gates
+// ============================================================================
+
+module ecr_corr_lane (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         chip,
+  input  logic                         active,
+  input  logic                         first,
+  input  logic [1:0]                   phase,
+  input  logic [ecr_pkg::ACC_BITS-1:0] sample,
+  output logic [ecr_pkg::ACC_BITS-1:0] in_phase,
+  output logic [ecr_pkg::ACC_BITS-1:0] quadrature
+);
+
+  localparam int ACC_BITS = ecr_pkg::ACC_BITS;
+
+  logic                negate;
+  logic                enable_i;
+  logic                enable_q;
+  logic                restart;
+  logic                clk_i;
+  logic                clk_q;
+  logic [ACC_BITS-1:0] operand;
+  logic [ACC_BITS-1:0] base_i;
+  logic [ACC_BITS-1:0] base_q;
+  logic [ACC_BITS:0]   sum_i;
+  logic [ACC_BITS:0]   sum_q;
+
+  // Accumulate control, one cycle ahead of the add
+  // Samples 2 and 3 of every four carry the negated carrier, and a chip of -1
+  // negates again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      negate <= 1'b0;
+      enable_i <= 1'b0;
+      enable_q <= 1'b0;
+      restart <= 1'b0;
+    end else begin
+      negate <= !chip ^ phase[1];
+      enable_i <= active && !phase[0];
+      enable_q <= active && phase[0];
+      restart <= first;
+    end
+  end
+
+  // Clock gates
+  ecr_clock_gate u_gate_i (
+    .clk         (clk),
+    .enable      (enable_i),
+    .test_enable (scan_en),
+    .gated_clk   (clk_i)
+  );
+
+  ecr_clock_gate u_gate_q (
+    .clk         (clk),
+    .enable      (enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_q)
+  );
+
+  // Add or subtract
+  // The subtract is the inverted operand with a carry in, taken from the
+  // extra low bit of the sum so that one adder serves both.
+  always_comb begin
+    operand = sample ^ {ACC_BITS{negate}};
+    base_i = restart ? '0 : in_phase;
+    base_q = restart ? '0 : quadrature;
+    sum_i = {base_i, 1'b1} + {operand, negate};
+    sum_q = {base_q, 1'b1} + {operand, negate};
+  end
+
+  // Accumulators
+  always_ff @(posedge clk_i or negedge rst_n) begin
+    if (!rst_n) begin
+      in_phase <= '0;
+    end else begin
+      in_phase <= sum_i[ACC_BITS:1];
+    end
+  end
+
+  always_ff @(posedge clk_q or negedge rst_n) begin
+    if (!rst_n) begin
+      quadrature <= '0;
+    end else begin
+      quadrature <= sum_q[ACC_BITS:1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,427 @@
+// ============================================================================
+// ecr_resampler.sv : window replay with four-tap Catmull-Rom interpolation
+// ============================================================================
+
+module ecr_resampler #(
+  parameter int LANES = ecr_pkg::ECR_LANES
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            start,
+  input  logic [2:0]                      hyp,
+  input  logic [10:0]                     l0,
+  input  logic [12:0]                     win_len,
+  output logic                            busy,
+  output logic                            read_first,
+  output logic [2:0]                      win_en,
+  output logic [26:0]                     win_addr,
+  input  logic [191:0]                    win_rdata,
+  output logic                            smp_valid,
+  output logic                            smp_first,
+  output logic [ecr_pkg::SAMPLE_BITS-1:0] smp_data
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int SAMPLE_BITS = ecr_pkg::SAMPLE_BITS;
+  localparam int STREAM      = ecr_pkg::REF_SAMPLES + 4 * (LANES - 1);
+  localparam int COUNT_BITS  = $clog2(STREAM);
+  localparam int COEF_BITS   = 10;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + COEF_BITS;
+  localparam int SUM_BITS    = PRODUCT_BITS + 2;
+
+  // Time scale steps in 2^-16 sample
+  localparam int STEP [8] = '{64618, 64881, 65143, 65405, 65667, 65929, 66191, 66454};
+
+  // Position of the first tap (q - 1) of sample 0 at L0 = 0, in 2^-16 sample.
+  // The pass start is offset by half the lag drift across the lanes.
+  function automatic int origin(input int h);
+    return -2 * (LANES - 1) * (STEP[h] - 65536) - 65536;
+  endfunction
+
+  localparam int ORIGIN [8] = '{origin(0), origin(1), origin(2), origin(3),
+                                origin(4), origin(5), origin(6), origin(7)};
+
+  // ==========================================================================
+  // Pass setup
+  // ==========================================================================
+
+  logic              setup;
+  logic              smp_last;
+  logic [16:0]       step;
+  logic [31:0]       origin_now;
+  logic [10:0]       word_start;
+  logic [10:0]       word_quotient;
+  logic [10:0]       word_remainder;
+  logic [21:0]       word_scaled;
+
+  assign origin_now = 32'(ORIGIN[hyp]);
+
+  // Word index of the second read word, and its macro and address.
+  // The multiply by 683 / 2048 is an exact division by 3 below 2048.
+  always_comb begin
+    word_scaled = 22'(word_start) * 22'd683;
+    word_quotient = 11'(word_scaled >> 11);
+    word_remainder = word_start - 11'(word_quotient * 11'd3);
+  end
+
+  // ==========================================================================
+  // Position and read addresses
+  // ==========================================================================
+
+  logic                  p_valid;
+  logic                  p_first;
+  logic                  p_last;
+  logic [COUNT_BITS-1:0] remaining;
+  logic [17:0]           frac;
+  logic [18:0]           frac_sum;
+  logic [10:0]           word;
+  logic [8:0]            word_addr;
+  logic [1:0]            word_macro;
+
+  assign frac_sum = {1'b0, frac} + {2'b00, step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      setup <= 1'b0;
+      step <= '0;
+      word_start <= '0;
+      frac <= '0;
+      p_valid <= 1'b0;
+      p_first <= 1'b0;
+      p_last <= 1'b0;
+      remaining <= '0;
+      word <= '0;
+      word_addr <= '0;
+      word_macro <= '0;
+    end else begin
+      setup <= start;
+      if (start) begin
+        busy <= 1'b1;
+      end else if (smp_valid && smp_last) begin
+        busy <= 1'b0;
+      end
+
+      if (start) begin
+        step <= 17'(STEP[hyp]);
+        frac <= origin_now[17:0];
+        word_start <= l0 + 11'(origin_now[31:18]) + 11'd1;
+      end else if (p_valid) begin
+        frac <= frac_sum[17:0];
+      end
+
+      if (setup) begin
+        p_valid <= 1'b1;
+        p_first <= 1'b1;
+        p_last <= 1'b0;
+        remaining <= COUNT_BITS'(STREAM - 1);
+        word <= word_start;
+        word_addr <= word_quotient[8:0];
+        word_macro <= word_remainder[1:0];
+      end else if (p_valid) begin
+        p_first <= 1'b0;
+        p_last <= (remaining == COUNT_BITS'(1));
+        remaining <= remaining - 1'b1;
+        if (p_last) begin
+          p_valid <= 1'b0;
+        end
+        if (frac_sum[18]) begin
+          word <= word + 1'b1;
+          if (word_macro == 2'd2) begin
+            word_macro <= 2'd0;
+            word_addr <= word_addr + 1'b1;
+          end else begin
+            word_macro <= word_macro + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window read
+  // ==========================================================================
+
+  // The four taps span the word before (word - 1) and the word itself, held
+  // in two different macros. A word outside the window is not read and its
+  // taps are zero.
+  logic [10:0] words;
+  logic        word_valid;
+  logic        prior_valid;
+  logic [1:0]  prior_macro;
+  logic [8:0]  prior_addr;
+
+  always_comb begin
+    words = win_len[12:2];
+    word_valid = (word < words);
+    prior_valid = (word != 11'd0) && (word <= words);
+    if (word_macro == 2'd0) begin
+      prior_macro = 2'd2;
+      prior_addr = word_addr - 1'b1;
+    end else begin
+      prior_macro = word_macro - 1'b1;
+      prior_addr = word_addr;
+    end
+  end
+
+  logic       a_valid;
+  logic       a_first;
+  logic       a_last;
+  logic [1:0] a_lane;
+  logic [3:0] a_phase;
+  logic [1:0] a_macro;
+  logic [1:0] a_prior_macro;
+  logic       a_word_valid;
+  logic       a_prior_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_en <= '0;
+      win_addr <= '0;
+      a_valid <= 1'b0;
+      a_first <= 1'b0;
+      a_last <= 1'b0;
+      a_lane <= '0;
+      a_phase <= '0;
+      a_macro <= '0;
+      a_prior_macro <= '0;
+      a_word_valid <= 1'b0;
+      a_prior_valid <= 1'b0;
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        win_en[m] <= p_valid && (((word_macro == 2'(m)) && word_valid) || ((prior_macro == 2'(m)) && prior_valid));
+        if (word_macro == 2'(m)) begin
+          win_addr[9*m +: 9] <= word_addr;
+        end else begin
+          win_addr[9*m +: 9] <= prior_addr;
+        end
+      end
+      a_valid <= p_valid;
+      a_first <= p_valid && p_first;
+      a_last <= p_valid && p_last;
+      a_lane <= frac[17:16];
+      a_phase <= frac[15:12];
+      a_macro <= word_macro;
+      a_prior_macro <= prior_macro;
+      a_word_valid <= word_valid;
+      a_prior_valid <= prior_valid;
+    end
+  end
+
+  assign read_first = a_first;
+
+  // ==========================================================================
+  // Read registers
+  // ==========================================================================
+
+  logic         r_valid;
+  logic         r_first;
+  logic         r_last;
+  logic [1:0]   r_lane;
+  logic [3:0]   r_phase;
+  logic [1:0]   r_macro;
+  logic [1:0]   r_prior_macro;
+  logic         r_word_valid;
+  logic         r_prior_valid;
+  logic [191:0] read_data;
+  logic         d_valid;
+  logic         d_first;
+  logic         d_last;
+  logic [1:0]   d_lane;
+  logic [3:0]   d_phase;
+  logic [1:0]   d_macro;
+  logic [1:0]   d_prior_macro;
+  logic         d_word_valid;
+  logic         d_prior_valid;
+
+  // The macros' outputs go straight into read_data with no logic between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_first <= 1'b0;
+      r_last <= 1'b0;
+      r_lane <= '0;
+      r_phase <= '0;
+      r_macro <= '0;
+      r_prior_macro <= '0;
+      r_word_valid <= 1'b0;
+      r_prior_valid <= 1'b0;
+      read_data <= '0;
+      d_valid <= 1'b0;
+      d_first <= 1'b0;
+      d_last <= 1'b0;
+      d_lane <= '0;
+      d_phase <= '0;
+      d_macro <= '0;
+      d_prior_macro <= '0;
+      d_word_valid <= 1'b0;
+      d_prior_valid <= 1'b0;
+    end else begin
+      r_valid <= a_valid;
+      r_first <= a_first;
+      r_last <= a_last;
+      r_lane <= a_lane;
+      r_phase <= a_phase;
+      r_macro <= a_macro;
+      r_prior_macro <= a_prior_macro;
+      r_word_valid <= a_word_valid;
+      r_prior_valid <= a_prior_valid;
+      read_data <= win_rdata;
+      d_valid <= r_valid;
+      d_first <= r_first;
+      d_last <= r_last;
+      d_lane <= r_lane;
+      d_phase <= r_phase;
+      d_macro <= r_macro;
+      d_prior_macro <= r_prior_macro;
+      d_word_valid <= r_word_valid;
+      d_prior_valid <= r_prior_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Tap selection and coefficients
+  // ==========================================================================
+
+  logic [63:0]                         word_data;
+  logic [63:0]                         prior_data;
+  logic [7:0][SAMPLE_BITS-1:0]         span;
+  logic [3:0][SAMPLE_BITS-1:0]         tap_next;
+  logic [3:0][COEF_BITS-1:0]           coef_next;
+
+  always_comb begin
+    word_data = '0;
+    prior_data = '0;
+    if (d_word_valid) begin
+      word_data = read_data[64*d_macro +: 64];
+    end
+    if (d_prior_valid) begin
+      prior_data = read_data[64*d_prior_macro +: 64];
+    end
+    span = {word_data, prior_data};
+    for (int t = 0; t < 4; t++) begin
+      tap_next[t] = span[3'(d_lane) + 3'(t)];
+    end
+  end
+
+  // Catmull-Rom weights at t = phase / 16 (1.0 = 256), listed from the x[q+2]
+  // weight down to the x[q-1] weight
+  always_comb begin
+    case (d_phase)
+      4'd0:    coef_next = {10'sd0,   10'sd0,   10'sd256, 10'sd0};
+      4'd1:    coef_next = {10'sd0,   10'sd10,  10'sd253, -10'sd7};
+      4'd2:    coef_next = {-10'sd2,  10'sd23,  10'sd247, -10'sd12};
+      4'd3:    coef_next = {-10'sd4,  10'sd39,  10'sd237, -10'sd16};
+      4'd4:    coef_next = {-10'sd6,  10'sd58,  10'sd222, -10'sd18};
+      4'd5:    coef_next = {-10'sd9,  10'sd78,  10'sd206, -10'sd19};
+      4'd6:    coef_next = {-10'sd11, 10'sd100, 10'sd186, -10'sd19};
+      4'd7:    coef_next = {-10'sd14, 10'sd122, 10'sd166, -10'sd18};
+      4'd8:    coef_next = {-10'sd16, 10'sd144, 10'sd144, -10'sd16};
+      4'd9:    coef_next = {-10'sd18, 10'sd166, 10'sd122, -10'sd14};
+      4'd10:   coef_next = {-10'sd19, 10'sd186, 10'sd100, -10'sd11};
+      4'd11:   coef_next = {-10'sd19, 10'sd205, 10'sd79,  -10'sd9};
+      4'd12:   coef_next = {-10'sd18, 10'sd222, 10'sd58,  -10'sd6};
+      4'd13:   coef_next = {-10'sd16, 10'sd236, 10'sd40,  -10'sd4};
+      4'd14:   coef_next = {-10'sd12, 10'sd247, 10'sd23,  -10'sd2};
+      default: coef_next = {-10'sd7,  10'sd254, 10'sd9,   10'sd0};
+    endcase
+  end
+
+  logic                                t_valid;
+  logic                                t_first;
+  logic                                t_last;
+  logic [3:0][SAMPLE_BITS-1:0]         tap;
+  logic [3:0][COEF_BITS-1:0]           coef;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      t_first <= 1'b0;
+      t_last <= 1'b0;
+      tap <= '0;
+      coef <= '0;
+    end else begin
+      t_valid <= d_valid;
+      t_first <= d_first;
+      t_last <= d_last;
+      tap <= tap_next;
+      coef <= coef_next;
+    end
+  end
+
+  // ==========================================================================
+  // Multiply, sum, round and saturate
+  // ==========================================================================
+
+  logic                                m_valid;
+  logic                                m_first;
+  logic                                m_last;
+  logic [3:0][PRODUCT_BITS-1:0]        product;
+  logic                                s_valid;
+  logic                                s_first;
+  logic                                s_last;
+  logic signed [SUM_BITS-1:0]          sum;
+  logic signed [SUM_BITS-1:0]          sum_next;
+  logic signed [SUM_BITS-9:0]          scaled;
+  logic [SAMPLE_BITS-1:0]              clipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      m_first <= 1'b0;
+      m_last <= 1'b0;
+      product <= '0;
+    end else begin
+      m_valid <= t_valid;
+      m_first <= t_first;
+      m_last <= t_last;
+      for (int t = 0; t < 4; t++) begin
+        product[t] <= PRODUCT_BITS'($signed(tap[t]) * $signed(coef[t]));
+      end
+    end
+  end
+
+  always_comb begin
+    sum_next = SUM_BITS'(128);
+    for (int t = 0; t < 4; t++) begin
+      sum_next = sum_next + SUM_BITS'($signed(product[t]));
+    end
+  end
+
+  always_comb begin
+    scaled = sum[SUM_BITS-1:8];
+    if (scaled > $signed((SUM_BITS-8)'(32767))) begin
+      clipped = 16'h7FFF;
+    end else if (scaled < -$signed((SUM_BITS-8)'(32768))) begin
+      clipped = 16'h8000;
+    end else begin
+      clipped = scaled[SAMPLE_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      s_first <= 1'b0;
+      s_last <= 1'b0;
+      sum <= '0;
+      smp_valid <= 1'b0;
+      smp_first <= 1'b0;
+      smp_last <= 1'b0;
+      smp_data <= '0;
+    end else begin
+      s_valid <= m_valid;
+      s_first <= m_first;
+      s_last <= m_last;
+      sum <= sum_next;
+      smp_valid <= s_valid;
+      smp_first <= s_first;
+      smp_last <= s_last;
+      smp_data <= clipped;
+    end
+  end
+
+endmodule
