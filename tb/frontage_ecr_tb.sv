@@ -1,0 +1,1181 @@
+// ============================================================================
+// frontage_ecr_tb.sv : self-checking top-level testbench of frontage-ecr
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module frontage_ecr_tb;
+
+  import ecr_tb_ref_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [6:0] REG_ID          = 7'h00;
+  localparam logic [6:0] REG_CTRL        = 7'h01;
+  localparam logic [6:0] REG_STATUS      = 7'h02;
+  localparam logic [6:0] REG_WIN_LEN     = 7'h03;
+  localparam logic [6:0] REG_TPL_SHIFT   = 7'h04;
+  localparam logic [6:0] REG_NCO_LO      = 7'h05;
+  localparam logic [6:0] REG_NCO_HI      = 7'h06;
+  localparam logic [6:0] REG_MAG_SHIFT   = 7'h07;
+  localparam logic [6:0] REG_CFAR_ALPHA  = 7'h08;
+  localparam logic [6:0] REG_CFAR_MIN    = 7'h09;
+  localparam logic [6:0] REG_N_BINS      = 7'h10;
+  localparam logic [6:0] REG_DET_COUNT   = 7'h11;
+  localparam logic [6:0] REG_PING_COUNT  = 7'h12;
+  localparam logic [6:0] REG_PASS_CYCLES = 7'h13;
+  localparam logic [6:0] REG_DETECT_LO   = 7'h14;
+  localparam logic [6:0] REG_DETECT_HI   = 7'h15;
+  localparam logic [6:0] REG_DET_POS     = 7'h20;
+
+  localparam logic [15:0] CTRL_START      = 16'h0001;
+  localparam logic [15:0] CTRL_CONTINUOUS = 16'h0002;
+  localparam logic [15:0] CTRL_TX_EN      = 16'h0004;
+  localparam logic [15:0] CTRL_MON_EN     = 16'h0008;
+  localparam logic [15:0] CTRL_MAP_EN     = 16'h0010;
+  localparam logic [15:0] CTRL_TPL_UPDATE = 16'h0020;
+  localparam logic [15:0] CTRL_IRQ_EN     = 16'h0040;
+
+  localparam logic [15:0] STATUS_BUSY      = 16'h0001;
+  localparam logic [15:0] STATUS_DONE      = 16'h0002;
+  localparam logic [15:0] STATUS_INIT_BUSY = 16'h0004;
+  localparam logic [15:0] STATUS_OVR       = 16'h0008;
+  localparam logic [15:0] STATUS_DET_OVF   = 16'h0010;
+
+  localparam longint NCO_DEFAULT = 64'h022dc0d1;
+
+  // Sample sources of a ping
+  localparam int SOURCE_CASE     = 0;
+  localparam int SOURCE_CONSTANT = 1;
+  localparam int SOURCE_ECHOES   = 2;
+
+  localparam int LANES          = ecr_pkg::ECR_LANES;
+  localparam int STREAM_SAMPLES = REF_SAMPLES + 4 * (LANES - 1);
+
+  // ==========================================================================
+  // Clock, pins and the design
+  // ==========================================================================
+
+  real         period_ns = 8.51;
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic        spi_sck   = 1'b0;
+  logic        spi_cs_n  = 1'b1;
+  logic        spi_mosi  = 1'b0;
+  logic [11:0] adc_data  = 12'h000;
+  logic        adc_ovr   = 1'b0;
+  wire         spi_miso;
+  wire         adc_clk;
+  wire         tx_p;
+  wire         tx_n;
+  wire         tx_en;
+  wire  [7:0]  host_data;
+  wire         host_valid;
+  wire         host_frame;
+  wire         host_irq;
+  wire         host_clk;
+
+  frontage_ecr dut (
+    .adc_data   (adc_data),
+    .adc_ovr    (adc_ovr),
+    .adc_clk    (adc_clk),
+    .tx_p       (tx_p),
+    .tx_n       (tx_n),
+    .tx_en      (tx_en),
+    .host_data  (host_data),
+    .host_valid (host_valid),
+    .host_frame (host_frame),
+    .host_irq   (host_irq),
+    .host_clk   (host_clk),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .rst_n      (rst_n),
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en)
+  );
+
+  int west_spacing = 58;
+  int pin_errors;
+
+  ecr_tb_pin_checks u_pin_checks (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .adc_clk      (adc_clk),
+    .tx_p         (tx_p),
+    .tx_n         (tx_n),
+    .tx_en        (tx_en),
+    .host_data    (host_data),
+    .host_valid   (host_valid),
+    .host_frame   (host_frame),
+    .host_irq     (host_irq),
+    .host_clk     (host_clk),
+    .west_spacing (west_spacing),
+    .errors       (pin_errors)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Core edge count, updated before the design's registers change
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle = cycle + 1;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("BENCH FAIL %0.2f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %0.2f ns: %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Case vectors
+  // ==========================================================================
+
+  logic [12:0] case_adc      [0:2 * WINDOW_MAX - 1];
+  logic [15:0] case_mon      [0:2 * WINDOW_MAX - 1];
+  logic [15:0] case_mon_last [0:WINDOW_MAX - 1];
+  logic [15:0] case_map      [0:2 * ROWS * BINS - 1];
+  logic [31:0] case_det      [0:2 * 17 - 1];
+  logic [15:0] case_bins     [0:1];
+  logic [15:0] case_params   [0:15];
+  int          case_pings;
+  int          case_last_ping = -1;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_file(string path);
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Loads tests/cases/NAME; a reflect-type case has one input and the last
+  // ping's monitor only
+  function automatic bit load_case(string name, bit single_input);
+    string directory;
+    int    files;
+    directory = {"tests/cases/", name, "/"};
+    if (!load_file({directory, "params.hex"}))
+      return 1'b0;
+    $readmemh({directory, "params.hex"}, case_params);
+    case_pings = int'(case_params[0]);
+    if (!load_file({directory, "adc_0.hex"}))
+      return 1'b0;
+    $readmemh({directory, "adc_0.hex"}, case_adc, 0);
+    if (single_input) begin
+      if (!load_file({directory, "mon_last.hex"}))
+        return 1'b0;
+      $readmemh({directory, "mon_last.hex"}, case_mon_last, 0);
+      case_last_ping = case_pings - 1;
+      return 1'b1;
+    end
+    files = (case_pings > 2) ? 2 : case_pings;
+    for (int p = 0; p < files; p++) begin
+      if (p > 0) begin
+        if (!load_file($sformatf("%sadc_%0d.hex", directory, p)))
+          return 1'b0;
+        $readmemh($sformatf("%sadc_%0d.hex", directory, p), case_adc, p * WINDOW_MAX);
+      end
+      if (!load_file($sformatf("%smon_%0d.hex", directory, p)) ||
+          !load_file($sformatf("%smap_%0d.hex", directory, p)) ||
+          !load_file($sformatf("%sdet_%0d.hex", directory, p)) ||
+          !load_file($sformatf("%snbins_%0d.hex", directory, p)))
+        return 1'b0;
+      $readmemh($sformatf("%smon_%0d.hex", directory, p), case_mon, p * WINDOW_MAX);
+      $readmemh($sformatf("%smap_%0d.hex", directory, p), case_map, p * ROWS * BINS, (p + 1) * ROWS * BINS - 1);
+      $readmemh($sformatf("%sdet_%0d.hex", directory, p), case_det, p * 17, p * 17 + 16);
+      $readmemh($sformatf("%snbins_%0d.hex", directory, p), case_bins, p, p);
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Ping plans
+  // ==========================================================================
+
+  typedef struct packed {
+    int samples;
+    int tx;
+    int monitor;
+    int map;
+    int update;
+    int tpl_shift;
+    int mag_shift;
+    int alpha;
+    int minimum;
+    int source;
+    int case_ping;
+    int level;
+    int overrange_period;
+    int seed;
+  } plan_t;
+
+  plan_t plans [$];
+
+  function automatic plan_t default_plan();
+    plan_t plan;
+    plan.samples          = WINDOW_MAX;
+    plan.tx               = 1;
+    plan.monitor          = 0;
+    plan.map              = 0;
+    plan.update           = 1;
+    plan.tpl_shift        = 7;
+    plan.mag_shift        = 8;
+    plan.alpha            = 16'h40;
+    plan.minimum          = 16'h100;
+    plan.source           = SOURCE_ECHOES;
+    plan.case_ping        = -1;
+    plan.level            = 2048;
+    plan.overrange_period = 0;
+    plan.seed             = 1;
+    return plan;
+  endfunction
+
+  // Register image that a plan needs, START excluded
+  function automatic logic [15:0] plan_ctrl(plan_t plan, bit irq, bit continuous);
+    logic [15:0] value;
+    value = '0;
+    if (plan.tx != 0)
+      value |= CTRL_TX_EN;
+    if (plan.monitor != 0)
+      value |= CTRL_MON_EN;
+    if (plan.map != 0)
+      value |= CTRL_MAP_EN;
+    if (plan.update != 0)
+      value |= CTRL_TPL_UPDATE;
+    if (irq)
+      value |= CTRL_IRQ_EN;
+    if (continuous)
+      value |= CTRL_CONTINUOUS;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Synthetic echo scene
+  // ==========================================================================
+
+  function automatic int scene_noise(int seed, int ping, int n);
+    logic [31:0] hash;
+    hash = 32'(n) * 32'h9e3779b1 ^ 32'(ping) * 32'h85ebca6b ^ 32'(seed) * 32'hc2b2ae35;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2c1b3c6d;
+    hash = hash ^ (hash >> 12);
+    return int'(hash[5:0]) - 32;
+  endfunction
+
+  function automatic int transmit_value(int j);
+    logic [1:0] pins;
+    pins = tx_pins(j);
+    return pins[1] ? 1 : (pins[0] ? -1 : 0);
+  endfunction
+
+  // Ringdown, a fixed reflection and two targets that move between pings
+  function automatic logic [12:0] scene_code(int seed, int ping, int n);
+    int value;
+    value = 2048 + scene_noise(seed, ping, n) / 4;
+    if (n < 1100)
+      value += (n < 600) ? (600 - n) / 4 : 0;
+    value += 12 * transmit_value(n - 700);
+    value += 30 * transmit_value(n - 1500 - 3 * ping);
+    value += 18 * transmit_value(n - 3300 + 2 * ping);
+    if (value < 0)
+      value = 0;
+    if (value > 4095)
+      value = 4095;
+    return {1'b0, 12'(value)};
+  endfunction
+
+  function automatic logic [12:0] sample_code(plan_t plan, int ping, int n);
+    logic [12:0] code;
+    case (plan.source)
+      SOURCE_CASE:     code = case_adc[plan.case_ping * WINDOW_MAX + n];
+      SOURCE_CONSTANT: code = 13'(plan.level);
+      default:         code = scene_code(plan.seed, ping, n);
+    endcase
+    if (plan.overrange_period > 0 && (n % plan.overrange_period) == plan.overrange_period - 1)
+      code[12] = 1'b1;
+    return code;
+  endfunction
+
+  // ==========================================================================
+  // Reference state and expectations
+  // ==========================================================================
+
+  ecr_tb_reference reference = new();
+
+  typedef struct packed {
+    int          ping;
+    int          index;
+    longint      capture;
+    logic [15:0] value;
+  } monitor_t;
+
+  monitor_t monitor_queue [$];
+
+  // Results of a finished capture: two slots by ping parity
+  int          result_queue [$];
+  int          slot_ping      [2];
+  plan_t       slot_plan      [2];
+  int          slot_bins      [2];
+  int          slot_total     [2];
+  int          slot_kept      [2];
+  logic [31:0] slot_entry     [2][DET_KEPT];
+  logic [15:0] slot_map       [2][ROWS * BINS];
+  longint      slot_capture   [2];
+  longint      slot_det_end   [2];
+  bit          slot_busy      [2];
+  int          results_done   = 0;
+
+  // Figures
+  int          monitor_latency_max = 0;
+  int          pass_cycles_max     = 0;
+  longint      detect_cycles_max   = 0;
+  int          monitor_frames      = 0;
+  int          map_rows            = 0;
+  int          det_frames          = 0;
+
+  // Bookkeeping of the last finished ping, for register checks
+  int          last_result_slot = -1;
+  bit          overrange_seen   = 1'b0;
+  int          pings_done       = 0;
+
+  function automatic void compare_reference_to_case(int slot, int case_ping);
+    int mismatches;
+    int bin_count;
+    bin_count = slot_bins[slot];
+    if (int'(case_bins[case_ping]) != bin_count)
+      fail($sformatf("reference: ping %0d has %0d bins, case file %0d", case_ping, bin_count, case_bins[case_ping]));
+    mismatches = 0;
+    for (int r = 0; r < ROWS; r++)
+      for (int b = 0; b < bin_count; b++)
+        if (reference.magnitude[r][b] !== case_map[case_ping * ROWS * BINS + r * BINS + b]) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("reference: case ping %0d map row %0d bin %0d: reference %04h, case file %04h",
+                           case_ping, r, b, reference.magnitude[r][b],
+                           case_map[case_ping * ROWS * BINS + r * BINS + b]));
+        end
+    if (mismatches > 0)
+      fail($sformatf("reference: case ping %0d map differs from the case file in %0d cells", case_ping, mismatches));
+    if (case_det[case_ping * 17] !== 32'({8'(reference.det_total), 3'b000, 5'(reference.det_kept)}))
+      fail($sformatf("reference: case ping %0d detection count %08h, case file %08h", case_ping,
+                     {8'(reference.det_total), 3'b000, 5'(reference.det_kept)}, case_det[case_ping * 17]));
+    for (int i = 0; i < DET_KEPT; i++)
+      if (i < reference.det_kept &&
+          case_det[case_ping * 17 + 1 + i] !== {16'(reference.det_mag[i]), 1'b0, 3'(reference.det_row[i]),
+                                                2'b00, 10'(reference.det_bin[i])})
+        fail($sformatf("reference: case ping %0d detection %0d differs from the case file", case_ping, i));
+  endfunction
+
+  // End of a ping's capture: expected map and detections
+  function automatic void capture_finished(int ping, plan_t plan, longint capture);
+    int slot;
+    slot = ping % 2;
+    if (slot_busy[slot])
+      fail($sformatf("results of ping %0d still outstanding when ping %0d finished its capture",
+                     slot_ping[slot], ping));
+    slot_busy[slot]    = 1'b1;
+    slot_ping[slot]    = ping;
+    slot_plan[slot]    = plan;
+    slot_bins[slot]    = bins_of(plan.samples);
+    slot_capture[slot] = capture;
+    reference.passes(plan.samples, LANES, plan.mag_shift);
+    reference.cfar(slot_bins[slot], plan.alpha, plan.minimum);
+    if (plan.source == SOURCE_CASE && case_last_ping < 0) begin
+      compare_reference_to_case(slot, plan.case_ping);
+      slot_total[slot] = int'(case_det[plan.case_ping * 17][15:8]);
+      slot_kept[slot]  = int'(case_det[plan.case_ping * 17][4:0]);
+      for (int i = 0; i < DET_KEPT; i++)
+        slot_entry[slot][i] = case_det[plan.case_ping * 17 + 1 + i];
+      for (int c = 0; c < ROWS * BINS; c++)
+        slot_map[slot][c] = case_map[plan.case_ping * ROWS * BINS + c];
+    end else begin
+      slot_total[slot] = reference.det_total;
+      slot_kept[slot]  = reference.det_kept;
+      for (int i = 0; i < DET_KEPT; i++)
+        slot_entry[slot][i] = {16'(reference.det_mag[i]), 1'b0, 3'(reference.det_row[i]),
+                               2'b00, 10'(reference.det_bin[i])};
+      for (int r = 0; r < ROWS; r++)
+        for (int b = 0; b < BINS; b++)
+          slot_map[slot][r * BINS + b] = reference.magnitude[r][b];
+    end
+    result_queue.push_back(slot);
+  endfunction
+
+  // ==========================================================================
+  // ADC and transmit observer
+  // ==========================================================================
+
+  // The converter starts on the rising edge of adc_clk and presents the code
+  // 14 ns later, the latest the specification allows. The code is replaced by
+  // its bitwise inverse half a core cycle after the capture edge (edge 4), so
+  // any capture outside edges 2 to 4 reaches the monitor as a wrong value.
+
+  longint nco_word          = NCO_DEFAULT;
+  bit     capturing         = 1'b0;
+  bit     in_ping           = 1'b0;
+  plan_t  ping_plan;
+  int     ping_number       = -1;
+  int     sample_index      = 0;
+  int     ping_tick         = 0;
+  longint ping_start_cycle  = 0;
+  bit     tx_en_before      = 1'b0;
+  bit     start_pending     = 1'b0;
+  real    start_edge_time   = 0.0;
+  bit     continuous_armed  = 1'b0;
+  longint pings_started     = 0;
+
+  always @(negedge clk)
+    tx_en_before <= tx_en;
+
+  always @(posedge adc_clk)
+    if (rst_n)
+      convert();
+
+  task automatic convert();
+    longint      tick_cycle;
+    real         tick_time;
+    logic [12:0] code;
+    bit          start;
+    logic [15:0] expected;
+    logic [15:0] modelled;
+    longint      due;
+    tick_cycle = cycle;
+    tick_time  = $realtime;
+    #0.05;
+    if (!rst_n)
+      return;
+
+    // Ping start: transmit enable rising, or the first tick after a
+    // listen-only START took effect (at most 6 core cycles after its last SCK edge)
+    start = 1'b0;
+    if (tx_en && !tx_en_before) begin
+      if (plans.size() == 0)
+        fail("transmit started without a requested ping");
+      else if (plans[0].tx == 0)
+        fail("transmit started for a listen-only ping");
+      start = 1'b1;
+    end else if (start_pending && plans.size() > 0 && plans[0].tx == 0) begin
+      if (tick_time > start_edge_time && tick_time <= start_edge_time + 6.0 * period_ns)
+        fail("bench timing: a tick fell inside the START write window of a listen-only ping");
+      else if (tick_time > start_edge_time)
+        start = 1'b1;
+    end
+    if (start_pending && !start && tick_time > start_edge_time + 6.0 * period_ns) begin
+      fail("no ping started at the first tick after START took effect");
+      start_pending = 1'b0;
+    end
+    if (start) begin
+      if (start_pending && tick_time < start_edge_time)
+        fail("ping started before its START write completed");
+      if (capturing)
+        fail($sformatf("ping began while ping %0d was still capturing", ping_number));
+      if (!start_pending && !continuous_armed)
+        fail("ping began without START");
+      start_pending    = 1'b0;
+      ping_plan        = plans.pop_front();
+      ping_number++;
+      pings_started++;
+      capturing        = 1'b1;
+      in_ping          = 1'b1;
+      sample_index     = 0;
+      ping_tick        = 0;
+      ping_start_cycle = tick_cycle;
+    end
+
+    // NCO restarted from 0x80000000 on the ping's first tick
+    if (in_ping) begin
+      due = ping_start_cycle + (longint'(ping_tick) * 64'h1_0000_0000 + nco_word - 1) / nco_word;
+      if (tick_cycle != due)
+        fail($sformatf("tick %0d of ping %0d on core edge %0d after the first (expected %0d)",
+                       ping_tick, ping_number, tick_cycle - ping_start_cycle, due - ping_start_cycle));
+
+      // Transmit pattern
+      if (ping_plan.tx != 0) begin
+        if ({tx_p, tx_n} !== tx_pins(ping_tick) || tx_en !== (ping_tick < REF_SAMPLES))
+          fail($sformatf("transmit sample %0d of ping %0d: tx_en %b tx_p %b tx_n %b, expected %b %b %b",
+                         ping_tick, ping_number, tx_en, tx_p, tx_n, ping_tick < REF_SAMPLES,
+                         tx_pins(ping_tick) >> 1, tx_pins(ping_tick) & 1));
+      end else if (tx_en || tx_p || tx_n)
+        fail("transmit pins active in a listen-only ping");
+      ping_tick++;
+      if (!capturing && ping_tick > REF_SAMPLES)
+        in_ping = 1'b0;
+    end else if (tx_en !== 1'b0 || tx_p !== 1'b0 || tx_n !== 1'b0)
+      fail("transmit pins active outside a ping");
+
+    // Sample of this conversion
+    if (capturing) begin
+      code     = sample_code(ping_plan, ping_number, sample_index);
+      modelled = reference.capture(sample_index, code[11:0], code[12], ping_plan.tpl_shift, ping_plan.update != 0);
+      expected = modelled;
+      if (code[12])
+        overrange_seen = 1'b1;
+      if (ping_plan.source == SOURCE_CASE && case_last_ping < 0) begin
+        expected = case_mon[ping_plan.case_ping * WINDOW_MAX + sample_index];
+        if (expected !== modelled)
+          fail($sformatf("reference: case ping %0d sample %0d D %04h, case file %04h",
+                         ping_plan.case_ping, sample_index, modelled, expected));
+      end
+      if (case_last_ping >= 0 && ping_number == case_last_ping) begin
+        expected = case_mon_last[sample_index];
+        if (expected !== modelled)
+          fail($sformatf("reference: last ping sample %0d D %04h, case file %04h", sample_index, modelled, expected));
+      end
+      if (ping_plan.monitor != 0)
+        monitor_queue.push_back('{ping_number, sample_index, tick_cycle + 4, expected});
+      sample_index++;
+      if (sample_index == ping_plan.samples) begin
+        capturing = 1'b0;
+        if (ping_tick > REF_SAMPLES || ping_plan.tx == 0)
+          in_ping = 1'b0;
+        capture_finished(ping_number, ping_plan, tick_cycle + 4);
+      end
+    end else
+      code = {1'b1, 12'($urandom)};
+
+    // Monitor frames overdue
+    if (monitor_queue.size() > 0 && cycle - monitor_queue[0].capture > 100) begin
+      fail($sformatf("no monitor frame for sample %0d of ping %0d", monitor_queue[0].index, monitor_queue[0].ping));
+      void'(monitor_queue.pop_front());
+    end
+
+    #(14.0 - 0.05);
+    adc_data = code[11:0];
+    adc_ovr  = code[12];
+    #(4.5 * period_ns - 14.0);
+    adc_data = ~code[11:0];
+    adc_ovr  = ~code[12];
+  endtask
+
+  // ==========================================================================
+  // Host bus receiver
+  // ==========================================================================
+
+  // Bytes are taken at the falling core edge after host_clk rose, which is
+  // the edge that launched them; the host would take the same value on the
+  // next rising edge of host_clk.
+
+  logic   host_clk_before = 1'b0;
+  int     monitor_left    = 0;
+  logic [7:0] monitor_header;
+  logic [15:0] monitor_value;
+  longint monitor_launch;
+
+  // Detection and map frames
+  int     long_kind       = 0;     // 0 none, 1 detection, 2 map row
+  int     long_slot;
+  int     long_length;
+  int     long_index;
+  int     long_row;
+  logic [7:0] long_bytes [64];
+  int     rows_next       [2];
+  int     map_bad         = 0;
+  bit     optional_rows   = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && host_clk && !host_clk_before && host_valid)
+      receive(host_data, host_frame, cycle);
+    host_clk_before = host_clk;
+  end
+
+  function automatic void start_long(int kind, logic [7:0] header, longint launch);
+    long_kind  = kind;
+    long_index = 0;
+    if (kind == 1) begin
+      optional_rows = 1'b0;
+      if (result_queue.size() == 0) begin
+        fail($sformatf("detection frame %02h without a finished capture", header));
+        long_kind = 0;
+        return;
+      end
+      long_slot   = result_queue.pop_front();
+      long_length = 4 * int'(header[4:0]);
+      if (header[4:0] > 16)
+        fail($sformatf("detection header %02h holds more than 16 entries", header));
+      if (int'(header[4:0]) != slot_kept[long_slot])
+        fail($sformatf("ping %0d detection frame holds %0d detections, expected %0d",
+                       slot_ping[long_slot], header[4:0], slot_kept[long_slot]));
+      if (long_length > 64)
+        long_length = 64;
+    end else begin
+      long_row = int'(header[2:0]);
+      if (header[4:3] != 2'b00)
+        fail($sformatf("map header %02h has bits 4:3 set", header));
+      if (optional_rows && long_row == rows_next[last_result_slot] && slot_bins[last_result_slot] == 0) begin
+        long_slot   = last_result_slot;
+        long_length = 0;
+      end else if (last_result_slot < 0 || rows_next[last_result_slot] >= ROWS ||
+                   slot_plan[last_result_slot].map == 0) begin
+        fail($sformatf("map row frame %02h not expected", header));
+        long_kind = 0;
+        return;
+      end else begin
+        long_slot   = last_result_slot;
+        long_length = 2 * slot_bins[long_slot];
+        if (long_row != rows_next[long_slot])
+          fail($sformatf("ping %0d map row %0d sent where row %0d was due", slot_ping[long_slot], long_row,
+                         rows_next[long_slot]));
+      end
+      map_bad = 0;
+    end
+    if (long_length == 0)
+      finish_long(launch);
+  endfunction
+
+  function automatic void finish_long(longint launch);
+    logic [31:0] entry;
+    int          slot;
+    slot = long_slot;
+    if (long_kind == 1) begin
+      det_frames++;
+      for (int i = 0; i < long_length / 4; i++) begin
+        entry = slot_entry[slot][i];
+        if ({long_bytes[4 * i], long_bytes[4 * i + 1], long_bytes[4 * i + 2], long_bytes[4 * i + 3]} !==
+            {entry[14:12], 3'b000, entry[9:8], entry[7:0], entry[31:24], entry[23:16]})
+          fail($sformatf("ping %0d detection %0d: row %0d bin %0d magnitude %04h, expected row %0d bin %0d magnitude %04h",
+                         slot_ping[slot], i, long_bytes[4 * i][7:5], {long_bytes[4 * i][1:0], long_bytes[4 * i + 1]},
+                         {long_bytes[4 * i + 2], long_bytes[4 * i + 3]}, entry[14:12], entry[9:0], entry[31:16]));
+        if (int'({long_bytes[4 * i][1:0], long_bytes[4 * i + 1]}) >= slot_bins[slot])
+          fail($sformatf("ping %0d reports bin %0d, above its last bin %0d", slot_ping[slot],
+                         {long_bytes[4 * i][1:0], long_bytes[4 * i + 1]}, slot_bins[slot] - 1));
+      end
+      slot_det_end[slot] = launch;
+      last_result_slot   = slot;
+      rows_next[slot]    = 0;
+      pings_done++;
+      if (slot_plan[slot].map == 0 || slot_bins[slot] == 0) begin
+        optional_rows   = (slot_plan[slot].map != 0);
+        slot_busy[slot] = 1'b0;
+        results_done++;
+      end
+    end else begin
+      map_rows++;
+      if (map_bad > 0)
+        fail($sformatf("ping %0d map row %0d: %0d bins differ", slot_ping[slot], long_row, map_bad));
+      rows_next[slot]++;
+      if (rows_next[slot] == ROWS && slot_busy[slot]) begin
+        slot_busy[slot] = 1'b0;
+        if (!optional_rows)
+          results_done++;
+      end
+    end
+    long_kind = 0;
+  endfunction
+
+  function automatic void receive(logic [7:0] data, logic frame, longint launch);
+    logic [15:0] expected;
+    logic [15:0] value;
+    monitor_t    entry;
+    int          bin;
+
+    // Monitor frame in progress: never interrupted
+    if (monitor_left > 0) begin
+      if (frame)
+        fail($sformatf("monitor frame interrupted by header %02h", data));
+      monitor_value = {monitor_value[7:0], data};
+      monitor_left--;
+      if (monitor_left == 0) begin
+        monitor_frames++;
+        if (monitor_queue.size() == 0)
+          fail($sformatf("monitor frame %02h with no captured sample pending", monitor_header));
+        else begin
+          entry = monitor_queue.pop_front();
+          if (monitor_header[4:0] != 5'(entry.index))
+            fail($sformatf("monitor header %02h for sample %0d of ping %0d", monitor_header, entry.index, entry.ping));
+          if (monitor_value !== entry.value)
+            fail($sformatf("monitor ping %0d sample %0d: D %04h, expected %04h", entry.ping, entry.index,
+                           monitor_value, entry.value));
+          if (monitor_launch - entry.capture > longint'(monitor_latency_max))
+            monitor_latency_max = int'(monitor_launch - entry.capture);
+        end
+      end
+      return;
+    end
+
+    if (frame) begin
+      case (data[7:5])
+        3'b001: begin
+          monitor_header = data;
+          monitor_launch = launch;
+          monitor_left   = 2;
+        end
+        3'b010: begin
+          if (long_kind != 0)
+            fail($sformatf("detection header %02h inside an unfinished frame", data));
+          start_long(1, data, launch);
+        end
+        3'b011: begin
+          if (long_kind != 0)
+            fail($sformatf("map header %02h inside an unfinished frame", data));
+          start_long(2, data, launch);
+        end
+        default:
+          fail($sformatf("unknown frame header %02h", data));
+      endcase
+      return;
+    end
+
+    // Continuation of a detection or map frame
+    if (long_kind == 0) begin
+      fail($sformatf("byte %02h outside any frame", data));
+      return;
+    end
+    if (long_kind == 1)
+      long_bytes[long_index] = data;
+    else if (long_index % 2 == 0)
+      long_bytes[0] = data;
+    else begin
+      bin      = long_index / 2;
+      value    = {long_bytes[0], data};
+      expected = slot_map[long_slot][long_row * BINS + bin];
+      if (value !== expected) begin
+        map_bad++;
+        if (map_bad <= 3)
+          fail($sformatf("ping %0d map row %0d bin %0d: %04h, expected %04h", slot_ping[long_slot], long_row,
+                         bin, value, expected));
+      end
+    end
+    long_index++;
+    if (long_index == long_length)
+      finish_long(launch);
+  endfunction
+
+  // ==========================================================================
+  // SPI master
+  // ==========================================================================
+
+  localparam real SCK_HALF = 50.0;
+
+  logic [15:0] shadow [0:127];
+  logic [15:0] last_data;
+  real         last_edge_time;
+  longint      last_edge_cycle;
+
+  function automatic logic [15:0] writable(logic [6:0] address);
+    case (address)
+      REG_CTRL:       return 16'h007e;
+      REG_WIN_LEN:    return 16'h1fff;
+      REG_TPL_SHIFT:  return 16'h0007;
+      REG_NCO_LO:     return 16'hffff;
+      REG_NCO_HI:     return 16'hffff;
+      REG_MAG_SHIFT:  return 16'h000f;
+      REG_CFAR_ALPHA: return 16'h00ff;
+      REG_CFAR_MIN:   return 16'hffff;
+      default:        return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    foreach (shadow[a])
+      shadow[a] = 16'h0000;
+    shadow[REG_ID]         = 16'hec01;
+    shadow[REG_CTRL]       = 16'h0024;
+    shadow[REG_WIN_LEN]    = 16'd6144;
+    shadow[REG_TPL_SHIFT]  = 16'd7;
+    shadow[REG_NCO_LO]     = 16'hc0d1;
+    shadow[REG_NCO_HI]     = 16'h022d;
+    shadow[REG_MAG_SHIFT]  = 16'd8;
+    shadow[REG_CFAR_ALPHA] = 16'h0040;
+    shadow[REG_CFAR_MIN]   = 16'h0100;
+  endfunction
+
+  // One frame of 32 SCK cycles at 10 MHz; stop_after cuts the frame short and
+  // release_delay holds spi_cs_n low after the last falling SCK edge
+  task automatic spi_frame(input logic [7:0] command, input logic [15:0] data_out, output logic [15:0] data_in,
+                           input int stop_after = 32, input real release_delay = 0.0);
+    logic [31:0] bits;
+    logic [15:0] received;
+    bits     = {command, 8'($urandom), data_out};
+    received = '0;
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not 0 between frames");
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[31];
+    #(SCK_HALF);
+    for (int edge_number = 1; edge_number <= stop_after; edge_number++) begin
+      if (edge_number >= 17)
+        received = {received[14:0], spi_miso};
+      if ((edge_number >= 2 && edge_number <= 16) || (edge_number >= 17 && !command[7]))
+        if (spi_miso !== 1'b0)
+          fail($sformatf("spi_miso high before SCK edge %0d outside a read data phase", edge_number));
+      spi_sck = 1'b1;
+      if (edge_number == 32) begin
+        last_edge_time  = $realtime;
+        last_edge_cycle = cycle;
+      end
+      #(SCK_HALF);
+      spi_sck = 1'b0;
+      if (edge_number < 32)
+        spi_mosi = bits[31 - edge_number];
+      if (edge_number < stop_after)
+        #(SCK_HALF);
+    end
+    if (release_delay > 0.0)
+      #(release_delay);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(200.0);
+    data_in = received;
+  endtask
+
+  task automatic spi_write(logic [6:0] address, logic [15:0] data);
+    logic [15:0] unused;
+    #($urandom_range(0, 8500) * 0.001);
+    spi_frame({1'b0, address}, data, unused);
+    shadow[address] = (shadow[address] & ~writable(address)) | (data & writable(address));
+  endtask
+
+  task automatic spi_read(logic [6:0] address, output logic [15:0] data);
+    #($urandom_range(0, 8500) * 0.001);
+    spi_frame({1'b1, address}, 16'($urandom), data);
+  endtask
+
+  task automatic expect_register(logic [6:0] address, logic [15:0] expected, string what = "");
+    logic [15:0] value;
+    spi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %02h%s reads %04h, expected %04h", address, what, value, expected));
+  endtask
+
+  task automatic expect_configuration();
+    for (int a = REG_CTRL; a <= REG_CFAR_MIN; a++)
+      if (a != REG_STATUS)
+        expect_register(7'(a), shadow[a]);
+  endtask
+
+  // ==========================================================================
+  // Reset and ping control
+  // ==========================================================================
+
+  function automatic void forget_traffic();
+    plans.delete();
+    monitor_queue.delete();
+    result_queue.delete();
+    slot_busy[0]     = 1'b0;
+    slot_busy[1]     = 1'b0;
+    capturing        = 1'b0;
+    in_ping          = 1'b0;
+    start_pending    = 1'b0;
+    continuous_armed = 1'b0;
+    monitor_left     = 0;
+    long_kind        = 0;
+    last_result_slot = -1;
+    optional_rows    = 1'b0;
+    overrange_seen   = 1'b0;
+    pings_done       = 0;
+    nco_word         = NCO_DEFAULT;
+    west_spacing     = 58;
+    reference.reset();
+    shadow_reset();
+  endfunction
+
+  // rst_n low for the given number of core cycles, moved a quarter cycle off
+  // the clock edges
+  task automatic chip_reset(int cycles = 16);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    forget_traffic();
+    repeat (cycles)
+      @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Template initialisation after reset: INIT_BUSY at the first read, clear later
+  task automatic wait_init();
+    logic [15:0] status;
+    spi_read(REG_STATUS, status);
+    if (status !== STATUS_INIT_BUSY)
+      fail($sformatf("STATUS after reset reads %04h, expected %04h", status, STATUS_INIT_BUSY));
+    repeat (20) begin
+      spi_read(REG_STATUS, status);
+      if ((status & STATUS_INIT_BUSY) == 0)
+        break;
+    end
+    if (status !== 16'h0000)
+      fail($sformatf("STATUS after template initialisation reads %04h, expected 0000", status));
+  endtask
+
+  // START timed so that its last SCK edge falls half a sample after a tick
+  task automatic start_ping(plan_t plan, logic [15:0] ctrl_value);
+    real sample_ns;
+    real offset;
+    plans.push_back(plan);
+    sample_ns = 4294967296.0 / real'(nco_word) * period_ns;
+    offset    = 3150.0 - sample_ns * $floor(3150.0 / sample_ns);
+    offset    = sample_ns / 2.0 - offset;
+    if (offset < 0.0)
+      offset += sample_ns;
+    @(posedge adc_clk);
+    #(offset);
+    start_pending   = 1'b1;
+    start_edge_time = $realtime + 3150.0;
+    spi_frame({1'b0, REG_CTRL}, ctrl_value | CTRL_START, last_data);
+    shadow[REG_CTRL] = ctrl_value & writable(REG_CTRL);
+  endtask
+
+  task automatic configure(plan_t plan);
+    spi_write(REG_TPL_SHIFT, 16'(plan.tpl_shift));
+    spi_write(REG_MAG_SHIFT, 16'(plan.mag_shift));
+    spi_write(REG_CFAR_ALPHA, 16'(plan.alpha));
+    spi_write(REG_CFAR_MIN, 16'(plan.minimum));
+  endtask
+
+  task automatic wait_results(int count, real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (results_done < count && $realtime < deadline)
+      #(1000.0);
+    if (results_done < count)
+      fail($sformatf("results of %0d pings received, %0d expected", results_done, count));
+  endtask
+
+  task automatic wait_irq(real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (host_irq !== 1'b1 && $realtime < deadline)
+      @(negedge clk);
+    if (host_irq !== 1'b1)
+      fail("host_irq did not rise");
+  endtask
+
+  // Registers of the ping whose results were received last, before the next START
+  task automatic check_ping_registers(bit check_status);
+    logic [15:0] value;
+    logic [15:0] low;
+    logic [15:0] high;
+    longint      detect;
+    longint      measured;
+    int          slot;
+    slot = last_result_slot;
+    if (slot < 0) begin
+      fail("no finished ping to check");
+      return;
+    end
+    if (check_status)
+      expect_register(REG_STATUS, STATUS_DONE | (overrange_seen ? STATUS_OVR : 16'h0) |
+                                  (slot_total[slot] > 16 ? STATUS_DET_OVF : 16'h0), " (STATUS after DONE)");
+    expect_register(REG_N_BINS, 16'(slot_bins[slot]), " (N_BINS)");
+    expect_register(REG_DET_COUNT, {8'(slot_total[slot]), 3'b000, 5'(slot_kept[slot])}, " (DET_COUNT)");
+    expect_register(REG_PING_COUNT, 16'(pings_done), " (PING_COUNT)");
+    spi_read(REG_PASS_CYCLES, value);
+    spi_read(REG_DETECT_LO, low);
+    spi_read(REG_DETECT_HI, high);
+    detect   = longint'({high, low});
+    measured = slot_det_end[slot] - slot_capture[slot];
+    $display("INFO ping %0d: %0d bins, %0d detections, PASS_CYCLES %0d, DETECT_CYCLES %0d, measured at the ports %0d",
+             slot_ping[slot], slot_bins[slot], slot_total[slot], value, detect, measured);
+    if (slot_bins[slot] > 0) begin
+      if (int'(value) > pass_cycles_max)
+        pass_cycles_max = int'(value);
+      if (int'(value) < STREAM_SAMPLES)
+        fail($sformatf("PASS_CYCLES %0d is shorter than the %0d-sample stream of a pass", value, STREAM_SAMPLES));
+      if (longint'(value) * 8 * ((slot_bins[slot] + LANES - 1) / LANES) > measured)
+        fail($sformatf("PASS_CYCLES %0d times the passes exceeds the measured detection time %0d", value, measured));
+    end
+    if (detect > detect_cycles_max)
+      detect_cycles_max = detect;
+    if (measured - detect < -1 || measured - detect > 10)
+      fail($sformatf("DETECT_CYCLES %0d disagrees with the port measure %0d (capture edge to last detection byte)",
+                     detect, measured));
+  endtask
+
+  task automatic check_detection_registers();
+    int slot;
+    logic [31:0] entry;
+    slot = last_result_slot;
+    for (int i = 0; i < slot_kept[slot]; i++) begin
+      entry = slot_entry[slot][i];
+      expect_register(7'(REG_DET_POS + 2 * i), entry[15:0], $sformatf(" (DET_POS[%0d])", i));
+      expect_register(7'(REG_DET_POS + 2 * i + 1), entry[31:16], $sformatf(" (DET_MAG[%0d])", i));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Pings of a case from tests/cases; each START follows the previous DONE at
+  // once, so the map readout overlaps the next capture
+  task automatic run_case(string name);
+    plan_t       plan;
+    logic [15:0] ctrl_value;
+    if (!load_case(name, 1'b0))
+      return;
+    chip_reset();
+    wait_init();
+    for (int p = 0; p < case_pings; p++) begin
+      plan           = default_plan();
+      plan.samples   = effective_length(int'(case_params[p == 0 ? 1 : 2]));
+      plan.tpl_shift = int'(case_params[3]);
+      plan.tx        = int'(case_params[4]);
+      plan.monitor   = int'(case_params[5]);
+      plan.map       = int'(case_params[6]);
+      plan.mag_shift = int'(case_params[7]);
+      plan.alpha     = int'(case_params[8]);
+      plan.minimum   = int'(case_params[9]);
+      plan.update    = int'(case_params[10]);
+      plan.source    = SOURCE_CASE;
+      plan.case_ping = (p < 2) ? p : 1;
+      if (p == 0) begin
+        configure(plan);
+        spi_write(REG_WIN_LEN, case_params[1]);
+      end else if (case_params[2] != case_params[1] || p == 1)
+        spi_write(REG_WIN_LEN, case_params[p == 0 ? 1 : 2]);
+      ctrl_value = plan_ctrl(plan, 1'b1, 1'b0);
+      start_ping(plan, ctrl_value);
+      wait_irq(20.0e6);
+      check_ping_registers(1'b1);
+      spi_write(REG_STATUS, STATUS_DONE);
+      repeat (12)
+        @(negedge clk);
+      if (host_irq !== 1'b0)
+        fail("host_irq still high 12 core cycles after DONE was cleared");
+      if (p == case_pings - 1)
+        wait_results(p + 1, 2.0e6);
+      check_detection_registers();
+    end
+    expect_configuration();
+  endtask
+
+  // Fixed reflection removed by the dithered template (listen-only pings)
+  task automatic run_reflect();
+    plan_t plan;
+    logic [15:0] value;
+    int worst;
+    if (!load_case("reflect", 1'b1))
+      return;
+    chip_reset();
+    wait_init();
+    plan           = default_plan();
+    plan.samples   = effective_length(int'(case_params[1]));
+    plan.tpl_shift = int'(case_params[3]);
+    plan.tx        = int'(case_params[4]);
+    plan.monitor   = int'(case_params[5]);
+    plan.map       = int'(case_params[6]);
+    plan.mag_shift = int'(case_params[7]);
+    plan.alpha     = int'(case_params[8]);
+    plan.minimum   = int'(case_params[9]);
+    plan.update    = int'(case_params[10]);
+    plan.source    = SOURCE_CASE;
+    plan.case_ping = 0;
+    configure(plan);
+    spi_write(REG_WIN_LEN, case_params[1]);
+    for (int p = 0; p < case_pings; p++) begin
+      start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0));
+      wait_results(p + 1, 1.0e6);
+      if (results_done < p + 1)
+        break;
+    end
+    repeat (40)
+      @(negedge clk);
+    expect_register(REG_PING_COUNT, 16'(case_pings), " (PING_COUNT)");
+    worst = 0;
+    for (int n = 0; n < plan.samples; n++) begin
+      value = case_mon_last[n];
+      if ($signed(value) > worst)
+        worst = $signed(value);
+      if (-$signed(value) > worst)
+        worst = -$signed(value);
+    end
+    $display("INFO last ping: largest |D| %0d in 12.4 (limit 16)", worst);
+    if (worst > 16)
+      fail($sformatf("last ping keeps |D| = %0d, above 1 LSB", worst));
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  string test_name;
+  real   watchdog_ns;
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_case("workload");
+      "short":    run_case("short");
+      "reflect":  run_reflect();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    if (monitor_queue.size() > 0)
+      fail($sformatf("%0d monitor frames never arrived", monitor_queue.size()));
+    if (result_queue.size() > 0 || slot_busy[0] || slot_busy[1])
+      fail("detection or map frames never arrived");
+    if (monitor_frames > 0)
+      $display("FIGURE monitor_latency %0d", monitor_latency_max);
+    if (pass_cycles_max > 0)
+      $display("FIGURE pass_cycles %0d", pass_cycles_max);
+    if (detect_cycles_max > 0)
+      $display("FIGURE detect_cycles %0d", detect_cycles_max);
+    $display("INFO %0d monitor frames, %0d detection frames, %0d map rows, %0d core cycles",
+             monitor_frames, det_frames, map_rows, cycle);
+    errors += pin_errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    shadow_reset();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload": watchdog_ns = 30.0e6;
+      "reflect":  watchdog_ns = 30.0e6;
+      "short":    watchdog_ns = 30.0e6;
+      default:    watchdog_ns = 20.0e6;
+    endcase
+    $display("INFO test %s, core clock %0.3f ns, %0d lanes", test_name, period_ns, LANES);
+    run_selected();
+    #(100.0);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(1.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
