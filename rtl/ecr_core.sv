@@ -1,0 +1,573 @@
+// ============================================================================
+// ecr_core.sv : receiver core, units and memories
+// ============================================================================
+
+module ecr_core
+  import ecr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+
+  // West
+  input  logic [11:0] adc_data,
+  input  logic        adc_ovr,
+  output logic        adc_clk,
+
+  // South
+  output logic        tx_p,
+  output logic        tx_n,
+  output logic        tx_en,
+
+  // East
+  output logic [7:0]  host_data,
+  output logic        host_valid,
+  output logic        host_frame,
+  output logic        host_irq,
+  output logic        host_clk,
+
+  // North
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso
+);
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  logic core_rst_n;
+
+  ecr_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic        reg_wr;
+  logic [6:0]  reg_wr_addr;
+  logic [15:0] reg_wr_data;
+  logic [6:0]  reg_rd_addr;
+  logic [15:0] reg_rd_data;
+
+  logic        start;
+  logic        ctrl_continuous;
+  logic        ctrl_tx_en;
+  logic        ctrl_mon_en;
+  logic        ctrl_map_en;
+  logic        ctrl_tpl_update_en;
+  logic        ctrl_irq_en;
+  logic [12:0] win_len;
+  logic [2:0]  tpl_shift;
+  logic [31:0] nco_freq;
+  logic [3:0]  mag_shift;
+  logic [7:0]  cfar_alpha;
+  logic [15:0] cfar_min;
+  logic        status_done;
+
+  logic        cfg_tx_en;
+  logic        cfg_mon_en;
+  logic        cfg_tpl_update_en;
+  logic [12:0] cfg_win_len;
+  logic [2:0]  cfg_tpl_shift;
+  logic [3:0]  cfg_mag_shift;
+  logic [7:0]  cfg_cfar_alpha;
+  logic [15:0] cfg_cfar_min;
+  logic [10:0] n_bins;
+
+  logic        busy;
+  logic        done_set;
+  logic        init_busy;
+  logic        ovr_event;
+  logic [15:0] pass_cycles;
+  logic [31:0] detect_cycles;
+
+  logic        tick_next;
+  logic        tick;
+  logic        ping_start;
+  logic        window_done;
+  logic        tx_busy;
+
+  logic        pass_start;
+  logic [2:0]  pass_hyp;
+  logic [10:0] pass_l0;
+  logic        pass_active;
+  logic        read_first;
+  logic        pass_done;
+
+  logic        cfar_start;
+  logic        cfar_active;
+  logic        cfar_done;
+  logic [4:0]  det_kept;
+  logic [7:0]  det_total;
+  logic        det_ovf;
+  logic [DET_ENTRIES*29-1:0] det_list;
+
+  logic        det_start;
+  logic        det_done;
+  logic        map_start;
+  logic        map_busy;
+
+  ecr_spi u_spi (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .reg_wr      (reg_wr),
+    .reg_wr_addr (reg_wr_addr),
+    .reg_wr_data (reg_wr_data),
+    .reg_rd_addr (reg_rd_addr),
+    .reg_rd_data (reg_rd_data),
+    .pad_rst_n   (rst_n),
+    .test_mode   (test_mode),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso)
+  );
+
+  ecr_regfile u_regfile (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .wr                 (reg_wr),
+    .wr_addr            (reg_wr_addr),
+    .wr_data            (reg_wr_data),
+    .rd_addr            (reg_rd_addr),
+    .rd_data            (reg_rd_data),
+    .start              (start),
+    .ctrl_continuous    (ctrl_continuous),
+    .ctrl_tx_en         (ctrl_tx_en),
+    .ctrl_mon_en        (ctrl_mon_en),
+    .ctrl_map_en        (ctrl_map_en),
+    .ctrl_tpl_update_en (ctrl_tpl_update_en),
+    .ctrl_irq_en        (ctrl_irq_en),
+    .win_len            (win_len),
+    .tpl_shift          (tpl_shift),
+    .nco_freq           (nco_freq),
+    .mag_shift          (mag_shift),
+    .cfar_alpha         (cfar_alpha),
+    .cfar_min           (cfar_min),
+    .busy               (busy),
+    .init_busy          (init_busy),
+    .done_set           (done_set),
+    .ovr_set            (ovr_event),
+    .det_ovf            (det_ovf),
+    .n_bins             (n_bins),
+    .det_kept           (det_kept),
+    .det_total          (det_total),
+    .pass_cycles        (pass_cycles),
+    .detect_cycles      (detect_cycles),
+    .det_list           (det_list),
+    .status_done        (status_done)
+  );
+
+  ecr_sequencer u_sequencer (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .start              (start),
+    .init_busy          (init_busy),
+    .ctrl_continuous    (ctrl_continuous),
+    .ctrl_tx_en         (ctrl_tx_en),
+    .ctrl_mon_en        (ctrl_mon_en),
+    .ctrl_map_en        (ctrl_map_en),
+    .ctrl_tpl_update_en (ctrl_tpl_update_en),
+    .win_len            (win_len),
+    .tpl_shift          (tpl_shift),
+    .mag_shift          (mag_shift),
+    .cfar_alpha         (cfar_alpha),
+    .cfar_min           (cfar_min),
+    .cfg_tx_en          (cfg_tx_en),
+    .cfg_mon_en         (cfg_mon_en),
+    .cfg_tpl_update_en  (cfg_tpl_update_en),
+    .cfg_win_len        (cfg_win_len),
+    .cfg_tpl_shift      (cfg_tpl_shift),
+    .cfg_mag_shift      (cfg_mag_shift),
+    .cfg_cfar_alpha     (cfg_cfar_alpha),
+    .cfg_cfar_min       (cfg_cfar_min),
+    .n_bins             (n_bins),
+    .tick_next          (tick_next),
+    .ping_start         (ping_start),
+    .window_done        (window_done),
+    .tx_busy            (tx_busy),
+    .pass_start         (pass_start),
+    .pass_hyp           (pass_hyp),
+    .pass_l0            (pass_l0),
+    .pass_active        (pass_active),
+    .read_first         (read_first),
+    .pass_done          (pass_done),
+    .cfar_start         (cfar_start),
+    .cfar_active        (cfar_active),
+    .cfar_done          (cfar_done),
+    .det_start          (det_start),
+    .det_done           (det_done),
+    .map_start          (map_start),
+    .map_busy           (map_busy),
+    .busy               (busy),
+    .done_set           (done_set),
+    .pass_cycles        (pass_cycles),
+    .detect_cycles      (detect_cycles)
+  );
+
+  // ==========================================================================
+  // West strip: NCO, transmit and capture
+  // ==========================================================================
+
+  ecr_nco u_nco (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .freq       (nco_freq),
+    .phase_load (ping_start),
+    .tick_next  (tick_next),
+    .tick       (tick),
+    .adc_clk    (adc_clk)
+  );
+
+  ecr_tx u_tx (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .tick_next  (tick_next),
+    .ping_start (ping_start),
+    .tx_enable  (cfg_tx_en),
+    .tx_busy    (tx_busy),
+    .tx_p       (tx_p),
+    .tx_n       (tx_n),
+    .tx_en      (tx_en)
+  );
+
+  logic [2:0]   tpl_en;
+  logic         tpl_write;
+  logic [8:0]   tpl_addr;
+  logic [63:0]  tpl_wdata;
+  logic [63:0]  tpl_wmask;
+  logic [191:0] tpl_rdata;
+
+  logic [2:0]   cap_win_en;
+  logic [8:0]   cap_win_addr;
+  logic [63:0]  cap_win_wdata;
+  logic [63:0]  cap_win_wmask;
+
+  logic         cap_mon_valid;
+  logic [4:0]   cap_mon_index;
+  logic [15:0]  cap_mon_data;
+
+  ecr_capture u_capture (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .tick          (tick),
+    .ping_start    (ping_start),
+    .win_len       (cfg_win_len),
+    .tpl_shift     (cfg_tpl_shift),
+    .tpl_update_en (cfg_tpl_update_en),
+    .mon_en        (cfg_mon_en),
+    .adc_data      (adc_data),
+    .adc_ovr       (adc_ovr),
+    .tpl_en        (tpl_en),
+    .tpl_write     (tpl_write),
+    .tpl_addr      (tpl_addr),
+    .tpl_wdata     (tpl_wdata),
+    .tpl_wmask     (tpl_wmask),
+    .tpl_rdata     (tpl_rdata),
+    .win_en        (cap_win_en),
+    .win_addr      (cap_win_addr),
+    .win_wdata     (cap_win_wdata),
+    .win_wmask     (cap_win_wmask),
+    .mon_valid     (cap_mon_valid),
+    .mon_index     (cap_mon_index),
+    .mon_data      (cap_mon_data),
+    .init_busy     (init_busy),
+    .ovr_event     (ovr_event),
+    .window_done   (window_done)
+  );
+
+  // ==========================================================================
+  // Template memories
+  // ==========================================================================
+
+  ecr_sram u_tpl0 (
+    .clk    (clk),
+    .enable (tpl_en[0]),
+    .write  (tpl_write),
+    .addr   (tpl_addr),
+    .wdata  (tpl_wdata),
+    .wmask  (tpl_wmask),
+    .rdata  (tpl_rdata[63:0])
+  );
+
+  ecr_sram u_tpl1 (
+    .clk    (clk),
+    .enable (tpl_en[1]),
+    .write  (tpl_write),
+    .addr   (tpl_addr),
+    .wdata  (tpl_wdata),
+    .wmask  (tpl_wmask),
+    .rdata  (tpl_rdata[127:64])
+  );
+
+  ecr_sram u_tpl2 (
+    .clk    (clk),
+    .enable (tpl_en[2]),
+    .write  (tpl_write),
+    .addr   (tpl_addr),
+    .wdata  (tpl_wdata),
+    .wmask  (tpl_wmask),
+    .rdata  (tpl_rdata[191:128])
+  );
+
+  // ==========================================================================
+  // Window memories
+  // ==========================================================================
+
+  logic [2:0]   rs_win_en;
+  logic [26:0]  rs_win_addr;
+  logic [191:0] win_rdata;
+  logic [2:0]   win_en;
+  logic [26:0]  win_addr;
+
+  // Capture writes while the ping records, the resampler reads during passes
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      win_en[m]           = pass_active ? rs_win_en[m] : cap_win_en[m];
+      win_addr[9*m +: 9]  = pass_active ? rs_win_addr[9*m +: 9] : cap_win_addr;
+    end
+  end
+
+  ecr_sram u_win0 (
+    .clk    (clk),
+    .enable (win_en[0]),
+    .write  (~pass_active),
+    .addr   (win_addr[8:0]),
+    .wdata  (cap_win_wdata),
+    .wmask  (cap_win_wmask),
+    .rdata  (win_rdata[63:0])
+  );
+
+  ecr_sram u_win1 (
+    .clk    (clk),
+    .enable (win_en[1]),
+    .write  (~pass_active),
+    .addr   (win_addr[17:9]),
+    .wdata  (cap_win_wdata),
+    .wmask  (cap_win_wmask),
+    .rdata  (win_rdata[127:64])
+  );
+
+  ecr_sram u_win2 (
+    .clk    (clk),
+    .enable (win_en[2]),
+    .write  (~pass_active),
+    .addr   (win_addr[26:18]),
+    .wdata  (cap_win_wdata),
+    .wmask  (cap_win_wmask),
+    .rdata  (win_rdata[191:128])
+  );
+
+  // ==========================================================================
+  // Channel and centre: resampler, correlator, magnitude
+  // ==========================================================================
+
+  logic        smp_valid;
+  logic        smp_first;
+  logic [15:0] smp_data;
+  logic        res_valid;
+  logic [51:0] res_data;
+
+  ecr_resampler u_resampler (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .start      (pass_start),
+    .hyp        (pass_hyp),
+    .l0         (pass_l0),
+    .win_len    (cfg_win_len),
+    .busy       (),
+    .read_first (read_first),
+    .win_en     (rs_win_en),
+    .win_addr   (rs_win_addr),
+    .win_rdata  (win_rdata),
+    .smp_valid  (smp_valid),
+    .smp_first  (smp_first),
+    .smp_data   (smp_data)
+  );
+
+  ecr_corr u_corr (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[0]),
+    .scan_out  (scan_out[0]),
+    .smp_valid (smp_valid),
+    .smp_first (smp_first),
+    .smp_data  (smp_data),
+    .res_valid (res_valid),
+    .res_data  (res_data)
+  );
+
+  // Chains 1 to 3 are stitched by scan insertion
+  assign scan_out[3:1] = 3'b000;
+
+  logic [3:0]  mag_en;
+  logic [8:0]  mag_addr;
+  logic [63:0] mag_wdata;
+  logic [63:0] mag_wmask;
+
+  ecr_magnitude u_magnitude (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .pass_start (pass_start),
+    .hyp        (pass_hyp),
+    .l0         (pass_l0),
+    .n_bins     (n_bins),
+    .mag_shift  (cfg_mag_shift),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .map_en     (mag_en),
+    .map_addr   (mag_addr),
+    .map_wdata  (mag_wdata),
+    .map_wmask  (mag_wmask),
+    .pass_done  (pass_done)
+  );
+
+  // ==========================================================================
+  // Map memories
+  // ==========================================================================
+
+  logic [3:0]   cfar_rd_en;
+  logic [8:0]   cfar_rd_addr;
+  logic [3:0]   host_rd_en;
+  logic [8:0]   host_rd_addr;
+  logic [3:0]   map_en;
+  logic [8:0]   map_addr;
+  logic [255:0] map_dout;
+  logic [255:0] map_rd_q;
+
+  // Magnitude writes during passes, the CFAR reads after them, the host reads otherwise
+  always_comb begin
+    if (pass_active) begin
+      map_en   = mag_en;
+      map_addr = mag_addr;
+    end else if (cfar_active) begin
+      map_en   = cfar_rd_en;
+      map_addr = cfar_rd_addr;
+    end else begin
+      map_en   = host_rd_en;
+      map_addr = host_rd_addr;
+    end
+  end
+
+  ecr_sram u_map0 (
+    .clk    (clk),
+    .enable (map_en[0]),
+    .write  (pass_active),
+    .addr   (map_addr),
+    .wdata  (mag_wdata),
+    .wmask  (mag_wmask),
+    .rdata  (map_dout[63:0])
+  );
+
+  ecr_sram u_map1 (
+    .clk    (clk),
+    .enable (map_en[1]),
+    .write  (pass_active),
+    .addr   (map_addr),
+    .wdata  (mag_wdata),
+    .wmask  (mag_wmask),
+    .rdata  (map_dout[127:64])
+  );
+
+  ecr_sram u_map2 (
+    .clk    (clk),
+    .enable (map_en[2]),
+    .write  (pass_active),
+    .addr   (map_addr),
+    .wdata  (mag_wdata),
+    .wmask  (mag_wmask),
+    .rdata  (map_dout[191:128])
+  );
+
+  ecr_sram u_map3 (
+    .clk    (clk),
+    .enable (map_en[3]),
+    .write  (pass_active),
+    .addr   (map_addr),
+    .wdata  (mag_wdata),
+    .wmask  (mag_wmask),
+    .rdata  (map_dout[255:192])
+  );
+
+  // Read registers take DOUT directly, one per macro, shared by CFAR and host
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      map_rd_q <= '0;
+    end else begin
+      map_rd_q <= map_dout;
+    end
+  end
+
+  // ==========================================================================
+  // East strip: CFAR, monitor and host bus
+  // ==========================================================================
+
+  ecr_cfar u_cfar (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .start       (cfar_start),
+    .n_bins      (n_bins),
+    .alpha       (cfg_cfar_alpha),
+    .min_level   (cfg_cfar_min),
+    .map_rd_en   (cfar_rd_en),
+    .map_rd_addr (cfar_rd_addr),
+    .map_rd_q    (map_rd_q),
+    .done        (cfar_done),
+    .det_kept    (det_kept),
+    .det_total   (det_total),
+    .det_ovf     (det_ovf),
+    .det_list    (det_list)
+  );
+
+  logic        mon_valid;
+  logic [4:0]  mon_index;
+  logic [15:0] mon_data;
+
+  ecr_monitor u_monitor (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (cap_mon_valid),
+    .in_index  (cap_mon_index),
+    .in_data   (cap_mon_data),
+    .out_valid (mon_valid),
+    .out_index (mon_index),
+    .out_data  (mon_data)
+  );
+
+  ecr_host u_host (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .mon_valid   (mon_valid),
+    .mon_index   (mon_index),
+    .mon_data    (mon_data),
+    .det_start   (det_start),
+    .det_kept    (det_kept),
+    .det_list    (det_list),
+    .det_done    (det_done),
+    .map_start   (map_start),
+    .n_bins      (n_bins),
+    .map_busy    (map_busy),
+    .map_rd_en   (host_rd_en),
+    .map_rd_addr (host_rd_addr),
+    .map_rd_q    (map_rd_q),
+    .irq_level   (status_done & ctrl_irq_en),
+    .host_clk    (host_clk),
+    .host_data   (host_data),
+    .host_valid  (host_valid),
+    .host_frame  (host_frame),
+    .host_irq    (host_irq)
+  );
+
+endmodule

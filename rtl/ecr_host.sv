@@ -1,0 +1,338 @@
+// ============================================================================
+// ecr_host.sv : host bus framing, forwarded clock and interrupt
+// ============================================================================
+
+module ecr_host
+  import ecr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Echo monitor
+  input  logic         mon_valid,
+  input  logic [4:0]   mon_index,
+  input  logic [15:0]  mon_data,
+
+  // Detection frame
+  input  logic         det_start,
+  input  logic [4:0]   det_kept,
+  input  logic [DET_ENTRIES*29-1:0] det_list,
+  output logic         det_done,
+
+  // Map readout
+  input  logic         map_start,
+  input  logic [10:0]  n_bins,
+  output logic         map_busy,
+  output logic [3:0]   map_rd_en,
+  output logic [8:0]   map_rd_addr,
+  input  logic [255:0] map_rd_q,
+
+  // East pads
+  input  logic         irq_level,
+  output logic         host_clk,
+  output logic [7:0]   host_data,
+  output logic         host_valid,
+  output logic         host_frame,
+  output logic         host_irq
+);
+
+  // --------------------------------------------------------------------------
+  // Forwarded clock
+  // --------------------------------------------------------------------------
+
+  logic host_clk_q;
+  logic slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_clk_q <= 1'b0;
+    end else begin
+      host_clk_q <= ~host_clk_q;
+    end
+  end
+
+  // East outputs change only on the edge where host_clk rises
+  assign slot     = ~host_clk_q;
+  assign host_clk = host_clk_q;
+
+  // --------------------------------------------------------------------------
+  // Monitor frame buffer
+  // --------------------------------------------------------------------------
+
+  logic        mon_pending;
+  logic [1:0]  mon_phase;
+  logic [7:0]  mon_header;
+  logic [15:0] mon_value;
+  logic        mon_send;
+  logic        mon_header_send;
+
+  assign mon_send        = slot & (mon_phase != 2'd0);
+  assign mon_header_send = slot & (mon_phase == 2'd0) & mon_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mon_pending <= 1'b0;
+      mon_phase   <= 2'd0;
+      mon_header  <= 8'd0;
+      mon_value   <= 16'd0;
+    end else begin
+      if (mon_valid) begin
+        mon_pending <= 1'b1;
+        mon_header  <= {3'b001, mon_index};
+        mon_value   <= mon_data;
+      end else if (mon_header_send) begin
+        mon_pending <= 1'b0;
+      end
+      if (mon_header_send) begin
+        mon_phase <= 2'd1;
+      end else if (mon_send) begin
+        mon_phase <= (mon_phase == 2'd1) ? 2'd2 : 2'd0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Detection and map frame source
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    SRC_IDLE,
+    DET_HEADER,
+    DET_BYTE,
+    MAP_FETCH,
+    MAP_HEADER,
+    MAP_HIGH,
+    MAP_LOW
+  } source_t;
+
+  source_t     source;
+  logic        src_valid;
+  logic        src_first;
+  logic [7:0]  src_byte;
+  logic        src_take;
+  logic [3:0]  det_index;
+  logic [1:0]  det_byte;
+  logic [28:0] det_entry;
+  logic        det_last;
+  logic [2:0]  map_row;
+  logic [9:0]  map_bin;
+  logic        map_last_bin;
+  logic [15:0] map_value;
+  logic [7:0]  map_low;
+  logic        value_ready;
+  logic        fetch_req;
+  logic [2:0]  fetch_row;
+  logic [9:0]  fetch_bin;
+  logic [1:0]  fetch_pipe;
+
+  assign det_entry    = det_list[29*det_index +: 29];
+  assign det_last     = (det_byte == 2'd3) & ({1'b0, det_index} == det_kept - 5'd1);
+  assign map_last_bin = ({1'b0, map_bin} == n_bins - 11'd1);
+  assign src_take     = slot & (mon_phase == 2'd0) & ~mon_pending & src_valid;
+
+  always_comb begin
+    src_valid = 1'b0;
+    src_first = 1'b0;
+    src_byte  = 8'd0;
+    case (source)
+      DET_HEADER: begin
+        src_valid = 1'b1;
+        src_first = 1'b1;
+        src_byte  = {3'b010, det_kept};
+      end
+      DET_BYTE: begin
+        src_valid = 1'b1;
+        case (det_byte)
+          2'd0:    src_byte = {det_entry[28:26], 3'b000, det_entry[25:24]};
+          2'd1:    src_byte = det_entry[23:16];
+          2'd2:    src_byte = det_entry[15:8];
+          default: src_byte = det_entry[7:0];
+        endcase
+      end
+      MAP_HEADER: begin
+        src_valid = 1'b1;
+        src_first = 1'b1;
+        src_byte  = {5'b01100, map_row};
+      end
+      MAP_HIGH: begin
+        src_valid = value_ready;
+        src_byte  = map_value[15:8];
+      end
+      MAP_LOW: begin
+        src_valid = 1'b1;
+        src_byte  = map_low;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source    <= SRC_IDLE;
+      det_index <= 4'd0;
+      det_byte  <= 2'd0;
+      det_done  <= 1'b0;
+      map_row   <= 3'd0;
+      map_bin   <= 10'd0;
+      map_low   <= 8'd0;
+      fetch_req <= 1'b0;
+      fetch_row <= 3'd0;
+      fetch_bin <= 10'd0;
+    end else begin
+      det_done  <= 1'b0;
+      fetch_req <= 1'b0;
+      case (source)
+        SRC_IDLE: begin
+          if (det_start) begin
+            det_index <= 4'd0;
+            det_byte  <= 2'd0;
+            source    <= DET_HEADER;
+          end else if (map_start) begin
+            map_row   <= 3'd0;
+            map_bin   <= 10'd0;
+            fetch_req <= (n_bins != 11'd0);
+            fetch_row <= 3'd0;
+            fetch_bin <= 10'd0;
+            source    <= MAP_FETCH;
+          end
+        end
+        DET_HEADER: begin
+          if (src_take) begin
+            if (det_kept == 5'd0) begin
+              det_done <= 1'b1;
+              source   <= SRC_IDLE;
+            end else begin
+              source <= DET_BYTE;
+            end
+          end
+        end
+        DET_BYTE: begin
+          if (src_take) begin
+            det_byte <= det_byte + 2'd1;
+            if (det_last) begin
+              det_done <= 1'b1;
+              source   <= SRC_IDLE;
+            end else if (det_byte == 2'd3) begin
+              det_index <= det_index + 4'd1;
+            end
+          end
+        end
+        MAP_FETCH: begin
+          if (value_ready || n_bins == 11'd0) begin
+            source <= MAP_HEADER;
+          end
+        end
+        MAP_HEADER: begin
+          if (src_take) begin
+            if (n_bins != 11'd0) begin
+              source <= MAP_HIGH;
+            end else if (map_row == 3'd7) begin
+              source <= SRC_IDLE;
+            end else begin
+              map_row <= map_row + 3'd1;
+              source  <= MAP_FETCH;
+            end
+          end
+        end
+        MAP_HIGH: begin
+          if (src_take) begin
+            map_low <= map_value[7:0];
+            if (!map_last_bin) begin
+              fetch_req <= 1'b1;
+              fetch_row <= map_row;
+              fetch_bin <= map_bin + 10'd1;
+            end
+            source <= MAP_LOW;
+          end
+        end
+        MAP_LOW: begin
+          if (src_take) begin
+            if (!map_last_bin) begin
+              map_bin <= map_bin + 10'd1;
+              source  <= MAP_HIGH;
+            end else if (map_row == 3'd7) begin
+              source <= SRC_IDLE;
+            end else begin
+              map_row   <= map_row + 3'd1;
+              map_bin   <= 10'd0;
+              fetch_req <= 1'b1;
+              fetch_row <= map_row + 3'd1;
+              fetch_bin <= 10'd0;
+              source    <= MAP_FETCH;
+            end
+          end
+        end
+        default: begin
+          source <= SRC_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign map_busy = (source == MAP_FETCH) | (source == MAP_HEADER) | (source == MAP_HIGH) | (source == MAP_LOW);
+
+  // --------------------------------------------------------------------------
+  // Map fetch
+  // --------------------------------------------------------------------------
+
+  // The word is read two cycles before the lane is taken from the read register
+  always_comb begin
+    map_rd_en = 4'd0;
+    map_rd_en[fetch_row[2:1]] = fetch_req;
+  end
+
+  assign map_rd_addr = {fetch_row[0], fetch_bin[9:2]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pipe  <= 2'd0;
+      map_value   <= 16'd0;
+      value_ready <= 1'b0;
+    end else begin
+      fetch_pipe <= {fetch_pipe[0], fetch_req};
+      if (fetch_pipe[1]) begin
+        map_value   <= map_rd_q[64*fetch_row[2:1] + 16*fetch_bin[1:0] +: 16];
+        value_ready <= 1'b1;
+      end else if (source == MAP_HIGH && src_take) begin
+        value_ready <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // East output registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_data  <= 8'd0;
+      host_valid <= 1'b0;
+      host_frame <= 1'b0;
+      host_irq   <= 1'b0;
+    end else if (slot) begin
+      host_irq <= irq_level;
+      if (mon_phase == 2'd1) begin
+        host_data  <= mon_value[15:8];
+        host_valid <= 1'b1;
+        host_frame <= 1'b0;
+      end else if (mon_phase == 2'd2) begin
+        host_data  <= mon_value[7:0];
+        host_valid <= 1'b1;
+        host_frame <= 1'b0;
+      end else if (mon_pending) begin
+        host_data  <= mon_header;
+        host_valid <= 1'b1;
+        host_frame <= 1'b1;
+      end else if (src_valid) begin
+        host_data  <= src_byte;
+        host_valid <= 1'b1;
+        host_frame <= src_first;
+      end else begin
+        host_data  <= 8'd0;
+        host_valid <= 1'b0;
+        host_frame <= 1'b0;
+      end
+    end
+  end
+
+endmodule
