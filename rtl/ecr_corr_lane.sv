@@ -20,29 +20,30 @@ module ecr_corr_lane (
   logic                negate;
   logic                enable_i;
   logic                enable_q;
-  logic                restart;
+  logic                take_i;
+  logic                take_q;
   logic                clk_i;
   logic                clk_q;
   logic [ACC_BITS-1:0] operand;
-  logic [ACC_BITS-1:0] base_i;
-  logic [ACC_BITS-1:0] base_q;
-  logic [ACC_BITS:0]   sum_i;
-  logic [ACC_BITS:0]   sum_q;
+  logic [ACC_BITS-1:0] base;
+  logic [ACC_BITS:0]   sum;
 
   // Accumulate control, one cycle ahead of the add
   // Samples 2 and 3 of every four carry the negated carrier, and a chip of -1
-  // negates again.
+  // negates again. The first sample of each accumulator adds to zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       negate <= 1'b0;
       enable_i <= 1'b0;
       enable_q <= 1'b0;
-      restart <= 1'b0;
+      take_i <= 1'b0;
+      take_q <= 1'b0;
     end else begin
       negate <= !chip ^ phase[1];
       enable_i <= active && !phase[0];
       enable_q <= active && phase[0];
-      restart <= first;
+      take_i <= !first && !phase[0];
+      take_q <= !first && phase[0];
     end
   end
 
@@ -62,14 +63,14 @@ module ecr_corr_lane (
   );
 
   // Add or subtract
-  // The subtract is the inverted operand with a carry in, taken from the
-  // extra low bit of the sum so that one adder serves both.
+  // I takes even samples and Q odd ones, so the two accumulators share one
+  // adder, and only the one whose clock gate is open loads the sum. The
+  // subtract is the inverted operand with a carry in, taken from the extra
+  // low bit of the sum.
   always_comb begin
     operand = sample ^ {ACC_BITS{negate}};
-    base_i = restart ? '0 : in_phase;
-    base_q = restart ? '0 : quadrature;
-    sum_i = {base_i, 1'b1} + {operand, negate};
-    sum_q = {base_q, 1'b1} + {operand, negate};
+    base = (in_phase & {ACC_BITS{take_i}}) | (quadrature & {ACC_BITS{take_q}});
+    sum = {base, 1'b1} + {operand, negate};
   end
 
   // Accumulators
@@ -77,7 +78,7 @@ module ecr_corr_lane (
     if (!rst_n) begin
       in_phase <= '0;
     end else begin
-      in_phase <= sum_i[ACC_BITS:1];
+      in_phase <= sum[ACC_BITS:1];
     end
   end
 
@@ -85,7 +86,7 @@ module ecr_corr_lane (
     if (!rst_n) begin
       quadrature <= '0;
     end else begin
-      quadrature <= sum_q[ACC_BITS:1];
+      quadrature <= sum[ACC_BITS:1];
     end
   end
 

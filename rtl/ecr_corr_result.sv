@@ -16,49 +16,47 @@ module ecr_corr_result #(
 
   localparam int RESULT_BITS = ecr_pkg::RESULT_BITS;
   localparam int GROUPS      = (LANES + 7) / 8;
-  localparam int LANE_BITS   = $clog2(LANES);
-  localparam int GROUP_BITS  = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
-  logic                                   start_delayed;
-  logic                                   reading;
-  logic [LANE_BITS-1:0]                   read_lane;
-  logic [1:0]                             read_step;
-  logic                                   capture;
-  logic                                   capture_delayed;
-  logic [GROUP_BITS-1:0]                  read_group;
-  logic                                   clk_group;
-  logic                                   clk_output;
-  logic [GROUPS-1:0][RESULT_BITS-1:0]     group_result;
+  logic                               start_delayed;
+  logic                               reading;
+  logic [LANES-1:0]                   lane_select;
+  logic [1:0]                         read_step;
+  logic                               capture;
+  logic                               capture_delayed;
+  logic [GROUPS-1:0]                  group_select;
+  logic                               clk_group;
+  logic                               clk_output;
+  logic [GROUPS-1:0][RESULT_BITS-1:0] group_result;
+  logic [RESULT_BITS-1:0]             output_next;
 
   // Lane sequence
-  // Lane 0 holds its final sums two cycles after start. Every later lane
-  // finishes exactly four cycles after the one before.
+  // Lane 0 holds its final sums two cycles after start, and every later lane
+  // finishes exactly four cycles after the one before. A one-hot token walks
+  // the lanes so that each select bit drives only its own lane's result bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delayed <= 1'b0;
       reading <= 1'b0;
-      read_lane <= '0;
+      lane_select <= '0;
       read_step <= 2'd0;
       capture_delayed <= 1'b0;
-      read_group <= '0;
       res_valid <= 1'b0;
     end else begin
       start_delayed <= start;
       if (start_delayed) begin
         reading <= 1'b1;
-        read_lane <= '0;
+        lane_select <= LANES'(1);
         read_step <= 2'd0;
       end else if (reading) begin
         read_step <= read_step + 1'b1;
         if (read_step == 2'd3) begin
-          read_lane <= read_lane + 1'b1;
-          if (read_lane == LANE_BITS'(LANES - 1)) begin
+          lane_select <= lane_select << 1;
+          if (lane_select[LANES-1]) begin
             reading <= 1'b0;
           end
         end
       end
       capture_delayed <= capture;
-      read_group <= GROUP_BITS'(read_lane >> 3);
       res_valid <= capture_delayed;
     end
   end
@@ -82,15 +80,15 @@ module ecr_corr_result #(
 
   // Lane select within each group of eight
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-    localparam int SIZE = (LANES - 8 * g < 8) ? (LANES - 8 * g) : 8;
+    localparam int FIRST = 8 * g;
+    localparam int SIZE  = (LANES - FIRST < 8) ? (LANES - FIRST) : 8;
 
-    logic [7:0][RESULT_BITS-1:0] member;
+    logic [RESULT_BITS-1:0] member_any;
 
-    for (genvar m = 0; m < 8; m++) begin : gen_member
-      if (m < SIZE) begin : gen_used
-        assign member[m] = lane_result[8*g+m];
-      end else begin : gen_unused
-        assign member[m] = '0;
+    always_comb begin
+      member_any = '0;
+      for (int m = 0; m < SIZE; m++) begin
+        member_any = member_any | (lane_result[FIRST+m] & {RESULT_BITS{lane_select[FIRST+m]}});
       end
     end
 
@@ -98,17 +96,32 @@ module ecr_corr_result #(
       if (!rst_n) begin
         group_result[g] <= '0;
       end else begin
-        group_result[g] <= member[read_lane[2:0]];
+        group_result[g] <= member_any;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_select[g] <= 1'b0;
+      end else begin
+        group_select[g] <= |lane_select[FIRST +: SIZE];
       end
     end
   end
 
   // Group select
+  always_comb begin
+    output_next = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      output_next = output_next | (group_result[g] & {RESULT_BITS{group_select[g]}});
+    end
+  end
+
   always_ff @(posedge clk_output or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= '0;
     end else begin
-      res_data <= group_result[read_group];
+      res_data <= output_next;
     end
   end
 
