@@ -1,0 +1,70 @@
+# ============================================================================
+# ecr_corr.toml : sign-off configuration of the correlator partition
+# ============================================================================
+
+include = "signoff/ecr_corr.limits.toml"
+design  = "designs/ecr_corr.json"
+
+[files]
+synth = "build/ecr_corr/synth.v"
+odb   = "build/ecr_corr/final.odb"
+gds   = "build/ecr_corr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ecr_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ecr_corr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the top's floorplan
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["smp_*", "scan_in"]
+modes    = ["func"]
+input_ns = [0.1, 3.0]              # resampler registers across the corridor
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.1, 4.0]              # reset synchroniser and the top's reset tree
+
+[[timing.port]]
+name      = ["res_*", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 3.0]             # magnitude registers before column 4
+
+[[timing.port]]
+name     = ["rst_n", "scan_in", "scan_en", "test_mode", "smp_*"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]             # a quarter of the shift period
+
+[[timing.port]]
+name      = ["res_*", "scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name   = ["clk", "rst_n", "scan_in", "scan_en", "test_mode", "smp_*"]
+driver = "sg13g2_buf_4"            # a buffer of the top's trees
+
+[[timing.port]]
+name    = ["res_*", "scan_out"]
+load_ff = 50.0                     # about 250 um of route in the top
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "chain 0 is stitched through the partition by scan insertion after placement; its ports are declared in the RTL with scan_out tied low"

@@ -1,0 +1,113 @@
+# ============================================================================
+# frontage_ecr.toml : sign-off configuration of the chip top
+# ============================================================================
+
+include  = "signoff/frontage_ecr.limits.toml"
+design   = "design.json"
+patience = 4
+
+# Timing views of the partition; an early run before its layout may point
+# this at views of its synthesised netlist (-D partition_views=...)
+[vars]
+partition_views = "build/ecr_corr"
+
+[files]
+synth = "build/frontage_ecr/synth.v"
+odb   = "build/frontage_ecr/final.odb"
+gds   = "build/frontage_ecr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Corners, with the pad cells' views
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frontage_ecr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frontage_ecr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "ecr_corr"
+lef  = "build/ecr_corr/ecr_corr.lef"
+gds  = "build/ecr_corr/final.gds"
+lib.slow    = "$partition_views/ecr_corr_slow.lib"
+lib.typical = "$partition_views/ecr_corr_typ.lib"
+lib.fast    = "$partition_views/ecr_corr_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]"]
+stage  = "layout"
+reason = "four chains are stitched after placement from adc_data[3:0] to the scan inputs of the host_data[3:0] pad muxes, which read low in the RTL; with scan_en low the pins behave as in the RTL"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.write_toggle*", "u_core.u_spi.read_toggle*"]
+reason = "SPI write and read requests toggle once per frame into ecr_sync in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.read_ack*"]
+reason = "the core's read acknowledge toggles once per read into ecr_sync in the SPI domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.write_addr*", "u_core.u_spi.write_data*", "u_core.u_spi.read_addr*"]
+reason = "held in the SPI domain from before their request toggles until the next frame; the core takes them only on a synchronised toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.read_hold*"]
+reason = "held in the core until the next read; the SPI side loads it only when the synchronised acknowledge matches its read toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_reset_sync.*"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously and is released through ecr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the SPI registers are reset directly by rst_n; spi_sck is idle while rst_n is asserted and released, so no SPI flop sees the release near a clock edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes rst_n around ecr_reset_sync to every flop, and the tester changes it only while clk is stopped"
