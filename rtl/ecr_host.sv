@@ -114,6 +114,7 @@ module ecr_host
   logic [1:0]  det_byte;
   logic [28:0] det_entry;
   logic        det_last;
+  logic [10:0] map_bins;
   logic [2:0]  map_row;
   logic [9:0]  map_bin;
   logic        map_last_bin;
@@ -127,7 +128,7 @@ module ecr_host
 
   assign det_entry    = det_list[29*det_index +: 29];
   assign det_last     = (det_byte == 2'd3) & ({1'b0, det_index} == det_kept - 5'd1);
-  assign map_last_bin = ({1'b0, map_bin} == n_bins - 11'd1);
+  assign map_last_bin = ({1'b0, map_bin} == map_bins - 11'd1);
   assign src_take     = slot & (mon_phase == 2'd0) & ~mon_pending & src_valid;
 
   always_comb begin
@@ -172,6 +173,7 @@ module ecr_host
       det_index <= 4'd0;
       det_byte  <= 2'd0;
       det_done  <= 1'b0;
+      map_bins  <= 11'd0;
       map_row   <= 3'd0;
       map_bin   <= 10'd0;
       map_low   <= 8'd0;
@@ -188,6 +190,7 @@ module ecr_host
             det_byte  <= 2'd0;
             source    <= DET_HEADER;
           end else if (map_start) begin
+            map_bins  <= n_bins;
             map_row   <= 3'd0;
             map_bin   <= 10'd0;
             fetch_req <= (n_bins != 11'd0);
@@ -218,13 +221,13 @@ module ecr_host
           end
         end
         MAP_FETCH: begin
-          if (value_ready || n_bins == 11'd0) begin
+          if (value_ready || map_bins == 11'd0) begin
             source <= MAP_HEADER;
           end
         end
         MAP_HEADER: begin
           if (src_take) begin
-            if (n_bins != 11'd0) begin
+            if (map_bins != 11'd0) begin
               source <= MAP_HIGH;
             end else if (map_row == 3'd7) begin
               source <= SRC_IDLE;
