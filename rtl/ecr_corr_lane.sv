@@ -16,12 +16,16 @@ module ecr_corr_lane (
 );
 
   localparam int ACC_BITS = ecr_pkg::ACC_BITS;
+  localparam int LOW_BITS = ACC_BITS / 2;
 
-  logic                negate;
+  logic [1:0]          negate;
   logic                enable_i;
   logic                enable_q;
-  logic                take_i;
-  logic                take_q;
+  logic [1:0]          take_i;
+  logic [1:0]          take_q;
+  logic [ACC_BITS-1:0] negate_bits;
+  logic [ACC_BITS-1:0] take_i_bits;
+  logic [ACC_BITS-1:0] take_q_bits;
   logic                clk_i;
   logic                clk_q;
   logic [ACC_BITS-1:0] operand;
@@ -33,18 +37,35 @@ module ecr_corr_lane (
   // negates again. The first sample of each accumulator adds to zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      negate <= 1'b0;
       enable_i <= 1'b0;
       enable_q <= 1'b0;
-      take_i <= 1'b0;
-      take_q <= 1'b0;
     end else begin
-      negate <= !chip ^ phase[1];
       enable_i <= active && !phase[0];
       enable_q <= active && phase[0];
-      take_i <= !first && !phase[0];
-      take_q <= !first && phase[0];
     end
+  end
+
+  // The adder controls are duplicated, one copy for each half of the word,
+  // to halve their fanout.
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        negate[h] <= 1'b0;
+        take_i[h] <= 1'b0;
+        take_q[h] <= 1'b0;
+      end else begin
+        negate[h] <= !chip ^ phase[1];
+        take_i[h] <= !first && !phase[0];
+        take_q[h] <= !first && phase[0];
+      end
+    end
+  end
+
+  always_comb begin
+    negate_bits = {{(ACC_BITS-LOW_BITS){negate[1]}}, {LOW_BITS{negate[0]}}};
+    take_i_bits = {{(ACC_BITS-LOW_BITS){take_i[1]}}, {LOW_BITS{take_i[0]}}};
+    take_q_bits = {{(ACC_BITS-LOW_BITS){take_q[1]}}, {LOW_BITS{take_q[0]}}};
   end
 
   // Clock gates
@@ -68,9 +89,9 @@ module ecr_corr_lane (
   // subtract is the inverted operand with a carry in, taken from the extra
   // low bit of the sum.
   always_comb begin
-    operand = sample ^ {ACC_BITS{negate}};
-    base = (in_phase & {ACC_BITS{take_i}}) | (quadrature & {ACC_BITS{take_q}});
-    sum = {base, 1'b1} + {operand, negate};
+    operand = sample ^ negate_bits;
+    base = (in_phase & take_i_bits) | (quadrature & take_q_bits);
+    sum = {base, 1'b1} + {operand, negate[0]};
   end
 
   // Accumulators
