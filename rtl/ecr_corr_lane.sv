@@ -32,9 +32,7 @@ module ecr_corr_lane (
   logic [ACC_BITS-1:0] base;
   logic [ACC_BITS:0]   sum;
 
-  // Accumulate control, one cycle ahead of the add
-  // Samples 2 and 3 of every four carry the negated carrier, and a chip of -1
-  // negates again. The first sample of each accumulator adds to zero.
+  // Clock gate enables, one cycle ahead of the add
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_i <= 1'b0;
@@ -45,8 +43,10 @@ module ecr_corr_lane (
     end
   end
 
-  // The adder controls are duplicated, one copy for each half of the word,
-  // to halve their fanout.
+  // Adder controls, one cycle ahead of the add
+  // Each is kept as two flops, one for each half word, to halve its fanout.
+  // Samples 2 and 3 of every four carry the negated carrier, a chip of -1
+  // negates again, and the first sample of each accumulator adds to zero.
   for (genvar h = 0; h < 2; h++) begin : gen_half
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
