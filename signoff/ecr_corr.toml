@@ -60,6 +60,15 @@ name    = ["res_*", "scan_out"]
 load_ff = 50.0                     # about 250 um of route in the top
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the static test control is part of the partition's port list; no correlator logic depends on it"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
