@@ -20,6 +20,9 @@ module ecr_corr_result #(
   logic                               start_delayed;
   logic                               reading;
   logic [LANES-1:0]                   lane_select;
+  logic [LANES-1:0]                   token_in;
+  logic [LANES-1:0]                   token_load;
+  logic [GROUPS-1:0]                  advance;
   logic [1:0]                         read_step;
   logic                               capture;
   logic                               capture_delayed;
@@ -29,15 +32,13 @@ module ecr_corr_result #(
   logic [GROUPS-1:0][RESULT_BITS-1:0] group_result;
   logic [RESULT_BITS-1:0]             output_next;
 
-  // Lane sequence
+  // Read sequence
   // Lane 0 holds its final sums two cycles after start, and every later lane
-  // finishes exactly four cycles after the one before. A one-hot token walks
-  // the lanes so that each select bit drives only its own lane's result bits.
+  // finishes exactly four cycles after the one before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delayed <= 1'b0;
       reading <= 1'b0;
-      lane_select <= '0;
       read_step <= 2'd0;
       capture_delayed <= 1'b0;
       res_valid <= 1'b0;
@@ -45,19 +46,49 @@ module ecr_corr_result #(
       start_delayed <= start;
       if (start_delayed) begin
         reading <= 1'b1;
-        lane_select <= LANES'(1);
         read_step <= 2'd0;
       end else if (reading) begin
         read_step <= read_step + 1'b1;
-        if (read_step == 2'd3) begin
-          lane_select <= lane_select << 1;
-          if (lane_select[LANES-1]) begin
-            reading <= 1'b0;
-          end
+        if ((read_step == 2'd3) && lane_select[LANES-1]) begin
+          reading <= 1'b0;
         end
       end
       capture_delayed <= capture;
       res_valid <= capture_delayed;
+    end
+  end
+
+  // Lane token
+  // A one-hot token walks the lanes so that each select bit drives only its
+  // own lane's result bits. It leaves the last lane at the end of a readout,
+  // so the line is empty between passes. The shift enable is kept as one flop
+  // for each group of eight lanes to bound its fanout.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_advance
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        advance[g] <= 1'b0;
+      end else begin
+        advance[g] <= reading && (read_step == 2'd2);
+      end
+    end
+  end
+
+  assign token_in = {lane_select[LANES-2:0], start_delayed};
+
+  for (genvar k = 0; k < LANES; k++) begin : gen_token
+    if (k == 0) begin : gen_head
+      assign token_load[k] = advance[0] || start_delayed;
+    end else begin : gen_body
+      assign token_load[k] = advance[k/8];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_select[k] <= 1'b0;
+      end else if (token_load[k]) begin
+        lane_select[k] <= token_in[k];
+      end
     end
   end
 
