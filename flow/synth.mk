@@ -7,8 +7,8 @@
 # RTL lists, in compile order, from each level's design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-SYNTH_FILES_frontage_ecr ?= $(call design_files,design.json)
-SYNTH_FILES_ecr_corr     ?= $(call design_files,designs/ecr_corr.json)
+SYNTH_FILES_frontage_ecr := $(call design_files,design.json)
+SYNTH_FILES_ecr_corr     := $(call design_files,designs/ecr_corr.json)
 
 # The partition is hardened on its own and stands in the top as a black box
 SYNTH_BLACKBOXES_frontage_ecr := ecr_corr

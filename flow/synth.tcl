@@ -86,7 +86,7 @@ dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
 # The stock area script without its buffering step: the back end sizes and
-# buffers the netlist against the placed wires.
+# buffers the netlist against the placed wires. ABC reads the load in fF.
 set constr $out_dir/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell sg13g2_buf_4"
