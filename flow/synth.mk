@@ -14,14 +14,10 @@ SYNTH_FILES_ecr_corr     := $(call design_files,designs/ecr_corr.json)
 SYNTH_BLACKBOXES_frontage_ecr := ecr_corr
 SYNTH_BLACKBOXES_ecr_corr     :=
 
-# Second level of the sample broadcast, one register set per group of lanes
-SYNTH_REPLICAS_frontage_ecr :=
-SYNTH_REPLICAS_ecr_corr     := *group_sample*
-
 STAGE_INPUTS_frontage_ecr_synth   = flow/synth.tcl $(SYNTH_FILES_frontage_ecr)
 STAGE_INPUTS_ecr_corr_synth       = flow/synth.tcl $(SYNTH_FILES_ecr_corr)
-STAGE_SETTINGS_frontage_ecr_synth = $(SYNTH_BLACKBOXES_frontage_ecr) / $(SYNTH_REPLICAS_frontage_ecr)
-STAGE_SETTINGS_ecr_corr_synth     = $(SYNTH_BLACKBOXES_ecr_corr) / $(SYNTH_REPLICAS_ecr_corr)
+STAGE_SETTINGS_frontage_ecr_synth = $(SYNTH_BLACKBOXES_frontage_ecr)
+STAGE_SETTINGS_ecr_corr_synth     = $(SYNTH_BLACKBOXES_ecr_corr)
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -30,5 +26,5 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 # Netlist, cell report and log of one level
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 	SYNTH_LEVEL=$* SYNTH_OUT=$(@D) SYNTH_FILES="$(SYNTH_FILES_$*)" \
-	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_REPLICAS="$(SYNTH_REPLICAS_$*)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_THREADS=$(THREADS) \
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl

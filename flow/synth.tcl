@@ -8,7 +8,6 @@ set level      $::env(SYNTH_LEVEL)
 set out_dir    $::env(SYNTH_OUT)
 set rtl_files  $::env(SYNTH_FILES)
 set blackboxes $::env(SYNTH_BLACKBOXES)
-set replicas   $::env(SYNTH_REPLICAS)
 set threads    $::env(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -55,12 +54,6 @@ foreach module $blackboxes {
 # Kit cells instantiated in the RTL (pads, SRAMs, clock gates, the SPI clock
 # mux) stay exactly as written.
 setattr -set keep 1 t:sg13g2_* t:RM_IHPSG13_*
-
-# Registers that the RTL duplicates on purpose, such as the broadcast tree,
-# would otherwise be merged back into one flop by opt_merge.
-foreach pattern $replicas {
-  setattr -set keep 1 w:$pattern %ci1 t:\$*dff* %i
-}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
