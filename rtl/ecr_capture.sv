@@ -72,7 +72,7 @@ module ecr_capture (
 
   // stage[k] is high in the cycle that follows the k-th edge after a ping tick edge
   logic        active;
-  logic [6:1]  stage;
+  logic [7:1]  stage;
   logic [12:0] sample;
   logic [1:0]  win_macro;
   logic [8:0]  win_word;
@@ -84,14 +84,14 @@ module ecr_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active     <= 1'b0;
-      stage      <= 6'd0;
+      stage      <= 7'd0;
       tick_delay <= 3'd0;
     end else begin
-      stage      <= {stage[5:1], tick & active};
+      stage      <= {stage[6:1], tick & active};
       tick_delay <= {tick_delay[1:0], tick};
       if (ping_start) begin
         active <= 1'b1;
-      end else if (stage[6] && last_sample) begin
+      end else if (stage[7] && last_sample) begin
         active <= 1'b0;
       end
     end
@@ -107,7 +107,7 @@ module ecr_capture (
       sample    <= 13'd0;
       win_macro <= 2'd0;
       win_word  <= 9'd0;
-    end else if (stage[6]) begin
+    end else if (stage[7]) begin
       sample <= sample + 13'd1;
       if (sample[1:0] == 2'd3) begin
         if (win_macro == 2'd2) begin
@@ -231,13 +231,23 @@ module ecr_capture (
   end
 
   // New template value, clamped to 0..65535
-  assign update_step  = update_q >>> update_shift;
-  assign template_sum = $signed({2'b00, tpl_value}) + update_step;
+  logic signed [17:0] update_step_q;
+
+  assign update_step = update_q >>> update_shift;
+  assign template_sum = $signed({2'b00, tpl_value}) + update_step_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_step_q <= 18'sd0;
+    end else if (stage[5]) begin
+      update_step_q <= update_step;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       template_new <= 16'd0;
-    end else if (stage[5]) begin
+    end else if (stage[6]) begin
       if (template_sum < 18'sd0) begin
         template_new <= 16'h0000;
       end else if (template_sum > 18'sd65535) begin
@@ -269,7 +279,7 @@ module ecr_capture (
       tpl_addr  = init_addr;
       tpl_wdata = {4{16'h8000}};
       tpl_wmask = {64{1'b1}};
-    end else if (stage[6] && update_en_q) begin
+    end else if (stage[7] && update_en_q) begin
       tpl_en    = sample_macro;
       tpl_write = 1'b1;
       tpl_addr  = sample[10:2];

@@ -209,7 +209,6 @@ module ecr_cfar
   // window[k] holds the bin k positions behind the newest; the centre is
   // window[11], the training cells window[1..8] and window[14..21]. The sum
   // is kept equal to its taps by adding what enters and removing what leaves.
-  logic        running;
   logic [15:0] window [22];
   logic [19:0] training_sum;
 
@@ -219,7 +218,7 @@ module ecr_cfar
         window[k] <= 16'd0;
       end
       training_sum <= 20'd0;
-    end else if (running) begin
+    end else begin
       window[0] <= slot_pick[0];
       for (int k = 1; k < 22; k++) begin
         window[k] <= window[k-1];
@@ -355,17 +354,11 @@ module ecr_cfar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running         <= 1'b0;
       center_active_q <= 1'b0;
       drain           <= 4'd0;
     end else begin
       center_active_q <= walk_active[3];
       drain           <= {drain[2:0], center_active_q & ~walk_active[3]};
-      if (start) begin
-        running <= 1'b1;
-      end else if (drain[3]) begin
-        running <= 1'b0;
-      end
     end
   end
 

@@ -126,7 +126,6 @@ module ecr_host
   logic [9:0]  fetch_bin;
   logic [1:0]  fetch_pipe;
 
-  assign det_entry    = det_list[29*det_index +: 29];
   assign det_last     = (det_byte == 2'd3) & ({1'b0, det_index} == det_kept - 5'd1);
   assign map_last_bin = ({1'b0, map_bin} == map_bins - 11'd1);
   assign src_take     = slot & (mon_phase == 2'd0) & ~mon_pending & src_valid;
@@ -273,6 +272,15 @@ module ecr_host
   end
 
   assign map_busy = (source == MAP_FETCH) | (source == MAP_HEADER) | (source == MAP_HIGH) | (source == MAP_LOW);
+
+  // The entry is registered so that the list multiplexer stays off the output path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_entry <= 29'd0;
+    end else begin
+      det_entry <= det_list[29*det_index +: 29];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Map fetch

@@ -2,7 +2,9 @@
 // ecr_nco.sv : phase accumulator for the ADC convert clock
 // ============================================================================
 
-module ecr_nco (
+module ecr_nco #(
+  parameter logic [31:0] FREQ_RESET = 32'h022d_c0d1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] freq,
@@ -12,27 +14,28 @@ module ecr_nco (
   output logic        adc_clk
 );
 
-  logic [31:0] phase;
-  logic [31:0] phase_sum;
-  logic [31:0] phase_next;
+  // The accumulator holds the next phase, one addition ahead of adc_clk, so
+  // the tick decision comes from registers and the adder drives no other logic
+  logic [31:0] phase_ahead;
   logic        adc_clk_q;
 
-  // Next phase
-  assign phase_sum = phase + freq;
-  assign tick_next = ~adc_clk_q & phase_sum[31];
+  assign tick_next = ~adc_clk_q & phase_ahead[31];
 
-  // The ping start reloads a fixed phase, so every ping repeats the same sample timing
-  assign phase_next = phase_load ? 32'h8000_0000 : phase_sum;
-
+  // The ping start reloads a fixed phase, so every ping repeats the same
+  // sample timing. Adding 0x80000000 only inverts the top bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase     <= 32'd0;
-      adc_clk_q <= 1'b0;
-      tick      <= 1'b0;
+      phase_ahead <= FREQ_RESET;
+      adc_clk_q   <= 1'b0;
+      tick        <= 1'b0;
+    end else if (phase_load) begin
+      phase_ahead <= {~freq[31], freq[30:0]};
+      adc_clk_q   <= 1'b1;
+      tick        <= tick_next;
     end else begin
-      phase     <= phase_next;
-      adc_clk_q <= phase_next[31];
-      tick      <= tick_next;
+      phase_ahead <= phase_ahead + freq;
+      adc_clk_q   <= phase_ahead[31];
+      tick        <= tick_next;
     end
   end
 
