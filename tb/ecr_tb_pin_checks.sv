@@ -14,6 +14,7 @@ module ecr_tb_pin_checks (
   input  logic       host_frame,
   input  logic       host_irq,
   input  logic       host_clk,
+  input  logic       spi_miso,
   input  int         west_spacing,
   output int         errors
 );
@@ -59,8 +60,10 @@ module ecr_tb_pin_checks (
     if (!rst_n) begin
       foreach (cycles_since[i])
         cycles_since[i] = 1 << 30;
-      assert (!tx_p && !tx_n && !tx_en)
-      else fail("transmit pins active while rst_n is low");
+      assert (!tx_p && !tx_n && !tx_en && !adc_clk)
+      else fail("adc_clk or a transmit pin high while rst_n is low");
+      assert (spi_miso === 1'b0)
+      else fail("spi_miso high while rst_n is low");
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (cycles_since[i] < (1 << 30))

@@ -116,6 +116,7 @@ module frontage_ecr_tb;
     .host_frame   (host_frame),
     .host_irq     (host_irq),
     .host_clk     (host_clk),
+    .spi_miso     (spi_miso),
     .west_spacing (west_spacing),
     .errors       (pin_errors)
   );
@@ -239,6 +240,7 @@ module frontage_ecr_tb;
     int case_ping;
     int level;
     int overrange_period;
+    int overrange_sample;
     int seed;
   } plan_t;
 
@@ -259,6 +261,7 @@ module frontage_ecr_tb;
     plan.case_ping        = -1;
     plan.level            = 2048;
     plan.overrange_period = 0;
+    plan.overrange_sample = -1;
     plan.seed             = 1;
     return plan;
   endfunction
@@ -310,6 +313,8 @@ module frontage_ecr_tb;
     value += 12 * transmit_value(n - 700);
     value += 30 * transmit_value(n - 1500 - 3 * ping);
     value += 18 * transmit_value(n - 3300 + 2 * ping);
+    if (seed == 2)
+      value += 25 * transmit_value(n - 4072);
     if (value < 0)
       value = 0;
     if (value > 4095)
@@ -325,6 +330,8 @@ module frontage_ecr_tb;
       default:         code = scene_code(plan.seed, ping, n);
     endcase
     if (plan.overrange_period > 0 && (n % plan.overrange_period) == plan.overrange_period - 1)
+      code[12] = 1'b1;
+    if (n == plan.overrange_sample)
       code[12] = 1'b1;
     return code;
   endfunction
@@ -451,10 +458,15 @@ module frontage_ecr_tb;
   int     sample_index      = 0;
   int     ping_tick         = 0;
   longint ping_start_cycle  = 0;
+  real    ping_start_time   = 0.0;
+  event   ping_began;
   bit     tx_en_before      = 1'b0;
   bit     start_pending     = 1'b0;
   real    start_edge_time   = 0.0;
   bit     continuous_armed  = 1'b0;
+  bit     free_running      = 1'b0;
+  plan_t  free_plan;
+  int     free_frames       = 0;
   longint pings_started     = 0;
 
   always @(negedge clk)
@@ -477,6 +489,20 @@ module frontage_ecr_tb;
     #0.05;
     if (!rst_n)
       return;
+
+    // Pings of constant input, followed through their monitor frames alone
+    if (free_running) begin
+      if (tx_en !== 1'b0 || tx_p !== 1'b0 || tx_n !== 1'b0)
+        fail("transmit pins active in a listen-only ping");
+      code = sample_code(free_plan, 0, 0);
+      #(14.0 - 0.05);
+      adc_data = code[11:0];
+      adc_ovr  = code[12];
+      #(4.5 * period_ns - 14.0);
+      adc_data = ~code[11:0];
+      adc_ovr  = ~code[12];
+      return;
+    end
 
     // Ping start: transmit enable rising, or the first tick after a
     // listen-only START took effect (at most 6 core cycles after its last SCK edge)
@@ -513,6 +539,8 @@ module frontage_ecr_tb;
       sample_index     = 0;
       ping_tick        = 0;
       ping_start_cycle = tick_cycle;
+      ping_start_time  = tick_time;
+      -> ping_began;
     end
 
     // NCO restarted from 0x80000000 on the ping's first tick
@@ -695,6 +723,46 @@ module frontage_ecr_tb;
     long_kind = 0;
   endfunction
 
+  function automatic void unfinished(logic [7:0] header);
+    if (long_kind == 1)
+      fail($sformatf("header %02h after %0d of the %0d bytes of ping %0d's detection frame", header, long_index,
+                     long_length, slot_ping[long_slot]));
+    else
+      fail($sformatf("header %02h after %0d of the %0d bytes of ping %0d's map row %0d", header, long_index,
+                     long_length, slot_ping[long_slot], long_row));
+    if (long_kind == 2 && slot_busy[long_slot]) begin
+      rows_next[long_slot]++;
+      if (rows_next[long_slot] == ROWS) begin
+        slot_busy[long_slot] = 1'b0;
+        results_done++;
+      end
+    end
+    long_kind = 0;
+  endfunction
+
+  // Constant-input pings: the k-th monitor frame is sample k % N of ping k / N
+  function automatic void free_monitor(logic [7:0] header, logic [15:0] value);
+    int          ping;
+    int          index;
+    logic [12:0] code;
+    logic [15:0] expected;
+    ping  = free_frames / free_plan.samples;
+    index = free_frames % free_plan.samples;
+    free_frames++;
+    code     = sample_code(free_plan, ping, index);
+    expected = reference.capture(index, code[11:0], code[12], free_plan.tpl_shift, free_plan.update != 0);
+    if (case_last_ping >= 0 && ping == case_last_ping && case_mon_last[index] !== expected)
+      fail($sformatf("reference: last ping sample %0d D %04h, case file %04h", index, expected, case_mon_last[index]));
+    if (header[4:0] != 5'(index))
+      fail($sformatf("monitor header %02h for sample %0d of ping %0d", header, index, ping));
+    if (value !== expected)
+      fail($sformatf("monitor ping %0d sample %0d: D %04h, expected %04h", ping, index, value, expected));
+    if (index == 0) begin
+      ping_number = ping;
+      capture_finished(ping, free_plan, 0);
+    end
+  endfunction
+
   function automatic void receive(logic [7:0] data, logic frame, longint launch);
     logic [15:0] expected;
     logic [15:0] value;
@@ -707,7 +775,10 @@ module frontage_ecr_tb;
         fail($sformatf("monitor frame interrupted by header %02h", data));
       monitor_value = {monitor_value[7:0], data};
       monitor_left--;
-      if (monitor_left == 0) begin
+      if (monitor_left == 0 && free_running) begin
+        monitor_frames++;
+        free_monitor(monitor_header, monitor_value);
+      end else if (monitor_left == 0) begin
         monitor_frames++;
         if (monitor_queue.size() == 0)
           fail($sformatf("monitor frame %02h with no captured sample pending", monitor_header));
@@ -734,12 +805,12 @@ module frontage_ecr_tb;
         end
         3'b010: begin
           if (long_kind != 0)
-            fail($sformatf("detection header %02h inside an unfinished frame", data));
+            unfinished(data);
           start_long(1, data, launch);
         end
         3'b011: begin
           if (long_kind != 0)
-            fail($sformatf("map header %02h inside an unfinished frame", data));
+            unfinished(data);
           start_long(2, data, launch);
         end
         default:
@@ -777,11 +848,14 @@ module frontage_ecr_tb;
   // SPI master
   // ==========================================================================
 
-  localparam real SCK_HALF = 50.0;
+  localparam real SCK_HALF    = 50.0;
+  localparam real EDGE32_TIME = 3160.0;    // frame start to edge 32
+  localparam real EDGE8_TIME  = 760.0;     // frame start to edge 8
 
   logic [15:0] shadow [0:127];
   logic [15:0] last_data;
   real         last_edge_time;
+  real         edge8_time;
   longint      last_edge_cycle;
 
   function automatic logic [15:0] writable(logic [6:0] address);
@@ -812,8 +886,9 @@ module frontage_ecr_tb;
     shadow[REG_CFAR_MIN]   = 16'h0100;
   endfunction
 
-  // One frame of 32 SCK cycles at 10 MHz; stop_after cuts the frame short and
-  // release_delay holds spi_cs_n low after the last falling SCK edge
+  // One frame of 32 SCK cycles at 10 MHz. spi_mosi changes 20 ns after each
+  // rising edge, inside the 40 ns input delay. stop_after cuts the frame short
+  // and release_delay holds spi_cs_n low after the last falling SCK edge.
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] data_out, output logic [15:0] data_in,
                            input int stop_after = 32, input real release_delay = 0.0);
     logic [31:0] bits;
@@ -822,8 +897,9 @@ module frontage_ecr_tb;
     received = '0;
     if (spi_miso !== 1'b0)
       fail("spi_miso not 0 between frames");
-    spi_cs_n = 1'b0;
     spi_mosi = bits[31];
+    #(10.0);
+    spi_cs_n = 1'b0;
     #(SCK_HALF);
     for (int edge_number = 1; edge_number <= stop_after; edge_number++) begin
       if (edge_number >= 17)
@@ -832,14 +908,17 @@ module frontage_ecr_tb;
         if (spi_miso !== 1'b0)
           fail($sformatf("spi_miso high before SCK edge %0d outside a read data phase", edge_number));
       spi_sck = 1'b1;
+      if (edge_number == 8)
+        edge8_time = $realtime;
       if (edge_number == 32) begin
         last_edge_time  = $realtime;
         last_edge_cycle = cycle;
       end
-      #(SCK_HALF);
-      spi_sck = 1'b0;
+      #(20.0);
       if (edge_number < 32)
         spi_mosi = bits[31 - edge_number];
+      #(SCK_HALF - 20.0);
+      spi_sck = 1'b0;
       if (edge_number < stop_after)
         #(SCK_HALF);
     end
@@ -936,14 +1015,14 @@ module frontage_ecr_tb;
     real offset;
     plans.push_back(plan);
     sample_ns = 4294967296.0 / real'(nco_word) * period_ns;
-    offset    = 3150.0 - sample_ns * $floor(3150.0 / sample_ns);
+    offset    = EDGE32_TIME - sample_ns * $floor(EDGE32_TIME / sample_ns);
     offset    = sample_ns / 2.0 - offset;
     if (offset < 0.0)
       offset += sample_ns;
     @(posedge adc_clk);
     #(offset);
     start_pending   = 1'b1;
-    start_edge_time = $realtime + 3150.0;
+    start_edge_time = $realtime + EDGE32_TIME;
     spi_frame({1'b0, REG_CTRL}, ctrl_value | CTRL_START, last_data);
     shadow[REG_CTRL] = ctrl_value & writable(REG_CTRL);
   endtask
@@ -1031,13 +1110,15 @@ module frontage_ecr_tb;
 
   // Pings of a case from tests/cases; each START follows the previous DONE at
   // once, so the map readout overlaps the next capture
-  task automatic run_case(string name);
+  task automatic run_case(string name, longint nco);
     plan_t       plan;
     logic [15:0] ctrl_value;
     if (!load_case(name, 1'b0))
       return;
     chip_reset();
     wait_init();
+    if (nco != NCO_DEFAULT)
+      set_nco(nco);
     for (int p = 0; p < case_pings; p++) begin
       plan           = default_plan();
       plan.samples   = effective_length(int'(case_params[p == 0 ? 1 : 2]));
@@ -1058,7 +1139,7 @@ module frontage_ecr_tb;
         spi_write(REG_WIN_LEN, case_params[p == 0 ? 1 : 2]);
       ctrl_value = plan_ctrl(plan, 1'b1, 1'b0);
       start_ping(plan, ctrl_value);
-      wait_irq(20.0e6);
+      wait_irq(ping_limit(plan));
       check_ping_registers(1'b1);
       spi_write(REG_STATUS, STATUS_DONE);
       repeat (12)
@@ -1072,15 +1153,22 @@ module frontage_ecr_tb;
     expect_configuration();
   endtask
 
-  // Fixed reflection removed by the dithered template (listen-only pings)
+  // Fixed reflection removed by the dithered template. The listen-only pings
+  // run back to back in continuous mode at four times the default sample
+  // rate; a constant input needs no alignment, so every monitor frame is
+  // checked in order. The last few pings are started one by one so that the
+  // count ends exactly at the case's.
   task automatic run_reflect();
-    plan_t plan;
+    plan_t       plan;
     logic [15:0] value;
-    int worst;
+    logic [15:0] unused;
+    int          worst;
+    real         deadline;
     if (!load_case("reflect", 1'b1))
       return;
     chip_reset();
     wait_init();
+    set_nco(4 * NCO_DEFAULT);
     plan           = default_plan();
     plan.samples   = effective_length(int'(case_params[1]));
     plan.tpl_shift = int'(case_params[3]);
@@ -1093,16 +1181,35 @@ module frontage_ecr_tb;
     plan.update    = int'(case_params[10]);
     plan.source    = SOURCE_CASE;
     plan.case_ping = 0;
+    if (plan.tx != 0 || plan.monitor == 0)
+      fail("the reflect case needs listen-only pings with the monitor on");
     configure(plan);
     spi_write(REG_WIN_LEN, case_params[1]);
-    for (int p = 0; p < case_pings; p++) begin
-      start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0));
-      wait_results(p + 1, 1.0e6);
-      if (results_done < p + 1)
+    free_plan    = plan;
+    free_frames  = 0;
+    free_running = 1'b1;
+
+    spi_write(REG_CTRL, plan_ctrl(plan, 1'b0, 1'b1) | CTRL_START);
+    deadline = $realtime + real'(case_pings) * real'(plan.samples + 40) * sample_time();
+    while (results_done < case_pings - 10 && $realtime < deadline)
+      #(1000.0);
+    spi_write(REG_CTRL, plan_ctrl(plan, 1'b0, 1'b0));
+    repeat (20) begin
+      spi_read(REG_STATUS, value);
+      if ((value & STATUS_BUSY) == 0)
         break;
     end
     repeat (40)
       @(negedge clk);
+    $display("INFO %0d continuous pings, then single pings", results_done);
+    while (results_done < case_pings && $realtime < deadline) begin
+      spi_write(REG_CTRL, plan_ctrl(plan, 1'b0, 1'b0) | CTRL_START);
+      wait_results(results_done + 1, 1.0e5);
+    end
+    repeat (40)
+      @(negedge clk);
+    if (free_frames != case_pings * plan.samples)
+      fail($sformatf("%0d monitor frames for %0d pings of %0d samples", free_frames, case_pings, plan.samples));
     expect_register(REG_PING_COUNT, 16'(case_pings), " (PING_COUNT)");
     worst = 0;
     for (int n = 0; n < plan.samples; n++) begin
@@ -1115,6 +1222,588 @@ module frontage_ecr_tb;
     $display("INFO last ping: largest |D| %0d in 12.4 (limit 16)", worst);
     if (worst > 16)
       fail($sformatf("last ping keeps |D| = %0d, above 1 LSB", worst));
+    free_running = 1'b0;
+    set_nco(NCO_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Timed resets, NCO and ping helpers
+  // ==========================================================================
+
+  int   resets_completed = 0;
+  real  reset_time   = 0.0;
+  int   reset_cycles = 16;
+  event reset_request;
+
+  always @(reset_request) begin
+    if (reset_time > $realtime)
+      #(reset_time - $realtime);
+    rst_n = 1'b0;
+    forget_traffic();
+    repeat (reset_cycles)
+      @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    resets_completed++;
+  end
+
+  task automatic reset_at(real at_time, int cycles = 16);
+    reset_time   = at_time;
+    reset_cycles = cycles;
+    -> reset_request;
+  endtask
+
+  task automatic wait_reset_end(int count);
+    wait (resets_completed >= count);
+  endtask
+
+  function automatic int spacing_of(longint word);
+    return int'(64'h8000_0000 / word);
+  endfunction
+
+  // Both halves are written while no ping is armed or running
+  task automatic set_nco(longint word);
+    west_spacing = spacing_of((word > nco_word) ? word : nco_word);
+    spi_write(REG_NCO_HI, 16'(word >> 16));
+    spi_write(REG_NCO_LO, 16'(word));
+    nco_word = word;
+    repeat (3)
+      @(posedge adc_clk);
+    west_spacing = spacing_of(word);
+  endtask
+
+  function automatic real sample_time();
+    return 4294967296.0 / real'(nco_word) * period_ns;
+  endfunction
+
+  // Core edge of tick n of a ping, counted from its first tick
+  function automatic longint tick_edge(int n);
+    return (longint'(n) * 64'h1_0000_0000 + nco_word - 1) / nco_word;
+  endfunction
+
+  function automatic real ping_limit(plan_t plan);
+    return real'(plan.samples + REF_SAMPLES + 50) * sample_time() + 400000.0 * period_ns;
+  endfunction
+
+  // One ping from START to its last frame
+  task automatic run_ping(plan_t plan, logic [15:0] extra_ctrl = 16'h0000);
+    int target;
+    target = results_done + 1;
+    start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0) | extra_ctrl);
+    wait_results(target, ping_limit(plan));
+  endtask
+
+  function automatic plan_t listen_plan(int samples);
+    plan_t plan;
+    plan          = default_plan();
+    plan.samples  = samples;
+    plan.tx       = 0;
+    plan.monitor  = 1;
+    plan.source   = SOURCE_CONSTANT;
+    plan.level    = 2048;
+    return plan;
+  endfunction
+
+  task automatic write_plan_registers(plan_t plan);
+    spi_write(REG_WIN_LEN, 16'(plan.samples));
+    configure(plan);
+  endtask
+
+  // Cycles from edge 32 of the last frame until host_irq shows the level
+  task automatic expect_irq_after_write(logic level, string what);
+    int cycles;
+    cycles = 0;
+    while (host_irq !== level && cycles < 40) begin
+      @(negedge clk);
+      cycles = int'(cycle - last_edge_cycle);
+    end
+    if (host_irq !== level)
+      fail($sformatf("host_irq not %b 40 core cycles after %s", level, what));
+    else if (cycles > 8)
+      fail($sformatf("host_irq reached %b %0d core cycles after edge 32 of %s (at most 8)", level, cycles, what));
+  endtask
+
+  task automatic expect_reset_registers(string when);
+    for (int a = 0; a <= REG_DETECT_HI; a++)
+      if (a != REG_STATUS)
+        expect_register(7'(a), shadow[a], when);
+    expect_register(REG_DET_POS, 16'h0000, when);
+    expect_register(7'(REG_DET_POS + 1), 16'h0000, when);
+    expect_register(7'(REG_DET_POS + 31), 16'h0000, when);
+  endtask
+
+  // First access after a reset: a read that starts in the first core cycle
+  task automatic expect_first_status();
+    logic [15:0] value;
+    spi_frame({1'b1, REG_STATUS}, 16'h0000, value);
+    if (value !== STATUS_INIT_BUSY)
+      fail($sformatf("first STATUS read after reset: %04h, expected %04h", value, STATUS_INIT_BUSY));
+  endtask
+
+  // ==========================================================================
+  // Run spi: register file and SPI handshakes
+  // ==========================================================================
+
+  task automatic run_spi();
+    logic [15:0] value;
+    logic [15:0] unused;
+    logic [6:0]  address;
+    logic [6:0]  targets [6];
+    logic [6:0]  fixed   [16];
+    int          outcome [17];
+    int          done_offset;
+    int          transitions;
+    int          earlier;
+    real         target;
+    plan_t       plan;
+    chip_reset();
+    wait_init();
+
+    // Reset value of every address
+    for (int a = 0; a < 128; a++)
+      expect_register(7'(a), shadow[a], " (reset value)");
+
+    // Field masks
+    targets = '{REG_CTRL, REG_WIN_LEN, REG_TPL_SHIFT, REG_MAG_SHIFT, REG_CFAR_ALPHA, REG_CFAR_MIN};
+    foreach (targets[i]) begin
+      spi_write(targets[i], (targets[i] == REG_CTRL) ? 16'hfffe : 16'hffff);
+      expect_register(targets[i], shadow[targets[i]], " (all ones written)");
+      spi_write(targets[i], 16'h0000);
+      expect_register(targets[i], 16'h0000, " (zero written)");
+    end
+    spi_write(REG_NCO_LO, 16'hffff);
+    expect_register(REG_NCO_LO, 16'hffff);
+    spi_write(REG_NCO_HI, 16'h0000);
+    expect_register(REG_NCO_HI, 16'h0000);
+    shadow_reset();
+    for (int a = REG_CTRL; a <= REG_CFAR_MIN; a++)
+      if (a != REG_STATUS)
+        spi_write(7'(a), shadow[a]);
+    repeat (2)
+      @(posedge adc_clk);
+
+    // Read-only registers and unmapped addresses ignore writes
+    fixed = '{7'h00, 7'h02, 7'h0a, 7'h0b, 7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h1f, 7'h20, 7'h3f,
+              7'h40, 7'h7f};
+    foreach (fixed[i]) begin
+      spi_write(fixed[i], 16'hffff);
+      expect_register(fixed[i], shadow[fixed[i]], " (after a write of ffff)");
+    end
+
+    // Back-to-back writes, spi_cs_n rising 0 to 10 core cycles after the earliest time
+    targets = '{REG_WIN_LEN, REG_TPL_SHIFT, REG_MAG_SHIFT, REG_CFAR_ALPHA, REG_CFAR_MIN, REG_CTRL};
+    for (int d = 0; d <= 10; d++) begin
+      address = targets[d % 6];
+      value   = 16'($urandom) & writable(address);
+      spi_frame({1'b0, address}, value, unused, 32, d * period_ns + $urandom_range(0, 999) * 0.001);
+      shadow[address] = value;
+    end
+    expect_configuration();
+
+    // Back-to-back reads with the same release times
+    for (int d = 0; d <= 10; d++) begin
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'($urandom), value, 32, d * period_ns);
+      if (value !== shadow[REG_CFAR_ALPHA])
+        fail($sformatf("CFAR_ALPHA read %04h, expected %04h (release %0d cycles late)", value, shadow[REG_CFAR_ALPHA], d));
+      spi_frame({1'b1, REG_CFAR_MIN}, 16'($urandom), value, 32, (10 - d) * period_ns);
+      if (value !== shadow[REG_CFAR_MIN])
+        fail($sformatf("CFAR_MIN read %04h after a read of CFAR_ALPHA, expected %04h", value, shadow[REG_CFAR_MIN]));
+    end
+
+    // A read after a write and a read after a read return the new value
+    for (int i = 0; i < 4; i++) begin
+      value = 16'($urandom);
+      spi_frame({1'b0, REG_CFAR_MIN}, value, unused);
+      shadow[REG_CFAR_MIN] = value;
+      for (int j = 0; j < 2; j++) begin
+        spi_frame({1'b1, REG_CFAR_MIN}, 16'h0000, unused);
+        if (unused !== value)
+          fail($sformatf("CFAR_MIN read %04h directly after the write of %04h", unused, value));
+      end
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, unused);
+      if (unused !== shadow[REG_CFAR_ALPHA])
+        fail($sformatf("CFAR_ALPHA read %04h after two reads of CFAR_MIN, expected %04h", unused, shadow[REG_CFAR_ALPHA]));
+    end
+
+    // Short frames write nothing, and the read after an aborted read is served
+    for (int k = 1; k < 32; k++) begin
+      spi_frame({1'b0, REG_CFAR_MIN}, ~shadow[REG_CFAR_MIN], unused, k);
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, unused, k, (k % 4) * period_ns);
+      spi_frame({1'b1, REG_CFAR_MIN}, 16'h0000, value);
+      if (value !== shadow[REG_CFAR_MIN])
+        fail($sformatf("CFAR_MIN read %04h after frames cut after %0d edges, expected %04h", value, k,
+                       shadow[REG_CFAR_MIN]));
+    end
+
+    // Interrupt timing, at four times the default sample rate
+    set_nco(4 * NCO_DEFAULT);
+    plan = listen_plan(32);
+    write_plan_registers(plan);
+    run_ping(plan);
+    if (host_irq !== 1'b0)
+      fail("host_irq high with IRQ_EN clear");
+    expect_register(REG_STATUS, STATUS_DONE, " (after a listen-only ping)");
+    spi_frame({1'b0, REG_CTRL}, plan_ctrl(plan, 1'b1, 1'b0), unused);
+    shadow[REG_CTRL] = plan_ctrl(plan, 1'b1, 1'b0);
+    expect_irq_after_write(1'b1, "the write that sets IRQ_EN");
+    spi_frame({1'b0, REG_STATUS}, STATUS_DONE, unused);
+    expect_irq_after_write(1'b0, "the write that clears DONE");
+    spi_frame({1'b0, REG_STATUS}, STATUS_DONE, unused);
+    run_ping(plan, CTRL_IRQ_EN);
+    repeat (4)
+      @(negedge clk);
+    if (host_irq !== 1'b1)
+      fail("host_irq low after DONE with IRQ_EN set");
+    spi_frame({1'b0, REG_CTRL}, plan_ctrl(plan, 1'b0, 1'b0), unused);
+    shadow[REG_CTRL] = plan_ctrl(plan, 1'b0, 1'b0);
+    expect_irq_after_write(1'b0, "the write that clears IRQ_EN");
+    done_offset = int'(slot_det_end[last_result_slot] - ping_start_cycle);
+    spi_write(REG_STATUS, STATUS_DONE);
+
+    // A write of 1 to OVR or DONE swept over the core edge that sets the bit:
+    // the bit must read 1 while the clear lands first, 0 once it lands after
+    for (int trial = 0; trial < 2; trial++) begin
+      transitions = 0;
+      for (int d = -8; d <= 8; d++) begin
+        plan.overrange_sample = (trial == 0) ? 24 : -1;
+        earlier = results_done;
+        start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0));
+        wait (ping_number >= 0 && ping_start_time > last_edge_time);
+        if (trial == 0)
+          target = ping_start_time + real'(tick_edge(24) + 4 + d) * period_ns + period_ns / 4.0;
+        else
+          target = ping_start_time + real'(done_offset + d) * period_ns + period_ns / 4.0;
+        #(target - EDGE32_TIME - $realtime);
+        spi_frame({1'b0, REG_STATUS}, (trial == 0) ? STATUS_OVR : STATUS_DONE, unused);
+        wait_results(earlier + 1, ping_limit(plan));
+        spi_read(REG_STATUS, value);
+        outcome[d + 8] = (trial == 0) ? int'(value[3]) : int'(value[1]);
+        spi_write(REG_STATUS, STATUS_DONE | STATUS_OVR);
+        overrange_seen = 1'b0;
+        if (d > -8 && outcome[d + 8] != outcome[d + 7])
+          transitions++;
+      end
+      $display("INFO %s set by the core against a write of 1, edge 32 at offsets -8 to 8: %0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d%0d",
+               (trial == 0) ? "OVR" : "DONE", outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5],
+               outcome[6], outcome[7], outcome[8], outcome[9], outcome[10], outcome[11], outcome[12], outcome[13],
+               outcome[14], outcome[15], outcome[16]);
+      if (outcome[0] != 1 || outcome[16] != 0 || transitions != 1)
+        fail($sformatf("%s against a write of 1: the bit must stay set while the clear lands first and clear once it lands after",
+                       (trial == 0) ? "OVR" : "DONE"));
+    end
+    set_nco(NCO_DEFAULT);
+    expect_configuration();
+  endtask
+
+  // ==========================================================================
+  // Run resets: rst_n and the SPI frame reset against traffic and transfers
+  // ==========================================================================
+
+  task automatic wait_init_end();
+    logic [15:0] value;
+    repeat (20) begin
+      spi_read(REG_STATUS, value);
+      if ((value & STATUS_INIT_BUSY) == 0)
+        break;
+    end
+  endtask
+
+  function automatic plan_t random_plan();
+    plan_t plan;
+    plan           = default_plan();
+    plan.samples   = 4 * $urandom_range(4, 300);
+    plan.tx        = $urandom_range(0, 1);
+    plan.monitor   = 1;
+    plan.map       = $urandom_range(0, 1);
+    plan.update    = $urandom_range(0, 1);
+    plan.tpl_shift = $urandom_range(0, 7);
+    plan.mag_shift = $urandom_range(0, 12);
+    plan.alpha     = $urandom_range(0, 255);
+    plan.minimum   = $urandom_range(0, 1023);
+    plan.seed      = $urandom_range(1, 9);
+    return plan;
+  endfunction
+
+  task automatic run_resets();
+    logic [15:0] value;
+    logic [15:0] unused;
+    plan_t       plan;
+    real         start_time;
+    int          earlier;
+    int          count;
+
+    // START written in the first core cycle after reset falls in the template
+    // initialisation: it is ignored and the other CTRL bits are stored
+    chip_reset();
+    spi_frame({1'b0, REG_CTRL}, CTRL_START | CTRL_TX_EN | CTRL_MON_EN, unused);
+    shadow[REG_CTRL] = CTRL_TX_EN | CTRL_MON_EN;
+    repeat (3)
+      @(posedge adc_clk);
+    expect_register(REG_STATUS, 16'h0000, " (START during template initialisation)");
+    expect_register(REG_CTRL, shadow[REG_CTRL]);
+
+    // rst_n during template initialisation starts it again
+    chip_reset();
+    repeat (300)
+      @(negedge clk);
+    chip_reset();
+    repeat (200)
+      @(negedge clk);
+    expect_register(REG_STATUS, STATUS_INIT_BUSY, " (about 290 cycles after a reset that cut the initialisation)");
+    wait_init_end();
+
+    // rst_n in mid-traffic during a ping, then the first access at once
+    set_nco(4 * NCO_DEFAULT);
+    plan         = default_plan();
+    plan.samples = 1100;
+    plan.monitor = 1;
+    plan.map     = 1;
+    write_plan_registers(plan);
+    count = ping_number + 1;
+    start_ping(plan, plan_ctrl(plan, 1'b1, 1'b0));
+    wait (ping_number >= count);
+    #($urandom_range(20, 1000) * sample_time());
+    chip_reset();
+    expect_first_status();
+    expect_reset_registers(" (after rst_n during a ping)");
+    wait_init_end();
+
+    // The template starts over from 0x8000 and the dither from its seed
+    set_nco(4 * NCO_DEFAULT);
+    write_plan_registers(plan);
+    run_ping(plan, CTRL_IRQ_EN);
+
+    // rst_n during the map readout (8 rows of 37 bytes)
+    earlier = det_frames;
+    start_ping(plan, plan_ctrl(plan, 1'b1, 1'b0));
+    wait (det_frames > earlier);
+    repeat ($urandom_range(20, 560))
+      @(negedge clk);
+    chip_reset();
+    expect_first_status();
+    expect_reset_registers(" (after rst_n during the map readout)");
+
+    // rst_n alone in the middle of an SPI write frame: the frame is cut
+    spi_write(REG_CFAR_MIN, 16'h2222);
+    count      = resets_completed + 1;
+    start_time = $realtime;
+    reset_at(start_time + 10.0 + SCK_HALF + 11.5 * 2.0 * SCK_HALF);
+    spi_frame({1'b0, REG_CFAR_MIN}, 16'h1234, unused);
+    wait_reset_end(count);
+    expect_register(REG_CFAR_MIN, 16'h0100, " (write frame cut by rst_n)");
+
+    // rst_n together with a frame reset in the middle of a frame
+    spi_write(REG_CFAR_MIN, 16'h3333);
+    count      = resets_completed + 1;
+    start_time = $realtime;
+    reset_at(start_time + 10.0 + SCK_HALF + 19.0 * 2.0 * SCK_HALF + SCK_HALF);
+    spi_frame({1'b0, REG_CFAR_ALPHA}, 16'h0077, unused, 20);
+    wait_reset_end(count);
+    expect_first_status();
+    expect_register(REG_CFAR_MIN, 16'h0100, " (rst_n with spi_cs_n)");
+    expect_register(REG_CFAR_ALPHA, 16'h0040, " (rst_n with spi_cs_n)");
+
+    // rst_n in each core cycle of a write transfer, alone and with spi_cs_n rising
+    for (int together = 0; together < 2; together++)
+      for (int d = 0; d <= 8; d++) begin
+        spi_write(REG_CFAR_ALPHA, 16'(8'h11 + d));
+        count      = resets_completed + 1;
+        start_time = $realtime;
+        if (together)
+          reset_at(start_time + EDGE32_TIME + SCK_HALF + d * period_ns);
+        else
+          reset_at(start_time + EDGE32_TIME + d * period_ns);
+        spi_frame({1'b0, REG_CFAR_MIN}, 16'(16'h4000 + d), unused, 32, together ? d * period_ns : 0.0);
+        wait_reset_end(count);
+        expect_register(REG_CFAR_MIN, 16'h0100, $sformatf(" (rst_n %0d cycles after edge 32 of a write)", d));
+        expect_register(REG_CFAR_ALPHA, 16'h0040, " (reset value)");
+        value = 16'($urandom);
+        spi_write(REG_CFAR_MIN, value);
+        expect_register(REG_CFAR_MIN, value, " (write after the reset)");
+      end
+
+    // rst_n in each core cycle of a read transfer
+    for (int d = 0; d <= 10; d++) begin
+      spi_write(REG_CFAR_ALPHA, 16'(8'h21 + d));
+      count      = resets_completed + 1;
+      start_time = $realtime;
+      reset_at(start_time + EDGE8_TIME + d * period_ns);
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, value);
+      wait_reset_end(count);
+      expect_register(REG_CFAR_ALPHA, 16'h0040, $sformatf(" (read after rst_n %0d cycles after edge 8)", d));
+    end
+    wait_init_end();
+
+    // Random start states: random settings, a running ping, rst_n at a random time
+    for (int i = 0; i < 3; i++) begin
+      set_nco(4 * NCO_DEFAULT);
+      plan = random_plan();
+      write_plan_registers(plan);
+      count = ping_number + 1;
+      start_ping(plan, plan_ctrl(plan, $urandom_range(0, 1), 1'b0));
+      #($urandom_range(1, 1000) * 0.001 * real'(plan.samples + (plan.tx != 0 ? REF_SAMPLES : 0)) * sample_time());
+      chip_reset();
+      expect_first_status();
+      expect_reset_registers($sformatf(" (after random start state %0d)", i));
+      wait_init_end();
+    end
+
+    // A checked ping after the last reset
+    set_nco(4 * NCO_DEFAULT);
+    plan         = default_plan();
+    plan.samples = 1100;
+    plan.monitor = 1;
+    plan.map     = 1;
+    write_plan_registers(plan);
+    run_ping(plan, CTRL_IRQ_EN);
+    check_ping_registers(1'b1);
+    check_detection_registers();
+    set_nco(NCO_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Run bins: continuous pings at 1,020 and 1,023 bins
+  // ==========================================================================
+
+  task automatic run_bins();
+    plan_t       first_plan;
+    plan_t       second_plan;
+    logic [15:0] unused;
+    int          count;
+    int          earlier;
+    chip_reset();
+    wait_init();
+    set_nco(4 * NCO_DEFAULT);
+    first_plan         = default_plan();
+    first_plan.samples = 5108;
+    first_plan.monitor = 1;
+    first_plan.map     = 1;
+    first_plan.seed    = 2;
+    second_plan         = first_plan;
+    second_plan.samples = 5120;
+    write_plan_registers(first_plan);
+    count            = ping_number + 1;
+    earlier           = results_done;
+    continuous_armed = 1'b1;
+    start_ping(first_plan, plan_ctrl(first_plan, 1'b1, 1'b1));
+    plans.push_back(second_plan);
+    wait (ping_number >= count);
+    spi_write(REG_WIN_LEN, 16'(second_plan.samples));
+
+    // DONE arms the second ping; CONTINUOUS is cleared while it runs
+    wait_irq(ping_limit(first_plan));
+    spi_frame({1'b0, REG_CTRL}, plan_ctrl(second_plan, 1'b1, 1'b0), unused);
+    shadow[REG_CTRL] = plan_ctrl(second_plan, 1'b1, 1'b0);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_DONE |
+                    (slot_total[last_result_slot] > 16 ? STATUS_DET_OVF : 16'h0000), " (second ping armed by DONE)");
+    expect_register(REG_N_BINS, 16'd1023, " (N_BINS of the armed ping)");
+    check_detection_registers();
+    spi_frame({1'b0, REG_STATUS}, STATUS_DONE, unused);
+    expect_irq_after_write(1'b0, "the write that clears DONE");
+
+    wait_results(earlier + 2, ping_limit(second_plan) + 100000.0 * period_ns);
+    wait_irq(100000.0 * period_ns);
+    check_ping_registers(1'b1);
+    check_detection_registers();
+    repeat (3)
+      @(posedge adc_clk);
+    if (plans.size() != 0)
+      fail("second ping of the continuous pair never started");
+    set_nco(NCO_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Run status: window limits, overrange, detection overflow, START while busy
+  // ==========================================================================
+
+  task automatic run_status();
+    plan_t       plan;
+    logic [15:0] unused;
+    int          lengths [6];
+    int          count;
+    chip_reset();
+    wait_init();
+    set_nco(4 * NCO_DEFAULT);
+
+    // WIN_LEN limited to 16..6144 and rounded down to a multiple of 4 at START
+    lengths = '{0, 10, 17, 1031, 1035, 1038};
+    foreach (lengths[i]) begin
+      plan        = listen_plan(effective_length(lengths[i]));
+      plan.map    = 1;
+      plan.source = SOURCE_ECHOES;
+      configure(plan);
+      spi_write(REG_WIN_LEN, 16'(lengths[i]));
+      run_ping(plan, CTRL_IRQ_EN);
+      check_ping_registers(1'b1);
+      expect_register(REG_WIN_LEN, 16'(lengths[i]), " (WIN_LEN reads back as written)");
+      spi_write(REG_STATUS, STATUS_DONE);
+    end
+
+    // Overrange: sticky until cleared, and no template update on those samples
+    plan                  = listen_plan(64);
+    plan.source           = SOURCE_ECHOES;
+    plan.overrange_period = 7;
+    write_plan_registers(plan);
+    run_ping(plan);
+    check_ping_registers(1'b1);
+    plan.overrange_period = 0;
+    run_ping(plan);
+    check_ping_registers(1'b1);
+    spi_write(REG_STATUS, STATUS_OVR);
+    overrange_seen = 1'b0;
+    expect_register(REG_STATUS, STATUS_DONE, " (OVR cleared)");
+    spi_write(REG_STATUS, STATUS_DONE);
+
+    // More than 16 detections: 16 kept, DET_OVF set; k = 1 and no magnitude shift
+    plan           = listen_plan(1100);
+    plan.source    = SOURCE_ECHOES;
+    plan.alpha     = 0;
+    plan.minimum   = 0;
+    plan.mag_shift = 0;
+    plan.tpl_shift = 0;
+    plan.map       = 1;
+    write_plan_registers(plan);
+    run_ping(plan);
+    check_ping_registers(1'b1);
+    check_detection_registers();
+    if (slot_total[last_result_slot] <= 16)
+      fail("the detection overflow ping found 16 detections or fewer; the case does not test DET_OVF");
+
+    // The next CFAR clears DET_OVF and the list
+    plan.alpha     = 16'h40;
+    plan.minimum   = 16'h100;
+    plan.mag_shift = 8;
+    write_plan_registers(plan);
+    run_ping(plan);
+    check_ping_registers(1'b1);
+    check_detection_registers();
+    for (int i = slot_kept[last_result_slot]; i < DET_KEPT; i++) begin
+      expect_register(7'(REG_DET_POS + 2 * i), 16'h0000, " (unused entry)");
+      expect_register(7'(REG_DET_POS + 2 * i + 1), 16'h0000, " (unused entry)");
+    end
+    spi_write(REG_STATUS, STATUS_DONE);
+
+    // START while BUSY is ignored and the other CTRL bits are stored; the
+    // ping in progress keeps its own settings. A 16-sample ping with transmit
+    // runs its passes only after tick 1016.
+    plan         = default_plan();
+    plan.samples = 16;
+    plan.monitor = 1;
+    plan.map     = 1;
+    write_plan_registers(plan);
+    count = results_done + 1;
+    start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0));
+    repeat (100)
+      @(posedge adc_clk);
+    spi_frame({1'b0, REG_CTRL}, CTRL_START | CTRL_TX_EN, unused);
+    shadow[REG_CTRL] = CTRL_TX_EN;
+    expect_register(REG_STATUS, STATUS_BUSY, " (START while BUSY)");
+    wait_results(count, ping_limit(plan));
+    check_ping_registers(1'b1);
+    expect_register(REG_CTRL, CTRL_TX_EN, " (bits of the ignored START)");
+    repeat (3)
+      @(posedge adc_clk);
+    set_nco(NCO_DEFAULT);
   endtask
 
   // ==========================================================================
@@ -1126,9 +1815,13 @@ module frontage_ecr_tb;
 
   task automatic run_selected();
     case (test_name)
-      "workload": run_case("workload");
-      "short":    run_case("short");
+      "workload": run_case("workload", NCO_DEFAULT);
+      "short":    run_case("short", 4 * NCO_DEFAULT);
       "reflect":  run_reflect();
+      "spi":      run_spi();
+      "resets":   run_resets();
+      "bins":     run_bins();
+      "status":   run_status();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
