@@ -14,35 +14,22 @@ set dbu   [$block getDefUnits]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Flops are counted at their scan twins' area, since scan replacement follows.
-proc cell_area {} {
-  set area 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} { continue }
-    set name [$master getName]
-    if {[regexp {^sg13g2_(dfrbp|dfrbpq)_(\d)$} $name -> kind drive]} {
-      set master [[ord::get_db] findMaster sg13g2_s${kind}_$drive]
-    }
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
-  }
-  return $area
-}
+# In the top floorplan the partition stands in the centre region beside 150
+# um of rows (and two halos) in front of the map column. The top's core side
+# fixes that region, so the width follows from it and the height from the
+# partition's cell area.
+set area    [netlist_area ecr_corr]
+set outline [expr {$area / $plan_corr_utilisation}]
+lassign [plan_core_side $outline] side
+set sram_short [expr {[[[ord::get_db] findMaster $sram] getHeight] / double($dbu)}]
+set taken [expr {$plan_west_strip + 5 * $sram_short + 3 * $plan_back_gap + $plan_channel \
+                 + $plan_east_strip + $plan_pin_rows + 2 * $plan_halo}]
+set width [expr {floor(($side - $taken) / 0.48) * 0.48}]
 
-if {[info exists ::env(PNR_CELL_AREA)]} {
-  set area $::env(PNR_CELL_AREA)
-} else {
-  set area [cell_area]
-}
-
-# The width leaves 150 um of rows between the partition and the map column
-# in the top floorplan, so only the height follows the cell area.
-set utilisation 0.55
-set row_height  3.78
-set width       520.32
-set margin_x    4.80
-set margin_y    7.56
-set height [expr {ceil($area / $utilisation / $width / $row_height) * $row_height}]
+set row_height 3.78
+set margin_x   4.80
+set margin_y   7.56
+set height [expr {ceil($outline / $width / $row_height) * $row_height}]
 puts [format "ecr_corr: cell area %.0f um2, outline %.2f x %.2f um, utilisation %.1f%%" \
   $area $width $height [expr {100.0 * $area / ($width * $height)}]]
 
@@ -55,8 +42,8 @@ initialize_floorplan \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -46,42 +46,15 @@ set corr_height [to_um [$corr_master getHeight]]
 # Core and die
 # ----------------------------------------------------------------------------
 
-# Core utilisation counts the SRAMs, the partition outline and the top's
-# standard cells. Flops count at their scan twins' area, and the placement
-# repair and clock tree are allowed for by a growth factor.
-set utilisation 0.53
-set cell_growth 1.08
-
-proc top_cell_area {} {
-  set area 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} { continue }
-    if {[regexp {^sg13g2_(dfrbp|dfrbpq)_(\d)$} [$master getName] -> kind drive]} {
-      set master [$::db findMaster sg13g2_s${kind}_$drive]
-    }
-    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  }
-  return [expr {$area * $::cell_growth}]
-}
-
-if {[info exists ::env(PNR_CELL_AREA)]} {
-  set cell_area $::env(PNR_CELL_AREA)
-} else {
-  set cell_area [top_cell_area]
-}
-set sram_area  [expr {10 * $sram_long * $sram_short}]
-set macro_area [expr {$sram_area + $corr_width * $corr_height}]
-
-# The side is rounded up to 30.24 um, a whole number of rows (3.78) and
-# sites (0.48). Pads stand 140 um in from the die edge and are 180 um deep,
-# and about 60 um is left for the core ring; the margin is then rounded to
-# whole rows so that the cells' pins fall on the routing tracks.
-set side_raw [expr {sqrt(($macro_area + $cell_area) / $utilisation)}]
-set side     [expr {ceil($side_raw / 30.24) * 30.24}]
+# The side follows from the SRAMs, the partition outline and the top's cells
+# at the planned utilisation. Pads stand 140 um in from the die edge and are
+# 180 um deep, and about 60 um is left for the core ring; the margin is
+# rounded to whole rows so that the cells' pins fall on the routing tracks.
+lassign [plan_core_side [expr {$corr_width * $corr_height}]] side side_raw sram_area cell_area
 set margin_y [expr {ceil((140.0 + 180.0 + 60.0) / 3.78) * 3.78}]
 set margin_x [expr {round($margin_y / 0.48) * 0.48}]
 set die      [expr {$side + 2 * $margin_y}]
+set macro_area [expr {$sram_area + $corr_width * $corr_height}]
 puts [format "frontage_ecr: SRAM %.0f um2, partition %.0f um2, cells %.0f um2" \
   $sram_area [expr {$corr_width * $corr_height}] $cell_area]
 puts [format "frontage_ecr: core side %.2f um (%.2f needed), die %.2f um, utilisation %.1f%%" \
@@ -95,8 +68,8 @@ initialize_floorplan \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 set core [$block getCoreArea]
 set core_x [to_um [$core xMin]]
@@ -109,12 +82,12 @@ set core_y [to_um [$core yMin]]
 # Five upright SRAM columns, x from the west core edge. Columns 1 and 2 and
 # columns 4 and 5 stand back to back; the partition stands against the back
 # of column 3. R270 puts the pin edge west, R90 east.
-set west_strip    150.0
-set channel       220.0
-set east_strip    160.0
-set back_gap      10.0
-set halo          10.0
-set pin_rows_min  150.0
+set west_strip    $plan_west_strip
+set channel       $plan_channel
+set east_strip    $plan_east_strip
+set back_gap      $plan_back_gap
+set halo          $plan_halo
+set pin_rows_min  $plan_pin_rows
 
 proc snap {value} { return [expr {round($value / 0.48) * 0.48}] }
 
@@ -148,10 +121,17 @@ $corr setOrient R0
 $corr setLocation [um [expr {$core_x + $corr_x}]] [um $core_y]
 $corr setPlacementStatus FIRM
 
-set map_rows [expr {$column_x(4) - $corr_x - $corr_width - 2 * $halo}]
-puts [format "frontage_ecr: %.1f um of rows in front of column 4 beside the partition" $map_rows]
-if {$map_rows < $pin_rows_min} {
-  error "the partition leaves [format %.1f $map_rows] um of rows in front of column 4"
+# Rows in front of each pin edge, up to the next macro's halo
+set pin_rows [dict create \
+  "column 1"   [expr {$column_x(1) - $halo}] \
+  "columns 2, 3" [expr {$column_x(3) - $column_x(2) - $sram_short - 2 * $halo}] \
+  "column 4"   [expr {$column_x(4) - $corr_x - $corr_width - 2 * $halo}] \
+  "column 5"   [expr {$side - $column_x(5) - $sram_short - $halo}]]
+dict for {edge rows} $pin_rows {
+  puts [format "frontage_ecr: %.1f um of rows in front of %s" $rows $edge]
+  if {$rows < $pin_rows_min} {
+    error "only [format %.1f $rows] um of rows in front of $edge"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -199,7 +179,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_ioSite -offset 140
+  -corner_site sg13g2_cornerSite -offset 140
 
 proc pad_of_port {name} {
   set bterm [$::block findBTerm $name]
@@ -281,12 +261,13 @@ place_pad_group east [concat \
   [supply east VDD] [supply east VSS] host_valid host_frame host_irq host_clk] \
   $row_span_lo $row_span_hi
 
+set centre_mid [expr {($centre_lo + $centre_hi) / 2.0}]
 place_pad_group north [lreverse {spi_sck spi_cs_n spi_mosi spi_miso rst_n clk test_mode scan_en}] \
-  $centre_lo $centre_hi
+  [expr {$centre_mid - 360.0}] [expr {$centre_mid + 360.0}]
 place_pad_group north [list [supply north VDD] [supply north VSS]] \
-  [expr {$centre_lo - 220.0}] [expr {$centre_lo - 20.0}]
+  [expr {$centre_mid - 580.0}] [expr {$centre_mid - 380.0}]
 place_pad_group north [list [supply north IOVDD] [supply north IOVSS]] \
-  [expr {$centre_hi + 20.0}] [expr {$centre_hi + 220.0}]
+  [expr {$centre_mid + 380.0}] [expr {$centre_mid + 580.0}]
 
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {

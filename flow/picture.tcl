@@ -5,15 +5,22 @@
 source [file dirname [info script]]/pnr_libs.tcl
 read_db $level_dir/$::env(PNR_STAGE).odb
 
-# Signal nets hide the floorplan, so only cells, macros, blockages and the
-# supply grid are drawn.
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock"  visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
+# Signal nets and the rails hide the floorplan, so cells, macros, pins,
+# blockages and the upper grid are drawn.
+set options {}
+foreach {control visible} {
+  Nets/Signal false
+  Nets/Clock false
+  Layers/Metal1 false
+  Layers/Via1 false
+  Misc/Instances/Blockages true
+  Misc/Scale\ bar true
+} {
+  lappend options -display_option [list $control $visible]
+}
 
 if {[info exists ::env(PNR_AREA)]} {
-  save_image -area $::env(PNR_AREA) -width 1000 $::env(PNR_PICTURE)
+  save_image -area $::env(PNR_AREA) -width 1000 {*}$options $::env(PNR_PICTURE)
 } else {
-  save_image -width 1000 $::env(PNR_PICTURE)
+  save_image -width 1000 {*}$options $::env(PNR_PICTURE)
 }

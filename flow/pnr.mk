@@ -2,66 +2,76 @@
 # pnr.mk : floorplan, scan, power grid and placement of both levels
 # ============================================================================
 
-# Stages write a database each under $(PNR_BUILD)/LEVEL and restart from the
-# one whose script or input changed. PNR_BUILD=build/pnr_stub runs the same
-# stages on stub netlists.
+# Each stage writes a database under $(PNR_BUILD)/LEVEL and depends on its
+# content stamp, so a run restarts from the stage whose script, settings or
+# input database changed. PNR_BUILD=$(BUILD)/pnr_stub runs the same stages
+# on hand-made stub netlists.
 
-PNR_BUILD    ?= build
-PNR_THREADS  ?= 4
+PNR_BUILD    ?= $(BUILD)
+PNR_THREADS  ?= $(THREADS)
 PNR_SDC_DIR  ?= constraints
-PNR_OPENROAD ?= openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_PYTHON   ?= python3
 PNR_CORNERS  ?= slow typ fast
+PNR_OPENROAD := openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
 
-PNR_LEVELS   := ecr_corr frontage_ecr
-PNR_COMMON   := flow/pnr.mk flow/pnr_libs.tcl
-PNR_CORR     := $(PNR_BUILD)/ecr_corr
-PNR_TOP      := $(PNR_BUILD)/frontage_ecr
-PNR_VIEWS    := $(PNR_CORR)/ecr_corr.lef $(foreach c,$(PNR_CORNERS),$(PNR_CORR)/ecr_corr_$(c).lib)
+PNR_CORR  := $(PNR_BUILD)/ecr_corr
+PNR_TOP   := $(PNR_BUILD)/frontage_ecr
+PNR_VIEWS := $(PNR_CORR)/ecr_corr.lef $(foreach corner,$(PNR_CORNERS),$(PNR_CORR)/ecr_corr_$(corner).lib)
 
-pnr_env = PNR_LEVEL=$(1) PNR_BUILD=$(PNR_BUILD) PNR_SDC=$(PNR_SDC_DIR)/$(1)_func.sdc
-
-.PHONY: pnr pnr-ecr_corr pnr-frontage_ecr floorplan-frontage_ecr check-floorplan pnr-pictures
+.PHONY: pnr pnr-ecr_corr pnr-frontage_ecr floorplan-frontage_ecr pnr-pictures check-floorplan
 
 pnr: pnr-ecr_corr pnr-frontage_ecr
 pnr-ecr_corr: $(PNR_CORR)/6_place.odb $(PNR_VIEWS)
 pnr-frontage_ecr: $(PNR_TOP)/6_place.odb
 floorplan-frontage_ecr: $(PNR_TOP)/3_pdn.odb
 
+# Stub netlists are written by hand and never synthesised
+ifneq ($(PNR_BUILD),$(BUILD))
+$(PNR_BUILD)/%/synth.v: ;
+endif
+
 # ----------------------------------------------------------------------------
 # Stages of each level
 # ----------------------------------------------------------------------------
 
-define pnr_level
-$(PNR_BUILD)/$(1)/1_floorplan.odb: $(PNR_BUILD)/$(1)/synth.v flow/floorplan_$(1).tcl $(PNR_COMMON)
-	$$(call pnr_env,$(1)) $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/1_floorplan.log flow/floorplan_$(1).tcl
+# Stamp variable of a stage: STAGE_INPUTS_<path below BUILD, / as _>
+pnr_key = $(subst /,_,$(patsubst $(BUILD)/%,%,$(PNR_BUILD)/$(1)/$(2)))
+pnr_env = PNR_LEVEL=$(1) PNR_BUILD=$(PNR_BUILD) PNR_SDC=$(PNR_SDC_DIR)/$(1)_func.sdc
 
-$(PNR_BUILD)/$(1)/2_scan.odb: $(PNR_BUILD)/$(1)/1_floorplan.odb flow/scan_$(1).tcl flow/scan_lib.tcl
-	$$(call pnr_env,$(1)) PNR_SCAN_STEP=replace \
-	  $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/2_scan.log flow/scan_$(1).tcl
+# Levels, stages, their scripts and the stage each one reads
+define pnr_stage
+STAGE_INPUTS_$(call pnr_key,$(1),$(2)) = flow/$(3) flow/pnr_libs.tcl $(PNR_BUILD)/$(1)/$(4) $(5)
+STAGE_SETTINGS_$(call pnr_key,$(1),$(2)) = $(6)
 
-$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_scan.odb flow/pdn_$(1).tcl
-	$$(call pnr_env,$(1)) $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/3_pdn.log flow/pdn_$(1).tcl
-
-$(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/3_pdn.odb flow/place_$(1).tcl flow/place_lib.tcl
-	$$(call pnr_env,$(1)) PNR_PLACE_STEP=global \
-	  $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/4_gpl.log flow/place_$(1).tcl
-
-$(PNR_BUILD)/$(1)/5_stitch.odb: $(PNR_BUILD)/$(1)/4_gpl.odb flow/scan_$(1).tcl flow/scan_lib.tcl
-	$$(call pnr_env,$(1)) PNR_SCAN_STEP=stitch \
-	  $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/5_stitch.log flow/scan_$(1).tcl
-
-$(PNR_BUILD)/$(1)/6_place.odb: $(PNR_BUILD)/$(1)/5_stitch.odb flow/place_$(1).tcl flow/place_lib.tcl
-	$$(call pnr_env,$(1)) PNR_PLACE_STEP=detail \
-	  $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/6_place.log flow/place_$(1).tcl
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).sha
+	$$(call pnr_env,$(1)) $(6) $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/$(2).log flow/$(3)
 endef
 
-$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+# Stub netlists carry no cells, so their areas are given
+pnr_area = $(foreach level,ecr_corr frontage_ecr,$(if $(PNR_AREA_$(level)),PNR_AREA_$(level)=$(PNR_AREA_$(level))))
 
-# The top floorplan needs the partition's outline and pins, its placement
-# the partition's timing views.
-$(PNR_TOP)/1_floorplan.odb: $(PNR_CORR)/ecr_corr.lef
-$(PNR_TOP)/4_gpl.odb: $(PNR_VIEWS)
+
+define pnr_level
+$(eval $(call pnr_stage,$(1),1_floorplan,floorplan_$(1).tcl,synth.v,,$(pnr_area)))
+$(eval $(call pnr_stage,$(1),2_scan,scan_$(1).tcl,1_floorplan.odb,flow/scan_lib.tcl,PNR_SCAN_STEP=replace))
+$(eval $(call pnr_stage,$(1),3_pdn,pdn_$(1).tcl,2_scan.odb,,))
+$(eval $(call pnr_stage,$(1),4_gpl,place_$(1).tcl,3_pdn.odb,flow/place_lib.tcl $(PNR_SDC_DIR)/$(1)_func.sdc,PNR_PLACE_STEP=global))
+$(eval $(call pnr_stage,$(1),5_stitch,scan_$(1).tcl,4_gpl.odb,flow/scan_lib.tcl,PNR_SCAN_STEP=stitch))
+$(eval $(call pnr_stage,$(1),6_place,place_$(1).tcl,5_stitch.odb,flow/place_lib.tcl $(PNR_SDC_DIR)/$(1)_func.sdc,PNR_PLACE_STEP=detail))
+endef
+
+$(foreach level,ecr_corr frontage_ecr,$(eval $(call pnr_level,$(level))))
+
+# The partition's width follows from the top's core side, so its floorplan
+# reads the top netlist too.
+STAGE_INPUTS_$(call pnr_key,ecr_corr,1_floorplan) += $(PNR_TOP)/synth.v
+
+# The top floorplan takes the partition's outline and pins, its placement
+# the partition's timing views, and its chains the partition's chain length.
+STAGE_INPUTS_$(call pnr_key,frontage_ecr,1_floorplan) += $(PNR_CORR)/ecr_corr.lef
+STAGE_INPUTS_$(call pnr_key,frontage_ecr,4_gpl)       += $(PNR_VIEWS)
+STAGE_INPUTS_$(call pnr_key,frontage_ecr,5_stitch)    += $(PNR_CORR)/scan_length.txt
+
+$(PNR_CORR)/scan_length.txt: $(PNR_CORR)/5_stitch.odb
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -72,7 +82,7 @@ $(PNR_TOP)/4_gpl.odb: $(PNR_VIEWS)
 PNR_ABSTRACT_STAGE ?= 6_place
 
 $(PNR_CORR)/ecr_corr.lef: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ecr_corr.tcl
-	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_CORNER=slow PNR_VIEW=lef \
+	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_VIEW=lef \
 	  $(PNR_OPENROAD) -log $(PNR_CORR)/abstract_lef.log flow/abstract_ecr_corr.tcl
 
 $(PNR_CORR)/ecr_corr_%.lib: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ecr_corr.tcl
@@ -85,12 +95,12 @@ $(PNR_CORR)/ecr_corr_%.lib: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_
 
 PNR_PICTURE_STAGE ?= 6_place
 
-pnr-pictures: runs/ecr_corr_$(PNR_PICTURE_STAGE).png runs/frontage_ecr_$(PNR_PICTURE_STAGE).png
+pnr-pictures: runs/ecr_corr_placed.png runs/frontage_ecr_placed.png
 
-runs/%_$(PNR_PICTURE_STAGE).png: $(PNR_BUILD)/%/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_LEVEL=$* PNR_BUILD=$(PNR_BUILD) PNR_STAGE=$(PNR_PICTURE_STAGE) \
-	  PNR_PICTURE=$@ $(PNR_OPENROAD) flow/picture.tcl
+runs/%_placed.png: $(PNR_BUILD)/%/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
+	PNR_LEVEL=$* PNR_BUILD=$(PNR_BUILD) PNR_STAGE=$(PNR_PICTURE_STAGE) PNR_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/picture.tcl
 
 check-floorplan:
-	$(PNR_PYTHON) tests/check_floorplan.py --build $(PNR_BUILD)
-	$(PNR_PYTHON) tests/check_floorplan.py --selftest
+	$(PYTHON) tests/check_floorplan.py --build $(PNR_BUILD)
+	$(PYTHON) tests/test_check_floorplan.py

@@ -6,6 +6,7 @@ set level      $::env(PNR_LEVEL)
 set build_dir  $::env(PNR_BUILD)
 set level_dir  $build_dir/$level
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram       RM_IHPSG13_1P_512x64_c2_bm_bist
 set corner     [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "slow"}]
 
@@ -13,13 +14,16 @@ set corner     [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "sl
 # Physical views
 # ----------------------------------------------------------------------------
 
+# The kit's own views, as synthesis and sign-off read them. The platform
+# copies are older (an SRAM output limit of 6.4e-14 pF, no wide TopMetal2
+# spacing rule); only the bond pad comes from the platform.
 set lef_files [list \
-  $platform/lef/sg13g2_tech.lef \
-  $platform/lef/sg13g2_stdcell.lef \
-  $platform/lef/$sram.lef]
+  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/$sram.lef]
 if {$level eq "frontage_ecr"} {
   lappend lef_files \
-    $platform/lef/sg13g2_io.lef \
+    $kit/sg13g2_io/lef/sg13g2_io.lef \
     $platform/lef/bondpad_70x70.lef \
     $build_dir/ecr_corr/ecr_corr.lef
 }
@@ -35,11 +39,11 @@ set lib_names [dict create \
 lassign [dict get $lib_names $corner] stdcell_lib io_lib sram_suffix
 
 set lib_files [list \
-  $platform/lib/$stdcell_lib.lib \
-  $platform/lib/${sram}_$sram_suffix.lib]
+  $kit/sg13g2_stdcell/lib/$stdcell_lib.lib \
+  $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib]
 if {$level eq "frontage_ecr"} {
   lappend lib_files \
-    $platform/lib/$io_lib.lib \
+    $kit/sg13g2_io/lib/$io_lib.lib \
     $build_dir/ecr_corr/ecr_corr_$corner.lib
 }
 
@@ -50,6 +54,56 @@ proc read_views {with_lef} {
   foreach file $::lib_files {
     if {[file exists $file]} { read_liberty $file }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Chip plan
+# ----------------------------------------------------------------------------
+
+# Core utilisation counts the SRAMs, the partition outline and the top's
+# standard cells. Flops count at their scan twins' area, since scan
+# replacement follows the floorplan, and the top's placement repair and
+# clock tree are allowed for by a growth factor.
+set plan_utilisation      0.53
+set plan_cell_growth      1.08
+set plan_corr_utilisation 0.55
+
+# Widths across the core from west to east, in um
+set plan_west_strip       156.0
+set plan_channel          220.0
+set plan_east_strip       160.0
+set plan_back_gap         10.0
+set plan_halo             5.0
+set plan_pin_rows         150.0
+
+# Standard cell area of a level's netlist, counted from its text so that
+# either level can size the chip
+proc netlist_area {name} {
+  if {[info exists ::env(PNR_AREA_$name)]} { return $::env(PNR_AREA_$name) }
+  set db [ord::get_db]
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set area 0.0
+  set channel [open $::build_dir/$name/synth.v]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(sg13g2_\w+)\s} $line -> cell]} { continue }
+    regsub {^sg13g2_(dfrbpq?)_} $cell {sg13g2_s\1_} cell
+    set master [$db findMaster $cell]
+    if {$master eq "NULL" || [$master getType] ne "CORE"} { continue }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  close $channel
+  return $area
+}
+
+# Core side, rounded up to 30.24 um: a whole number of rows (3.78) and
+# sites (0.48)
+proc plan_core_side {corr_outline_area} {
+  set sram [[ord::get_db] findMaster $::sram]
+  set dbu  [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set sram_area [expr {10 * [$sram getWidth] * [$sram getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {[netlist_area frontage_ecr] * $::plan_cell_growth}]
+  set needed [expr {sqrt(($sram_area + $corr_outline_area + $cell_area) / $::plan_utilisation)}]
+  return [list [expr {ceil($needed / 30.24) * 30.24}] $needed $sram_area $cell_area]
 }
 
 # ----------------------------------------------------------------------------
@@ -65,8 +119,5 @@ proc load_stage {stage} {
 }
 
 proc read_constraints {} {
-  set sdc $::env(PNR_SDC)
-  read_sdc $sdc
-  set_timing_derate -early 0.95
-  set_timing_derate -late  1.05
+  read_sdc $::env(PNR_SDC)
 }

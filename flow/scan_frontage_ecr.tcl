@@ -69,7 +69,7 @@ foreach chain {1 2 3} {
 set order [scan_serpentine $flops [expr {60 * $dbu}]]
 set first 0
 foreach chain {1 0 2 3} {
-  set segment($chain) [lrange $order $first [expr {$first + $lengths($chain) - 1}]]
+  set segment($chain) [scan_group_roots [lrange $order $first [expr {$first + $lengths($chain) - 1}]] $root_of]
   incr first $lengths($chain)
   set last [lindex $segment($chain) end]
   if {[llength $segment($chain)] > 1 && [scan_first_stage $last $root_of]} {
@@ -77,43 +77,54 @@ foreach chain {1 0 2 3} {
   }
 }
 
-# Chain inputs are the pad outputs of adc_data[3:0]. Chain 0 enters the
-# partition straight from its pad.
+# Chain inputs are the pad outputs of adc_data[3:0]. The RTL already feeds
+# the partition's scan_in from adc_data[0], so chain 0's top segment starts
+# at the partition's scan_out.
 foreach chain {0 1 2 3} {
   set input($chain) [[[pad_of_port $block "adc_data\[$chain\]"] findITerm p2c] getNet]
 }
-set corr_in [$corr findITerm scan_in]
-$corr_in disconnect
-$corr_in connect $input(0)
-set input(0) [[$corr findITerm scan_out] getNet]
+set corr_out [$corr findITerm scan_out]
+set input(0) [$corr_out getNet]
 if {$input(0) eq "NULL"} {
   set input(0) [scan_new_net $block corr_scan_out]
-  [$corr findITerm scan_out] connect $input(0)
+  $corr_out connect $input(0)
 }
 
-# Each chain leaves through a multiplexer in front of its host_data pad,
-# which scan_en switches from the function to the chain.
+# Each chain leaves through the multiplexer in front of its host_data pad,
+# which the RTL holds with the chain input tied low (or, for chain 0, the
+# partition's scan_out). A missing one is added.
 foreach chain {0 1 2 3} {
-  if {[llength $segment($chain)] > 0} {
-    set output [scan_link $block $chain $segment($chain) $input($chain) $root_of]
-  } else {
-    set output $input($chain)
+  set pad [pad_of_port $block "host_data\[$chain\]"]
+  set c2p [$pad findITerm c2p]
+  set mux [[scan_driver [$c2p getNet]] getInst]
+  if {[[$mux getMaster] getName] ne "sg13g2_mux2_1"} {
+    set function [$c2p getNet]
+    set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] scan_out_mux_$chain]
+    set muxed [scan_new_net $block scan_out_$chain]
+    $c2p disconnect
+    [$mux findITerm A0] connect $function
+    [$mux findITerm S]  connect $scan_enable
+    [$mux findITerm X]  connect $muxed
+    $c2p connect $muxed
+    set box [$pad getBBox]
+    $mux setLocation [expr {[[$block getCoreArea] xMax] - 20 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $mux setPlacementStatus PLACED
   }
-  set pad  [pad_of_port $block "host_data\[$chain\]"]
-  set c2p  [$pad findITerm c2p]
-  set function [$c2p getNet]
-  set mux  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] scan_out_mux_$chain]
-  set muxed [scan_new_net $block scan_out_$chain]
-  $c2p disconnect
-  [$mux findITerm A0] connect $function
-  [$mux findITerm A1] connect $output
-  [$mux findITerm S]  connect $scan_enable
-  [$mux findITerm X]  connect $muxed
-  $c2p connect $muxed
-  set box [$pad getBBox]
-  set core [$block getCoreArea]
-  $mux setLocation [expr {[$core xMax] - 20 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $mux setPlacementStatus PLACED
+  set a1 [$mux findITerm A1]
+  set tied [$a1 getNet]
+  $a1 disconnect
+  if {$tied ne "NULL" && $tied ne $input(0)} {
+    set driver [scan_driver $tied]
+    if {$driver ne "NULL" && [llength [$tied getITerms]] == 1 && \
+        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+  if {[llength $segment($chain)] > 0} {
+    $a1 connect [scan_link $block $chain $segment($chain) $input($chain) $root_of]
+  } else {
+    $a1 connect $input($chain)
+  }
 }
 
 write_db $level_dir/5_stitch.odb

@@ -159,6 +159,20 @@ proc scan_lockup {block name from_flop to_pin} {
   $high setPlacementStatus PLACED
 }
 
+# Keeps each clock root's flops together in a chain, in their order, so that
+# a chain changes root as few times as possible.
+proc scan_group_roots {flops root_of} {
+  set roots {}
+  foreach flop $flops {
+    set root [dict get $root_of [$flop getName]]
+    if {$root ni $roots} { lappend roots $root }
+    lappend members($root) $flop
+  }
+  set grouped {}
+  foreach root $roots { lappend grouped {*}$members($root) }
+  return $grouped
+}
+
 # Links a chain: the first flop takes the chain input net, each next flop
 # the previous flop's Q (through a lockup latch at a change of clock root).
 # Returns the net of the last flop's Q.

@@ -1,0 +1,133 @@
+# ============================================================================
+# place_frontage_ecr.tcl : top global and detailed placement, spare cells
+# ============================================================================
+
+source [file dirname [info script]]/pnr_libs.tcl
+source [file dirname [info script]]/place_lib.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+if {$::env(PNR_PLACE_STEP) eq "global"} {
+  load_stage 3_pdn
+  read_constraints
+  place_setup
+
+  # Timing-driven placement aborts here, inside the resizer's rebuffering
+  # (sta::RequiredCmp::requiredsSave), with one thread or four; the partition
+  # places timing-driven, the top relies on repair after placement.
+  global_placement -density 0.6 -pad_left 1 -pad_right 1
+  estimate_parasitics -placement
+  place_report $level_dir/4_gpl.rpt
+  write_db $level_dir/4_gpl.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+load_stage 5_stitch
+read_constraints
+place_setup
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+# Banks for the late change: in the west strip beside the template macros'
+# write ports, in the channel beside the resampler and u_tpl2, and in the
+# east strip beside the detection list, each at the south, the corridor and
+# the north. Every input is tied low, eight pins to a tie cell.
+set bank_cells {
+  sg13g2_nand2_1  8
+  sg13g2_nor2_1   8
+  sg13g2_inv_1    4
+  sg13g2_xor2_1   4
+  sg13g2_mux2_1   4
+  sg13g2_a21oi_1  4
+  sg13g2_o21ai_1  4
+  sg13g2_sdfrbpq_1 8
+}
+
+proc strip_centre {name} {
+  set sram_short [expr {[[[ord::get_db] findMaster $::sram] getHeight] / double($::dbu)}]
+  set west [expr {[$::core xMin] / double($::dbu)}]
+  set east [expr {[$::core xMax] / double($::dbu)}]
+  switch $name {
+    west    { return [expr {$west + $::plan_west_strip / 2.0}] }
+    channel { return [expr {$west + $::plan_west_strip + 2 * $sram_short + $::plan_back_gap \
+                            + $::plan_channel / 2.0}] }
+    east    { return [expr {$east - $::plan_east_strip / 2.0}] }
+  }
+}
+
+proc spare_tie {bank} {
+  global tie_net tie_load tie_count
+  if {[info exists tie_load($bank)] && $tie_load($bank) < 8} {
+    incr tie_load($bank)
+    return $tie_net($bank)
+  }
+  incr tie_count($bank)
+  set name spare_${bank}_tie_$tie_count($bank)
+  set tie  [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] $name]
+  set net  [odb::dbNet_create $::block $name]
+  [$tie findITerm L_LO] connect $net
+  $tie setDoNotTouch 1
+  set tie_net($bank)  $net
+  set tie_load($bank) 1
+  lappend ::bank_insts($bank) $tie
+  return $net
+}
+
+set spare_count 0
+foreach strip {west channel east} {
+  set x [expr {round([strip_centre $strip] * $dbu)}]
+  foreach {position fraction} {south 0.2 corridor 0.5 north 0.8} {
+    set bank ${strip}_$position
+    set y [expr {round([$core yMin] + $fraction * [$core dy])}]
+    set bank_insts($bank) {}
+    foreach {cell count} $bank_cells {
+      set master [$db findMaster $cell]
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master spare_${bank}_${cell}_$index]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} { $iterm connect [spare_tie $bank] }
+        }
+        if {![string match *sdfrbpq* $cell]} { $inst setDoNotTouch 1 }
+        lappend bank_insts($bank) $inst
+        incr spare_count
+      }
+    }
+    foreach inst $bank_insts($bank) {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "spares: $spare_count cells in [llength [array names bank_insts]] banks"
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+
+place_repair
+
+# The partial blockages over the strips have spread global placement; the
+# legaliser takes any blockage as a hard one, so they go before it.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} { odb::dbBlockage_destroy $blockage }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+estimate_parasitics -placement
+place_report $level_dir/6_place.rpt
+write_db $level_dir/6_place.odb
