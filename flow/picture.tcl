@@ -19,8 +19,12 @@ foreach {control visible} {
   lappend options -display_option [list $control $visible]
 }
 
+# The longer side gets 1,000 pixels, enough to draw each cell
+set die [[ord::get_db_block] getDieArea]
+set width [expr {int(1000.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+
 if {[info exists ::env(PNR_AREA)]} {
-  save_image -area $::env(PNR_AREA) -width 1000 {*}$options $::env(PNR_PICTURE)
+  save_image -area $::env(PNR_AREA) -width 800 {*}$options $::env(PNR_PICTURE)
 } else {
-  save_image -width 1000 {*}$options $::env(PNR_PICTURE)
+  save_image -width $width {*}$options $::env(PNR_PICTURE)
 }

@@ -18,6 +18,36 @@ if {$::env(PNR_PLACE_STEP) eq "global"} {
   # (sta::RequiredCmp::requiredsSave), with one thread or four; the partition
   # places timing-driven, the top relies on repair after placement.
   global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+  # Each SRAM read register moves to its DOUT pin, just outside the halo. An
+  # SRAM's output has only about 1.2 ns of the cycle left, and the placer
+  # pulls its register toward the loads (the CFAR, behind the map columns)
+  # and spends that on wire; the register's output then has a full cycle.
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram} { continue }
+    set box [$macro getBBox]
+    set gap [expr {round(($plan_halo + 1.0) * $dbu)}]
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} { continue }
+        set register [$load getInst]
+        set width [[$register getMaster] getWidth]
+        if {[$macro getOrient] eq "R270"} {
+          set x [expr {[$box xMin] - $gap - $width}]
+        } else {
+          set x [expr {[$box xMax] + $gap}]
+        }
+        $register setLocation $x $pin_y
+        incr moved
+      }
+    }
+  }
+  puts "placement: $moved SRAM read registers moved to their pins"
   estimate_parasitics -placement
   place_report $level_dir/4_gpl.rpt
   write_db $level_dir/4_gpl.odb
@@ -118,7 +148,8 @@ place_repair
 # The partial blockages over the strips have spread global placement; the
 # legaliser takes any blockage as a hard one, so they go before it.
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0} { odb::dbBlockage_destroy $blockage }
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} { odb::dbBlockage_destroy $blockage }
 }
 detailed_placement
 optimize_mirroring

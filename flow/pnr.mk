@@ -97,9 +97,11 @@ PNR_PICTURE_STAGE ?= 6_place
 
 pnr-pictures: runs/ecr_corr_placed.png runs/frontage_ecr_placed.png
 
+# Drawn at 1,000 pixels, then reduced to 32 colours
 runs/%_placed.png: $(PNR_BUILD)/%/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 	PNR_LEVEL=$* PNR_BUILD=$(PNR_BUILD) PNR_STAGE=$(PNR_PICTURE_STAGE) PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/picture.tcl
+	convert $@ -colors 32 PNG8:$@
 
 check-floorplan:
 	$(PYTHON) tests/check_floorplan.py --build $(PNR_BUILD)
