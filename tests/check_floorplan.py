@@ -23,6 +23,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILISATION_TOLERANCE = 2.0
 
 STRIP_DENSITY_MAX = 0.50
+
+# The kit's TM2.bR: 5 um between TopMetal2 lines where one is wider than
+# 5 um and they run side by side for more than 50 um
+TM2_WIDE = 5.0
+TM2_SPACE = 5.0
+TM2_RUN = 50.0
 CHAIN_BALANCE = 0.10
 SIGNAL_TOP_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -258,6 +264,12 @@ def extract_level(path):
             if layer is not None:
                 layers.add(layer.getName())
     facts["signal_layers"] = sorted(layers)
+    facts["topmetal2"] = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() == "TopMetal2":
+                    facts["topmetal2"].append(box(shape, dbu) + [net.getName()])
     return block, facts
 
 
@@ -397,6 +409,24 @@ def judge(facts, settings):
     for layer in facts["signal_layers"]:
         if layer not in SIGNAL_LAYERS:
             failures.append("signal wires on %s" % layer)
+
+    # TopMetal2 spacing of the grid and ring
+    shapes = facts.get("topmetal2", [])
+    close = 0
+    for index, a in enumerate(shapes):
+        for b in shapes[index + 1:]:
+            wide = max(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1])) > TM2_WIDE
+            if not wide:
+                continue
+            dx = max(a[0], b[0]) - min(a[2], b[2])
+            dy = max(a[1], b[1]) - min(a[3], b[3])
+            if dx > 0 and dy < 0 and dx < TM2_SPACE and -dy > TM2_RUN:
+                close += 1
+            elif dy > 0 and dx < 0 and dy < TM2_SPACE and -dx > TM2_RUN:
+                close += 1
+    print("TopMetal2: %d shapes, %d wide pairs closer than %.0f um" % (len(shapes), close, TM2_SPACE))
+    if close:
+        failures.append("%d TopMetal2 pairs break TM2.bR" % close)
 
     # Scan chains
     chains = facts["chains"]
