@@ -96,6 +96,6 @@ Open items
 - The paths into ``u_capture`` from the sequencer's configuration and into
   the ``u_win1`` address miss after global routing and need margin from the
   clock tree stage or registers beside the macros.
-- TopMetal2 spacing (TM2.bR) is met by construction (straps 4.8 um wide, ring
-  sides 15 um wide and 6 um apart, straps at least 8 um from the ring) but
-  was not measured on a layout. Static IR drop was not run.
+- TopMetal2 spacing (TM2.bR) was measured by the floorplan check on the 159
+  grid and ring shapes of the database (no wide pair closer than 5 um), not
+  on the GDS with the pads' own TopMetal2. Static IR drop was not run.
