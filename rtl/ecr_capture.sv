@@ -180,7 +180,6 @@ module ecr_capture (
   // --------------------------------------------------------------------------
 
   logic [15:0]        dither;
-  logic [15:0]        dither_mask;
   logic signed [16:0] difference;
   logic signed [17:0] update_sum;
   logic signed [17:0] update_step;
@@ -189,12 +188,25 @@ module ecr_capture (
   logic signed [17:0] update_q;
   logic               update_en_q;
   logic [15:0]        template_new;
-  logic [3:0]         update_shift;
 
-  assign update_shift = {1'b0, tpl_shift} + 4'd1;
-  assign dither_mask  = ~(16'hffff << update_shift);
-  assign difference   = $signed({1'b0, adc_code, 4'b0000}) - $signed({1'b0, tpl_value});
-  assign update_sum   = 18'(difference) + $signed({2'b00, dither & dither_mask});
+  // Local copy of the update shift. The sequencer's setting changes only
+  // when a ping is armed, so a copy taken every cycle is exact during the
+  // capture, and the shift and dither mask start from a register here.
+  logic [2:0] tpl_shift_local;
+  logic [7:0] dither_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_shift_local <= 3'd0;
+      dither_mask     <= 8'h01;
+    end else begin
+      tpl_shift_local <= tpl_shift;
+      dither_mask     <= ~(8'hfe << tpl_shift);
+    end
+  end
+
+  assign difference = $signed({1'b0, adc_code, 4'b0000}) - $signed({1'b0, tpl_value});
+  assign update_sum = 18'(difference) + $signed({10'd0, dither[7:0] & dither_mask});
 
   // Saturate to 16 bits
   always_comb begin
@@ -233,7 +245,8 @@ module ecr_capture (
   // New template value, clamped to 0..65535
   logic signed [17:0] update_step_q;
 
-  assign update_step = update_q >>> update_shift;
+  // Shift by k = tpl_shift_local + 1, as a fixed step of one and a step of 0 to 7
+  assign update_step = (update_q >>> 1) >>> tpl_shift_local;
   assign template_sum = $signed({2'b00, tpl_value}) + update_step_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
