@@ -28,9 +28,10 @@ module ecr_resampler #(
   localparam int SAMPLE_BITS = ecr_pkg::SAMPLE_BITS;
   localparam int STREAM      = ecr_pkg::REF_SAMPLES + 4 * (LANES - 1);
   localparam int COUNT_BITS  = $clog2(STREAM);
-  localparam int COEF_BITS   = 10;
-  localparam int PRODUCT_BITS = SAMPLE_BITS + COEF_BITS;
-  localparam int SUM_BITS    = PRODUCT_BITS + 2;
+  localparam int WEIGHT_BITS  = 9;
+  localparam int PART_BITS    = SAMPLE_BITS / 2 + WEIGHT_BITS;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + WEIGHT_BITS;
+  localparam int SUM_BITS     = PRODUCT_BITS + 2;
 
   // Time scale steps in 2^-16 sample
   localparam int STEP [8] = '{64618, 64881, 65143, 65405, 65667, 65929, 66191, 66454};
@@ -230,12 +231,7 @@ module ecr_resampler #(
   logic         d_valid;
   logic         d_first;
   logic         d_last;
-  logic [1:0]   d_lane;
   logic [3:0]   d_phase;
-  logic [1:0]   d_macro;
-  logic [1:0]   d_prior_macro;
-  logic         d_word_valid;
-  logic         d_prior_valid;
 
   // The macros' outputs go straight into read_data with no logic between.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,12 +249,7 @@ module ecr_resampler #(
       d_valid <= 1'b0;
       d_first <= 1'b0;
       d_last <= 1'b0;
-      d_lane <= '0;
       d_phase <= '0;
-      d_macro <= '0;
-      d_prior_macro <= '0;
-      d_word_valid <= 1'b0;
-      d_prior_valid <= 1'b0;
     end else begin
       r_valid <= a_valid;
       r_first <= a_first;
@@ -273,60 +264,87 @@ module ecr_resampler #(
       d_valid <= r_valid;
       d_first <= r_first;
       d_last <= r_last;
-      d_lane <= r_lane;
       d_phase <= r_phase;
-      d_macro <= r_macro;
-      d_prior_macro <= r_prior_macro;
-      d_word_valid <= r_word_valid;
-      d_prior_valid <= r_prior_valid;
+    end
+  end
+
+  // Tap selects, decoded one cycle ahead. Each flop drives the 16 bits of
+  // one lane or one tap, so the selects need no fanout tree.
+  logic [3:0][2:0] word_pick;
+  logic [3:0][2:0] prior_pick;
+  logic [3:0][3:0] lane_pick;
+
+  for (genvar q = 0; q < 4; q++) begin : gen_pick
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int m = 0; m < 3; m++) begin
+          word_pick[q][m] <= 1'b0;
+          prior_pick[q][m] <= 1'b0;
+        end
+        for (int j = 0; j < 4; j++) begin
+          lane_pick[q][j] <= 1'b0;
+        end
+      end else begin
+        for (int m = 0; m < 3; m++) begin
+          word_pick[q][m] <= r_word_valid && (r_macro == 2'(m));
+          prior_pick[q][m] <= r_prior_valid && (r_prior_macro == 2'(m));
+        end
+        for (int j = 0; j < 4; j++) begin
+          lane_pick[q][j] <= (r_lane == 2'(j));
+        end
+      end
     end
   end
 
   // ==========================================================================
-  // Tap selection and coefficients
+  // Tap selection and weights
   // ==========================================================================
 
-  logic [63:0]                         word_data;
-  logic [63:0]                         prior_data;
   logic [7:0][SAMPLE_BITS-1:0]         span;
   logic [3:0][SAMPLE_BITS-1:0]         tap_next;
-  logic [3:0][COEF_BITS-1:0]           coef_next;
+  logic [3:0][WEIGHT_BITS-1:0]         weight_next;
 
+  // span[0..3] are the lanes of the word before, span[4..7] those of the
+  // word itself; tap t of lane offset j is span[j + t].
   always_comb begin
-    word_data = '0;
-    prior_data = '0;
-    if (d_word_valid) begin
-      word_data = read_data[64*d_macro +: 64];
+    span = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int m = 0; m < 3; m++) begin
+        span[q] = span[q] | (read_data[64*m + 16*q +: 16] & {16{prior_pick[q][m]}});
+        span[4+q] = span[4+q] | (read_data[64*m + 16*q +: 16] & {16{word_pick[q][m]}});
+      end
     end
-    if (d_prior_valid) begin
-      prior_data = read_data[64*d_prior_macro +: 64];
-    end
-    span = {word_data, prior_data};
+    tap_next = '0;
     for (int t = 0; t < 4; t++) begin
-      tap_next[t] = span[3'(d_lane) + 3'(t)];
+      for (int j = 0; j < 4; j++) begin
+        tap_next[t] = tap_next[t] | (span[j+t] & {16{lane_pick[t][j]}});
+      end
     end
   end
 
   // Catmull-Rom weights at t = phase / 16 (1.0 = 256), listed from the x[q+2]
-  // weight down to the x[q-1] weight
+  // weight down to the x[q-1] weight. The outer taps' weights are never
+  // positive and the inner taps' never negative, so the table holds their
+  // magnitudes and the outer products are subtracted from the sum.
   always_comb begin
     case (d_phase)
-      4'd0:    coef_next = {10'sd0,   10'sd0,   10'sd256, 10'sd0};
-      4'd1:    coef_next = {10'sd0,   10'sd10,  10'sd253, -10'sd7};
-      4'd2:    coef_next = {-10'sd2,  10'sd23,  10'sd247, -10'sd12};
-      4'd3:    coef_next = {-10'sd4,  10'sd39,  10'sd237, -10'sd16};
-      4'd4:    coef_next = {-10'sd6,  10'sd58,  10'sd222, -10'sd18};
-      4'd5:    coef_next = {-10'sd9,  10'sd78,  10'sd206, -10'sd19};
-      4'd6:    coef_next = {-10'sd11, 10'sd100, 10'sd186, -10'sd19};
-      4'd7:    coef_next = {-10'sd14, 10'sd122, 10'sd166, -10'sd18};
-      4'd8:    coef_next = {-10'sd16, 10'sd144, 10'sd144, -10'sd16};
-      4'd9:    coef_next = {-10'sd18, 10'sd166, 10'sd122, -10'sd14};
-      4'd10:   coef_next = {-10'sd19, 10'sd186, 10'sd100, -10'sd11};
-      4'd11:   coef_next = {-10'sd19, 10'sd205, 10'sd79,  -10'sd9};
-      4'd12:   coef_next = {-10'sd18, 10'sd222, 10'sd58,  -10'sd6};
-      4'd13:   coef_next = {-10'sd16, 10'sd236, 10'sd40,  -10'sd4};
-      4'd14:   coef_next = {-10'sd12, 10'sd247, 10'sd23,  -10'sd2};
-      default: coef_next = {-10'sd7,  10'sd254, 10'sd9,   10'sd0};
+      4'd0:    weight_next = {9'd0,  9'd0,   9'd256, 9'd0};
+      4'd1:    weight_next = {9'd0,  9'd10,  9'd253, 9'd7};
+      4'd2:    weight_next = {9'd2,  9'd23,  9'd247, 9'd12};
+      4'd3:    weight_next = {9'd4,  9'd39,  9'd237, 9'd16};
+      4'd4:    weight_next = {9'd6,  9'd58,  9'd222, 9'd18};
+      4'd5:    weight_next = {9'd9,  9'd78,  9'd206, 9'd19};
+      4'd6:    weight_next = {9'd11, 9'd100, 9'd186, 9'd19};
+      4'd7:    weight_next = {9'd14, 9'd122, 9'd166, 9'd18};
+      4'd8:    weight_next = {9'd16, 9'd144, 9'd144, 9'd16};
+      4'd9:    weight_next = {9'd18, 9'd166, 9'd122, 9'd14};
+      4'd10:   weight_next = {9'd19, 9'd186, 9'd100, 9'd11};
+      4'd11:   weight_next = {9'd19, 9'd205, 9'd79,  9'd9};
+      4'd12:   weight_next = {9'd18, 9'd222, 9'd58,  9'd6};
+      4'd13:   weight_next = {9'd16, 9'd236, 9'd40,  9'd4};
+      4'd14:   weight_next = {9'd12, 9'd247, 9'd23,  9'd2};
+      default: weight_next = {9'd7,  9'd254, 9'd9,   9'd0};
     endcase
   end
 
@@ -334,7 +352,7 @@ module ecr_resampler #(
   logic                                t_first;
   logic                                t_last;
   logic [3:0][SAMPLE_BITS-1:0]         tap;
-  logic [3:0][COEF_BITS-1:0]           coef;
+  logic [1:0][3:0][WEIGHT_BITS-1:0]    weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,13 +360,24 @@ module ecr_resampler #(
       t_first <= 1'b0;
       t_last <= 1'b0;
       tap <= '0;
-      coef <= '0;
     end else begin
       t_valid <= d_valid;
       t_first <= d_first;
       t_last <= d_last;
       tap <= tap_next;
-      coef <= coef_next;
+    end
+  end
+
+  // One weight register for each byte of the tap, so that no weight bit
+  // drives more than eight partial product bits
+  for (genvar b = 0; b < 2; b++) begin : gen_weight
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight[b] <= '0;
+      end else begin
+        weight[b] <= weight_next;
+      end
     end
   end
 
@@ -356,6 +385,11 @@ module ecr_resampler #(
   // Multiply, sum, round and saturate
   // ==========================================================================
 
+  logic                                h_valid;
+  logic                                h_first;
+  logic                                h_last;
+  logic [3:0][PART_BITS-1:0]           part_low;
+  logic [3:0][PART_BITS-1:0]           part_high;
   logic                                m_valid;
   logic                                m_first;
   logic                                m_last;
@@ -368,6 +402,26 @@ module ecr_resampler #(
   logic signed [SUM_BITS-9:0]          scaled;
   logic [SAMPLE_BITS-1:0]              clipped;
 
+  // Products of the low tap byte (unsigned) and the high tap byte (signed),
+  // added in the next stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_valid <= 1'b0;
+      h_first <= 1'b0;
+      h_last <= 1'b0;
+      part_low <= '0;
+      part_high <= '0;
+    end else begin
+      h_valid <= t_valid;
+      h_first <= t_first;
+      h_last <= t_last;
+      for (int t = 0; t < 4; t++) begin
+        part_low[t] <= PART_BITS'(tap[t][7:0] * weight[0][t]);
+        part_high[t] <= PART_BITS'($signed(tap[t][15:8]) * $signed({1'b0, weight[1][t]}));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
@@ -375,20 +429,18 @@ module ecr_resampler #(
       m_last <= 1'b0;
       product <= '0;
     end else begin
-      m_valid <= t_valid;
-      m_first <= t_first;
-      m_last <= t_last;
+      m_valid <= h_valid;
+      m_first <= h_first;
+      m_last <= h_last;
       for (int t = 0; t < 4; t++) begin
-        product[t] <= PRODUCT_BITS'($signed(tap[t]) * $signed(coef[t]));
+        product[t] <= PRODUCT_BITS'({part_high[t], 8'd0}) + PRODUCT_BITS'(part_low[t]);
       end
     end
   end
 
   always_comb begin
-    sum_next = SUM_BITS'(128);
-    for (int t = 0; t < 4; t++) begin
-      sum_next = sum_next + SUM_BITS'($signed(product[t]));
-    end
+    sum_next = SUM_BITS'(128) + SUM_BITS'($signed(product[1])) + SUM_BITS'($signed(product[2]))
+             - SUM_BITS'($signed(product[0])) - SUM_BITS'($signed(product[3]));
   end
 
   always_comb begin
