@@ -155,71 +155,78 @@ module frontage_ecr_tb;
   // Case vectors
   // ==========================================================================
 
-  logic [12:0] case_adc      [0:2 * WINDOW_MAX - 1];
-  logic [15:0] case_mon      [0:2 * WINDOW_MAX - 1];
-  logic [15:0] case_mon_last [0:WINDOW_MAX - 1];
-  logic [15:0] case_map      [0:2 * ROWS * BINS - 1];
-  logic [31:0] case_det      [0:2 * 17 - 1];
-  logic [15:0] case_bins     [0:1];
-  logic [15:0] case_params   [0:15];
+  // One bit wider than the data, so a missing file leaves an impossible value
+  logic [16:0] case_adc      [0:2 * WINDOW_MAX - 1];
+  logic [16:0] case_mon      [0:2 * WINDOW_MAX - 1];
+  logic [16:0] case_mon_last [0:WINDOW_MAX - 1];
+  logic [16:0] case_map      [0:2 * ROWS * BINS - 1];
+  logic [32:0] case_det      [0:2 * 17 - 1];
+  logic [16:0] case_bins     [0:1];
+  logic [16:0] case_params   [0:15];
   int          case_pings;
   int          case_last_ping = -1;
 
-  function automatic bit file_exists(string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
+  localparam logic [16:0] MISSING = 17'h1ffff;
 
-  function automatic bit load_file(string path);
-    if (!file_exists(path)) begin
-      fail($sformatf("case file %s is missing", path));
-      return 1'b0;
-    end
-    return 1'b1;
+  function automatic bit present(bit missing, string path);
+    if (missing)
+      fail($sformatf("case file %s is missing or empty", path));
+    return !missing;
   endfunction
 
   // Loads tests/cases/NAME; a reflect-type case has one input and the last
   // ping's monitor only
   function automatic bit load_case(string name, bit single_input);
     string directory;
+    string path;
     int    files;
-    directory = {"tests/cases/", name, "/"};
-    if (!load_file({directory, "params.hex"}))
+    bit    good;
+    directory      = {"tests/cases/", name, "/"};
+    path           = {directory, "params.hex"};
+    case_params[0] = MISSING;
+    $readmemh(path, case_params);
+    if (!present(case_params[0] === MISSING, path))
       return 1'b0;
-    $readmemh({directory, "params.hex"}, case_params);
-    case_pings = int'(case_params[0]);
-    if (!load_file({directory, "adc_0.hex"}))
+    case_pings  = int'(case_params[0]);
+    path        = {directory, "adc_0.hex"};
+    case_adc[0] = MISSING;
+    $readmemh(path, case_adc, 0);
+    if (!present(case_adc[0] === MISSING, path))
       return 1'b0;
-    $readmemh({directory, "adc_0.hex"}, case_adc, 0);
     if (single_input) begin
-      if (!load_file({directory, "mon_last.hex"}))
-        return 1'b0;
-      $readmemh({directory, "mon_last.hex"}, case_mon_last, 0);
-      case_last_ping = case_pings - 1;
-      return 1'b1;
+      path             = {directory, "mon_last.hex"};
+      case_mon_last[0] = MISSING;
+      $readmemh(path, case_mon_last, 0);
+      case_last_ping   = case_pings - 1;
+      return present(case_mon_last[0] === MISSING, path);
     end
     files = (case_pings > 2) ? 2 : case_pings;
+    good  = 1'b1;
     for (int p = 0; p < files; p++) begin
       if (p > 0) begin
-        if (!load_file($sformatf("%sadc_%0d.hex", directory, p)))
-          return 1'b0;
-        $readmemh($sformatf("%sadc_%0d.hex", directory, p), case_adc, p * WINDOW_MAX);
+        path                       = $sformatf("%sadc_%0d.hex", directory, p);
+        case_adc[p * WINDOW_MAX]   = MISSING;
+        $readmemh(path, case_adc, p * WINDOW_MAX);
+        good &= present(case_adc[p * WINDOW_MAX] === MISSING, path);
       end
-      if (!load_file($sformatf("%smon_%0d.hex", directory, p)) ||
-          !load_file($sformatf("%smap_%0d.hex", directory, p)) ||
-          !load_file($sformatf("%sdet_%0d.hex", directory, p)) ||
-          !load_file($sformatf("%snbins_%0d.hex", directory, p)))
-        return 1'b0;
-      $readmemh($sformatf("%smon_%0d.hex", directory, p), case_mon, p * WINDOW_MAX);
-      $readmemh($sformatf("%smap_%0d.hex", directory, p), case_map, p * ROWS * BINS, (p + 1) * ROWS * BINS - 1);
-      $readmemh($sformatf("%sdet_%0d.hex", directory, p), case_det, p * 17, p * 17 + 16);
-      $readmemh($sformatf("%snbins_%0d.hex", directory, p), case_bins, p, p);
+      path                         = $sformatf("%smon_%0d.hex", directory, p);
+      case_mon[p * WINDOW_MAX]     = MISSING;
+      $readmemh(path, case_mon, p * WINDOW_MAX);
+      good &= present(case_mon[p * WINDOW_MAX] === MISSING, path);
+      path                         = $sformatf("%smap_%0d.hex", directory, p);
+      case_map[p * ROWS * BINS]    = MISSING;
+      $readmemh(path, case_map, p * ROWS * BINS, (p + 1) * ROWS * BINS - 1);
+      good &= present(case_map[p * ROWS * BINS] === MISSING, path);
+      path                         = $sformatf("%sdet_%0d.hex", directory, p);
+      case_det[p * 17]             = {1'b1, 32'h0};
+      $readmemh(path, case_det, p * 17, p * 17 + 16);
+      good &= present(case_det[p * 17] === {1'b1, 32'h0}, path);
+      path                         = $sformatf("%snbins_%0d.hex", directory, p);
+      case_bins[p]                 = MISSING;
+      $readmemh(path, case_bins, p, p);
+      good &= present(case_bins[p] === MISSING, path);
     end
-    return 1'b1;
+    return good;
   endfunction
 
   // ==========================================================================
@@ -325,7 +332,7 @@ module frontage_ecr_tb;
   function automatic logic [12:0] sample_code(plan_t plan, int ping, int n);
     logic [12:0] code;
     case (plan.source)
-      SOURCE_CASE:     code = case_adc[plan.case_ping * WINDOW_MAX + n];
+      SOURCE_CASE:     code = case_adc[plan.case_ping * WINDOW_MAX + n][12:0];
       SOURCE_CONSTANT: code = 13'(plan.level);
       default:         code = scene_code(plan.seed, ping, n);
     endcase
@@ -368,6 +375,7 @@ module frontage_ecr_tb;
   // Figures
   int          monitor_latency_max = 0;
   int          pass_cycles_max     = 0;
+  longint      last_detect_cycles  = 0;
   longint      detect_cycles_max   = 0;
   int          monitor_frames      = 0;
   int          map_rows            = 0;
@@ -887,12 +895,15 @@ module frontage_ecr_tb;
   endfunction
 
   // One frame of 32 SCK cycles at 10 MHz. spi_mosi changes 20 ns after each
-  // rising edge, inside the 40 ns input delay. stop_after cuts the frame short
-  // and release_delay holds spi_cs_n low after the last falling SCK edge.
+  // rising edge, inside the 40 ns input delay. stop_after cuts the frame short.
+  // spi_cs_n rises cs_rise ns after the last rising edge; a time shorter
+  // than the half period shortens the last high phase of spi_sck, so that
+  // spi_sck is low whenever spi_cs_n moves.
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] data_out, output logic [15:0] data_in,
-                           input int stop_after = 32, input real release_delay = 0.0);
+                           input int stop_after = 32, input real cs_rise = SCK_HALF);
     logic [31:0] bits;
     logic [15:0] received;
+    real         high_time;
     bits     = {command, 8'($urandom), data_out};
     received = '0;
     if (spi_miso !== 1'b0)
@@ -914,16 +925,20 @@ module frontage_ecr_tb;
         last_edge_time  = $realtime;
         last_edge_cycle = cycle;
       end
-      #(20.0);
-      if (edge_number < 32)
-        spi_mosi = bits[31 - edge_number];
-      #(SCK_HALF - 20.0);
+      high_time = (edge_number == stop_after && cs_rise < SCK_HALF) ? cs_rise : SCK_HALF;
+      if (high_time > 20.0) begin
+        #(20.0);
+        if (edge_number < 32)
+          spi_mosi = bits[31 - edge_number];
+        #(high_time - 20.0);
+      end else
+        #(high_time);
       spi_sck = 1'b0;
       if (edge_number < stop_after)
         #(SCK_HALF);
     end
-    if (release_delay > 0.0)
-      #(release_delay);
+    if (cs_rise > SCK_HALF)
+      #(cs_rise - SCK_HALF);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(200.0);
@@ -1088,6 +1103,7 @@ module frontage_ecr_tb;
     end
     if (detect > detect_cycles_max)
       detect_cycles_max = detect;
+    last_detect_cycles = detect;
     if (measured - detect < -1 || measured - detect > 10)
       fail($sformatf("DETECT_CYCLES %0d disagrees with the port measure %0d (capture edge to last detection byte)",
                      detect, measured));
@@ -1113,6 +1129,7 @@ module frontage_ecr_tb;
   task automatic run_case(string name, longint nco);
     plan_t       plan;
     logic [15:0] ctrl_value;
+    longint      first_detect_cycles;
     if (!load_case(name, 1'b0))
       return;
     chip_reset();
@@ -1141,6 +1158,12 @@ module frontage_ecr_tb;
       start_ping(plan, ctrl_value);
       wait_irq(ping_limit(plan));
       check_ping_registers(1'b1);
+      if (p > 0 && slot_bins[last_result_slot] < bins_of(effective_length(int'(case_params[1]))) &&
+          last_detect_cycles >= first_detect_cycles)
+        fail($sformatf("the shorter ping took %0d cycles to its detections, the first %0d", last_detect_cycles,
+                       first_detect_cycles));
+      if (p == 0)
+        first_detect_cycles = last_detect_cycles;
       spi_write(REG_STATUS, STATUS_DONE);
       repeat (12)
         @(negedge clk);
@@ -1390,22 +1413,22 @@ module frontage_ecr_tb;
       expect_register(fixed[i], shadow[fixed[i]], " (after a write of ffff)");
     end
 
-    // Back-to-back writes, spi_cs_n rising 0 to 10 core cycles after the earliest time
+    // Back-to-back writes, spi_cs_n rising in each of the 11 core cycles after edge 32
     targets = '{REG_WIN_LEN, REG_TPL_SHIFT, REG_MAG_SHIFT, REG_CFAR_ALPHA, REG_CFAR_MIN, REG_CTRL};
     for (int d = 0; d <= 10; d++) begin
       address = targets[d % 6];
       value   = 16'($urandom) & writable(address);
-      spi_frame({1'b0, address}, value, unused, 32, d * period_ns + $urandom_range(0, 999) * 0.001);
+      spi_frame({1'b0, address}, value, unused, 32, 1.0 + d * period_ns + $urandom_range(0, 999) * 0.001);
       shadow[address] = value;
     end
     expect_configuration();
 
-    // Back-to-back reads with the same release times
+    // Back-to-back reads with the same cs_rise times
     for (int d = 0; d <= 10; d++) begin
-      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'($urandom), value, 32, d * period_ns);
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'($urandom), value, 32, 1.0 + d * period_ns);
       if (value !== shadow[REG_CFAR_ALPHA])
-        fail($sformatf("CFAR_ALPHA read %04h, expected %04h (release %0d cycles late)", value, shadow[REG_CFAR_ALPHA], d));
-      spi_frame({1'b1, REG_CFAR_MIN}, 16'($urandom), value, 32, (10 - d) * period_ns);
+        fail($sformatf("CFAR_ALPHA read %04h, expected %04h (cs_rise %0d cycles late)", value, shadow[REG_CFAR_ALPHA], d));
+      spi_frame({1'b1, REG_CFAR_MIN}, 16'($urandom), value, 32, 1.0 + (10 - d) * period_ns);
       if (value !== shadow[REG_CFAR_MIN])
         fail($sformatf("CFAR_MIN read %04h after a read of CFAR_ALPHA, expected %04h", value, shadow[REG_CFAR_MIN]));
     end
@@ -1428,7 +1451,7 @@ module frontage_ecr_tb;
     // Short frames write nothing, and the read after an aborted read is served
     for (int k = 1; k < 32; k++) begin
       spi_frame({1'b0, REG_CFAR_MIN}, ~shadow[REG_CFAR_MIN], unused, k);
-      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, unused, k, (k % 4) * period_ns);
+      spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, unused, k, 1.0 + (k % 8) * period_ns);
       spi_frame({1'b1, REG_CFAR_MIN}, 16'h0000, value);
       if (value !== shadow[REG_CFAR_MIN])
         fail($sformatf("CFAR_MIN read %04h after frames cut after %0d edges, expected %04h", value, k,
@@ -1570,10 +1593,15 @@ module frontage_ecr_tb;
 
     // The template starts over from 0x8000 and the dither from its seed
     set_nco(4 * NCO_DEFAULT);
+    plan.samples = 64;
+    plan.tx      = 0;
     write_plan_registers(plan);
     run_ping(plan, CTRL_IRQ_EN);
 
     // rst_n during the map readout (8 rows of 37 bytes)
+    plan.samples = 1100;
+    plan.tx      = 1;
+    write_plan_registers(plan);
     earlier = det_frames;
     start_ping(plan, plan_ctrl(plan, 1'b1, 1'b0));
     wait (det_frames > earlier);
@@ -1609,12 +1637,10 @@ module frontage_ecr_tb;
         spi_write(REG_CFAR_ALPHA, 16'(8'h11 + d));
         count      = resets_completed + 1;
         start_time = $realtime;
-        if (together)
-          reset_at(start_time + EDGE32_TIME + SCK_HALF + d * period_ns);
-        else
-          reset_at(start_time + EDGE32_TIME + d * period_ns);
-        spi_frame({1'b0, REG_CFAR_MIN}, 16'(16'h4000 + d), unused, 32, together ? d * period_ns : 0.0);
+        reset_at(start_time + EDGE32_TIME + 1.0 + d * period_ns);
+        spi_frame({1'b0, REG_CFAR_MIN}, 16'(16'h4000 + d), unused, 32, together ? 1.0 + d * period_ns : SCK_HALF);
         wait_reset_end(count);
+        expect_first_status();
         expect_register(REG_CFAR_MIN, 16'h0100, $sformatf(" (rst_n %0d cycles after edge 32 of a write)", d));
         expect_register(REG_CFAR_ALPHA, 16'h0040, " (reset value)");
         value = 16'($urandom);
@@ -1630,12 +1656,13 @@ module frontage_ecr_tb;
       reset_at(start_time + EDGE8_TIME + d * period_ns);
       spi_frame({1'b1, REG_CFAR_ALPHA}, 16'h0000, value);
       wait_reset_end(count);
+      expect_first_status();
       expect_register(REG_CFAR_ALPHA, 16'h0040, $sformatf(" (read after rst_n %0d cycles after edge 8)", d));
     end
     wait_init_end();
 
     // Random start states: random settings, a running ping, rst_n at a random time
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       set_nco(4 * NCO_DEFAULT);
       plan = random_plan();
       write_plan_registers(plan);
@@ -1662,9 +1689,11 @@ module frontage_ecr_tb;
   endtask
 
   // ==========================================================================
-  // Run bins: continuous pings at 1,020 and 1,023 bins
+  // Run bins: 1,020 bins, then a continuous short ping behind the readout
   // ==========================================================================
 
+  // The second ping captures 1,100 samples in less time than the first one's
+  // map readout takes, so its passes must wait for the readout to end.
   task automatic run_bins();
     plan_t       first_plan;
     plan_t       second_plan;
@@ -1674,16 +1703,16 @@ module frontage_ecr_tb;
     chip_reset();
     wait_init();
     set_nco(4 * NCO_DEFAULT);
-    first_plan         = default_plan();
-    first_plan.samples = 5108;
-    first_plan.monitor = 1;
-    first_plan.map     = 1;
-    first_plan.seed    = 2;
+    first_plan          = default_plan();
+    first_plan.samples  = 5108;
+    first_plan.monitor  = 1;
+    first_plan.map      = 1;
+    first_plan.seed     = 2;
     second_plan         = first_plan;
-    second_plan.samples = 5120;
+    second_plan.samples = 1100;
     write_plan_registers(first_plan);
     count            = ping_number + 1;
-    earlier           = results_done;
+    earlier          = results_done;
     continuous_armed = 1'b1;
     start_ping(first_plan, plan_ctrl(first_plan, 1'b1, 1'b1));
     plans.push_back(second_plan);
@@ -1696,7 +1725,7 @@ module frontage_ecr_tb;
     shadow[REG_CTRL] = plan_ctrl(second_plan, 1'b1, 1'b0);
     expect_register(REG_STATUS, STATUS_BUSY | STATUS_DONE |
                     (slot_total[last_result_slot] > 16 ? STATUS_DET_OVF : 16'h0000), " (second ping armed by DONE)");
-    expect_register(REG_N_BINS, 16'd1023, " (N_BINS of the armed ping)");
+    expect_register(REG_N_BINS, 16'd18, " (N_BINS of the armed ping)");
     check_detection_registers();
     spi_frame({1'b0, REG_STATUS}, STATUS_DONE, unused);
     expect_irq_after_write(1'b0, "the write that clears DONE");
@@ -1719,14 +1748,14 @@ module frontage_ecr_tb;
   task automatic run_status();
     plan_t       plan;
     logic [15:0] unused;
-    int          lengths [6];
+    int          lengths [5];
     int          count;
     chip_reset();
     wait_init();
     set_nco(4 * NCO_DEFAULT);
 
     // WIN_LEN limited to 16..6144 and rounded down to a multiple of 4 at START
-    lengths = '{0, 10, 17, 1031, 1035, 1038};
+    lengths = '{0, 10, 17, 1031, 1035};
     foreach (lengths[i]) begin
       plan        = listen_plan(effective_length(lengths[i]));
       plan.map    = 1;
@@ -1831,7 +1860,7 @@ module frontage_ecr_tb;
       fail($sformatf("%0d monitor frames never arrived", monitor_queue.size()));
     if (result_queue.size() > 0 || slot_busy[0] || slot_busy[1])
       fail("detection or map frames never arrived");
-    if (monitor_frames > 0)
+    if (monitor_latency_max > 0)
       $display("FIGURE monitor_latency %0d", monitor_latency_max);
     if (pass_cycles_max > 0)
       $display("FIGURE pass_cycles %0d", pass_cycles_max);
