@@ -31,8 +31,8 @@ module ecr_capture (
   // Window macros, write side
   output logic [2:0]   win_en,
   output logic [8:0]   win_addr,
-  output logic [63:0]  win_wdata,
-  output logic [63:0]  win_wmask,
+  output logic [15:0]  win_data,
+  output logic [3:0]   win_lanes,
 
   // Echo monitor
   output logic         mon_valid,
@@ -311,14 +311,25 @@ module ecr_capture (
   // Window write
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    win_en = 3'b000;
-    win_en[win_macro] = stage[5];
+  // The write request is registered, high in stage 5. The window port
+  // registers beside the macros present it in the next cycle, so
+  // window_done follows stage 6.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_en <= 3'b000;
+    end else begin
+      win_en <= 3'b000;
+      win_en[win_macro] <= stage[4];
+    end
   end
 
-  assign win_addr  = win_word;
-  assign win_wdata = {4{diff_q}};
-  assign win_wmask = lane_mask;
+  assign win_addr = win_word;
+  assign win_data = diff_q;
+
+  always_comb begin
+    win_lanes = 4'd0;
+    win_lanes[sample[1:0]] = 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Monitor and status
@@ -334,7 +345,7 @@ module ecr_capture (
       mon_valid   <= stage[4] & mon_en;
       mon_index   <= sample[4:0];
       ovr_event   <= stage[4] & adc_over;
-      window_done <= stage[5] & last_sample;
+      window_done <= stage[6] & last_sample;
     end
   end
 

@@ -250,8 +250,8 @@ module ecr_core
 
   logic [2:0]   cap_win_en;
   logic [8:0]   cap_win_addr;
-  logic [63:0]  cap_win_wdata;
-  logic [63:0]  cap_win_wmask;
+  logic [15:0]  cap_win_data;
+  logic [3:0]   cap_win_lanes;
 
   logic         cap_mon_valid;
   logic [4:0]   cap_mon_index;
@@ -276,8 +276,8 @@ module ecr_core
     .tpl_rdata     (tpl_rdata),
     .win_en        (cap_win_en),
     .win_addr      (cap_win_addr),
-    .win_wdata     (cap_win_wdata),
-    .win_wmask     (cap_win_wmask),
+    .win_data      (cap_win_data),
+    .win_lanes     (cap_win_lanes),
     .mon_valid     (cap_mon_valid),
     .mon_index     (cap_mon_index),
     .mon_data      (cap_mon_data),
@@ -324,47 +324,71 @@ module ecr_core
   // Window memories
   // ==========================================================================
 
-  logic [2:0]   rs_win_en;
-  logic [26:0]  rs_win_addr;
-  logic [191:0] win_rdata;
-  logic [2:0]   win_en;
-  logic [26:0]  win_addr;
+  logic [2:0]       rs_win_en;
+  logic [26:0]      rs_win_addr;
+  logic [191:0]     win_rdata;
+  logic [2:0]       win_en;
+  logic [2:0]       win_write;
+  logic [2:0][8:0]  win_addr;
+  logic [2:0][15:0] win_data;
+  logic [2:0][3:0]  win_lanes;
 
-  // Capture writes while the ping records, the resampler reads during passes
-  always_comb begin
-    for (int m = 0; m < 3; m++) begin
-      win_en[m]           = pass_active ? rs_win_en[m] : cap_win_en[m];
-      win_addr[9*m +: 9]  = pass_active ? rs_win_addr[9*m +: 9] : cap_win_addr;
+  // Port registers, one set for each macro, so that the pins are driven
+  // straight from flops beside the macro. The capture writes while the ping
+  // records and the resampler reads during passes, never in the same cycle,
+  // so each macro takes whichever unit requests it; both reach the pins one
+  // cycle after they present their request. Write data and lane enables
+  // load only with a write to their macro, which also keeps synthesis from
+  // merging them with the monitor's copy of the difference, and are widened
+  // to the 64-bit word at the pins.
+  for (genvar m = 0; m < 3; m++) begin : gen_win_port
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        win_en[m]    <= 1'b0;
+        win_write[m] <= 1'b0;
+        win_addr[m]  <= 9'd0;
+        win_data[m]  <= 16'd0;
+        win_lanes[m] <= 4'd0;
+      end else begin
+        win_en[m]    <= rs_win_en[m] | cap_win_en[m];
+        win_write[m] <= cap_win_en[m];
+        win_addr[m]  <= cap_win_en[m] ? cap_win_addr : rs_win_addr[9*m +: 9];
+        if (cap_win_en[m]) begin
+          win_data[m]  <= cap_win_data;
+          win_lanes[m] <= cap_win_lanes;
+        end
+      end
     end
   end
 
   ecr_sram u_win0 (
     .clk    (clk),
     .enable (win_en[0]),
-    .write  (~pass_active),
-    .addr   (win_addr[8:0]),
-    .wdata  (cap_win_wdata),
-    .wmask  (cap_win_wmask),
+    .write  (win_write[0]),
+    .addr   (win_addr[0]),
+    .wdata  ({4{win_data[0]}}),
+    .wmask  ({{16{win_lanes[0][3]}}, {16{win_lanes[0][2]}}, {16{win_lanes[0][1]}}, {16{win_lanes[0][0]}}}),
     .rdata  (win_rdata[63:0])
   );
 
   ecr_sram u_win1 (
     .clk    (clk),
     .enable (win_en[1]),
-    .write  (~pass_active),
-    .addr   (win_addr[17:9]),
-    .wdata  (cap_win_wdata),
-    .wmask  (cap_win_wmask),
+    .write  (win_write[1]),
+    .addr   (win_addr[1]),
+    .wdata  ({4{win_data[1]}}),
+    .wmask  ({{16{win_lanes[1][3]}}, {16{win_lanes[1][2]}}, {16{win_lanes[1][1]}}, {16{win_lanes[1][0]}}}),
     .rdata  (win_rdata[127:64])
   );
 
   ecr_sram u_win2 (
     .clk    (clk),
     .enable (win_en[2]),
-    .write  (~pass_active),
-    .addr   (win_addr[26:18]),
-    .wdata  (cap_win_wdata),
-    .wmask  (cap_win_wmask),
+    .write  (win_write[2]),
+    .addr   (win_addr[2]),
+    .wdata  ({4{win_data[2]}}),
+    .wmask  ({{16{win_lanes[2][3]}}, {16{win_lanes[2][2]}}, {16{win_lanes[2][1]}}, {16{win_lanes[2][0]}}}),
     .rdata  (win_rdata[191:128])
   );
 

@@ -212,7 +212,47 @@ module ecr_resampler #(
     end
   end
 
-  assign read_first = a_first;
+  // ==========================================================================
+  // Window port
+  // ==========================================================================
+
+  // win_en and win_addr are registered once more beside each macro, so a
+  // read reaches the pins one cycle after the address registers.
+  logic       w_valid;
+  logic       w_first;
+  logic       w_last;
+  logic [1:0] w_lane;
+  logic [3:0] w_phase;
+  logic [1:0] w_macro;
+  logic [1:0] w_prior_macro;
+  logic       w_word_valid;
+  logic       w_prior_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_first <= 1'b0;
+      w_last <= 1'b0;
+      w_lane <= '0;
+      w_phase <= '0;
+      w_macro <= '0;
+      w_prior_macro <= '0;
+      w_word_valid <= 1'b0;
+      w_prior_valid <= 1'b0;
+    end else begin
+      w_valid <= a_valid;
+      w_first <= a_first;
+      w_last <= a_last;
+      w_lane <= a_lane;
+      w_phase <= a_phase;
+      w_macro <= a_macro;
+      w_prior_macro <= a_prior_macro;
+      w_word_valid <= a_word_valid;
+      w_prior_valid <= a_prior_valid;
+    end
+  end
+
+  assign read_first = w_first;
 
   // ==========================================================================
   // Read registers
@@ -251,15 +291,15 @@ module ecr_resampler #(
       d_last <= 1'b0;
       d_phase <= '0;
     end else begin
-      r_valid <= a_valid;
-      r_first <= a_first;
-      r_last <= a_last;
-      r_lane <= a_lane;
-      r_phase <= a_phase;
-      r_macro <= a_macro;
-      r_prior_macro <= a_prior_macro;
-      r_word_valid <= a_word_valid;
-      r_prior_valid <= a_prior_valid;
+      r_valid <= w_valid;
+      r_first <= w_first;
+      r_last <= w_last;
+      r_lane <= w_lane;
+      r_phase <= w_phase;
+      r_macro <= w_macro;
+      r_prior_macro <= w_prior_macro;
+      r_word_valid <= w_word_valid;
+      r_prior_valid <= w_prior_valid;
       read_data <= win_rdata;
       d_valid <= r_valid;
       d_first <= r_first;
