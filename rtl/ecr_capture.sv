@@ -281,8 +281,9 @@ module ecr_capture (
   always_comb begin
     sample_macro = 3'b000;
     sample_macro[sample[12:11]] = 1'b1;
-    lane_mask = 64'd0;
-    lane_mask[16*sample[1:0] +: 16] = 16'hffff;
+    // A shift, because Yosys writes a variable part-select back with a
+    // negative index that Verilator misreads
+    lane_mask = 64'hffff << {sample[1:0], 4'b0000};
   end
 
   always_comb begin

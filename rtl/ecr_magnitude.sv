@@ -167,8 +167,9 @@ module ecr_magnitude #(
   // Write data and lane mask
   always_comb begin
     map_wdata = {4{value}};
-    map_wmask = '0;
-    map_wmask[16*column +: 16] = '1;
+    // A shift, because Yosys writes a variable part-select back with a
+    // negative index that Verilator misreads
+    map_wmask = 64'hffff << {column, 4'b0000};
   end
 
 endmodule
