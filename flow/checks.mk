@@ -11,9 +11,10 @@ CHECKS_DATABASE ?= $(or $(PNR_BUILD),$(BUILD))
 # Reset
 # ----------------------------------------------------------------------------
 
-# The second run removes one output register's reset and must fail
+# The first run also proves the bench's Icarus rewrites of the RTL equal to
+# it. The second removes one output register's reset and must fail.
 check-xprop:
-	$(PYTHON) tests/xprop/run.py --build $(CHECKS_BUILD)/xprop
+	$(PYTHON) tests/xprop/run.py --build $(CHECKS_BUILD)/xprop --prove
 	$(PYTHON) tests/xprop/run.py --build $(CHECKS_BUILD)/xprop_bad \
 	  --patch tests/cases/xprop_no_reset.patch --expect-fail
 

@@ -30,7 +30,7 @@ def kit_models():
 # Icarus workarounds
 # ============================================================================
 
-# Icarus 13 rejects three constructs that Verilator, Yosys and slang accept.
+# Icarus 13 rejects four constructs that Verilator and Yosys accept.
 # Each is rewritten in the bench's copy of the RTL, never in rtl/, to an
 # equivalent form, and every rewrite is listed in the run's output.
 
@@ -48,6 +48,12 @@ def split_top_level(text):
             current += char
     items.append(current.strip())
     return items
+
+
+def outside_comments(source, rewrite):
+    # Applies rewrite to the code between comments
+    parts = re.split(r"(//[^\n]*|/\*.*?\*/)", source, flags=re.S)
+    return "".join(part if index % 2 else rewrite(part) for index, part in enumerate(parts))
 
 
 def replace_indexing(source, name):
@@ -84,7 +90,7 @@ def unpacked_parameters(source):
 
     source = declaration.sub(rewrite, source)
     for name in names:
-        source = replace_indexing(source, name)
+        source = outside_comments(source, lambda code: replace_indexing(code, name))
     return source, [f"unpacked array parameter {name} read through a function" for name in names]
 
 
@@ -109,11 +115,93 @@ def output_nets(source):
     return source, [f"{count} output ports declared as nets for the pads' inout"] if count else []
 
 
+def parse_selects(source, position):
+    # Bracketed selects that start at position: a list of (text, end)
+    selects = []
+    while position < len(source) and source[position] == "[":
+        depth, end = 1, position + 1
+        while depth:
+            depth += {"[": 1, "]": -1}.get(source[end], 0)
+            end += 1
+        selects.append(source[position + 1:end - 1])
+        position = end
+    return selects, position
+
+
+def flat_select(selects, sizes):
+    # Indices into the outer dimensions and a last index, range or indexed
+    # part-select, as one indexed part-select of the flat vector
+    strides = []
+    for dimension in range(len(sizes)):
+        strides.append("*".join(f"({size})" for size in sizes[dimension + 1:]) or "1")
+    base, width = [], None
+    for dimension, select in enumerate(selects):
+        stride = strides[dimension]
+        last = dimension == len(selects) - 1
+        ranged = re.fullmatch(r"(.+?)\s*(\+:|:)\s*(.+)", select)
+        if ranged and not last:
+            return None
+        if ranged and ranged.group(2) == ":":
+            high, low = ranged.group(1), ranged.group(3)
+            base.append(f"({low})*{stride}")
+            width = f"(({high})-({low})+1)*{stride}"
+        elif ranged:
+            base.append(f"({ranged.group(1)})*{stride}")
+            width = f"({ranged.group(3)})*{stride}"
+        else:
+            base.append(f"({select})*{stride}")
+            width = stride
+    return f"[{' + '.join(base)} +: {width}]"
+
+
+def packed_arrays(source):
+    # Icarus 13 fails on a local array of two or more packed dimensions when
+    # it is indexed by a loop variable and then selected again. Such arrays
+    # become one flat vector and their selects indexed part-selects.
+    declaration = re.compile(r"^(\s*logic\s*)((?:\[[^\]]+:\s*0\s*\]\s*){2,})(\w+)\s*;", re.M)
+    notes = []
+    arrays = {}
+    for match in declaration.finditer(source):
+        sizes = [f"{high.strip()}+1" for high in re.findall(r"\[([^\]]+):\s*0\s*\]", match.group(2))]
+        arrays[match.group(3)] = sizes
+    if not arrays:
+        return source, notes
+
+    def flatten(match):
+        sizes = arrays[match.group(3)]
+        total = "*".join(f"({size})" for size in sizes)
+        return f"{match.group(1)}[{total}-1:0] {match.group(3)};"
+
+    source = declaration.sub(flatten, source)
+    for name, sizes in arrays.items():
+        pattern = re.compile(r"(?<![\w.$])" + name + r"(?=\s*\[)")
+        count = 0
+
+        def rewrite(code):
+            nonlocal count
+            result, position = "", 0
+            for match in pattern.finditer(code):
+                if match.start() < position:
+                    continue
+                selects, end = parse_selects(code, match.end())
+                replacement = flat_select(selects, sizes)
+                if replacement is None:
+                    raise SystemExit(f"xprop: cannot flatten the select {name}[{']['.join(selects)}]")
+                result += code[position:match.start()] + name + replacement
+                position = end
+                count += 1
+            return result + code[position:]
+
+        source = outside_comments(source, rewrite)
+        notes.append(f"packed array {name} flattened, {count} selects rewritten")
+    return source, notes
+
+
 def icarus_copy(source_path, target_path, is_top):
     with open(source_path) as handle:
         source = handle.read()
     notes = []
-    for rewrite in (unpacked_parameters, enum_conditionals):
+    for rewrite in (unpacked_parameters, enum_conditionals, packed_arrays):
         source, added = rewrite(source)
         notes += added
     if is_top:
@@ -125,6 +213,45 @@ def icarus_copy(source_path, target_path, is_top):
 
 
 # ============================================================================
+# Equivalence of the rewritten copies
+# ============================================================================
+
+# Each rewritten module is proven equal to its original by Yosys, with the
+# kit's cells and SRAM as Liberty black boxes. The top is left out: its only
+# rewrite changes the kind of its output ports.
+
+def prove(build, design, rewritten):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    liberty = " ".join([
+        os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
+        os.path.join(kit, "sg13g2_sram", "lib", "RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"),
+    ])
+    originals = [os.path.join(ROOT, name) for name in design["files"] if name != f"rtl/{design['top']}.sv"]
+    failed = []
+    for name, copy in rewritten.items():
+        module = os.path.splitext(os.path.basename(name))[0]
+        gate = [copy if path == os.path.join(ROOT, name) else path for path in originals]
+        script = "; ".join([
+            f"read_liberty -lib {liberty}",
+            f"read_slang {' '.join(originals)} --top {module}",
+            f"hierarchy -top {module}", "flatten", f"rename {module} gold", "design -stash gold",
+            f"read_liberty -lib {liberty}",
+            f"read_slang {' '.join(gate)} --top {module}",
+            f"hierarchy -top {module}", "flatten", f"rename {module} gate", "design -stash gate",
+            "design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+            "proc", "memory", "opt_clean", "async2sync",
+            "equiv_make gold gate equiv", "hierarchy -top equiv",
+            "equiv_simple -seq 2", "equiv_induct", "equiv_status -assert",
+        ])
+        log = os.path.join(build, f"prove_{module}.log")
+        result = subprocess.run(["yosys", "-l", log, "-q", "-p", script], capture_output=True, text=True)
+        if result.returncode:
+            failed.append(module)
+        print(f"xprop: rewritten {module} {'differs from' if result.returncode else 'proven equal to'} the RTL")
+    return failed
+
+
+# ============================================================================
 # Run
 # ============================================================================
 
@@ -133,6 +260,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "xprop"))
     parser.add_argument("--patch", help="patch applied to the bench's copy of the RTL")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--prove", action="store_true", help="prove the rewritten modules equal to the RTL")
     args = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -151,13 +279,20 @@ def main():
         print(f"xprop: applied {os.path.relpath(os.path.abspath(args.patch), ROOT)}")
 
     files = []
+    rewritten = {}
     top_file = f"rtl/{design['top']}.sv"
     for name in design["files"]:
         target = os.path.join(copy, os.path.basename(name))
         os.makedirs(copy, exist_ok=True)
-        for note in icarus_copy(os.path.join(pristine, name), target, name == top_file):
+        notes = icarus_copy(os.path.join(pristine, name), target, name == top_file)
+        for note in notes:
             print(f"xprop: icarus workaround in {name}: {note}")
+        if notes and name != top_file:
+            rewritten[name] = target
         files.append(target)
+    if args.prove and not args.patch and prove(args.build, design, rewritten):
+        print("xprop: FAIL, a rewrite for Icarus changed the logic")
+        return 1
 
     # Compile and run
     image = os.path.join(args.build, "xprop.vvp")
