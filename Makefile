@@ -40,3 +40,4 @@ FORCE:
 
 include flow/synth.mk
 -include flow/pnr.mk
+-include flow/checks.mk
