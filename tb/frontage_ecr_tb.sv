@@ -311,7 +311,7 @@ module frontage_ecr_tb;
     return pins[1] ? 1 : (pins[0] ? -1 : 0);
   endfunction
 
-  // Ringdown, a fixed reflection and two targets that move between pings
+  // Ringdown, a fixed reflection, targets that move between pings, noise
   function automatic logic [12:0] scene_code(int seed, int ping, int n);
     int value;
     value = 2048 + scene_noise(seed, ping, n) / 4;
@@ -1689,7 +1689,7 @@ module frontage_ecr_tb;
   endtask
 
   // ==========================================================================
-  // Run bins: 1,020 bins, then a continuous short ping behind the readout
+  // Run bins: 1,020 bins (or +bins=N), then a continuous short ping
   // ==========================================================================
 
   // The second ping captures 1,100 samples in less time than the first one's
@@ -1700,11 +1700,14 @@ module frontage_ecr_tb;
     logic [15:0] unused;
     int          count;
     int          earlier;
+    int          bin_target;
     chip_reset();
     wait_init();
     set_nco(4 * NCO_DEFAULT);
+    bin_target = 1020;
+    void'($value$plusargs("bins=%d", bin_target));
     first_plan          = default_plan();
-    first_plan.samples  = 5108;
+    first_plan.samples  = 1028 + 4 * bin_target;
     first_plan.monitor  = 1;
     first_plan.map      = 1;
     first_plan.seed     = 2;
