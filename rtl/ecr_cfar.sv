@@ -38,7 +38,7 @@ module ecr_cfar
   localparam int WALKERS = 4;
   localparam int DELAY_NEXT   = 9;
   localparam int DELAY_PREV   = 11;
-  localparam int DELAY_CENTER = 15;
+  localparam int DELAY_CENTER = 17;
 
   logic [10:0] row_length;
   logic [DELAY_CENTER:1] start_delay;
@@ -127,15 +127,30 @@ module ecr_cfar
   assign slot_word[2]  = walk_pos[2][9:2];
   assign slot_lane[2]  = walk_pos[2][1:0];
 
-  // The phases of the three slots never coincide, so the request is an OR
+  // The phases of the three slots never coincide, so the request is an OR.
+  // It is registered here and again in the map port registers beside the
+  // macros, so a read reaches the pins two cycles after its slot issues.
+  logic [3:0] request_en;
+  logic [8:0] request_addr;
+
   always_comb begin
-    map_rd_en   = 4'd0;
-    map_rd_addr = 9'd0;
+    request_en   = 4'd0;
+    request_addr = 9'd0;
     for (int s = 0; s < 3; s++) begin
       if (slot_issue[s]) begin
-        map_rd_en[slot_row[s][2:1]] = 1'b1;
-        map_rd_addr = map_rd_addr | {slot_row[s][0], slot_word[s]};
+        request_en[slot_row[s][2:1]] = 1'b1;
+        request_addr = request_addr | {slot_row[s][0], slot_word[s]};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_rd_en   <= 4'd0;
+      map_rd_addr <= 9'd0;
+    end else begin
+      map_rd_en   <= request_en;
+      map_rd_addr <= request_addr;
     end
   end
 
@@ -143,9 +158,9 @@ module ecr_cfar
   // Slot word registers and bin extraction
   // --------------------------------------------------------------------------
 
-  logic [2:0]  load_pipe [2];
-  logic [1:0]  macro_pipe [3][2];
-  logic [1:0]  lane_pipe [3][3];
+  logic [2:0]  load_pipe [4];
+  logic [1:0]  macro_pipe [3][4];
+  logic [1:0]  lane_pipe [3][5];
   logic [63:0] slot_data [3];
   logic [15:0] slot_pick [3];
   logic [15:0] next_early;
@@ -155,27 +170,34 @@ module ecr_cfar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_pipe[0] <= 3'd0;
-      load_pipe[1] <= 3'd0;
+      for (int k = 0; k < 4; k++) begin
+        load_pipe[k] <= 3'd0;
+      end
       for (int s = 0; s < 3; s++) begin
-        macro_pipe[s][0] <= 2'd0;
-        macro_pipe[s][1] <= 2'd0;
-        lane_pipe[s][0]  <= 2'd0;
-        lane_pipe[s][1]  <= 2'd0;
-        lane_pipe[s][2]  <= 2'd0;
-        slot_data[s]     <= 64'd0;
+        for (int k = 0; k < 4; k++) begin
+          macro_pipe[s][k] <= 2'd0;
+        end
+        for (int k = 0; k < 5; k++) begin
+          lane_pipe[s][k] <= 2'd0;
+        end
+        slot_data[s] <= 64'd0;
       end
     end else begin
       load_pipe[0] <= slot_issue;
-      load_pipe[1] <= load_pipe[0];
+      for (int k = 1; k < 4; k++) begin
+        load_pipe[k] <= load_pipe[k-1];
+      end
       for (int s = 0; s < 3; s++) begin
         macro_pipe[s][0] <= slot_row[s][2:1];
-        macro_pipe[s][1] <= macro_pipe[s][0];
         lane_pipe[s][0]  <= slot_lane[s];
-        lane_pipe[s][1]  <= lane_pipe[s][0];
-        lane_pipe[s][2]  <= lane_pipe[s][1];
-        if (load_pipe[1][s]) begin
-          slot_data[s] <= map_rd_q[64*macro_pipe[s][1] +: 64];
+        for (int k = 1; k < 4; k++) begin
+          macro_pipe[s][k] <= macro_pipe[s][k-1];
+        end
+        for (int k = 1; k < 5; k++) begin
+          lane_pipe[s][k] <= lane_pipe[s][k-1];
+        end
+        if (load_pipe[3][s]) begin
+          slot_data[s] <= map_rd_q[64*macro_pipe[s][3] +: 64];
         end
       end
     end
@@ -183,7 +205,7 @@ module ecr_cfar
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      slot_pick[s] = slot_data[s][16*lane_pipe[s][2] +: 16];
+      slot_pick[s] = slot_data[s][16*lane_pipe[s][4] +: 16];
     end
   end
 

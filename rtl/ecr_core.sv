@@ -100,12 +100,10 @@ module ecr_core
   logic        pass_start;
   logic [2:0]  pass_hyp;
   logic [10:0] pass_l0;
-  logic        pass_active;
   logic        read_first;
   logic        pass_done;
 
   logic        cfar_start;
-  logic        cfar_active;
   logic        cfar_done;
   logic [4:0]  det_kept;
   logic [7:0]  det_total;
@@ -199,11 +197,9 @@ module ecr_core
     .pass_start         (pass_start),
     .pass_hyp           (pass_hyp),
     .pass_l0            (pass_l0),
-    .pass_active        (pass_active),
     .read_first         (read_first),
     .pass_done          (pass_done),
     .cfar_start         (cfar_start),
-    .cfar_active        (cfar_active),
     .cfar_done          (cfar_done),
     .det_start          (det_start),
     .det_done           (det_done),
@@ -462,66 +458,86 @@ module ecr_core
   // Map memories
   // ==========================================================================
 
-  logic [3:0]   cfar_rd_en;
-  logic [8:0]   cfar_rd_addr;
-  logic [3:0]   host_rd_en;
-  logic [8:0]   host_rd_addr;
-  logic [3:0]   map_en;
-  logic [8:0]   map_addr;
-  logic [255:0] map_dout;
-  logic [255:0] map_rd_q;
+  logic [3:0]       cfar_rd_en;
+  logic [8:0]       cfar_rd_addr;
+  logic [3:0]       host_rd_en;
+  logic [8:0]       host_rd_addr;
+  logic [3:0]       map_en;
+  logic [3:0]       map_write;
+  logic [3:0][8:0]  map_addr;
+  logic [3:0][15:0] map_data;
+  logic [3:0][3:0]  map_lanes;
+  logic [255:0]     map_dout;
+  logic [255:0]     map_rd_q;
 
-  // Magnitude writes during passes, the CFAR reads after them, the host reads otherwise
-  always_comb begin
-    if (pass_active) begin
-      map_en   = mag_en;
-      map_addr = mag_addr;
-    end else if (cfar_active) begin
-      map_en   = cfar_rd_en;
-      map_addr = cfar_rd_addr;
-    end else begin
-      map_en   = host_rd_en;
-      map_addr = host_rd_addr;
+  // Port registers, one set for each macro. The magnitude writes during
+  // passes, the CFAR reads after them and the host reads during map
+  // readout, never two in the same cycle, so each macro takes whichever unit
+  // requests it. Every request reaches the pins one cycle after the unit
+  // presents it. The magnitude's value and lane mask are replicated over the
+  // word, so their 16 and 4 distinct bits are kept and widened at the pins.
+  for (genvar m = 0; m < 4; m++) begin : gen_map_port
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        map_en[m]    <= 1'b0;
+        map_write[m] <= 1'b0;
+        map_addr[m]  <= 9'd0;
+        map_data[m]  <= 16'd0;
+        map_lanes[m] <= 4'd0;
+      end else begin
+        map_en[m]    <= mag_en[m] | cfar_rd_en[m] | host_rd_en[m];
+        map_write[m] <= mag_en[m];
+        if (mag_en[m]) begin
+          map_addr[m]  <= mag_addr;
+          map_data[m]  <= mag_wdata[15:0];
+          map_lanes[m] <= {mag_wmask[48], mag_wmask[32], mag_wmask[16], mag_wmask[0]};
+        end else if (cfar_rd_en[m]) begin
+          map_addr[m]  <= cfar_rd_addr;
+        end else begin
+          map_addr[m]  <= host_rd_addr;
+        end
+      end
     end
   end
 
   ecr_sram u_map0 (
     .clk    (clk),
     .enable (map_en[0]),
-    .write  (pass_active),
-    .addr   (map_addr),
-    .wdata  (mag_wdata),
-    .wmask  (mag_wmask),
+    .write  (map_write[0]),
+    .addr   (map_addr[0]),
+    .wdata  ({4{map_data[0]}}),
+    .wmask  ({{16{map_lanes[0][3]}}, {16{map_lanes[0][2]}}, {16{map_lanes[0][1]}}, {16{map_lanes[0][0]}}}),
     .rdata  (map_dout[63:0])
   );
 
   ecr_sram u_map1 (
     .clk    (clk),
     .enable (map_en[1]),
-    .write  (pass_active),
-    .addr   (map_addr),
-    .wdata  (mag_wdata),
-    .wmask  (mag_wmask),
+    .write  (map_write[1]),
+    .addr   (map_addr[1]),
+    .wdata  ({4{map_data[1]}}),
+    .wmask  ({{16{map_lanes[1][3]}}, {16{map_lanes[1][2]}}, {16{map_lanes[1][1]}}, {16{map_lanes[1][0]}}}),
     .rdata  (map_dout[127:64])
   );
 
   ecr_sram u_map2 (
     .clk    (clk),
     .enable (map_en[2]),
-    .write  (pass_active),
-    .addr   (map_addr),
-    .wdata  (mag_wdata),
-    .wmask  (mag_wmask),
+    .write  (map_write[2]),
+    .addr   (map_addr[2]),
+    .wdata  ({4{map_data[2]}}),
+    .wmask  ({{16{map_lanes[2][3]}}, {16{map_lanes[2][2]}}, {16{map_lanes[2][1]}}, {16{map_lanes[2][0]}}}),
     .rdata  (map_dout[191:128])
   );
 
   ecr_sram u_map3 (
     .clk    (clk),
     .enable (map_en[3]),
-    .write  (pass_active),
-    .addr   (map_addr),
-    .wdata  (mag_wdata),
-    .wmask  (mag_wmask),
+    .write  (map_write[3]),
+    .addr   (map_addr[3]),
+    .wdata  ({4{map_data[3]}}),
+    .wmask  ({{16{map_lanes[3][3]}}, {16{map_lanes[3][2]}}, {16{map_lanes[3][1]}}, {16{map_lanes[3][0]}}}),
     .rdata  (map_dout[255:192])
   );
 

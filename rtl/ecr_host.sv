@@ -115,6 +115,7 @@ module ecr_host
   logic [28:0] det_entry;
   logic        det_last;
   logic [10:0] map_bins;
+  logic [10:0] map_final;
   logic [2:0]  map_row;
   logic [9:0]  map_bin;
   logic        map_last_bin;
@@ -127,7 +128,7 @@ module ecr_host
   logic [1:0]  fetch_pipe;
 
   assign det_last     = (det_byte == 2'd3) & ({1'b0, det_index} == det_kept - 5'd1);
-  assign map_last_bin = ({1'b0, map_bin} == map_bins - 11'd1);
+  assign map_last_bin = ({1'b0, map_bin} == map_final);
   assign src_take     = slot & (mon_phase == 2'd0) & ~mon_pending & src_valid;
 
   always_comb begin
@@ -173,15 +174,12 @@ module ecr_host
       det_byte  <= 2'd0;
       det_done  <= 1'b0;
       map_bins  <= 11'd0;
+      map_final <= 11'h7ff;
       map_row   <= 3'd0;
       map_bin   <= 10'd0;
       map_low   <= 8'd0;
-      fetch_req <= 1'b0;
-      fetch_row <= 3'd0;
-      fetch_bin <= 10'd0;
     end else begin
       det_done  <= 1'b0;
-      fetch_req <= 1'b0;
       case (source)
         SRC_IDLE: begin
           if (det_start) begin
@@ -190,11 +188,9 @@ module ecr_host
             source    <= DET_HEADER;
           end else if (map_start) begin
             map_bins  <= n_bins;
+            map_final <= n_bins - 11'd1;
             map_row   <= 3'd0;
             map_bin   <= 10'd0;
-            fetch_req <= (n_bins != 11'd0);
-            fetch_row <= 3'd0;
-            fetch_bin <= 10'd0;
             source    <= MAP_FETCH;
           end
         end
@@ -239,12 +235,7 @@ module ecr_host
         MAP_HIGH: begin
           if (src_take) begin
             map_low <= map_value[7:0];
-            if (!map_last_bin) begin
-              fetch_req <= 1'b1;
-              fetch_row <= map_row;
-              fetch_bin <= map_bin + 10'd1;
-            end
-            source <= MAP_LOW;
+            source  <= MAP_LOW;
           end
         end
         MAP_LOW: begin
@@ -255,12 +246,9 @@ module ecr_host
             end else if (map_row == 3'd7) begin
               source <= SRC_IDLE;
             end else begin
-              map_row   <= map_row + 3'd1;
-              map_bin   <= 10'd0;
-              fetch_req <= 1'b1;
-              fetch_row <= map_row + 3'd1;
-              fetch_bin <= 10'd0;
-              source    <= MAP_FETCH;
+              map_row <= map_row + 3'd1;
+              map_bin <= 10'd0;
+              source  <= MAP_FETCH;
             end
           end
         end
@@ -286,13 +274,63 @@ module ecr_host
   // Map fetch
   // --------------------------------------------------------------------------
 
-  // The word is read two cycles before the lane is taken from the read register
+  // The next fetch: the first bin of a readout, the next bin after each high
+  // byte, and the first bin of the next row after a row's last low byte
+  logic       fetch_req_next;
+  logic [2:0] fetch_row_next;
+  logic [9:0] fetch_bin_next;
+
   always_comb begin
-    map_rd_en = 4'd0;
-    map_rd_en[fetch_row[2:1]] = fetch_req;
+    fetch_req_next = 1'b0;
+    fetch_row_next = fetch_row;
+    fetch_bin_next = fetch_bin;
+    case (source)
+      SRC_IDLE: begin
+        if (!det_start && map_start) begin
+          fetch_req_next = (n_bins != 11'd0);
+          fetch_row_next = 3'd0;
+          fetch_bin_next = 10'd0;
+        end
+      end
+      MAP_HIGH: begin
+        if (src_take && !map_last_bin) begin
+          fetch_req_next = 1'b1;
+          fetch_row_next = map_row;
+          fetch_bin_next = map_bin + 10'd1;
+        end
+      end
+      MAP_LOW: begin
+        if (src_take && map_last_bin && map_row != 3'd7) begin
+          fetch_req_next = 1'b1;
+          fetch_row_next = map_row + 3'd1;
+          fetch_bin_next = 10'd0;
+        end
+      end
+      default: ;
+    endcase
   end
 
-  assign map_rd_addr = {fetch_row[0], fetch_bin[9:2]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_req <= 1'b0;
+      fetch_row <= 3'd0;
+      fetch_bin <= 10'd0;
+    end else begin
+      fetch_req <= fetch_req_next;
+      fetch_row <= fetch_row_next;
+      fetch_bin <= fetch_bin_next;
+    end
+  end
+
+  // The request leaves one cycle ahead of the fetch registers, because the
+  // map port registers beside the macros present it a cycle later. The word
+  // is read two cycles before the lane is taken from the read register.
+  always_comb begin
+    map_rd_en = 4'd0;
+    map_rd_en[fetch_row_next[2:1]] = fetch_req_next;
+  end
+
+  assign map_rd_addr = {fetch_row_next[0], fetch_bin_next[9:2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -130,11 +130,14 @@ module ecr_magnitude #(
     end
   end
 
-  // Scale, clamp and map write
+  // Scale, clamp and map write. The map port registers beside the macros
+  // present each write one cycle after map_en, so pass_done follows a cycle
+  // later too.
   logic [SUM_BITS-1:0] scaled;
   logic [MAG_BITS-1:0] magnitude;
   logic [MAG_BITS-1:0] value;
   logic [1:0]          column;
+  logic                last_write;
 
   always_comb begin
     scaled = c_sum >> shift;
@@ -151,6 +154,7 @@ module ecr_magnitude #(
       map_addr <= '0;
       value <= '0;
       column <= '0;
+      last_write <= 1'b0;
       pass_done <= 1'b0;
     end else begin
       map_en <= '0;
@@ -160,7 +164,8 @@ module ecr_magnitude #(
       map_addr <= {row[0], c_bin[9:2]};
       value <= magnitude;
       column <= c_bin[1:0];
-      pass_done <= c_valid && c_last;
+      last_write <= c_valid && c_last;
+      pass_done <= last_write;
     end
   end
 

@@ -43,13 +43,11 @@ module ecr_sequencer
   output logic        pass_start,
   output logic [2:0]  pass_hyp,
   output logic [10:0] pass_l0,
-  output logic        pass_active,
   input  logic        read_first,
   input  logic        pass_done,
 
   // CFAR
   output logic        cfar_start,
-  output logic        cfar_active,
   input  logic        cfar_done,
 
   // Host frames
@@ -234,9 +232,7 @@ module ecr_sequencer
 
   assign busy        = (state != IDLE);
   assign pass_start  = (state == PASS_START);
-  assign pass_active = (state == PASS_START) | (state == PASS_WAIT);
   assign cfar_start  = (state == CFAR_START);
-  assign cfar_active = (state == CFAR_START) | (state == CFAR_WAIT);
   assign det_start   = (state == DET_START);
   assign done_set    = (state == FINISH);
   assign map_start   = (state == FINISH) & cfg_map_en;
