@@ -58,7 +58,11 @@
     "plusargs": [
       "+test=workload",
       "+test=short",
-      "+test=reflect"
+      "+test=reflect",
+      "+test=spi",
+      "+test=resets",
+      "+test=bins",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,8 +4,8 @@
 
 package ecr_pkg;
 
-  // Correlator lanes, 16 to 48
-  localparam int ECR_LANES = 32;
+  // Correlator lanes, 16 to 48, set from the first synthesis count
+  localparam int ECR_LANES = 19;
 
   // Transmit code and window
   localparam int CODE_CHIPS      = 127;

@@ -1305,7 +1305,10 @@ module frontage_ecr_tb;
   endfunction
 
   function automatic real ping_limit(plan_t plan);
-    return real'(plan.samples + REF_SAMPLES + 50) * sample_time() + 400000.0 * period_ns;
+    int passes;
+    passes = 8 * ((1024 + LANES - 1) / LANES);
+    return real'(plan.samples + REF_SAMPLES + 50) * sample_time()
+         + real'(passes * (STREAM_SAMPLES + 40) + 60000) * period_ns;
   endfunction
 
   // One ping from START to its last frame
