@@ -455,9 +455,9 @@ the capture paths are timed at 40 ns, and no asynchronous exception separates th
 are on one clock in this mode.
 
 Full scan uses sg13g2_sdfrbp flops in 4 chains, inserted by the flow. Chains enter on adc_data[3:0] and leave on
-host_data[3:0]. Chain 0 passes through ecr_corr by the partition's ports scan_in and scan_out, which its RTL
-declares (scan_out tied to 0 until insertion). No chain ends on the first stage of a synchroniser. The SRAMs are
-not scanned, and their BIST is not used.
+host_data[3:0]. Chains 0 and 1 pass through ecr_corr by the partition's two-bit ports scan_in and scan_out (bit c
+for chain c), which its RTL declares (scan_out tied to 0 until insertion). No chain ends on the first stage of a
+synchroniser. The SRAMs are not scanned, and their BIST is not used.
 
 9 Floorplan
 ===========

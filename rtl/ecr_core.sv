@@ -420,8 +420,8 @@ module ecr_core
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[0]),
-    .scan_out  (scan_out[0]),
+    .scan_in   (scan_in[1:0]),
+    .scan_out  (scan_out[1:0]),
     .smp_valid (smp_valid),
     .smp_first (smp_first),
     .smp_data  (smp_data),
@@ -429,8 +429,9 @@ module ecr_core
     .res_data  (res_data)
   );
 
-  // Chains 1 to 3 are stitched by scan insertion
-  assign scan_out[3:1] = 3'b000;
+  // Chains 0 and 1 pass through the partition, chains 2 and 3 are stitched
+  // by scan insertion at this level
+  assign scan_out[3:2] = 2'b00;
 
   logic [3:0]  mag_en;
   logic [8:0]  mag_addr;

@@ -9,8 +9,8 @@ module ecr_corr #(
   input  logic                            rst_n,
   input  logic                            scan_en,
   input  logic                            test_mode,
-  input  logic                            scan_in,
-  output logic                            scan_out,
+  input  logic [1:0]                      scan_in,
+  output logic [1:0]                      scan_out,
   input  logic                            smp_valid,
   input  logic                            smp_first,
   input  logic [ecr_pkg::SAMPLE_BITS-1:0] smp_data,
@@ -35,8 +35,8 @@ module ecr_corr #(
   logic [GROUPS-1:0][ACC_BITS-1:0]       group_sample;
   logic [LANES-1:0][RESULT_BITS-1:0]     lane_result;
 
-  // Scan chain ends, connected by scan insertion
-  assign scan_out = 1'b0;
+  // Ends of scan chains 0 and 1, connected by scan insertion
+  assign scan_out = '0;
 
   // Input register
   always_ff @(posedge clk or negedge rst_n) begin
