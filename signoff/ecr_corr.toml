@@ -11,6 +11,27 @@ odb   = "build/ecr_corr/final.odb"
 gds   = "build/ecr_corr/final.gds"
 
 # ----------------------------------------------------------------------------
+# Bench context
+# ----------------------------------------------------------------------------
+
+# The partition is tested where it stands, in the chip testbench, which
+# needs the SRAM's model and the pads' Liberty for their models.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -76,4 +97,4 @@ reason = "the static test control is part of the partition's port list; no corre
 hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
-reason = "chain 0 is stitched through the partition by scan insertion after placement; its ports are declared in the RTL with scan_out tied low"
+reason = "chains 0 and 1 are stitched through the partition by scan insertion after placement; their ports are declared in the RTL with scan_out tied low"
