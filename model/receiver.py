@@ -106,7 +106,8 @@ class Receiver:
         if config.mon_en:
             frames += [host.monitor_frame(n, d) for n, d in enumerate(result.window)]
         frames.append(host.detection_frame(result.detections))
-        if config.map_en and result.n_bins > 0:
+        # A ping with no bins still sends the eight row headers
+        if config.map_en:
             frames += [host.map_row_frame(r, result.map_rows[r], result.n_bins)
                        for r in range(8)]
         return frames
