@@ -175,7 +175,10 @@ NCO_FREQ_LO, NCO_FREQ_HI                                              at once, e
 ====================================================================  =============================================
 
 The NCO runs continuously, so the two halves of NCO_FREQ must be written while no ping is armed or running. The
-fixed phase load at the start of every ping makes a change between pings harmless.
+fixed phase load at the start of every ping makes a change between pings harmless. The default word gives the ADC's
+1 MS/s. Words up to four times the default (0x08B70344, about 29 core cycles a sample) are allowed for test and
+are used by the testbench to shorten its runs. They keep adc_clk edges at least 14 core cycles apart, which covers
+the four-cycle timing of the west and south pins, and every monitor frame still leaves before the next sample.
 
 The result registers are final when DONE is set. During a ping they may show the ping in progress. N_BINS is set
 when the ping is armed. DET_POS, DET_MAG, DET_COUNT and STATUS.DET_OVF are cleared when the CFAR starts and fill
@@ -241,8 +244,9 @@ order. D is the background-subtracted sample of the specification, section 5.3, 
 
 The latency from the core edge that loads the sample into the west capture register to the edge that loads the
 header into the east output register is at most 9 core edges (5 to 8 by design, the specification, section
-11.3). Samples arrive at least 117 core cycles apart and a monitor frame occupies 6, so monitor frames never wait
-for each other and take about 5% of the bus.
+11.3). At the default NCO word samples arrive at least 117 core cycles apart (29 at the largest allowed word),
+and a monitor frame occupies 6, so monitor frames never wait for each other and take about 5% of the bus at
+1 MS/s.
 
 6 Interrupt
 ===========
