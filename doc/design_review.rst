@@ -8,10 +8,12 @@ frontage-ecr design review
 The specification was reviewed against the requirements and the kit's figures before any RTL was written. Each
 fault was shown with a concrete failing case, the specification was corrected, and a test or run was named to
 show the fix. Cases R1 to R10 come from the first reading and C1 to C4 from a second reading of the corrected
-specification. The budgets that were recomputed and held are the pass of 1,170 cycles, the detection time of
-319,520 cycles at 32 lanes, the 26-bit accumulators, the SRAM read slack of about 0.85 ns, the host bus budget of
-9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads. Tests and runs marked planned have
-not been run yet.
+specification. The budgets that were recomputed and held at that time, for the planned 32 lanes, are the pass of
+1,170 cycles, the detection time of 319,520 cycles, the 26-bit accumulators, the SRAM read slack of about 0.85 ns,
+the host bus budget of 9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads.
+
+Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
+their figures are those of the runs named in each row. Tests and runs marked planned have not been run yet.
 
 2 Findings
 ==========
@@ -138,3 +140,46 @@ The findings are given in the following table.
      - The phase accumulator is loaded with 0x80000000 on the tick that starts each ping.
      - Bench assertion (planned) that the cycle offset of every adc_clk rising edge from the rising edge of tx_en
        is the same in every ping, and NCO timing in the model.
+   * - A1
+     - ECR_LANES was set to 19 from the cell count at first synthesis (the record First synthesis and the lane
+       count), so a full window takes 8 x 54 = 432 passes. The bench workload run measures a detection time of
+       about 487,600 cycles, above the 320,000 of the sign-off goal bench_max_detect_cycles, which is the 32-lane
+       figure, and inside the specification's bound scaled to 320,000 x 32 / 19 = 538,947.
+     - serious for sign-off
+     - None in the design, which meets the scaled bound. The goal stays on the pending list until it follows the
+       lane count (the specification, section 11.2).
+     - Bench workload run, its FIGURE detect_cycles line.
+   * - A2
+     - With one scan port pair on ecr_corr, chain 0 carried every partition flop, about 1,660 at 19 lanes against
+       a chain average of about 1,255, so the four chains could not come within 10% of each other. The placement
+       record at 32 lanes shows chains of 2,638, 1,100, 1,100 and 1,101 flops.
+     - minor
+     - Two scan port pairs on the partition (scan_in[1:0] and scan_out[1:0]). Chains 0 and 1 pass through it,
+       chains 2 and 3 stay at the top, and the stitching balances the four.
+     - Floorplan check of the chain lengths, and the scan shift check of both stitched levels.
+   * - A3
+     - The window and map SRAM pins were driven through the sequencer's multiplexers and the CFAR's address
+       decode. Placed, the u_map0 enable and address held only 0.86 and 1.35 ns of slack, and the u_win1 address
+       missed by 0.037 ns after a detour of 1.2 ns through five repeaters across the channel.
+     - serious
+     - Port registers beside each window and map macro drive its enable, write, address, data and mask with no
+       logic before the pins, loaded from the unit that uses the macro. The CFAR registers its read request,
+       which adds 2 cycles to each CFAR run.
+     - Placed timing of the top (the placement record, Placement of both levels), to be repeated on the changed
+       RTL.
+   * - A4
+     - Yosys and Verilator read a write to a variable part-select, used for the map and template lane masks,
+       differently. Yosys writes it back as a select with a negative index, which Verilator takes as out of
+       range, so the design as Yosys reads it lost lanes 1 to 3 of every map and template write, and the mutants
+       check's base run failed.
+     - serious for verification
+     - The masks are written as shifts, which both tools read alike and which Yosys proved equivalent to the
+       part-select form.
+     - Mutants check, base run.
+   * - A5
+     - For a ping with no bins and MAP_EN, the reference model sent the header-only detection frame and no map
+       row frames, where the interface (section 4.2) specifies eight map row frames of their headers alone.
+     - minor
+     - The model sends the eight header-only map row frames. The specification, section 3.1, states the frames
+       of a ping with no bins.
+     - Bench status run, whose 16-sample ping with MAP_EN accepts the header-only rows.

@@ -205,9 +205,9 @@ host_data[3:0]  output               scan outputs of chains 0 to 3, selected at 
 ==============  ===================  ==================================================================
 
 Every port is timed in mode shift with 10 ns of input and output delay against the 40 ns scan clock. spi_sck is
-not used in test mode. The chains hold about 6,600 flops, about 1,650 in each, and chains 0 and 1 pass through
-ecr_corr (estimates), so a load takes about 66 us at 25 MHz. The SRAMs are not scanned and their BIST inputs are
-tied off, so there is no memory test access.
+not used in test mode. Chains 0 and 1 pass through ecr_corr, and chains 2 and 3 hold top flops only. At 19 lanes
+the chains average about 1,255 flops and are balanced to within 10% of each other, so a load takes at most about
+55 us at 25 MHz. The SRAMs are not scanned and their BIST inputs are tied off, so there is no memory test access.
 
 9 Hand-off
 ==========

@@ -38,14 +38,14 @@ frontage_ecr holds the 53 pad cells and ecr_core, and ecr_core holds every unit.
 under rtl/.
 
 The design is hardened at two levels, named as their sign-off configurations. They are given in the following
-table. The cell counts are estimates made before synthesis.
+table, and their cell counts at first synthesis in section 13.
 
-============  =====================================================  ===============  ============================
-Level         Contents                                               Cells, estimate  Top supply layer
-============  =====================================================  ===============  ============================
-ecr_corr      lanes, accumulators, reference generator, result bus   12,000           TopMetal1 (straps and pins)
-frontage_ecr  pads, SRAMs, every other unit, ecr_corr as a macro     19,000           TopMetal2
-============  =====================================================  ===============  ============================
+============  =====================================================  ============================
+Level         Contents                                               Top supply layer
+============  =====================================================  ============================
+ecr_corr      lanes, accumulators, reference generator, result bus   TopMetal1 (straps and pins)
+frontage_ecr  pads, SRAMs, every other unit, ecr_corr as a macro     TopMetal2
+============  =====================================================  ============================
 
 1.2 Ping sequence
 -----------------
@@ -69,8 +69,8 @@ After every reset the template is initialised (section 7.3). A ping then runs as
 The map readout takes 8 x (1 + 2 x 1,024) = 16,392 bytes, or 32,784 core cycles at one byte per host_clk cycle,
 plus about 5% for interleaved monitor frames. A ping that computes any bin captures at least 1,032 samples
 (121,260 core cycles with the default NCO word), so with the default NCO word the passes never wait for a readout.
-A full ping at N = 6,144 lasts 6,144 x 117.5 = 721,920 cycles of capture plus 319,520 cycles of detection at 32
-lanes (section 3.3), about 1,041,000 core cycles or 8.9 ms.
+A full ping at N = 6,144 lasts 6,144 x 117.5 = 721,920 cycles of capture plus about 487,600 cycles of detection
+as measured at 19 lanes (section 11.2), about 1,210,000 core cycles or 10.3 ms.
 
 2 Signal processing overview
 ============================
@@ -94,8 +94,9 @@ monitor and the correlator see.
 
 ECR_LANES, written L below, is the number of correlator lanes. It is a package parameter in rtl/ecr_pkg.sv, legal
 from 16 to 48, never overridden at an instance, and every unit is written for any value in that range.
-The design is built with ECR_LANES = 32. Every figure below that depends on the lane count is given as a
-formula and evaluated at 16, 32 and 48 lanes.
+The design is built with ECR_LANES = 19, the lane count at which the two levels came nearest the planned 31,000
+cells at first synthesis (31,076, section 13). Every figure below that depends on the lane count is given as a
+formula and evaluated at 19 lanes, and at 32 and 48 lanes where they show the scaling.
 
 A pass computes L consecutive lags of one hypothesis. Pass p of a hypothesis has first lag L0 = p x L, and lane k
 computes bin b = L0 + k. The number of bins of a ping depends on its window length N::
@@ -106,9 +107,11 @@ computes bin b = L0 + k. The number of bins of a ping depends on its window leng
 The bound keeps every computed bin inside the window. The echo of bin b starts at sample 4b, and its last
 reference sample at the largest stretch lies at 4b + 1,015 x 1.014 = 4b + 1,029.2, with two more interpolation
 taps beyond it, so the last tap index is 4b + 1,031 and must be below N. N = 6,144 gives 1,024 bins, N = 2,048
-gives 255, and N below 1,032 gives none. With no bins there are no passes and no CFAR, and the detection frame is
-empty. Bins of n_bins and above are never written, and the CFAR and the map readout never read them. This keeps
-the data of an earlier, longer ping out of the detections of a shorter one.
+gives 255, and N below 1,032 gives none. With no bins there are no passes, the CFAR run only clears the detection
+list, and the detection frame is its header alone. With CTRL.MAP_EN the eight map row frames are then sent as
+their headers alone (the interface, section 4.2). Bins of n_bins and above are never written, and the CFAR and the
+map readout never read them. This keeps the data of an earlier, longer ping out of the detections of a shorter
+one.
 
 Hypotheses run in the order h = 0 to 7, and for each the passes run in the order p = 0 to P - 1. The sequencer
 runs one pass at a time and starts the next pass after the previous one has written its last map word.
@@ -119,32 +122,33 @@ runs one pass at a time and starts the next pass after the previous one has writ
 The resampled stream of a pass is broadcast to every lane, and lane k uses stream samples i = 4k to 4k + 1,015.
 The stream is therefore S = 1,016 + 4 (L - 1) samples long. Because the whole stream is scaled by (1 + a), lane k
 sees lag 4 L0 + 4k (1 + a) rather than 4 (L0 + k), and the error grows across the pass to 4 (L - 1) abs(a), which is
-1.74 samples at 32 lanes. The start of every pass is offset by half that drift. The stream position of sample i is
-then 4 (L0 + k) + j (1 + a) + a (4k - 2 (L - 1)) for lane k and reference index j, so no lane is more than
-2 (L - 1) abs(a) from its bin, which is 0.42 samples at 16 lanes, 0.87 at 32 and 1.32 at 48. The reference model uses
-the same positions (section 5.4).
+1.01 samples at 19 lanes and 1.74 at 32. The start of every pass is offset by half that drift. The stream position
+of sample i is then 4 (L0 + k) + j (1 + a) + a (4k - 2 (L - 1)) for lane k and reference index j, so no lane is
+more than 2 (L - 1) abs(a) from its bin, which is 0.50 samples at 19 lanes, 0.87 at 32 and 1.32 at 48. The
+reference model uses the same positions (section 5.4).
 
 3.3 Cycle budget
 ----------------
 
 The pass and detection times follow from the stream length. Their budget is given in the following table. The
-fill and drain figures (12 and 18 cycles) are allocations for the read registers, the interpolation pipeline, the
-two-level broadcast, the last accumulate, the magnitude and the map write, to be confirmed by the bench
-(planned). The CFAR budget covers one map cell per cycle (8 x 1,024 = 8,192 cycles), the row fills and the longest
-detection frame (65 bytes, 130 cycles) with more than a factor of two in hand.
+fill and drain figures (12 and 18 cycles) are allocations for the window port and read registers, the
+interpolation pipeline with its two-stage multiply, the two-level broadcast, the last accumulate, the magnitude
+and the map port registers. The bench measures a pass of S + 17 cycles (section 11.1). The CFAR budget covers one
+map cell per cycle (8 x 1,024 = 8,192 cycles), the row fills and the longest detection frame (65 bytes,
+130 cycles) with more than a factor of two in hand.
 
 ==============================================  ========================  =========  =========  =========
-Item                                            Formula                   L = 16     L = 32     L = 48
+Item                                            Formula                   L = 19     L = 32     L = 48
 ==============================================  ========================  =========  =========  =========
 Window read start and resampler fill            12                        12         12         12
-Stream samples S                                1,016 + 4 (L - 1)         1,076      1,140      1,204
+Stream samples S                                1,016 + 4 (L - 1)         1,088      1,140      1,204
 Broadcast, last accumulate, magnitude, map      18                        18         18         18
-One pass                                        S + 30                    1,106      1,170      1,234
-Passes per hypothesis at 1,024 bins             ceil(1,024 / L)           64         32         22
-All passes                                      8 x P x (S + 30)          566,272    299,520    217,184
+One pass                                        S + 30                    1,118      1,170      1,234
+Passes per hypothesis at 1,024 bins             ceil(1,024 / L)           54         32         22
+All passes                                      8 x P x (S + 30)          482,976    299,520    217,184
 CFAR and detection frame (budget)               20,000                    20,000     20,000     20,000
-Window end to last detection byte               sum of the two above      586,272    319,520    237,184
-Detection limit                                 320,000 x 32 / L          640,000    320,000    213,333
+Window end to last detection byte               sum of the two above      502,976    319,520    237,184
+Detection limit                                 320,000 x 32 / L          538,947    320,000    213,333
 ==============================================  ========================  =========  =========  =========
 
 Every pass stays below the specification's 1,250 cycles for any lane count up to 52, since S + 30 <= 1,250 for 4
@@ -152,8 +156,9 @@ Every pass stays below the specification's 1,250 cycles for any lane count up to
 does not scale exactly. The stream extension of 4 (L - 1) samples per pass adds about 32,000 cycles whatever the
 lane count, ceil(1,024 / L) wastes lanes where L does not divide 1,024, and the CFAR budget is fixed. With the
 20,000-cycle CFAR budget the scaled limit holds from 16 to 28 lanes and at 32, and it is missed at 29 to 31 and
-above 32. At 48 lanes the passes alone take 217,184 cycles, above the scaled 213,333. At 32 lanes the margin is
-480 cycles, and the CFAR estimate of about 8,600 cycles would add about 11,400 more.
+above 32. At 48 lanes the passes alone take 217,184 cycles, above the scaled 213,333. At 19 lanes the budget of
+the 432 passes of a full window leaves a margin of 35,971 cycles, and the measured detection time (section 11.2)
+leaves about 51,300.
 
 4 Memories
 ==========
@@ -162,8 +167,11 @@ All ten memories are RM_IHPSG13_1P_512x64_c2_bm_bist macros (784.48 x 191.34 um,
 pins on one long edge, Metal1 to Metal4 blocked) behind ecr_sram. A_DLY is tied to 1 and the BIST inputs are
 tied to 0. A macro reads at the clock edge where enable is 1 and write is 0. The data is valid at DOUT after that
 edge and is loaded at the next edge into a register beside the macro, with no logic between DOUT and that
-register. The write mask has a 1 for every bit to be written. Lane l of a 64-bit word is bits [16 l + 15 : 16 l],
-and every word holds four 16-bit values.
+register. Each window and map macro takes its enable, write, address, write data and mask straight from a set of
+port registers beside it. The set loads the request of the one unit that uses the macro in that cycle (the
+capture or the resampler for the window, the magnitude, the CFAR or the host for the map), because no two of them
+access a macro in the same cycle. The write mask has a 1 for every bit to be written. Lane l of a 64-bit word is
+bits [16 l + 15 : 16 l], and every word holds four 16-bit values.
 
 The organisation is given in the following table.
 
@@ -456,8 +464,9 @@ are on one clock in this mode.
 
 Full scan uses sg13g2_sdfrbp flops in 4 chains, inserted by the flow. Chains enter on adc_data[3:0] and leave on
 host_data[3:0]. Chains 0 and 1 pass through ecr_corr by the partition's two-bit ports scan_in and scan_out (bit c
-for chain c), which its RTL declares (scan_out tied to 0 until insertion). No chain ends on the first stage of a
-synchroniser. The SRAMs are not scanned, and their BIST is not used.
+for chain c), which its RTL declares (scan_out tied to 0 until insertion). Chains 2 and 3 hold top flops only.
+The stitching divides the flops so that the four chains come within 10% of each other. No chain ends on the
+first stage of a synchroniser. The SRAMs are not scanned, and their BIST is not used.
 
 9 Floorplan
 ===========
@@ -466,28 +475,39 @@ synchroniser. The SRAMs are not scanned, and their BIST is not used.
 ----------------
 
 The core is square. Its utilisation of 53% counts the SRAMs, the ecr_corr outline and the top's standard cells,
-without fill and decap, as a macro-level tool sees it. Its side is fixed at RTL freeze as::
+without fill and decap, as a macro-level tool sees it. The floorplan derives the core side and the partition
+outline from the synthesised netlists of both levels::
 
-    core side = sqrt((SRAM area + ecr_corr outline + top cell area) / 0.53)
+    ecr_corr outline = ecr_corr cell area / 0.55
+    core side        = sqrt((SRAM area + ecr_corr outline + 1.08 x top cell area) / 0.53)
+    ecr_corr width   = core side - 1,682.7 um
+    ecr_corr height  = ecr_corr outline / ecr_corr width
 
-The inputs are estimates, given in the following table. The partition outline is sized for 55% utilisation of its
-own cells, and the top cells are counted at the same average of about 26 um\ :sup:`2` per cell as the partition
-(0.31 mm\ :sup:`2` for 12,000 cells), including scan and the clock tree.
-
-=====================================  ========================  ========================
-Item                                   32 lanes                  48 lanes
-=====================================  ========================  ========================
-SRAM, 10 x 784.48 x 191.34 um          1.501 mm\ :sup:`2`        1.501 mm\ :sup:`2`
-ecr_corr outline                       0.57 mm\ :sup:`2`         0.85 mm\ :sup:`2`
-Top cells (19,000)                     0.49 mm\ :sup:`2`         0.49 mm\ :sup:`2`
-Sum                                    2.56 mm\ :sup:`2`         2.84 mm\ :sup:`2`
-Core side at 53%                       2,200 um                  2,315 um
-Die side (core + 760 um)               2,960 um                  3,075 um
-=====================================  ========================  ========================
+Cell areas count each flop at the area of its scan flop, because scan replacement follows the floorplan, and the
+factor 1.08 allows for the top's placement repair and clock tree. The 1,682.7 um are the widths across the core
+beside the partition: the west strip (156 um), five columns of 191.34 um, three 10 um gaps at the backs of the
+columns, the channel (220 um), the east strip (160 um) and 150 um of rows with two 5 um halos in front of column 4.
+The core side is rounded up to 30.24 um (whole rows and sites), the width down to a site and the height up to a
+row.
 
 The kit places the pads 140 um in from the die edge, inside the seal ring and bond pads. The pads are 180 um deep,
-and about 60 um are kept for the core ring, so each side of the die adds 140 + 180 + 60 = 380 um to the core. The
-partition outline at 32 lanes is about 520 x 1,100 um (0.572 mm\ :sup:`2`).
+and about 60 um are kept for the core ring, so each side of the die adds about 140 + 180 + 60 = 380 um to the core.
+
+The figures are given in the following table. Before synthesis they were estimated at 32 lanes from 12,000
+partition cells and 19,000 top cells at about 26 um\ :sup:`2` a cell. The placement record, Placement of both
+levels, gives the floorplan's figures for the 32-lane netlists. At 19 lanes the partition has about 40% fewer
+cells than at 32 (section 13), so the outline and the core shrink, and their figures are the ones that the
+placement record gives for the 19-lane netlists.
+
+=====================================  ==============================  ==============================
+Item                                   Estimate, 32 lanes              Placement record, 32 lanes
+=====================================  ==============================  ==============================
+SRAM, 10 x 784.48 x 191.34 um          1.501 mm\ :sup:`2`              1.501 mm\ :sup:`2`
+ecr_corr outline                       about 520 x 1,100 um            464.16 x 1,111.32 um
+ecr_corr outline area                  0.57 mm\ :sup:`2`               0.516 mm\ :sup:`2`
+Core side                              2,200 um                        2,147.04 um
+Die side                               2,960 um                        2,910.60 um
+=====================================  ==============================  ==============================
 
 9.2 Macro columns
 -----------------
@@ -496,7 +516,8 @@ The SRAMs stand upright (rotated, 191.34 um wide and 784.48 um tall) in five col
 north core edge and one against the south edge. This leaves a west-to-east corridor of 2,200 - 2 x 784.48 = 631 um
 across the middle of the core. Each column faces its pins toward logic and never toward another macro or the
 partition. The columns and regions are given from west to east in the following table, with x the distance of the
-west edge from the west core edge at 32 lanes.
+west edge from the west core edge for the estimated 2,200 um core (section 9.1). The floorplan places the
+columns from the core side that it derives.
 
 =======  ========================  =================================================================  =========
 x (um)   Region                    Contents                                                           Pins face
@@ -504,21 +525,23 @@ x (um)   Region                    Contents                                     
 0        west strip, 150 um        ADC input registers, NCO, capture, subtractor, template update
 150      column 1                  u_tpl0 (north), u_tpl1 (south)                                     west
 351      column 2                  u_tpl2 (north), u_win0 (south), back to back with column 1         east
-542      channel, 220 um           window read registers, u_tpl2 read and write registers, resampler
+542      channel, 220 um           window port and read registers, u_tpl2 read and write registers,
+                                   resampler
 762      column 3                  u_win1 (north), u_win2 (south)                                     west
-953      centre, 695 um            ecr_corr against the back of column 3 (about 520 x 1,100 um, from
-                                   the south edge), then 175 um of rows in front of column 4 for the
-                                   map registers and ecr_magnitude. Sequencer, SPI and register file
-                                   near the north pads, transmit near the south pads.
+953      centre, 695 um            ecr_corr against the back of column 3 (outline of section 9.1,
+                                   from the south edge), then 150 um of rows in front of column 4
+                                   for the map port and read registers and ecr_magnitude. Sequencer,
+                                   SPI and register file near the north pads, transmit near the
+                                   south pads.
 1,648    column 4                  u_map0 (north), u_map1 (south)                                     west
 1,849    column 5                  u_map2 (north), u_map3 (south), back to back with column 4         east
 2,040    east strip, 160 um        CFAR and detection list, host interface, east output registers
 =======  ========================  =================================================================  =========
 
 Every SRAM pin edge has at least 150 um of standard-cell rows in front of it. Column 1 faces the 150 um west
-strip, columns 2 and 3 face the 220 um channel from both sides, column 4 has 1,648 - 953 - 520 = 175 um and
-column 5 faces the 160 um east strip. The read registers must sit within about 100 um of DOUT (section 11.6), and
-the rows also carry the address, data and mask nets of the macro.
+strip, columns 2 and 3 face the 220 um channel from both sides, column 4 has the 150 um that set the partition
+width, and column 5 faces the 160 um east strip. The read registers must sit within about 100 um of DOUT
+(section 11.6), and the rows also carry the port registers that drive the pins of the window and map macros.
 The west strip, the channel and the east strip are kept below 50% density and carry banks of spare gates and
 flops placed after global placement, for the late change (section 12).
 
@@ -567,16 +590,22 @@ allowed 2.0% (24 mV of a 1.20 V supply) and the partition 1.0% (12 mV), each mea
 11.1 Pass
 ---------
 
-A pass takes S + 30 core cycles, 1,170 at 32 lanes against the specification's 1,250 (section 3.3). The bench
-reports it as PASS_CYCLES, counted from the edge that presents the first window read of the pass to the edge that
-writes its last map word, for the longest pass of a ping.
+A pass is budgeted at S + 30 core cycles, 1,118 at 19 lanes, against the specification's 1,250 (section 3.3). The
+bench reports it as PASS_CYCLES, counted from the edge that presents the first window read of the pass to the edge
+that writes its last map word, for the longest pass of a ping. The workload run of the testbench measures 1,105
+cycles at 19 lanes, which is S + 17 and includes the window and map port registers and the two-stage resampler
+multiply.
 
 11.2 Detection
 --------------
 
 The time from the last window write of a ping to its last detection byte in the east output register is
-8 x P x (S + 30) plus the CFAR and frame, 319,520 cycles at 32 lanes against a limit of 320,000 x 32 / L
-(section 3.3).
+8 x P x (S + 30) plus the CFAR and frame. At 19 lanes the budget is 502,976 cycles and the specification's bound
+is 320,000 x 32 / 19 = 538,947 cycles (section 3.3). The workload run of the testbench measures about 487,600
+cycles (DETECT_CYCLES), which meets the bound.
+
+The sign-off goal bench_max_detect_cycles still carries the 32-lane figure of 320,000 rather than the scaled
+bound. It therefore stands on the pending list until it follows the lane count.
 
 11.3 Echo monitor latency
 -------------------------
@@ -598,8 +627,9 @@ Edge        Action
 
 The header can load at edge 5 at the earliest. The east output register loads only on edges where host_clk rises,
 which adds at most 1 edge. A byte of a detection or map frame that framing committed to that edge delays the
-header by one more host_clk cycle, 2 edges. The latency is therefore 5 to 8 edges. Monitor frames cannot queue
-behind each other, since a frame takes 6 core cycles and samples are at least 117 cycles apart.
+header by one more host_clk cycle, 2 edges. The latency is therefore 5 to 8 edges, and the testbench measures 6.
+Monitor frames cannot queue behind each other, since a frame takes 6 core cycles and samples are at least 117
+cycles apart.
 
 11.4 Host bus
 -------------
@@ -627,7 +657,10 @@ The read path from the macro clock to its read register holds about 0.85 ns of s
 (estimate). It is 8.51 ns less 0.26 ns uncertainty, 6.77 ns of access (6.45 ns from the kit's slow-corner table at
 0.1 ns clock slew and 10 fF load, with the 5% derate), about 0.33 ns of scan flop setup and about 0.3 ns for the
 wire and the clock-path derate. The figure holds only when the macro and its register are clocked together and
-the register sits within about 100 um of DOUT. No routed run has confirmed it yet.
+the register sits within about 100 um of DOUT. Placement moves every read register to its DOUT pin, and the
+SRAM read paths are then absent from the worst placed paths (the placement record). No routed run has confirmed
+the figure yet. The pin inputs of the window and map macros come from port registers beside them (section 4), so
+their paths hold no logic.
 
 11.7 SPI
 --------
@@ -653,7 +686,21 @@ its own samples in every ping (the design review, case C1).
 13 Size
 =======
 
-The design is estimated at about 31,000 cells (12,000 in ecr_corr and 19,000 at the top) and about 6,600 flops.
-Chain 0 is the longest scan chain, because it holds every flop of the partition, about 2,200 at 32 lanes
-(1,664 accumulator bits, 256 chip and active stages and the broadcast and control registers). These are
-estimates. No synthesis has run yet, and the lane count at first synthesis may change them.
+The cell counts of the first synthesis are given in the following table (the record First synthesis and the
+lane count). Cells are counted without buffers, tie cells, pads and SRAMs, and the top was synthesised with
+ecr_corr as a black box.
+
+==============  ===============  ===============  ===============  ===============
+Level           Cells, 19 lanes  Flops, 19 lanes  Cells, 32 lanes  Flops, 32 lanes
+==============  ===============  ===============  ===============  ===============
+ecr_corr        9,127            1,661            14,925           2,638
+frontage_ecr    21,949                            21,879
+Sum             31,076                            36,804
+==============  ===============  ===============  ===============  ===============
+
+The partition grows by about 440 cells a lane. Against the plan of 12,000 and 19,000 cells, the partition at
+19 lanes is about 2,900 cells smaller and the top about 3,000 larger, mainly in the resampler and in the CFAR with
+its detection list.
+
+At 19 lanes the four scan chains average about 1,255 flops. Chains 0 and 1 pass through ecr_corr, chains 2 and 3
+hold top flops only, and the stitching balances the four to within 10% of each other (section 8).
