@@ -50,11 +50,14 @@ make_tracks TopMetal2
 # ----------------------------------------------------------------------------
 
 # In the top floorplan the partition stands against the back of the third
-# SRAM column from the south core edge. Its west and east edges face rows
-# only above that column's south macro, so the sample stream enters on the
-# west edge (from the resampler in the channel) and the results leave on the
-# east edge (to the magnitude unit in front of the map column), both in the
-# stretch above the macro. Clock, reset and scan pins sit on the north edge.
+# SRAM column from the south core edge. Its west edge faces rows only above
+# that column's south macro, its east edge the rows in front of the map
+# column over its whole height. The sample stream comes from the resampler
+# in the channel: it enters on the west edge when the outline rises far
+# enough above the macro, else on the north edge's west end, next to the
+# corridor. The results leave on the east edge toward the magnitude unit, at
+# the north end. Clock, reset and test pins sit in the middle of the north
+# edge, and each chain's scan pins over the half of the outline it covers.
 set macro_top  [expr {[[[ord::get_db] findMaster $sram] getWidth] / double($dbu) + 20.0}]
 set port_pitch 5.04
 
@@ -81,13 +84,23 @@ proc place_edge_pins {names edge centre layer} {
   }
 }
 
-set stream_pins [concat smp_valid smp_first [bus_bits smp_data*]]
-set result_pins [concat res_valid [bus_bits res_data*]]
-set control_pins {clk rst_n scan_en test_mode scan_in scan_out}
-set side_centre [expr {($macro_top + $height) / 2.0}]
+set stream_pins  [concat smp_valid smp_first [bus_bits smp_data*]]
+set result_pins  [concat res_valid [bus_bits res_data*]]
+set control_pins {clk rst_n scan_en test_mode}
+set stream_span  [expr {[llength $stream_pins] * $port_pitch}]
+set result_span  [expr {[llength $result_pins] * $port_pitch}]
 
-place_edge_pins $stream_pins  west  $side_centre Metal3
-place_edge_pins $result_pins  east  $side_centre Metal3
+if {$height - $macro_top >= $stream_span + 20.0} {
+  place_edge_pins $stream_pins west [expr {($macro_top + $height) / 2.0}] Metal3
+} else {
+  place_edge_pins $stream_pins north [expr {$stream_span / 2.0 + 10.0}] Metal2
+}
+place_edge_pins $result_pins east \
+  [expr {min(($macro_top + $height) / 2.0, $height - 20.0 - $result_span / 2.0)}] Metal3
 place_edge_pins $control_pins north [expr {$width / 2.0}] Metal2
+foreach chain {0 1} {
+  place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] north \
+    [expr {(2 * $chain + 1.4) * $width / 4.0}] Metal2
+}
 
 write_db $level_dir/1_floorplan.odb

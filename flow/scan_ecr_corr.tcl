@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_ecr_corr.tcl : partition scan replacement and chain 0 segment
+# scan_ecr_corr.tcl : partition scan replacement and chains 0 and 1
 # ============================================================================
 
 source [file dirname [info script]]/pnr_libs.tcl
@@ -33,33 +33,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One chain from scan_in to scan_out, ordered by location. It must not end
+# Two chains of equal length, scan_in[c] to scan_out[c]. Chain 0 takes the
+# west half of the outline and chain 1 the east half, each in two bands that
+# start and end at the north edge beside its scan pins. A chain must not end
 # on a synchroniser's first stage, so such a flop moves one place back.
-set chain [scan_serpentine $flops [expr {100 * [$block getDefUnits]}]]
-if {[llength $chain] > 1 && [scan_first_stage [lindex $chain end] $root_of]} {
-  set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-}
+set order [scan_columns $flops 4]
+set half  [expr {[llength $order] / 2}]
+set chains [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
 
-# The RTL ties scan_out low; the tie goes and the last flop drives the port.
-if {[llength $chain] > 0} {
-  set scan_out [$block findBTerm scan_out]
-  set tied     [$scan_out getNet]
-  foreach iterm [$tied getITerms] {
-    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
-  set last [scan_link $block 0 $chain [[$block findBTerm scan_in] getNet] $root_of]
-  $scan_out disconnect
-  $scan_out connect $last
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-    odb::dbNet_destroy $tied
-  }
-}
-
-# The top balances its chains against this length.
 set channel [open $level_dir/scan_length.txt w]
-puts $channel [llength $chain]
+foreach chain {0 1} {
+  set flops_of [lindex $chains $chain]
+  if {[llength $flops_of] > 1 && [scan_first_stage [lindex $flops_of end] $root_of]} {
+    set flops_of [linsert [lrange $flops_of 0 end-1] end-1 [lindex $flops_of end]]
+  }
+
+  # The tie and port buffer of the RTL go, and the last flop drives the port
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied     [$scan_out getNet]
+  set last     [scan_link $block $chain $flops_of [[$block findBTerm "scan_in\[$chain\]"] getNet] $root_of]
+  $scan_out disconnect
+  scan_sweep $block $tied
+  $scan_out connect $last
+
+  # The top balances its chains against these lengths
+  puts $channel "$chain [llength $flops_of]"
+}
 close $channel
 
 write_db $level_dir/5_stitch.odb

@@ -48,29 +48,58 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chain 0 passes through the partition, whose own chain length the
-# partition's stitching recorded. The top's flops fill the four chains to
-# equal lengths.
+# Chains 0 and 1 pass through the partition, whose chain lengths its own
+# stitching recorded. The top's flops fill the four chains to equal
+# lengths, so the top segments of chains 0 and 1 are shortened by the
+# partition's.
+set corr_length [dict create]
 set channel [open $build_dir/ecr_corr/scan_length.txt]
-set corr_length [string trim [read $channel]]
+while {[gets $channel line] >= 0} {
+  if {[llength $line] == 2} { dict set corr_length {*}$line }
+}
 close $channel
 set top_length [llength $flops]
-set chain_length [expr {int(ceil(($top_length + $corr_length) / 4.0))}]
-set lengths(0) [expr {max(0, $chain_length - $corr_length)}]
-set rest [expr {$top_length - $lengths(0)}]
-foreach chain {1 2 3} {
-  set lengths($chain) [expr {$rest / (4 - $chain)}]
-  set rest [expr {$rest - $lengths($chain)}]
+set chain_length [expr {int(ceil(($top_length + [dict get $corr_length 0] + [dict get $corr_length 1]) / 4.0))}]
+foreach chain {0 1} {
+  set lengths($chain) [expr {max(0, $chain_length - [dict get $corr_length $chain])}]
 }
+set rest [expr {$top_length - $lengths(0) - $lengths(1)}]
+set lengths(2) [expr {$rest / 2}]
+set lengths(3) [expr {$rest - $lengths(2)}]
+puts "scan: partition segments [dict get $corr_length 0] and [dict get $corr_length 1], target length $chain_length"
 
-# Serpentine order over 60 um bands from the south; chain 1 takes the
-# south, chain 0's short segment the middle beside the partition's scan
-# pins, then chains 2 and 3.
-set order [scan_serpentine $flops [expr {60 * $dbu}]]
-set first 0
-foreach chain {1 0 2 3} {
-  set segment($chain) [scan_group_roots [lrange $order $first [expr {$first + $lengths($chain) - 1}]] $root_of]
-  incr first $lengths($chain)
+# Chains 0 and 1 take the top flops nearest the partition's scan_out pins,
+# chain 0 the western ones, each in nearest-neighbour order from its pin.
+# Chains 2 and 3 take the rest in a serpentine over 60 um bands, chain 2
+# from the south.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [pin_location [$corr findITerm "scan_out\[0\]"]] x0 y0
+lassign [pin_location [$corr findITerm "scan_out\[1\]"]] x1 y1
+set centre_x [expr {($x0 + $x1) / 2}]
+set centre_y [expr {($y0 + $y1) / 2}]
+set keyed {}
+foreach flop $flops {
+  lassign [scan_location $flop] x y
+  lappend keyed [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $flop]
+}
+set keyed [lsort -real -index 0 $keyed]
+set near [lsort -integer -index 1 [lrange $keyed 0 [expr {$lengths(0) + $lengths(1) - 1}]]]
+set near_flops {}
+foreach item $near { lappend near_flops [lindex $item 2] }
+set far_flops {}
+foreach item [lrange $keyed [expr {$lengths(0) + $lengths(1)}] end] { lappend far_flops [lindex $item 2] }
+
+set segment(0) [scan_nearest_walk [lrange $near_flops 0 [expr {$lengths(0) - 1}]] $x0 $y0]
+set segment(1) [scan_nearest_walk [lrange $near_flops $lengths(0) end] $x1 $y1]
+set order [scan_serpentine $far_flops [expr {60 * $dbu}]]
+set segment(2) [lrange $order 0 [expr {$lengths(2) - 1}]]
+set segment(3) [lrange $order $lengths(2) end]
+
+foreach chain {0 1 2 3} {
+  set segment($chain) [scan_group_roots $segment($chain) $root_of]
   set last [lindex $segment($chain) end]
   if {[llength $segment($chain)] > 1 && [scan_first_stage $last $root_of]} {
     set segment($chain) [linsert [lrange $segment($chain) 0 end-1] end-1 $last]
@@ -78,21 +107,23 @@ foreach chain {1 0 2 3} {
 }
 
 # Chain inputs are the pad outputs of adc_data[3:0]. The RTL already feeds
-# the partition's scan_in from adc_data[0], so chain 0's top segment starts
-# at the partition's scan_out.
+# the partition's scan_in[1:0] from adc_data[1:0], so the top segments of
+# chains 0 and 1 start at the partition's scan_out[1:0].
 foreach chain {0 1 2 3} {
   set input($chain) [[[pad_of_port $block "adc_data\[$chain\]"] findITerm p2c] getNet]
 }
-set corr_out [$corr findITerm scan_out]
-set input(0) [$corr_out getNet]
-if {$input(0) eq "NULL"} {
-  set input(0) [scan_new_net $block corr_scan_out]
-  $corr_out connect $input(0)
+foreach chain {0 1} {
+  set corr_out [$corr findITerm "scan_out\[$chain\]"]
+  set input($chain) [$corr_out getNet]
+  if {$input($chain) eq "NULL"} {
+    set input($chain) [scan_new_net $block corr_scan_out_$chain]
+    $corr_out connect $input($chain)
+  }
 }
 
 # Each chain leaves through the multiplexer in front of its host_data pad,
-# which the RTL holds with the chain input tied low (or, for chain 0, the
-# partition's scan_out). A missing one is added.
+# which the RTL holds with the chain input tied low (or, for chains 0 and 1,
+# the partition's scan_out). A missing one is added.
 foreach chain {0 1 2 3} {
   set pad [pad_of_port $block "host_data\[$chain\]"]
   set c2p [$pad findITerm c2p]
@@ -113,12 +144,8 @@ foreach chain {0 1 2 3} {
   set a1 [$mux findITerm A1]
   set tied [$a1 getNet]
   $a1 disconnect
-  if {$tied ne "NULL" && $tied ne $input(0)} {
-    set driver [scan_driver $tied]
-    if {$driver ne "NULL" && [llength [$tied getITerms]] == 1 && \
-        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
-    }
+  if {$tied ne "NULL" && $tied ne $input($chain)} {
+    scan_sweep $block $tied
   }
   if {[llength $segment($chain)] > 0} {
     $a1 connect [scan_link $block $chain $segment($chain) $input($chain) $root_of]

@@ -96,9 +96,84 @@ proc scan_first_stage {flop root_of} {
   return 0
 }
 
+# Removes a net that nothing reads any more, with the buffers and the tie
+# cell that drove it. The RTL holds each scan output low through a tie and a
+# port buffer; left behind, the buffer would keep driving a net of the
+# port's name beside the port's new net.
+proc scan_sweep {block net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} { break }
+    set driver [scan_driver $net]
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf_|tie)} $master]} { break }
+      if {[string match sg13g2_buf_* $master]} { set next [[$inst findITerm A] getNet] }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+
+# Orders flops in vertical bands of equal count, running south in the
+# first band, north in the second and so on. An even number of bands
+# starts and ends a chain at the north edge.
+proc scan_columns {flops bands} {
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list {*}[scan_location $flop] $flop]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set ordered {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $count / $bands}]
+    set last  [expr {($band + 1) * $count / $bands - 1}]
+    set column [lsort -integer -index 1 [lrange $keyed $first $last]]
+    if {$band % 2 == 0} { set column [lreverse $column] }
+    foreach item $column { lappend ordered [lindex $item 2] }
+  }
+  return $ordered
+}
+
+# Orders flops by nearest neighbour from a start point
+proc scan_nearest_walk {flops x y} {
+  set left {}
+  foreach flop $flops {
+    lappend left [list {*}[scan_location $flop] $flop]
+  }
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y flop
+    lappend ordered $flop
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
 
 proc scan_location {inst} {
   set box [$inst getBBox]
@@ -130,10 +205,15 @@ proc scan_q_net {block flop} {
   return [$q getNet]
 }
 
+# A net never takes an instance's name, since a netlist written from the
+# database would then declare one name twice.
 proc scan_new_net {block name} {
-  set net [odb::dbNet_create $block $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block ${name}_[clock clicks]]
+  set taken [expr {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"}]
+  set net [expr {$taken ? "NULL" : [odb::dbNet_create $block $name]}]
+  for {set index 1} {$net eq "NULL"} {incr index} {
+    if {[$block findInst ${name}_$index] eq "NULL"} {
+      set net [odb::dbNet_create $block ${name}_$index]
+    }
   }
   return $net
 }
@@ -145,8 +225,8 @@ proc scan_lockup {block name from_flop to_pin} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
   [$latch findITerm GATE_N] connect [[$from_flop findITerm CLK] getNet]
   [$latch findITerm D] connect [scan_q_net $block $from_flop]
-  set high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
-  set tie  [scan_new_net $block ${name}_tie]
+  set high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tiehi]
+  set tie  [scan_new_net $block ${name}_high]
   [$high findITerm L_HI] connect $tie
   [$latch findITerm RESET_B] connect $tie
   set out [scan_new_net $block ${name}_q]
