@@ -17,6 +17,7 @@ if {$::env(PNR_PLACE_STEP) eq "global"} {
   # The lanes fill the outline evenly at about 60%, so the target density
   # sits just above it to keep the broadcast tree short.
   global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+  place_connect_supplies
   estimate_parasitics -placement
   place_report $level_dir/4_gpl.rpt
   write_db $level_dir/4_gpl.odb
@@ -33,8 +34,10 @@ place_setup
 
 place_repair
 detailed_placement
+place_recover
 optimize_mirroring
 check_placement -verbose
+place_connect_supplies
 
 estimate_parasitics -placement
 place_report $level_dir/6_place.rpt

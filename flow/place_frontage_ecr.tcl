@@ -25,29 +25,78 @@ if {$::env(PNR_PLACE_STEP) eq "global"} {
   # and spends that on wire; the register's output then has a full cycle.
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
+  set gap   [expr {round(($plan_halo + 1.0) * $dbu)}]
+
+  proc beside_macro {inst macro y} {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R270"} {
+      set x [expr {[$box xMin] - $::gap - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $::gap}]
+    }
+    $inst setLocation $x [expr {round($y)}]
+  }
+
+  proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return "NULL"
+  }
+
+  proc pin_y {iterm} {
+    return [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+  }
+
   set moved 0
   foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne $sram} { continue }
-    set box [$macro getBBox]
-    set gap [expr {round(($plan_halo + 1.0) * $dbu)}]
     foreach iterm [$macro getITerms] {
       if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
-      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
       foreach load [[$iterm getNet] getITerms] {
         if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} { continue }
-        set register [$load getInst]
-        set width [[$register getMaster] getWidth]
-        if {[$macro getOrient] eq "R270"} {
-          set x [expr {[$box xMin] - $gap - $width}]
-        } else {
-          set x [expr {[$box xMax] + $gap}]
-        }
-        $register setLocation $x $pin_y
+        beside_macro [$load getInst] $macro [pin_y $iterm]
         incr moved
       }
     }
   }
   puts "placement: $moved SRAM read registers moved to their pins"
+
+  # The window and map port registers drive their macro's pins straight,
+  # or through the wrapper's read enable inverter. Each moves beside the
+  # mean height of the pins it drives, the inverter with it.
+  set port_moved 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram} { continue }
+    set heights [dict create]
+    set between [dict create]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} { continue }
+      set driver [output_driver $net]
+      if {$driver eq "NULL"} { continue }
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
+        set upstream [output_driver [[$inst findITerm A] getNet]]
+        if {$upstream eq "NULL"} { continue }
+        dict set between [[$upstream getInst] getName] $inst
+        set inst [$upstream getInst]
+      }
+      if {![regexp {^u_core\.(win|map)_} [$inst getName]]} { continue }
+      dict lappend heights [$inst getName] [pin_y $iterm]
+    }
+    dict for {name ys} $heights {
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      beside_macro [$block findInst $name] $macro $y
+      if {[dict exists $between $name]} {
+        beside_macro [dict get $between $name] $macro $y
+      }
+      incr port_moved
+    }
+  }
+  puts "placement: $port_moved window and map port registers moved beside their macros"
+  place_connect_supplies
+
   estimate_parasitics -placement
   place_report $level_dir/4_gpl.rpt
   write_db $level_dir/4_gpl.odb
@@ -101,9 +150,8 @@ proc spare_tie {bank} {
     return $tie_net($bank)
   }
   incr tie_count($bank)
-  set name spare_${bank}_tie_$tie_count($bank)
-  set tie  [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] $name]
-  set net  [odb::dbNet_create $::block $name]
+  set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] spare_${bank}_tie_$tie_count($bank)]
+  set net [odb::dbNet_create $::block spare_${bank}_low_$tie_count($bank)]
   [$tie findITerm L_LO] connect $net
   $tie setDoNotTouch 1
   set tie_net($bank)  $net
@@ -152,12 +200,11 @@ foreach blockage [$block getBlockages] {
   if {$density > 0.0 && $density < 100.0} { odb::dbBlockage_destroy $blockage }
 }
 detailed_placement
+place_recover
 optimize_mirroring
 check_placement -verbose
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+place_connect_supplies
 
 estimate_parasitics -placement
 place_report $level_dir/6_place.rpt

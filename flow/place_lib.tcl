@@ -16,6 +16,13 @@ proc place_setup {} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
 
+# Cells that placement and repair add come without supply connections
+proc place_connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -33,6 +40,15 @@ proc place_repair {} {
   # buffering on the worst paths recovers them before the clock tree.
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.05
+}
+
+# Legalisation spreads the registers that were moved onto one SRAM pin
+# edge and lengthens the wires into them, so setup is repaired once more on
+# the legal placement and the few new cells legalised.
+proc place_recover {} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05
+  detailed_placement
 }
 
 # ----------------------------------------------------------------------------
