@@ -8,7 +8,7 @@
 # on hand-made stub netlists.
 
 PNR_BUILD    ?= $(BUILD)
-PNR_THREADS  ?= $(THREADS)
+PNR_THREADS  := 4
 PNR_SDC_DIR  ?= constraints
 PNR_CORNERS  ?= slow typ fast
 PNR_OPENROAD := openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
@@ -17,7 +17,8 @@ PNR_CORR  := $(PNR_BUILD)/ecr_corr
 PNR_TOP   := $(PNR_BUILD)/frontage_ecr
 PNR_VIEWS := $(PNR_CORR)/ecr_corr.lef $(foreach corner,$(PNR_CORNERS),$(PNR_CORR)/ecr_corr_$(corner).lib)
 
-.PHONY: pnr pnr-ecr_corr pnr-frontage_ecr floorplan-frontage_ecr pnr-pictures check-floorplan
+.PHONY: pnr pnr-ecr_corr pnr-frontage_ecr floorplan-frontage_ecr pnr-pictures check-floorplan \
+        ci-place ci-floorplan-top
 
 pnr: pnr-ecr_corr pnr-frontage_ecr
 pnr-ecr_corr: $(PNR_CORR)/6_place.odb $(PNR_VIEWS)
@@ -106,3 +107,31 @@ runs/%_placed.png: $(PNR_BUILD)/%/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 check-floorplan:
 	$(PYTHON) tests/check_floorplan.py --build $(PNR_BUILD)
 	$(PYTHON) tests/test_check_floorplan.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Both start from an empty folder, $(BUILD)/ci_pnr unless CI_PNR names
+# another. ci-place takes the partition from synthesis through global
+# placement and checks its constraints, pins and supplies there;
+# ci-floorplan-top builds the top through its power grid on an abstract of
+# the partition's grid and judges the floorplan rules that need no
+# placement.
+CI_PNR  ?= $(BUILD)/ci_pnr
+CI_MAKE := $(MAKE) --no-print-directory BUILD=$(CI_PNR) THREADS=4
+
+ci-place:
+	rm -rf $(CI_PNR)/ecr_corr $(CI_PNR)/frontage_ecr
+	@mkdir -p $(CI_PNR) && date +%s > $(CI_PNR)/place.start
+	$(CI_MAKE) $(CI_PNR)/ecr_corr/4_gpl.odb
+	PNR_LEVEL=ecr_corr PNR_BUILD=$(CI_PNR) PNR_SDC=$(PNR_SDC_DIR)/ecr_corr_func.sdc PNR_STAGE=4_gpl \
+	  $(PNR_OPENROAD) -log $(CI_PNR)/ecr_corr/ci_4_gpl.log flow/ci_check.tcl
+	@echo "ci-place: $$(( $$(date +%s) - $$(cat $(CI_PNR)/place.start) )) s from an empty folder"
+
+ci-floorplan-top:
+	rm -rf $(CI_PNR)/ecr_corr $(CI_PNR)/frontage_ecr
+	@mkdir -p $(CI_PNR) && date +%s > $(CI_PNR)/floorplan.start
+	$(CI_MAKE) PNR_ABSTRACT_STAGE=3_pdn $(CI_PNR)/frontage_ecr/3_pdn.odb
+	$(PYTHON) tests/check_floorplan.py --build $(CI_PNR) --ci
+	@echo "ci-floorplan-top: $$(( $$(date +%s) - $$(cat $(CI_PNR)/floorplan.start) )) s from an empty folder"
