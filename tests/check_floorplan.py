@@ -42,6 +42,7 @@ PAD_SIDES = {"West": ["adc_data[%d]" % bit for bit in range(12)] + ["adc_ovr", "
 SUPPLY_PADS = ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 PARTITION = "ecr_corr"
+PARTITION_CHAINS = (0, 1)
 
 
 def flow_settings():
@@ -123,7 +124,7 @@ def follow(net, visited):
     while nets:
         current = nets.pop()
         for bterm in current.getBTerms():
-            if bterm.getName() == "scan_out":
+            if re.match(r"scan_out(\[\d+\])?$", bterm.getName()):
                 found.setdefault("port", bterm)
         for iterm in current.getITerms():
             inst = iterm.getInst()
@@ -135,8 +136,8 @@ def follow(net, visited):
                 found.setdefault("flop", inst)
             elif pin == "D" and master.startswith("sg13g2_dllrq"):
                 found.setdefault("latch", inst)
-            elif pin == "scan_in" and master == PARTITION:
-                found.setdefault("partition", inst)
+            elif re.match(r"scan_in\[\d+\]$", pin) and master == PARTITION:
+                found.setdefault("partition", iterm)
             elif pin == "A1" and master.startswith("sg13g2_mux2") and drives_pad(inst):
                 found.setdefault("mux", inst)
             elif re.match(r"sg13g2_buf_", master):
@@ -152,12 +153,13 @@ def drives_pad(mux):
     return out is not None and any(iterm.getMTerm().getName() == "c2p" for iterm in out.getITerms())
 
 
-def trace_chain(start_net, partition_chain):
+def trace_chain(start_net, partition_chains):
     length = 0
     visited = set()
     net = start_net
     last = None
     through = False
+    partition_chain = {"ends_on_first_stage": False}
     while True:
         kind, item = follow(net, visited)
         if kind == "flop":
@@ -169,11 +171,12 @@ def trace_chain(start_net, partition_chain):
             visited.add(item.getName())
             net = item.findITerm("Q").getNet()
         elif kind == "partition":
-            visited.add(item.getName())
+            index = int(re.search(r"\[(\d+)\]", item.getMTerm().getName()).group(1))
+            partition_chain = partition_chains[index]
             through = True
             length += partition_chain["length"]
             last = None
-            net = item.findITerm("scan_out").getNet()
+            net = item.getInst().findITerm("scan_out[%d]" % index).getNet()
         elif kind == "mux":
             out = item.findITerm("X").getNet()
             port = None
@@ -273,15 +276,24 @@ def extract_level(path):
     return block, facts
 
 
-def extract(build):
-    _, partition_facts = None, None
+def extract(build, floorplan=None):
+    """Facts of the placed levels, or of a top floorplan alone: then the
+    partition is not read and no chains are traced."""
+    if floorplan:
+        _, facts = extract_level(floorplan)
+        facts["stage"] = "floorplan"
+        return facts
+
     partition_block, partition_facts = extract_level(os.path.join(build, "ecr_corr", "6_place.odb"))
-    partition_chain, _ = trace_chain(partition_block.findBTerm("scan_in").getNet(),
-                                     {"length": 0, "ends_on_first_stage": False})
+    partition_chains = []
+    for index in range(2):
+        chain, _ = trace_chain(partition_block.findBTerm("scan_in[%d]" % index).getNet(), [])
+        partition_chains.append(chain)
     partition_flops = sum(1 for inst in partition_block.getInsts() if is_flop(inst))
 
     block, facts = extract_level(os.path.join(build, "frontage_ecr", "6_place.odb"))
-    facts["partition"] = {"outline": partition_facts["die"], "chain": partition_chain,
+    facts["stage"] = "placed"
+    facts["partition"] = {"outline": partition_facts["die"], "chains": partition_chains,
                           "flops": partition_flops}
     chains = []
     in_chains = set()
@@ -289,7 +301,7 @@ def extract(build):
         port = "adc_data[%d]" % bit
         pad = [iterm.getInst() for iterm in block.findBTerm(port).getNet().getITerms()
                if iterm.getInst().getMaster().getName().startswith("sg13g2_IOPad")][0]
-        chain, visited = trace_chain(pad.findITerm("p2c").getNet(), partition_chain)
+        chain, visited = trace_chain(pad.findITerm("p2c").getNet(), partition_chains)
         chain["input"] = port
         chains.append(chain)
         in_chains |= visited
@@ -314,8 +326,15 @@ def covered(region, rows):
     return sum(overlap(region, row) for row in rows) / area if area > 0 else 1.0
 
 
+# Rules that need placed cells or stitched chains, skipped on a floorplan
+PLACED_RULES = ["utilisation", "strip density", "scan chains"]
+
+
 def judge(facts, settings):
     failures = []
+    is_placed = facts.get("stage", "placed") == "placed"
+    if not is_placed:
+        print("floorplan only: %s not judged" % ", ".join(PLACED_RULES))
     core = facts["core"]
     halo = settings["halo"]
     pin_rows = settings["pin_rows"]
@@ -328,8 +347,9 @@ def judge(facts, settings):
     cell_area = sum(cell[2] for cell in facts["cells"])
     utilisation = 100.0 * (macro_area + cell_area) / core_area
     target = 100.0 * settings["utilisation"]
-    print("utilisation %.1f%% (target %.0f%% +- %.1f)" % (utilisation, target, UTILISATION_TOLERANCE))
-    if abs(utilisation - target) > UTILISATION_TOLERANCE:
+    if is_placed:
+        print("utilisation %.1f%% (target %.0f%% +- %.1f)" % (utilisation, target, UTILISATION_TOLERANCE))
+    if is_placed and abs(utilisation - target) > UTILISATION_TOLERANCE:
         failures.append("core utilisation %.1f%% is off %.0f%% by more than %.1f points"
                         % (utilisation, target, UTILISATION_TOLERANCE))
 
@@ -370,7 +390,7 @@ def judge(facts, settings):
 
     # Strip density, west strip, channel and east strip
     columns = sorted(srams, key=lambda m: m["box"][0])
-    if len(columns) == 10:
+    if is_placed and len(columns) == 10:
         lefts = sorted({round(m["box"][0], 1) for m in columns})
         rights = sorted({round(m["box"][2], 1) for m in columns})
         strips = {"west strip": (core[0], lefts[0]), "channel": (rights[1], lefts[2]),
@@ -387,6 +407,7 @@ def judge(facts, settings):
 
     # Pads
     die = facts["die"]
+
     def side_of(pad):
         x0, y0, x1, y1 = pad["box"]
         distance = {"West": x0 - die[0], "East": die[2] - x1, "South": y0 - die[1], "North": die[3] - y1}
@@ -428,15 +449,22 @@ def judge(facts, settings):
     if close:
         failures.append("%d TopMetal2 pairs break TM2.bR" % close)
 
-    # Scan chains
+    if is_placed:
+        failures += judge_chains(facts)
+    return failures
+
+
+def judge_chains(facts):
+    failures = []
     chains = facts["chains"]
     for index, chain in enumerate(chains):
         print("chain %d: %s to %s, %d flops%s" % (index, chain["input"], chain["output"], chain["length"],
               ", through the partition" if chain["through_partition"] else ""))
         if chain["input"] != "adc_data[%d]" % index or chain["output"] != "host_data[%d]" % index:
             failures.append("chain %d runs from %s to %s" % (index, chain["input"], chain["output"]))
-        if chain["through_partition"] != (index == 0):
-            failures.append("chain %d %s the partition" % (index, "passes through" if index else "misses"))
+        if chain["through_partition"] != (index in PARTITION_CHAINS):
+            failures.append("chain %d %s the partition" % (index, "misses" if index in PARTITION_CHAINS
+                                                                  else "passes through"))
         if chain["ends_on_first_stage"]:
             failures.append("chain %d ends on %s, a synchroniser's first stage" % (index, chain["last"]))
     lengths = [chain["length"] for chain in chains]
@@ -456,23 +484,29 @@ def judge(facts, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", help="build folder holding both levels' 6_place.odb")
+    parser.add_argument("--floorplan", help="top floorplan database (3_pdn.odb) to judge without placement")
+    parser.add_argument("--ci", action="store_true",
+                        help="judge the top floorplan of --build (frontage_ecr/3_pdn.odb) without placement")
     parser.add_argument("--facts", help="facts file to judge in place of a build")
     parser.add_argument("--dump", help="write the extracted facts here")
     args = parser.parse_args()
+    if args.ci:
+        args.floorplan = os.path.join(args.build, "frontage_ecr", "3_pdn.odb")
 
-    if args.build:
+    if args.build or args.floorplan:
         try:
             import odb  # noqa: F401
         except ImportError:
             # odb lives in OpenROAD's Python: extract there, judge here
             with tempfile.TemporaryDirectory() as folder:
                 dump = os.path.join(folder, "facts.json")
+                source = ["--floorplan", args.floorplan] if args.floorplan else ["--build", args.build]
                 subprocess.run(["openroad", "-python", "-no_init", "-no_splash", "-exit",
-                                os.path.abspath(__file__), "--build", args.build, "--dump", dump],
+                                os.path.abspath(__file__)] + source + ["--dump", dump],
                                check=True, stdout=subprocess.DEVNULL)
                 facts = json.load(open(dump))
         else:
-            facts = extract(args.build)
+            facts = extract(args.build, args.floorplan)
             facts["settings"] = flow_settings()
             if args.dump:
                 json.dump(facts, open(args.dump, "w"))

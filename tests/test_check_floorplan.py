@@ -11,10 +11,10 @@ import unittest
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # The bad case is the placed top of a run with its rows merged into
-# rectangles and its cells lumped per strip, then broken in three places:
-# u_map1 moved to 20 um east of the partition with its pins still facing
-# west, the tx_en pad moved to the east side, and chain 2 ending on the
-# first stage of a synchroniser.
+# rectangles and its cells lumped per strip, then broken in three places by
+# make_floorplan_bad.py: u_map1 moved to 20 um east of the partition with
+# its pins still facing west, the tx_en pad moved to the east side, and
+# chain 2 ending on the first stage of a synchroniser.
 EXPECTED = [
     "u_core.u_map1.u_macro faces u_core.u_corr across 20.0 um",
     "u_core.u_map1.u_macro has 10.0 um of rows in front of its pins",

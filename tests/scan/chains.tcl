@@ -184,9 +184,9 @@ proc trace_chain {net scan_enable} {
     } elseif {[is_inverter $inst]} {
       incr inversions
       set net [input_net $inst A]
-    } elseif {$pin eq "scan_out"} {
-      lappend blocks [list $master [$inst getName] $flops]
-      set net [input_net $inst scan_in]
+    } elseif {[regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+      lappend blocks [list $master [$inst getName] $index $flops]
+      set net [input_net $inst "scan_in\[$index\]"]
     } elseif {[string match sg13g2_IOPadIn* $master]} {
       set stop "pad [port_of_pad $inst]"
       break
@@ -224,13 +224,16 @@ proc pad_of_port {block name} {
 # Chain ends of this level
 # ----------------------------------------------------------------------------
 
-# The partition has one chain from scan_in to scan_out. The top has four,
-# from the adc_data[3:0] pads to the scan multiplexers ahead of the
+# The partition has two chains, scan_in[c] to scan_out[c]. The top has
+# four, from the adc_data[3:0] pads to the scan multiplexers ahead of the
 # host_data[3:0] pads.
 set chains {}
-if {[$block findBTerm scan_out] ne "NULL"} {
+if {[$block findBTerm "scan_out\[0\]"] ne "NULL"} {
   set scan_enable [[$block findBTerm scan_en] getNet]
-  lappend chains [list 0 scan_in scan_out [[$block findBTerm scan_out] getNet]]
+  foreach chain {0 1} {
+    lappend chains [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+      [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  }
 } else {
   set scan_enable [input_net [pad_of_port $block scan_en] p2c]
   foreach chain {0 1 2 3} {
@@ -282,13 +285,16 @@ foreach entry $chains {
     lassign [data_source $last] source_kind source_name
   }
   set blocks {}
+  set partition_chain -1
   foreach block_entry [dict get $trace blocks] {
-    lappend blocks "[lindex $block_entry 0] [lindex $block_entry 1] after [lindex $block_entry 2]"
+    lassign $block_entry block_master block_inst index after
+    lappend blocks "$block_master $block_inst chain $index after $after"
+    set partition_chain $index
   }
   incr on_chains [dict get $trace flops]
   puts $channel [json_object [list kind chain chain $chain input $input output $output \
     flops [dict get $trace flops] lockups [dict get $trace lockups] \
-    inversions [dict get $trace inversions] blocks [join $blocks {; }] \
+    inversions [dict get $trace inversions] blocks [join $blocks {; }] partition_chain $partition_chain \
     stop [dict get $trace stop] bad_enable [dict get $trace bad_enable] \
     last $last_name last_root $last_root source_kind $source_kind source $source_name]]
 }

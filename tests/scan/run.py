@@ -22,6 +22,9 @@ STAGES = ("6_place", "5_stitch")
 # Bits that pass the whole of the longest chain
 MARGIN_BITS = 256
 
+# Longest chain over the shortest, at most
+CHAIN_BALANCE = 0.10
+
 
 def kit(*parts):
     return os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", *parts)
@@ -132,7 +135,7 @@ def check_structure(level_data, corr_data):
         # The last flop: the partition's when the top adds none after it
         last, root, kind, source = chain["last"], chain["last_root"], chain["source_kind"], chain["source"]
         if chain["blocks"] and chain["flops"] == 0 and corr_data:
-            inner = corr_data["chains"][0]
+            inner = corr_data["chains"][chain["partition_chain"]]
             last, root, kind, source = inner["last"], inner["last_root"], inner["source_kind"], inner["source"]
             last = "u_core.u_corr/" + last
         chain["last_flop"] = f"{plain(last)} (clock {plain(root)}, D from {kind.replace('_', ' ')} {plain(source)})"
@@ -257,22 +260,31 @@ def main():
         say(f"{level}: chains of {level_data['database']}")
         failures += check_structure(level_data, corr)
 
-        # The top's stitching balanced its chains against this record
+        # The top's stitching balanced its chains against this record, one
+        # line a chain: index and length
         record = os.path.join(args.build, "ecr_corr", "scan_length.txt")
         if level == "ecr_corr" and os.path.exists(record):
             with open(record) as handle:
-                recorded = int(handle.read().split()[0])
-            if recorded != corr["chains"][0]["flops"]:
-                say(f"ecr_corr: warning, scan_length.txt records {recorded} flops, the database has "
-                    f"{corr['chains'][0]['flops']}")
+                recorded = dict(tuple(int(field) for field in line.split()) for line in handle if line.strip())
+            for chain in corr["chains"]:
+                if recorded.get(chain["chain"]) != chain["flops"]:
+                    say(f"ecr_corr: warning, scan_length.txt records {recorded.get(chain['chain'])} flops "
+                        f"for chain {chain['chain']}, the database has {chain['flops']}")
 
-        # Database lengths, the partition's counted into the top's chain 0
+        # Database lengths, the partition's counted into the top's chains
+        # that pass through it
         lengths = []
         for chain in level_data["chains"]:
             length = chain["flops"]
             if chain["blocks"]:
-                length += corr["chains"][0]["flops"]
+                length += corr["chains"][chain["partition_chain"]]["flops"]
             lengths.append(length)
+        if level == "frontage_ecr" and min(lengths) > 0:
+            spread = max(lengths) / min(lengths) - 1
+            say(f"frontage_ecr: chains of {lengths} flops, longest {100 * spread:.1f}% over the shortest")
+            if spread > CHAIN_BALANCE:
+                failures.append(f"frontage_ecr: chains of {lengths} flops differ by more than "
+                                f"{100 * CHAIN_BALANCE:.0f}%")
 
         netlists = [level_data["netlist"]]
         if level == "frontage_ecr":

@@ -9,7 +9,7 @@ module scan_tb;
 `ifdef SCAN_TOP
   localparam int CHAINS = 4;
 `else
-  localparam int CHAINS = 1;
+  localparam int CHAINS = 2;
 `endif
 
   localparam int  MAX_CYCLES = 65536;
@@ -56,8 +56,8 @@ module scan_tb;
     .rst_n     (1'b1),
     .scan_en   (1'b1),
     .test_mode (1'b1),
-    .scan_in   (chain_in[0]),
-    .scan_out  (chain_out[0]),
+    .scan_in   (chain_in),
+    .scan_out  (chain_out),
     .smp_valid (1'b0),
     .smp_first (1'b0),
     .smp_data  (16'h0000),
