@@ -18,7 +18,7 @@ PNR_TOP   := $(PNR_BUILD)/frontage_ecr
 PNR_VIEWS := $(PNR_CORR)/ecr_corr.lef $(foreach corner,$(PNR_CORNERS),$(PNR_CORR)/ecr_corr_$(corner).lib)
 
 .PHONY: pnr pnr-ecr_corr pnr-frontage_ecr floorplan-frontage_ecr pnr-pictures check-floorplan \
-        ci-place ci-floorplan-top
+        ci-place ci-floorplan-top cts-ecr_corr
 
 pnr: pnr-ecr_corr pnr-frontage_ecr
 pnr-ecr_corr: $(PNR_CORR)/6_place.odb $(PNR_VIEWS)
@@ -61,6 +61,10 @@ $(eval $(call pnr_stage,$(1),6_place,place_$(1).tcl,5_stitch.odb,flow/place_lib.
 endef
 
 $(foreach level,ecr_corr frontage_ecr,$(eval $(call pnr_level,$(level))))
+
+# The partition's clock tree, repaired at the slow and fast corners
+$(eval $(call pnr_stage,ecr_corr,7_cts,cts_ecr_corr.tcl,6_place.odb,flow/place_lib.tcl $(PNR_SDC_DIR)/ecr_corr_func.sdc,))
+cts-ecr_corr: $(PNR_CORR)/7_cts.odb
 
 # The partition's width follows from the top's core side, so its floorplan
 # reads the top netlist too.
