@@ -1,101 +1,219 @@
 Placement of both levels
 ========================
 
-Both levels were built from their synthesised netlists through floorplan,
-scan replacement, power grid, global placement, chain stitching and detailed
-placement (``make pnr``), with four threads, and timed at the slow corner
-(1.08 V, 125 C) with ideal clocks, the functional SDC (3% setup uncertainty,
-5% OCV derates) and the platform's wire parasitics. A global route was run
-afterwards in a scratch session for its overflow and its parasitics only.
+Both levels were built at ECR_LANES = 19 from their synthesised netlists
+through floorplan, scan replacement, power grid, global placement, chain
+stitching and detailed placement (``make pnr``, four threads), the partition
+first and the top on the partition's abstract and timing views. Timing is
+read at the slow corner (1.08 V, 125 C) with ideal clocks, the functional
+SDC (3% setup uncertainty, 5% OCV derates) and the platform's wire
+parasitics. The partition's clock tree was then built (``make
+cts-ecr_corr``). No global route was run on these databases.
 
-Results
+1 Sizes
 -------
 
-The figures of the run are given in the following table.
+The floorplan scripts derive the sizes from the netlists, as given in the
+following table.
 
-=====================  ==================  ===================
-Figure                 ecr_corr            frontage_ecr
-=====================  ==================  ===================
-Outline or core        464.16 x 1111.32    2147.04 square
-Die                                        2910.60 square
-Utilisation            55.0% (outline)     53.1% (core)
-Scan flops             2,638               3,301
-Placed WNS             0.000 ns            -0.037 ns
-Placed TNS             0.000 ns            -0.037 ns
-Worst setup slack      +0.447 ns           -0.037 ns
-Global route overflow  0                   0
-WNS after global route 0.000 ns            -0.68 ns
-=====================  ==================  ===================
+==============================  =========================================
+Item                            Value
+==============================  =========================================
+ecr_corr cells, flops           9,182, 1,661
+ecr_corr cell area              175,601 um2 (flops at their scan twins)
+ecr_corr outline                403.68 x 793.80 um, 54.8% utilisation
+Top SRAM, partition, cells      1,501,024, 320,441 and 423,440 um2
+Top core side                   2,086.56 um (2,058.07 needed)
+Die                             2,850.12 um square
+Rows before column 1            151.0 um
+Rows before columns 2 and 3     210.0 um
+Rows before column 4            150.8 um
+Rows before column 5            155.0 um
+Strip density (west, channel,   4.2%, 13.5%, 7.6%
+east)
+==============================  =========================================
 
-The partition's utilisation counts its cells with scan flops over its
-outline, the top's the SRAMs, the partition outline and the top's standard
-cells over the core (``tests/check_floorplan.py``). The placement target is
-a WNS of -0.43 ns (5% of the period); both levels meet it.
+The partition stands against the back of column 3 from the south core edge
+and ends 9.3 um above the SRAM behind it, so its west edge has no rows in
+front of it. The sample stream therefore enters on the north edge's west
+end, next to the corridor, and the results leave on the east edge's north
+end. The floorplan puts the stream back on the west edge when the outline
+rises far enough above the macro, as it did at 32 lanes.
 
-Worst paths
------------
+2 Results
+---------
 
-In the partition the worst path is the recovery check from ``rst_n`` (input
-delay 4.0 ns) through the reset buffer tree (+0.447 ns). The worst
-register-to-register path, ``u_lane.negate`` into the 26-bit accumulator
-``in_phase[25]``, has +3.66 ns.
+The following table compares this run with the record at 32 lanes.
 
-At the top the worst path runs from ``u_sequencer.state[2]`` to the address
-of ``u_win1`` (-0.037 ns). The address is decoded in the centre region and
-reaches the macro around column 3 through five repeaters (1.2 ns of wire).
-Next come the SPI read holding register bound of one core cycle (+0.036 ns)
-and ``u_host.det_index`` into ``host_data[2]`` (+0.098 ns).
+=====================  ====================  ====================
+Figure                 32 lanes              19 lanes
+=====================  ====================  ====================
+Partition outline      464.16 x 1111.32      403.68 x 793.80
+Top core               2147.04 square        2086.56 square
+Top utilisation        53.1%                 51.8%
+Scan flops             2,638 and 3,301       1,661 and 3,839
+Scan chains            2,638, 1,100, 1,100,  1,375, 1,375, 1,375,
+                       1,101                 1,375
+ecr_corr WNS, TNS      0.000, 0.000 ns       0.000, 0.000 ns
+ecr_corr worst slack   +0.447 ns             +1.257 ns
+Top WNS, TNS           -0.037, -0.037 ns     0.000, 0.000 ns
+Top worst slack        -0.037 ns             +0.164 ns
+=====================  ====================  ====================
 
-After global routing the worst paths are ``u_sequencer.cfg_tpl_shift`` into
-the template update in ``u_capture`` (-0.68 ns, 16 endpoints) and the
-multiplier in ``u_resampler`` (-0.61 ns, 30 endpoints).
+Both levels meet the placement target of a WNS no worse than -0.43 ns.
 
-Causes and fixes
-----------------
+The worst paths are given in the following table.
 
-After ``repair_design`` alone the top missed by 1.48 ns. The worst path
-left ``u_host.det_index`` through five fanout buffers of ``sg13g2_buf_1`` and
-minimum-size gates driving 70 to 110 fF of wire across 600 um, because the
-top's logic spreads over a core that is mostly macros. ``repair_timing``
-after ``repair_design`` sized these up.
+=========  =======================================  ==========
+Level      Path                                     Slack (ns)
+=========  =======================================  ==========
+ecr_corr   ``rst_n`` recovery, through the reset    +1.257
+           buffer tree
+ecr_corr   ``group_sample[2]`` to                   +3.184
+           ``gen_lane[1].u_lane.in_phase[24]``
+Top        ``u_sequencer.n_bins[2]`` to             +0.164
+           ``map_en[1]``
+Top        ``u_spi.read_addr[2]`` to                +0.231
+           ``u_spi.read_hold[11]``
+Top        ``u_nco.adc_clk_q`` to                   +0.310
+           ``u_tx.sample[9]``
+=========  =======================================  ==========
 
-That left ``u_map0`` into ``map_rd_q[5]`` at +0.026 ns: the read register
-sat 500 um from the macro, pulled toward the CFAR behind the map columns, and
-its SRAM output (6.8 ns) crossed four repeaters. The read registers of all
-ten SRAMs (640) are now moved to their DOUT pins after global placement, and
-the SRAM read paths left the list of worst paths. An inclusive region around
-the pins had no effect on the global placer.
+The path into ``map_en[1]`` passes 15 cells, four of them fanout buffers,
+of the compare against ``n_bins`` and the map request merge, then a ``sg13g2_nand3b_1`` drives 0.127 pF to the
+port register beside ``u_map1`` (1.48 ns). It meets here, but the record at
+32 lanes lost about 0.6 ns from placement to global route on such paths.
 
-The following table gives the top's placed figures after each change.
+3 Causes and fixes
+------------------
 
-==================================  =========  ==========
-Change                              WNS (ns)   TNS (ns)
-==================================  =========  ==========
-repair_design                       -1.478     -42.34
-with repair_timing                  -0.034     -0.034
-with read registers at their pins   -0.037     -0.037
-==================================  =========  ==========
+The first top run after the RTL change missed by 0.073 ns on the same
+``map_en[1]`` path. Repair had left it at +0.088 ns, and legalisation then
+spread the port registers that had been moved onto the pin edges and
+lengthened the wire into them. Setup is now repaired once more on the legal
+placement (``place_recover``), which removed one buffer and sized one gate
+(columns cut at WNS):
 
-Timing-driven global placement aborts at the top inside the resizer's
-rebuffering (``sta::RequiredCmp::requiredsSave``), with one thread as with
-four, so the top places without it; the partition places timing-driven.
+::
 
-The partial blockages that hold the west strip, the channel and the east
-strip at 45% steer global placement, but the legaliser took them as hard and
-failed on 1,060 cells; they are removed before legalisation. The strips
-stay at 4%, 14% and 8%.
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.089 |
+       final |       1 |       1 |        0 |      0 |     1 |    -0.0% |    0.147 |
 
-Open items
-----------
+The top's figures after each change are given in the following table.
 
-- The four scan chains are 2,638, 1,100, 1,100 and 1,101 flops long. Chain
-  0 passes through the partition, whose single scan port pair carries all
-  its 2,638 flops, so the chains cannot come within 10% of each other; the
-  floorplan check fails on this. Two scan port pairs on the partition would
-  give four chains of about 1,485.
-- The paths into ``u_capture`` from the sequencer's configuration and into
-  the ``u_win1`` address miss after global routing and need margin from the
-  clock tree stage or registers beside the macros.
-- TopMetal2 spacing (TM2.bR) was measured by the floorplan check on the 159
-  grid and ring shapes of the database (no wide pair closer than 5 um), not
-  on the GDS with the pads' own TopMetal2. Static IR drop was not run.
+=========================================  =========  ==========
+Change                                     WNS (ns)   TNS (ns)
+=========================================  =========  ==========
+Port registers at their pins               -0.073     -0.073
+With repair after legalising               0.000      0.000
+=========================================  =========  ==========
+
+The window and map port registers (217 flops) move after global placement
+to the mean height of the pins that each one drives, just outside the halo,
+with the wrapper's read enable inverter, as the 640 read registers already
+did:
+
+::
+
+    placement: 640 SRAM read registers moved to their pins
+    placement: 217 window and map port registers moved beside their macros
+
+The partition's placement and repair buffers had no supply connection
+(1,374 supply pins on no net at global placement, found by ``ci-place``).
+Both levels now connect supplies after global placement and after repair.
+
+Two netlist defects reported by the scan check are fixed in the stitching.
+In ``ecr_corr`` the RTL's tie cell and output buffer on ``scan_out`` are
+now removed with the net they drove, which had kept the port's name and
+given a written netlist a second driver. At the top, 137 nets carried the
+name of an instance (the lockup latches' and the spare banks' tie cells);
+new nets now never take an instance's name. The scan check reports neither
+on the rebuilt databases.
+
+4 Scan chains
+-------------
+
+The partition carries chains 0 and 1 through ``scan_in[1:0]`` and
+``scan_out[1:0]``. Its flops are split into the west and east halves of the
+outline, each stitched in two vertical bands, so that each chain starts and
+ends at its pins on the north edge. The top balances against both lengths:
+
+::
+
+    scan: partition segments 830 and 831, target length 1375
+    scan: chain 0 has 545 flops and 1 lockup latches
+    scan: chain 1 has 544 flops and 0 lockup latches
+    scan: chain 2 has 1375 flops and 0 lockup latches
+    scan: chain 3 has 1375 flops and 1 lockup latches
+
+The top segments of chains 0 and 1 are the top flops nearest the
+partition's ``scan_out`` pins, in nearest-neighbour order from each pin.
+``make check-scan`` shifts 1,631 cycles through the four top chains and
+1,087 through the partition's two, and every chain returns the pattern at
+its database length. ``make check-scan-bad`` still fails on its opened link,
+and ``make check-floorplan`` passes, its bad case failing on exactly its
+five faults.
+
+5 Checks in CI
+--------------
+
+Both targets start from an empty folder (``build/ci_pnr``), as measured with
+four threads in the following table.
+
+====================  ========  ==========================================
+Target                Time      Content
+====================  ========  ==========================================
+``ci-place``          69 s      Both levels' synthesis, the partition
+                                through global placement, then SDC
+                                warnings, unconstrained endpoints, macros,
+                                pads and pins, supply pins and grid
+``ci-floorplan-top``  82 s      The partition through its grid and an
+                                abstract of it, the top through its grid,
+                                then the floorplan check
+====================  ========  ==========================================
+
+The unconstrained SCD inputs of the scan flops (1,661 in the partition) are
+expected, because the functional SDC holds ``scan_en`` at 0; the shift SDC
+times them. On a floorplan alone the floorplan check skips utilisation,
+strip density and the scan chains, which need placed cells and stitched
+chains. ``signoff run --early`` on both placed databases gave SIGNOFF
+PARTIAL with lock, sdc, constrained and exceptions passed at both levels.
+
+6 Partition clock tree
+----------------------
+
+The tree was built from the placed partition with leaf clusters of at most
+8 sinks (the kit's fanout limit), root buffers every 100 um and the
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` buffers. The SDC was read again with
+``::clock_tree_built`` set, and setup and hold were repaired in one session
+with the slow and fast views, hold with ``scan_en`` free. Neither found a
+violation. The results are given in the following table.
+
+=====================================  ==============
+Figure                                 Value
+=====================================  ==============
+Flop clock latency, slow corner        1.18 to 1.40 ns
+Worst setup, slow corner (core_clk)    +3.030 ns
+Worst recovery, slow corner            +1.086 ns
+Worst hold, fast corner (core_clk)     +0.056 ns
+Worst hold, slow corner (core_clk)     +0.126 ns
+=====================================  ==============
+
+7 Open items
+------------
+
+- No global route was run at 19 lanes, and the top has no clock tree yet.
+  The top still reads the partition's views from its placed database with
+  ideal clocks.
+- The path from ``u_sequencer.n_bins`` into the map port registers is 15
+  cells deep and ends on a long wire. If it fails after routing, the bin
+  compare should be registered a cycle earlier in the RTL.
+- The kit's output pads (limit 1.2 ns against the 10 pF board load), the
+  SRAMs' tied BIST pins and five ``u_resampler.part_low`` D pins show slew
+  above their limits in the placed top, as in the record at 32 lanes. The
+  last have no timed path and were not investigated.
+- The effect of the port register move alone was not measured.
+- TopMetal2 spacing was measured by the floorplan check on the database's
+  grid and ring only. Static IR drop was not run.
