@@ -169,7 +169,7 @@ Target                Time      Content
                                 through global placement, then SDC
                                 warnings, unconstrained endpoints, macros,
                                 pads and pins, supply pins and grid
-``ci-floorplan-top``  82 s      The partition through its grid and an
+``ci-floorplan-top``  73 s      The partition through its grid and an
                                 abstract of it, the top through its grid,
                                 then the floorplan check
 ====================  ========  ==========================================
