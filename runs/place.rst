@@ -8,7 +8,9 @@ first and the top on the partition's abstract and timing views. Timing is
 read at the slow corner (1.08 V, 125 C) with ideal clocks, the functional
 SDC (3% setup uncertainty, 5% OCV derates) and the platform's wire
 parasitics. The partition's clock tree was then built (``make
-cts-ecr_corr``). No global route was run on these databases.
+cts-ecr_corr``). A global route of each placed database was run afterwards
+in a scratch session for its overflow and its parasitics only, with no
+repair.
 
 1 Sizes
 -------
@@ -58,6 +60,9 @@ ecr_corr WNS, TNS      0.000, 0.000 ns       0.000, 0.000 ns
 ecr_corr worst slack   +0.447 ns             +1.257 ns
 Top WNS, TNS           -0.037, -0.037 ns     0.000, 0.000 ns
 Top worst slack        -0.037 ns             +0.164 ns
+Global route overflow  0 and 0               0 and 0
+WNS after global       0.000 and -0.68 ns    0.000 and -0.148 ns
+route
 =====================  ====================  ====================
 
 Both levels meet the placement target of a WNS no worse than -0.43 ns.
@@ -81,8 +86,10 @@ Top        ``u_nco.adc_clk_q`` to                   +0.310
 
 The path into ``map_en[1]`` passes 15 cells, four of them fanout buffers,
 of the compare against ``n_bins`` and the map request merge, then a ``sg13g2_nand3b_1`` drives 0.127 pF to the
-port register beside ``u_map1`` (1.48 ns). It meets here, but the record at
-32 lanes lost about 0.6 ns from placement to global route on such paths.
+port register beside ``u_map1`` (1.48 ns). It meets here, but with global
+route parasitics it and the same path into ``map_en[3]`` miss by 0.148 and
+0.131 ns, and ``u_nco.adc_clk_q`` into ``u_tx.sample[9]`` by 0.100 ns (TNS
+-0.558 ns, three endpoints). The partition keeps +2.84 ns there.
 
 3 Causes and fixes
 ------------------
@@ -204,12 +211,12 @@ Worst hold, slow corner (core_clk)     +0.126 ns
 7 Open items
 ------------
 
-- No global route was run at 19 lanes, and the top has no clock tree yet.
-  The top still reads the partition's views from its placed database with
-  ideal clocks.
+- The top has no clock tree yet, and it still reads the partition's views
+  from its placed database with ideal clocks.
 - The path from ``u_sequencer.n_bins`` into the map port registers is 15
-  cells deep and ends on a long wire. If it fails after routing, the bin
-  compare should be registered a cycle earlier in the RTL.
+  cells deep and ends on a long wire, and misses by 0.148 ns with global
+  route parasitics. Repair at that stage may recover it; registering the
+  bin compare a cycle earlier in the RTL would remove it.
 - The kit's output pads (limit 1.2 ns against the 10 pF board load), the
   SRAMs' tied BIST pins and five ``u_resampler.part_low`` D pins show slew
   above their limits in the placed top, as in the record at 32 lanes. The
