@@ -44,10 +44,12 @@ proc place_repair {} {
 
 # Legalisation spreads the registers that were moved onto one SRAM pin
 # edge and lengthens the wires into them, so setup is repaired once more on
-# the legal placement and the few new cells legalised.
+# the legal placement and the few new cells legalised. The margin of 0.3 ns
+# covers what global route adds to the long wires into the map port
+# registers (0.2 ns, where 0.05 left them 0.15 ns short).
 proc place_recover {} {
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05
+  repair_timing -setup -setup_margin 0.3
   detailed_placement
 }
 
