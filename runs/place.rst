@@ -59,9 +59,9 @@ Scan chains            2,638, 1,100, 1,100,  1,375, 1,375, 1,375,
 ecr_corr WNS, TNS      0.000, 0.000 ns       0.000, 0.000 ns
 ecr_corr worst slack   +0.447 ns             +1.257 ns
 Top WNS, TNS           -0.037, -0.037 ns     0.000, 0.000 ns
-Top worst slack        -0.037 ns             +0.164 ns
+Top worst slack        -0.037 ns             +0.278 ns
 Global route overflow  0 and 0               0 and 0
-WNS after global       0.000 and -0.68 ns    0.000 and -0.148 ns
+WNS after global       0.000 and -0.68 ns    0.000 and 0.000 ns
 route
 =====================  ====================  ====================
 
@@ -76,20 +76,19 @@ ecr_corr   ``rst_n`` recovery, through the reset    +1.257
            buffer tree
 ecr_corr   ``group_sample[2]`` to                   +3.184
            ``gen_lane[1].u_lane.in_phase[24]``
-Top        ``u_sequencer.n_bins[2]`` to             +0.164
+Top        ``u_sequencer.n_bins[2]`` to             +0.278
            ``map_en[1]``
-Top        ``u_spi.read_addr[2]`` to                +0.231
-           ``u_spi.read_hold[11]``
-Top        ``u_nco.adc_clk_q`` to                   +0.310
-           ``u_tx.sample[9]``
+Top        ``u_spi.read_addr[3]`` to                +0.376
+           ``u_spi.read_hold[8]``
+Top        ``u_sequencer.n_bins[2]`` to             +0.412
+           ``map_en[3]``
 =========  =======================================  ==========
 
-The path into ``map_en[1]`` passes 15 cells, four of them fanout buffers,
-of the compare against ``n_bins`` and the map request merge, then a ``sg13g2_nand3b_1`` drives 0.127 pF to the
-port register beside ``u_map1`` (1.48 ns). It meets here, but with global
-route parasitics it and the same path into ``map_en[3]`` miss by 0.148 and
-0.131 ns, and ``u_nco.adc_clk_q`` into ``u_tx.sample[9]`` by 0.100 ns (TNS
--0.558 ns, three endpoints). The partition keeps +2.84 ns there.
+The path into ``map_en[1]`` passes 16 cells, four of them fanout buffers,
+of the compare against ``n_bins`` and the map request merge, then a
+``sg13g2_nand3b_1`` drives 0.127 pF to the port register beside ``u_map1``
+(1.48 ns). With global route parasitics it keeps +0.048 ns and
+``map_en[3]`` +0.066 ns; the partition keeps +2.84 ns there.
 
 3 Causes and fixes
 ------------------
@@ -98,24 +97,29 @@ The first top run after the RTL change missed by 0.073 ns on the same
 ``map_en[1]`` path. Repair had left it at +0.088 ns, and legalisation then
 spread the port registers that had been moved onto the pin edges and
 lengthened the wire into them. Setup is now repaired once more on the legal
-placement (``place_recover``), which removed one buffer and sized one gate
+placement (``place_recover``). With a margin of 0.05 ns that round met
+placement (+0.164 ns), but a scratch global route then read -0.148 ns on
+``map_en[1]``, -0.131 ns on ``map_en[3]`` and -0.100 ns on
+``u_tx.sample[9]``. With a margin of 0.3 ns the round resized four gates
 (columns cut at WNS):
 
 ::
 
-    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0094] Found 9 endpoints with setup violations.
        Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.089 |
-       final |       1 |       1 |        0 |      0 |     1 |    -0.0% |    0.147 |
+       final |       0 |       4 |        0 |      0 |     2 |    +0.0% |    0.261 |
 
 The top's figures after each change are given in the following table.
 
-=========================================  =========  ==========
-Change                                     WNS (ns)   TNS (ns)
-=========================================  =========  ==========
-Port registers at their pins               -0.073     -0.073
-With repair after legalising               0.000      0.000
-=========================================  =========  ==========
+=========================================  =========  ==========  ===============
+Change                                     WNS (ns)   TNS (ns)    After global
+                                                                  route WNS (ns)
+=========================================  =========  ==========  ===============
+Port registers at their pins               -0.073     -0.073      not run
+Repair after legalising, margin 0.05 ns    0.000      0.000       -0.148
+Repair after legalising, margin 0.3 ns     0.000      0.000       0.000
+=========================================  =========  ==========  ===============
 
 The window and map port registers (217 flops) move after global placement
 to the mean height of the pins that each one drives, just outside the halo,
@@ -213,10 +217,10 @@ Worst hold, slow corner (core_clk)     +0.126 ns
 
 - The top has no clock tree yet, and it still reads the partition's views
   from its placed database with ideal clocks.
-- The path from ``u_sequencer.n_bins`` into the map port registers is 15
-  cells deep and ends on a long wire, and misses by 0.148 ns with global
-  route parasitics. Repair at that stage may recover it; registering the
-  bin compare a cycle earlier in the RTL would remove it.
+- The path from ``u_sequencer.n_bins`` into the map port registers is 16
+  cells deep and ends on a long wire driven by a ``sg13g2_nand3b_1``. It
+  keeps only +0.048 ns with global route parasitics and no clock tree;
+  registering the bin compare a cycle earlier in the RTL would remove it.
 - The kit's output pads (limit 1.2 ns against the 10 pF board load), the
   SRAMs' tied BIST pins and five ``u_resampler.part_low`` D pins show slew
   above their limits in the placed top, as in the record at 32 lanes. The
