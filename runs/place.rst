@@ -176,7 +176,7 @@ four threads in the following table.
 ====================  ========  ==========================================
 Target                Time      Content
 ====================  ========  ==========================================
-``ci-place``          69 s      Both levels' synthesis, the partition
+``ci-place``          69-82 s   Both levels' synthesis, the partition
                                 through global placement, then SDC
                                 warnings, unconstrained endpoints, macros,
                                 pads and pins, supply pins and grid
