@@ -41,3 +41,4 @@ FORCE:
 include flow/synth.mk
 -include flow/pnr.mk
 -include flow/checks.mk
+-include flow/ci.mk
