@@ -1,0 +1,25 @@
+=============
+Table of runs
+=============
+
+Each run that decided something is listed in the following table, newest
+last. Slack figures are at the slow corner (1.08 V, 125 C) with the
+functional SDC; placed figures use ideal clocks and the platform's wire
+parasitics, not extracted ones. A dash means the figure does not exist at
+that stage. The record of each run is named in the last column.
+
+==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
+Level       Stage         Lanes  WNS (ns)    TNS (ns)    Hold      Overflow   DRC    Area          Record
+==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
+both        synthesis     16-32  -           -           -         -          -      see record    First synthesis and the
+                                                                                                   lane count
+ecr_corr    placement     32     0.000       0.000       -         0          -      55.0% util.   Placement of both levels
+frontage    placement     32     -0.037      -0.037      -         0          -      53.1% util.   Placement of both levels
+ecr_corr    placement     19     0.000       0.000       -         0          -      54.8% util.   Placement of both levels
+frontage    placement     19     0.000       0.000       -         0          -      51.8% util.   Placement of both levels
+ecr_corr    clock tree    19     0.000       0.000       +0.056    -          -      54.8% util.   Placement of both levels
+==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
+
+The placement of the top at 19 lanes read WNS 0 after a trial global route
+with no repair; the partition kept +2.84 ns there. No level has been routed,
+so there is no DRC count yet.
