@@ -15,6 +15,7 @@ module ecr_tb_pin_checks (
   input  logic       host_irq,
   input  logic       host_clk,
   input  logic       spi_miso,
+  input  logic       test_mode,
   input  int         west_spacing,
   output int         errors
 );
@@ -115,11 +116,13 @@ module ecr_tb_pin_checks (
     end else begin
 
       // Forwarded clock: first rise on the third core edge after rst_n rises
-      // (two synchronizer stages, then the divider), then every second edge
+      // (two synchronizer stages, then the divider), or on the first in
+      // test_mode, where rst_n bypasses the synchronizer; then every second edge
       if (!host_started) begin
-        if (release_edges < 3) begin
+        if (release_edges < (test_mode ? 1 : 3)) begin
           assert (host_clk === 1'b0)
-          else fail($sformatf("host_clk rose on core edge %0d after rst_n rose (expected edge 3)", release_edges));
+          else fail($sformatf("host_clk rose on core edge %0d after rst_n rose (expected edge %0d)", release_edges,
+                              test_mode ? 1 : 3));
           assert (host_valid === 1'b0)
           else fail("host byte sent while the core is still in reset");
         end else begin

@@ -117,6 +117,7 @@ module frontage_ecr_tb;
     .host_irq     (host_irq),
     .host_clk     (host_clk),
     .spi_miso     (spi_miso),
+    .test_mode    (test_mode),
     .west_spacing (west_spacing),
     .errors       (pin_errors)
   );
@@ -641,6 +642,12 @@ module frontage_ecr_tb;
   int     map_bad         = 0;
   bit     optional_rows   = 1'b0;
 
+  // End of the last complete map readout, and how often a capture ended
+  // while a readout was still running
+  bit     readout_ended   = 1'b0;
+  longint readout_end;
+  int     readout_waits   = 0;
+
   always @(negedge clk) begin
     if (rst_n && host_clk && !host_clk_before && host_valid)
       receive(host_data, host_frame, cycle);
@@ -691,6 +698,22 @@ module frontage_ecr_tb;
       finish_long(launch);
   endfunction
 
+  // The passes of a ping start only after the previous map readout has
+  // ended, and each pass streams STREAM_SAMPLES samples, one pass at a time
+  function automatic void check_readout_wait(int slot, longint launch);
+    longint least;
+    least = longint'(ROWS * ((slot_bins[slot] + LANES - 1) / LANES)) * STREAM_SAMPLES;
+    if (slot_capture[slot] < readout_end) begin
+      readout_waits++;
+      $display("INFO ping %0d: capture ended %0d core cycles before the map readout, detections %0d cycles after it",
+               slot_ping[slot], readout_end - slot_capture[slot], launch - readout_end);
+    end
+    if (launch - readout_end < least)
+      fail($sformatf("ping %0d's detection frame ended %0d core cycles after the previous map readout; its passes take at least %0d, so they began during the readout",
+                     slot_ping[slot], launch - readout_end, least));
+    readout_ended = 1'b0;
+  endfunction
+
   function automatic void finish_long(longint launch);
     logic [31:0] entry;
     int          slot;
@@ -708,6 +731,8 @@ module frontage_ecr_tb;
           fail($sformatf("ping %0d reports bin %0d, above its last bin %0d", slot_ping[slot],
                          {long_bytes[4 * i][1:0], long_bytes[4 * i + 1]}, slot_bins[slot] - 1));
       end
+      if (readout_ended)
+        check_readout_wait(slot, launch);
       slot_det_end[slot] = launch;
       last_result_slot   = slot;
       rows_next[slot]    = 0;
@@ -722,6 +747,10 @@ module frontage_ecr_tb;
       if (map_bad > 0)
         fail($sformatf("ping %0d map row %0d: %0d bins differ", slot_ping[slot], long_row, map_bad));
       rows_next[slot]++;
+      if (rows_next[slot] == ROWS) begin
+        readout_ended = 1'b1;
+        readout_end   = launch;
+      end
       if (rows_next[slot] == ROWS && slot_busy[slot]) begin
         slot_busy[slot] = 1'b0;
         if (!optional_rows)
@@ -988,6 +1017,7 @@ module frontage_ecr_tb;
     long_kind        = 0;
     last_result_slot = -1;
     optional_rows    = 1'b0;
+    readout_ended    = 1'b0;
     overrange_seen   = 1'b0;
     pings_done       = 0;
     nco_word         = NCO_DEFAULT;
@@ -997,11 +1027,12 @@ module frontage_ecr_tb;
   endfunction
 
   // rst_n low for the given number of core cycles, moved a quarter cycle off
-  // the clock edges
-  task automatic chip_reset(int cycles = 16);
+  // the clock edges; test_mode takes its new level while rst_n is low
+  task automatic chip_reset(int cycles = 16, bit test = 1'b0);
     @(negedge clk);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    rst_n     = 1'b0;
+    test_mode = test;
     forget_traffic();
     repeat (cycles)
       @(negedge clk);
@@ -1125,8 +1156,9 @@ module frontage_ecr_tb;
   // ==========================================================================
 
   // Pings of a case from tests/cases; each START follows the previous DONE at
-  // once, so the map readout overlaps the next capture
-  task automatic run_case(string name, longint nco);
+  // once, so the map readout overlaps the next capture. Pings after the first
+  // run with the NCO word later_nco, written between the pings.
+  task automatic run_case(string name, longint nco, longint later_nco);
     plan_t       plan;
     logic [15:0] ctrl_value;
     longint      first_detect_cycles;
@@ -1154,6 +1186,8 @@ module frontage_ecr_tb;
         spi_write(REG_WIN_LEN, case_params[1]);
       end else if (case_params[2] != case_params[1] || p == 1)
         spi_write(REG_WIN_LEN, case_params[p == 0 ? 1 : 2]);
+      if (p > 0 && later_nco != nco_word)
+        set_nco(later_nco);
       ctrl_value = plan_ctrl(plan, 1'b1, 1'b0);
       start_ping(plan, ctrl_value);
       wait_irq(ping_limit(plan));
@@ -1335,18 +1369,38 @@ module frontage_ecr_tb;
     configure(plan);
   endtask
 
-  // Cycles from edge 32 of the last frame until host_irq shows the level
-  task automatic expect_irq_after_write(logic level, string what);
-    int cycles;
-    cycles = 0;
-    while (host_irq !== level && cycles < 40) begin
-      @(negedge clk);
-      cycles = int'(cycle - last_edge_cycle);
+  // Core edge that launched the last change of host_irq
+  logic   irq_before       = 1'b0;
+  real    irq_change_time  = 0.0;
+  longint irq_change_cycle = 0;
+
+  always @(negedge clk) begin
+    if (host_irq !== irq_before) begin
+      irq_change_time  = $realtime - period_ns / 2.0;
+      irq_change_cycle = cycle;
     end
+    irq_before = host_irq;
+  end
+
+  // host_irq must follow edge 32 of the last frame within 8 core cycles, but
+  // no sooner than 3 core periods: the write crosses a two-stage synchronizer
+  // before the register loads, and host_irq is registered after that
+  task automatic expect_irq_after_write(logic level, string what);
+    int  cycles;
+    real delay;
+    while (host_irq !== level && cycle - last_edge_cycle < 40)
+      @(negedge clk);
+    cycles = int'(irq_change_cycle - last_edge_cycle);
+    delay  = irq_change_time - last_edge_time;
     if (host_irq !== level)
       fail($sformatf("host_irq not %b 40 core cycles after %s", level, what));
+    else if (delay < 0.0)
+      fail($sformatf("host_irq was %b before edge 32 of %s", level, what));
     else if (cycles > 8)
       fail($sformatf("host_irq reached %b %0d core cycles after edge 32 of %s (at most 8)", level, cycles, what));
+    else if (delay < 3.0 * period_ns - 0.001)
+      fail($sformatf("host_irq reached %b %0.2f ns after edge 32 of %s, sooner than a synchronised write allows",
+                     level, delay, what));
   endtask
 
   task automatic expect_reset_registers(string when);
@@ -1558,6 +1612,14 @@ module frontage_ecr_tb;
     int          earlier;
     int          count;
 
+    // In test_mode rst_n bypasses the reset synchronizer, so host_clk rises on
+    // the first core edge after rst_n rises (checked by the pin checks)
+    chip_reset(16, 1'b1);
+    repeat (12)
+      @(negedge clk);
+    if (host_valid !== 1'b0)
+      fail("host bus not idle after a reset in test_mode");
+
     // START written in the first core cycle after reset falls in the template
     // initialisation: it is ignored and the other CTRL bits are stored
     chip_reset();
@@ -1696,7 +1758,9 @@ module frontage_ecr_tb;
   // ==========================================================================
 
   // The second ping captures 1,100 samples in less time than the first one's
-  // map readout takes, so its passes must wait for the readout to end.
+  // map readout takes, so its passes must wait for the readout to end. With
+  // no magnitude shift and zero CFAR thresholds the strong echoes clip at
+  // 0xFFFF and the detection total saturates at 255.
   task automatic run_bins();
     plan_t       first_plan;
     plan_t       second_plan;
@@ -1709,13 +1773,16 @@ module frontage_ecr_tb;
     set_nco(4 * NCO_DEFAULT);
     bin_target = 1020;
     void'($value$plusargs("bins=%d", bin_target));
-    first_plan          = default_plan();
-    first_plan.samples  = 1028 + 4 * bin_target;
-    first_plan.monitor  = 1;
-    first_plan.map      = 1;
-    first_plan.seed     = 2;
-    second_plan         = first_plan;
-    second_plan.samples = 1100;
+    first_plan           = default_plan();
+    first_plan.samples   = 1028 + 4 * bin_target;
+    first_plan.monitor   = 1;
+    first_plan.map       = 1;
+    first_plan.seed      = 2;
+    first_plan.mag_shift = 0;
+    first_plan.alpha     = 0;
+    first_plan.minimum   = 0;
+    second_plan          = first_plan;
+    second_plan.samples  = 1100;
     write_plan_registers(first_plan);
     count            = ping_number + 1;
     earlier          = results_done;
@@ -1732,6 +1799,10 @@ module frontage_ecr_tb;
     expect_register(REG_STATUS, STATUS_BUSY | STATUS_DONE |
                     (slot_total[last_result_slot] > 16 ? STATUS_DET_OVF : 16'h0000), " (second ping armed by DONE)");
     expect_register(REG_N_BINS, 16'd18, " (N_BINS of the armed ping)");
+    expect_register(REG_DET_COUNT, {8'(slot_total[last_result_slot]), 3'b000, 5'(slot_kept[last_result_slot])},
+                    " (DET_COUNT of the first ping)");
+    $display("INFO ping %0d: %0d bins, detection total %0d", slot_ping[last_result_slot], slot_bins[last_result_slot],
+             slot_total[last_result_slot]);
     check_detection_registers();
     spi_frame({1'b0, REG_STATUS}, STATUS_DONE, unused);
     expect_irq_after_write(1'b0, "the write that clears DONE");
@@ -1744,6 +1815,8 @@ module frontage_ecr_tb;
       @(posedge adc_clk);
     if (plans.size() != 0)
       fail("second ping of the continuous pair never started");
+    if (readout_waits == 0)
+      fail("the second ping's capture ended after the map readout, so its passes never waited for the readout");
     set_nco(NCO_DEFAULT);
   endtask
 
@@ -1850,8 +1923,8 @@ module frontage_ecr_tb;
 
   task automatic run_selected();
     case (test_name)
-      "workload": run_case("workload", NCO_DEFAULT);
-      "short":    run_case("short", 4 * NCO_DEFAULT);
+      "workload": run_case("workload", NCO_DEFAULT, 4 * NCO_DEFAULT);
+      "short":    run_case("short", 4 * NCO_DEFAULT, 4 * NCO_DEFAULT);
       "reflect":  run_reflect();
       "spi":      run_spi();
       "resets":   run_resets();
