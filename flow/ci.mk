@@ -13,11 +13,12 @@ ci: ci-model ci-checks ci-function ci-layout
 ci-model:
 	$(PYTHON) -m model.selfcheck
 
-# Bench and mutants at both levels, the partition first
+# Bench and mutants at both levels, the partition first, and coverage of
+# the whole RTL
 ci-function:
 	signoff run signoff/ecr_corr.toml --only lock,design,bench,mutants \
 	  --out $(CI_OUT)/function_ecr_corr -j $(CI_THREADS)
-	signoff run signoff/frontage_ecr.toml --only lock,design,bench,mutants \
+	signoff run signoff/frontage_ecr.toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI_OUT)/function_frontage_ecr -j $(CI_THREADS)
 
 # The partition through global placement and the top through its power
