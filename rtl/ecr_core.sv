@@ -113,6 +113,7 @@ module ecr_core
   logic        det_start;
   logic        det_done;
   logic        map_start;
+  logic        map_start_next;
   logic        map_busy;
 
   ecr_spi u_spi (
@@ -204,6 +205,7 @@ module ecr_core
     .det_start          (det_start),
     .det_done           (det_done),
     .map_start          (map_start),
+    .map_start_next     (map_start_next),
     .map_busy           (map_busy),
     .busy               (busy),
     .done_set           (done_set),
@@ -588,27 +590,28 @@ module ecr_core
   );
 
   ecr_host u_host (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .mon_valid   (mon_valid),
-    .mon_index   (mon_index),
-    .mon_data    (mon_data),
-    .det_start   (det_start),
-    .det_kept    (det_kept),
-    .det_list    (det_list),
-    .det_done    (det_done),
-    .map_start   (map_start),
-    .n_bins      (n_bins),
-    .map_busy    (map_busy),
-    .map_rd_en   (host_rd_en),
-    .map_rd_addr (host_rd_addr),
-    .map_rd_q    (map_rd_q),
-    .irq_level   (status_done & ctrl_irq_en),
-    .host_clk    (host_clk),
-    .host_data   (host_data),
-    .host_valid  (host_valid),
-    .host_frame  (host_frame),
-    .host_irq    (host_irq)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .mon_valid      (mon_valid),
+    .mon_index      (mon_index),
+    .mon_data       (mon_data),
+    .det_start      (det_start),
+    .det_kept       (det_kept),
+    .det_list       (det_list),
+    .det_done       (det_done),
+    .map_start      (map_start),
+    .map_start_next (map_start_next),
+    .n_bins         (n_bins),
+    .map_busy       (map_busy),
+    .map_rd_en      (host_rd_en),
+    .map_rd_addr    (host_rd_addr),
+    .map_rd_q       (map_rd_q),
+    .irq_level      (status_done & ctrl_irq_en),
+    .host_clk       (host_clk),
+    .host_data      (host_data),
+    .host_valid     (host_valid),
+    .host_frame     (host_frame),
+    .host_irq       (host_irq)
   );
 
 endmodule

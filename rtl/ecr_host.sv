@@ -21,6 +21,7 @@ module ecr_host
 
   // Map readout
   input  logic         map_start,
+  input  logic         map_start_next,
   input  logic [10:0]  n_bins,
   output logic         map_busy,
   output logic [3:0]   map_rd_en,
@@ -275,62 +276,71 @@ module ecr_host
   // --------------------------------------------------------------------------
 
   // The next fetch: the first bin of a readout, the next bin after each high
-  // byte, and the first bin of the next row after a row's last low byte
-  logic       fetch_req_next;
-  logic [2:0] fetch_row_next;
-  logic [9:0] fetch_bin_next;
+  // byte, and the first bin of the next row after a row's last low byte.
+  // It is decided a cycle ahead into the early registers, so that the map
+  // port registers load it from flops. Bytes are taken only in slots, and in
+  // the cycle before a slot the source, the row, the bin and the monitor's
+  // phase hold, so the take is known then. The first fetch follows the
+  // sequencer's map_start_next, while n_bins holds.
+  logic       take_ahead;
+  logic       high_ahead;
+  logic       low_ahead;
+  logic       fetch_req_early;
+  logic [2:0] fetch_row_early;
+  logic [9:0] fetch_bin_early;
+  logic       fetch_req_ahead;
+  logic [2:0] fetch_row_ahead;
+  logic [9:0] fetch_bin_ahead;
+
+  assign take_ahead  = ~slot & (mon_phase == 2'd0) & ~mon_pending & ~mon_valid
+                     & ((source == MAP_LOW) | value_ready | fetch_pipe[1]);
+  assign high_ahead  = take_ahead & (source == MAP_HIGH) & ~map_last_bin;
+  assign low_ahead   = take_ahead & (source == MAP_LOW) & map_last_bin & (map_row != 3'd7);
 
   always_comb begin
-    fetch_req_next = 1'b0;
-    fetch_row_next = fetch_row;
-    fetch_bin_next = fetch_bin;
-    case (source)
-      SRC_IDLE: begin
-        if (!det_start && map_start) begin
-          fetch_req_next = (n_bins != 11'd0);
-          fetch_row_next = 3'd0;
-          fetch_bin_next = 10'd0;
-        end
-      end
-      MAP_HIGH: begin
-        if (src_take && !map_last_bin) begin
-          fetch_req_next = 1'b1;
-          fetch_row_next = map_row;
-          fetch_bin_next = map_bin + 10'd1;
-        end
-      end
-      MAP_LOW: begin
-        if (src_take && map_last_bin && map_row != 3'd7) begin
-          fetch_req_next = 1'b1;
-          fetch_row_next = map_row + 3'd1;
-          fetch_bin_next = 10'd0;
-        end
-      end
-      default: ;
-    endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_req <= 1'b0;
-      fetch_row <= 3'd0;
-      fetch_bin <= 10'd0;
-    end else begin
-      fetch_req <= fetch_req_next;
-      fetch_row <= fetch_row_next;
-      fetch_bin <= fetch_bin_next;
+    fetch_req_ahead = 1'b0;
+    fetch_row_ahead = fetch_row_early;
+    fetch_bin_ahead = fetch_bin_early;
+    if (map_start_next) begin
+      fetch_req_ahead = (n_bins != 11'd0);
+      fetch_row_ahead = 3'd0;
+      fetch_bin_ahead = 10'd0;
+    end else if (high_ahead) begin
+      fetch_req_ahead = 1'b1;
+      fetch_row_ahead = map_row;
+      fetch_bin_ahead = map_bin + 10'd1;
+    end else if (low_ahead) begin
+      fetch_req_ahead = 1'b1;
+      fetch_row_ahead = map_row + 3'd1;
+      fetch_bin_ahead = 10'd0;
     end
   end
 
-  // The request leaves one cycle ahead of the fetch registers, because the
-  // map port registers beside the macros present it a cycle later. The word
-  // is read two cycles before the lane is taken from the read register.
-  always_comb begin
-    map_rd_en = 4'd0;
-    map_rd_en[fetch_row_next[2:1]] = fetch_req_next;
+  // The request leaves from the early registers, a cycle ahead of the fetch
+  // registers, because the map port registers present it a cycle later. The
+  // word is read two cycles before the lane is taken from the read register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_req_early <= 1'b0;
+      fetch_row_early <= 3'd0;
+      fetch_bin_early <= 10'd0;
+      map_rd_en       <= 4'd0;
+      fetch_req       <= 1'b0;
+      fetch_row       <= 3'd0;
+      fetch_bin       <= 10'd0;
+    end else begin
+      fetch_req_early <= fetch_req_ahead;
+      fetch_row_early <= fetch_row_ahead;
+      fetch_bin_early <= fetch_bin_ahead;
+      map_rd_en       <= 4'd0;
+      map_rd_en[fetch_row_ahead[2:1]] <= fetch_req_ahead;
+      fetch_req       <= fetch_req_early;
+      fetch_row       <= fetch_row_early;
+      fetch_bin       <= fetch_bin_early;
+    end
   end
 
-  assign map_rd_addr = {fetch_row_next[0], fetch_bin_next[9:2]};
+  assign map_rd_addr = {fetch_row_early[0], fetch_bin_early[9:2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

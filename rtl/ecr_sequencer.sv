@@ -54,6 +54,7 @@ module ecr_sequencer
   output logic        det_start,
   input  logic        det_done,
   output logic        map_start,
+  output logic        map_start_next,
   input  logic        map_busy,
 
   // Status
@@ -236,6 +237,9 @@ module ecr_sequencer
   assign det_start   = (state == DET_START);
   assign done_set    = (state == FINISH);
   assign map_start   = (state == FINISH) & cfg_map_en;
+
+  // FINISH is entered only from DET_WAIT, where the configuration holds
+  assign map_start_next = (state == DET_WAIT) & det_done & cfg_map_en;
 
   // --------------------------------------------------------------------------
   // Pass and detection time counters
