@@ -42,3 +42,4 @@ include flow/synth.mk
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/route.mk
