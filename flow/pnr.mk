@@ -83,8 +83,9 @@ $(PNR_CORR)/scan_length.txt: $(PNR_CORR)/5_stitch.odb
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output.
-PNR_ABSTRACT_STAGE ?= 6_place
+# corner's clock-to-output. The views come from the routed database, whose
+# stages are in route.mk.
+PNR_ABSTRACT_STAGE ?= final
 
 $(PNR_CORR)/ecr_corr.lef: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ecr_corr.tcl
 	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_VIEW=lef \
