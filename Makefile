@@ -41,5 +41,6 @@ FORCE:
 include flow/synth.mk
 -include flow/pnr.mk
 -include flow/checks.mk
+-include flow/signoff_checks.mk
 -include flow/ci.mk
 -include flow/route.mk
