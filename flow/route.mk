@@ -19,7 +19,8 @@ $(eval $(call pnr_stage,ecr_corr,10_fill,route_fill.tcl,9_antenna.odb,flow/place
 $(eval $(call pnr_stage,ecr_corr,11_drt,route_detail.tcl,10_fill.odb,flow/place_lib.tcl,))
 $(eval $(call pnr_stage,ecr_corr,final,route_final.tcl,11_drt.odb,$(ROUTE_INPUTS),))
 
-$(PNR_CORR)/final.def $(PNR_CORR)/final.v $(PNR_CORR)/final.spef: $(PNR_CORR)/final.odb
+# Written with the final database; the empty recipe makes make look at them again
+$(PNR_CORR)/final.def $(PNR_CORR)/final.v $(PNR_CORR)/final.spef: $(PNR_CORR)/final.odb ;
 
 # ----------------------------------------------------------------------------
 # Stream-out
@@ -29,13 +30,13 @@ $(PNR_CORR)/final.def $(PNR_CORR)/final.v $(PNR_CORR)/final.spef: $(PNR_CORR)/fi
 # names them itself; otherwise the GDS loses its vias with only a warning.
 ROUTE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 
-$(PNR_CORR)/final.gds: $(PNR_CORR)/final.def flow/stream_gds.py
+$(PNR_CORR)/final.gds: $(PNR_CORR)/final.odb flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py \
 	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd lef_files="$(ROUTE_KIT)/lef/sg13g2_tech.lef $(ROUTE_KIT)/lef/sg13g2_stdcell.lef" \
 	  -rd cell_gds=$(ROUTE_KIT)/gds/sg13g2_stdcell.gds \
-	  -rd in_def=$< -rd top=ecr_corr -rd out_gds=$@ \
+	  -rd in_def=$(PNR_CORR)/final.def -rd top=ecr_corr -rd out_gds=$@ \
 	  > $(PNR_CORR)/final_gds.log 2>&1 || { tail $(PNR_CORR)/final_gds.log; false; }
 
 # ----------------------------------------------------------------------------

@@ -8,9 +8,9 @@ source [file dirname [info script]]/route_lib.tcl
 
 route_load 8_grt
 
-# A margin of 10% on the ratios allows for the detailed router's longer
+# A margin of 30% on the ratios allows for the detailed router's longer
 # wires; diodes are placed and their nets routed again by the command.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $level_dir/9_antenna.rpt
 check_placement -verbose
 place_connect_supplies

@@ -9,6 +9,20 @@ source [file dirname [info script]]/route_lib.tcl
 route_load 7_cts
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets its own buffer, so the top sees one cell's pin
+# and the flops behind the inputs get a little hold delay. scan_en and
+# test_mode are freed, since buffer_ports skips inputs under case analysis.
+set static [get_ports {scan_en test_mode}]
+unset_case_analysis $static
+buffer_ports -inputs -outputs
+set_case_analysis 0 $static
+detailed_placement
+place_connect_supplies
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

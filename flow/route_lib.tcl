@@ -48,6 +48,10 @@ proc route_repair {} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05
+
+  # Shift mode lets the inputs change right at the mean clock arrival, 0.1 ns
+  # earlier than the functional SDC allows, so hold is repaired against that.
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [all_inputs -no_clocks]
   unset_case_analysis $static
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05
