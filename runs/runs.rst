@@ -18,8 +18,11 @@ frontage    placement     32     -0.037      -0.037      -         0          - 
 ecr_corr    placement     19     0.000       0.000       -         0          -      54.8% util.   Placement of both levels
 frontage    placement     19     0.000       0.000       -         0          -      51.8% util.   Placement of both levels
 ecr_corr    clock tree    19     0.000       0.000       +0.056    -          -      54.8% util.   Placement of both levels
+ecr_corr    routed        19     0.000       0.000       +0.060    0          0      202,710 um2   Routing of the correlator
+                                                                                                   partition
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The placement of the top at 19 lanes read WNS 0 after a trial global route
-with no repair; the partition kept +2.84 ns there. No level has been routed,
-so there is no DRC count yet.
+with no repair; the partition kept +2.84 ns there. The routed partition's
+slack is sign-off's, from extracted wires, with hold the worst over both
+modes and all corners, and its area is the cell area without fill.
