@@ -9,12 +9,15 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_placed.png" alt="placed top level" width="360">
 
-The design is not signed off. It is synthesised, placed at both levels and simulated; clock trees, routing, GDS
-and the complete sign-off are the next stage.
+The design is not signed off. Both levels are synthesised, placed and simulated. The partition ecr_corr is also
+routed to GDS and has had its complete sign-off run, which ends SIGNOFF OPEN with one pending item (gate-level
+simulation from one random start state). The top's clock tree, routing, GDS and sign-off are the next stage.
 
 ## Targets and results
 
-The figures below come from commit FIGURES_COMMIT. Each names the run that made it.
+The figures below come from the RTL of commit 1362fa7, the last RTL change, and the flow of commit e9c2a9e,
+except the partition's placed slack, which is from the placement record at commit 5bcd0e1. Each names the run
+that made it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -25,10 +28,13 @@ The figures below come from commit FIGURES_COMMIT. Each names the run that made 
 | Placed setup slack at the slow corner, partition | -0.43 ns (5% of the period) | 0.000 ns (worst +1.257 ns) | runs/place.rst |
 | Placed setup slack at the slow corner, top | -0.43 ns | 0.000 ns (worst +0.37 ns) | runs/place.rst, rerun on commit 1362fa7 |
 | Core utilisation | 53% | 51.8% (within the check's 2 points) | runs/place.rst |
-| Setup with OCV at 1.08 V, 125 C; hold at slow and fast | 0 ns | not run (needs the routed layout) | |
+| Setup with OCV, every mode and corner, partition | 0 ns | +1.090 ns | complete sign-off of ecr_corr, runs/route_ecr_corr.rst |
+| Hold, every mode and corner, partition | 0 ns | +0.060 ns | same run |
+| DRC and LVS, partition | no marker | 0 markers, LVS clean | same run |
+| Setup and hold, top | 0 ns | not run (needs the top's routed layout) | |
 | Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (top); partition passes | CI run, `--only mutants` |
 | Line and branch coverage | 90% | 99.4% and 98.7% | CI run, `--only coverage` |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | not run | |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | partition within its 1.0%; top not run | same run |
 
 ## Closed and open
 
@@ -38,6 +44,7 @@ Closed:
 - RTL of every unit at full size (rtl/), ECR_LANES set to 19 from the first synthesis count.
 - Self-checking testbench with seven runs, passing at both levels (tb/).
 - Constraints by mode and level (constraints/), synthesis, floorplan, power grid, scan and placement (flow/).
+- The partition's clock tree, routing, antenna repair, fill, GDS and views for the top (flow/route*).
 
 The project's own checks, each seen to fail on a bad input kept in tests/cases/: the floorplan and scan rules of
 the placed levels (`make check-floorplan`, in CI), the four-state reset check in Icarus (`make check-xprop`, in
@@ -48,8 +55,12 @@ clock-path slew, DC current density of the grid and TopMetal2 spacing (flow/sign
 Open, with each miss in signoff/pending:
 - The locked goal bench_max_detect_cycles is the 32-lane figure. At 19 lanes the specification scales the bound to
   538,947 cycles, which the design meets; the goal stays open until the limit follows the lane count.
-- Clock trees, routing, antenna repair, fill, seal ring, GDS, and the sign-off checks that need them
-  (timing with parasitics, power, IR drop, DRC, LVS, equivalence, gate-level simulation).
+- Gate-level simulation of the partition fails from the third random start state: STATUS reads 0x0006 after
+  reset (DONE set). The RTL bench fails alike from that start, so the cause lies in the RTL or the bench; it has
+  not been found yet.
+- The top's clock tree, routing, antenna diodes at the partition's pins, fill, seal ring, GDS, and the top's
+  sign-off. The placed top still has slew misses on the SRAMs' tied BIST inputs, which share one tie cell.
+- RTL freeze has not been declared.
 
 ## Building
 
