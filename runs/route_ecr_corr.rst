@@ -105,14 +105,19 @@ DRC markers                        0                    0
 Cell area                          201,880 um2          202,710 um2
 Wire length                        536,630 um           538,230 um
 Power, typical                     12.23 mW             12.24 mW
-Verdict                            FAIL                 OPEN (gatesim)
+Verdict                            FAIL                 FAIL (gatesim)
 =================================  ===================  ===================
 
 Setup slack fell by 0.8 ns because the worst path, the ``rst_n`` recovery
 into the result registers, now starts with the new input buffer. That
 ``sg13g2_buf_1`` drives eight loads (0.22 pF, 1.4 ns of slew at the slow
-corner, within the Liberty limit of 2.5 ns). The second run recorded its
-figures in ``runs/signoff.csv``.
+corner, within the Liberty limit of 2.5 ns).
+
+The second complete run ended in SIGNOFF FAIL with 26 checks passed and
+only gatesim failed, since its pending row was added while the run went
+on. A run of gatesim alone with the row in place gave SIGNOFF PARTIAL with
+gatesim open, so the complete verdict is now OPEN. The second run recorded
+its figures in ``runs/signoff.csv``.
 
 5 Open items
 ------------
