@@ -13,7 +13,8 @@ specification. The budgets that were recomputed and held at that time, for the p
 the host bus budget of 9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads.
 
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
-their figures are those of the runs named in each row. Tests and runs marked planned have not been run yet.
+their figures are those of the runs named in each row. Case A6 comes from gate-level simulation from random start
+states. Tests and runs marked planned have not been run yet.
 
 2 Findings
 ==========
@@ -183,3 +184,14 @@ The findings are given in the following table.
      - The model sends the eight header-only map row frames. The specification, section 3.1, states the frames
        of a ping with no bins.
      - Bench status run, whose 16-sample ping with MAP_EN accepts the header-only rows.
+   * - A6
+     - From two of five random start states (Verilator seeds 3 and 4), the first SPI read after reset returned the
+       power-up contents of the SPI shift register, so STATUS read 0x0006 or 0x0000 on the RTL and on both
+       gate-level netlists. The bench held rst_n low from time 0, and spi_cs_n high keeps the frame reset of the
+       bit counter and shift registers low from then on. No reset of the SPI side had a falling edge while
+       spi_sck was stopped, so the simulator never applied the clear that the hardware applies by level.
+     - serious for verification
+     - None in the design. The bench lowers rst_n 1 ns after time 0 while spi_cs_n is still low and then raises
+       spi_cs_n, which gives every reset of the SPI side a falling edge.
+     - Every bench run from random start states (seeds 1 to 5 and all ones), and gate-level simulation of the
+       partition.

@@ -60,11 +60,11 @@ module frontage_ecr_tb;
 
   real         period_ns = 8.51;
   logic        clk       = 1'b0;
-  logic        rst_n     = 1'b0;
+  logic        rst_n     = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
   logic        spi_sck   = 1'b0;
-  logic        spi_cs_n  = 1'b1;
+  logic        spi_cs_n  = 1'b0;
   logic        spi_mosi  = 1'b0;
   logic [11:0] adc_data  = 12'h000;
   logic        adc_ovr   = 1'b0;
@@ -121,6 +121,15 @@ module frontage_ecr_tb;
     .west_spacing (west_spacing),
     .errors       (pin_errors)
   );
+
+  // Power-on reset. A flop whose clock is stopped is reset in simulation only
+  // by a falling edge of its reset, and the SPI frame reset also follows
+  // spi_cs_n, so rst_n falls after time 0 while spi_cs_n is still low.
+  initial begin
+    #(1.0);
+    rst_n    = 1'b0;
+    spi_cs_n = 1'b1;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
