@@ -119,19 +119,32 @@ on. A run of gatesim alone with the row in place gave SIGNOFF PARTIAL with
 gatesim open, so the complete verdict is now OPEN. The second run recorded
 its figures in ``runs/signoff.csv``.
 
-5 Open items
+5 Gate-level simulation
+-----------------------
+
+The gate-level failure came from the testbench. It held ``rst_n`` low from
+time zero with ``spi_cs_n`` high, so the SPI frame reset, which is
+``rst_n`` and the chip select combined, never had a falling edge while
+``spi_sck`` was stopped. Flops that are only held in reset keep their
+random power-up value in a two-state simulator, and from start seed 3 the
+first SPI read returned the shift register's power-up contents (0x0006)
+instead of STATUS. The bench now starts ``rst_n`` high and ``spi_cs_n`` low
+and drives both to their reset levels at 1 ns, before the first clock edge.
+No RTL changed. The case is row A6 of the design review.
+
+A third complete run, on the same layout with the pending row removed,
+read SIGNOFF PASS with 27 checks passed (gatesim 6 of 6, both netlists,
+start states 1 to 3 and all ones), setup +1.090 ns and hold +0.060 ns. A
+fourth, on the GDS streamed again without timestamps by the current stream
+script, is the run that the top's ``levels`` check reads; its result is in
+``runs/signoff.csv``.
+
+6 Open items
 ------------
 
-- Gate-level simulation fails from the third random start state with
-  STATUS reading 0x0006 after reset (DONE set) on the synthesised netlist
-  as well as on the routed one. The RTL bench, run from the same start
-  state, fails in the same way, so the cause lies in the RTL or the bench.
-  It has not been found, and the six items are listed as pending.
 - DRC ran without the density rules, and the extra rules were left out by
-  sign-off's default for a block of this size.
-- The partition's abstract carries no antenna values. The top must place a
-  diode beside each of the partition's inputs and each gate that the
-  partition drives before its global route.
+  sign-off's default for a block of this size. The chip's density is judged
+  at the top.
 - The flow's own extraction, which the views are timed with, uses the
   nominal rules at every corner. Sign-off does not judge the views against
   the layout.
