@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 .PRECIOUS: $(BUILD)/%.sha
 .PHONY: all synth FORCE
 
-all: synth
+all: synth pnr route-ecr_corr route-frontage_ecr
 
 # ============================================================================
 # Content stamps

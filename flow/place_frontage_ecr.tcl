@@ -104,7 +104,7 @@ if {$::env(PNR_PLACE_STEP) eq "global"} {
 }
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Detailed placement
 # ----------------------------------------------------------------------------
 
 load_stage 5_stitch
@@ -115,6 +115,81 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for every constant, over 1,400 pins on the
+# SRAMs' BIST inputs, and repair never buffers a constant net. The loads are
+# taken in order along each instance's edge, four to a new tie cell beside
+# them; eight on one tie still broke the SRAMs' 0.6 ns input slew limit.
+proc split_ties {limit} {
+  set added 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]] || [$inst isDoNotTouch]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [[$iterm getInst] getName] $x $y $iterm]
+      }
+    }
+    set loads [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $loads]]]
+
+    # Groups never span two instances
+    set groups {}
+    set group {}
+    foreach load $loads {
+      if {[llength $group] == $limit || ([llength $group] > 0 && \
+          [lindex $group 0 0] ne [lindex $load 0])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} { continue }
+
+    foreach group $groups {
+      set name [$inst getName]_split_$added
+      set tie [odb::dbInst_create $::block $master $name]
+      set group_net [odb::dbNet_create $::block ${name}_net]
+      [$tie findITerm [[$output getMTerm] getName]] connect $group_net
+      set x_sum 0
+      set y_sum 0
+      foreach load $group {
+        lassign $load owner x y iterm
+        $iterm disconnect
+        $iterm connect $group_net
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $tie setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $tie setPlacementStatus PLACED
+      incr added
+    }
+
+    # The original stays only where it still drives a port
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr added -1
+    }
+  }
+  puts "ties: $added tie cells added, $limit loads at most on each"
+}
+
+split_ties 4
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
 
 # Banks for the late change: in the west strip beside the template macros'
 # write ports, in the channel beside the resampler and u_tpl2, and in the

@@ -13,6 +13,9 @@ PNR_SDC_DIR  ?= constraints
 PNR_CORNERS  ?= slow typ fast
 PNR_OPENROAD := openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# A stage may pin a thread count of its own in PNR_THREADS_LEVEL_STAGE
+pnr_threads = $(or $(PNR_THREADS_$(1)_$(2)),$(PNR_THREADS))
+
 PNR_CORR  := $(PNR_BUILD)/ecr_corr
 PNR_TOP   := $(PNR_BUILD)/frontage_ecr
 PNR_VIEWS := $(PNR_CORR)/ecr_corr.lef $(foreach corner,$(PNR_CORNERS),$(PNR_CORR)/ecr_corr_$(corner).lib)
@@ -41,10 +44,11 @@ pnr_env = PNR_LEVEL=$(1) PNR_BUILD=$(PNR_BUILD) PNR_SDC=$(PNR_SDC_DIR)/$(1)_func
 # Levels, stages, their scripts and the stage each one reads
 define pnr_stage
 STAGE_INPUTS_$(call pnr_key,$(1),$(2)) = flow/$(3) flow/pnr_libs.tcl $(PNR_BUILD)/$(1)/$(4) $(5)
-STAGE_SETTINGS_$(call pnr_key,$(1),$(2)) = $(6)
+STAGE_SETTINGS_$(call pnr_key,$(1),$(2)) = $(strip $(6) $(PNR_THREADS_$(1)_$(2)))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).sha
-	$$(call pnr_env,$(1)) $(6) $(PNR_OPENROAD) -log $(PNR_BUILD)/$(1)/$(2).log flow/$(3)
+	$$(call pnr_env,$(1)) $(6) openroad -no_init -no_splash -threads $(call pnr_threads,$(1),$(2)) -exit \
+	  -log $(PNR_BUILD)/$(1)/$(2).log flow/$(3)
 endef
 
 # Stub netlists carry no cells, so their areas are given

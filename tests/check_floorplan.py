@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -23,6 +24,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILISATION_TOLERANCE = 2.0
 
 STRIP_DENSITY_MAX = 0.50
+
+# Core sides are whole multiples of 8 rows (3.78 um) and 63 sites (0.48 um)
+CORE_GRID = 30.24
 
 # The kit's TM2.bR: 5 um between TopMetal2 lines where one is wider than
 # 5 um and they run side by side for more than 50 um
@@ -352,6 +356,18 @@ def judge(facts, settings):
     if is_placed and abs(utilisation - target) > UTILISATION_TOLERANCE:
         failures.append("core utilisation %.1f%% is off %.0f%% by more than %.1f points"
                         % (utilisation, target, UTILISATION_TOLERANCE))
+
+    # Outline: the core side that the target gives from the placed areas,
+    # rounded up to whole rows and sites, must be the one in use
+    if is_placed:
+        needed = math.sqrt((macro_area + cell_area) / settings["utilisation"])
+        outline = math.ceil(needed / CORE_GRID - 1e-6) * CORE_GRID
+        side = core[2] - core[0]
+        print("core side %.2f um; %.0f%% of the placed areas needs %.2f um, %.2f on the grid"
+              % (side, target, needed, outline))
+        if abs(side - outline) > 0.01 or abs((core[3] - core[1]) - outline) > 0.01:
+            failures.append("core is %.2f x %.2f um, not the %.2f um that %.0f%% gives"
+                            % (side, core[3] - core[1], outline, target))
 
     # SRAMs: upright, pins toward rows
     if len(srams) != 10:

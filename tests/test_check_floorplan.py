@@ -3,9 +3,11 @@
 # test_check_floorplan.py : the floorplan check rejects a bad placed top
 # ============================================================================
 
+import json
 import os
 import subprocess
 import sys
+import tempfile
 import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -35,6 +37,28 @@ class BadFloorplan(unittest.TestCase):
                     if line.startswith("FAIL: ")]
         self.assertEqual(result.returncode, 1)
         self.assertEqual(failures, EXPECTED)
+
+
+class GrownCells(unittest.TestCase):
+
+    # The same case with 15% more cell area needs a larger core, so the
+    # outline rule must name the core in use
+    def test_outline_follows_the_placed_areas(self):
+        with open(os.path.join(HERE, "cases", "floorplan_bad.json")) as channel:
+            facts = json.load(channel)
+        for cell in facts["cells"]:
+            cell[2] *= 1.15
+        with tempfile.TemporaryDirectory() as folder:
+            grown = os.path.join(folder, "grown.json")
+            with open(grown, "w") as channel:
+                json.dump(facts, channel)
+            result = subprocess.run(
+                [sys.executable, os.path.join(HERE, "check_floorplan.py"), "--facts", grown],
+                capture_output=True, text=True)
+        failures = [line[len("FAIL: "):] for line in result.stdout.splitlines()
+                    if line.startswith("FAIL: ")]
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("core is 2086.56 x 2086.56 um, not the 2116.80 um that 53% gives", failures)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,110 @@
+# ============================================================================
+# cts_frontage_ecr.tcl : top clock trees and repair at two corners
+# ============================================================================
+
+source [file dirname [info script]]/pnr_libs.tcl
+source [file dirname [info script]]/place_lib.tcl
+source [file dirname [info script]]/top_lib.tcl
+
+top_load 6_place
+read_constraints
+place_setup
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Leaf clusters hold at most 8 sinks for the kit's fanout limit. Trunk
+# buffers stand 300 um apart: at 100 um the tree across the 2 mm core was 17
+# buffers deep, with 3.9 ns of insertion at the slow corner.
+sram_clocks_detach
+partition_clock_detach
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 300 -repair_clock_nets
+sram_clocks_attach
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+partition_clock_attach
+detailed_placement
+place_connect_supplies
+
+# With two corners loaded, host_clk's latency mixes them, so repair would
+# chase hold misses on the east outputs that are not there. They are left
+# out here and balanced in a session with the fast corner alone.
+set host_outputs [get_ports {host_data[*] host_valid host_frame host_irq}]
+set_false_path -to $host_outputs
+estimate_parasitics -placement
+
+pad_input_buffers
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired with scan_en and test_mode free, so that the shift paths
+# and the core clock through the SPI clock mux get their hold buffers too.
+repair_timing -setup -setup_margin 0.05
+set static [get_ports {scan_en test_mode}]
+unset_case_analysis $static
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 $static
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+place_connect_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $level_dir/7_cts.rpt
+set channel [open $report w]
+puts $channel "level $level, stage cts, corners $top_corners"
+close $channel
+report_design_area >> $report
+report_clock_skew -setup -digits 3 >> $report
+report_clock_skew -hold -digits 3 >> $report
+
+# Clock arrival at the partition and the SRAMs, against the tree's spread
+report_wns
+set channel [open $report a]
+foreach pin [get_pins {u_core.u_corr/clk u_core.u_*.u_macro/A_CLK}] {
+  puts $channel [format "arrival %-32s max %6.3f  min %6.3f" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $channel
+foreach name $top_corners {
+  report_clock_latency -scenes $name -include_internal_latency -digits 3 >> $report
+}
+
+foreach name $top_corners {
+  puts "cts: corner $name"
+  report_checks -path_delay max -scenes $name -format end -group_path_count 5 -digits 3
+  report_checks -path_delay min -scenes $name -format end -group_path_count 5 -digits 3
+}
+report_wns -max -digits 3
+report_wns -min -digits 3
+report_tns -digits 3
+report_wns -max -digits 3 >> $report
+report_wns -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach name $top_corners {
+  set channel [open $report a]
+  puts $channel "corner $name"
+  close $channel
+  report_checks -path_delay max -scenes $name -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+  report_checks -path_delay min -scenes $name -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+}
+write_db $level_dir/7_cts.odb

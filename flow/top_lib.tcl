@@ -1,0 +1,274 @@
+# ============================================================================
+# top_lib.tcl : corners, SRAM clocks and partition diodes of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is judged at the slow corner and hold at the fast one, in one
+# session, each with the pads', SRAMs' and partition's own views.
+set top_corners {slow fast}
+
+proc top_load {stage} {
+  define_corners {*}$::top_corners
+  foreach name $::top_corners {
+    lassign [dict get $::lib_names $name] stdcell_lib io_lib sram_suffix
+    foreach file [list \
+        $::kit/sg13g2_stdcell/lib/$stdcell_lib.lib \
+        $::kit/sg13g2_sram/lib/${::sram}_$sram_suffix.lib \
+        $::kit/sg13g2_io/lib/$io_lib.lib \
+        $::build_dir/ecr_corr/ecr_corr_$name.lib] {
+      read_liberty -corner $name $file
+    }
+  }
+  read_db $::level_dir/$stage.odb
+  source $::platform/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocks an SRAM
+# apart from the registers that read it. The SRAM clock pins are taken off
+# before the tree is built. Afterwards each SRAM gets a buffer of its own
+# beside its clock pin, fed from the net two buffers above the leaf that
+# clocks its read registers. The SRAM is then clocked ahead of them, which
+# its address and data pins need: their hold time is 1.7 ns at the fast
+# corner, and a clock pin joined straight to a tree net far away arrived
+# 0.7 ns late once routed.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram} {
+      lappend pins [$inst findITerm A_CLK]
+    }
+  }
+  return $pins
+}
+
+proc sram_clocks_detach {} {
+  foreach pin [sram_clock_pins] {
+    $pin disconnect
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc sram_clocks_attach {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach pin [sram_clock_pins] {
+    set macro [$pin getInst]
+
+    # Leaf nets of the read registers, the flops that A_DOUT drives
+    set leaves {}
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} { continue }
+        set clock_net [[[$load getInst] findITerm CLK] getNet]
+        dict incr leaves [$clock_net getName]
+      }
+    }
+    if {[dict size $leaves] == 0} {
+      error "sram clocks: [$macro getName] has no read register"
+    }
+
+    # Two buffers up from the leaf that clocks most of them
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set feed [$block findNet $leaf]
+    foreach level {1 2} {
+      set buffer [driver_of $feed]
+      set upper [[[$buffer getInst] findITerm A] getNet]
+      if {![string match clk* [[$buffer getInst] getName]]} { break }
+      set feed $upper
+    }
+
+    set name [$macro getName]_clock
+    set local [odb::dbInst_create $block $master [string map {. _} $name]]
+    set net [odb::dbNet_create $block [string map {. _} $name]]
+    $net setSigType CLOCK
+    [$local findITerm A] connect $feed
+    [$local findITerm X] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $local setLocation $x $y
+    $local setPlacementStatus PLACED
+    puts "sram clocks: [$macro getName] on [$feed getName] through [$local getName],\
+          leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] read registers)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pin
+# ----------------------------------------------------------------------------
+
+# The partition's flops sit behind its own tree, whose insertion delay the
+# slow view gives as max_clock_tree_path. Its clock pin is taken off before
+# the top's tree is built and joined to the register tree's net whose
+# arrival, plus the wire to the pin, comes nearest the mean register arrival
+# less that delay.
+proc partition_clock_detach {} {
+  [[[ord::get_db_block] findInst u_core.u_corr] findITerm clk] disconnect
+}
+
+proc partition_insertion_delay {} {
+  set channel [open $::build_dir/ecr_corr/ecr_corr_slow.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+        $text -> delay]} {
+    error "partition clock: no max_clock_tree_path in the slow view"
+  }
+  return $delay
+}
+
+proc partition_clock_attach {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set pin   [[$block findInst u_core.u_corr] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  report_wns
+  set arrivals [lmap clock_pin [all_registers -clock core_clk -clock_pins] {
+    get_property $clock_pin arrival_max_rise}]
+  set mean   [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set inside [partition_insertion_delay]
+  set target [expr {$mean - $inside}]
+
+  # Wire at about 0.6 ps/um at the slow corner, counted at twice the
+  # Manhattan distance to allow for the detour
+  set best ""
+  set best_error 1e9
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} { continue }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} { continue }
+    lassign [$output getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > 400.0} { continue }
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set error [expr {abs($arrival + 0.0012 * $distance - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $arrival $distance]
+    }
+  }
+  if {$best eq ""} { error "partition clock: no tree net within 400 um of the pin" }
+  lassign $best net arrival distance
+  $pin connect $net
+  puts [format "partition clock: on %s, arrival %.3f ns at %.0f um, target %.3f\
+    (register mean %.3f less %.3f inside)" [$net getName] $arrival $distance $target $mean $inside]
+}
+
+# ----------------------------------------------------------------------------
+# Input pad buffers
+# ----------------------------------------------------------------------------
+
+# Hold repair puts no delay on a net that an I/O cell drives, so spi_mosi
+# reached its flops 0.4 ns early at the fast corner. Each signal input pad
+# gets a buffer of its own, and the repair works behind it.
+proc pad_input_buffers {} {
+  set count 0
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk spi_sck}} { continue }
+    set pad [get_cells -quiet u_pad_[string map {[ _ ] {}} $name]]
+    if {[llength $pad] != 1} { error "pad buffers: no pad for $name" }
+    set net [get_nets -of_objects [get_pins [get_full_name $pad]/p2c]]
+    set tag [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] \
+      -buffer_name pad_buffer_$tag -net_name pad_$tag
+    incr count
+  }
+  puts "pad buffers: $count inputs"
+}
+
+# ----------------------------------------------------------------------------
+# East outputs
+# ----------------------------------------------------------------------------
+
+# The pad's rising edge at 10 pF is about 1 ns slower than its falling
+# edge, so a falling data bit leaves ahead of the rising host_clk. Repair
+# adds no delay on a net that an I/O cell loads and leaves output ports
+# alone, so each east output gets a buffer ahead of its pad, and delay
+# cells go in front of that, one at a time, until it holds the margin.
+proc host_output_buffers {names} {
+  foreach name $names {
+    set tag [string map {[ _ ] {}} $name]
+    set net [get_nets -of_objects [get_pins u_pad_$tag/c2p]]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] \
+      -buffer_name pad_buffer_$tag -net_name pad_$tag
+  }
+}
+
+# The net into the buffer ahead of an output pad; insert_buffer numbers the
+# names that it is given, so the buffer is found from the pad.
+proc pad_buffer_input {tag} {
+  set pad_net [get_nets -of_objects [get_pins u_pad_$tag/c2p]]
+  set buffer  [get_cells -of_objects [get_pins -of_objects $pad_net -filter "direction == output"]]
+  return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+}
+
+proc host_output_delays {names margin} {
+  set added 0
+  foreach name $names {
+    set tag  [string map {[ _ ] {}} $name]
+    set port [get_ports $name]
+    for {set step 0} {[get_property $port slack_min] < $margin} {incr step} {
+      if {$step == 8} { error "host outputs: $name still short after 8 delay cells" }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [pad_buffer_input $tag] \
+        -buffer_name host_delay_${tag}_$step -net_name host_delay_${tag}_$step
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "host outputs: %s hold slack %.3f ns" $name [get_property $port slack_min]]
+  }
+  puts "host outputs: $added delay cells"
+}
+
+# ----------------------------------------------------------------------------
+# Partition antenna diodes
+# ----------------------------------------------------------------------------
+
+# The partition's abstract has no antenna values, so the router cannot see
+# the gate area behind its inputs or the gates that its outputs drive. A
+# diode goes beside each partition input and each gate input that a
+# partition output drives, before global routing.
+proc partition_diodes {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ecr_corr"} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      if {[$iterm isInputSignal]} {
+        set guarded [list $iterm]
+      } else {
+        set guarded {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend guarded $load }
+        }
+      }
+      foreach pin $guarded {
+        lassign [$pin getAvgXY] found x y
+        set diode [odb::dbInst_create $block $master diode_corr_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "partition diodes: $count placed"
+}
