@@ -16,12 +16,23 @@ if top_cell is None:
     print(f"error: no cell {top} in {in_gds}")
     sys.exit(1)
 
+# Shapes are copied into the top cell through each instance's transform,
+# then the extra cells are deleted with all their instances at once;
+# flattening 60,000 fill instances one by one took over ten minutes.
 flattened = {}
-for instance in list(top_cell.each_inst()):
+extra_cells = set()
+for instance in top_cell.each_inst():
     name = instance.cell.name
-    if name == "sealring" or name.endswith("_FILL_CELL"):
-        flattened[name] = flattened.get(name, 0) + 1
-        instance.flatten()
+    if name != "sealring" and not name.endswith("_FILL_CELL"):
+        continue
+    flattened[name] = flattened.get(name, 0) + 1
+    extra_cells.add(instance.cell_index)
+    for placement in instance.cell_inst.each_cplx_trans():
+        for layer in layout.layer_indexes():
+            shapes = instance.cell.begin_shapes_rec(layer)
+            while not shapes.at_end():
+                top_cell.shapes(layer).insert(shapes.shape(), placement * shapes.trans())
+                shapes.next()
 
 if "sealring" not in flattened:
     print("error: no seal ring in the top cell")
@@ -31,8 +42,8 @@ if fill_count == 0:
     print("error: no metal fill in the top cell")
     sys.exit(1)
 
-for name in flattened:
-    layout.prune_cell(layout.cell(name).cell_index(), -1)
+for index in extra_cells:
+    layout.prune_cell(index, -1)
 for cell in layout.each_cell():
     if cell.name != top and cell.parent_cells() == 0:
         print(f"error: orphan cell {cell.name}")

@@ -28,6 +28,7 @@ TOP_INPUTS := flow/place_lib.tcl flow/route_lib.tcl flow/top_lib.tcl $(PNR_SDC_D
 
 PNR_THREADS_frontage_ecr_7_cts     := 8
 PNR_THREADS_frontage_ecr_8_grt     := 8
+PNR_THREADS_frontage_ecr_9_hold    := 8
 PNR_THREADS_frontage_ecr_9_antenna := 8
 PNR_THREADS_frontage_ecr_11_drt    := 8
 PNR_THREADS_frontage_ecr_final     := 8
@@ -35,12 +36,19 @@ PNR_THREADS_frontage_ecr_final     := 8
 $(eval $(call pnr_stage,frontage_ecr,7_cts,cts_frontage_ecr.tcl,6_place.odb,$(TOP_INPUTS),))
 $(eval $(call pnr_stage,frontage_ecr,7_host,host_frontage_ecr.tcl,7_cts.odb,flow/place_lib.tcl flow/top_lib.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc $(PNR_VIEWS),PNR_CORNER=fast))
 $(eval $(call pnr_stage,frontage_ecr,8_grt,route_frontage_ecr.tcl,7_host.odb,$(TOP_INPUTS),PNR_ROUTE_STEP=global))
-$(eval $(call pnr_stage,frontage_ecr,9_antenna,route_frontage_ecr.tcl,8_grt.odb,$(TOP_INPUTS),PNR_ROUTE_STEP=antenna))
+$(eval $(call pnr_stage,frontage_ecr,9_hold,route_frontage_ecr.tcl,8_grt.odb,$(TOP_INPUTS),PNR_ROUTE_STEP=hold))
+$(eval $(call pnr_stage,frontage_ecr,9_antenna,route_frontage_ecr.tcl,9_hold.odb,$(TOP_INPUTS),PNR_ROUTE_STEP=antenna))
 $(eval $(call pnr_stage,frontage_ecr,10_fill,route_fill.tcl,9_antenna.odb,flow/place_lib.tcl,))
 $(eval $(call pnr_stage,frontage_ecr,11_drt,route_detail.tcl,10_fill.odb,flow/place_lib.tcl,))
 $(eval $(call pnr_stage,frontage_ecr,final,route_frontage_ecr.tcl,11_drt.odb,$(TOP_INPUTS),PNR_ROUTE_STEP=final))
 
 $(PNR_TOP)/final.def $(PNR_TOP)/final.v $(PNR_TOP)/final.spef: $(PNR_TOP)/final.odb ;
+
+# Hold ECO on the routed and extracted database; its outputs are the top's
+# views for sign-off and hand-off
+PNR_THREADS_frontage_ecr_12_eco := 8
+$(eval $(call pnr_stage,frontage_ecr,12_eco,eco_frontage_ecr.tcl,final.odb,$(TOP_INPUTS) $(PNR_TOP)/final.spef,))
+$(PNR_TOP)/12_eco.def $(PNR_TOP)/12_eco.v $(PNR_TOP)/12_eco.spef: $(PNR_TOP)/12_eco.odb ;
 
 # ----------------------------------------------------------------------------
 # Stream-out
@@ -61,8 +69,8 @@ $(PNR_CORR)/final.gds: $(PNR_CORR)/final.odb flow/stream_gds.py
 
 # The top streams with the SRAMs, pads, bond pads and the partition's GDS,
 # then takes the kit's seal ring and metal fill, flattened into its own cell.
-# Activ and poly fill are left out: the kit's script had not finished them on
-# a die of this size after half an hour.
+# The kit's Activ and poly fill is left out: its script had not finished it
+# on a die of this size after half an hour.
 ROUTE_SRAM  := RM_IHPSG13_1P_512x64_c2_bm_bist
 ROUTE_TOP_LEF := $(ROUTE_KIT)/lef/sg13g2_tech.lef $(ROUTE_KIT)/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ROUTE_SRAM).lef \
@@ -77,17 +85,17 @@ ROUTE_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 route-frontage_ecr: $(PNR_TOP)/final.gds
 
-$(PNR_TOP)/stream.gds: $(PNR_TOP)/final.odb $(PNR_CORR)/final.gds flow/stream_gds.py
+$(PNR_TOP)/stream.gds: $(PNR_TOP)/12_eco.odb $(PNR_CORR)/final.gds flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py \
 	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd lef_files="$(ROUTE_TOP_LEF)" -rd cell_gds="$(ROUTE_TOP_GDS)" \
-	  -rd in_def=$(PNR_TOP)/final.def -rd top=frontage_ecr -rd out_gds=$@ \
+	  -rd in_def=$(PNR_TOP)/12_eco.def -rd top=frontage_ecr -rd out_gds=$@ \
 	  > $(PNR_TOP)/stream_gds.log 2>&1 || { tail $(PNR_TOP)/stream_gds.log; false; }
 
 # The ring fills the die, whose side the DEF gives in database units
 $(PNR_TOP)/sealed.gds: $(PNR_TOP)/stream.gds
-	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit}' $(PNR_TOP)/final.def); \
+	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit}' $(PNR_TOP)/12_eco.def); \
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 	  -rd input=$< -rd output=$@ > $(PNR_TOP)/sealed.log 2>&1 || { tail $(PNR_TOP)/sealed.log; false; }
 
@@ -95,7 +103,13 @@ $(PNR_TOP)/filled.gds: $(PNR_TOP)/sealed.gds
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	  > $(PNR_TOP)/filled.log 2>&1 || { tail $(PNR_TOP)/filled.log; false; }
 
-$(PNR_TOP)/final.gds: $(PNR_TOP)/filled.gds flow/finish_gds.py
+# Activ and GatPoly fill of the project's own, outside every cell, for the
+# chip's density rules
+$(PNR_TOP)/activ.gds: $(PNR_TOP)/filled.gds flow/fill_gds.py
+	klayout -zz -r flow/fill_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+	  > $(PNR_TOP)/activ.log 2>&1 || { tail $(PNR_TOP)/activ.log; false; }
+
+$(PNR_TOP)/final.gds: $(PNR_TOP)/activ.gds flow/finish_gds.py
 	klayout -zz -r flow/finish_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
 	  > $(PNR_TOP)/final_gds.log 2>&1 || { tail $(PNR_TOP)/final_gds.log; false; }
 

@@ -63,11 +63,42 @@ if {$step eq "global"} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The global routes' parasitics are written to SPEF, one file a corner, and
+# read back over the placement model, so that hold repair sees the routed wires but makes no
+# call to the incremental router.
+if {$step eq "hold"} {
+  top_load 8_grt
+  top_constraints
+
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing -spef_file $level_dir/9_hold.spef
+  puts "9_hold: before repair"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  estimate_parasitics -placement
+  foreach name $route_corners {
+    read_spef -corner $name $level_dir/9_hold_$name.spef
+  }
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 $static
+  detailed_placement
+  place_connect_supplies
+  check_placement -verbose
+  write_db $level_dir/9_hold.odb
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
 if {$step eq "antenna"} {
-  top_load 8_grt
+  top_load 9_hold
   top_constraints
 
   global_route -congestion_iterations 30 -verbose \

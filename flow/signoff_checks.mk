@@ -59,7 +59,7 @@ check-flat-timing-placed:
 check-clock-slew:
 	$(PYTHON) tests/clock_slew/run.py --level ecr_corr --database $(BUILD)/ecr_corr/final.odb \
 	  --spef-dir $(SIGNOFF_DIR)/ecr_corr/parasitics --out $(CHECKS_OUT)/clock_slew/ecr_corr
-	$(PYTHON) tests/clock_slew/run.py --level frontage_ecr --database $(BUILD)/frontage_ecr/final.odb \
+	$(PYTHON) tests/clock_slew/run.py --level frontage_ecr --database $(BUILD)/frontage_ecr/12_eco.odb \
 	  --spef-dir $(SIGNOFF_DIR)/frontage_ecr/parasitics --views $(BUILD)/ecr_corr/ecr_corr_CORNER.lib \
 	  --out $(CHECKS_OUT)/clock_slew/frontage_ecr
 
@@ -74,13 +74,14 @@ check-clock-slew-bad:
 # Supply grid
 # ----------------------------------------------------------------------------
 
-# Current files are sign-off's, the widths and cut counts the database's
+# Current files are sign-off's, the widths and cut counts those of the
+# database that sign-off read
 GRID_OUT := $(CHECKS_OUT)/grid
 
 check-em:
 	for level in ecr_corr frontage_ecr; do \
 	  mkdir -p $(GRID_OUT)/$$level && \
-	  cp $(BUILD)/$$level/final.odb $(GRID_OUT)/$$level/final.odb && \
+	  cp $(SIGNOFF_DIR)/$$level/layout/final.odb $(GRID_OUT)/$$level/final.odb && \
 	  GRID_DATABASE=$(GRID_OUT)/$$level/final.odb GRID_SHAPES=$(GRID_OUT)/$$level/shapes.tsv \
 	    $(CHECK_OPENROAD) -log $(GRID_OUT)/$$level/shapes.log tests/grid/supply_shapes.tcl && \
 	  currents=$$(ls $(SIGNOFF_DIR)/$$level/ir/*.current.csv 2>/dev/null || echo $(SIGNOFF_DIR)/$$level/ir/MISSING.current.csv) && \

@@ -13,7 +13,7 @@ partition_views = "build/ecr_corr"
 
 [files]
 synth = "build/frontage_ecr/synth.v"
-odb   = "build/frontage_ecr/final.odb"
+odb   = "build/frontage_ecr/12_eco.odb"
 gds   = "build/frontage_ecr/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -58,6 +58,19 @@ gds  = "build/ecr_corr/final.gds"
 lib.slow    = "$partition_views/ecr_corr_slow.lib"
 lib.typical = "$partition_views/ecr_corr_typ.lib"
 lib.fast    = "$partition_views/ecr_corr_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name = ["u_pad_adc_clk/pad", "u_pad_tx_p/pad", "u_pad_tx_n/pad", "u_pad_tx_en/pad",
+        "u_pad_host_clk/pad", "u_pad_host_data_0/pad", "u_pad_host_data_1/pad",
+        "u_pad_host_data_2/pad", "u_pad_host_data_3/pad", "u_pad_host_data_4/pad",
+        "u_pad_host_data_5/pad", "u_pad_host_data_6/pad", "u_pad_host_data_7/pad",
+        "u_pad_host_valid/pad", "u_pad_host_frame/pad", "u_pad_host_irq/pad",
+        "u_pad_spi_miso/pad"]
+reason = "each output pad drives the board's 10 pF, which its Liberty limits (0.7 to 2.6 pF, 1.2 ns) leave out although its delay tables reach 10 to 30 pF; the pins are held to the tables' range"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,205 @@
+# ============================================================================
+# eco_frontage_ecr.tcl : ECO on the routed top, final views
+# ============================================================================
+
+source [file dirname [info script]]/pnr_libs.tcl
+source [file dirname [info script]]/place_lib.tcl
+source [file dirname [info script]]/route_lib.tcl
+source [file dirname [info script]]/top_lib.tcl
+
+# The typical corner joins for the clock pins' slew limit
+set top_corners   {slow typ fast}
+set route_corners $top_corners
+
+top_load final
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
+
+# Shift mode times scan_en against the clock from its pin, which the
+# functional SDC leaves free; the ECO repairs its hold paths too.
+set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+place_setup
+foreach name $route_corners {
+  read_spef -corner $name $level_dir/final.spef
+}
+puts "12_eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set block [ord::get_db_block]
+remove_fillers
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+proc centre_of {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
+# The SPI tree's root drives 16 buffers, twice the kit's fanout limit: its
+# loads are split in two halves by position, each behind a buffer of its own.
+set root  [get_pins {clkbuf_0_u_core.u_spi.spi_clk/X}]
+set loads [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"]
+if {[llength $loads] > 8} {
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [list $a]] 0] < [lindex [centre_of [list $b]] 0] ? -1 : 1}}}} $loads]
+  set half [expr {[llength $sorted] / 2}]
+  foreach {name group} [list west [lrange $sorted 0 [expr {$half - 1}]] east [lrange $sorted $half end]] {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -location [centre_of $group] \
+      -buffer_name spi_clock_$name -net_name spi_clock_${name}_net
+  }
+}
+
+# Leaf nets whose far sinks see more than the 150 ps of clock slew allowed at
+# the typical corner get a buffer at those sinks' centre.
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.14} {
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {net pins} $far_sinks {
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [centre_of $pins] \
+    -buffer_name clock_slew_$index -net_name clock_slew_${index}_net
+  incr index
+}
+puts "12_eco: [dict size $far_sinks] clock nets split for slew"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Hold was repaired on estimated wires, and the extracted ones leave a few
+# endpoints short. The margin covers the difference between this
+# extraction and sign-off's.
+estimate_parasitics -placement
+foreach name $route_corners {
+  read_spef -corner $name $level_dir/final.spef
+}
+set static [get_ports {scan_en test_mode}]
+unset_case_analysis $static
+repair_timing -hold -hold_margin 0.08
+set_case_analysis 0 $static
+
+# Only the new cells move; the nets that they touch are routed again
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {[dict exists $existing [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $existing]}]
+puts "12_eco: $added cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Rerouted nets can break the antenna rule again, so diodes are added and
+# routed in up to three rounds before the fill goes back.
+set_routing_layers -signal Metal2-Metal5
+set route_options [list -output_drc $level_dir/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+set round 1
+while {[check_antennas] > 0 && $round <= 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  place_connect_supplies
+  detailed_route {*}$route_options
+  incr round
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+place_connect_supplies
+check_placement -verbose
+check_antennas -report_file $level_dir/12_eco_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+
+# global_connect leaves the spare cells, which are dont_touch, unconnected
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {![dict exists $supplies $kind] || [$iterm getNet] ne "NULL"} { continue }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [dict get $supplies $kind]
+    $inst setDoNotTouch $held
+    incr joined
+  }
+}
+puts "12_eco: $joined supply pins joined"
+
+# insert_buffer numbers the buffer and the net names alike, so a net can
+# carry an instance's name, which the netlist readers reject
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "12_eco: $renamed nets renamed"
+
+# The bond pads' terminals are drawn on TopMetal2; each signal port keeps
+# its rectangle on Metal5, which the bond pad also carries, so that no
+# signal net reaches above Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} { continue }
+      odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_destroy $box
+      incr moved
+    }
+  }
+}
+puts "12_eco: $moved port shapes moved to Metal5"
+
+# ----------------------------------------------------------------------------
+# Views and reports
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db      $level_dir/12_eco.odb
+write_def     $level_dir/12_eco.def
+write_verilog $level_dir/12_eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/12_eco.spef
+foreach name $route_corners {
+  read_spef -corner $name $level_dir/12_eco.spef
+}
+route_report 12_eco
