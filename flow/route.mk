@@ -117,6 +117,11 @@ $(PNR_TOP)/final.gds: $(PNR_TOP)/activ.gds flow/finish_gds.py
 # Picture
 # ----------------------------------------------------------------------------
 
+runs/frontage_ecr_routed.png: $(PNR_TOP)/12_eco.odb flow/route_picture.tcl
+	PNR_LEVEL=frontage_ecr PNR_BUILD=$(PNR_BUILD) PNR_STAGE=12_eco PNR_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
 runs/ecr_corr_routed.png: $(PNR_CORR)/final.odb flow/route_picture.tcl
 	PNR_LEVEL=ecr_corr PNR_BUILD=$(PNR_BUILD) PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl

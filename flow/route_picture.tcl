@@ -1,9 +1,10 @@
 # ============================================================================
-# route_picture.tcl : layout picture of the routed partition
+# route_picture.tcl : layout picture of a routed level
 # ============================================================================
 
 source [file dirname [info script]]/pnr_libs.tcl
-read_db $level_dir/final.odb
+set stage [expr {[info exists ::env(PNR_STAGE)] ? $::env(PNR_STAGE) : "final"}]
+read_db $level_dir/$stage.odb
 
 # Metal1 rails and fill would hide the cells, so the routing layers above
 # them and the TopMetal1 straps are drawn.

@@ -20,9 +20,14 @@ frontage    placement     19     0.000       0.000       -         0          - 
 ecr_corr    clock tree    19     0.000       0.000       +0.056    -          -      54.8% util.   Placement of both levels
 ecr_corr    routed        19     0.000       0.000       +0.060    0          0      202,710 um2   Routing of the correlator
                                                                                                    partition
+frontage    clock tree    19     0.000       0.000       -0.166    -          -      -             Routing of the chip top
+frontage    routed, ECO   19     +0.213      0.000       +0.009    0          33     513,140 um2   Routing of the chip top
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
-The placement of the top at 19 lanes read WNS 0 after a trial global route
-with no repair; the partition kept +2.84 ns there. The routed partition's
-slack is sign-off's, from extracted wires, with hold the worst over both
-modes and all corners, and its area is the cell area without fill.
+The routed top's figures are sign-off's, worst over both modes and all
+corners; its DRC count is the markers that sign-off counts, and its area is
+the cell area without fill. The placement of the top at 19 lanes read WNS 0
+after a trial global route with no repair; the partition kept +2.84 ns
+there. The routed partition's slack is sign-off's, from extracted wires,
+with hold the worst over both modes and all corners, and its area is the
+cell area without fill.

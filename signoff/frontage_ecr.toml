@@ -82,6 +82,11 @@ ports  = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]"]
 stage  = "layout"
 reason = "four chains are stitched after placement from adc_data[3:0] to the scan inputs of the host_data[3:0] pad muxes, which read low in the RTL; with scan_en low the pins behave as in the RTL"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where chains 0 and 3 pass from one clock root to another (the SPI flops behind their clock mux and the core tree); transparent while the launching clock is low, they keep shift hold independent of the skew between the two trees"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -166,6 +166,10 @@ def main():
                     pair = f"{lower}-{upper}"
                     found = [shape for shape in shapes.at(upper, end, "via") + shapes.at(lower, start, "via")
                              if shape["layer"] == pair]
+                    # Macros' own pins on those layers, as for wires
+                    if not found and shapes.at(lower, start, "cell") and shapes.at(upper, end, "cell"):
+                        inside_cells += 1
+                        continue
                     if not found:
                         problems.append(f"{path}:{number}: no {pair} via at {start} or {end}")
                         continue
@@ -202,7 +206,8 @@ def main():
         ratio, where = worst[layer]
         print(f"{layer:12}{ratio * 100:>15.1f}%  {where}")
     if inside_cells:
-        print(f"note: {inside_cells} resistors lie in standard cells' own supply pins and are not judged")
+        print(f"note: {inside_cells} resistors lie in the supply pins of standard cells, pads or macros "
+              "and are not judged")
     for text in problems[:20]:
         print(f"cannot run: {text}")
     if len(problems) > 20:

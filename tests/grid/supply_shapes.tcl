@@ -35,11 +35,19 @@ foreach net [$block getNets] {
   }
 }
 
-# Standard cell outlines, for the resistors inside their own supply pins
+# Cell outlines, for the resistors inside cells' own supply pins: standard
+# cells on Metal1, pads and macros on every routing layer
+set routing_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend routing_layers [$layer getName] }
+}
 foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]]} { continue }
   set box [$inst getBBox]
-  puts $table [join [list - cell Metal1 [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] 0] "\t"]
+  set edges [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set layers [expr {[string match CORE* [[$inst getMaster] getType]] ? {Metal1} : $routing_layers}]
+  foreach layer $layers {
+    puts $table [join [list - cell $layer {*}$edges 0] "\t"]
+  }
 }
 close $table
 puts "grid: shapes written"

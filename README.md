@@ -7,60 +7,83 @@ replays the window at eight time-scale hypotheses (±1.4%), correlates it in 19 
 and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a cell-averaging CFAR. The chip has
 53 pads, ten 512 x 64 SRAMs and one hardened partition, the correlator ecr_corr.
 
-<img src="runs/frontage_ecr_placed.png" alt="placed top level" width="360">
+<img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
 
-The design is not signed off. Both levels are synthesised, placed and simulated. The partition ecr_corr is also
-routed to GDS and has had its complete sign-off run, which ends SIGNOFF OPEN with one pending item (gate-level
-simulation from one random start state). The top's clock tree, routing, GDS and sign-off are the next stage.
+The design is not signed off. Both levels are routed to GDS and have had their complete sign-off runs. The partition
+ecr_corr reads SIGNOFF PASS. The top's complete run reads SIGNOFF FAIL on three checks: electrical (27 pins over
+Liberty's slew or capacitance limits), drc (33 local metal density windows over the core) and structure (two scan lockup latches that the configuration did not list yet; with the listing
+now in it, a run of that check alone passes). Every timing check passes in both modes and at every corner.
+
+RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
+Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
+(10 SRAMs 1,501,024 um2, partition outline 320,441 um2, top cells as placed), the core side needs 2,064.36 um, which
+is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.12 um square (core plus 2 x (140 +
+180 + 60) um, rounded to rows). The floorplan uses exactly this outline, and `make check-floorplan` requires it.
 
 ## Targets and results
 
-The figures below come from the RTL of commit 1362fa7, the last RTL change, and the flow of commit e9c2a9e,
-except the partition's placed slack, which is from the placement record at commit 5bcd0e1. Each names the run
-that made it.
+The figures below come from the RTL of commit 1362fa7, the bench of commit fb14805 and the flow of commit 8d92804,
+except the placed slacks, which are from the placement record at commit 5bcd0e1. Each names the run that made it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | bench workload, `signoff run signoff/frontage_ecr.toml --only design,bench` |
+| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | complete sign-off of frontage_ecr, bench workload |
 | Window end to last detection byte | 320,000 at 32 lanes, 538,947 at 19 | 488,005 | same run |
 | Echo monitor latency, core edges | 9 | 6 | same run |
 | Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | runs/first_synthesis.rst |
-| Placed setup slack at the slow corner, partition | -0.43 ns (5% of the period) | 0.000 ns (worst +1.257 ns) | runs/place.rst |
-| Placed setup slack at the slow corner, top | -0.43 ns | 0.000 ns (worst +0.37 ns) | runs/place.rst, rerun on commit 1362fa7 |
-| Core utilisation | 53% | 51.8% (within the check's 2 points) | runs/place.rst |
+| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | `make check-floorplan` |
 | Setup with OCV, every mode and corner, partition | 0 ns | +1.090 ns | complete sign-off of ecr_corr, runs/route_ecr_corr.rst |
 | Hold, every mode and corner, partition | 0 ns | +0.060 ns | same run |
-| DRC and LVS, partition | no marker | 0 markers, LVS clean | same run |
-| Setup and hold, top | 0 ns | not run (needs the top's routed layout) | |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (top); partition passes | CI run, `--only mutants` |
-| Line and branch coverage | 90% | 99.4% and 98.7% | CI run, `--only coverage` |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | partition within its 1.0%; top not run | same run |
+| Setup with OCV, every mode and corner, top | 0 ns | +0.213 ns (func, slow) | complete sign-off of frontage_ecr, runs/route_frontage_ecr.rst |
+| Hold, every mode and corner, top | 0 ns | +0.009 ns (fast) | same run |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | same run |
+| DRC and LVS, partition | no marker | 0 markers, LVS clean | complete sign-off of ecr_corr |
+| DRC and LVS, top | no marker | LVS clean; 33 density markers (signoff/pending) | complete sign-off of frontage_ecr |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | both within their limit | both complete runs |
+| Power, typical corner, workload | - | 78.9 mW top, 12.2 mW partition | both complete runs |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | pass at both levels | CI run and complete runs |
+| Line and branch coverage | 90% | coverage check passes at both levels | complete runs and CI |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and design review (doc/).
 - Bit-exact reference model with its self-checks (model/), which writes the testbench vectors (tests/cases/).
-- RTL of every unit at full size (rtl/), ECR_LANES set to 19 from the first synthesis count.
-- Self-checking testbench with seven runs, passing at both levels (tb/).
+- RTL of every unit at full size (rtl/), ECR_LANES set to 19 from the first synthesis count; frozen at 1362fa7.
+- Self-checking testbench with seven runs, passing at both levels and from random start states (tb/).
 - Constraints by mode and level (constraints/), synthesis, floorplan, power grid, scan and placement (flow/).
-- The partition's clock tree, routing, antenna repair, fill, GDS and views for the top (flow/route*).
+- The partition's clock tree, routing, antenna repair, fill, GDS and views, and its complete sign-off (PASS).
+- The top's clock trees, routing, hold ECO, antenna diodes at the partition's pins, seal ring, metal, Activ and
+  GatPoly fill, GDS, and its complete sign-off in both modes (runs/route_frontage_ecr.rst).
 
-The project's own checks, each seen to fail on a bad input kept in tests/cases/: the floorplan and scan rules of
-the placed levels (`make check-floorplan`, in CI), the four-state reset check in Icarus (`make check-xprop`, in
-CI), the scan shift simulation through every chain (`make check-scan`: four chains of 1,375 flops, two of them
-through the partition), and, written but waiting for the routed layout, flat timing across the hierarchy,
-clock-path slew, DC current density of the grid and TopMetal2 spacing (flow/signoff_checks.mk).
+The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target:
+- floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI): pass;
+- four-state reset check in Icarus (`make check-xprop`, in CI): pass;
+- scan shift simulation through every chain (`make check-scan`): four chains of 1,373 to 1,375 flops, two of them
+  through the partition;
+- TopMetal2 spacing of the top's GDS, straps, rings and fill included (`make check-tm2`): pass;
+- clock-path slew (`make check-clock-slew`): no SDC sets a clock-path limit, so the check reports that it has nothing
+  to judge; sign-off's clocks check holds the 150 ps limit at the typical corner;
+- flat timing of both final netlists with sign-off's parasitics (`make check-flat-timing`): FAIL, setup -0.167 ns at
+  the slow corner in mode func (the reset's recovery into the partition's result registers, which the partition's
+  early clock leaves short; the top's own timing passes through the partition's views) and hold -0.002 ns at the fast
+  corner in both modes;
+- DC current density of the grid from sign-off's current files (`make check-em`): FAIL to run, since four
+  Metal5-TopMetal1 resistors of the SRAMs' grid are not matched to a via of the database; every layer that it
+  matched is under 21% of its limit.
 
-Open, with each miss in signoff/pending:
+Open, with each sign-off miss in signoff/pending:
 - The locked goal bench_max_detect_cycles is the 32-lane figure. At 19 lanes the specification scales the bound to
   538,947 cycles, which the design meets; the goal stays open until the limit follows the lane count.
-- Gate-level simulation of the partition fails from the third random start state: STATUS reads 0x0006 after
-  reset (DONE set). The RTL bench fails alike from that start, so the cause lies in the RTL or the bench; it has
-  not been found yet.
-- The top's clock tree, routing, antenna diodes at the partition's pins, fill, seal ring, GDS, and the top's
-  sign-off. The placed top still has slew misses on the SRAMs' tied BIST inputs, which share one tie cell.
-- RTL freeze has not been declared.
+- Electrical: 27 pins over Liberty limits on the top (24 flop outputs at up to 373 fF against 300 fF, 3 D pins at
+  2.554 ns against 2.507 ns, slow corner). Slew and capacitance repair on the extracted wires belongs in the ECO.
+- DRC of the top: 33 local metal density windows over the core (M1Fil.h to M5Fil.h, 16 to 22% against 25%). Every
+  global density rule passes. Sign-off also notes 675 Pad.fR markers where the kit's bond pad meets its I/O cell,
+  which it does not count.
+- The structure check of the complete run failed only on the two scan lockup latches, which are now listed in the
+  configuration; the complete run has not been repeated since.
+- Flat timing and the grid's current density, as above.
+- The top's hand-off views (LEF, Liberty, SPEF, pad list and bond map) are not written yet.
 
 ## Building
 
@@ -72,8 +95,12 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 |---|---|
 | `make ci` | the test command: model self-checks, bench and mutants at both levels, the partition through global placement, early sign-off of both levels, the floorplan check and the reset check |
 | `make synth` | synthesis of both levels |
+| `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
-| `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks |
+| `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
+| `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
+| `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
+| `make check-flat-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
 
 Stages redo themselves when the content of their inputs changes. Build products go to build/, which may be a
