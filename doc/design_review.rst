@@ -166,8 +166,9 @@ The findings are given in the following table.
      - Port registers beside each window and map macro drive its enable, write, address, data and mask with no
        logic before the pins, loaded from the unit that uses the macro. The CFAR registers its read request,
        which adds 2 cycles to each CFAR run.
-     - Placed timing of the top (the placement record, Placement of both levels), to be repeated on the changed
-       RTL.
+     - Placed timing of the top (the placement record, Placement of both levels), repeated on the changed RTL
+       (WNS 0), and the complete sign-off of the routed top (the record Routing of the chip top: setup
+       +0.213 ns at the slow corner).
    * - A4
      - Yosys and Verilator read a write to a variable part-select, used for the map and template lane masks,
        differently. Yosys writes it back as a select with a negative index, which Verilator takes as out of
