@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 24000                      # twice the partition's own estimate at 32 lanes
+cells = 18400                      # twice the partition's own count at 19 lanes
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of the 3% per rail
@@ -24,3 +24,10 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 403.68 x 793.80 um
+
+[[goal]]
+figure = "die_area_um2"
+min    = 320400
+max    = 320500

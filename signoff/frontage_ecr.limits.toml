@@ -82,9 +82,17 @@ figure = "bench_max_pass_cycles"   # one ECR_LANES-lag pass through one hypothes
 max    = 1250
 
 [[goal]]
-figure = "bench_max_detect_cycles" # window end to last detection byte, at 32 lanes
-max    = 320000
+figure = "bench_max_detect_cycles" # window end to last detection byte
+max    = 538947                    # 320,000 at 32 lanes, scaled by 32 / 19 lanes
 
 [[goal]]
 figure = "bench_max_monitor_latency"
 max    = 9
+
+# Outline at RTL freeze: 53% core utilization gives a 2,086.56 um core and a
+# 2,850.12 um square die
+
+[[goal]]
+figure = "die_area_um2"
+min    = 8123000
+max    = 8123400
