@@ -28,8 +28,7 @@ sram_clocks_attach
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-partition_clock_attach
+partition_clock_branch
 detailed_placement
 place_connect_supplies
 

@@ -112,9 +112,12 @@ proc sram_clocks_attach {} {
 
 # The partition's flops sit behind its own tree, whose insertion delay the
 # slow view gives as max_clock_tree_path. Its clock pin is taken off before
-# the top's tree is built and joined to the register tree's net whose
-# arrival, plus the wire to the pin, comes nearest the mean register arrival
-# less that delay.
+# the top's tree is built and then fed by a branch of its own from the
+# tree's root buffer: a chain of buffers on the line from the root to the
+# pin, one added at a time until the pin's arrival reaches the mean register
+# arrival less that delay. A pin joined to the nearest tree net of about the
+# right arrival was clocked 0.49 ns early once routed, because no such net
+# lay near it.
 proc partition_clock_detach {} {
   [[[ord::get_db_block] findInst u_core.u_corr] findITerm clk] disconnect
 }
@@ -130,43 +133,54 @@ proc partition_insertion_delay {} {
   return $delay
 }
 
-proc partition_clock_attach {} {
+# The root buffer is the tree buffer on the clock pad's core-side net
+proc core_clock_root {} {
+  set block [ord::get_db_block]
+  set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} { return $inst }
+  }
+  error "partition clock: no tree root buffer on the clock pad's net"
+}
+
+proc partition_clock_branch {} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set pin   [[$block findInst u_core.u_corr] findITerm clk]
+  set root  [core_clock_root]
   lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$root findITerm X] getAvgXY] found root_x root_y
+  $pin connect [[$root findITerm X] getNet]
+  estimate_parasitics -placement
 
-  report_wns
   set arrivals [lmap clock_pin [all_registers -clock core_clk -clock_pins] {
     get_property $clock_pin arrival_max_rise}]
   set mean   [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set inside [partition_insertion_delay]
   set target [expr {$mean - $inside}]
+  set sta_pin [get_pins u_core.u_corr/clk]
+  set arrival [get_property $sta_pin arrival_max_rise]
 
-  # Wire at about 0.6 ps/um at the slow corner, counted at twice the
-  # Manhattan distance to allow for the detour
-  set best ""
-  set best_error 1e9
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} { continue }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 8} { continue }
-    lassign [$output getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > 400.0} { continue }
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    set error [expr {abs($arrival + 0.0012 * $distance - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list $net $arrival $distance]
-    }
+  # About 0.15 ns a lightly loaded buffer at the slow corner sets the
+  # spacing of the chain; the last buffers may stand closer to the pin.
+  set planned [expr {max(1, int(ceil(($target - $arrival) / 0.15)))}]
+  set count 0
+  set step 0.15
+  while {$arrival + $step / 2.0 < $target && $count < 3 * $planned} {
+    incr count
+    set fraction [expr {min($count, $planned) / double($planned + 1)}]
+    set x [expr {($root_x + $fraction * ($pin_x - $root_x)) / double($dbu)}]
+    set y [expr {($root_y + $fraction * ($pin_y - $root_y)) / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pin -location [list $x $y] \
+      -buffer_name partition_clock_$count -net_name partition_clock_${count}_net
+    estimate_parasitics -placement
+    set next [get_property $sta_pin arrival_max_rise]
+    set step [expr {$next - $arrival}]
+    set arrival $next
   }
-  if {$best eq ""} { error "partition clock: no tree net within 400 um of the pin" }
-  lassign $best net arrival distance
-  $pin connect $net
-  puts [format "partition clock: on %s, arrival %.3f ns at %.0f um, target %.3f\
-    (register mean %.3f less %.3f inside)" [$net getName] $arrival $distance $target $mean $inside]
+  puts [format "partition clock: %d buffers from %s, arrival %.3f ns, target %.3f\
+    (register mean %.3f less %.3f inside)" $count [$root getName] $arrival $target $mean $inside]
 }
 
 # ----------------------------------------------------------------------------
