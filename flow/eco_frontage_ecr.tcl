@@ -32,7 +32,7 @@ set block [ord::get_db_block]
 remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
@@ -84,6 +84,35 @@ dict for {net pins} $far_sinks {
 puts "12_eco: [dict size $far_sinks] clock nets split for slew"
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# The wires that repair before routing estimated were extracted 1.5 times
+# as heavy, and sign-off's slow extraction reads another 12% above this
+# flow's. Slew and capacitance are repaired here on the extracted wires,
+# with a margin of 20% for that difference. The antenna diodes are taken
+# off their nets meanwhile: the repair counts them as fanout, which
+# sign-off does not, and rebuffered the reset tree (0.8 ns lost at the
+# partition's reset pin in a trial).
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { continue }
+  set iterm [$inst findITerm A]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend diodes $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+estimate_parasitics -placement
+foreach name $route_corners {
+  read_spef -corner $name $level_dir/final.spef
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach {iterm net_name} $diodes {
+  $iterm connect [$block findNet $net_name]
+}
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
@@ -99,7 +128,14 @@ unset_case_analysis $static
 repair_timing -hold -hold_margin 0.08
 set_case_analysis 0 $static
 
-# Only the new cells move; the nets that they touch are routed again
+# Only new and resized cells move; the nets that they touch are routed again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    dict unset existing $name
+  }
+}
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -122,13 +158,26 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 # Rerouted nets can break the antenna rule again, so diodes are added and
-# routed in up to three rounds before the fill goes back.
+# routed in up to three rounds before the fill goes back. The router puts
+# each diode beside its gate without regard to its neighbours, so the
+# diodes alone are legalised before each route.
 set_routing_layers -signal Metal2-Metal5
 set route_options [list -output_drc $level_dir/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 set round 1
 while {[check_antennas] > 0 && $round <= 3} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] 1
+      $inst setPlacementStatus LOCKED
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
+  }
   place_connect_supplies
   detailed_route {*}$route_options
   incr round

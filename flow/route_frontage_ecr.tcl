@@ -22,7 +22,10 @@ proc top_constraints {} {
 }
 
 # Slew, capacitance and setup are repaired on the global routes'
-# parasitics, with scan_en and test_mode free. Hold repair here stopped
+# parasitics, with scan_en and test_mode free. Those parasitics read about
+# 0.6 of the extracted wire capacitance on long nets (a 1.3 mm flop output
+# at 209 fF was 333 fF extracted and 373 fF in sign-off's slow extraction),
+# so the margins on slew and capacitance are 45%. Hold repair here stopped
 # three times in the incremental router with GRT-0183 (heap underflow) on a
 # net that it had made, so hold keeps the clock tree stage's repair until
 # the routed database's ECO. The repaired placement is only legalised here
@@ -30,7 +33,7 @@ proc top_constraints {} {
 proc top_repair {} {
   set static [get_ports {scan_en test_mode}]
   unset_case_analysis $static
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 45 -cap_margin 45
   set_case_analysis 0 $static
   repair_timing -setup -setup_margin 0.05
   detailed_placement
