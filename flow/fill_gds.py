@@ -1,5 +1,5 @@
 # ============================================================================
-# fill_gds.py : Activ, GatPoly and Metal1 fill in the top cell
+# fill_gds.py : Activ and GatPoly fill, metal fill merged
 # ============================================================================
 
 import sys
@@ -24,12 +24,12 @@ def um(value):
 # ----------------------------------------------------------------------------
 
 # Percent of the die. The minimums are 2, 1 and 1 points above AFil.g,
-# GFil.g and M1.j, and the maximums are AFil.g1 and M1.k.
+# GFil.g and Mn.j, and the maximums are AFil.g1 and Mn.k.
 ACTIV_TARGET   = 37.0
 GATPOLY_TARGET = 16.0
-METAL1_TARGET  = 36.0
+METAL_TARGET   = 36.0
 ACTIV_MAXIMUM  = 55.0
-METAL1_MAXIMUM = 60.0
+METAL_MAXIMUM  = 60.0
 
 SEAL_MARGIN = 4.9     # Seal.b
 DIE_MARGIN  = 40.0
@@ -81,6 +81,10 @@ DENSITY = {
     "Activ":   ([(1, 0), (1, 20), (1, 22)], None),
     "GatPoly": ([(5, 0), (5, 22)], None),
     "Metal1":  ([(8, 0), (8, 22)], (8, 24)),
+    "Metal2":  ([(10, 0), (10, 22)], (10, 24)),
+    "Metal3":  ([(30, 0), (30, 22)], (30, 24)),
+    "Metal4":  ([(50, 0), (50, 22)], (50, 24)),
+    "Metal5":  ([(67, 0), (67, 22)], (67, 24)),
 }
 
 # Fill shape (layer, width, height) on a grid (x pitch, y pitch, y offset).
@@ -115,6 +119,15 @@ die = top_cell.bbox()
 die_area = die.area() * 1e-6
 print(f"read {in_gds} in {time.time() - start:.0f} s, die {die.to_dtype(layout.dbu)}")
 
+# Metal fill from fill_metal.py: each file holds plain shapes in a cell of
+# the top's name, which reading merges into the top cell
+for path in globals().get("metal_fill", "").split():
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"cannot read {path}: {error}")
+    print(f"merged {path}")
+
 
 def layer_index(number, datatype):
     return layout.find_layer(number, datatype)
@@ -141,7 +154,7 @@ for kind, (layers, slit) in DENSITY.items():
     print(f"{kind:8s} before {before[kind] / 1e6:7.3f} mm2 {100 * before[kind] / die_area:5.1f} %")
 
 kinds = ["Activ", "GatPoly"]
-if 100 * before["Metal1"] / die_area < METAL1_TARGET:
+if 100 * before["Metal1"] / die_area < METAL_TARGET:
     kinds.append("Metal1")
 else:
     print("Metal1 meets its target, no Metal1 fill")
@@ -237,7 +250,11 @@ print(f"{'layer':8s} {'shapes':>8s} {'added mm2':>10s} {'added %':>8s} {'total %
 errors = 0
 for kind, target, maximum in (("Activ", ACTIV_TARGET, ACTIV_MAXIMUM),
                               ("GatPoly", GATPOLY_TARGET, 100.0),
-                              ("Metal1", METAL1_TARGET, METAL1_MAXIMUM)):
+                              ("Metal1", METAL_TARGET, METAL_MAXIMUM),
+                              ("Metal2", METAL_TARGET, METAL_MAXIMUM),
+                              ("Metal3", METAL_TARGET, METAL_MAXIMUM),
+                              ("Metal4", METAL_TARGET, METAL_MAXIMUM),
+                              ("Metal5", METAL_TARGET, METAL_MAXIMUM)):
     count, area = added.get(kind, (0, 0.0))
     total = 100 * (before[kind] + area) / die_area
     print(f"{kind:8s} {count:8d} {area / 1e6:10.3f} {100 * area / die_area:8.2f}"

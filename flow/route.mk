@@ -103,10 +103,26 @@ $(PNR_TOP)/filled.gds: $(PNR_TOP)/sealed.gds
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	  > $(PNR_TOP)/filled.log 2>&1 || { tail $(PNR_TOP)/filled.log; false; }
 
+# Metal fill of the project's own in the gaps that the kit's fill left,
+# the five routing layers side by side
+ROUTE_METALS := 1 2 3 4 5
+
+$(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds) &: $(PNR_TOP)/filled.gds flow/fill_metal.py
+	for metal in $(ROUTE_METALS); do \
+	  klayout -zz -r flow/fill_metal.py -rd in_gds=$< -rd out_gds=$(PNR_TOP)/metal$${metal}_fill.gds \
+	    -rd top=frontage_ecr -rd metal=$$metal > $(PNR_TOP)/metal$${metal}_fill.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for metal in $(ROUTE_METALS); do tail -n 2 $(PNR_TOP)/metal$${metal}_fill.log; done; \
+	[ $$failed -eq 0 ]
+
 # Activ and GatPoly fill of the project's own, outside every cell, for the
-# chip's density rules
-$(PNR_TOP)/activ.gds: $(PNR_TOP)/filled.gds flow/fill_gds.py
+# chip's density rules, with the metal fill merged
+ROUTE_METAL_FILL := $(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds)
+
+$(PNR_TOP)/activ.gds: $(PNR_TOP)/filled.gds $(ROUTE_METAL_FILL) flow/fill_gds.py
 	klayout -zz -r flow/fill_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+	  -rd metal_fill="$(ROUTE_METAL_FILL)" \
 	  > $(PNR_TOP)/activ.log 2>&1 || { tail $(PNR_TOP)/activ.log; false; }
 
 $(PNR_TOP)/final.gds: $(PNR_TOP)/activ.gds flow/finish_gds.py
