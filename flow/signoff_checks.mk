@@ -92,6 +92,8 @@ check-em-bad:
 	$(PYTHON) tests/grid/em.py tests/cases/em_good.current.csv --shapes tests/cases/em_shapes.tsv --lef $(TECH_LEF)
 	$(PYTHON) tests/grid/em.py tests/cases/em_over.current.csv --shapes tests/cases/em_shapes.tsv --lef $(TECH_LEF) \
 	  --expect-fail
+	! $(PYTHON) tests/grid/em.py tests/cases/em_far_via.current.csv --shapes tests/cases/em_shapes.tsv \
+	  --lef $(TECH_LEF)
 
 check-tm2:
 	mkdir -p $(GRID_OUT)

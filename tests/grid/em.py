@@ -20,6 +20,13 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 BIN = 10.0
 EPSILON = 1e-3
 
+# The drop analysis puts a via's nodes on the grid of the wires it joins,
+# which can fall a few microns outside the via's own box (at the SRAMs'
+# Metal5 straps, up to 1.2 um from it). A via resistor with
+# no via at either end goes to the nearest via of its pair within this
+# distance, and the check cannot run if there is none.
+VIA_REACH = 5.0
+
 
 class CannotRun(Exception):
     pass
@@ -82,6 +89,20 @@ class Shapes:
             for y in range(math.floor(box[1] / BIN), math.floor(box[3] / BIN) + 1):
                 yield layer, x, y
 
+    def near(self, layer, point, pair, reach):
+        best, best_distance = None, reach
+        for x in range(math.floor((point[0] - reach) / BIN), math.floor((point[0] + reach) / BIN) + 1):
+            for y in range(math.floor((point[1] - reach) / BIN), math.floor((point[1] + reach) / BIN) + 1):
+                for shape in self.bins.get((layer, x, y), []):
+                    if shape["kind"] != "via" or shape["layer"] != pair:
+                        continue
+                    box = shape["box"]
+                    distance = math.hypot(max(box[0] - point[0], 0.0, point[0] - box[2]),
+                                          max(box[1] - point[1], 0.0, point[1] - box[3]))
+                    if distance <= best_distance:
+                        best, best_distance = shape, distance
+        return best, best_distance
+
     def at(self, layer, point, kind=None):
         key = (layer, math.floor(point[0] / BIN), math.floor(point[1] / BIN))
         return [shape for shape in self.bins.get(key, []) if (kind is None or shape["kind"] == kind)
@@ -112,6 +133,7 @@ def main():
 
     problems, over, worst = [], [], {}
     inside_cells = 0
+    nearby = []
     try:
         order, limits = read_lef(args.lef)
         layers = [name for name, _ in order]
@@ -171,7 +193,16 @@ def main():
                         inside_cells += 1
                         continue
                     if not found:
-                        problems.append(f"{path}:{number}: no {pair} via at {start} or {end}")
+                        candidates = [shapes.near(lower, start, pair, VIA_REACH),
+                                      shapes.near(upper, end, pair, VIA_REACH)]
+                        candidates = [item for item in candidates if item[0] is not None]
+                        if candidates:
+                            shape, distance = min(candidates, key=lambda item: item[1])
+                            nearby.append(distance)
+                            found = [shape]
+                    if not found:
+                        problems.append(f"{path}:{number}: no {pair} via at {start} or {end}"
+                                        f" nor within {VIA_REACH} um")
                         continue
                     found[0]["current"] += amperes
             if rows == 0:
@@ -208,6 +239,9 @@ def main():
     if inside_cells:
         print(f"note: {inside_cells} resistors lie in the supply pins of standard cells, pads or macros "
               "and are not judged")
+    if nearby:
+        print(f"note: {len(nearby)} via resistors were given to the nearest via of their pair, "
+              f"at most {max(nearby):.2f} um from a node")
     for text in problems[:20]:
         print(f"cannot run: {text}")
     if len(problems) > 20:
