@@ -21,8 +21,7 @@ Total   37           16           45              8            19
 ======  ===========  ===========  ==============  ===========  ===========
 
 All pads are 80 x 180 um cells of the kit's I/O library. Inputs use sg13g2_IOPadIn and outputs
-sg13g2_IOPadOut16mA, and there are no bidirectional or tri-state pins. test_mode and scan_en have no internal pull
-and must be tied low on the board for operation.
+sg13g2_IOPadOut16mA, and there are no bidirectional or tri-state pins.
 
 2 Package and bond map
 ======================
@@ -30,11 +29,16 @@ and must be tied low on the board for operation.
 The package is the QFN-64 of the previous part, 16 pins a side, with an exposed paddle. The VSS and IOVSS pads of
 every side are down-bonded to the paddle, which is the only ground connection, so the paddle must be soldered to
 board ground. This lets the west side, with 18 pads, use all 16 of its pins. Pins are numbered counter-clockwise
-seen from the top, starting at the north end of the west side. The order of the pads within a side is set by this
-design, and the pad ring follows it, with each down-bonded pad placed beside its supply partner (VSS beside VDD,
-IOVSS beside IOVDD).
+seen from the top, starting at the north end of the west side. The order of the pads within a side is set by the
+floorplan, which places each down-bonded pad beside its supply partner (VSS beside VDD, IOVSS beside IOVDD).
 
-The bond map is given in the following table. EP is the exposed paddle.
+On a side with fewer than 16 bonded pads, the pins are taken as spread evenly over the die side, and the pads are
+bonded in order to the pins that lie closest to them in total, so that no two bond wires cross. The other pins of
+that side are not connected.
+
+The pad list is written from the routed top database by make pad-list and is kept as doc/pad_list.csv. Besides
+the bond map it gives each pad's instance and the centres of the pad and of its bond pad in um. The bond map is
+given in the following table. EP is the exposed paddle.
 
 =====  ===============  ======  ====================
 Pin    Pad              Side    Pad cell
@@ -44,62 +48,62 @@ Pin    Pad              Side    Pad cell
 3      adc_data[9]      West    sg13g2_IOPadIn
 4      adc_data[8]      West    sg13g2_IOPadIn
 5      adc_data[7]      West    sg13g2_IOPadIn
-6      adc_data[6]      West    sg13g2_IOPadIn
-7      IOVDD            West    sg13g2_IOPadIOVdd
-8      VDD              West    sg13g2_IOPadVdd
-9      adc_clk          West    sg13g2_IOPadOut16mA
-10     adc_ovr          West    sg13g2_IOPadIn
-11     adc_data[5]      West    sg13g2_IOPadIn
-12     adc_data[4]      West    sg13g2_IOPadIn
-13     adc_data[3]      West    sg13g2_IOPadIn
-14     adc_data[2]      West    sg13g2_IOPadIn
-15     adc_data[1]      West    sg13g2_IOPadIn
-16     adc_data[0]      West    sg13g2_IOPadIn
+6      VDD              West    sg13g2_IOPadVdd
+7      adc_data[6]      West    sg13g2_IOPadIn
+8      adc_data[5]      West    sg13g2_IOPadIn
+9      adc_data[4]      West    sg13g2_IOPadIn
+10     adc_data[3]      West    sg13g2_IOPadIn
+11     adc_data[2]      West    sg13g2_IOPadIn
+12     IOVDD            West    sg13g2_IOPadIOVdd
+13     adc_data[1]      West    sg13g2_IOPadIn
+14     adc_data[0]      West    sg13g2_IOPadIn
+15     adc_ovr          West    sg13g2_IOPadIn
+16     adc_clk          West    sg13g2_IOPadOut16mA
 17     not connected    South
 18     not connected    South
 19     not connected    South
 20     not connected    South
 21     not connected    South
 22     not connected    South
-23     VDD              South   sg13g2_IOPadVdd
-24     tx_p             South   sg13g2_IOPadOut16mA
-25     tx_n             South   sg13g2_IOPadOut16mA
-26     tx_en            South   sg13g2_IOPadOut16mA
-27     IOVDD            South   sg13g2_IOPadIOVdd
-28     not connected    South
-29     not connected    South
+23     not connected    South
+24     not connected    South
+25     VDD              South   sg13g2_IOPadVdd
+26     tx_p             South   sg13g2_IOPadOut16mA
+27     tx_n             South   sg13g2_IOPadOut16mA
+28     tx_en            South   sg13g2_IOPadOut16mA
+29     IOVDD            South   sg13g2_IOPadIOVdd
 30     not connected    South
 31     not connected    South
 32     not connected    South
 33     not connected    East
-34     host_irq         East    sg13g2_IOPadOut16mA
-35     host_data[0]     East    sg13g2_IOPadOut16mA
-36     host_data[1]     East    sg13g2_IOPadOut16mA
-37     host_data[2]     East    sg13g2_IOPadOut16mA
-38     host_data[3]     East    sg13g2_IOPadOut16mA
-39     IOVDD            East    sg13g2_IOPadIOVdd
-40     host_clk         East    sg13g2_IOPadOut16mA
-41     VDD              East    sg13g2_IOPadVdd
-42     host_data[4]     East    sg13g2_IOPadOut16mA
-43     host_data[5]     East    sg13g2_IOPadOut16mA
-44     host_data[6]     East    sg13g2_IOPadOut16mA
-45     host_data[7]     East    sg13g2_IOPadOut16mA
-46     host_valid       East    sg13g2_IOPadOut16mA
-47     host_frame       East    sg13g2_IOPadOut16mA
+34     host_data[7]     East    sg13g2_IOPadOut16mA
+35     host_data[6]     East    sg13g2_IOPadOut16mA
+36     host_data[5]     East    sg13g2_IOPadOut16mA
+37     host_data[4]     East    sg13g2_IOPadOut16mA
+38     IOVDD            East    sg13g2_IOPadIOVdd
+39     host_data[3]     East    sg13g2_IOPadOut16mA
+40     host_data[2]     East    sg13g2_IOPadOut16mA
+41     host_data[1]     East    sg13g2_IOPadOut16mA
+42     host_data[0]     East    sg13g2_IOPadOut16mA
+43     VDD              East    sg13g2_IOPadVdd
+44     host_valid       East    sg13g2_IOPadOut16mA
+45     host_frame       East    sg13g2_IOPadOut16mA
+46     host_irq         East    sg13g2_IOPadOut16mA
+47     host_clk         East    sg13g2_IOPadOut16mA
 48     not connected    East
 49     not connected    North
 50     not connected    North
-51     not connected    North
-52     test_mode        North   sg13g2_IOPadIn
-53     scan_en          North   sg13g2_IOPadIn
-54     rst_n            North   sg13g2_IOPadIn
-55     IOVDD            North   sg13g2_IOPadIOVdd
-56     clk              North   sg13g2_IOPadIn
-57     VDD              North   sg13g2_IOPadVdd
-58     spi_sck          North   sg13g2_IOPadIn
-59     spi_cs_n         North   sg13g2_IOPadIn
-60     spi_mosi         North   sg13g2_IOPadIn
-61     spi_miso         North   sg13g2_IOPadOut16mA
+51     IOVDD            North   sg13g2_IOPadIOVdd
+52     spi_sck          North   sg13g2_IOPadIn
+53     spi_cs_n         North   sg13g2_IOPadIn
+54     spi_mosi         North   sg13g2_IOPadIn
+55     spi_miso         North   sg13g2_IOPadOut16mA
+56     rst_n            North   sg13g2_IOPadIn
+57     clk              North   sg13g2_IOPadIn
+58     test_mode        North   sg13g2_IOPadIn
+59     scan_en          North   sg13g2_IOPadIn
+60     VDD              North   sg13g2_IOPadVdd
+61     not connected    North
 62     not connected    North
 63     not connected    North
 64     not connected    North
@@ -107,10 +111,10 @@ EP     VSS              West    sg13g2_IOPadVss
 EP     IOVSS            West    sg13g2_IOPadIOVss
 EP     VSS              South   sg13g2_IOPadVss
 EP     IOVSS            South   sg13g2_IOPadIOVss
-EP     VSS              East    sg13g2_IOPadVss
 EP     IOVSS            East    sg13g2_IOPadIOVss
-EP     VSS              North   sg13g2_IOPadVss
+EP     VSS              East    sg13g2_IOPadVss
 EP     IOVSS            North   sg13g2_IOPadIOVss
+EP     VSS              North   sg13g2_IOPadVss
 =====  ===============  ======  ====================
 
 3 Board loads
@@ -172,13 +176,23 @@ The SPI limits are given in the interface description, section 2.2. spi_sck may 
 asynchronous to clk and needs no relation to it. spi_miso is always driven, so it cannot share a line with another
 slave's output without an external buffer.
 
-7 Reset and start-up
-====================
+7 Resets and start-up
+=====================
 
-The design sets no order between VDD and IOVDD, and the kit's pad cells set any such requirement. The start-up
-sequence is:
+The chip has two resets, given in the following table with their minimum lengths. Both assert asynchronously, so
+no clock edge is needed while they are asserted.
 
-1. Hold rst_n low while the supplies and clk settle, and for at least 16 clk cycles (136 ns).
+========  ========  ==========================  ===========================================================
+Reset     Active    Minimum length              Clears
+========  ========  ==========================  ===========================================================
+rst_n     low       16 clk cycles (136 ns)      every register of the core and SPI domains
+spi_cs_n  high      200 ns                      the SPI bit counter and shift register only (frame reset)
+========  ========  ==========================  ===========================================================
+
+The frame reset is held off in mode shift. The SRAMs are not reset. The design sets no order between VDD and
+IOVDD, and the kit's pad cells set any such requirement. The start-up sequence is:
+
+1. Hold rst_n low while the supplies and clk settle, and for at least its minimum length.
 2. Release rst_n. The core leaves reset on the second clk edge, host_clk starts, and the template is initialised
    in 512 core cycles (4.36 us). STATUS reads 0x0004 meanwhile.
 3. Poll STATUS until INIT_BUSY is 0, or wait 5 us.
@@ -188,7 +202,25 @@ SPI frames that end while the core is in reset or in its first 4 cycles after re
 description, section 7). A frame started after step 2 is served. A reset at any later time abandons the ping in
 progress, sets every output low, and discards the learned background.
 
-8 Scan access
+8 Modes
+=======
+
+The chip has two modes, selected by the static pins test_mode and scan_en. They are given in the following table.
+
+======  =========  ===============================  ==============  ==========================================
+Mode    test_mode  scan_en                          clk             Use
+======  =========  ===============================  ==============  ==========================================
+func    0          0                                117.5 MHz       operation
+shift   1          1 to shift, 0 for capture        up to 25 MHz    scan load, capture and unload
+======  =========  ===============================  ==============  ==========================================
+
+Mode func is entered by tying test_mode and scan_en low on the board, since neither pin has an internal pull. In
+it the SPI registers run on spi_sck and rst_n reaches the core through its synchroniser. Mode shift is entered by
+setting test_mode to 1 before the test and holding it there. The SPI registers then run on clk, rst_n resets every
+flop directly, and scan_en selects the scan path and opens every clock gate. On leaving mode shift the flops hold
+whatever was shifted in, so rst_n must be asserted before operation.
+
+9 Scan access
 =============
 
 Scan is full scan with 4 chains, inserted by the flow. The pins used are given in the following table.
@@ -209,21 +241,38 @@ not used in test mode. Chains 0 and 1 pass through ecr_corr, and chains 2 and 3 
 the chains average about 1,255 flops and are balanced to within 10% of each other, so a load takes at most about
 55 us at 25 MHz. The SRAMs are not scanned and their BIST inputs are tied off, so there is no memory test access.
 
-9 Hand-off
-==========
+10 Hand-off views
+=================
 
-The Makefile builds the hand-off views from a clean checkout. They are listed in the following table. None has
-been built yet.
+make views writes the hand-off views of both levels from routed databases that already exist, and never runs a
+layout stage. The top's views go to build/views/frontage_ecr and come from the closed top database,
+build/frontage_ecr/12_eco.odb (the routed top after its hold ECO). The partition's go to build/views/ecr_corr and
+come from build/ecr_corr/final.odb. The views are given in the following table, in which LEVEL is frontage_ecr or
+ecr_corr, CORNER is slow, typ or fast, and MODE is func or shift.
 
-=============  ==================================================================================
-View           Contents
-=============  ==================================================================================
-GDS            full chip with both levels merged, pad ring, bond pads, seal ring and metal fill
-LEF            abstract of the chip and of ecr_corr
-Liberty        timing models of the chip and of ecr_corr at the slow and fast corners
-Netlist        Verilog netlists of both levels as routed, with scan chains and supply connections
-SPEF           extracted parasitics of both levels at the slow and fast corners
-SDC            constraints of the chip for modes func and shift
-Pad list       the bond map of section 2 with pad cells and sides
-Reports        sign-off reports of the closed database and of the database after the late change
-=============  ==================================================================================
+========  =======================  ===================================  ==============================================
+View      File                     Source                               Made by
+========  =======================  ===================================  ==============================================
+GDS       LEVEL.gds                build/LEVEL/final.gds                copy, at the top with seal ring and fill
+LEF       frontage_ecr.lef         top database                         write_abstract_lef
+LEF       ecr_corr.lef             build/ecr_corr/ecr_corr.lef          copy of the abstract that the top reads
+Liberty   frontage_ecr_CORNER.lib  top database                         write_timing_model in mode func
+Liberty   ecr_corr_CORNER.lib      build/ecr_corr/ecr_corr_CORNER.lib   copy of the models that the top reads
+Netlist   LEVEL.v                  level database                       write_verilog
+SPEF      LEVEL_CORNER.spef        level database                       extract_parasitics with the platform's rules
+SDC       LEVEL_MODE.sdc           constraints/LEVEL_MODE.sdc           copy
+Pad list  pad_list.csv             top database                         flow/pad_list.py, top only
+========  =======================  ===================================  ==============================================
+
+The netlists carry the scan chains and no supply pins. Each corner's timing model is written in an OpenROAD
+session of its own, because with several corners loaded every model would get the slow corner's clock-to-output.
+The top's model is written from the functional SDC without set_driving_cell, since write_timing_model would count
+the clock port's driving cell into every arc, and the board's drive is left to the reader of the model. There is
+no model of mode shift. The platform's extraction rules hold a single process corner, so the three SPEF files of a
+level carry the same parasitics, which match the flow's own extraction.
+
+A missing source stops make views with the name of the file, and a newer source makes the views that read it
+again. The views of another top database, such as the one after the late change, are written with
+make views VIEWS_NAME=frontage_ecr-eco VIEWS_DB=PATH, which fills build/views/frontage_ecr-eco with the same top
+views. VIEWS_GDS names its GDS where that is not final.gds beside the database. The sign-off reports are no views,
+and the sign-off command writes them below build/signoff.

@@ -36,3 +36,4 @@ ci-layout:
 # Own checks that need no layout
 ci-checks:
 	$(MAKE) --no-print-directory check-xprop
+	$(PYTHON) tests/test_pad_list.py

@@ -1,0 +1,118 @@
+# ============================================================================
+# views.mk : pad list and hand-off views of both levels
+# ============================================================================
+
+# The views read stage outputs that already exist and never rebuild the
+# layout. Each source is named by its absolute path, for which no stage
+# rule exists, so a missing one stops the run with its name and a newer one
+# only renews the views. VIEWS_DB, VIEWS_GDS and VIEWS_NAME point the top's
+# views at another database, such as the late change's.
+
+VIEWS_OUT      := $(BUILD)/views
+VIEWS_NAME     ?= frontage_ecr
+VIEWS_DB       ?= $(BUILD)/frontage_ecr/12_eco.odb
+VIEWS_GDS      ?= $(dir $(VIEWS_DB))final.gds
+VIEWS_CORNERS  := slow typ fast
+VIEWS_OPENROAD := nice -n 5 openroad -no_init -no_splash -threads 1 -exit
+PAD_LIST       := doc/pad_list.csv
+
+VIEWS_TOP      := $(VIEWS_OUT)/$(VIEWS_NAME)
+VIEWS_CORR     := $(VIEWS_OUT)/ecr_corr
+VIEWS_CORR_DIR := $(BUILD)/ecr_corr
+
+.PHONY: views views-top views-ecr_corr pad-list
+
+views: views-top views-ecr_corr
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+VIEWS_SOURCES := $(abspath $(VIEWS_DB) $(VIEWS_GDS) \
+  $(VIEWS_CORR_DIR)/final.odb $(VIEWS_CORR_DIR)/final.gds $(VIEWS_CORR_DIR)/ecr_corr.lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CORR_DIR)/ecr_corr_$(corner).lib))
+
+$(VIEWS_SOURCES):
+	@echo "views: $@ is missing, and the views never build the layout" >&2
+	@false
+
+# Level, database, folder, step and settings of one OpenROAD session
+define views_openroad
+@mkdir -p $(3) $(VIEWS_OUT)/logs
+PNR_LEVEL=$(1) PNR_BUILD=$(BUILD) VIEWS_DB=$(2) VIEWS_OUT=$(3) VIEWS_STEP=$(4) $(5) \
+	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_OUT)/logs/$(notdir $(3))_$(6).log 2>&1 \
+	  || { tail $(VIEWS_OUT)/logs/$(notdir $(3))_$(6).log; false; }
+endef
+
+# ----------------------------------------------------------------------------
+# Pad list
+# ----------------------------------------------------------------------------
+
+# The committed list is written again from the database in VIEWS_DB
+pad-list: $(abspath $(VIEWS_DB)) flow/pad_list.py
+	openroad -python -no_init -no_splash -exit flow/pad_list.py $(VIEWS_DB) $(PAD_LIST)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+views-top: $(addprefix $(VIEWS_TOP)/frontage_ecr,.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEWS_TOP)/pad_list.csv
+
+$(VIEWS_TOP)/frontage_ecr.gds: $(abspath $(VIEWS_GDS))
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/frontage_ecr.v: $(abspath $(VIEWS_DB)) flow/views.tcl flow/pnr_libs.tcl
+	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),abstract,VIEWS_LEF=1,abstract)
+
+$(VIEWS_TOP)/frontage_ecr.lef: $(VIEWS_TOP)/frontage_ecr.v ;
+
+# The top's model reads the partition's model of the same corner
+$(VIEWS_TOP)/frontage_ecr_%.lib: $(abspath $(VIEWS_DB)) \
+    $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib) \
+    flow/views.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc
+	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),corner, \
+	  PNR_CORNER=$* VIEWS_SDC=constraints/frontage_ecr_func.sdc,$*)
+
+$(VIEWS_TOP)/frontage_ecr_%.spef: $(VIEWS_TOP)/frontage_ecr_%.lib ;
+
+$(VIEWS_TOP)/frontage_ecr_%.sdc: constraints/frontage_ecr_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/pad_list.csv: $(abspath $(VIEWS_DB)) flow/pad_list.py
+	@mkdir -p $(@D) $(VIEWS_OUT)/logs
+	openroad -python -no_init -no_splash -exit flow/pad_list.py $(VIEWS_DB) $@ \
+	  > $(VIEWS_OUT)/logs/$(VIEWS_NAME)_pad_list.log 2>&1 \
+	  || { tail $(VIEWS_OUT)/logs/$(VIEWS_NAME)_pad_list.log; false; }
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+# Abstract and timing models are the ones that the top was built with
+views-ecr_corr: $(addprefix $(VIEWS_CORR)/ecr_corr,.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(VIEWS_CORR)/ecr_corr.gds: $(abspath $(VIEWS_CORR_DIR)/final.gds)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_CORR)/ecr_corr.lef: $(abspath $(VIEWS_CORR_DIR)/ecr_corr.lef)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_CORR)/ecr_corr_%.lib: $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_CORR)/ecr_corr.v: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/pnr_libs.tcl
+	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),abstract,VIEWS_LEF=0,abstract)
+
+$(VIEWS_CORR)/ecr_corr_%.spef: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/pnr_libs.tcl
+	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),corner,PNR_CORNER=$*,$*)
+
+$(VIEWS_CORR)/ecr_corr_%.sdc: constraints/ecr_corr_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

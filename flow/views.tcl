@@ -1,0 +1,66 @@
+# ============================================================================
+# views.tcl : hand-off netlist, abstract, parasitics and timing model
+# ============================================================================
+
+source [file dirname [info script]]/pnr_libs.tcl
+
+set database $::env(VIEWS_DB)
+set out_dir  $::env(VIEWS_OUT)
+set step     $::env(VIEWS_STEP)
+
+if {![file exists $database]} {
+  error "views: no database $database"
+}
+
+# ----------------------------------------------------------------------------
+# Netlist and abstract
+# ----------------------------------------------------------------------------
+
+if {$step eq "abstract"} {
+  read_db $database
+  write_verilog $out_dir/$level.v
+  if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, the timing model of every
+# corner would get the slow corner's clock-to-output. The platform's rules
+# hold a single process corner, so each corner's file is the same extraction.
+read_views 0
+read_db $database
+source $platform/setRC.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/${level}_$corner.spef
+if {![info exists ::env(VIEWS_SDC)]} { exit }
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts the clock port's driving cell into every arc,
+# and the board's drive belongs to whoever reads the model, so the model is
+# written from a copy of the functional SDC without set_driving_cell.
+set channel [open $::env(VIEWS_SDC)]
+set text [read $channel]
+close $channel
+if {[regsub -all -line {^set_driving_cell .*$} $text {} text] != 1} {
+  error "$::env(VIEWS_SDC): no single set_driving_cell"
+}
+set model_sdc $out_dir/${level}_model_$corner.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel $text
+close $channel
+
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+read_spef $out_dir/${level}_$corner.spef
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  $out_dir/${level}_$corner.lib
+file delete $model_sdc
