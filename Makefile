@@ -44,3 +44,6 @@ include flow/synth.mk
 -include flow/signoff_checks.mk
 -include flow/ci.mk
 -include flow/route.mk
+-include flow/views.mk
+-include flow/eco.mk
+-include flow/signoff.mk
