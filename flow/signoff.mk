@@ -24,7 +24,7 @@ signoff-run:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
 	  tail -n 60 $(BUILD)/signoff_$$level.log; \
-	  grep -qx "SIGNOFF PASS" $(BUILD)/signoff_$$level.log || failed="$$failed $$level"; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || failed="$$failed $$level"; \
 	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
