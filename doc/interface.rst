@@ -321,3 +321,102 @@ testbench must accept both.
      - No effect on the core.
 
 A frame with more than 32 rising edges is outside this specification, and the testbench does not apply one.
+
+8 Late change
+=============
+
+8.1 Template skip
+-----------------
+
+The late change keeps the template from absorbing a stationary target. In the patched design the capture does not
+update the template word of a sample that lies close to a detection of the previous ping (the specification,
+section 12). Everything above this section describes the frozen design and holds unchanged for the patched one,
+except that address 0x0A holds the register below instead of the reserved entry of section 3.1.
+
+The register is given in the following table.
+
+============  =================  =======  ======  ======================================================================
+Address       Name               Access   Reset   Fields
+============  =================  =======  ======  ======================================================================
+0x0A          SKIP_GUARD         RW       0x0000  [9:0] GUARD, the guard g in bins (0 to 1,023), [15] LEARN (1 suspends
+                                                  the skip)
+============  =================  =======  ======  ======================================================================
+
+Bits [14:10] read 0 and ignore writes. SKIP_GUARD reads back as written in [15] and [9:0].
+
+Sample n of a ping lies in bin s = n / 4 (rounded down), so s runs from 0 to N / 4 - 1. Its template word is not
+written when LEARN is 0 and, for the bin b of any kept entry of the detection list (DET_POS[i] with i below the kept
+count of DET_COUNT)::
+
+    b - g <= s <= b + 257 + g
+
+The window covers the whole echo of a target at bin b, samples 4b to 4b + 1,030 at the largest stretch, and g bins
+on each side. A bin below 0 in the window has no effect. Otherwise the template is updated as the specification,
+section 5.3, states, and a skipped sample behaves in every other respect like one that is updated: it produces its
+D, the monitor frame and STATUS.OVR, and the dither LFSR steps for it. With an empty list, or with LEARN set, the
+patched design behaves exactly as the frozen one.
+
+The skip is seen at the ports only through the template, that is, in D of later pings (monitor frames) and in their
+detections.
+
+8.2 Detection list read
+-----------------------
+
+The CFAR run of every ping clears the detection list when it starts and refills it (section 3.3), after that ping's
+capture has ended and before its DONE. The capture of the next ping starts after DONE in every mode: after a START
+written while STATUS.BUSY is 0, after the automatic start of CTRL.CONTINUOUS, and while the map rows of the previous
+ping are still being sent. The capture of ping P therefore always reads the list of ping P - 1. It follows that:
+
+- nothing is skipped in the first ping after rst_n, since the list is cleared by the reset;
+- nothing is skipped after a ping with no detection, and after a ping with no bins (N_BINS 0), whose CFAR run only
+  clears the list;
+- only the 16 kept entries count, and detections beyond them (STATUS.DET_OVF) protect nothing.
+
+A change of WIN_LEN between pings needs no special handling. The list holds bins below N_BINS of the previous ping,
+and each sample of the new ping is tested with its own bin, up to 1,535 at N = 6,144. When the new window is
+longer, the window of a detection also covers bins beyond the old N_BINS. For example, a detection at bin 200 in a
+ping of N = 2,048 and a guard of 4 make the next ping of N = 6,144 skip bins 196 to 461 (samples 784 to 1,847).
+When the new window is shorter, the part of the window beyond it has no effect.
+
+8.3 When SKIP_GUARD acts
+------------------------
+
+GUARD and LEARN are not copied when a ping is armed. The compare reads them while it prepares the skip bit of each
+bin. The capture takes the bit of bin 0 at the first tick of the ping and the bit of bin s + 1 with the last sample
+of bin s. A bin takes at least 116 core cycles at the largest NCO word that section 3.3 allows. A write to SKIP_GUARD
+applies to every bin whose bit is taken 40 or more core cycles after the write has taken effect in the register
+(section 2.1), and to no bin whose bit was taken before it. The outcome for each case is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SKIP_GUARD written while STATUS.BUSY is 0
+     - The new value applies to the whole of the next ping, because the frame that writes START comes at least
+       950 ns (111 core cycles) later.
+   * - SKIP_GUARD written during a ping but outside its capture (passes, CFAR, detection frame, or the wait for
+       the first tick)
+     - The new value applies to the whole capture of the next ping. A write within 40 core cycles of its first
+       tick may leave bin 0 with the old value.
+   * - SKIP_GUARD written during a capture, as the host does in CTRL.CONTINUOUS
+     - Bins taken before the write keep the old value, and bins taken 40 or more core cycles after it use the new
+       one. The one bin between may take either skip bit. The order is free, and the testbench must accept both
+       templates for its samples.
+   * - rst_n during a capture
+     - The ping is abandoned (section 7). SKIP_GUARD returns to 0x0000, the detection list is cleared and the
+       template is initialised again, so the next ping skips nothing.
+
+To learn an empty scene from a cold start, the host sets LEARN, runs pings until the template has settled (about
+3 x 2\ :sup:`k` pings, with k = TPL_SHIFT + 1), and then clears LEARN. Without it a fixed reflection that is detected in
+the first ping protects its own samples from then on and is never learned.
+
+8.4 Resets
+----------
+
+rst_n clears SKIP_GUARD to 0x0000 together with every other core register (the specification, section 7.1). The SPI
+frame reset (spi_cs_n high) clears only the SPI bit counter and shift register, so it never changes SKIP_GUARD. An
+SPI frame that overlaps the end of rst_n follows section 7 like a write to any other register. After a reset that
+ended a learning phase, LEARN is 0 and must be set again.
