@@ -23,6 +23,13 @@ Total   37           16           45              8            19
 All pads are 80 x 180 um cells of the kit's I/O library. Inputs use sg13g2_IOPadIn and outputs
 sg13g2_IOPadOut16mA, and there are no bidirectional or tri-state pins.
 
+Each I/O cell has a 70 x 70 um bond pad of the flow's platform (bondpad_70x70) placed against its outer edge. The
+kit's DRC deck reports about 675 markers of its recommended rule Pad.fR (a metal exit from a pad opening of at
+least 7 um, on Metal2 to TopMetal2) where the bond pad's metal meets the I/O cell's. They lie inside the kit's own
+cells, which sign-off treats as black boxes whose inside it does not judge, and Pad.fR is a recommendation rather
+than a rule, so sign-off lists the markers in a note and does not count them. The pad and bond pad geometry is the
+kit's and the platform's, unchanged by this design.
+
 2 Package and bond map
 ======================
 
