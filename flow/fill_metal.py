@@ -23,8 +23,10 @@ def um(value):
 # Rules and pattern
 # ----------------------------------------------------------------------------
 
-# Squares of 1 um (MFil.a1 of the kit's fill) stand 0.6 um apart (MFil.b),
-# 0.42 um from the layer's metal (MFil.c) and 1 um from TRANS (MFil.d). The
+# Squares of 1 um (MxFil.a1) stand 0.42 um apart (MxFil.b), 0.42 um from
+# the layer's metal (MFil.c) and 1 um from TRANS (MxFil.d), as the kit's
+# maximal rule deck gives them. At 0.6 um apart Metal2 reached only 24.3%
+# in the window over the partition. The
 # kit's fill puts them 3 um apart on one grid and found few holes of that
 # size between the routed wires, so the core's 800 um windows stayed at 16
 # to 22 % (MFil.h asks 25 %). Here each tile is filled first with bars of
@@ -33,7 +35,7 @@ def um(value):
 # earlier ones left.
 SQUARE      = 1.0
 BAR         = 4.6
-FILL_SPACE  = 0.6
+FILL_SPACE  = 0.42
 METAL_SPACE = 0.42
 TRANS_SPACE = 1.0
 SEAL_MARGIN = 4.9
