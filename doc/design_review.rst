@@ -13,8 +13,8 @@ specification. The budgets that were recomputed and held at that time, for the p
 the host bus budget of 9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads.
 
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
-their figures are those of the runs named in each row. Case A6 comes from gate-level simulation from random start
-states. Tests and runs marked planned have not been run yet.
+their figures are those of the runs named in each row. Cases A6 and A7 come from gate-level simulation from random
+start states. Tests and runs marked planned have not been run yet.
 
 2 Findings
 ==========
@@ -65,8 +65,9 @@ The findings are given in the following table.
        samples into the template, so it faded within about 2\ :sup:`k` pings.
      - serious
      - A sample in bin s is skipped when b - g <= s <= b + 257 + g, which covers the whole stretched echo.
-     - ECO bench (planned): a stationary target held for 3 x 2\ :sup:`k` pings stays detected with the ECO and
-       is lost without it, an expected miss of the frozen design.
+     - ECO bench run eco_scene: a stationary target at bin 9 with k = 1 and g = 4 stays detected for 6 pings
+       with the skip on and is lost one ping after LEARN is set. On the frozen RTL the same run fails from the
+       third ping, an expected miss of the frozen design (listed, not run in the frozen configuration).
    * - R5
      - The late change's logic and spare cells were planned in the west strip only, but the detection list is in
        the east strip, 1.4 to 1.8 mm away, and the write port of u_tpl2 is in the channel. Reading the list from
@@ -74,8 +75,8 @@ The findings are given in the following table.
      - serious
      - The compare sits beside the detection list, and one skip bit per sample travels west through registered
        stages. The east strip, the channel and the west strip are kept at low density and carry spare banks.
-     - ECO run (planned): placement and routing of the patch on the frozen database, and its check of the frozen
-       items.
+     - ECO layout stage on the closed database and its sign-off's frozen check (see the late change's run
+       record).
    * - R6
      - The template stopped short of the background. In 12.4 with k = 8 the step (X - T) / 2\ :sup:`k` is 0 while
        the difference is below 16 LSB, so a fixed reflection of 10 LSB was never removed and became a false
@@ -114,9 +115,9 @@ The findings are given in the following table.
      - With the late change, ringdown and fixed reflections can never be learned from a cold start. A detection
        near bin 0 protects its own samples from the update in every ping, so it never fades.
      - serious for the late change
-     - Not built yet. The specification of the late change must add a register bit, off after reset, that
-       suspends the skip while the host learns the empty scene.
-     - ECO bench (later).
+     - SKIP_GUARD.LEARN (0x0A bit 15), 0 after reset, suspends the skip while the host learns the empty scene.
+     - ECO bench run eco_scene: ringdown near bin 0 and a reflection at bin 40 are learned with LEARN set and
+       stay out of the detections once it is cleared; the planted fault learn_ignored fails it.
    * - C2
      - The template was used without initialisation. Random SRAM contents at power-up need about 1,950 pings at
        k = 8 to decay from half scale to 1 LSB.
@@ -196,3 +197,11 @@ The findings are given in the following table.
        spi_cs_n, which gives every reset of the SPI side a falling edge.
      - Every bench run from random start states (seeds 1 to 5 and all ones), and gate-level simulation of the
        partition.
+   * - A7
+     - On the top's final netlist after the closure changes, every run from random start seed 3 failed at
+       0.05 ns with transmit pins active outside a ping. The random start state raised adc_clk at time 0, while
+       rst_n is still high for its first nanosecond, and the bench judged that tick before any reset had acted.
+     - serious for verification
+     - None in the design. The bench judges ADC ticks only after rst_n has fallen once.
+     - Gate-level run spi from seed 3 on the final netlist, repeated from its command: BENCH PASS; the complete
+       sign-off of the top (gatesim).

@@ -490,8 +490,16 @@ module frontage_ecr_tb;
   always @(negedge clk)
     tx_en_before <= tx_en;
 
+  // From a random start state the NCO can raise adc_clk at time 0, before
+  // the power-on reset has acted, so no tick is judged until rst_n has
+  // fallen once.
+  bit reset_applied = 1'b0;
+
+  always @(negedge rst_n)
+    reset_applied = 1'b1;
+
   always @(posedge adc_clk)
-    if (rst_n)
+    if (rst_n && reset_applied)
       convert();
 
   task automatic convert();
