@@ -15,9 +15,14 @@ set lib_names [dict create \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 lassign [dict get $lib_names $corner] stdcell_lib io_lib sram_suffix
 
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib
-read_liberty $kit/sg13g2_io/lib/$io_lib.lib
+# With extracted parasitics the views are those that sign-off read
+if {[info exists ::env(FLAT_LIBS)] && $::env(FLAT_LIBS) ne ""} {
+  foreach file $::env(FLAT_LIBS) { read_liberty $file }
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib
+  read_liberty $kit/sg13g2_io/lib/$io_lib.lib
+}
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics

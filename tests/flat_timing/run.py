@@ -30,6 +30,21 @@ def one_file(pattern_folder, pattern):
     return found[0]
 
 
+# The Liberty files that sign-off's own session of this mode and corner read,
+# less the partition's view, so that both time the same cells alike (the
+# platform's standard cell views differ from the kit's in pin capacitance).
+def signoff_libraries(top, mode, corner):
+    script = one_file(top / "timing" / mode, f"{corner}*/sta.tcl")
+    found = re.search(r'^set ::so::libs \[list (.*)\]$', script.read_text(), re.M)
+    if found is None:
+        raise CannotRun(f"{script}: no list of Liberty files")
+    libraries = [name for name in re.findall(r'"([^"]+)"', found.group(1)) if not name.endswith(".lib")
+                 or "ecr_corr" not in Path(name).name]
+    if not libraries:
+        raise CannotRun(f"{script}: empty list of Liberty files")
+    return libraries
+
+
 def session(args, corner, mode, top_netlist, partition_netlist):
     log = args.out / f"{corner}_{mode}.log"
     env = dict(os.environ,
@@ -43,6 +58,7 @@ def session(args, corner, mode, top_netlist, partition_netlist):
     if not args.no_spef:
         env["FLAT_TOP_SPEF"] = str(one_file(args.top / "parasitics", f"{corner}*.spef"))
         env["FLAT_PARTITION_SPEF"] = str(one_file(args.partition / "parasitics", f"{corner}*.spef"))
+        env["FLAT_LIBS"] = " ".join(signoff_libraries(args.top, mode, corner))
     with open(log, "w") as stream:
         done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                str(HERE / "flat_timing.tcl")],
