@@ -28,7 +28,13 @@ puts "12_eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# A net whose extracted wires leave a pin apart (a spare cell's tie input
+# in one routed run) is routed again. Nets named as an instance read as
+# partial only until the renames below.
 set block [ord::get_db_block]
+set reroute [open_nets $level_dir/12_eco_parasitics.rpt]
+puts "12_eco: [llength $reroute] nets with partial parasitics routed again"
+
 remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] {
@@ -146,6 +152,9 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
+foreach net $reroute {
+  dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -250,5 +259,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/12_eco.spef
 foreach name $route_corners {
   read_spef -corner $name $level_dir/12_eco.spef
+}
+set still_open [open_nets $level_dir/12_eco_parasitics_after.rpt]
+if {[llength $still_open] > 0} {
+  error "12_eco: [llength $still_open] nets keep partial parasitics: [lmap net $still_open {$net getName}]"
 }
 route_report 12_eco

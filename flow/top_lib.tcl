@@ -286,3 +286,34 @@ proc partition_diodes {} {
   }
   puts "partition diodes: $count placed"
 }
+
+# ----------------------------------------------------------------------------
+# Nets with partial parasitics
+# ----------------------------------------------------------------------------
+
+# Drivers whose extracted net leaves a load apart, from the annotation
+# report; nets that carry an instance's name are left out, since their SPEF
+# names collide until the ECO renames them.
+proc open_nets {report} {
+  report_parasitic_annotation -report_unannotated > $report
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set partial 0
+  foreach line $lines {
+    if {[string match "Found * partially unannotated drivers." $line]} {
+      set partial 1
+      continue
+    }
+    if {!$partial || ![regexp {^ (\S+)$} $line -> driver]} { continue }
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} { continue }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$block findInst [$net getName]] ne "NULL"} { continue }
+    dict set nets [$net getName] $net
+  }
+  if {!$partial} { error "open nets: no partial annotation section in $report" }
+  return [dict values $nets]
+}
