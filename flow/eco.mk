@@ -92,7 +92,8 @@ $(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
 # ----------------------------------------------------------------------------
 
 # The top's chain of route.mk on the ECO database: stream, seal ring, the
-# kit's metal fill, then the project's Activ and GatPoly fill
+# kit's metal fill, the project's metal fill in its gaps, then the
+# project's Activ and GatPoly fill
 eco-gds: $(ECO_TOP)/final.gds
 
 $(ECO_TOP)/stream.gds: $(ECO_TOP)/eco.odb $(abspath $(PNR_CORR)/final.gds) flow/stream_gds.py
@@ -112,8 +113,20 @@ $(ECO_TOP)/filled.gds: $(ECO_TOP)/sealed.gds
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	  > $(ECO_TOP)/filled.log 2>&1 || { tail $(ECO_TOP)/filled.log; false; }
 
-$(ECO_TOP)/activ.gds: $(ECO_TOP)/filled.gds flow/fill_gds.py
+ECO_METAL_FILL := $(foreach metal,$(ROUTE_METALS),$(ECO_TOP)/metal$(metal)_fill.gds)
+
+$(ECO_METAL_FILL) &: $(ECO_TOP)/filled.gds flow/fill_metal.py
+	for metal in $(ROUTE_METALS); do \
+	  klayout -zz -r flow/fill_metal.py -rd in_gds=$< -rd out_gds=$(ECO_TOP)/metal$${metal}_fill.gds \
+	    -rd top=frontage_ecr -rd metal=$$metal > $(ECO_TOP)/metal$${metal}_fill.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for metal in $(ROUTE_METALS); do tail -n 2 $(ECO_TOP)/metal$${metal}_fill.log; done; \
+	[ $$failed -eq 0 ]
+
+$(ECO_TOP)/activ.gds: $(ECO_TOP)/filled.gds $(ECO_METAL_FILL) flow/fill_gds.py
 	klayout -zz -r flow/fill_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+	  -rd metal_fill="$(ECO_METAL_FILL)" \
 	  > $(ECO_TOP)/activ.log 2>&1 || { tail $(ECO_TOP)/activ.log; false; }
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/activ.gds flow/finish_gds.py

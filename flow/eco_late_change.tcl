@@ -1,0 +1,624 @@
+# ============================================================================
+# eco_late_change.tcl : late change patched into the closed top database
+# ============================================================================
+
+source [file dirname [info script]]/pnr_libs.tcl
+source [file dirname [info script]]/place_lib.tcl
+source [file dirname [info script]]/route_lib.tcl
+source [file dirname [info script]]/top_lib.tcl
+
+set closed  $::env(ECO_CLOSED)
+set patch   $::env(ECO_PATCH)
+set out_dir $::env(ECO_OUT)
+
+# top_load reads the stage from the level's folder; the reports that follow
+# go to the ECO's own folder.
+set level_dir [file dirname $closed]
+top_load [file rootname [file tail $closed]]
+set level_dir $out_dir
+
+# As in the closed database's own ECO: the east outputs keep the delay cells
+# that balanced them against host_clk, and scan_en is timed from its pin so
+# that shift paths of the new flops get hold repair.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
+set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+place_setup
+
+set closed_spef [file rootname $closed].spef
+foreach name $route_corners {
+  read_spef -corner $name $closed_spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+puts [format "eco: closed database, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+remove_fillers
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# Nets of the patch are created on first use; every other net must exist
+set created [dict create]
+proc patch_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { return $net }
+  if {![dict exists $::fresh $name]} { error "eco: net $name is not in the database" }
+  dict set ::created $name 1
+  return [odb::dbNet_create $block $name]
+}
+
+proc patch_inst {name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no master $master_name" }
+  return [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] 1 }
+}
+
+set channel [open $patch]
+set records {}
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+  lappend records $line
+}
+close $channel
+
+# New nets are the patch's own and the outputs of new flops, which keep
+# their registers' names
+set fresh [dict create]
+foreach record $records {
+  foreach item $record {
+    if {[string match eco_net_* $item]} { dict set fresh $item 1 }
+  }
+  if {[lindex $record 0] eq "flop"} {
+    set q [dict get [lrange $record 3 end] Q]
+    if {[$block findNet $q] ne "NULL"} { error "eco: output net $q is already in the database" }
+    dict set fresh $q 1
+  }
+}
+
+set groups  [dict create]
+set added   {}
+set flops   [dict create]
+set removed 0
+set sinks   0
+foreach record $records {
+  set kind [lindex $record 0]
+  switch $kind {
+    group {
+      dict set groups [lindex $record 1] [lrange $record 2 end]
+    }
+    cell {
+      lassign $record kind name master_name
+      set inst [patch_inst $name $master_name]
+      foreach {pin net_name} [lrange $record 3 end] {
+        set net [patch_net $net_name]
+        [$inst findITerm $pin] connect $net
+        touch $net
+      }
+      lappend added $inst
+    }
+    flop {
+      lassign $record kind name master_name
+      set inst [patch_inst $name $master_name]
+      set pins [dict create {*}[lrange $record 3 end]]
+      foreach pin {D Q} {
+        set net [patch_net [dict get $pins $pin]]
+        [$inst findITerm $pin] connect $net
+        touch $net
+      }
+      dict set flops $name [list $inst [dict get $pins CLK] [dict get $pins RESET_B]]
+      lappend added $inst
+    }
+    connect {
+      lassign $record kind name pin net_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "eco: sink $name is not in the database" }
+      set iterm [$inst findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+      set net [patch_net $net_name]
+      $iterm connect $net
+      touch $net
+      incr sinks
+    }
+    remove {
+      lassign $record kind name master_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+        error "eco: dead cell $name ($master_name) is not in the database"
+      }
+      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    default {
+      error "eco: unknown patch record $kind"
+    }
+  }
+}
+
+# Nets left without any pin by the removed cells go too
+set emptied 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "eco: [llength $added] cells added, $sinks sink pins reconnected, $removed dead cells and $emptied nets removed"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The corridor's repeater registers stand beside the monitor's: the two
+# west-bound and east-bound stages of each third share its place.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  regsub {\$_\w+_$} [$inst getName] {} register
+  dict set registers $register $inst
+}
+set beside [dict create \
+  u_core.step_west_stage u_core.u_monitor.west_valid \
+  u_core.skip_west_stage u_core.u_monitor.west_valid \
+  u_core.step_east_stage u_core.u_monitor.out_valid \
+  u_core.skip_east_stage u_core.u_monitor.out_valid]
+
+# The buffers that isolate a tapped net stand beside its driver
+set position [dict create]
+set fixed    [dict create]
+foreach inst $added {
+  set name [$inst getName]
+  regsub {\$_\w+_$} $name {} register
+  if {[dict exists $beside $register]} {
+    dict set position $name [inst_xy [dict get $registers [dict get $beside $register]]]
+    dict set fixed $name 1
+  } elseif {[string match eco_tap_* $name]} {
+    dict set position $name [pin_xy [driver_pin [[$inst findITerm A] getNet]]]
+    dict set fixed $name 1
+  }
+}
+
+# Every other new cell goes to the mean of its nets' other pins, found by
+# repeated averaging. A pin of the database counts at its place, and a net
+# that the patch taps counts at its driver, so that a new load on a long
+# net sits near its source rather than at the centre of its loads.
+set anchors [dict create]
+set partners [dict create]
+foreach inst $added {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set points {}
+    set others {}
+    if {![dict exists $created [$net getName]]} {
+      set driver [driver_pin $net]
+      if {$driver ne "NULL"} { lappend points [pin_xy $driver] }
+    } else {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} { continue }
+        if {[dict exists $existing [$other_inst getName]]} {
+          lappend points [pin_xy $other]
+        } else {
+          lappend others [$other_inst getName]
+        }
+      }
+    }
+    if {[llength $points] + [llength $others] > 0} {
+      dict lappend anchors $name $points
+      dict lappend partners $name $others
+    }
+  }
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+dict for {name lists} $anchors {
+  foreach points $lists {
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+      incr count
+    }
+  }
+}
+set centre [list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]]
+foreach inst $added {
+  if {![dict exists $position [$inst getName]]} { dict set position [$inst getName] $centre }
+}
+
+for {set pass 0} {$pass < 200} {incr pass} {
+  set next [dict create]
+  dict for {name lists} $anchors {
+    if {[dict exists $fixed $name]} { continue }
+    set x 0.0
+    set y 0.0
+    set nets 0
+    foreach points $lists others [dict get $partners $name] {
+      set net_x 0.0
+      set net_y 0.0
+      set pins 0
+      foreach point $points {
+        set net_x [expr {$net_x + [lindex $point 0]}]
+        set net_y [expr {$net_y + [lindex $point 1]}]
+        incr pins
+      }
+      foreach other $others {
+        lassign [dict get $position $other] other_x other_y
+        set net_x [expr {$net_x + $other_x}]
+        set net_y [expr {$net_y + $other_y}]
+        incr pins
+      }
+      set x [expr {$x + $net_x / $pins}]
+      set y [expr {$y + $net_y / $pins}]
+      incr nets
+    }
+    dict set next $name [list [expr {$x / $nets}] [expr {$y / $nets}]]
+  }
+  set position [dict merge $position $next]
+}
+
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+set moved 0.0
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [inst_xy $inst] placed_x placed_y
+  set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+puts [format "eco: new cells legalised, largest move %.1f um" [expr {$moved / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan of the new flops
+# ----------------------------------------------------------------------------
+
+proc nearest {inst names} {
+  lassign [inst_xy $inst] x y
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 1e30
+  foreach name $names {
+    set other [$block findInst $name]
+    lassign [inst_xy $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Clock, scan enable and reset come from the nearest flop of the same clock
+# and reset whose net is a leaf, with flops alone as its loads, and still
+# has room below the kit's fanout limit of 8. A new flop on a trunk net got
+# that net buffered again, which delayed the partition's reset by 0.7 ns.
+# Where every leaf is full, the nearest net is taken.
+proc leaf_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    incr loads
+  }
+  return [expr {$loads < 7}]
+}
+
+proc nearest_leaf {inst names pin} {
+  lassign [inst_xy $inst] x y
+  set block [ord::get_db_block]
+  set ranked {}
+  foreach name $names {
+    set other [$block findInst $name]
+    lassign [inst_xy $other] other_x other_y
+    lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  foreach entry $ranked {
+    set net [[[lindex $entry 1] findITerm $pin] getNet]
+    if {[leaf_room $net]} { return $net }
+  }
+  return [[[lindex $ranked 0 1] findITerm $pin] getNet]
+}
+
+dict for {name entry} $flops {
+  lassign $entry inst clock_group reset_group
+  foreach {pin group} [list CLK $clock_group SCE $clock_group RESET_B $reset_group] {
+    set net [nearest_leaf $inst [dict get $groups $group] $pin]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# The new flops are chained behind the last flop of the nearest chain that
+# ends on the core clock, in nearest-neighbour order, so that full scan
+# holds. Each chain leaves through the scan multiplexer ahead of its
+# host_data pad; the chains of the frozen design keep their order.
+proc chain_end {index} {
+  set net [[[ord::get_db_block] findInst u_pad_host_data_$index] findITerm c2p]
+  set net [$net getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[driver_pin $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} { return [$driver findITerm A1] }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} { break }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: no scan multiplexer ahead of host_data\[$index\]"
+}
+
+proc last_flop {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[driver_pin $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} { return $driver }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} { return "NULL" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+set new_flops [lmap {name entry} $flops {lindex $entry 0}]
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $new_flops {
+  lassign [inst_xy $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / [llength $new_flops]}]
+set centre_y [expr {$sum_y / [llength $new_flops]}]
+set core_clock [lindex [dict get $flops [lindex [dict keys $flops] 0]] 1]
+set core_flops [dict create]
+foreach name [dict get $groups $core_clock] { dict set core_flops $name 1 }
+
+set chain -1
+set best_distance 1e30
+foreach index {0 1 2 3} {
+  set last [last_flop [chain_end $index]]
+  if {$last eq "NULL" || ![dict exists $core_flops [$last getName]]} { continue }
+  lassign [inst_xy $last] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance < $best_distance} {
+    set chain $index
+    set best_distance $distance
+  }
+}
+if {$chain < 0} { error "eco: no chain ends on a core clock flop" }
+
+set mux_input [chain_end $chain]
+set previous [$mux_input getNet]
+set here [last_flop $mux_input]
+set chain_last [$here getName]
+set left $new_flops
+set order {}
+while {[llength $left] > 0} {
+  set next [nearest $here [lmap inst $left {$inst getName}]]
+  lappend order $next
+  set left [lsearch -all -inline -not -exact $left $next]
+  set here $next
+}
+foreach inst $order {
+  [$inst findITerm SCD] connect $previous
+  touch $previous
+  set previous [[$inst findITerm Q] getNet]
+}
+touch [$mux_input getNet]
+$mux_input disconnect
+$mux_input connect $previous
+puts "eco: [llength $order] new flops chained behind $chain_last on chain $chain, before host_data\[$chain\]"
+
+# ----------------------------------------------------------------------------
+# Global routes of the patch
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+proc destroy_wires {} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+destroy_wires
+global_route -end_incremental
+place_connect_supplies
+
+# ----------------------------------------------------------------------------
+# Timing of the new paths
+# ----------------------------------------------------------------------------
+
+# Repair buffers and sizes the new paths. It also resizes existing cells,
+# which must keep their sites, so every existing cell gets its own master
+# back afterwards; dont_touch is no help here, because repair then stops on
+# the first net that has a held load (RSZ-3006). The extracted parasitics
+# stand for every net that kept its wires.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} { dict set masters [$inst getName] [$inst getMaster] }
+}
+
+# Nets that the patch left alone are held: their slew and load were signed
+# off on the extracted wires, and buffering them would change paths that
+# the patch does not touch.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+foreach name $route_corners {
+  read_spef -corner $name $closed_spef
+}
+puts [format "eco: patched, before repair, worst setup %.3f ns, worst hold %.3f ns" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design -slew_margin 20 -cap_margin 20
+
+# Sign-off's extraction read the new read-data path 0.4 ns slower than this
+# flow's, so new paths are repaired to that margin.
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+# The new flops load clock leaves, which moves existing shift-mode hold
+# paths by some 30 ps, so hold is repaired on every net. The closed
+# database holds more than the margin everywhere, so only endpoints that
+# the patch disturbed are buffered.
+set static [get_ports {scan_en test_mode}]
+unset_case_analysis $static
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_case_analysis 0 $static
+
+set restored 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: repair removed the existing cell $name" }
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "eco: $restored existing cells resized by repair got their own masters back"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {[dict exists $existing [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+destroy_wires
+global_route -end_incremental
+place_connect_supplies
+puts [format "eco: repaired, worst setup %.3f ns, worst hold %.3f ns" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Rerouted nets can break the antenna rule again. Diodes are legalised with
+# every other cell held, then routed, in up to three rounds.
+set_routing_layers -signal Metal2-Metal5
+set route_options [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+set round 1
+while {[check_antennas] > 0 && $round <= 3} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] 1
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
+  }
+  place_connect_supplies
+  detailed_route {*}$route_options
+  incr round
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+place_connect_supplies
+check_placement -verbose
+check_antennas -report_file $out_dir/eco_antenna.rpt
+
+# Repair numbers its nets like its cells, and the netlist readers reject a
+# net that carries an instance's name
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
+
+# ----------------------------------------------------------------------------
+# Views and report
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db      $out_dir/eco.odb
+write_def     $out_dir/eco.def
+write_verilog $out_dir/eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach name $route_corners {
+  read_spef -corner $name $out_dir/eco.spef
+}
+set setup_after [sta::worst_slack -max]
+set hold_after  [sta::worst_slack -min]
+
+set cells_added 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $existing [$inst getName]] && ![string match sg13g2_fill* [$master getName]]} {
+    incr cells_added
+  }
+}
+set report [open $out_dir/eco_summary.rpt w]
+puts $report "late change on [file tail $closed]"
+puts $report [format "%-34s %10d" "cells added, fill excluded" $cells_added]
+puts $report [format "%-34s %10d" "  of them from the patch" [llength $added]]
+puts $report [format "%-34s %10d" "cells removed" $removed]
+puts $report [format "%-34s %10d" "sink pins reconnected" $sinks]
+puts $report [format "%-34s %10d" "nets rerouted" [dict size $touched]]
+puts $report [format "%-34s %10.3f %10.3f" "worst setup, ns, before and after" $setup_before $setup_after]
+puts $report [format "%-34s %10.3f %10.3f" "worst hold, ns, before and after" $hold_before $hold_after]
+close $report
+puts [read [open $out_dir/eco_summary.rpt]]
+route_report eco
