@@ -22,6 +22,9 @@ ecr_corr    routed        19     0.000       0.000       +0.060    0          0 
                                                                                                    partition
 frontage    clock tree    19     0.000       0.000       -0.166    -          -      -             Routing of the chip top
 frontage    routed, ECO   19     +0.213      0.000       +0.009    0          33     513,140 um2   Routing of the chip top
+frontage    routed, ECO   19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
+late chg.   layout ECO    19     -0.258      -          +0.060    0          -      +882/-285     The late change's layout
+                                                                                                   ECO
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all

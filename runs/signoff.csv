@@ -17,17 +17,17 @@ ecr_corr,wire_length_um,538231
 frontage_ecr,bench_detect_cycles,488005
 frontage_ecr,bench_monitor_latency,6
 frontage_ecr,bench_pass_cycles,1105
-frontage_ecr,cell_area_um2,513143
+frontage_ecr,cell_area_um2,518998
 frontage_ecr,core_area_um2,4.35373e+06
 frontage_ecr,die_area_um2,8.12318e+06
-frontage_ecr,excepted_endpoints,8184
+frontage_ecr,excepted_endpoints,8166
 frontage_ecr,exceptions,17
-frontage_ecr,hold_slack_ns,0.008926
+frontage_ecr,hold_slack_ns,0.016142
 frontage_ecr,max_delays_ns,18.51
 frontage_ecr,multicycles,10
 frontage_ecr,period_ns,8.51
-frontage_ecr,power_mw,78.9465
-frontage_ecr,setup_slack_ns,0.212766
+frontage_ecr,power_mw,79.072
+frontage_ecr,setup_slack_ns,0.099775
 frontage_ecr,synth_cells,20573
-frontage_ecr,timed_endpoints,29739
-frontage_ecr,wire_length_um,2.60612e+06
+frontage_ecr,timed_endpoints,29730
+frontage_ecr,wire_length_um,2.60853e+06

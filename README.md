@@ -9,10 +9,12 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
 
-The design is not signed off. Both levels are routed to GDS and have had their complete sign-off runs. The partition
-ecr_corr reads SIGNOFF PASS. The top's complete run reads SIGNOFF FAIL on three checks: electrical (27 pins over
-Liberty's slew or capacitance limits), drc (33 local metal density windows over the core) and structure (two scan lockup latches that the configuration did not list yet; with the listing
-now in it, a run of that check alone passes). Every timing check passes in both modes and at every corner.
+Both levels read SIGNOFF PASS in their complete sign-off runs on the layout of commit c6ac584 (the flow's stages run
+in the working build folder, the top restarted from its clock tree): ecr_corr with 29 checks and frontage_ecr with 30,
+and every one of the project's own checks passes on those runs. The design is not yet signed off in the project's
+sense, because the closing evidence is one `make signoff` from a fresh clone with an empty build folder, which has
+not been run. The late change is built as an RTL patch with its testbench runs and a first layout ECO, which is not
+signed off (setup -0.258 ns). Release 1.0 is not declared.
 
 RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
 Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
@@ -22,27 +24,33 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 
 ## Targets and results
 
-The figures below come from the RTL of commit 1362fa7, the bench of commit fb14805 and the flow of commit 8d92804,
-except the placed slacks, which are from the placement record at commit 5bcd0e1. Each names the run that made it.
+The figures below come from the RTL of commit 1362fa7, the bench of commit 1bc02f7 and the flow of commit c6ac584,
+from the complete sign-off runs named in runs/closure_frontage_ecr.rst, except the first synthesis count and the
+placed utilisation, which name their own runs.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | complete sign-off of frontage_ecr, bench workload |
-| Window end to last detection byte | 320,000 at 32 lanes, 538,947 at 19 | 488,005 | same run |
+| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | same run |
 | Echo monitor latency, core edges | 9 | 6 | same run |
 | Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | runs/first_synthesis.rst |
+| Partition cells | 18,400 | 9,182 synthesised, 10,818 placed | complete sign-off of ecr_corr |
+| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both complete runs |
 | Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | `make check-floorplan` |
-| Setup with OCV, every mode and corner, partition | 0 ns | +1.090 ns | complete sign-off of ecr_corr, runs/route_ecr_corr.rst |
+| Setup with OCV, every mode and corner, partition | 0 ns | +1.090 ns | complete sign-off of ecr_corr |
 | Hold, every mode and corner, partition | 0 ns | +0.060 ns | same run |
-| Setup with OCV, every mode and corner, top | 0 ns | +0.213 ns (func, slow) | complete sign-off of frontage_ecr, runs/route_frontage_ecr.rst |
-| Hold, every mode and corner, top | 0 ns | +0.009 ns (fast) | same run |
-| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | same run |
+| Setup with OCV, every mode and corner, top | 0 ns | +0.100 ns (func, slow) | complete sign-off of frontage_ecr |
+| Hold, every mode and corner, top | 0 ns | +0.016 ns (shift, fast) | same run |
+| Flat setup and hold across the hierarchy | 0 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` on both runs |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | complete sign-off of frontage_ecr |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes (112 ps) | same run |
 | DRC and LVS, partition | no marker | 0 markers, LVS clean | complete sign-off of ecr_corr |
-| DRC and LVS, top | no marker | LVS clean; 33 density markers (signoff/pending) | complete sign-off of frontage_ecr |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | both within their limit | both complete runs |
-| Power, typical corner, workload | - | 78.9 mW top, 12.2 mW partition | both complete runs |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | pass at both levels | CI run and complete runs |
-| Line and branch coverage | 90% | coverage check passes at both levels | complete runs and CI |
+| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | complete sign-off of frontage_ecr |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 1.08%, partition within 1.0% | both complete runs |
+| Grid DC current density | the technology LEF's limits | worst 56.3% (top Metal1), 12.1% (partition) | `make check-em` |
+| Power, typical corner, workload | - | 79.07 mW top, 12.2 mW partition | both complete runs |
+| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top | complete sign-off of frontage_ecr |
+| Line and branch coverage | 90% | 99.4%, 98.7% on the top | same run |
 
 ## Closed and open
 
@@ -52,38 +60,40 @@ Closed:
 - RTL of every unit at full size (rtl/), ECR_LANES set to 19 from the first synthesis count; frozen at 1362fa7.
 - Self-checking testbench with seven runs, passing at both levels and from random start states (tb/).
 - Constraints by mode and level (constraints/), synthesis, floorplan, power grid, scan and placement (flow/).
-- The partition's clock tree, routing, antenna repair, fill, GDS and views, and its complete sign-off (PASS).
-- The top's clock trees, routing, hold ECO, antenna diodes at the partition's pins, seal ring, metal, Activ and
-  GatPoly fill, GDS, and its complete sign-off in both modes (runs/route_frontage_ecr.rst).
+- The partition's clock tree, routing, antenna repair, fill, GDS and views; complete sign-off PASS.
+- The top's clock trees (with the partition's clock on a branch of its own), routing with slew and capacitance
+  repair margined for the extracted wires, ECO on the extracted database, antenna diodes at the partition's pins,
+  seal ring, the kit's and the project's metal fill, Activ and GatPoly fill, GDS; complete sign-off PASS in both
+  modes (runs/closure_frontage_ecr.rst).
+- The stricter antenna deck on the top's GDS: 46 markers on four gates at ratios of 193 to 210, all at most 220.
+- Hand-off views of both levels (`make views`) and the pad list with bond map (doc/pad_list.csv, written by
+  `make pad-list`, checked against the floorplan script in CI).
+- The late change as a patch (eco/) with four testbench runs, seven planted faults that the bench catches, and its
+  sign-off configuration (signoff/frontage_ecr-eco.toml), whose lock, design, bench and faults checks pass.
 
-The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target:
-- floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI): pass;
-- four-state reset check in Icarus (`make check-xprop`, in CI): pass;
-- scan shift simulation through every chain (`make check-scan`): four chains of 1,373 to 1,375 flops, two of them
-  through the partition;
-- TopMetal2 spacing of the top's GDS, straps, rings and fill included (`make check-tm2`): pass;
+The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target,
+all pass on the complete runs above:
+- floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI);
+- four-state reset check in Icarus (`make check-xprop`, in CI);
+- scan shift simulation through every chain (`make check-scan`): four chains of 1,373 to 1,375 flops;
+- TopMetal2 spacing of the top's GDS, straps, rings and fill included (`make check-tm2`);
 - clock-path slew (`make check-clock-slew`): no SDC sets a clock-path limit, so the check reports that it has nothing
   to judge; sign-off's clocks check holds the 150 ps limit at the typical corner;
-- flat timing of both final netlists with sign-off's parasitics (`make check-flat-timing`): FAIL, setup -0.167 ns at
-  the slow corner in mode func (the reset's recovery into the partition's result registers, which the partition's
-  early clock leaves short; the top's own timing passes through the partition's views) and hold -0.002 ns at the fast
-  corner in both modes;
-- DC current density of the grid from sign-off's current files (`make check-em`): FAIL to run, since four
-  Metal5-TopMetal1 resistors of the SRAMs' grid are not matched to a via of the database; every layer that it
-  matched is under 21% of its limit.
+- flat timing of both final netlists with sign-off's parasitics and Liberty views (`make check-flat-timing`): setup
+  +0.100 ns, hold +0.016 ns, equal to the top's sign-off within 1 ps;
+- DC current density of the grid from sign-off's current files (`make check-em`): worst 56.3% of the limit.
 
-Open, with each sign-off miss in signoff/pending:
-- The locked goal bench_max_detect_cycles is the 32-lane figure. At 19 lanes the specification scales the bound to
-  538,947 cycles, which the design meets; the goal stays open until the limit follows the lane count.
-- Electrical: 27 pins over Liberty limits on the top (24 flop outputs at up to 373 fF against 300 fF, 3 D pins at
-  2.554 ns against 2.507 ns, slow corner). Slew and capacitance repair on the extracted wires belongs in the ECO.
-- DRC of the top: 33 local metal density windows over the core (M1Fil.h to M5Fil.h, 16 to 22% against 25%). Every
-  global density rule passes. Sign-off also notes 675 Pad.fR markers where the kit's bond pad meets its I/O cell,
-  which it does not count.
-- The structure check of the complete run failed only on the two scan lockup latches, which are now listed in the
-  configuration; the complete run has not been repeated since.
-- Flat timing and the grid's current density, as above.
-- The top's hand-off views (LEF, Liberty, SPEF, pad list and bond map) are not written yet.
+Open:
+- `make signoff` from a fresh clone with an empty build folder has not been run; it is the closing evidence. The
+  complete runs above come from the working build folder.
+- The late change's layout ECO misses setup by 0.258 ns at sign-off on the SPI read crossing, and its frozen check
+  needs the 285 cells that the patch removes listed with a reason (runs/eco_late_change.rst). It was run on a copy of
+  the closed database before its last routing fix, and `make signoff` does not yet run it.
+- The partition's timing views give the reset pin a scalar setup constraint computed with a stronger drive than the
+  top gives it; flat timing, not the views, is what showed the reset path short (runs/closure_frontage_ecr.rst).
+- Mutants that survive the top's bench (among them an SRAM write enable stuck active in the template read path and
+  an inverted stage of the SPI write synchroniser) still need sharper tests.
+- Release 1.0 is not declared.
 
 ## Building
 
@@ -93,11 +103,14 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, bench and mutants at both levels, the partition through global placement, early sign-off of both levels, the floorplan check and the reset check |
+| `make ci` | the test command: model self-checks, bench and mutants at both levels, the partition through global placement, early sign-off of both levels, the floorplan, pad list and reset checks |
 | `make synth` | synthesis of both levels |
 | `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
 | `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
+| `make signoff` | every level to GDS, the complete sign-off of each, partition first, and every own check; `SIGNOFF_FLAGS=--record` records the figures |
+| `make views`, `make pad-list` | hand-off views of both levels under build/views, and the pad list with bond map |
+| `make eco-src`, `make eco-layout`, `make eco-gds`, `make eco-equiv` | the late change: patched copy, layout ECO, its GDS and its equivalence proof |
 | `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
 | `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
 | `make check-flat-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
@@ -111,6 +124,7 @@ link to a cache folder.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
+| eco/ | the late change, as patches on a copy of rtl/, model/ and tb/ |
 | tb/ | top-level testbench |
 | model/ | reference model and vector generator |
 | tests/ | own checks, vectors (tests/cases/) |
