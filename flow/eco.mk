@@ -58,7 +58,7 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sha
 # absolute paths, for which no rule exists: a missing one stops the run,
 # and this rule never rebuilds the top's layout.
 ECO_CLOSED  ?= $(BUILD)/frontage_ecr/12_eco.odb
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_MACROS  := $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \

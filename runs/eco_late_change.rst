@@ -56,5 +56,20 @@ Open:
   from the west core edge and the capture's update register at about 870
   um, so the skip link is about 0.6 mm long, not the 1.4 to 1.8 mm that
   design review case R5 assumed.
-- The run has not been repeated on the closed database that was signed
-  off, nor has the ECO configuration's complete sign-off been run.
+- A second run, on the closed database that was signed off, with new
+  paths repaired to a setup margin of 0.8 ns instead of 0.4 ns (eight
+  threads, 11 minutes), added 884 cells, removed 285 and rerouted 1,489
+  nets; the flow's extraction read +0.097 ns of setup and +0.033 ns of
+  hold, and sign-off's slack check -0.331 ns on six endpoints of the same
+  crossing (``read_addr[2]`` to ``read_hold[8]``), so the margin was set
+  back to 0.4 ns. The path runs from the frozen decode through an isolation
+  buffer (47 fF) into new gates that drive 58 fF at 0.75 ns of slew: the
+  new cells sit by their mean connection, far from ``read_hold``, and
+  repair sized them on the placement model of their new nets. The fixes to
+  try next are a repair on the extracted wires after the first route, and
+  a patch that merges the new register's read term into the last gate of
+  each ``read_hold`` input, beside the register.
+- In that run sign-off's frozen check passes (outline, pins, pin order,
+  ports and placement, with the 285 removed cells listed), and so do
+  placement, routing, parasitics and electrical. The ECO configuration's
+  complete sign-off has not been run.
