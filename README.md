@@ -13,8 +13,8 @@ Both levels read SIGNOFF PASS in their complete sign-off runs on the layout of c
 in the working build folder, the top restarted from its clock tree): ecr_corr with 29 checks and frontage_ecr with 30,
 and every one of the project's own checks passes on those runs. The design is not yet signed off in the project's
 sense, because the closing evidence is one `make signoff` from a fresh clone with an empty build folder, which has
-not been run. The late change is built as an RTL patch with its testbench runs and a first layout ECO, which is not
-signed off (setup -0.258 ns). Release 1.0 is not declared.
+not been run. The late change is built as an RTL patch with its testbench runs and a layout ECO, which is not
+signed off (setup -0.331 ns). Release 1.0 is not declared.
 
 RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
 Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
@@ -86,9 +86,10 @@ all pass on the complete runs above:
 Open:
 - `make signoff` from a fresh clone with an empty build folder has not been run; it is the closing evidence. The
   complete runs above come from the working build folder.
-- The late change's layout ECO misses setup by 0.258 ns at sign-off on the SPI read crossing, and its frozen check
-  needs the 285 cells that the patch removes listed with a reason (runs/eco_late_change.rst). It was run on a copy of
-  the closed database before its last routing fix, and `make signoff` does not yet run it.
+- The late change's layout ECO misses setup at sign-off on the SPI read crossing: -0.258 ns on a copy of the closed
+  database, -0.331 ns on the signed-off one with a larger repair margin (runs/eco_late_change.rst). Its frozen,
+  placement, routing, parasitics and electrical checks pass; its complete sign-off, its hand-off views and its place
+  in `make signoff` are still to come.
 - The partition's timing views give the reset pin a scalar setup constraint computed with a stronger drive than the
   top gives it; flat timing, not the views, is what showed the reset path short (runs/closure_frontage_ecr.rst).
 - Mutants that survive the top's bench (among them an SRAM write enable stuck active in the template read path and
