@@ -25,6 +25,8 @@ frontage    routed, ECO   19     +0.213      0.000       +0.009    0          33
 frontage    routed, ECO   19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
 late chg.   layout ECO    19     -0.258      -          +0.060    0          -      +882/-285     The late change's layout
                                                                                                    ECO
+late chg.   layout ECO    19     -0.331      -          -         0          -      +884/-285     The late change's layout
+                                                                                                   ECO
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
