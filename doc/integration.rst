@@ -253,8 +253,10 @@ the chains average about 1,255 flops and are balanced to within 10% of each othe
 
 make views writes the hand-off views of both levels from routed databases that already exist, and never runs a
 layout stage. The top's views go to build/views/frontage_ecr and come from the closed top database,
-build/frontage_ecr/12_eco.odb (the routed top after its hold ECO). The partition's go to build/views/ecr_corr and
-come from build/ecr_corr/final.odb. The views are given in the following table, in which LEVEL is frontage_ecr or
+build/frontage_ecr/12_eco.odb (the routed top after its hold ECO). The same top views of the late change go to
+build/views/frontage_ecr-eco and come from its ECO database, build/eco/frontage_ecr/eco.odb (the specification's
+section 12; make views-eco alone). The partition's go to build/views/ecr_corr and come from
+build/ecr_corr/final.odb. The views are given in the following table, in which LEVEL is frontage_ecr or
 ecr_corr, CORNER is slow, typ or fast, and MODE is func or shift.
 
 ========  =======================  ===================================  ==============================================
@@ -266,7 +268,7 @@ LEF       ecr_corr.lef             build/ecr_corr/ecr_corr.lef          copy of 
 Liberty   frontage_ecr_CORNER.lib  top database                         write_timing_model in mode func
 Liberty   ecr_corr_CORNER.lib      build/ecr_corr/ecr_corr_CORNER.lib   copy of the models that the top reads
 Netlist   LEVEL.v                  level database                       write_verilog
-SPEF      LEVEL_CORNER.spef        level database                       extract_parasitics with the platform's rules
+SPEF      LEVEL_CORNER.spef        level database                       extract_parasitics, corner capacitance unit
 SDC       LEVEL_MODE.sdc           constraints/LEVEL_MODE.sdc           copy
 Pad list  pad_list.csv             top database                         flow/pad_list.py, top only
 ========  =======================  ===================================  ==============================================
@@ -275,11 +277,17 @@ The netlists carry the scan chains and no supply pins. Each corner's timing mode
 session of its own, because with several corners loaded every model would get the slow corner's clock-to-output.
 The top's model is written from the functional SDC without set_driving_cell, since write_timing_model would count
 the clock port's driving cell into every arc, and the board's drive is left to the reader of the model. There is
-no model of mode shift. The platform's extraction rules hold a single process corner, so the three SPEF files of a
-level carry the same parasitics, which match the flow's own extraction.
+no model of mode shift. The platform's extraction rules hold a single process corner. The sign-off command extracts
+with the same rules and states its corners in the capacitance unit of each SPEF file: 1.12 pF at the slow corner,
+1 pF at the typical and 0.88 pF at the fast one. Each SPEF view is the level's one extraction with that unit, and
+the top's timing model of each corner is written on its own file (flow/spef_corner.tcl). The partition's models
+are the ones that the top's layout read, written before this was found, on the one extraction at every corner;
+its internal wires are therefore about 12% light at the slow corner and 12% heavy at the fast one. The flat
+timing check, which reads sign-off's parasitics of both levels, passes on the closed top (+0.100 ns setup,
++0.016 ns hold), so the top's timing does not rest on that difference, but a user of the partition's models
+should know it.
 
 A missing source stops make views with the name of the file, and a newer source makes the views that read it
-again. The views of another top database, such as the one after the late change, are written with
-make views VIEWS_NAME=frontage_ecr-eco VIEWS_DB=PATH, which fills build/views/frontage_ecr-eco with the same top
-views. VIEWS_GDS names its GDS where that is not final.gds beside the database. The sign-off reports are no views,
+again. The views of any other top database are written with make views-top VIEWS_NAME=NAME VIEWS_DB=PATH, which
+fills build/views/NAME with the same top views. VIEWS_GDS names its GDS where that is not final.gds beside the database. The sign-off reports are no views,
 and the sign-off command writes them below build/signoff.

@@ -69,7 +69,7 @@ ECO_BASE    := $(abspath $(basename $(ECO_CLOSED)))
 
 STAGE_INPUTS_eco_frontage_ecr_patch   = flow/eco_netlist.py $(ECO_TOP)/synth.v $(ECO_FROZEN) $(ECO_BASE).v \
                                         $(ECO_LIBERTY) $(ECO_MACROS)
-STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
+STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/extract_spef.tcl flow/spef_corner.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
                                         flow/route_lib.tcl flow/top_lib.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc \
                                         $(ECO_TOP)/patch.txt $(ECO_BASE).odb $(ECO_BASE).spef $(abspath $(PNR_VIEWS))
 STAGE_SETTINGS_eco_frontage_ecr_eco   = $(ECO_THREADS)
@@ -153,3 +153,27 @@ eco-equiv: $(ECO_TOP)/eco.v $(ECO_TOP)/synth.v
 	@grep -q "^differs " $(ECO_TOP)/equiv_bad.txt || \
 	  { echo "eco-equiv: the frozen synthesis was not found to differ from the ECO netlist"; false; }
 	@echo "eco-equiv: the ECO netlist equals the patched synthesis, and the frozen one differs from it"
+
+# The project's own checks on the ECO database, as on the closed one:
+# scan shift through every chain (the partition's stitched database with
+# the ECO database as the top's), flat timing, current density and
+# TopMetal2 spacing on what sign-off of frontage_ecr-eco wrote.
+.PHONY: check-eco-scan check-eco-flat-timing check-eco-em check-eco-tm2
+ECO_CHECKS := $(BUILD)/eco/checks
+
+check-eco-scan: $(ECO_TOP)/eco.odb
+	rm -rf $(ECO_CHECKS)/scan_db
+	mkdir -p $(ECO_CHECKS)/scan_db/ecr_corr $(ECO_CHECKS)/scan_db/frontage_ecr
+	ln -s $(abspath $(BUILD)/ecr_corr/6_place.odb) $(ECO_CHECKS)/scan_db/ecr_corr/6_place.odb
+	ln -s $(abspath $(ECO_TOP)/eco.odb) $(ECO_CHECKS)/scan_db/frontage_ecr/6_place.odb
+	$(PYTHON) tests/scan/run.py --build $(ECO_CHECKS)/scan_db --out $(ECO_CHECKS)/scan
+
+check-eco-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=$(SIGNOFF_DIR)/frontage_ecr-eco \
+	  FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco
+
+check-eco-em:
+	$(MAKE) --no-print-directory check-em GRID_LEVELS=frontage_ecr-eco
+
+check-eco-tm2: $(ECO_TOP)/final.gds
+	$(MAKE) --no-print-directory check-tm2 TM2_GDS=$(ECO_TOP)/final.gds TM2_NAME=frontage_ecr-eco

@@ -2,10 +2,12 @@
 # eco_late_change.tcl : late change patched into the closed top database
 # ============================================================================
 
-source [file dirname [info script]]/pnr_libs.tcl
-source [file dirname [info script]]/place_lib.tcl
-source [file dirname [info script]]/route_lib.tcl
-source [file dirname [info script]]/top_lib.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/pnr_libs.tcl
+source $flow_dir/place_lib.tcl
+source $flow_dir/route_lib.tcl
+source $flow_dir/top_lib.tcl
+source $flow_dir/spef_corner.tcl
 
 set closed  $::env(ECO_CLOSED)
 set patch   $::env(ECO_PATCH)
@@ -27,16 +29,25 @@ set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
 place_setup
 
-set closed_spef [file rootname $closed].spef
-foreach name $route_corners {
-  read_spef -corner $name $closed_spef
+# Each corner reads its copy of an extraction (spef_corner.tcl)
+proc read_corner_spef {spef} {
+  foreach name $::route_corners {
+    set copy $::out_dir/[file rootname [file tail $spef]]_$name.spef
+    spef_for_corner $spef $name $copy
+    read_spef -corner $name $copy
+  }
 }
+
+set closed_spef [file rootname $closed].spef
+read_corner_spef $closed_spef
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: closed database, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+set start_masters [dict create]
+foreach inst [$block getInsts] { dict set start_masters [$inst getName] [[$inst getMaster] getName] }
 remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] {
@@ -455,125 +466,267 @@ $mux_input connect $previous
 puts "eco: [llength $order] new flops chained behind $chain_last on chain $chain, before host_data\[$chain\]"
 
 # ----------------------------------------------------------------------------
-# Global routes of the patch
+# Timing of the new paths
 # ----------------------------------------------------------------------------
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# Repair buffers and sizes the new paths. It may resize an existing cell
+# too: the cell keeps its place and orientation, and its new size stays
+# only where it fits there, inside its row and clear of every other cell
+# that stood before the round; elsewhere the cell gets its own master
+# back. dont_touch is no help here, because repair then stops on the
+# first net that has a held load (RSZ-3006).
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-proc destroy_wires {} {
+
+proc inst_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Existing cells that repair resized keep their new size where it fits,
+# and the others get their own master back. Returns the cells kept.
+proc settle_sizes {before} {
   set block [ord::get_db_block]
-  foreach name [dict keys $::touched] {
+  set by_row [dict create]
+  set large {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { continue }
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+      dict lappend by_row [$box yMin] $entry
+    } else {
+      lappend large $entry
+    }
+  }
+  set kept {}
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::existing $name]} { continue }
+    set master [lindex [dict get $before $name] 0]
+    if {[$inst getMaster] eq $master} { continue }
+    set box [$inst getBBox]
+    set here [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set fits 0
+    foreach row $::rows {
+      lassign $row x0 y0 x1 y1
+      if {[lindex $here 1] == $y0 && [lindex $here 3] <= $y1 && [lindex $here 0] >= $x0 && [lindex $here 2] <= $x1} {
+        set fits 1
+        break
+      }
+    }
+    set others [concat $large [expr {[dict exists $by_row [lindex $here 1]] ? [dict get $by_row [lindex $here 1]] : {}}]]
+    foreach other $others {
+      if {!$fits} { break }
+      if {[lindex $other 4] ne $name && [overlaps $here $other]} { set fits 0 }
+    }
+    if {$fits} {
+      lappend kept $inst
+    } else {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "eco: [llength $kept] existing cells keep the size that repair gave them in place, $restored get their own back"
+  return $kept
+}
+
+# Nets that the patch left alone are held during design and setup repair:
+# their slew and load were signed off on the extracted wires, and buffering
+# them would change paths that the patch does not touch. Hold is repaired
+# on every net, since new flops on clock leaves move existing shift-mode
+# hold paths by some 30 ps; the hold margin lies below the closed
+# database's worst sign-off hold slack (+0.016 ns), so only endpoints that
+# the patch or the repair disturbed are buffered.
+proc repair_round {setup_margin} {
+  set block [ord::get_db_block]
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  # Existing cells are held as well: repair chose to size them up, and most
+  # such sizes did not fit in place and were undone after it, which left the
+  # repaired paths short (a second run: 0.157 ns predicted, -0.349 ns found)
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $::existing [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_case_analysis 0 $static
+  foreach inst $held_insts { $inst setDoNotTouch 0 }
+}
+
+# Existing cells are held in place while new cells are legalised. Every
+# net of a cell that the round added, resized or moved is routed again.
+proc legalise_round {before} {
+  set block [ord::get_db_block]
+  set kept [settle_sizes $before]
+  detailed_placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {[$inst getMaster] eq $master && [$inst getLocation] eq $location} { continue }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      touch $net
+      dict set ::round_nets [$net getName] 1
+    }
+  }
+  puts "eco: $changed cells added, resized or moved by the round"
+}
+
+proc lock_existing {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-destroy_wires
+
+# The patch's nets get their global routes
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+destroy_wires [dict keys $touched]
 global_route -end_incremental
 place_connect_supplies
 
-# ----------------------------------------------------------------------------
-# Timing of the new paths
-# ----------------------------------------------------------------------------
-
-# Repair buffers and sizes the new paths. It also resizes existing cells,
-# which must keep their sites, so every existing cell gets its own master
-# back afterwards; dont_touch is no help here, because repair then stops on
-# the first net that has a held load (RSZ-3006). The extracted parasitics
-# stand for every net that kept its wires.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} { dict set masters [$inst getName] [$inst getMaster] }
-}
-
-# Nets that the patch left alone are held: their slew and load were signed
-# off on the extracted wires, and buffering them would change paths that
-# the patch does not touch.
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
 estimate_parasitics -placement
-foreach name $route_corners {
-  read_spef -corner $name $closed_spef
-}
+read_corner_spef $closed_spef
 puts [format "eco: patched, before repair, worst setup %.3f ns, worst hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# The new paths are repaired before routing with a margin for the routed
+# wires that the placement model does not see.
+set round_nets [dict create]
+set before [inst_snapshot]
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-repair_design -slew_margin 20 -cap_margin 20
-
-# Sign-off's extraction read the new read-data path 0.4 ns slower than this
-# flow's, so new paths are repaired to that margin.
-repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-foreach net $held_nets { $net setDoNotTouch 0 }
-
-# The new flops load clock leaves, which moves existing shift-mode hold
-# paths by some 30 ps, so hold is repaired on every net. The closed
-# database holds more than the margin everywhere, so only endpoints that
-# the patch disturbed are buffered.
-set static [get_ports {scan_en test_mode}]
-unset_case_analysis $static
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_case_analysis 0 $static
-
-set restored 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco: repair removed the existing cell $name" }
-  if {[$inst getMaster] ne $master} {
-    $inst swapMaster $master
-    incr restored
-  }
-}
-puts "eco: $restored existing cells resized by repair got their own masters back"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  if {[dict exists $existing [$inst getName]]} { continue }
-  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-}
-destroy_wires
+lock_existing
+repair_round 0.4
+legalise_round $before
+destroy_wires [dict keys $touched]
 global_route -end_incremental
 place_connect_supplies
-puts [format "eco: repaired, worst setup %.3f ns, worst hold %.3f ns" \
+puts [format "eco: repaired on estimates, worst setup %.3f ns, worst hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # ----------------------------------------------------------------------------
-# Routing and fill
+# Routing
 # ----------------------------------------------------------------------------
 
 # Rerouted nets can break the antenna rule again. Diodes are legalised with
 # every other cell held, then routed, in up to three rounds.
 set_routing_layers -signal Metal2-Metal5
 set route_options [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
-set round 1
-while {[check_antennas] > 0 && $round <= 3} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] 1
-      $inst setPlacementStatus LOCKED
+proc route_with_antennas {} {
+  set block [ord::get_db_block]
+  detailed_route {*}$::route_options
+  set round 1
+  while {[check_antennas] > 0 && $round <= 3} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed [$inst getName] 1
+        $inst setPlacementStatus LOCKED
+      }
     }
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
+    }
+    place_connect_supplies
+    detailed_route {*}$::route_options
+    incr round
   }
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
-  }
-  place_connect_supplies
-  detailed_route {*}$route_options
-  incr round
 }
+route_with_antennas
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The first route is extracted and each corner read as sign-off reads it.
+# Where setup or hold falls short, the new paths are repaired again on
+# these wires, only the nets that the round changes are routed again, and
+# the result is extracted anew, for up to three rounds. Extraction runs in
+# a session of its own on a checkpoint (extract_spef.tcl).
+proc extract_round {tag} {
+  write_db $::out_dir/eco_$tag.odb
+  exec env EXTRACT_DB=$::out_dir/eco_$tag.odb EXTRACT_SPEF=$::out_dir/eco_$tag.spef \
+    openroad -no_init -no_splash -exit -log $::out_dir/eco_${tag}_extract.log \
+    $::flow_dir/extract_spef.tcl >@ stdout 2>@ stderr
+  read_corner_spef $::out_dir/eco_$tag.spef
+  file delete $::out_dir/eco_$tag.odb
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  puts [format "eco: %s extracted, worst setup %.3f ns, worst hold %.3f ns" $tag $setup $hold]
+  return [list $setup $hold]
+}
+
+lassign [extract_round route1] setup_route1 hold_route1
+set setup_extracted $setup_route1
+set hold_extracted  $hold_route1
+set extracted_margin 0.05
+set extracted_rounds 0
+while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extracted_rounds < 3} {
+  incr extracted_rounds
+  set round_nets [dict create]
+  set before [inst_snapshot]
+  global_route -start_incremental
+  lock_existing
+  repair_round $extracted_margin
+  legalise_round $before
+  destroy_wires [dict keys $round_nets]
+  global_route -end_incremental
+  place_connect_supplies
+  puts "eco: [dict size $round_nets] nets routed again after repair round $extracted_rounds on extracted wires"
+  route_with_antennas
+  lassign [extract_round route[expr {$extracted_rounds + 1}]] setup_extracted hold_extracted
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 place_connect_supplies
 check_placement -verbose
@@ -597,17 +750,19 @@ write_verilog $out_dir/eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco.spef
-foreach name $route_corners {
-  read_spef -corner $name $out_dir/eco.spef
-}
+read_corner_spef $out_dir/eco.spef
 set setup_after [sta::worst_slack -max]
 set hold_after  [sta::worst_slack -min]
 
 set cells_added 0
+set cells_resized 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![dict exists $existing [$inst getName]] && ![string match sg13g2_fill* [$master getName]]} {
     incr cells_added
+  }
+  if {[dict exists $existing [$inst getName]] && [dict get $start_masters [$inst getName]] ne [$master getName]} {
+    incr cells_resized
   }
 }
 set report [open $out_dir/eco_summary.rpt w]
@@ -615,10 +770,13 @@ puts $report "late change on [file tail $closed]"
 puts $report [format "%-34s %10d" "cells added, fill excluded" $cells_added]
 puts $report [format "%-34s %10d" "  of them from the patch" [llength $added]]
 puts $report [format "%-34s %10d" "cells removed" $removed]
+puts $report [format "%-34s %10d" "existing cells resized in place" $cells_resized]
 puts $report [format "%-34s %10d" "sink pins reconnected" $sinks]
 puts $report [format "%-34s %10d" "nets rerouted" [dict size $touched]]
 puts $report [format "%-34s %10.3f %10.3f" "worst setup, ns, before and after" $setup_before $setup_after]
 puts $report [format "%-34s %10.3f %10.3f" "worst hold, ns, before and after" $hold_before $hold_after]
+puts $report [format "%-34s %10.3f %10.3f" "setup and hold after first route, ns" $setup_route1 $hold_route1]
+puts $report [format "%-34s %10d" "repair rounds on extracted wires" $extracted_rounds]
 close $report
 puts [read [open $out_dir/eco_summary.rpt]]
 route_report eco

@@ -2,33 +2,41 @@
 # signoff.mk : complete sign-off of every level
 # ============================================================================
 
-SIGNOFF_THREADS ?= 8
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS   ?=
-SIGNOFF_LEVELS  := ecr_corr frontage_ecr
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_LEVELS  := ecr_corr frontage_ecr frontage_ecr-eco
 SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-floorplan check-em check-tm2 \
-                   check-clock-slew
+                   check-clock-slew check-eco-scan check-eco-flat-timing check-eco-em check-eco-tm2 \
+                   eco-equiv
 
 .PHONY: signoff signoff-run signoff-checks
 
-# Every level is rebuilt to GDS first, then judged, the partition first. Every
-# sign-off run and every own check runs even after one has failed, and the
-# target fails at the end if any did. SIGNOFF_FLAGS=--record writes the
-# figures to runs/signoff.csv.
+# Every level is rebuilt to GDS first. Then the levels are judged side by
+# side, the late change's ECO being built meanwhile from the closed top
+# and judged when it is done, and the own checks run last, since they read
+# what sign-off wrote. Every sign-off run and every own check runs even
+# after one has failed, and signoff-checks fails at the end if any did.
+# Sign-off runs with the release bars (SIGNOFF_RELEASE=--release: every
+# check, nothing open); SIGNOFF_RELEASE= leaves them out while working, and
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff: all
 	$(MAKE) --no-print-directory signoff-run signoff-checks
 
 signoff-run:
-	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
-	  tail -n 60 $(BUILD)/signoff_$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || failed="$$failed $$level"; \
-	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: every level reads SIGNOFF PASS"
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff_$(level).log)
+	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+# One level's sign-off; its log holds the verdict that signoff-checks reads
+signoff-level-%:
+	@echo "signoff: $* started $$(date +%H:%M)"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE) \
+	  > $(BUILD)/signoff_$*.log.part 2>&1; echo "exit status $$?" >> $(BUILD)/signoff_$*.log.part
+	@mv $(BUILD)/signoff_$*.log.part $(BUILD)/signoff_$*.log
+	@echo "signoff: $* ended $$(date +%H:%M)"; tail -n 60 $(BUILD)/signoff_$*.log
+
+signoff-level-frontage_ecr-eco: eco-gds
 
 signoff-checks:
 	@failed=""; \
@@ -37,5 +45,16 @@ signoff-checks:
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 15 $(BUILD)/signoff_$$check.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passes"
+	unsigned=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(BUILD)/signoff_$$level.log; \
+	  if [ -f $$log ] && grep -q "^SIGNOFF PASS" $$log && grep -q "^exit status 0$$" $$log; then \
+	    echo "signoff: $$level: $$(grep '^SIGNOFF PASS' $$log)"; \
+	  else \
+	    unsigned="$$unsigned $$level"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || echo "signoff: own checks failed:$$failed"; \
+	[ -z "$$unsigned" ] || echo "signoff: not signed off:$$unsigned"; \
+	[ -z "$$failed$$unsigned" ] || exit 1; \
+	echo "signoff: every level reads SIGNOFF PASS and every own check passes"

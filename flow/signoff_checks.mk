@@ -76,10 +76,13 @@ check-clock-slew-bad:
 
 # Current files are sign-off's, the widths and cut counts those of the
 # database that sign-off read
-GRID_OUT := $(CHECKS_OUT)/grid
+GRID_OUT    := $(CHECKS_OUT)/grid
+GRID_LEVELS ?= ecr_corr frontage_ecr
+TM2_GDS     ?= $(BUILD)/frontage_ecr/final.gds
+TM2_NAME    ?= frontage_ecr
 
 check-em:
-	for level in ecr_corr frontage_ecr; do \
+	for level in $(GRID_LEVELS); do \
 	  mkdir -p $(GRID_OUT)/$$level && \
 	  cp $(SIGNOFF_DIR)/$$level/layout/final.odb $(GRID_OUT)/$$level/final.odb && \
 	  GRID_DATABASE=$(GRID_OUT)/$$level/final.odb GRID_SHAPES=$(GRID_OUT)/$$level/shapes.tsv \
@@ -97,8 +100,8 @@ check-em-bad:
 
 check-tm2:
 	mkdir -p $(GRID_OUT)
-	cp $(BUILD)/frontage_ecr/final.gds $(GRID_OUT)/frontage_ecr.gds
-	$(KLAYOUT_PY) tests/grid/tm2_spacing.py $(GRID_OUT)/frontage_ecr.gds
+	cp $(TM2_GDS) $(GRID_OUT)/$(TM2_NAME).gds
+	$(KLAYOUT_PY) tests/grid/tm2_spacing.py $(GRID_OUT)/$(TM2_NAME).gds
 
 check-tm2-bad:
 	$(KLAYOUT_PY) tests/cases/make_tm2_pairs.py $(GRID_OUT)/tm2

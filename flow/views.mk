@@ -20,9 +20,13 @@ VIEWS_TOP      := $(VIEWS_OUT)/$(VIEWS_NAME)
 VIEWS_CORR     := $(VIEWS_OUT)/ecr_corr
 VIEWS_CORR_DIR := $(BUILD)/ecr_corr
 
-.PHONY: views views-top views-ecr_corr pad-list
+.PHONY: views views-top views-ecr_corr views-eco pad-list
 
-views: views-top views-ecr_corr
+views: views-top views-ecr_corr views-eco
+
+# The late change's database gets the same views as the closed one
+views-eco:
+	$(MAKE) --no-print-directory views-top VIEWS_NAME=frontage_ecr-eco VIEWS_DB=$(BUILD)/eco/frontage_ecr/eco.odb
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -63,7 +67,7 @@ $(VIEWS_TOP)/frontage_ecr.gds: $(abspath $(VIEWS_GDS))
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_TOP)/frontage_ecr.v: $(abspath $(VIEWS_DB)) flow/views.tcl flow/pnr_libs.tcl
+$(VIEWS_TOP)/frontage_ecr.v: $(abspath $(VIEWS_DB)) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
 	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),abstract,VIEWS_LEF=1,abstract)
 
 $(VIEWS_TOP)/frontage_ecr.lef: $(VIEWS_TOP)/frontage_ecr.v ;
@@ -71,7 +75,7 @@ $(VIEWS_TOP)/frontage_ecr.lef: $(VIEWS_TOP)/frontage_ecr.v ;
 # The top's model reads the partition's model of the same corner
 $(VIEWS_TOP)/frontage_ecr_%.lib: $(abspath $(VIEWS_DB)) \
     $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib) \
-    flow/views.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc
+    flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc
 	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),corner, \
 	  PNR_CORNER=$* VIEWS_SDC=constraints/frontage_ecr_func.sdc,$*)
 
@@ -107,10 +111,10 @@ $(VIEWS_CORR)/ecr_corr_%.lib: $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_CORR)/ecr_corr.v: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/pnr_libs.tcl
+$(VIEWS_CORR)/ecr_corr.v: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
 	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),abstract,VIEWS_LEF=0,abstract)
 
-$(VIEWS_CORR)/ecr_corr_%.spef: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/pnr_libs.tcl
+$(VIEWS_CORR)/ecr_corr_%.spef: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
 	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),corner,PNR_CORNER=$*,$*)
 
 $(VIEWS_CORR)/ecr_corr_%.sdc: constraints/ecr_corr_%.sdc

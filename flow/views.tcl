@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/pnr_libs.tcl
+source [file dirname [info script]]/spef_corner.tcl
 
 set database $::env(VIEWS_DB)
 set out_dir  $::env(VIEWS_OUT)
@@ -31,13 +32,16 @@ if {$step eq "abstract"} {
 
 # One corner a session: with several loaded, the timing model of every
 # corner would get the slow corner's clock-to-output. The platform's rules
-# hold a single process corner, so each corner's file is the same extraction.
+# hold a single process corner; each corner's file is that extraction with
+# the corner's capacitance unit (spef_corner.tcl).
 read_views 0
 read_db $database
 source $platform/setRC.tcl
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/${level}_$corner.spef
+write_spef $out_dir/${level}_extracted.spef
+spef_for_corner $out_dir/${level}_extracted.spef $corner $out_dir/${level}_$corner.spef
+file delete $out_dir/${level}_extracted.spef
 if {![info exists ::env(VIEWS_SDC)]} { exit }
 
 # ----------------------------------------------------------------------------

@@ -109,12 +109,13 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
 | `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
-| `make signoff` | every level to GDS, the complete sign-off of each, partition first, and every own check; `SIGNOFF_FLAGS=--record` records the figures |
-| `make views`, `make pad-list` | hand-off views of both levels under build/views, and the pad list with bond map |
+| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side with the release bars (`SIGNOFF_RELEASE=` leaves them out), and every own check on both top databases; `SIGNOFF_FLAGS=--record` records the figures |
+| `make views`, `make pad-list` | hand-off views of both levels and of the ECO database under build/views, and the pad list with bond map |
 | `make eco-src`, `make eco-layout`, `make eco-gds`, `make eco-equiv` | the late change: patched copy, layout ECO, its GDS and its equivalence proof |
 | `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
 | `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
 | `make check-flat-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
+| `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
 
 Stages redo themselves when the content of their inputs changes. Build products go to build/, which may be a
