@@ -471,10 +471,12 @@ puts "eco: [llength $order] new flops chained behind $chain_last on chain $chain
 
 # Repair buffers and sizes the new paths. It may resize an existing cell
 # too: the cell keeps its place and orientation, and its new size stays
-# only where it fits there, inside its row and clear of every other cell
-# that stood before the round; elsewhere the cell gets its own master
-# back. dont_touch is no help here, because repair then stops on the
-# first net that has a held load (RSZ-3006).
+# only where it fits there, inside its row and clear of every other
+# existing cell; elsewhere the cell gets its own master back. In a second
+# run most such sizes were undone, which left the repaired paths short
+# (0.157 ns predicted, -0.349 ns found). dont_touch on existing cells is
+# no help, because repair then stops on the first net that has a held load
+# pin (RSZ-3006).
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -495,14 +497,16 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Existing cells that repair resized keep their new size where it fits,
-# and the others get their own master back. Returns the cells kept.
+# Existing cells that repair resized keep their new size where it fits
+# among the other existing cells and the macros, and the others get their
+# own master back; new cells make room in the legalisation that follows.
+# Returns the cells kept.
 proc settle_sizes {before} {
   set block [ord::get_db_block]
   set by_row [dict create]
   set large {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { continue }
+    if {![dict exists $::existing [$inst getName]]} { continue }
     set box [$inst getBBox]
     set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
     if {[string match CORE* [[$inst getMaster] getType]]} {
@@ -560,16 +564,6 @@ proc repair_round {setup_margin} {
       lappend held_nets $net
     }
   }
-  # Existing cells are held as well: repair chose to size them up, and most
-  # such sizes did not fit in place and were undone after it, which left the
-  # repaired paths short (a second run: 0.157 ns predicted, -0.349 ns found)
-  set held_insts {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $::existing [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_insts $inst
-    }
-  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   foreach net $held_nets { $net setDoNotTouch 0 }
@@ -577,7 +571,6 @@ proc repair_round {setup_margin} {
   unset_case_analysis $static
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set_case_analysis 0 $static
-  foreach inst $held_insts { $inst setDoNotTouch 0 }
 }
 
 # Existing cells are held in place while new cells are legalised. Every

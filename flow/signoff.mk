@@ -5,21 +5,18 @@
 SIGNOFF_JOBS    ?= 3
 SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS   ?=
-SIGNOFF_RELEASE ?= --release
 SIGNOFF_LEVELS  := ecr_corr frontage_ecr frontage_ecr-eco
 SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-floorplan check-em check-tm2 \
                    check-clock-slew check-eco-scan check-eco-flat-timing check-eco-em check-eco-tm2 \
                    eco-equiv
 
-.PHONY: signoff signoff-run signoff-checks
+.PHONY: signoff signoff-run signoff-checks release
 
 # Every level is rebuilt to GDS first. Then the levels are judged side by
 # side, the late change's ECO being built meanwhile from the closed top
 # and judged when it is done, and the own checks run last, since they read
 # what sign-off wrote. Every sign-off run and every own check runs even
 # after one has failed, and signoff-checks fails at the end if any did.
-# Sign-off runs with the release bars (SIGNOFF_RELEASE=--release: every
-# check, nothing open); SIGNOFF_RELEASE= leaves them out while working, and
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff: all
 	$(MAKE) --no-print-directory signoff-run signoff-checks
@@ -31,7 +28,7 @@ signoff-run:
 # One level's sign-off; its log holds the verdict that signoff-checks reads
 signoff-level-%:
 	@echo "signoff: $* started $$(date +%H:%M)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE) \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_$*.log.part 2>&1; echo "exit status $$?" >> $(BUILD)/signoff_$*.log.part
 	@mv $(BUILD)/signoff_$*.log.part $(BUILD)/signoff_$*.log
 	@echo "signoff: $* ended $$(date +%H:%M)"; tail -n 60 $(BUILD)/signoff_$*.log
@@ -58,3 +55,29 @@ signoff-checks:
 	[ -z "$$unsigned" ] || echo "signoff: not signed off:$$unsigned"; \
 	[ -z "$$failed$$unsigned" ] || exit 1; \
 	echo "signoff: every level reads SIGNOFF PASS and every own check passes"
+
+# The release bars on every level, side by side, after make signoff: every
+# check, nothing open, and the figures compared with runs/signoff.csv, which
+# a recorded run must have written first. Each run writes to build/release
+# so that the sign-off folders that the own checks read stay as they are.
+release:
+	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix release-level-,$(SIGNOFF_LEVELS))
+	@unsigned=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(BUILD)/release_$$level.log; \
+	  if [ -f $$log ] && grep -q "^SIGNOFF PASS" $$log && grep -q "^exit status 0$$" $$log; then \
+	    echo "release: $$level: $$(grep '^SIGNOFF PASS' $$log)"; \
+	  else \
+	    unsigned="$$unsigned $$level"; \
+	  fi; \
+	done; \
+	[ -z "$$unsigned" ] || { echo "release: not passed:$$unsigned"; exit 1; }; \
+	echo "release: every level passes the release bars"
+
+release-level-%:
+	@rm -f $(BUILD)/release_$*.log
+	@echo "release: $* started $$(date +%H:%M)"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/$* \
+	  > $(BUILD)/release_$*.log.part 2>&1; echo "exit status $$?" >> $(BUILD)/release_$*.log.part
+	@mv $(BUILD)/release_$*.log.part $(BUILD)/release_$*.log
+	@echo "release: $* ended $$(date +%H:%M)"; tail -n 60 $(BUILD)/release_$*.log

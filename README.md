@@ -109,7 +109,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
 | `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
-| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side with the release bars (`SIGNOFF_RELEASE=` leaves them out), and every own check on both top databases; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side, and every own check on both top databases; `SIGNOFF_FLAGS=--record` records the figures |
+| `make release` | after a recorded `make signoff`: `signoff run --release` on each configuration, side by side, into build/release |
 | `make views`, `make pad-list` | hand-off views of both levels and of the ECO database under build/views, and the pad list with bond map |
 | `make eco-src`, `make eco-layout`, `make eco-gds`, `make eco-equiv` | the late change: patched copy, layout ECO, its GDS and its equivalence proof |
 | `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
