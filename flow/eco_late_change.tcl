@@ -573,6 +573,40 @@ proc repair_round {setup_margin} {
   set_case_analysis 0 $static
 }
 
+# Repair on the extracted wires kept choosing existing cells to size up,
+# and most of those sizes had to be undone, so that a second and third
+# round ended where the first began (-0.349 ns). Each new cell that drives
+# a pin of a path short of the margin is therefore given the next larger
+# drive of its kind first, on the extracted wires, before repair; the
+# round's extraction then judges both.
+proc size_up_new_cells {margin} {
+  set db [ord::get_db]
+  set seen [dict create]
+  set sized 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst in {NULL {}}} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $::existing $name] || [dict exists $seen $name]} { continue }
+      dict set seen $name 1
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} { continue }
+      foreach larger {2 4 8 16} {
+        if {$larger <= $drive} { continue }
+        set master [$db findMaster ${kind}_$larger]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+          incr sized
+          break
+        }
+      }
+    }
+  }
+  puts "eco: $sized new cells on paths short of [format %.2f $margin] ns given a larger drive"
+}
+
 # Existing cells are held in place while new cells are legalised. Every
 # net of a cell that the round added, resized or moved is routed again.
 proc legalise_round {before} {
@@ -706,7 +740,12 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   set before [inst_snapshot]
   global_route -start_incremental
   lock_existing
-  repair_round $extracted_margin
+  size_up_new_cells $extracted_margin
+  # A later round's repair stopped once on a global route that did not
+  # reach all pins of a net rerouted before (RSZ-0074); what it changed
+  # until then is legalised and routed, and no further round follows.
+  set stopped [catch {repair_round $extracted_margin} message]
+  if {$stopped} { puts "eco: repair round $extracted_rounds stopped: $message" }
   legalise_round $before
   destroy_wires [dict keys $round_nets]
   global_route -end_incremental
@@ -714,6 +753,7 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   puts "eco: [dict size $round_nets] nets routed again after repair round $extracted_rounds on extracted wires"
   route_with_antennas
   lassign [extract_round route[expr {$extracted_rounds + 1}]] setup_extracted hold_extracted
+  if {$stopped} { break }
 }
 
 # ----------------------------------------------------------------------------

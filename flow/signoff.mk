@@ -12,6 +12,19 @@ SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-floorplan chec
 
 .PHONY: signoff signoff-run signoff-checks release
 
+# Shell text that reads each level's log of a kind (signoff or release),
+# prints the verdicts that pass and leaves the levels that do not in
+# $$unsigned: a level passes only with SIGNOFF PASS and exit status 0
+level_verdicts = unsigned=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(BUILD)/$(1)_$$level.log; \
+	  if [ -f $$log ] && grep -q "^SIGNOFF PASS" $$log && grep -q "^exit status 0$$" $$log; then \
+	    echo "$(1): $$level: $$(grep '^SIGNOFF PASS' $$log)"; \
+	  else \
+	    unsigned="$$unsigned $$level"; \
+	  fi; \
+	done
+
 # Every level is rebuilt to GDS first. Then the levels are judged side by
 # side, the late change's ECO being built meanwhile from the closed top
 # and judged when it is done, and the own checks run last, since they read
@@ -42,15 +55,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 15 $(BUILD)/signoff_$$check.log; \
 	done; \
-	unsigned=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  log=$(BUILD)/signoff_$$level.log; \
-	  if [ -f $$log ] && grep -q "^SIGNOFF PASS" $$log && grep -q "^exit status 0$$" $$log; then \
-	    echo "signoff: $$level: $$(grep '^SIGNOFF PASS' $$log)"; \
-	  else \
-	    unsigned="$$unsigned $$level"; \
-	  fi; \
-	done; \
+	$(call level_verdicts,signoff); \
 	[ -z "$$failed" ] || echo "signoff: own checks failed:$$failed"; \
 	[ -z "$$unsigned" ] || echo "signoff: not signed off:$$unsigned"; \
 	[ -z "$$failed$$unsigned" ] || exit 1; \
@@ -62,15 +67,7 @@ signoff-checks:
 # so that the sign-off folders that the own checks read stay as they are.
 release:
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix release-level-,$(SIGNOFF_LEVELS))
-	@unsigned=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  log=$(BUILD)/release_$$level.log; \
-	  if [ -f $$log ] && grep -q "^SIGNOFF PASS" $$log && grep -q "^exit status 0$$" $$log; then \
-	    echo "release: $$level: $$(grep '^SIGNOFF PASS' $$log)"; \
-	  else \
-	    unsigned="$$unsigned $$level"; \
-	  fi; \
-	done; \
+	@$(call level_verdicts,release); \
 	[ -z "$$unsigned" ] || { echo "release: not passed:$$unsigned"; exit 1; }; \
 	echo "release: every level passes the release bars"
 
