@@ -25,10 +25,11 @@ level_verdicts = unsigned=""; \
 	  fi; \
 	done
 
-# Every level is rebuilt to GDS first. Then the levels are judged side by
-# side, the late change's ECO being built meanwhile from the closed top
-# and judged when it is done, and the own checks run last, since they read
-# what sign-off wrote. Every sign-off run and every own check runs even
+# Every level is rebuilt to GDS first. Then the partition is judged, the
+# late change's ECO being built meanwhile from the closed top, and then the
+# closed top and the ECO side by side (a top's levels check reads the
+# partition's own run, and its power adds the partition's). The own checks
+# run last, since they read what sign-off wrote. Every sign-off run and every own check runs even
 # after one has failed, and signoff-checks fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff: all
@@ -46,7 +47,10 @@ signoff-level-%:
 	@mv $(BUILD)/signoff_$*.log.part $(BUILD)/signoff_$*.log
 	@echo "signoff: $* ended $$(date +%H:%M)"; tail -n 60 $(BUILD)/signoff_$*.log
 
-signoff-level-frontage_ecr-eco: eco-gds
+# A top's levels check needs the partition's own run first, and the top's
+# power adds the partition's from it, so both tops wait for the partition
+signoff-level-frontage_ecr: signoff-level-ecr_corr
+signoff-level-frontage_ecr-eco: eco-gds signoff-level-ecr_corr
 
 signoff-checks:
 	@failed=""; \
@@ -70,6 +74,8 @@ release:
 	@$(call level_verdicts,release); \
 	[ -z "$$unsigned" ] || { echo "release: not passed:$$unsigned"; exit 1; }; \
 	echo "release: every level passes the release bars"
+
+release-level-frontage_ecr release-level-frontage_ecr-eco: release-level-ecr_corr
 
 release-level-%:
 	@rm -f $(BUILD)/release_$*.log
