@@ -555,18 +555,25 @@ proc settle_sizes {before} {
 # hold paths by some 30 ps; the hold margin lies below the closed
 # database's worst sign-off hold slack (+0.016 ns), so only endpoints that
 # the patch or the repair disturbed are buffered.
+# The held nets are released even when repair stops with an error: left
+# held, the supply nets were skipped by global_connect, and the fill cells
+# placed after it had no supply (sign-off's grid check, 297,828 pins).
 proc repair_round {setup_margin} {
   set block [ord::get_db_block]
   set held_nets {}
   foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
     if {![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held_nets $net
     }
   }
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set failed [catch {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  } message options]
   foreach net $held_nets { $net setDoNotTouch 0 }
+  if {$failed} { return -options $options $message }
   set static [get_ports {scan_en test_mode}]
   unset_case_analysis $static
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -762,6 +769,13 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 place_connect_supplies
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
+  }
+}
+if {$open_supplies > 0} { error "eco: $open_supplies supply pins are on no net after global_connect" }
 check_placement -verbose
 check_antennas -report_file $out_dir/eco_antenna.rpt
 
