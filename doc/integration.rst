@@ -30,6 +30,14 @@ cells, which sign-off treats as black boxes whose inside it does not judge, and 
 than a rule, so sign-off lists the markers in a note and does not count them. The pad and bond pad geometry is the
 kit's and the platform's, unchanged by this design.
 
+The specification allows 3% of static IR drop per rail, 2.0% of it in the top and 1.0% in the partition. Sign-off's
+static analysis of the fresh clone's runs (flow of commit 368c594) read, for the top fed at its four supply pads
+per rail, 1.08% on VDD (13.0 mV) and 0.68% on VSS; and for the partition, fed over its 15 TopMetal1 pin shapes per
+rail with ideal supplies, 0.035% on VDD and 0.042% on VSS. The top's analysis counts the partition's current only
+as far as its Liberty and the configured macro power state it. The pads' own current and IOVDD and IOVSS, which
+feed no logic cell, were not analysed. No dynamic drop and no electromigration of signal wires was analysed; the
+project's check-em judges the supply grid's DC current density (worst 56.3% of the limit, top Metal1).
+
 2 Package and bond map
 ======================
 
@@ -287,7 +295,11 @@ timing check, which reads sign-off's parasitics of both levels, passes on the cl
 +0.016 ns hold), so the top's timing does not rest on that difference, but a user of the partition's models
 should know it.
 
+make views ran in the fresh clone of runs/closure_frontage_ecr.rst: the closed top's and the partition's views at
+commit 368c594, the ECO database's at commit de11686; none of the views is committed, and no view was read back
+into another tool here except the partition's Liberty and LEF, which the top's layout and sign-off read.
+
 A missing source stops make views with the name of the file, and a newer source makes the views that read it
 again. The views of any other top database are written with make views-top VIEWS_NAME=NAME VIEWS_DB=PATH, which
-fills build/views/NAME with the same top views. VIEWS_GDS names its GDS where that is not final.gds beside the database. The sign-off reports are no views,
-and the sign-off command writes them below build/signoff.
+fills build/views/NAME with the same top views. VIEWS_GDS names its GDS where that is not final.gds beside the
+database. The sign-off reports are no views, and the sign-off command writes them below build/signoff.

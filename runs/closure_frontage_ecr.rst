@@ -198,3 +198,65 @@ net's reroute, ran the committed script once outside make on eight threads
 in a scratch folder, while an earlier sign-off run still read the build
 folder; its outputs were copied in and make's stamp of the stage renewed,
 and make built the GDS from them.
+
+make signoff from a fresh clone
+-------------------------------
+
+A clone of commit 31b2fc7 into an empty folder, with build/ a link to an
+empty cache folder, ran ``make signoff SIGNOFF_FLAGS=--record`` from 16:31.
+Its ``all`` step built both levels to GDS in 1 h 30 min (16:31 to 18:01,
+the thread counts pinned by the flow). Every checkpoint compared and both
+GDS files are bit-identical to the working build's: ecr_corr final.odb and
+final.gds, the top's synth.v, 4_gpl, 6_place, 7_cts, 8_grt, 9_hold,
+9_antenna, 10_fill, 11_drt and 12_eco databases and final.gds (MD5 sums).
+
+The run did not go through in one piece, and what happened is this:
+
+- The make was held (SIGSTOP) after the top's GDS at 18:01, and the clone
+  fast-forwarded to 29677ea, which adds the late change's ECO to
+  ``make signoff``; none of the files that changed is an input of a
+  layout stage. Its sign-off step then stopped at once: sign-off refuses
+  ``--record`` together with ``--release`` (fixed in ac9c96e; the release
+  bars became ``make release``). The make was stopped.
+- A second ``make signoff SIGNOFF_FLAGS=--record`` in the same clone at
+  ac9c96e (18:26) found every layout stage up to date. The partition read
+  SIGNOFF PASS (28 checks, 18:26 to 18:42). The closed top's run, started
+  beside it, failed levels (no run of the partition had judged its GDS
+  yet) and LVS (the partition not yet shown clean), and its power left out
+  the partition's 12.2 mW; both tops now wait for the partition
+  (368c594). The ECO's layout stopped in its third repair round with
+  RSZ-0074 (fixed in 005bf81). This make was held at 18:53 before its own
+  checks.
+- In the same clone, with the fixes pulled: ``make -o
+  signoff-level-ecr_corr signoff-level-frontage_ecr SIGNOFF_FLAGS=--record``
+  (19:26 to 20:09): SIGNOFF PASS frontage_ecr, 30 checks, setup +0.100 ns,
+  hold +0.016 ns, 79.07 mW, figures equal to the working build's run;
+  ``make eco-gds`` (18:53 to 19:43) and ``make -o signoff-level-ecr_corr
+  signoff-level-frontage_ecr-eco SIGNOFF_FLAGS=--record`` (19:45 to 20:36):
+  SIGNOFF FAIL on grid (fill cells without supply after a stopped repair
+  round, runs/eco_late_change.rst), fixed in de11686; ``make eco-gds``
+  again (20:47 to 21:30) and the same sign-off (21:30 to 22:23): SIGNOFF
+  PASS frontage_ecr-eco, 32 checks. The held make was not resumed; instead ``make signoff-checks`` ran the
+  closed levels' own checks in the clone (20:47 to 20:57): scan shift,
+  four-state reset (its bad case seen to fail), flat timing (+0.100 ns
+  setup, +0.016 ns hold), floorplan, current density (worst 56.3%, top
+  Metal1; partition 12.1%), TopMetal2 spacing and clock slew (nothing to
+  judge) all pass, and it read SIGNOFF PASS for both levels. The ECO's own
+  checks ran by target: check-eco-scan, check-eco-tm2 and eco-equiv on the
+  database, check-eco-flat-timing (+0.081 ns, +0.052 ns) and check-eco-em
+  (worst 59.4%) with SIGNOFF_DIR=build/release, on the release run's
+  outputs of the same database, since the recorded run was still going;
+  all pass.
+- Release bars, ``make release-level-LEVEL`` in the same clone: ecr_corr
+  (19:26 to 19:45) 29 checks, frontage_ecr (20:11 to 20:50) 31 checks and
+  frontage_ecr-eco (21:31 to 22:16, beside the recorded run, compared with
+  the figures that the failed run had recorded for the same layout) 33
+  checks, all SIGNOFF PASS.
+
+So every result of ``make signoff`` at 368c594 (de11686 for the ECO) exists
+from one fresh clone with an empty build folder, but not from one
+uninterrupted ``make signoff``; that run is still to be made. The summaries
+of the sign-off runs are runs/signoff_ecr_corr.rst,
+runs/signoff_frontage_ecr.rst and runs/signoff_frontage_ecr-eco.rst; those
+of the release runs (``make release-level-LEVEL``, into build/release) are
+runs/release_*.rst.

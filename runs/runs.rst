@@ -27,6 +27,12 @@ late chg.   layout ECO    19     -0.258      -          +0.060    0          -  
                                                                                                    ECO
 late chg.   layout ECO    19     -0.331      -          -         0          -      +884/-285     The late change's layout
                                                                                                    ECO
+frontage    fresh clone   19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
+ecr_corr    fresh clone   19     +1.090      0.000       +0.060    0          0      202,710 um2   Closure of the chip top
+late chg.   layout ECO    19     +0.081      0.000       +0.052    0          0      +882/-285     The late change's layout
+                                                                                                   ECO (grid failed)
+late chg.   layout ECO    19     +0.081      0.000       +0.052    0          0      +882/-285     The late change's layout
+                                                                                                   ECO
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
