@@ -31,9 +31,12 @@ level_verdicts = unsigned=""; \
 # partition's own run, and its power adds the partition's). The own checks
 # run last, since they read what sign-off wrote. Every sign-off run and every own check runs even
 # after one has failed, and signoff-checks fails at the end if any did.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. The two
+# steps are separate commands because, named in one sub-make under make -j,
+# the own checks started beside the sign-off runs and built the ECO twice.
 signoff: all
-	$(MAKE) --no-print-directory signoff-run signoff-checks
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-run:
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff_$(level).log)
