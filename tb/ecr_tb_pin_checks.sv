@@ -93,6 +93,44 @@ module ecr_tb_pin_checks (
   end
 
   // ==========================================================================
+  // Outputs when rst_n falls
+  // ==========================================================================
+
+  // Every output register clears at once, before any core edge, and the
+  // clock may stand still for the whole pulse, so the per-edge state starts
+  // over here. The power-on reset is left out: from a random start the core's
+  // reset can already be low, and then it acts only at the first core edge.
+  int resets_seen = 0;
+
+  always @(negedge rst_n) begin
+    resets_seen++;
+    #(0.5);
+    if (!rst_n && resets_seen > 1) begin
+      assert (!adc_clk && !tx_p && !tx_n && !tx_en)
+      else fail("adc_clk or a transmit pin still high 0.5 ns after rst_n fell");
+      assert (host_valid === 1'b0 && host_frame === 1'b0 && host_data === 8'h00 && host_irq === 1'b0 &&
+              host_clk === 1'b0)
+      else fail($sformatf("host bus not idle 0.5 ns after rst_n fell (valid %b frame %b data %02h irq %b clk %b)",
+                          host_valid, host_frame, host_data, host_irq, host_clk));
+      assert (spi_miso === 1'b0)
+      else fail("spi_miso still high 0.5 ns after rst_n fell");
+    end
+    if (!rst_n) begin
+      foreach (cycles_since[i])
+        cycles_since[i] = 1 << 30;
+      west_last[0]  = adc_clk;
+      west_last[1]  = tx_p;
+      west_last[2]  = tx_n;
+      west_last[3]  = tx_en;
+      adc_clk_last  = adc_clk;
+      east_last     = {host_data, host_valid, host_frame, host_irq, host_clk};
+      host_clk_last = host_clk;
+      host_started  = 1'b0;
+      release_edges = 0;
+    end
+  end
+
+  // ==========================================================================
   // East outputs
   // ==========================================================================
 

@@ -131,11 +131,15 @@ module frontage_ecr_tb;
     spi_cs_n = 1'b1;
   end
 
+  // clk stops low while clock_held is set
+  bit clock_held = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (!clock_held || clk)
+        clk = ~clk;
     end
   end
 
@@ -1044,17 +1048,24 @@ module frontage_ecr_tb;
   endfunction
 
   // rst_n low for the given number of core cycles, moved a quarter cycle off
-  // the clock edges; test_mode takes its new level while rst_n is low
-  task automatic chip_reset(int cycles = 16, bit test = 1'b0);
+  // the clock edges; test_mode takes its new level while rst_n is low. With
+  // stop, clk stays low from the edge before the pulse until rst_n rises.
+  task automatic chip_reset(int cycles = 16, bit test = 1'b0, bit stop = 1'b0);
     @(negedge clk);
+    clock_held = stop;
     #(period_ns / 4.0);
     rst_n     = 1'b0;
     test_mode = test;
     forget_traffic();
-    repeat (cycles)
-      @(negedge clk);
-    #(period_ns / 4.0);
-    rst_n = 1'b1;
+    if (stop)
+      #(real'(cycles) * period_ns);
+    else begin
+      repeat (cycles)
+        @(negedge clk);
+      #(period_ns / 4.0);
+    end
+    rst_n      = 1'b1;
+    clock_held = 1'b0;
   endtask
 
   // Template initialisation after reset: INIT_BUSY at the first read, clear later
@@ -1756,6 +1767,24 @@ module frontage_ecr_tb;
       expect_reset_registers($sformatf(" (after random start state %0d)", i));
       wait_init_end();
     end
+
+    // rst_n in the middle of the lane readout of a ping's first pass, with clk
+    // stopped while rst_n is low. The pass starts about 10 cycles after the
+    // last tick, lasts S + 17 cycles and ends with one lane every 4 cycles.
+    set_nco(4 * NCO_DEFAULT);
+    plan         = default_plan();
+    plan.samples = 1100;
+    write_plan_registers(plan);
+    count = ping_number + 1;
+    start_ping(plan, plan_ctrl(plan, 1'b0, 1'b0));
+    wait (ping_number >= count);
+    wait (!capturing);
+    repeat (10 + STREAM_SAMPLES + 17 - 2 * LANES)
+      @(negedge clk);
+    chip_reset(16, 1'b0, 1'b1);
+    expect_first_status();
+    expect_reset_registers(" (after rst_n during the passes)");
+    wait_init_end();
 
     // A checked ping after the last reset
     set_nco(4 * NCO_DEFAULT);
