@@ -1,38 +1,38 @@
-.. Written by flow/signoff_summary.py from release_ecr_corr.log of commit 368c594; do not edit.
+.. Written by flow/signoff_summary.py from release_ecr_corr.log of commit d565d19; do not edit.
 
 ::
 
-  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fresh_build/release/ecr_corr
-  N/A   frozen       the configuration freezes nothing
+  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel2_build/release/ecr_corr
   N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  size         2 of 2 items passed, 3 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  design       14 of 14 items passed, 5 s
   N/A   macros       the layout holds no macro
-  PASS  structure    7 of 7 items passed, 6 s
-  PASS  placement    3 of 3 items passed, 9 s
-  PASS  antenna      1 of 1 items passed, 17 s
-  PASS  equiv        5 of 5 items passed, 21 s
-  PASS  design       14 of 14 items passed, 28 s
-  PASS  grid         7 of 7 items passed, 65 s
-  PASS  rtl          5 of 5 items passed, 68 s
-  PASS  crossings    4 of 4 items passed, 124 s
-  PASS  bench        6 of 6 items passed, 142 s
-  PASS  lvs          9 of 9 items passed, 184 s
-  PASS  routing      6 of 6 items passed, 209 s
-  PASS  drc          3 of 3 items passed, 296 s
-  PASS  parasitics   3 of 3 items passed, 580 s
-  PASS  corners      12 of 12 items passed, 581 s
-  PASS  electrical   19 of 19 items passed, 581 s
-  PASS  slack        42 of 42 items passed, 581 s
-  PASS  exceptions   3 of 3 items passed, 670 s
-  PASS  constrained  19 of 19 items passed, 670 s
-  PASS  clocks       10 of 10 items passed, 670 s
-  PASS  sdc          20 of 20 items passed, 671 s
-  PASS  power        3 of 3 items passed, 678 s
-  PASS  coverage     3 of 3 items passed, 690 s
-  PASS  ir           2 of 2 items passed, 709 s
-  PASS  gatesim      6 of 6 items passed, 715 s
-  PASS  mutants      2 of 2 items passed, 1160 s
+  PASS  placement    3 of 3 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 13 s
+  PASS  equiv        5 of 5 items passed, 23 s
+  PASS  grid         7 of 7 items passed, 96 s
+  PASS  coverage     3 of 3 items passed, 96 s
+  PASS  antenna      1 of 1 items passed, 108 s
+  PASS  lvs          9 of 9 items passed, 186 s
+  PASS  electrical   19 of 19 items passed, 298 s
+  PASS  parasitics   3 of 3 items passed, 298 s
+  PASS  corners      12 of 12 items passed, 298 s
+  PASS  slack        42 of 42 items passed, 298 s
+  PASS  crossings    4 of 4 items passed, 301 s
+  PASS  drc          3 of 3 items passed, 336 s
+  PASS  routing      6 of 6 items passed, 401 s
+  PASS  bench        6 of 6 items passed, 475 s
+  PASS  exceptions   3 of 3 items passed, 484 s
+  PASS  clocks       10 of 10 items passed, 484 s
+  PASS  constrained  19 of 19 items passed, 484 s
+  PASS  sdc          20 of 20 items passed, 484 s
+  PASS  rtl          5 of 5 items passed, 534 s
+  PASS  gatesim      6 of 6 items passed, 660 s
+  PASS  power        3 of 3 items passed, 672 s
+  PASS  ir           2 of 2 items passed, 695 s
+  PASS  mutants      2 of 2 items passed, 1069 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run

@@ -1,38 +1,38 @@
-.. Written by flow/signoff_summary.py from release_frontage_ecr.log of commit 368c594; do not edit.
+.. Written by flow/signoff_summary.py from release_frontage_ecr.log of commit d565d19; do not edit.
 
 ::
 
-  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fresh_build/release/frontage_ecr
-  PASS  lock         2 of 2 items passed, 0 s
+  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel2_build/release/frontage_ecr
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
   N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 6 s
-  PASS  structure    7 of 7 items passed, 41 s
-  PASS  equiv        6 of 6 items passed, 46 s
-  PASS  placement    3 of 3 items passed, 131 s
-  PASS  antenna      1 of 1 items passed, 154 s
-  PASS  crossings    11 of 11 items passed, 414 s
-  PASS  coverage     3 of 3 items passed, 434 s
-  PASS  routing      6 of 6 items passed, 550 s
-  PASS  macros       11 of 11 items passed, 561 s
-  PASS  bench        11 of 11 items passed, 600 s
-  PASS  grid         11 of 11 items passed, 700 s
-  PASS  parasitics   3 of 3 items passed, 753 s
-  PASS  electrical   19 of 19 items passed, 758 s
-  PASS  slack        42 of 42 items passed, 759 s
-  PASS  corners      12 of 12 items passed, 765 s
-  PASS  constrained  19 of 19 items passed, 800 s
-  PASS  exceptions   3 of 3 items passed, 800 s
-  PASS  clocks       13 of 13 items passed, 800 s
-  PASS  sdc          21 of 21 items passed, 800 s
-  PASS  gatesim      14 of 14 items passed, 828 s
-  PASS  power        4 of 4 items passed, 893 s
-  PASS  ir           2 of 2 items passed, 1514 s
-  PASS  rtl          6 of 6 items passed, 1625 s
-  PASS  lvs          25 of 25 items passed, 1909 s
-  PASS  mutants      2 of 2 items passed, 1965 s
-  PASS  drc          3 of 3 items passed, 2322 s
+  PASS  structure    7 of 7 items passed, 35 s
+  PASS  equiv        6 of 6 items passed, 42 s
+  PASS  crossings    11 of 11 items passed, 124 s
+  PASS  antenna      1 of 1 items passed, 133 s
+  PASS  placement    3 of 3 items passed, 266 s
+  PASS  bench        11 of 11 items passed, 290 s
+  PASS  grid         11 of 11 items passed, 479 s
+  PASS  parasitics   3 of 3 items passed, 506 s
+  PASS  electrical   19 of 19 items passed, 649 s
+  PASS  slack        42 of 42 items passed, 653 s
+  PASS  corners      12 of 12 items passed, 659 s
+  PASS  routing      6 of 6 items passed, 680 s
+  PASS  coverage     3 of 3 items passed, 716 s
+  PASS  power        4 of 4 items passed, 728 s
+  PASS  clocks       13 of 13 items passed, 734 s
+  PASS  constrained  19 of 19 items passed, 734 s
+  PASS  sdc          21 of 21 items passed, 735 s
+  PASS  exceptions   3 of 3 items passed, 735 s
+  PASS  macros       11 of 11 items passed, 1150 s
+  PASS  ir           2 of 2 items passed, 1219 s
+  PASS  gatesim      14 of 14 items passed, 1303 s
+  PASS  rtl          6 of 6 items passed, 1351 s
+  PASS  lvs          25 of 25 items passed, 1679 s
+  PASS  mutants      2 of 2 items passed, 1786 s
+  PASS  drc          3 of 3 items passed, 2168 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        5 of 5 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run

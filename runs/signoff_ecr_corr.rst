@@ -1,38 +1,38 @@
-.. Written by flow/signoff_summary.py from signoff_ecr_corr.log of commit 368c594; do not edit.
+.. Written by flow/signoff_summary.py from signoff_ecr_corr.log of commit d565d19; do not edit.
 
 ::
 
-  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fresh_build/signoff/ecr_corr
-  N/A   rebuilt      no [[rebuilt]] view is listed
+  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel2_build/signoff/ecr_corr
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 2 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 3 s
   N/A   macros       the layout holds no macro
-  PASS  size         2 of 2 items passed, 6 s
-  PASS  placement    3 of 3 items passed, 7 s
-  PASS  structure    7 of 7 items passed, 13 s
-  PASS  antenna      1 of 1 items passed, 18 s
+  PASS  structure    7 of 7 items passed, 8 s
+  PASS  placement    3 of 3 items passed, 9 s
+  PASS  antenna      1 of 1 items passed, 15 s
+  PASS  grid         7 of 7 items passed, 22 s
   PASS  equiv        5 of 5 items passed, 24 s
-  PASS  crossings    4 of 4 items passed, 100 s
-  PASS  grid         7 of 7 items passed, 164 s
-  PASS  bench        6 of 6 items passed, 170 s
-  PASS  electrical   19 of 19 items passed, 178 s
-  PASS  parasitics   3 of 3 items passed, 179 s
-  PASS  corners      12 of 12 items passed, 179 s
-  PASS  slack        42 of 42 items passed, 179 s
-  PASS  rtl          5 of 5 items passed, 183 s
-  PASS  exceptions   3 of 3 items passed, 210 s
-  PASS  clocks       10 of 10 items passed, 210 s
-  PASS  constrained  19 of 19 items passed, 210 s
-  PASS  sdc          20 of 20 items passed, 211 s
-  PASS  lvs          9 of 9 items passed, 277 s
-  PASS  coverage     3 of 3 items passed, 387 s
-  PASS  routing      6 of 6 items passed, 541 s
-  PASS  drc          3 of 3 items passed, 548 s
-  PASS  gatesim      6 of 6 items passed, 604 s
-  PASS  power        3 of 3 items passed, 743 s
-  PASS  ir           2 of 2 items passed, 769 s
-  PASS  mutants      2 of 2 items passed, 966 s
+  PASS  crossings    4 of 4 items passed, 28 s
+  PASS  design       14 of 14 items passed, 33 s
+  PASS  parasitics   3 of 3 items passed, 322 s
+  PASS  electrical   19 of 19 items passed, 322 s
+  PASS  corners      12 of 12 items passed, 322 s
+  PASS  slack        42 of 42 items passed, 322 s
+  PASS  routing      6 of 6 items passed, 356 s
+  PASS  coverage     3 of 3 items passed, 361 s
+  PASS  lvs          9 of 9 items passed, 426 s
+  PASS  clocks       10 of 10 items passed, 456 s
+  PASS  exceptions   3 of 3 items passed, 456 s
+  PASS  constrained  19 of 19 items passed, 456 s
+  PASS  sdc          20 of 20 items passed, 456 s
+  PASS  bench        6 of 6 items passed, 462 s
+  PASS  rtl          5 of 5 items passed, 489 s
+  PASS  gatesim      6 of 6 items passed, 517 s
+  PASS  drc          3 of 3 items passed, 602 s
+  PASS  power        3 of 3 items passed, 617 s
+  PASS  ir           2 of 2 items passed, 638 s
+  PASS  mutants      2 of 2 items passed, 824 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
