@@ -31,7 +31,7 @@ than a rule, so sign-off lists the markers in a note and does not count them. Th
 kit's and the platform's, unchanged by this design.
 
 The specification allows 3% of static IR drop per rail, 2.0% of it in the top and 1.0% in the partition. Sign-off's
-static analysis of the fresh clone's runs (flow of commit 368c594) read, for the top fed at its four supply pads
+static analysis in the recorded make signoff (commit d565d19) read, for the top fed at its four supply pads
 per rail, 1.08% on VDD (13.0 mV) and 0.68% on VSS; and for the partition, fed over its 15 TopMetal1 pin shapes per
 rail with ideal supplies, 0.035% on VDD and 0.042% on VSS. The top's analysis counts the partition's current only
 as far as its Liberty and the configured macro power state it. The pads' own current and IOVDD and IOVSS, which
@@ -295,9 +295,16 @@ timing check, which reads sign-off's parasitics of both levels, passes on the cl
 +0.016 ns hold), so the top's timing does not rest on that difference, but a user of the partition's models
 should know it.
 
-make views ran in the fresh clone of runs/closure_frontage_ecr.rst: the closed top's and the partition's views at
-commit 368c594, the ECO database's at commit de11686; none of the views is committed, and no view was read back
-into another tool here except the partition's Liberty and LEF, which the top's layout and sign-off read.
+make views ran in the fresh clone of the recorded make signoff at commit d565d19 (runs/closure_frontage_ecr.rst),
+for the closed top, the partition and the ECO database; the pad lists of both top databases equal doc/pad_list.csv.
+None of the views is committed, and no view was read back into another tool here except the partition's Liberty
+and LEF, which the top's layout and sign-off read.
+
+The top's timing model gives the forwarded clock output host_clk two arcs from the host_clk clock, a rising-edge
+arc of 2.32 to 3.48 ns and a falling-edge arc of -8.40 to -7.25 ns at the fast corner, and the order of the two
+arcs differed between two runs of make views on the same database. The negative arc is write_timing_model's
+reading of the divided clock's falling edge and was not traced further, so a user should time host_clk from the
+generated clock in the SDC views rather than from this arc.
 
 A missing source stops make views with the name of the file, and a newer source makes the views that read it
 again. The views of any other top database are written with make views-top VIEWS_NAME=NAME VIEWS_DB=PATH, which

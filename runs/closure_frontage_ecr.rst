@@ -253,10 +253,85 @@ The run did not go through in one piece, and what happened is this:
   the figures that the failed run had recorded for the same layout) 33
   checks, all SIGNOFF PASS.
 
-So every result of ``make signoff`` at 368c594 (de11686 for the ECO) exists
-from one fresh clone with an empty build folder, but not from one
-uninterrupted ``make signoff``; that run is still to be made. The summaries
-of the sign-off runs are runs/signoff_ecr_corr.rst,
-runs/signoff_frontage_ecr.rst and runs/signoff_frontage_ecr-eco.rst; those
-of the release runs (``make release-level-LEVEL``, into build/release) are
-runs/release_*.rst.
+So every result of ``make signoff`` at 368c594 (de11686 for the ECO)
+existed from one fresh clone with an empty build folder, but not from one
+uninterrupted ``make signoff``. That run is the next section.
+
+One make signoff from a fresh clone
+-----------------------------------
+
+A clone of commit 9a95d7f into an empty folder, with build/ a link to an
+empty cache folder, ran ``make -j3 signoff SIGNOFF_FLAGS=--record`` from
+22:53. Its ``all`` step built both levels to GDS by 00:09, every file
+bit-identical to the earlier fresh clone's. Under ``-j3`` the sign-off
+step and the own checks, named in one sub-make, then started side by side,
+and check-eco-scan began a second build of the late change's ECO into the
+same folder beside the sign-off step's own. The run was stopped at 00:32,
+and commit d565d19 runs the two steps as separate commands.
+
+A new clone of d565d19 into another empty folder ran the same command from
+00:33 without a stop. The times of its steps are given in the following
+table.
+
+==========================================  ==============  ============================================
+Step                                        Time            Result
+==========================================  ==============  ============================================
+``all``: both levels to GDS                 00:33 to 01:59  partition GDS, top's 12_eco database and
+                                                            GDS bit-identical to the earlier clone's
+ECO layout and GDS (``eco-gds``)            01:59 to 02:45  eco.odb and GDS bit-identical to the
+                                                            earlier clone's
+sign-off ecr_corr                           01:59 to 02:12  SIGNOFF PASS, 28 checks
+sign-off frontage_ecr                       02:12 to 03:00  SIGNOFF PASS, 30 checks, setup +0.100 ns,
+                                                            hold +0.016 ns, 79.07 mW
+sign-off frontage_ecr-eco                   02:45 to 03:39  SIGNOFF PASS, 32 checks, setup +0.081 ns,
+                                                            hold +0.052 ns
+own checks of both top databases            03:40 to 03:49  every check passes (table below)
+==========================================  ==============  ============================================
+
+The make ended at 03:49 with ``signoff: every level reads SIGNOFF PASS
+and every own check passes`` and exit status 0. The recorded figures equal
+those of the earlier runs, so runs/signoff.csv did not change.
+
+The own checks gave the results in the following table.
+
+=========================  ==================================================================
+Check                      Result
+=========================  ==================================================================
+scan shift, closed / ECO   every chain shifted through in simulation, both levels
+four-state reset           pass; its bad case seen to fail
+flat timing, closed        setup +0.100 ns (func, slow), hold +0.016 ns (shift, fast)
+flat timing, ECO           setup +0.081 ns (func, slow), hold +0.052 ns (fast)
+floorplan                  pass
+current density, closed    worst 56.3% (top Metal1), partition 12.1%
+current density, ECO       worst 59.4% (top Metal1)
+TopMetal2 spacing          0 close runs on both top databases
+clock slew                 no SDC sets a clock-path limit, so nothing to judge
+eco-equiv                  the ECO netlist equals the patched synthesis
+=========================  ==================================================================
+
+The slower ``all`` step (1 h 26 min against 1 h 16 min in
+the stopped clone) ran beside a CI trial and testbench work on the same
+machine.
+
+The shell that was to start ``make release`` after ``make signoff`` was
+stopped at 01:55, while ``make signoff`` itself ran on, so that each
+level's release run could start as soon as its recorded run had ended.
+Each ran as ``make release-level-LEVEL`` in the same clone (the tops with
+``-o release-level-ecr_corr``), and ``make release`` with every level
+named old then read their verdicts. The results are given in the
+following table.
+
+==========================================  ==============  ============================================
+Release run                                 Time            Result
+==========================================  ==============  ============================================
+ecr_corr (three threads)                    02:13 to 02:31  SIGNOFF PASS, 29 checks
+frontage_ecr                                03:00 to 03:36  SIGNOFF PASS, 31 checks
+frontage_ecr-eco                            ECOREL  ECORELRESULT
+==========================================  ==============  ============================================
+
+``make views`` ran in the same clone beside the sign-off step: the closed
+top's and the partition's views at 02:36 and the ECO database's at 02:50,
+two minutes each. Both pad lists equal doc/pad_list.csv in every row but the header, which
+names the database.
+The summaries are runs/signoff_*.rst and runs/release_*.rst, each naming
+commit d565d19.

@@ -33,6 +33,11 @@ late chg.   layout ECO    19     +0.081      0.000       +0.052    0          0 
                                                                                                    ECO (grid failed)
 late chg.   layout ECO    19     +0.081      0.000       +0.052    0          0      +882/-285     The late change's layout
                                                                                                    ECO
+both        make signoff  19     -           -           -         -          -      -             Closure of the chip top
+            stopped
+ecr_corr    make signoff  19     +1.090      0.000       +0.060    0          0      202,710 um2   Closure of the chip top
+frontage    make signoff  19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
+late chg.   make signoff  19     +0.081      0.000       +0.052    0          0      +882/-285     Closure of the chip top
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
