@@ -317,17 +317,23 @@ The shell that was to start ``make release`` after ``make signoff`` was
 stopped at 01:55, while ``make signoff`` itself ran on, so that each
 level's release run could start as soon as its recorded run had ended.
 Each ran as ``make release-level-LEVEL`` in the same clone (the tops with
-``-o release-level-ecr_corr``), and ``make release`` with every level
-named old then read their verdicts. The results are given in the
-following table.
+``-o release-level-ecr_corr``). The results are given in the following
+table.
 
 ==========================================  ==============  ============================================
 Release run                                 Time            Result
 ==========================================  ==============  ============================================
 ecr_corr (three threads)                    02:13 to 02:31  SIGNOFF PASS, 29 checks
 frontage_ecr                                03:00 to 03:36  SIGNOFF PASS, 31 checks
-frontage_ecr-eco                            ECOREL  ECORELRESULT
+frontage_ecr-eco                            03:39 to 04:25  SIGNOFF PASS, 33 checks
 ==========================================  ==============  ============================================
+
+A last ``make release`` with every level named old (``-o``) was meant
+only to read the three verdicts, but the option does not reach the
+sub-make that the release target calls, so it started the partition's
+release run again and removed its log. It was stopped at 04:29; the
+partition's result stands in runs/release_ecr_corr.rst, written from that
+log at 02:31.
 
 ``make views`` ran in the same clone beside the sign-off step: the closed
 top's and the partition's views at 02:36 and the ECO database's at 02:50,

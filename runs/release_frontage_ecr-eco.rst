@@ -1,41 +1,41 @@
-.. Written by flow/signoff_summary.py from release_frontage_ecr-eco.log of commit de11686; do not edit.
+.. Written by flow/signoff_summary.py from release_frontage_ecr-eco.log of commit d565d19; do not edit.
 
 ::
 
-  signoff 1.6d: frontage_ecr-eco (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fresh_build/release/frontage_ecr-eco
+  signoff 1.6d: frontage_ecr-eco (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel2_build/release/frontage_ecr-eco
   PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 7 s
-  PASS  structure    7 of 7 items passed, 60 s
-  PASS  placement    3 of 3 items passed, 140 s
-  PASS  antenna      1 of 1 items passed, 174 s
-  PASS  parasitics   3 of 3 items passed, 201 s
-  PASS  electrical   19 of 19 items passed, 202 s
-  PASS  slack        42 of 42 items passed, 205 s
-  PASS  corners      12 of 12 items passed, 210 s
-  PASS  constrained  19 of 19 items passed, 259 s
-  PASS  clocks       13 of 13 items passed, 259 s
-  PASS  exceptions   3 of 3 items passed, 259 s
-  PASS  sdc          21 of 21 items passed, 260 s
-  PASS  frozen       6 of 6 items passed, 270 s
-  PASS  grid         11 of 11 items passed, 274 s
-  PASS  crossings    11 of 11 items passed, 299 s
-  PASS  equiv        6 of 6 items passed, 406 s
-  PASS  routing      6 of 6 items passed, 535 s
-  PASS  macros       11 of 11 items passed, 547 s
-  PASS  coverage     3 of 3 items passed, 550 s
-  PASS  bench        15 of 15 items passed, 702 s
-  PASS  gatesim      22 of 22 items passed, 959 s
-  PASS  power        4 of 4 items passed, 967 s
-  PASS  ir           2 of 2 items passed, 1432 s
-  PASS  rtl          7 of 7 items passed, 1697 s
-  PASS  mutants      2 of 2 items passed, 1882 s
-  PASS  lvs          25 of 25 items passed, 2084 s
-  PASS  drc          3 of 3 items passed, 2280 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  placement    3 of 3 items passed, 40 s
+  PASS  structure    7 of 7 items passed, 43 s
+  PASS  antenna      1 of 1 items passed, 75 s
+  PASS  frozen       6 of 6 items passed, 198 s
+  PASS  equiv        6 of 6 items passed, 386 s
+  PASS  crossings    11 of 11 items passed, 687 s
+  PASS  grid         11 of 11 items passed, 688 s
+  PASS  bench        15 of 15 items passed, 753 s
+  PASS  routing      6 of 6 items passed, 774 s
+  PASS  parasitics   3 of 3 items passed, 824 s
+  PASS  macros       11 of 11 items passed, 825 s
+  PASS  electrical   19 of 19 items passed, 826 s
+  PASS  slack        42 of 42 items passed, 826 s
+  PASS  corners      12 of 12 items passed, 827 s
+  PASS  coverage     3 of 3 items passed, 1278 s
+  PASS  constrained  19 of 19 items passed, 1326 s
+  PASS  clocks       13 of 13 items passed, 1327 s
+  PASS  exceptions   3 of 3 items passed, 1327 s
+  PASS  sdc          21 of 21 items passed, 1327 s
+  PASS  power        4 of 4 items passed, 1375 s
+  PASS  gatesim      22 of 22 items passed, 1433 s
+  PASS  ir           2 of 2 items passed, 1519 s
+  PASS  rtl          7 of 7 items passed, 1552 s
+  PASS  lvs          25 of 25 items passed, 1762 s
+  PASS  mutants      2 of 2 items passed, 2008 s
+  PASS  drc          3 of 3 items passed, 2371 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        6 of 6 items passed, 0 s
-  PASS  faults       7 of 7 items passed, 337 s
+  PASS  faults       7 of 7 items passed, 379 s
   PASS  record       19 of 19 items passed, 0 s
   figures: bench_monitor_latency=6 bench_pass_cycles=1105 bench_detect_cycles=4.88e+05 synth_cells=20807 die_area_um2=8.1232e+06 core_area_um2=4.3537e+06 cell_area_um2=5.2631e+05 wire_length_um=2.683e+06 power_mw=80.374 period_ns=8.51 setup_slack_ns=0.081178 hold_slack_ns=0.052424 timed_endpoints=29982 exceptions=17 excepted_endpoints=8260 max_delays_ns=18.51 multicycles=10
   SIGNOFF PASS frontage_ecr-eco: 33 passed; not applicable: rebuilt

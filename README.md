@@ -9,18 +9,17 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
 
-Both levels read SIGNOFF PASS in their complete sign-off runs in a fresh clone with an empty build folder, whose
-`make signoff` rebuilt every layout bit-identical to the working build's: ecr_corr with 28 checks and frontage_ecr
-with 30, on the flow of commit 368c594, and every one of the project's own checks passes on those runs. The runs
-did not come from one uninterrupted `make signoff`: the clone was fast-forwarded while it ran, and two faults of
-the new sign-off step were fixed on the way (runs/closure_frontage_ecr.rst says what ran when). ecr_corr and
-frontage_ecr also pass `signoff run --release` there. The late change's layout ECO on the closed database (flow of
-commit de11686) reads SIGNOFF PASS in its own complete sign-off there (frontage_ecr-eco, 32 checks, setup
-+0.081 ns, hold +0.052 ns, 882 cells added, 285 removed) and passes `signoff run --release` as well.
+Both levels and the late change's ECO database read SIGNOFF PASS in one uninterrupted
+`make -j3 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit d565d19 with an empty build folder
+(00:33 to 03:49): it rebuilt every layout bit-identical to the earlier fresh clone's, judged ecr_corr (28 checks),
+frontage_ecr (30 checks) and frontage_ecr-eco (32 checks), and every one of the project's own checks passed on
+both top databases. `signoff run --release` then passed on all three configurations in the same clone (29, 31 and
+33 checks). runs/closure_frontage_ecr.rst gives the times of each step.
 
-Release 1.0 is declared at commit de11686: the layouts and views of that commit as built in the fresh clone pass
-`signoff run --release` on all three configurations (ecr_corr 29 checks, frontage_ecr 31, frontage_ecr-eco 33;
-runs/release_*.rst). What it rests on is not one uninterrupted `make signoff`, which is listed as open below.
+Release 1.0 is declared at commit d565d19: the layouts, sign-off runs and release runs above are of that commit.
+The later commits add two reset checks to the testbench (runs/mutants.rst) and the records of these runs; none of
+them changes an input of a layout stage, and sign-off's bench, mutants and gate-level checks pass with the new
+bench (runs/mutants.rst).
 
 RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
 Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
@@ -31,10 +30,9 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 ## Targets and results
 
 The figures below come from the RTL of commit 1362fa7, the bench of commit 1bc02f7 and the layout flow of commit
-c6ac584, from the complete sign-off runs in the fresh clone at commit 368c594 (runs/signoff_ecr_corr.rst,
-runs/signoff_frontage_ecr.rst; the same figures as the working build's runs of c6ac584), except the first synthesis
-count and the placed utilisation, which name their own runs, and the late change's rows, which come from the ECO
-database of commit de11686 and its sign-off run (runs/signoff_frontage_ecr-eco.rst).
+d565d19, from the recorded `make signoff` in the fresh clone of d565d19 (runs/signoff_ecr_corr.rst,
+runs/signoff_frontage_ecr.rst, runs/signoff_frontage_ecr-eco.rst; the same figures as the earlier fresh clone's
+runs), except the first synthesis count and the placed utilisation, which name their own runs.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -76,20 +74,21 @@ Closed:
   repair margined for the extracted wires, ECO on the extracted database, antenna diodes at the partition's pins,
   seal ring, the kit's and the project's metal fill, Activ and GatPoly fill, GDS; complete sign-off PASS in both
   modes (runs/closure_frontage_ecr.rst).
-- A fresh clone with an empty build folder rebuilt both levels bit-identical to the working build (1 h 30 min),
-  and both read SIGNOFF PASS there and pass `signoff run --release` (runs/signoff_*.rst, runs/release_*.rst).
+- One uninterrupted `make signoff` from a fresh clone with an empty build folder (commit d565d19): every layout
+  rebuilt bit-identical, SIGNOFF PASS for ecr_corr, frontage_ecr and frontage_ecr-eco, and every own check passing
+  on both top databases; `signoff run --release` passing on all three (runs/signoff_*.rst, runs/release_*.rst).
 - The stricter antenna deck on the top's GDS: 46 markers on four gates at ratios of 193 to 210, all at most 220.
-- Hand-off views of both levels and of the ECO database (`make views`, built in the fresh clone; every SPEF view
-  carries its corner's capacitance unit) and the pad list with bond map (doc/pad_list.csv, written by
-  `make pad-list`, checked against the floorplan script in CI; the ECO database's list is the same).
+- Hand-off views of both levels and of the ECO database (`make views`, built in the clone of the recorded run;
+  every SPEF view carries its corner's capacitance unit) and the pad list with bond map (doc/pad_list.csv, written
+  by `make pad-list`, checked against the floorplan script in CI; the ECO database's list is the same).
 - The late change as a patch (eco/) with four testbench runs, seven planted faults that the bench catches, its
   layout ECO on the closed database (runs/eco_late_change.rst) and its sign-off configuration
-  (signoff/frontage_ecr-eco.toml). In the fresh clone it reads SIGNOFF PASS (32 checks), and the project's own
+  (signoff/frontage_ecr-eco.toml). In the recorded run it reads SIGNOFF PASS (32 checks), and the project's own
   checks pass on it: scan shift (chain 2 now 1,409 flops), flat timing, current density, TopMetal2 spacing and the
   equivalence of the ECO netlist with the patched synthesis (`make eco-equiv`).
 
 The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target,
-all pass on the complete runs of the fresh clone:
+all pass in the recorded `make signoff`:
 - floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI);
 - four-state reset check in Icarus (`make check-xprop`, in CI);
 - scan shift simulation through every chain (`make check-scan`): four chains of 1,373 to 1,375 flops;
@@ -101,9 +100,6 @@ all pass on the complete runs of the fresh clone:
 - DC current density of the grid from sign-off's current files (`make check-em`): worst 56.3% of the limit.
 
 Open:
-- One uninterrupted `make signoff` from a fresh clone at the final commit has not been run. The fresh clone's
-  results above came from the same clone and build folder, but the clone was fast-forwarded during the run and
-  the sign-off step was run again by level after two faults of its own were fixed (runs/closure_frontage_ecr.rst).
 - The late change's ECO met setup by +0.081 ns at sign-off after its second repair round stopped with RSZ-0074
   and left the flow's figure at -0.058 ns (kit Liberty); a third round would have to rebuild the global routes of
   the nets that the first round rerouted.
@@ -114,10 +110,14 @@ Open:
 - The partition's timing views give the reset pin a scalar setup constraint computed with a stronger drive than the
   top gives it, and were written on the one extraction at every corner (about 12% light in wire capacitance at the
   slow corner); flat timing, which reads sign-off's parasitics of both levels, passes.
-- Mutants that survive the top's bench (among them an SRAM write enable stuck active in the template read path and
-  an inverted stage of the SPI write synchroniser) still need sharper tests.
+- Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
+  hand and read in the RTL, and none can change a value at the chip's pins (runs/mutants.rst); this rests on that
+  reading and on simulation, not on a proof. The two reset checks added for them catch three other mutants.
 - The late change's new cells sit by their connections in the centre region, not in the low-density strips that the
   floorplan left for them; design review case R5 assumed a longer skip link than the 0.6 mm built.
+- The top's timing model gives the forwarded clock output host_clk a falling-edge arc of -8.40 to -7.25 ns at the
+  fast corner beside its rising-edge arc, and the order of the two arcs differed between two runs of `make views`
+  on the same database (the integration notes, section 10); this was not traced further.
 
 ## Building
 
