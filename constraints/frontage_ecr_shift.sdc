@@ -55,8 +55,11 @@ set_output_delay -clock scan_clk -min 0.0  [all_outputs]
 
 # rst_n reaches every flop through the bypass of ecr_reset_sync, and the tester
 # changes it only while clk is stopped. Its delay is bounded to a quarter of
-# the shift period, as the tester's other pins.
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+# the shift period, as the tester's other pins, and counted to the clock's
+# arrival at each flop, since the flop sees the release against its own
+# clock edge. Counted so, the partition's timing view, whose constraint
+# is given at its clock pin, times the reset as the flat netlist does.
+set_max_delay 10.0 -from [get_ports rst_n]
 
 # An input that changes only with the clock stopped has no hold relation
 set_false_path -hold -from [get_ports rst_n]

@@ -158,7 +158,7 @@ eco-equiv: $(ECO_TOP)/eco.v $(ECO_TOP)/synth.v
 # scan shift through every chain (the partition's stitched database with
 # the ECO database as the top's), flat timing, current density and
 # TopMetal2 spacing on what sign-off of frontage_ecr-eco wrote.
-.PHONY: check-eco-scan check-eco-flat-timing check-eco-em check-eco-tm2
+.PHONY: check-eco-scan check-eco-flat-timing check-eco-boundary-timing check-eco-em check-eco-tm2
 ECO_CHECKS := $(BUILD)/eco/checks
 
 check-eco-scan: $(ECO_TOP)/eco.odb
@@ -171,6 +171,10 @@ check-eco-scan: $(ECO_TOP)/eco.odb
 check-eco-flat-timing:
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=$(SIGNOFF_DIR)/frontage_ecr-eco \
 	  FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco
+
+check-eco-boundary-timing:
+	$(MAKE) --no-print-directory check-boundary-timing FLAT_TOP=$(SIGNOFF_DIR)/frontage_ecr-eco \
+	  BOUNDARY_OUT=$(CHECKS_OUT)/boundary_timing_eco
 
 check-eco-em:
 	$(MAKE) --no-print-directory check-em GRID_LEVELS=frontage_ecr-eco

@@ -75,9 +75,11 @@ cts-ecr_corr: $(PNR_CORR)/7_cts.odb
 STAGE_INPUTS_$(call pnr_key,ecr_corr,1_floorplan) += $(PNR_TOP)/synth.v
 
 # The top floorplan takes the partition's outline and pins, its placement
-# the partition's timing views, and its chains the partition's chain length.
+# and repair the partition's timing views, and its chains the partition's
+# chain length.
 STAGE_INPUTS_$(call pnr_key,frontage_ecr,1_floorplan) += $(PNR_CORR)/ecr_corr.lef
 STAGE_INPUTS_$(call pnr_key,frontage_ecr,4_gpl)       += $(PNR_VIEWS)
+STAGE_INPUTS_$(call pnr_key,frontage_ecr,6_place)     += $(PNR_VIEWS)
 STAGE_INPUTS_$(call pnr_key,frontage_ecr,5_stitch)    += $(PNR_CORR)/scan_length.txt
 
 $(PNR_CORR)/scan_length.txt: $(PNR_CORR)/5_stitch.odb
@@ -95,9 +97,14 @@ $(PNR_CORR)/ecr_corr.lef: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ec
 	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_VIEW=lef \
 	  $(PNR_OPENROAD) -log $(PNR_CORR)/abstract_lef.log flow/abstract_ecr_corr.tcl
 
-$(PNR_CORR)/ecr_corr_%.lib: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ecr_corr.tcl
+# Each corner's view is written at a series of input slews from that
+# corner's parasitics, and the series is merged into one view whose input
+# constraints are tables over the input slew.
+$(PNR_CORR)/ecr_corr_%.lib: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb $(PNR_CORR)/final.spef \
+    flow/abstract_ecr_corr.tcl flow/spef_corner.tcl flow/liberty_slew_tables.py $(PNR_SDC_DIR)/ecr_corr_func.sdc
 	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_CORNER=$* PNR_VIEW=lib \
 	  $(PNR_OPENROAD) -log $(PNR_CORR)/abstract_$*.log flow/abstract_ecr_corr.tcl
+	$(PYTHON) flow/liberty_slew_tables.py $(PNR_CORR)/abstract_$*/slews.txt $@
 
 # ----------------------------------------------------------------------------
 # Pictures and checks

@@ -13,6 +13,7 @@ KLAYOUT_PY    ?= $(PYTHON_EXE)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-placed \
+        check-boundary-timing check-boundary-timing-bad \
         check-clock-slew check-clock-slew-bad check-em check-em-bad check-tm2 check-tm2-bad
 
 # ----------------------------------------------------------------------------
@@ -50,6 +51,24 @@ check-flat-timing-placed:
 	  $(CHECK_OPENROAD) -log $(FLAT_PLACED)/frontage_ecr.log tests/flat_timing/write_placed.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-bad check-flat-timing FLAT_TOP=$(FLAT_PLACED)/frontage_ecr \
 	  FLAT_PARTITION=$(FLAT_PLACED)/ecr_corr FLAT_OUT=$(FLAT_PLACED) FLAT_OPTIONS=--ideal-clocks
+
+# Slack through each partition pin, the top through the partition's views as
+# sign-off times it against the flat chip. The views are read where sign-off
+# found them unless BOUNDARY_VIEW names them, with CORNER for the corner.
+BOUNDARY_OUT     ?= $(CHECKS_OUT)/boundary_timing
+BOUNDARY_VIEW    ?=
+BOUNDARY_OPTIONS ?=
+BOUNDARY_RUN      = $(PYTHON) tests/flat_timing/boundary.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION)
+
+check-boundary-timing:
+	$(BOUNDARY_RUN) --out $(BOUNDARY_OUT)/run $(if $(BOUNDARY_VIEW),--view $(BOUNDARY_VIEW)) $(BOUNDARY_OPTIONS)
+
+# smp_valid's setup lowered by 0.1 ns in every view, which must fail there
+check-boundary-timing-bad:
+	$(PYTHON) tests/cases/boundary_shifted_setup.py $(or $(BOUNDARY_VIEW),$(BUILD)/ecr_corr/ecr_corr_CORNER.lib) \
+	  $(BOUNDARY_OUT)/shifted_views smp_valid
+	$(BOUNDARY_RUN) --out $(BOUNDARY_OUT)/shifted --view $(BOUNDARY_OUT)/shifted_views/ecr_corr_CORNER.lib \
+	  --new-view --expect-fail smp_valid $(BOUNDARY_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Clock tree slew

@@ -1,24 +1,24 @@
 # ============================================================================
-# flat_timing.tcl : one corner and mode of the flat chip in OpenSTA
+# flat_timing.tcl : one corner and mode of the chip in OpenSTA
 # ============================================================================
 
 set corner    $::env(FLAT_CORNER)
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram      RM_IHPSG13_1P_512x64_c2_bm_bist
+set view      [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : ""}]
 
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 
-set lib_names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $lib_names $corner] stdcell_lib io_lib sram_suffix
-
 # With extracted parasitics the views are those that sign-off read
 if {[info exists ::env(FLAT_LIBS)] && $::env(FLAT_LIBS) ne ""} {
   foreach file $::env(FLAT_LIBS) { read_liberty $file }
 } else {
+  set lib_names [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+  lassign [dict get $lib_names $corner] stdcell_lib io_lib sram_suffix
   read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib
   read_liberty $kit/sg13g2_io/lib/$io_lib.lib
@@ -28,9 +28,14 @@ if {[info exists ::env(FLAT_LIBS)] && $::env(FLAT_LIBS) ne ""} {
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
-# The partition's module comes from its own netlist, never from its timing
-# view, so no Liberty of it is read.
-read_verilog $::env(FLAT_PARTITION_NETLIST)
+# The partition's module comes from its own netlist and never from its
+# timing view. Only a session that times the top as sign-off does (FLAT_VIEW
+# set) reads the view and leaves the partition's netlist and SPEF out.
+if {$view ne ""} {
+  read_liberty $view
+} else {
+  read_verilog $::env(FLAT_PARTITION_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design frontage_ecr
 
@@ -41,7 +46,9 @@ puts "flat: partition instance [get_full_name $instance] ([get_property $instanc
 # partition pin, so the drivers on either side see the whole wire.
 if {$::env(FLAT_SPEF) eq "yes"} {
   read_spef $::env(FLAT_TOP_SPEF)
-  read_spef -path [get_full_name $instance] $::env(FLAT_PARTITION_SPEF)
+  if {$view eq ""} {
+    read_spef -path [get_full_name $instance] $::env(FLAT_PARTITION_SPEF)
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -53,6 +60,11 @@ if {$::env(FLAT_IDEAL) ne "yes"} {
   set_propagated_clock [all_clocks]
 }
 
+# Checks that sign-off's session turns on
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
@@ -61,6 +73,9 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew capacita
 report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) eq "yes"} {
+  source [file join [file dirname [info script]] boundary.tcl]
+}
 if {$::env(FLAT_SPEF) ne "yes"} {
   puts "flat: done"
   exit

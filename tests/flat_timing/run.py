@@ -31,23 +31,26 @@ def one_file(pattern_folder, pattern):
 
 
 # The Liberty files that sign-off's own session of this mode and corner read,
-# less the partition's view, so that both time the same cells alike (the
-# platform's standard cell views differ from the kit's in pin capacitance).
+# split into the cells' views and the partition's, so that the flat chip
+# times the same cells alike (the platform's standard cell views differ from
+# the kit's in pin capacitance).
 def signoff_libraries(top, mode, corner):
     script = one_file(top / "timing" / mode, f"{corner}*/sta.tcl")
     found = re.search(r'^set ::so::libs \[list (.*)\]$', script.read_text(), re.M)
     if found is None:
         raise CannotRun(f"{script}: no list of Liberty files")
-    libraries = [name for name in re.findall(r'"([^"]+)"', found.group(1)) if not name.endswith(".lib")
-                 or "ecr_corr" not in Path(name).name]
-    if not libraries:
+    cells, partition = [], []
+    for name in re.findall(r'"([^"]+)"', found.group(1)):
+        partition_view = name.endswith(".lib") and "ecr_corr" in Path(name).name
+        (partition if partition_view else cells).append(name)
+    if not cells:
         raise CannotRun(f"{script}: empty list of Liberty files")
-    return libraries
+    return cells, partition
 
 
-def session(args, corner, mode, top_netlist, partition_netlist):
-    log = args.out / f"{corner}_{mode}.log"
-    env = dict(os.environ,
+def session(args, corner, mode, top_netlist, partition_netlist, log=None, settings=None):
+    log = log or args.out / f"{corner}_{mode}.log"
+    env = dict(os.environ, **(settings or {}),
                FLAT_CORNER=corner,
                FLAT_TOP_NETLIST=str(top_netlist),
                FLAT_PARTITION_NETLIST=str(partition_netlist),
@@ -58,7 +61,7 @@ def session(args, corner, mode, top_netlist, partition_netlist):
     if not args.no_spef:
         env["FLAT_TOP_SPEF"] = str(one_file(args.top / "parasitics", f"{corner}*.spef"))
         env["FLAT_PARTITION_SPEF"] = str(one_file(args.partition / "parasitics", f"{corner}*.spef"))
-        env["FLAT_LIBS"] = " ".join(signoff_libraries(args.top, mode, corner))
+        env["FLAT_LIBS"] = " ".join(signoff_libraries(args.top, mode, corner)[0])
     with open(log, "w") as stream:
         done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                str(HERE / "flat_timing.tcl")],
@@ -92,17 +95,47 @@ def read_log(log, returncode, with_spef):
     return result
 
 
-def main():
+def first_problems(label, result, most=10):
+    found = [f"{label}: {text} ({result['log']})" for text in result["problems"][:most]]
+    if len(result["problems"]) > most:
+        found.append(f"{label}: {len(result['problems']) - most} more")
+    return found
+
+
+def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", type=Path, required=True, help="the top's sign-off folder")
     parser.add_argument("--partition", type=Path, required=True, help="the partition's sign-off folder")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--instance", default=INSTANCE)
     parser.add_argument("--sdc-dir", type=Path, default=Path("constraints"))
+    parser.add_argument("--threads", type=int, default=3)
+    return parser
+
+
+# A bad input's run passes only when its failure was seen and nothing kept
+# the check from running
+def verdict(name, problems, violations, expected=None, seen=False):
+    for text in problems:
+        print(f"cannot run: {text}")
+    for text in violations:
+        print(f"violation: {text}")
+    if expected:
+        if problems or not seen:
+            print(f"{name}: FAIL (the bad input was not caught as {expected})")
+            sys.exit(1)
+        print(f"{name}: the bad input failed as expected")
+        sys.exit(0)
+    if problems or violations:
+        print(f"{name}: FAIL")
+        sys.exit(1)
+
+
+def main():
+    parser = arguments()
     parser.add_argument("--partition-netlist", type=Path, help="in place of the partition's final.v")
     parser.add_argument("--no-spef", action="store_true", help="wire load left out; never a pass")
     parser.add_argument("--ideal-clocks", action="store_true", help="for a database with no clock tree; never a pass")
-    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--expect-fail", choices=("setup", "hold"), help="pass only on this slack violation")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -127,9 +160,7 @@ def main():
     violations = []
     print(f"{'corner':8}{'mode':8}{'setup_wns':>11}{'hold_wns':>11}{'unannotated':>13}")
     for (corner, mode), result in results.items():
-        problems += [f"{corner}/{mode}: {text} ({result['log']})" for text in result["problems"][:10]]
-        if len(result["problems"]) > 10:
-            problems.append(f"{corner}/{mode}: {len(result['problems']) - 10} more")
+        problems += first_problems(f"{corner}/{mode}", result)
         unannotated = result.get("unannotated", 0) + result.get("partial", 0)
         figures = [result.get("setup"), result.get("hold")]
         print(f"{corner:8}{mode:8}" + "".join(f"{value:>11.3f}" if value is not None else f"{'-':>11}"
@@ -142,21 +173,10 @@ def main():
             violations.append(f"{corner}/{mode}: {unannotated} loaded nets without parasitics ({result['log']})")
 
     # Verdict
-    for text in problems:
-        print(f"cannot run: {text}")
-    for text in violations:
-        print(f"violation: {text}")
+    verdict("flat timing", problems, violations, args.expect_fail and "a slack violation",
+            any(f"{args.expect_fail} WNS" in text for text in violations))
     estimate = [reason for flag, reason in ((args.no_spef, "no SPEF"), (args.ideal_clocks, "ideal clocks"))
                 if flag]
-    if args.expect_fail:
-        if problems or not any(f"{args.expect_fail} WNS" in text for text in violations):
-            print("flat timing: FAIL (the bad input was not caught as a slack violation)")
-            sys.exit(1)
-        print("flat timing: the bad input failed as expected")
-        return
-    if problems or violations:
-        print("flat timing: FAIL")
-        sys.exit(1)
     if estimate:
         print(f"flat timing: no violation, but an estimate ({', '.join(estimate)}), NOT A PASS")
         return
