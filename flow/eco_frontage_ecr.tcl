@@ -6,6 +6,8 @@ source [file dirname [info script]]/pnr_libs.tcl
 source [file dirname [info script]]/place_lib.tcl
 source [file dirname [info script]]/route_lib.tcl
 source [file dirname [info script]]/top_lib.tcl
+source [file dirname [info script]]/spef_corner.tcl
+set flow_dir [file dirname [info script]]
 
 # The typical corner joins for the clock pins' slew limit
 set top_corners   {slow typ fast}
@@ -21,9 +23,19 @@ set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
 # functional SDC leaves free; the ECO repairs its hold paths too.
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
 place_setup
-foreach name $route_corners {
-  read_spef -corner $name $level_dir/final.spef
+
+# Each corner reads the extraction with its own capacitance unit, as
+# sign-off does (spef_corner.tcl). Before a repair, the placement estimate
+# is made first for the nets that the repair changes.
+proc read_corner_parasitics {} {
+  foreach name $::route_corners {
+    read_spef -corner $name $::level_dir/12_eco_base_$name.spef
+  }
 }
+foreach name $route_corners {
+  spef_for_corner $level_dir/final.spef $name $level_dir/12_eco_base_$name.spef
+}
+read_corner_parasitics
 puts "12_eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -35,12 +47,57 @@ set block [ord::get_db_block]
 set reroute [open_nets $level_dir/12_eco_parasitics.rpt]
 puts "12_eco: [llength $reroute] nets with partial parasitics routed again"
 
-remove_fillers
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# Each repair holds the cells that it found in place: their names and
+# masters are kept and they are locked. Afterwards resized cells and new
+# ones are legalised, every cell is released, and the nets of the cells that
+# changed are returned for routing again.
+proc hold_existing {} {
+  set existing [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  return $existing
 }
+
+proc legalise_changes {existing} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      dict unset existing $name
+    }
+  }
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {[dict exists $existing [$inst getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  return $touched
+}
+
+proc cells_added {existing} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} { incr count }
+  }
+  return $count
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+remove_fillers
+set existing [hold_existing]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -94,12 +151,11 @@ puts "12_eco: [dict size $far_sinks] clock nets split for slew"
 # ----------------------------------------------------------------------------
 
 # The wires that repair before routing estimated were extracted 1.5 times
-# as heavy, and sign-off's slow extraction reads another 12% above this
-# flow's. Slew and capacitance are repaired here on the extracted wires,
-# with a margin of 20% for that difference. The antenna diodes are taken
-# off their nets meanwhile: the repair counts them as fanout, which
-# sign-off does not, and rebuffered the reset tree (0.8 ns lost at the
-# partition's reset pin in a trial).
+# as heavy. Slew and capacitance are repaired here on the extracted wires
+# of each corner, with a margin of 20% for the nets that this stage routes
+# again. The antenna diodes are taken off their nets meanwhile: the repair
+# counts them as fanout, which sign-off does not, and rebuffered the reset
+# tree (0.8 ns lost at the partition's reset pin in a trial).
 set diodes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { continue }
@@ -110,10 +166,16 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-foreach name $route_corners {
-  read_spef -corner $name $level_dir/final.spef
-}
+read_corner_parasitics
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup was last repaired on the global routes, which read about 0.6 of
+# the extracted capacitance of a long net, so paths that had margin there
+# reached sign-off with fanout buffers at the smallest drive. They are
+# repaired again here on the extracted wires.
+estimate_parasitics -placement
+read_corner_parasitics
+repair_timing -setup -setup_margin 0.10
 foreach {iterm net_name} $diodes {
   $iterm connect [$block findNet $net_name]
 }
@@ -123,43 +185,23 @@ foreach {iterm net_name} $diodes {
 # ----------------------------------------------------------------------------
 
 # Hold was repaired on estimated wires, and the extracted ones leave a few
-# endpoints short. The margin covers the difference between this
-# extraction and sign-off's.
+# endpoints short. The flow now reads the corner parasitics and Liberty
+# views that sign-off reads, and its final slack lies within 3 ps of
+# sign-off's; the margin is left for the nets that this stage routes again.
 estimate_parasitics -placement
-foreach name $route_corners {
-  read_spef -corner $name $level_dir/final.spef
-}
+read_corner_parasitics
 set static [get_ports {scan_en test_mode}]
 unset_case_analysis $static
 repair_timing -hold -hold_margin 0.08
 set_case_analysis 0 $static
 
 # Only new and resized cells move; the nets that they touch are routed again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    dict unset existing $name
-  }
-}
-detailed_placement
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  if {[dict exists $existing [$inst getName]]} { continue }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
+set touched [legalise_changes $existing]
 foreach net $reroute {
   dict set touched [$net getName] $net
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $existing]}]
-puts "12_eco: $added cells added, [dict size $touched] nets routed again"
+destroy_wires [dict values $touched]
+puts "12_eco: [cells_added $existing] cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -172,24 +214,85 @@ global_route -end_incremental
 # diodes alone are legalised before each route.
 set_routing_layers -signal Metal2-Metal5
 set route_options [list -output_drc $level_dir/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
-set round 1
-while {[check_antennas] > 0 && $round <= 3} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] 1
-      $inst setPlacementStatus LOCKED
+
+proc route_with_antennas {} {
+  set block [ord::get_db_block]
+  detailed_route {*}$::route_options
+  set round 1
+  while {[check_antennas] > 0 && $round <= 3} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed [$inst getName] 1
+        $inst setPlacementStatus LOCKED
+      }
     }
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
+    }
+    place_connect_supplies
+    detailed_route {*}$::route_options
+    incr round
   }
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+route_with_antennas
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+
+# The router may rip up and reroute nets beside the changed ones, clock
+# trunks among them: in one run a trunk net was routed again with 0.30 ns
+# instead of 0.15 ns of wire delay to one leaf buffer at the fast corner,
+# and a scan path behind it missed hold by 0.104 ns. The route is therefore
+# extracted in a session of its own (extraction drops the router's patches
+# from the database in memory), and setup and hold are repaired again on
+# those wires for up to two rounds, hold with scan_en and test_mode free.
+proc extract_route {tag} {
+  write_db $::level_dir/12_eco_$tag.odb
+  exec env EXTRACT_DB=$::level_dir/12_eco_$tag.odb EXTRACT_SPEF=$::level_dir/12_eco_$tag.spef \
+    openroad -no_init -no_splash -exit -log $::level_dir/12_eco_${tag}_extract.log \
+    $::flow_dir/extract_spef.tcl >@ stdout 2>@ stderr
+  file delete $::level_dir/12_eco_$tag.odb
+  foreach name $::route_corners {
+    spef_for_corner $::level_dir/12_eco_$tag.spef $name $::level_dir/12_eco_base_$name.spef
   }
-  place_connect_supplies
-  detailed_route {*}$route_options
+  estimate_parasitics -placement
+  read_corner_parasitics
+  set setup [sta::worst_slack -max]
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  set hold [sta::worst_slack -min]
+  set_case_analysis 0 $static
+  puts [format "12_eco: %s extracted, worst setup %.3f ns, worst hold %.3f ns" $tag $setup $hold]
+  return [list $setup $hold]
+}
+
+set round 0
+lassign [extract_route route1] setup_routed hold_routed
+while {($setup_routed < 0.0 || $hold_routed < 0.0) && $round < 2} {
   incr round
+  set round_existing [hold_existing]
+
+  # Antenna diodes joined their nets after the incremental route began, and
+  # the resizer stopped on such a net (RSZ-0074, a route to one of its two
+  # pins), so the global routes are built afresh for the round.
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 $static
+  set touched [legalise_changes $round_existing]
+  destroy_wires [dict values $touched]
+  puts "12_eco: round $round on routed wires, [cells_added $round_existing] cells added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  place_connect_supplies
+  route_with_antennas
+  lassign [extract_route route[expr {$round + 1}]] setup_routed hold_routed
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 place_connect_supplies
@@ -258,7 +361,8 @@ write_verilog $level_dir/12_eco.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/12_eco.spef
 foreach name $route_corners {
-  read_spef -corner $name $level_dir/12_eco.spef
+  spef_for_corner $level_dir/12_eco.spef $name $level_dir/12_eco_$name.spef
+  read_spef -corner $name $level_dir/12_eco_$name.spef
 }
 set still_open [open_nets $level_dir/12_eco_parasitics_after.rpt]
 if {[llength $still_open] > 0} {

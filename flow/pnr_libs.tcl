@@ -38,8 +38,15 @@ set lib_names [dict create \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C  fast_1p32V_m55C}]
 lassign [dict get $lib_names $corner] stdcell_lib io_lib sram_suffix
 
+# Sign-off times with the platform's copies of the standard cell views, whose
+# pin capacitances differ from the kit's by about 3%. The partition's timing
+# views and every stage of the top read these; the partition's own stages
+# keep the kit's views that it was closed with.
+set signoff_stdcell_lib $platform/lib/$stdcell_lib.lib
+set stdcell_view [expr {$level eq "frontage_ecr" ? $signoff_stdcell_lib : "$kit/sg13g2_stdcell/lib/$stdcell_lib.lib"}]
+
 set lib_files [list \
-  $kit/sg13g2_stdcell/lib/$stdcell_lib.lib \
+  $stdcell_view \
   $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib]
 if {$level eq "frontage_ecr"} {
   lappend lib_files \

@@ -24,7 +24,7 @@ $(PNR_CORR)/final.def $(PNR_CORR)/final.v $(PNR_CORR)/final.spef: $(PNR_CORR)/fi
 
 # The top's clock tree reads the partition's views for its insertion delay,
 # and its routing stages run on eight threads.
-TOP_INPUTS := flow/place_lib.tcl flow/route_lib.tcl flow/top_lib.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc $(PNR_VIEWS)
+TOP_INPUTS := flow/place_lib.tcl flow/route_lib.tcl flow/top_lib.tcl flow/spef_corner.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc $(PNR_VIEWS)
 
 PNR_THREADS_frontage_ecr_7_cts     := 8
 PNR_THREADS_frontage_ecr_8_grt     := 8
@@ -47,7 +47,7 @@ $(PNR_TOP)/final.def $(PNR_TOP)/final.v $(PNR_TOP)/final.spef: $(PNR_TOP)/final.
 # Hold ECO on the routed and extracted database; its outputs are the top's
 # views for sign-off and hand-off
 PNR_THREADS_frontage_ecr_12_eco := 8
-$(eval $(call pnr_stage,frontage_ecr,12_eco,eco_frontage_ecr.tcl,final.odb,$(TOP_INPUTS) $(PNR_TOP)/final.spef,))
+$(eval $(call pnr_stage,frontage_ecr,12_eco,eco_frontage_ecr.tcl,final.odb,$(TOP_INPUTS) flow/extract_spef.tcl $(PNR_TOP)/final.spef,))
 $(PNR_TOP)/12_eco.def $(PNR_TOP)/12_eco.v $(PNR_TOP)/12_eco.spef: $(PNR_TOP)/12_eco.odb ;
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ source [file dirname [info script]]/pnr_libs.tcl
 source [file dirname [info script]]/place_lib.tcl
 source [file dirname [info script]]/route_lib.tcl
 source [file dirname [info script]]/top_lib.tcl
+source [file dirname [info script]]/spef_corner.tcl
 
 set route_corners $top_corners
 set step $::env(PNR_ROUTE_STEP)
@@ -137,7 +138,8 @@ if {$step eq "final"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $level_dir/final.spef
   foreach name $route_corners {
-    read_spef -corner $name $level_dir/final.spef
+    spef_for_corner $level_dir/final.spef $name $level_dir/final_$name.spef
+    read_spef -corner $name $level_dir/final_$name.spef
   }
   route_report final
 }

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # Setup is judged at the slow corner and hold at the fast one, in one
-# session, each with the pads', SRAMs' and partition's own views.
+# session, each with the pads', SRAMs' and partition's own views and the
+# standard cell views that sign-off reads.
 set top_corners {slow fast}
 
 proc top_load {stage} {
@@ -15,7 +16,7 @@ proc top_load {stage} {
   foreach name $::top_corners {
     lassign [dict get $::lib_names $name] stdcell_lib io_lib sram_suffix
     foreach file [list \
-        $::kit/sg13g2_stdcell/lib/$stdcell_lib.lib \
+        $::platform/lib/$stdcell_lib.lib \
         $::kit/sg13g2_sram/lib/${::sram}_$sram_suffix.lib \
         $::kit/sg13g2_io/lib/$io_lib.lib \
         $::build_dir/ecr_corr/ecr_corr_$name.lib] {
