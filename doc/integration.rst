@@ -273,7 +273,7 @@ View      File                     Source                               Made by
 GDS       LEVEL.gds                build/LEVEL/final.gds                copy, at the top with seal ring and fill
 LEF       frontage_ecr.lef         top database                         write_abstract_lef
 LEF       ecr_corr.lef             build/ecr_corr/ecr_corr.lef          copy of the abstract that the top reads
-Liberty   frontage_ecr_CORNER.lib  top database                         write_timing_model in mode func
+Liberty   frontage_ecr_CORNER.lib  top database                         write_timing_model in mode func, arcs sorted
 Liberty   ecr_corr_CORNER.lib      build/ecr_corr/ecr_corr_CORNER.lib   copy of the models that the top reads
 Netlist   LEVEL.v                  level database                       write_verilog
 SPEF      LEVEL_CORNER.spef        level database                       extract_parasitics, corner capacitance unit
@@ -297,14 +297,37 @@ should know it.
 
 make views ran in the fresh clone of the recorded make signoff at commit d565d19 (runs/closure_frontage_ecr.rst),
 for the closed top, the partition and the ECO database; the pad lists of both top databases equal doc/pad_list.csv.
-None of the views is committed, and no view was read back into another tool here except the partition's Liberty
-and LEF, which the top's layout and sign-off read.
+None of the views is committed. The partition's Liberty and LEF are read by the top's layout and sign-off, and the
+top's Liberty is read back by make check-views-model, described below. No other view was read into another tool.
 
-The top's timing model gives the forwarded clock output host_clk two arcs from the host_clk clock, a rising-edge
-arc of 2.32 to 3.48 ns and a falling-edge arc of -8.40 to -7.25 ns at the fast corner, and the order of the two
-arcs differed between two runs of make views on the same database. The negative arc is write_timing_model's
-reading of the divided clock's falling edge and was not traced further, so a user should time host_clk from the
-generated clock in the SDC views rather than from this arc.
+The top's timing model relates every output to clk. The forwarded clock host_clk has one rising-edge arc from clk,
+whose rise and fall are host_clk's rising and falling outputs, each after the clk edge that launches it. The host
+bus outputs have arcs from clk as well, and a reader times them against host_clk through the SDC view, which
+defines host_clk as a generated clock on its port; the timer finds host_clk's latency through the model's arc.
+The generated clock is left out while the model is written, because write_timing_model related the port's arcs to
+host_clk itself and filled the edges that have no path with false figures. The release 1.0 model therefore had a
+falling-edge arc of -8.40 to -7.25 ns at the fast corner, which OpenSTA drops on reading, leaving host_clk with no
+latency (runs/views_top_model.rst). The arcs of each pin are written in a fixed order, so two runs on one
+database give identical files.
+
+The model's arcs are nominal delays at the late figure, since write_timing_model leaves the SDC's derates out. The
+reader applies its own derates, such as those of the SDC view. With them the host bus has 8 to 85 ps less slack
+through the model than on the database, and without them up to 46 ps more, because the model holds no early
+figures. The hold margin of the host bus is therefore taken from the chip's own sign-off, not from the model.
+host_clk's arcs at the board load of 10 pF are given in the following table.
+
+======  =========  =========
+Corner  Rise (ns)  Fall (ns)
+======  =========  =========
+slow    7.121      6.785
+typ     4.435      4.024
+fast    3.096      2.707
+======  =========  =========
+
+make check-views-model reads each corner's model into OpenSTA in a wrapper netlist and compares every output arc
+with the database at 3 and 10 pF. An arc may differ by at most 20 ps, and an arc that either side lacks fails. On
+the closed top and the ECO database every arc agreed within 0.1 ps. make check-views-model-bad shows the check
+failing on a model with host_clk 100 ps late, and the arc sorting refusing release 1.0's host_clk arcs.
 
 A missing source stops make views with the name of the file, and a newer source makes the views that read it
 again. The views of any other top database are written with make views-top VIEWS_NAME=NAME VIEWS_DB=PATH, which

@@ -20,7 +20,7 @@ VIEWS_TOP      := $(VIEWS_OUT)/$(VIEWS_NAME)
 VIEWS_CORR     := $(VIEWS_OUT)/ecr_corr
 VIEWS_CORR_DIR := $(BUILD)/ecr_corr
 
-.PHONY: views views-top views-ecr_corr views-eco pad-list
+.PHONY: views views-top views-ecr_corr views-eco pad-list check-views-model check-views-model-bad
 
 views: views-top views-ecr_corr views-eco
 
@@ -75,9 +75,12 @@ $(VIEWS_TOP)/frontage_ecr.lef: $(VIEWS_TOP)/frontage_ecr.v ;
 # The top's model reads the partition's model of the same corner
 $(VIEWS_TOP)/frontage_ecr_%.lib: $(abspath $(VIEWS_DB)) \
     $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib) \
-    flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc
+    flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc \
+    flow/views_model.py
 	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),corner, \
 	  PNR_CORNER=$* VIEWS_SDC=constraints/frontage_ecr_func.sdc,$*)
+	$(PYTHON) flow/views_model.py $(@D)/frontage_ecr_$*_written.lib $@
+	rm $(@D)/frontage_ecr_$*_written.lib
 
 $(VIEWS_TOP)/frontage_ecr_%.spef: $(VIEWS_TOP)/frontage_ecr_%.lib ;
 
@@ -90,6 +93,29 @@ $(VIEWS_TOP)/pad_list.csv: $(abspath $(VIEWS_DB)) flow/pad_list.py
 	openroad -python -no_init -no_splash -exit flow/pad_list.py $(VIEWS_DB) $@ \
 	  > $(VIEWS_OUT)/logs/$(VIEWS_NAME)_pad_list.log 2>&1 \
 	  || { tail $(VIEWS_OUT)/logs/$(VIEWS_NAME)_pad_list.log; false; }
+
+# ----------------------------------------------------------------------------
+# Model check
+# ----------------------------------------------------------------------------
+
+# The top's timing models, read back in a wrapper, against the database
+# that they came from
+VIEWS_CHECK  := $(BUILD)/views_check/$(VIEWS_NAME)
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/frontage_ecr_$(corner).lib) \
+  $(VIEWS_TOP)/frontage_ecr_func.sdc
+
+check-views-model: $(VIEWS_MODELS)
+	$(PYTHON) tests/views/model_check.py --views $(VIEWS_TOP) --database $(VIEWS_DB) \
+	  --build $(BUILD) --out $(VIEWS_CHECK)/model
+
+# The writer's host_clk arcs of release 1.0 must be refused, and models with
+# host_clk 100 ps late must fail the readback
+check-views-model-bad: $(VIEWS_MODELS)
+	$(PYTHON) tests/views/test_views_model.py
+	$(PYTHON) tests/cases/views_model_host_clk_late.py $(VIEWS_TOP) $(VIEWS_CHECK)/host_clk_late
+	$(PYTHON) tests/views/model_check.py --views $(VIEWS_TOP) --database $(VIEWS_DB) \
+	  --build $(BUILD) --liberty-dir $(VIEWS_CHECK)/host_clk_late --out $(VIEWS_CHECK)/model_bad \
+	  --expect-fail host_clk
 
 # ----------------------------------------------------------------------------
 # Partition

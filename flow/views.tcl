@@ -38,10 +38,13 @@ read_views 0
 read_db $database
 source $platform/setRC.tcl
 
+# The extraction is written under the corner's name, since make -j runs the
+# corners' sessions side by side in one folder.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/${level}_extracted.spef
-spef_for_corner $out_dir/${level}_extracted.spef $corner $out_dir/${level}_$corner.spef
-file delete $out_dir/${level}_extracted.spef
+set extracted $out_dir/${level}_${corner}_extracted.spef
+write_spef $extracted
+spef_for_corner $extracted $corner $out_dir/${level}_$corner.spef
+file delete $extracted
 if {![info exists ::env(VIEWS_SDC)]} { exit }
 
 # ----------------------------------------------------------------------------
@@ -63,8 +66,27 @@ puts -nonewline $channel $text
 close $channel
 
 read_sdc $model_sdc
+file delete $model_sdc
+
+# write_timing_model ties a clock generated on an output port to the port
+# itself, and it fills each edge and transition that has no path with a
+# figure of no path (host_clk got a falling-edge arc of -8.40 ns). The
+# generated clock is removed, so the port is timed as a register output
+# with one arc from clk that holds the rise and fall of its real path.
+foreach clock [get_clocks -quiet -filter is_generated] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      puts "views: generated clock [get_name $clock] on output [get_full_name $port] left out of the model"
+      delete_generated_clock $clock
+      break
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 read_spef $out_dir/${level}_$corner.spef
+
+# Arc order, set by flow/views_model.py
 write_timing_model -library_name ${level}_$corner -cell_name $level \
-  $out_dir/${level}_$corner.lib
-file delete $model_sdc
+  $out_dir/${level}_${corner}_written.lib
