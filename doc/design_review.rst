@@ -10,20 +10,54 @@ fault was shown with a concrete failing case, the specification was corrected, a
 show the fix. Cases R1 to R10 come from the first reading and C1 to C4 from a second reading of the corrected
 specification. The budgets that were recomputed and held at that time, for the planned 32 lanes, are the pass of
 1,170 cycles, the detection time of 319,520 cycles, the 26-bit accumulators, the SRAM read slack of about 0.85 ns,
-the host bus budget of 9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads.
+the host bus budget of 9.0 ns, the monitor latency of at most 8 edges of 9 and the count of 53 pads. The design
+was then built with ECR_LANES = 19 (the record First synthesis and the lane count), and case R3 gives its figures
+at that lane count.
 
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
 their figures are those of the runs named in each row. Cases A6 and A7 come from gate-level simulation from random
-start states. Tests and runs marked planned have not been run yet.
+start states.
 
-2 Findings
+The last column of the findings names the check that now covers each case and quotes its result. Where a check
+covers only part of a case, or nothing covers it, the cell says so.
+
+2 Covering runs
+===============
+
+The findings quote the runs given in the following table. Bench runs are named by their +test argument (tb/),
+and the recorded sign-off by its configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Run
+     - Command and commit
+     - Result
+   * - Model self-check
+     - ``python3 -m model.selfcheck`` at commit e1fa981
+     - 25 passed, 0 failed
+   * - Bench
+     - ``signoff run signoff/frontage_ecr.toml --only design,bench`` at commit e1fa981 (RTL of 1362fa7, bench of
+       fc571ce, vectors of 6ba04d6)
+     - BENCH PASS in each of the seven runs, pass 1,105 cycles, detection 488,005 cycles, monitor latency 6
+   * - Recorded sign-off
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit d565d19 (the record Closure of the
+       chip top, One make signoff from a fresh clone), with the bench before fc571ce
+     - SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32), every own check passing
+   * - Floorplan check
+     - ``python3 tests/check_floorplan.py`` on the placed levels of the recorded sign-off's build, and its bad case
+       (``tests/test_check_floorplan.py``), at commit e1fa981
+     - PASS, and the bad case fails on exactly its five faults
+
+3 Findings
 ==========
 
 The findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 27 8 27 33
 
    * - No.
      - Failing case
@@ -38,8 +72,11 @@ The findings are given in the following table.
      - serious
      - spi_cs_n clears only the bit counter and the shift register. The toggles, the held address and data and
        the ready synchroniser are cleared by rst_n alone. The frame reset is held off in test mode.
-     - Bench (planned): back-to-back writes and reads with spi_cs_n rising at the earliest allowed time and in
-       each core cycle of the handshake, and a read after a read returning the new value.
+     - Covered. Bench run spi writes back to back with spi_cs_n rising in each of the 11 core cycles after
+       edge 32 and reads the configuration back, reads back to back with the same timing, and reads after a
+       write and after a read, each returning the new value. Run resets lowers rst_n in each cycle of a write
+       and of a read. ``make check-scan`` shifts chains 0 and 3, which end on SPI shift flops, with spi_cs_n
+       high in test mode. All pass.
    * - R2
      - A short window replayed old data. A ping of 6,144 samples had an echo at bin 750. The next ping captured
        2,048 samples, but every pass ran and read window words left from the first ping, so the CFAR reported
@@ -47,27 +84,39 @@ The findings are given in the following table.
      - serious
      - Only bins whose stretched echo and taps fit in the window are computed (n_bins, reported as N_BINS). The
        passes above them are skipped, and the CFAR and the map readout ignore those bins.
-     - Bench case short (planned): a long ping with a far echo, then a short ping with no detection at or above
-       N_BINS and a shorter detection time.
+     - Covered. Bench run short: the 6,144-sample ping reports the far echo at row 2, bins 999 to 1,001. The
+       2,048-sample ping reads N_BINS 255, sends 255 bins a row, reports only row 5, bins 120 to 122, and ends
+       after 126,581 cycles against 487,981. Detections are compared with the model, a reported bin at or
+       above N_BINS fails, and so does a shorter ping that is not faster. Model self-check R2 passes and
+       rejects its fault (all bins, no read guard).
    * - R3
      - 1,024 bins are not a whole number of passes at 48 lanes. A 22nd pass wrote bins 1,024 to 1,055, whose map
        addresses wrapped onto bins 0 to 31 of another row. With 21 passes, bins 1,008 to 1,023 kept old data. At
        16 lanes the detection time of 586,000 cycles exceeded a fixed limit of 320,000.
      - serious at the ends of the lane range
-     - ceil(n_bins / ECR_LANES) passes per hypothesis, and no bin of 1,024 or above is written. The detection
-       limit scales as 32 / ECR_LANES and follows the chosen lane count. The scaled limit is met at 32 lanes but
-       not at every other count (the specification, section 3.3).
-     - Model at 16, 32 and 48 lanes, bench check of bins 1,020 to 1,023, synthesis and elaboration at 16 and 48
-       lanes (all planned).
+     - ceil(n_bins / ECR_LANES) passes per hypothesis, and no bin of n_bins or above is written. At 19 lanes a
+       full window takes ceil(1,024 / 19) = 54 passes per hypothesis, 432 in all. The 54th pass covers bins
+       1,007 to 1,025 and drops the last two. A pass is budgeted at S + 30 = 1,118 cycles (S = 1,088), the
+       passes at 482,976 and the detection at 502,976 cycles. The limit scales as 32 / ECR_LANES to
+       538,947 cycles, which leaves 35,971 in hand. It holds from 16 to 28 lanes and at 32, not at 29 to 31 or
+       above 32 (the specification, section 3.3).
+     - Partly covered. Bench runs workload and short compare all 8 x 1,024 map cells of their full pings with
+       the model, bins 1,020 to 1,023 included. A write at bin 1,024 or 1,025 would land on bins 0 and 1 of
+       its row. Workload measures 1,105 cycles a pass and 488,005 to the last detection byte, and the recorded
+       sign-off's goal (at most 538,947) passes. Model self-check R3 passes at 16, 32 and 48 lanes and rejects
+       floor(1,024 / 48) passes and a missing bin limit. Its list has no 19-lane case. Synthesis and
+       elaboration at 16 and 48 lanes were not run, since first synthesis covered 18 to 32 lanes.
    * - R4
      - The skip window of the late change was centred on the detection's bin, but the echo lies after it. A
        target at bin 300 with a guard of 4 skipped bins 296 to 304 and still averaged 996 of its 1,016 echo
        samples into the template, so it faded within about 2\ :sup:`k` pings.
      - serious
      - A sample in bin s is skipped when b - g <= s <= b + 257 + g, which covers the whole stretched echo.
-     - ECO bench run eco_scene: a stationary target at bin 9 with k = 1 and g = 4 stays detected for 6 pings
-       with the skip on and is lost one ping after LEARN is set. On the frozen RTL the same run fails from the
-       third ping, an expected miss of the frozen design (listed, not run in the frozen configuration).
+     - Covered. ECO bench runs eco_scene, eco_bounds and eco_far compare every template word between pings
+       with the skip rule and find no word against it. In eco_scene a stationary target at bin 9 with k = 1
+       and g = 4 stays detected for 6 pings and is lost one ping after LEARN is set. The planted faults
+       upper_without_guard and narrow_reach fail these runs. Recorded sign-off of frontage_ecr-eco: bench 15
+       of 15, faults 7 of 7. The frozen RTL has no skip and is not run with this case.
    * - R5
      - The late change's logic and spare cells were planned in the west strip only, but the detection list is in
        the east strip, 1.4 to 1.8 mm away, and the write port of u_tpl2 is in the channel. Reading the list from
@@ -75,22 +124,31 @@ The findings are given in the following table.
      - serious
      - The compare sits beside the detection list, and one skip bit per sample travels west through registered
        stages. The east strip, the channel and the west strip are kept at low density and carry spare banks.
-     - ECO layout stage on the closed database and its sign-off's frozen check (see the late change's run
-       record).
+     - Partly covered. Recorded sign-off of frontage_ecr-eco: frozen 6 of 6 (outline, pins, ports and
+       placement unchanged), setup +0.081 ns, hold +0.052 ns on the skip link's east repeater. The new cells
+       were placed beside their connections in the centre region, so the link is about 0.6 mm long, and the
+       low-density strips and spare banks were not used (the record The late change's layout ECO).
    * - R6
      - The template stopped short of the background. In 12.4 with k = 8 the step (X - T) / 2\ :sup:`k` is 0 while
        the difference is below 16 LSB, so a fixed reflection of 10 LSB was never removed and became a false
        target after 508 correlation taps.
      - serious
      - A dither from 0 to 2\ :sup:`k` - 1 is added before the shift, from an LFSR that the model mirrors.
-     - Bench case reflect (planned): a 10 LSB offset at k = 8 is removed to within 1 LSB after 700 pings.
+     - Covered, with no margin. Bench run reflect: 700 listen-only pings of 16 samples at k = 8 with a 10 LSB
+       offset, every monitor frame compared with the bench's reference and the last ping with the model's. Its
+       largest abs(D) is 16 in 12.4, which is the 1 LSB limit itself. Model self-check R6: 1 after 2,000
+       pings, 160 without the dither, and the dither cut to k - 4 bits is rejected.
    * - R7
      - The pin edge of u_map1 faced ecr_corr across a gap of 7 um (centre region 567 um, partition 560 um wide),
        so its 64 read registers, which must sit within about 100 um of DOUT, could not be placed, and its pins
        could not be reached.
      - serious
      - ecr_corr abuts the back of column 3, and every SRAM pin edge has at least 150 um of rows in front of it.
-     - Floorplan check in CI on the placed design (planned).
+     - Partly covered. The floorplan check requires 150 um of rows before every SRAM pin edge and fails a pin
+       edge that faces a macro within 160 um. Its bad case, u_map1 20 um from the partition, fails. CI runs it
+       on the top floorplan (ci-floorplan-top), and ``make check-floorplan`` on the placed levels passes.
+       The 100 um from DOUT to the read registers is not checked. Placement moves the 640 read registers to
+       their pins (the placement record, Placement of both levels).
    * - R8
      - The partition outline was too small and the core formula left it out. 12,000 cells take about
        0.31 mm\ :sup:`2`, 67% of a 560 x 820 um outline, and 48 lanes would fill it. Counting the outline as a
@@ -98,41 +156,58 @@ The findings are given in the following table.
      - serious
      - The outline is sized for 55% (about 0.57 mm\ :sup:`2` at 32 lanes), and the core side is
        sqrt((SRAM + partition outline + top cells) / 0.53), about 2,200 um.
-     - Utilisation script on the placed design of both levels (planned).
+     - Partly covered. ``make check-floorplan`` on the placed top reads 51.9% against 53% within 2 points and
+       requires the core side that 53% of the placed areas gives, the partition outline counted as a macro
+       (2,064.36 um, 2,086.56 um on the grid). The partition's 54.8% is the placement record's figure, which
+       no check judges. Its outline of 403.68 x 793.80 um is held by the die-area goal of the recorded sign-off.
    * - R9
      - The die did not hold the core. The kit places pads 140 um in from the die edge, so a 2,700 um die left
        2,060 um inside 180 um pads, less than the 2,080 um core before any core ring.
      - serious
      - Die side = core side + 2 x (140 + 180 + 60) um, about 2,960 um.
-     - Floorplan run (planned): pad ring, core ring and macros legal at the derived outline.
+     - Covered. Recorded sign-off of frontage_ecr: die 2,850.12 um square (core 2,086.56 um), die-area goal,
+       placement, grid, DRC with no marker counted and LVS clean. The floorplan check requires each signal pad on
+       its side and one pad of each supply kind on every side.
    * - R10
      - The broadcast stream scales the lag grid inside a pass. At -1.4% the last lane of a 32-lane pass was 1.7
        samples from its bin, and the step across a pass seam was 5.7 samples.
      - minor
-     - Each pass starts half the drift early, so no lane is more than 0.87 samples from its bin.
-     - Model (planned): bin error within 0.9 samples at every hypothesis.
+     - Each pass starts half the drift early, so no lane is more than 0.87 samples from its bin (0.50 at
+       19 lanes).
+     - Partly covered. Model self-check R10 at 32 lanes: 0.8685 samples against 0.9, and 1.7369 without the
+       start offset, which it rejects. It gives no figure at 19 lanes. Bench runs workload and short compare
+       every map cell at 19 lanes with the model, whose stream positions carry the offset, so the RTL's offset
+       is checked bit-exactly.
    * - C1
      - With the late change, ringdown and fixed reflections can never be learned from a cold start. A detection
        near bin 0 protects its own samples from the update in every ping, so it never fades.
      - serious for the late change
      - SKIP_GUARD.LEARN (0x0A bit 15), 0 after reset, suspends the skip while the host learns the empty scene.
-     - ECO bench run eco_scene: ringdown near bin 0 and a reflection at bin 40 are learned with LEARN set and
-       stay out of the detections once it is cleared; the planted fault learn_ignored fails it.
+     - Covered. ECO bench run eco_scene: ringdown near bin 0 and a reflection at bin 40 are learned in three
+       pings with LEARN set, and the next ping with LEARN clear has no detection in bins 0 to 1,023. The planted
+       faults learn_ignored and learn_reset_high fail the bench. Recorded sign-off of frontage_ecr-eco: bench
+       15 of 15, faults 7 of 7.
    * - C2
      - The template was used without initialisation. Random SRAM contents at power-up need about 1,950 pings at
        k = 8 to decay from half scale to 1 LSB.
      - serious
      - After every reset 0x8000 is written to every word of the three template macros in parallel (512 cycles).
        STATUS.INIT_BUSY is set meanwhile and START is ignored.
-     - Bench resets run (planned): INIT_BUSY set and then cleared, then monitor values consistent with a 0x8000
-       template.
+     - Covered, except the 512-cycle length, which is not measured. Six of the seven bench runs begin with a
+       reset, require STATUS to read 0x0004 and wait for 0x0000, and run resets reads 0x0004 in the first cycle
+       after most of its resets. Monitor values after a reset are compared with a reference whose template
+       starts at 0x8000. Run resets checks that START during the initialisation is ignored, that rst_n restarts
+       it, and that template and dither start over after rst_n in a ping. Gate-level runs from random memory
+       contents (seeds 1 to 3, all ones) pass, 14 of 14 in the recorded sign-off.
    * - C3
      - Scan capture paths between SPI and core registers were timed in no mode. Mode func treats the two domains
        as asynchronous, and a shift mode with scan_en held at 1 times only the shift paths.
      - serious
      - In mode shift only test_mode is held by case analysis. scan_en stays free, and no asynchronous exception
        separates SPI and core registers, which share one clock there.
-     - Sign-off timing in mode shift (planned).
+     - Covered. The recorded sign-off times mode shift at every corner with that SDC: setup +1.898 ns (rst_n
+       into the partition, slow corner), hold +0.016 ns (scan_en into the map read registers, fast corner). The
+       SPI to core capture paths are not among the listed worst paths, so no slack of their own is quoted.
    * - C4
      - The NCO phase at the start of a ping was undefined. The pattern of 117- and 118-cycle sample intervals then
        differed between pings, some samples moved by one core cycle, and the template could not cancel the
@@ -140,17 +215,20 @@ The findings are given in the following table.
        1,000 LSB of ringdown amplitude (2 pi x 250 kHz x 8.51 ns).
      - serious
      - The phase accumulator is loaded with 0x80000000 on the tick that starts each ping.
-     - Bench assertion (planned) that the cycle offset of every adc_clk rising edge from the rising edge of tx_en
-       is the same in every ping, and NCO timing in the model.
+     - Covered. Every bench run checks each tick of every ping against the core edge that the load gives,
+       counted from the ping's first tick, so the offsets from tx_en are the same in every ping. The pin checks
+       allow tx changes only where adc_clk rises. Model self-check NCO ticks: intervals of 117 and 118
+       cycles, tick 6,143 at edge 721,803, and the phase loaded to 0 is rejected.
    * - A1
      - ECR_LANES was set to 19 from the cell count at first synthesis (the record First synthesis and the lane
        count), so a full window takes 8 x 54 = 432 passes. The bench workload run measures a detection time of
-       about 487,600 cycles, above the 320,000 of the sign-off goal bench_max_detect_cycles, which is the 32-lane
+       488,005 cycles, above the 320,000 of the sign-off goal bench_max_detect_cycles, which is the 32-lane
        figure, and inside the specification's bound scaled to 320,000 x 32 / 19 = 538,947.
      - serious for sign-off
-     - None in the design, which meets the scaled bound. The goal stays on the pending list until it follows the
-       lane count (the specification, section 11.2).
-     - Bench workload run, its FIGURE detect_cycles line.
+     - None in the design, which meets the scaled bound. The locked goal now carries the scaled bound, and its
+       pending row is gone.
+     - Covered. Bench run workload prints FIGURE detect_cycles 488005, and the recorded sign-off's goal
+       bench_max_detect_cycles (at most 538,947) passes.
    * - A2
      - With one scan port pair on ecr_corr, chain 0 carried every partition flop, about 1,660 at 19 lanes against
        a chain average of about 1,255, so the four chains could not come within 10% of each other. The placement
@@ -158,7 +236,8 @@ The findings are given in the following table.
      - minor
      - Two scan port pairs on the partition (scan_in[1:0] and scan_out[1:0]). Chains 0 and 1 pass through it,
        chains 2 and 3 stay at the top, and the stitching balances the four.
-     - Floorplan check of the chain lengths, and the scan shift check of both stitched levels.
+     - Covered. ``make check-floorplan``: chains of 1,375, 1,375, 1,373 and 1,374 flops, 0 and 1 through the
+       partition. ``make check-scan``: every chain of both levels returns its pattern at its database length.
    * - A3
      - The window and map SRAM pins were driven through the sequencer's multiplexers and the CFAR's address
        decode. Placed, the u_map0 enable and address held only 0.86 and 1.35 ns of slack, and the u_win1 address
@@ -167,9 +246,9 @@ The findings are given in the following table.
      - Port registers beside each window and map macro drive its enable, write, address, data and mask with no
        logic before the pins, loaded from the unit that uses the macro. The CFAR registers its read request,
        which adds 2 cycles to each CFAR run.
-     - Placed timing of the top (the placement record, Placement of both levels), repeated on the changed RTL
-       (WNS 0), and the complete sign-off of the routed top (the record Routing of the chip top: setup
-       +0.213 ns at the slow corner).
+     - Covered. Placed timing of the top on the changed RTL: WNS 0 (the placement record, Placement of both
+       levels). Recorded sign-off of frontage_ecr: setup +0.100 ns, set by the SPI read crossing, and hold at
+       the map macros' data pins +0.057 ns (fast corner).
    * - A4
      - Yosys and Verilator read a write to a variable part-select, used for the map and template lane masks,
        differently. Yosys writes it back as a select with a negative index, which Verilator takes as out of
@@ -178,14 +257,17 @@ The findings are given in the following table.
      - serious for verification
      - The masks are written as shifts, which both tools read alike and which Yosys proved equivalent to the
        part-select form.
-     - Mutants check, base run.
+     - Covered. The mutants check's base run, every bench run on the design as Yosys reads it, passes at both
+       levels in the recorded sign-off (26 of 30 and 19 of 20 mutants caught at the top).
    * - A5
      - For a ping with no bins and MAP_EN, the reference model sent the header-only detection frame and no map
        row frames, where the interface (section 4.2) specifies eight map row frames of their headers alone.
      - minor
      - The model sends the eight header-only map row frames. The specification, section 3.1, states the frames
        of a ping with no bins.
-     - Bench status run, whose 16-sample ping with MAP_EN accepts the header-only rows.
+     - Partly covered. Bench run status has five pings with MAP_EN and no bins. It counts 64 map rows for its
+       eight pings with MAP_EN, so the header-only rows were sent, but the bench accepts them without
+       requiring them.
    * - A6
      - From two of five random start states (Verilator seeds 3 and 4), the first SPI read after reset returned the
        power-up contents of the SPI shift register, so STATUS read 0x0006 or 0x0000 on the RTL and on both
@@ -195,13 +277,14 @@ The findings are given in the following table.
      - serious for verification
      - None in the design. The bench lowers rst_n 1 ns after time 0 while spi_cs_n is still low and then raises
        spi_cs_n, which gives every reset of the SPI side a falling edge.
-     - Every bench run from random start states (seeds 1 to 5 and all ones), and gate-level simulation of the
-       partition.
+     - Partly covered. Sign-off's gate-level simulation runs every bench run on both netlists from random
+       starts 1 to 3, start 3 among them, and all ones: 14 of 14 items at the top and 6 of 6 in the partition
+       in the recorded sign-off. No run record holds starts 4 and 5 with the fix.
    * - A7
      - On the top's final netlist after the closure changes, every run from random start seed 3 failed at
        0.05 ns with transmit pins active outside a ping. The random start state raised adc_clk at time 0, while
        rst_n is still high for its first nanosecond, and the bench judged that tick before any reset had acted.
      - serious for verification
      - None in the design. The bench judges ADC ticks only after rst_n has fallen once.
-     - Gate-level run spi from seed 3 on the final netlist, repeated from its command: BENCH PASS; the complete
-       sign-off of the top (gatesim).
+     - Covered. Gate-level run spi from seed 3 on the final netlist passes, repeated from its command and in
+       the recorded sign-off (gatesim 14 of 14).

@@ -37,3 +37,5 @@ ci-layout:
 ci-checks:
 	$(MAKE) --no-print-directory check-xprop
 	$(PYTHON) tests/test_pad_list.py
+	$(PYTHON) tests/views/test_views_model.py
+	$(PYTHON) tests/views/test_liberty_slew_tables.py
