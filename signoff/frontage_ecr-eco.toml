@@ -66,7 +66,7 @@ except = [
           "_28367_", "_32655_", "_32656_", "_32854_", "_32855_", "_33056_", "_33057_", "_33058_",
           "_33059_", "_33060_", "_33061_", "_33063_", "_33064_", "_33065_", "_33066_", "_33067_",
           "_33079_", "_33080_", "_33081_", "_33082_", "_33083_", "_33084_", "_33085_", "_33086_",
-          "_33087_", "_33088_", "_33089_", "fanout285", "hold4159"
+          "_33087_", "_33088_", "_33089_", "fanout285"
 ]
 
 # ----------------------------------------------------------------------------
