@@ -585,11 +585,15 @@ proc repair_round {setup_margin} {
 # round ended where the first began (-0.349 ns). Each new cell that drives
 # a pin of a path short of the margin is therefore given the next larger
 # drive of its kind first, on the extracted wires, before repair; the
-# round's extraction then judges both.
+# round's extraction then judges both. A larger drive is kept only where it
+# raises the slack at the path's endpoint and leaves the worst slack no
+# lower. Taken unchecked, three rounds brought two isolation buffers up to
+# sg13g2_buf_16, and the input load of one left the SPI read crossing
+# 0.24 ns short, 0.10 ns with sg13g2_buf_4.
 proc size_up_new_cells {margin} {
   set db [ord::get_db]
   set seen [dict create]
-  set sized 0
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
@@ -599,16 +603,31 @@ proc size_up_new_cells {margin} {
       set name [$inst getName]
       if {[dict exists $::existing $name] || [dict exists $seen $name]} { continue }
       dict set seen $name 1
-      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} { continue }
-      foreach larger {2 4 8 16} {
-        if {$larger <= $drive} { continue }
-        set master [$db findMaster ${kind}_$larger]
-        if {$master ne "NULL"} {
-          $inst swapMaster $master
-          incr sized
-          break
-        }
-      }
+      lappend candidates [list $inst [$path_end pin]]
+    }
+  }
+
+  # Path ends go stale once timing is updated, so the trials follow the
+  # collection
+  set sized 0
+  foreach candidate $candidates {
+    lassign $candidate inst endpoint
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} { continue }
+    set larger_master NULL
+    foreach larger {2 4 8 16} {
+      if {$larger <= $drive} { continue }
+      set larger_master [$db findMaster ${kind}_$larger]
+      if {$larger_master ne "NULL"} { break }
+    }
+    if {$larger_master eq "NULL"} { continue }
+    set own_master [$inst getMaster]
+    set endpoint_slack [get_property $endpoint slack_max]
+    set worst_slack [sta::worst_slack -max]
+    $inst swapMaster $larger_master
+    if {[get_property $endpoint slack_max] > $endpoint_slack && [sta::worst_slack -max] >= $worst_slack} {
+      incr sized
+    } else {
+      $inst swapMaster $own_master
     }
   }
   puts "eco: $sized new cells on paths short of [format %.2f $margin] ns given a larger drive"
@@ -747,20 +766,40 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   set before [inst_snapshot]
   global_route -start_incremental
   lock_existing
+
+  # The change's nets are unrouted while repair runs, and get their wires
+  # back where the round leaves them alone. On a design with every net
+  # routed, repair_timing switches to detailed-routing parasitics and
+  # builds the nets it repairs from their global routes, but the global
+  # router keeps the route of a net with a wire unchanged while it moves
+  # the net's pins to their access points (RSZ-0074 in release 1.0's
+  # second round). Unrouted, the nets keep their extracted parasitics and
+  # repair estimates from placement, as before the first route.
+  set detached [dict create]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+    set wire [$net getWire]
+    $wire detach
+    dict set detached $name $wire
+  }
   size_up_new_cells $extracted_margin
-  # A later round's repair stopped once on a global route that did not
-  # reach all pins of a net rerouted before (RSZ-0074); what it changed
-  # until then is legalised and routed, and no further round follows.
-  set stopped [catch {repair_round $extracted_margin} message]
-  if {$stopped} { puts "eco: repair round $extracted_rounds stopped: $message" }
+  repair_round $extracted_margin
   legalise_round $before
+  dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $round_nets $name]} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+    }
+  }
   destroy_wires [dict keys $round_nets]
   global_route -end_incremental
   place_connect_supplies
   puts "eco: [dict size $round_nets] nets routed again after repair round $extracted_rounds on extracted wires"
   route_with_antennas
   lassign [extract_round route[expr {$extracted_rounds + 1}]] setup_extracted hold_extracted
-  if {$stopped} { break }
 }
 
 # ----------------------------------------------------------------------------
