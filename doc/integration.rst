@@ -288,15 +288,21 @@ the clock port's driving cell into every arc, and the board's drive is left to t
 no model of mode shift. The platform's extraction rules hold a single process corner. The sign-off command extracts
 with the same rules and states its corners in the capacitance unit of each SPEF file: 1.12 pF at the slow corner,
 1 pF at the typical and 0.88 pF at the fast one. Each SPEF view is the level's one extraction with that unit, and
-the top's timing model of each corner is written on its own file (flow/spef_corner.tcl). The partition's models
-are the ones that the top's layout read, written before this was found, on the one extraction at every corner;
-its internal wires are therefore about 12% light at the slow corner and 12% heavy at the fast one. The flat
-timing check, which reads sign-off's parasitics of both levels, passes on the closed top (+0.100 ns setup,
-+0.016 ns hold), so the top's timing does not rest on that difference, but a user of the partition's models
-should know it.
+the top's timing model of each corner is written on its own file (flow/spef_corner.tcl).
 
-make views ran in the fresh clone of the recorded make signoff at commit d565d19 (runs/closure_frontage_ecr.rst),
-for the closed top, the partition and the ECO database; the pad lists of both top databases equal doc/pad_list.csv.
+The partition's models are the ones that the top's layout and sign-off read. Each corner's model is computed on
+the partition's extraction with that corner's capacitance unit and with the platform's standard cell views, which
+sign-off reads. Its input setup and hold constraints are tables over the slew at the pin, from 0.02 to 1.5 ns, and
+include the derates of the partition's SDC, which write_timing_model leaves out of a constraint; its clock-to-output
+arcs are nominal, and the reader's derates apply to them as to any cell arc. The clock pin's arcs are computed at
+the slew that the top's partition branch gives the pin (0.093 ns slow, 0.062 ns typical, 0.043 ns fast). The model
+carries scan_en's setup and hold for mode shift, and a reader that holds scan_en low in mode func turns those arcs
+off. make check-boundary-timing compares the top's slack through the models with flat timing of both netlists at
+every pin of the partition (runs/partition_views.rst).
+
+make views ran in the fresh clone of release 1.1's recorded make signoff (runs/closure_release_1_1.rst), for the
+closed top, the partition and the ECO database; the pad lists of both top databases equal doc/pad_list.csv. The
+host_clk figures below are of that run.
 None of the views is committed. The partition's Liberty and LEF are read by the top's layout and sign-off, and the
 top's Liberty is read back by make check-views-model, described below. No other view was read into another tool.
 
@@ -311,22 +317,22 @@ latency (runs/views_top_model.rst). The arcs of each pin are written in a fixed 
 database give identical files.
 
 The model's arcs are nominal delays at the late figure, since write_timing_model leaves the SDC's derates out. The
-reader applies its own derates, such as those of the SDC view. With them the host bus has 8 to 85 ps less slack
-through the model than on the database, and without them up to 46 ps more, because the model holds no early
-figures. The hold margin of the host bus is therefore taken from the chip's own sign-off, not from the model.
+reader applies its own derates, such as those of the SDC view. On release 1.0's database the host bus had 8 to
+85 ps less slack through the model than on the database with them, and up to 46 ps more without them, because the
+model holds no early figures. The hold margin of the host bus is therefore taken from the chip's own sign-off, not from the model.
 host_clk's arcs at the board load of 10 pF are given in the following table.
 
 ======  =========  =========
 Corner  Rise (ns)  Fall (ns)
 ======  =========  =========
-slow    7.121      6.785
-typ     4.435      4.024
-fast    3.096      2.707
+slow    7.047      6.722
+typ     4.390      3.987
+fast    3.066      2.686
 ======  =========  =========
 
 make check-views-model reads each corner's model into OpenSTA in a wrapper netlist and compares every output arc
 with the database at 3 and 10 pF. An arc may differ by at most 20 ps, and an arc that either side lacks fails. On
-the closed top and the ECO database every arc agreed within 0.1 ps. make check-views-model-bad shows the check
+the closed top and the ECO database of release 1.1 every arc agreed within 0.1 ps. make check-views-model-bad shows the check
 failing on a model with host_clk 100 ps late, and the arc sorting refusing release 1.0's host_clk arcs.
 
 A missing source stops make views with the name of the file, and a newer source makes the views that read it

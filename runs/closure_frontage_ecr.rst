@@ -184,7 +184,7 @@ TopVia2    5.6%              per cut, (1222.4, 2447.5)
 =========  ================  ===========================================
 
 The three worst setup and hold paths of each mode and corner are in
-runs/paths_frontage_ecr.rst and runs/paths_ecr_corr.rst. At the slow
+runs/release-1.0/paths_frontage_ecr.rst and runs/release-1.0/paths_ecr_corr.rst. At the slow
 corner the top's setup is limited by the SPI read crossing (read_addr to
 read_hold under its 8.51 ns bound, a decode through eight fanout buffers),
 and its hold by the map macros' data pins at the fast corner in mode func
@@ -332,12 +332,12 @@ A last ``make release`` with every level named old (``-o``) was meant
 only to read the three verdicts, but the option does not reach the
 sub-make that the release target calls, so it started the partition's
 release run again and removed its log. It was stopped at 04:29; the
-partition's result stands in runs/release_ecr_corr.rst, written from that
+partition's result stands in runs/release-1.0/release_ecr_corr.rst, written from that
 log at 02:31.
 
 ``make views`` ran in the same clone beside the sign-off step: the closed
 top's and the partition's views at 02:36 and the ECO database's at 02:50,
 two minutes each. Both pad lists equal doc/pad_list.csv in every row but the header, which
 names the database.
-The summaries are runs/signoff_*.rst and runs/release_*.rst, each naming
+The summaries are runs/release-1.0/signoff_*.rst and runs/release-1.0/release_*.rst, each naming
 commit d565d19.

@@ -4,7 +4,7 @@ Mutants that survive the testbench
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic at each level. In the complete sign-off runs of the fresh
-clone (runs/signoff_frontage_ecr.rst, runs/signoff_ecr_corr.rst) the
+clone (runs/release-1.0/signoff_frontage_ecr.rst, runs/release-1.0/signoff_ecr_corr.rst) the
 testbench caught 26 of 30 and 19 of 20 at the top, and 27 of 30 and 19 of
 20 at the partition, above the bars. Nine mutants survived, the same nine
 at both commits of the bench named below.

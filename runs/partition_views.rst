@@ -120,7 +120,36 @@ left 8 differences over 20 ps, all at the slow corner on res_data outputs
 rst_n in both modes, scan_en and scan_in agree within 15 ps at every corner.
 
 The remaining output differences come from the view being a lumped model
-at the boundary. On res_data[13], the top's last partition clock buffer
-drives the view's clock pin capacitance as one lumped load and is 10 ps
-slower than into the distributed wire of the flat netlist, and the arc
-itself is 13 ps longer than the flat path to the same top gate.
+at the boundary. On res_data[13] the clock reached the view's clock pin
+17 ps later than the flat clock reached the same point: the top's last
+partition clock buffer drives the view's clock pin capacitance as one
+lumped load, 10 ps slower than into the distributed wire of the flat
+netlist, and the wire to the pin adds 7 ps. The arc from there to the
+output was 4 ps longer than the flat path.
+
+5. Release 1.1
+==============
+
+The top's layout of release 1.1 was built with the new views, and its
+recorded sign-off was compared with flat timing by the same check
+(runs/paths_boundary.rst). One pin of 78 stays over the bound, in both
+modes at the slow corner::
+
+   violation: slow/func: res_data[13] setup differs by -0.021 ns (view 3.691, flat 3.711)
+   violation: slow/shift: res_data[13] setup differs by -0.021 ns (view 34.237, flat 34.257)
+   boundary timing: FAIL
+
+Every other pin, check, corner and mode lies within 20 ps. The largest
+hold difference is 19 ps (res_data[13], slow corner, view optimistic), and
+every input lies within 10 ps. On the late change's database the check
+gives the same pin and figure.
+
+On res_data[13] the view is 21 ps pessimistic. The view's clock pin
+carries 0.09 pF, most of it the partition's wire from the pin to its
+first clock buffer, and the top's last partition clock buffer drives that
+as one lumped load, 10 ps slower than into the distributed wire of the
+flat netlist; the wire to the pin adds 7 ps and the clock-to-output arc
+4 ps more. The miss stands in signoff/pending. A clock pin capacitance of
+0.03 pF, tried on the development build, turned every output 31 ps
+optimistic, and a pin capacitance below the pin's own load was not
+adopted.

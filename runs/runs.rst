@@ -23,9 +23,9 @@ ecr_corr    routed        19     0.000       0.000       +0.060    0          0 
 frontage    clock tree    19     0.000       0.000       -0.166    -          -      -             Routing of the chip top
 frontage    routed, ECO   19     +0.213      0.000       +0.009    0          33     513,140 um2   Routing of the chip top
 frontage    routed, ECO   19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
-late chg.   layout ECO    19     -0.258      -          +0.060    0          -      +882/-285     The late change's layout
+late chg.   layout ECO    19     -0.258      -           +0.060    0          -      +882/-285     The late change's layout
                                                                                                    ECO
-late chg.   layout ECO    19     -0.331      -          -         0          -      +884/-285     The late change's layout
+late chg.   layout ECO    19     -0.331      -           -         0          -      +884/-285     The late change's layout
                                                                                                    ECO
 frontage    fresh clone   19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
 ecr_corr    fresh clone   19     +1.090      0.000       +0.060    0          0      202,710 um2   Closure of the chip top
@@ -38,6 +38,18 @@ both        make signoff  19     -           -           -         -          - 
 ecr_corr    make signoff  19     +1.090      0.000       +0.060    0          0      202,710 um2   Closure of the chip top
 frontage    make signoff  19     +0.100      0.000       +0.016    0          0      518,998 um2   Closure of the chip top
 late chg.   make signoff  19     +0.081      0.000       +0.052    0          0      +882/-285     Closure of the chip top
+ecr_corr    views, 1.0    19     -           -           -         -          -      -             Timing views of the
+            top                                                                                    partition
+frontage    ECO, dev.     19     +0.318      0.000       -0.104    0          -      -             The closed top's stages
+                                                                                                   on corner parasitics
+frontage    ECO rounds,   19     +0.318      0.000       +0.029    0          0      516,030 um2   The closed top's stages
+            dev.                                                                                   on corner parasitics
+ecr_corr    fresh clone   19     +1.090      0.000       +0.060    0          0      202,710 um2   Release 1.1 from a fresh
+            1.1                                                                                    clone
+frontage    fresh clone   19     +0.318      0.000       +0.029    0          0      516,030 um2   Release 1.1 from a fresh
+            1.1                                                                                    clone
+late chg.   fresh clone   19     +0.123      0.000       +0.032    0          0      +877/-284     Release 1.1 from a fresh
+            1.1                                                                                    clone
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -46,4 +58,8 @@ the cell area without fill. The placement of the top at 19 lanes read WNS 0
 after a trial global route with no repair; the partition kept +2.84 ns
 there. The routed partition's slack is sign-off's, from extracted wires,
 with hold the worst over both modes and all corners, and its area is the
-cell area without fill.
+cell area without fill. The row "views, 1.0 top" is the boundary check of
+the new partition views on release 1.0's top: 8 pin checks over 20 ps
+(largest 23 ps), against 472 with release 1.0's views. The development
+rows of release 1.1 give the flow's figures of its last stage, which
+sign-off's timing on the same database repeated to the picosecond.

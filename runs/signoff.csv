@@ -17,34 +17,34 @@ ecr_corr,wire_length_um,538231
 frontage_ecr,bench_detect_cycles,488005
 frontage_ecr,bench_monitor_latency,6
 frontage_ecr,bench_pass_cycles,1105
-frontage_ecr,cell_area_um2,518998
+frontage_ecr,cell_area_um2,516026
 frontage_ecr,core_area_um2,4.35373e+06
 frontage_ecr,die_area_um2,8.12318e+06
-frontage_ecr,excepted_endpoints,8166
+frontage_ecr,excepted_endpoints,8176
 frontage_ecr,exceptions,17
-frontage_ecr,hold_slack_ns,0.016142
+frontage_ecr,hold_slack_ns,0.028688
 frontage_ecr,max_delays_ns,18.51
 frontage_ecr,multicycles,10
 frontage_ecr,period_ns,8.51
-frontage_ecr,power_mw,79.072
-frontage_ecr,setup_slack_ns,0.099775
+frontage_ecr,power_mw,79.0398
+frontage_ecr,setup_slack_ns,0.317781
 frontage_ecr,synth_cells,20573
-frontage_ecr,timed_endpoints,29730
-frontage_ecr,wire_length_um,2.60853e+06
+frontage_ecr,timed_endpoints,29736
+frontage_ecr,wire_length_um,2.60215e+06
 frontage_ecr-eco,bench_detect_cycles,488005
 frontage_ecr-eco,bench_monitor_latency,6
 frontage_ecr-eco,bench_pass_cycles,1105
-frontage_ecr-eco,cell_area_um2,526314
+frontage_ecr-eco,cell_area_um2,523248
 frontage_ecr-eco,core_area_um2,4.35373e+06
 frontage_ecr-eco,die_area_um2,8.12318e+06
-frontage_ecr-eco,excepted_endpoints,8260
+frontage_ecr-eco,excepted_endpoints,8270
 frontage_ecr-eco,exceptions,17
-frontage_ecr-eco,hold_slack_ns,0.052424
+frontage_ecr-eco,hold_slack_ns,0.031552
 frontage_ecr-eco,max_delays_ns,18.51
 frontage_ecr-eco,multicycles,10
 frontage_ecr-eco,period_ns,8.51
-frontage_ecr-eco,power_mw,80.3745
-frontage_ecr-eco,setup_slack_ns,0.081178
+frontage_ecr-eco,power_mw,80.3359
+frontage_ecr-eco,setup_slack_ns,0.122908
 frontage_ecr-eco,synth_cells,20807
-frontage_ecr-eco,timed_endpoints,29982
-frontage_ecr-eco,wire_length_um,2.68298e+06
+frontage_ecr-eco,timed_endpoints,29988
+frontage_ecr-eco,wire_length_um,2.67618e+06

@@ -210,3 +210,36 @@ views of the two runs differ in their ``*DATE`` line only.
 * ``make views`` as a whole and ``make views-eco`` were not run. The
   partition's views were rewritten once with the new script, and their
   SPEF files equal release 1.0's apart from the date.
+
+9. Release 1.1
+==============
+
+The figures above were made on release 1.0's database with the kit's
+standard cell views. In the fresh clone of release 1.1 (commit 066393c
+for the views; the layouts of 91cebdb), ``make views`` wrote the views of
+the partition, the closed top and the late change's database from the
+rebuilt layouts, with the platform's standard cell views that every top
+stage now reads. ``make check-views-model`` passed on the closed top and on
+the late change's database, every output arc within 0.1 ps of the
+database at 3 and 10 pF at all three corners, and
+``make check-views-model-bad`` failed on host_clk 100 ps late, as it must.
+host_clk's arcs at 10 pF are given in the following table.
+
+======  =========  =========
+Corner  Rise (ns)  Fall (ns)
+======  =========  =========
+slow    7.047      6.722
+typ     4.390      3.987
+fast    3.066      2.686
+======  =========  =========
+
+A second ``make -j2 views-top`` on the same database, into another
+folder, wrote byte-identical models, as given in the following table.
+
+======  ================================  ================================
+Corner  Run 1                             Run 2
+======  ================================  ================================
+slow    e32abf91338067236d8812d3aa04c22a  e32abf91338067236d8812d3aa04c22a
+typ     2aacfbd724541ec37c49034462ce26aa  2aacfbd724541ec37c49034462ce26aa
+fast    fb840dc755f95be1e1c59b8bbd6596ef  fb840dc755f95be1e1c59b8bbd6596ef
+======  ================================  ================================
