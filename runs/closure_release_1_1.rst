@@ -1,0 +1,145 @@
+==============================
+Release 1.1 from a fresh clone
+==============================
+
+Release 1.1 was built by ``make -j3 signoff SIGNOFF_FLAGS=--record`` in
+a fresh clone of commit 91cebdb, with build/ linked to an empty cache
+folder, on the machine's 15 cores. Its sign-off of the two top levels was
+run again at commit 066393c, as section 2 describes. This record gives
+the times and results of each step, the release runs, the views, and what
+was not done. The figures and worst paths are in
+runs/signoff_*.rst, runs/release_*.rst and runs/paths_*.rst.
+
+1. Development build
+====================
+
+Each change was first run on a development build that reused release
+1.0's stages wherever their inputs were unchanged. Its closed top database
+(build/frontage_ecr/12_eco.odb) and the partition's database and views
+came out bit-identical to the fresh clone's (MD5 3cd21f82 for the top,
+df313510 for the partition, 927c5eaa for the slow view). The development
+build's runs are described in runs/partition_views.rst and
+runs/top_corner_parasitics.rst. Its complete sign-off of the closed top
+passed every check but three that need the partition's own run in the same
+folder (levels, and lvs of the partition inside the top) or compare with a
+recorded run (record).
+
+2. The fresh clone
+==================
+
+The steps of the run are given in the following table.
+
+========================================  ============  ==========================================
+Step                                      Time          Result
+========================================  ============  ==========================================
+Partition, synthesis to GDS and views     09:58-10:15   every stage built; views as on the
+                                                        development build
+Top, floorplan to 12_eco                  10:16-11:20   flow +0.318 ns setup, +0.029 ns hold;
+                                                        one repair round on the routed wires
+Top GDS, seal ring and fill               11:20-11:40
+Sign-off ecr_corr (recorded)              11:40-11:59   SIGNOFF PASS, 28 checks
+Late change's ECO and GDS                 11:40-12:31   877 cells added, 284 removed, one repair
+                                                        round, no tool error
+Release run ecr_corr                      12:00-12:16   SIGNOFF PASS, 29 checks
+Sign-off frontage_ecr-eco (recorded)      12:36-12:56   frozen failed: the except list named
+                                                        hold4159, stopped
+Sign-off frontage_ecr (recorded)          11:59-12:56   stopped with the run above
+Commit 066393c, clone fast-forwarded      12:56         except list without hold4159
+Sign-off frontage_ecr (recorded)          12:56-13:38   SIGNOFF PASS, 30 checks, setup
+                                                        +0.318 ns, hold +0.029 ns
+Sign-off frontage_ecr-eco (recorded)      12:56-13:44   SIGNOFF PASS, 32 checks, setup
+                                                        +0.123 ns, hold +0.032 ns
+Own checks (``make signoff-checks``)      13:45-14:01   every check passes but the two boundary
+                                                        timing checks (one pin, 21 ps)
+runs/signoff.csv committed in the clone   13:45         commit 060bbb2, the figures alone
+Release run frontage_ecr                  13:45-14:22   SIGNOFF PASS, 31 checks
+Release run frontage_ecr-eco              13:45-14:30   SIGNOFF PASS, 33 checks
+========================================  ============  ==========================================
+
+The late change's frozen check compares the ECO database with the closed
+one and allows the changes that signoff/frontage_ecr-eco.toml lists. The
+list held the 285 cells that the patch removed from release 1.0's closed
+database, among them the hold buffer hold4159, which the rebuilt closed
+database does not have; the patch removes the other 284 there. The check
+failed on that one name, 4 minutes into the run. Commit 066393c drops it
+and changes nothing else.
+
+The ECO's sign-off was stopped by killing its process group, which it
+shared with the whole make, so the closed top's sign-off, 57 minutes in
+and with no failed check in its log by then, stopped with it. Both were run
+again in the clone at 066393c, side by side, with
+``make signoff-level-LEVEL SIGNOFF_FLAGS=--record`` and the partition's run
+and the ECO's GDS named old (``-o``), since neither had changed. Their
+stamps name 066393c; the partition's names 91cebdb. Between the two
+commits only the except list differs, and no layout stage reads it. So
+release 1.1 is not one uninterrupted ``make signoff``: the layouts, the
+partition's sign-off and release run are of 91cebdb, and the top levels'
+sign-off, release runs and own checks of 066393c on those layouts.
+
+3. Own checks
+=============
+
+The own checks ran in the clone after both recorded runs, with the
+verdict lines that ``make signoff`` now prints. They are given in the
+following table; each check's bad case failed as it must.
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+check-scan                     PASS, four chains of 1,373 to 1,375 flops
+check-xprop                    PASS; its bad case failed
+check-flat-timing              PASS, setup +0.318 ns, hold +0.029 ns
+check-boundary-timing          FAIL, res_data[13] setup 21 ps at the slow
+                               corner (view pessimistic), listed
+check-boundary-timing-bad      the bad input failed as expected
+check-floorplan                PASS, utilisation 51.9%
+check-em                       PASS, worst 53.2% of the limit (top Metal1)
+check-tm2                      PASS
+check-clock-slew               no SDC sets a clock-path limit
+check-eco-scan                 PASS
+check-eco-flat-timing          PASS, setup +0.123 ns, hold +0.032 ns
+check-eco-boundary-timing      FAIL, the same pin and figure, listed
+check-eco-em                   PASS, worst 56.3% of the limit
+check-eco-tm2                  PASS
+eco-equiv                      the ECO netlist equals the patched synthesis
+                               at all 14,517 sink pins
+=============================  ==============================================
+
+``make views`` ran in the clone beside the recorded runs, and
+``make check-views-model`` passed on the closed top and on the ECO
+database (runs/views_top_model.rst). Both pad lists equal
+doc/pad_list.csv in every row.
+
+4. Release runs
+===============
+
+The release runs judge the existing build with the release bars and
+compare the figures with the recorded ones. ``make release`` first
+refused both top levels while runs/signoff.csv, which the recorded runs
+had written, was not committed in the clone; it was committed there
+(060bbb2) and the two levels were started with
+``make release-level-LEVEL -o release-level-ecr_corr``, since the
+partition's recorded run is of 91cebdb and its release run had passed at
+12:16 (SIGNOFF PASS, 29 checks). Both passed the release bars
+with the recorded figures: frontage_ecr with 31 checks and
+frontage_ecr-eco with 33 (runs/release_*.rst).
+
+5. Not done
+===========
+
+- One uninterrupted ``make signoff``: the run was split at 12:56 as
+  section 2 gives, so the two top levels were judged at a later commit
+  than their layouts were built at.
+- The boundary timing target is missed by 1 ps on one pin; the cause is
+  in runs/partition_views.rst.
+- The late change's ECO script of commit 0087ae5, which fixes release
+  1.0's RSZ-0074, ran on the development build's copy of this closed
+  database (one round, flow setup +0.124 ns, hold +0.032 ns), and
+  ``signoff run --only parasitics,slack,frozen`` passed on it with the
+  except list of 066393c (setup +0.124 ns, hold +0.032 ns), but it has not
+  run in a recorded ``make signoff``. The
+  released ECO database is the one of the script of 91cebdb, which ran one
+  round on this database and stopped on no error.
+- CI of the landing commit was tried in a scratch clone for its layout
+  and own-check parts only (``make ci-layout ci-checks``), before the
+  records were written.

@@ -9,17 +9,38 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
 
-Both levels and the late change's ECO database read SIGNOFF PASS in one uninterrupted
-`make -j3 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit d565d19 with an empty build folder
-(00:33 to 03:49): it rebuilt every layout bit-identical to the earlier fresh clone's, judged ecr_corr (28 checks),
-frontage_ecr (30 checks) and frontage_ecr-eco (32 checks), and every one of the project's own checks passed on
-both top databases. `signoff run --release` then passed on all three configurations in the same clone (29, 31 and
-33 checks). runs/closure_frontage_ecr.rst gives the times of each step.
+Release 1.1 was built by `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 91cebdb with an empty
+build folder (runs/closure_release_1_1.rst). ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32) read
+SIGNOFF PASS. The two top levels were judged at commit 066393c, which corrects the late change's frozen list and
+touches no layout stage, after their first run in the clone was stopped; so release 1.1 is not one uninterrupted
+`make signoff`. Every own check passes but the boundary timing check, which misses its 20 ps bound by 1 ps on one
+partition pin (listed under Open).
+`signoff run --release` then passed on all three in the same clone (29, 31 and 33 checks).
 
-Release 1.0 is declared at commit d565d19: the layouts, sign-off runs and release runs above are of that commit.
-The later commits add two reset checks to the testbench (runs/mutants.rst) and the records of these runs; none of
-them changes an input of a layout stage, and sign-off's bench, mutants and gate-level checks pass with the new
-bench (runs/mutants.rst).
+## Releases
+
+The releases are given in the following table. Each commit stays buildable with `make signoff`.
+
+| Release | Commit | Sign-off | What it brought |
+|---|---|---|---|
+| 1.0 | d565d19 | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32); `signoff run --release` PASS on all three; every own check passing | the signed-off design, its late change as an ECO, hand-off views and pad list |
+| 1.1 | 91cebdb (layouts), 066393c (top sign-off) | SIGNOFF PASS ecr_corr (28 checks, at 91cebdb), frontage_ecr (30) and frontage_ecr-eco (32, both at 066393c); `signoff run --release` PASS on all three (29, 31, 33 checks); own checks passing but the two boundary timing checks (one pin 1 ps over) | partition views per corner with slew tables and derated constraints, the top's stages on sign-off's views and corner parasitics, setup repair on the extracted wires, a correct top timing model, make release from the existing build |
+
+Release 1.1 changes no RTL (frozen at 1362fa7), no patch of the late change, outline, pad ring, macro placement or
+locked limit. Its changes, each with its record:
+- The partition's timing views are written per corner from that corner's parasitics with sign-off's standard cell
+  views, with input constraints as tables over the input slew that include the SDC's derates, and with scan_en's
+  arcs for mode shift; the shift SDC counts the reset's bound to each flop's clock arrival
+  (runs/partition_views.rst). `make check-boundary-timing` compares the top's slack through the views with flat
+  timing at every partition pin.
+- Every stage of the top reads sign-off's standard cell views, and the final stage and the closed top's ECO read the
+  extraction per corner. The ECO repairs setup on the extracted wires, which recovered the SPI read crossing from
+  +0.100 to +0.318 ns, and repairs again after its own route is extracted (runs/top_corner_parasitics.rst).
+- The top's timing model gives host_clk one arc from clk with the timer's figures, and writes its arcs in a fixed
+  order; `make check-views-model` reads it back (runs/views_top_model.rst).
+- `make release` judges the build that exists and refuses a recorded run of another commit; `make signoff` prints
+  each own check's verdict lines (flow/signoff.mk).
+- The design review table names the run or check that covers each case (doc/design_review.rst).
 
 RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
 Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
@@ -29,95 +50,111 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 
 ## Targets and results
 
-The figures below come from the RTL of commit 1362fa7, the bench of commit 1bc02f7 and the layout flow of commit
-d565d19, from the recorded `make signoff` in the fresh clone of d565d19 (runs/signoff_ecr_corr.rst,
-runs/signoff_frontage_ecr.rst, runs/signoff_frontage_ecr-eco.rst; the same figures as the earlier fresh clone's
-runs), except the first synthesis count and the placed utilisation, which name their own runs.
+The figures of release 1.1 come from the recorded runs of its fresh clone: layouts and the partition's sign-off of
+commit 91cebdb, the top levels' sign-off of commit 066393c (runs/signoff_*.rst). Those of release 1.0 come from the
+recorded runs of the fresh clone of d565d19 (runs/release-1.0/). The RTL and the bench are the same in both, so the
+bench's figures are equal. The commits after 066393c add the records of these runs and change the late change's
+ECO script (0087ae5), which no recorded run has used yet.
 
-| Target | Bound | Measured | Run |
-|---|---|---|---|
-| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | complete sign-off of frontage_ecr, bench workload |
-| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | same run |
-| Echo monitor latency, core edges | 9 | 6 | same run |
-| Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | runs/first_synthesis.rst |
-| Partition cells | 18,400 | 9,182 synthesised, 10,818 placed | complete sign-off of ecr_corr |
-| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both complete runs |
-| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | `make check-floorplan` |
-| Setup with OCV, every mode and corner, partition | 0 ns | +1.090 ns | complete sign-off of ecr_corr |
-| Hold, every mode and corner, partition | 0 ns | +0.060 ns | same run |
-| Setup with OCV, every mode and corner, top | 0 ns | +0.100 ns (func, slow) | complete sign-off of frontage_ecr |
-| Hold, every mode and corner, top | 0 ns | +0.016 ns (shift, fast) | same run |
-| Flat setup and hold across the hierarchy | 0 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` on both runs |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | complete sign-off of frontage_ecr |
-| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes (112 ps) | same run |
-| DRC and LVS, partition | no marker | 0 markers, LVS clean | complete sign-off of ecr_corr |
-| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | complete sign-off of frontage_ecr |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 1.08%, partition within 1.0% | both complete runs |
-| Grid DC current density | the technology LEF's limits | worst 56.3% (top Metal1), 12.1% (partition) | `make check-em` |
-| Power, typical corner, workload | - | 79.07 mW top, 12.2 mW partition | both complete runs |
-| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top | complete sign-off of frontage_ecr |
-| Line and branch coverage | 90% | 99.4%, 98.7% on the top | same run |
-| Late change: cells added | 1,000 | 882 added (840 of the patch, 42 from repair and antenna diodes), 285 removed, 2 resized in place | sign-off of frontage_ecr-eco |
-| Late change: setup and hold, every mode and corner | 0 ns | setup +0.081 ns (func, slow), hold +0.052 ns (fast) | same run |
-| Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 285 removed cells listed | same run |
+The targets are given in the following table. Timing figures are sign-off's, worst over both modes and every
+corner, and "same run" refers to the row above.
+
+| Target | Bound | Release 1.1 | Release 1.0 | Run (release 1.1) |
+|---|---|---|---|---|
+| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | 1,105 | sign-off of frontage_ecr, bench workload |
+| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | 488,005 | same run |
+| Echo monitor latency, core edges | 9 | 6 | 6 | same run |
+| Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | 31,076 | runs/first_synthesis.rst |
+| Partition cells | 18,400 | 9,182 synthesised, 10,818 placed | the same | sign-off of ecr_corr |
+| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both equal | both sign-off runs |
+| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | 51.9% | `make check-floorplan` |
+| Setup with OCV, partition | 0 ns | +1.090 ns | +1.090 ns | sign-off of ecr_corr |
+| Hold, partition | 0 ns | +0.060 ns | +0.060 ns | same run |
+| Setup with OCV, top | 0 ns | +0.318 ns (func, slow) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
+| Hold, top | 0 ns | +0.029 ns (fast, both modes) | +0.016 ns (shift, fast) | same run |
+| Flow's last stage against sign-off, top | 30 ps | setup 0 ps, hold 0 ps | 313 ps, 56 ps | 12_eco.rpt and the same run |
+| Flat setup and hold across the hierarchy | 0 ns | +0.318 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
+| Boundary paths, views against flat | 20 ps | 21 ps on one of 78 pins (res_data[13] setup, slow, view pessimistic); the rest within 20 ps | not measured (472 pin checks over 20 ps on its layout) | `make check-boundary-timing` |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | 0 pins over | sign-off of frontage_ecr |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | clocks check passes | same run |
+| DRC and LVS, partition | no marker | 0 markers, LVS clean | the same | sign-off of ecr_corr |
+| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | 0 markers, LVS clean | sign-off of frontage_ecr |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 1.07% (VDD), 0.68% (VSS) | top 1.08% | both sign-off runs |
+| Grid DC current density | the technology LEF's limits | worst 53.2% (top Metal1), 12.1% (partition) | worst 56.3% (top Metal1) | `make check-em` |
+| Power, typical corner, workload | - | 79.04 mW top, 12.2 mW partition | 79.07 mW top, 12.2 mW partition | both sign-off runs |
+| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top | 86.7%, 95.0% on the top | sign-off of frontage_ecr |
+| Line and branch coverage | 90% | 99.4%, 98.7% on the top | 99.4%, 98.7% on the top | same run |
+| Top timing model, host_clk and host bus arcs against the database | 20 ps | every arc within 0.1 ps, closed top and ECO database | host_clk arc of -8.40 ns | `make check-views-model` |
+| Late change: cells added | 1,000 | 877 added (840 of the patch), 284 removed, 3 resized in place | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
+| Late change: setup and hold, every mode and corner | 0 ns | setup +0.123 ns (func, slow), hold +0.032 ns (fast) | +0.081 ns, +0.052 ns | same run |
+| Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | frozen check passes | same run |
+| Late change: repair rounds end without a tool error | - | one round, no error | second round stopped with RSZ-0074 | flow/eco_late_change.tcl log |
+
 
 ## Closed and open
 
 Closed:
-- Specification, interface, integration notes and design review (doc/).
+- Specification, interface, integration notes and design review (doc/); the review table names the run or check
+  that covers each case, with its result, or says what is not covered.
 - Bit-exact reference model with its self-checks (model/), which writes the testbench vectors (tests/cases/).
 - RTL of every unit at full size (rtl/), ECR_LANES set to 19 from the first synthesis count; frozen at 1362fa7.
 - Self-checking testbench with seven runs, passing at both levels and from random start states (tb/).
 - Constraints by mode and level (constraints/), synthesis, floorplan, power grid, scan and placement (flow/).
-- The partition's clock tree, routing, antenna repair, fill, GDS and views; complete sign-off PASS.
-- The top's clock trees (with the partition's clock on a branch of its own), routing with slew and capacitance
-  repair margined for the extracted wires, ECO on the extracted database, antenna diodes at the partition's pins,
-  seal ring, the kit's and the project's metal fill, Activ and GatPoly fill, GDS; complete sign-off PASS in both
-  modes (runs/closure_frontage_ecr.rst).
-- One uninterrupted `make signoff` from a fresh clone with an empty build folder (commit d565d19): every layout
-  rebuilt bit-identical, SIGNOFF PASS for ecr_corr, frontage_ecr and frontage_ecr-eco, and every own check passing
-  on both top databases; `signoff run --release` passing on all three (runs/signoff_*.rst, runs/release_*.rst).
-- The stricter antenna deck on the top's GDS: 46 markers on four gates at ratios of 193 to 210, all at most 220.
-- Hand-off views of both levels and of the ECO database (`make views`, built in the clone of the recorded run;
-  every SPEF view carries its corner's capacitance unit) and the pad list with bond map (doc/pad_list.csv, written
-  by `make pad-list`, checked against the floorplan script in CI; the ECO database's list is the same).
+- The partition's clock tree, routing, antenna repair, fill, GDS and timing views per corner; sign-off PASS.
+- The top's clock trees, routing, ECO on the extracted wires per corner with setup and hold repair and repair
+  rounds after its own route, seal ring, metal, Activ and GatPoly fill, GDS; sign-off PASS in both modes.
+- The flow's last stage of the closed top reads what sign-off reads: its setup and hold equal sign-off's to the
+  picosecond on the same database (runs/top_corner_parasitics.rst).
 - The late change as a patch (eco/) with four testbench runs, seven planted faults that the bench catches, its
   layout ECO on the closed database (runs/eco_late_change.rst) and its sign-off configuration
-  (signoff/frontage_ecr-eco.toml). In the recorded run it reads SIGNOFF PASS (32 checks), and the project's own
-  checks pass on it: scan shift (chain 2 now 1,409 flops), flat timing, current density, TopMetal2 spacing and the
-  equivalence of the ECO netlist with the patched synthesis (`make eco-equiv`).
+  (signoff/frontage_ecr-eco.toml).
+- Hand-off views of both levels and of the ECO database (`make views`), the top's timing model read back against
+  its database (`make check-views-model`), and the pad list with bond map (doc/pad_list.csv).
+- `make release` judges the existing build and refuses a recorded run of another commit; `make signoff` prints
+  each own check's verdict lines.
 
-The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target,
-all pass in the recorded `make signoff`:
+The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target:
 - floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI);
 - four-state reset check in Icarus (`make check-xprop`, in CI);
-- scan shift simulation through every chain (`make check-scan`): four chains of 1,373 to 1,375 flops;
+- scan shift simulation through every chain (`make check-scan`);
 - TopMetal2 spacing of the top's GDS, straps, rings and fill included (`make check-tm2`);
 - clock-path slew (`make check-clock-slew`): no SDC sets a clock-path limit, so the check reports that it has nothing
   to judge; sign-off's clocks check holds the 150 ps limit at the typical corner;
-- flat timing of both final netlists with sign-off's parasitics and Liberty views (`make check-flat-timing`): setup
-  +0.100 ns, hold +0.016 ns, equal to the top's sign-off within 1 ps;
-- DC current density of the grid from sign-off's current files (`make check-em`): worst 56.3% of the limit.
+- flat timing of both final netlists with sign-off's parasitics and Liberty views (`make check-flat-timing`);
+- boundary timing of the partition, views against flat, at every pin, corner and mode (`make check-boundary-timing`);
+- the top's timing model against its database (`make check-views-model`);
+- DC current density of the grid from sign-off's current files (`make check-em`).
+In release 1.1's run (`make signoff-checks` in the clone at 066393c, runs/closure_release_1_1.rst) every own check
+passed on both top databases but the two boundary timing checks, which fail on one pin by 1 ps (listed as open
+below), and every bad case failed as it must. Flat timing read +0.318 ns setup and +0.029 ns hold on the closed top
+and +0.123 and +0.032 ns on the ECO database, equal to sign-off; scan shift passed on four chains of 1,373 to 1,375
+flops; the worst grid current density was 53.2% of its limit on the closed top and 56.3% on the ECO database.
 
 Open:
-- The late change's ECO met setup by +0.081 ns at sign-off after its second repair round stopped with RSZ-0074
-  and left the flow's figure at -0.058 ns (kit Liberty); a third round would have to rebuild the global routes of
-  the nets that the first round rerouted.
-- The closed top's routing and ECO stages read one extraction for both corners, while sign-off gives the slow
-  corner 1.12 and the fast one 0.88 times its capacitance; their margins were found by sign-off runs. The late
-  change's ECO and the views now use the corner units (flow/spef_corner.tcl); the closed stages would rerun from
-  the clock tree.
-- The partition's timing views give the reset pin a scalar setup constraint computed with a stronger drive than the
-  top gives it, and were written on the one extraction at every corner (about 12% light in wire capacitance at the
-  slow corner); flat timing, which reads sign-off's parasitics of both levels, passes.
+- Boundary timing misses its 20 ps bound by 1 ps on one of 78 partition pins: res_data[13]'s setup at the slow
+  corner reads 21 ps less through the view than flat (the view is pessimistic there). The view's clock pin lumps
+  0.09 pF of the partition's internal wire, which the top's last clock buffer drives 10 ps slower than the
+  distributed wire; the wire to the pin adds 7 ps and the clock-to-output arc 4 ps. The row stands in
+  signoff/pending. Attempts: corner parasitics, input slew tables, derated input constraints, scan enable arcs and the shift mode reset bound took
+  release 1.0's 472 pin checks over 20 ps to this one (runs/partition_views.rst); a clock pin capacitance of 0.03 pF
+  instead of 0.09 pF, tried on the development build, turned the outputs 31 ps optimistic, and a figure below the
+  pin's own load was not adopted.
+- Release 1.1 is not one uninterrupted `make signoff`: the late change's frozen list still named a hold buffer of
+  release 1.0, its first sign-off in the clone failed on that name, and stopping it stopped the closed top's run
+  too; both top levels were judged again at 066393c (runs/closure_release_1_1.rst).
+- The late change's ECO script after release 1.1 (commit 0087ae5) detaches the change's wires in its repair rounds,
+  the fix of release 1.0's RSZ-0074; on release 1.1's closed database it runs one round and gives the released
+  figures within 1 ps, but no recorded `make signoff` has run with it.
 - Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
   hand and read in the RTL, and none can change a value at the chip's pins (runs/mutants.rst); this rests on that
-  reading and on simulation, not on a proof. The two reset checks added for them catch three other mutants.
+  reading and on simulation, not on a proof.
 - The late change's new cells sit by their connections in the centre region, not in the low-density strips that the
   floorplan left for them; design review case R5 assumed a longer skip link than the 0.6 mm built.
-- The top's timing model gives the forwarded clock output host_clk a falling-edge arc of -8.40 to -7.25 ns at the
-  fast corner beside its rising-edge arc, and the order of the two arcs differed between two runs of `make views`
-  on the same database (the integration notes, section 10); this was not traced further.
+- The top's timing model carries nominal late delays only, since write_timing_model leaves the SDC's derates out;
+  its reader's derates give the host bus 8 to 85 ps less slack than the database (the integration notes, section 10).
+- The design review lists checks that are weak or missing for cases R3, R6, R7, R8, R10, A5, A6, C2 and C3
+  (doc/design_review.rst).
+
 
 ## Building
 
@@ -127,19 +164,21 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, bench and mutants at both levels, the partition through global placement, early sign-off of both levels, the floorplan, pad list and reset checks |
+| `make ci` | the test command: model self-checks, bench and mutants at both levels, the partition through global placement, early sign-off of both levels, the floorplan, pad list and reset checks, and the unit tests of the view merges |
 | `make synth` | synthesis of both levels |
 | `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
 | `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
-| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side, and every own check on both top databases; `SIGNOFF_FLAGS=--record` records the figures |
-| `make release` | after a recorded `make signoff`: `signoff run --release` on each configuration, side by side, into build/release |
+| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side, then every own check on both top databases, printing each check's verdict lines and its bad case's; `SIGNOFF_FLAGS=--record` records the figures, and each run leaves a stamp of its commit beside its log |
+| `make release` | after a recorded `make signoff` on a clean checkout: stops at once unless each level's recorded run passed on a commit that differs from the checkout only in runs/signoff.csv, with its report and the files it read unchanged; then `signoff run --release` on each configuration from the existing build into build/release, rebuilding nothing; a level already released on the same recorded run is not run again |
 | `make views`, `make pad-list` | hand-off views of both levels and of the ECO database under build/views, and the pad list with bond map |
 | `make eco-src`, `make eco-layout`, `make eco-gds`, `make eco-equiv` | the late change: patched copy, layout ECO, its GDS and its equivalence proof |
 | `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
 | `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
-| `make check-flat-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
-| `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
+| `make check-flat-timing`, `make check-boundary-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
+| `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-boundary-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
+| `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
+| `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
 
 Stages redo themselves when the content of their inputs changes. Build products go to build/, which may be a
