@@ -46,9 +46,10 @@ set channel [open $view_sdc w]
 puts -nonewline $channel $text
 close $channel
 
-# Clock pin slew, ns, at the end of the top's partition branch (release
-# 1.0's routed top with sign-off's parasitics)
-set clock_pin_slew [dict create slow 0.093 typ 0.062 fast 0.043]
+# Clock pin slew, ns: the top's last branch buffer (sg13g2_buf_8) stands
+# beside the pin and drives about 0.02 pF into the partition's clock input
+# buffer, at 0.1 ns of input slew (the platform's views)
+set clock_pin_slew [dict create slow 0.039 typ 0.027 fast 0.020]
 
 # Input slews, ns, from a strong driver to the slowest pin of the routed
 # top (scan_in[0] at 1.1 ns, slow corner)

@@ -32,6 +32,23 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 100 -repair_clock_nets
+
+# The top reads the clock pin as one lumped load. Straight from the tree,
+# the pin carried 0.09 pF of wire to the first tree buffers 200 to 400 um
+# away, and the top's sign-off through the view read the outputs up to
+# 21 ps later than flat timing. A buffer beside the pin leaves only its own
+# input there, and the wire behind it inside the view's arcs.
+set block      [ord::get_db_block]
+set clock_pin  [[$block findBTerm clk] getBBox]
+set clock_x    [expr {[$clock_pin xCenter] / double([$block getDefUnits])}]
+set clock_y    [expr {[$clock_pin yMin] / double([$block getDefUnits]) - 3.0}]
+set clock_net  [[[$block findBTerm clk] getNet] getName]
+set tree_roots [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $tree_roots -location [list $clock_x $clock_y] \
+  -buffer_name clock_input -net_name clock_input_net
+puts [format "clock input: sg13g2_buf_16 at %.1f %.1f um before %d tree buffers" \
+  $clock_x $clock_y [llength $tree_roots]]
+
 detailed_placement
 place_connect_supplies
 

@@ -164,13 +164,15 @@ proc partition_clock_branch {} {
   set arrival [get_property $sta_pin arrival_max_rise]
 
   # About 0.15 ns a lightly loaded buffer at the slow corner sets the
-  # spacing of the chain; the last buffers may stand closer to the pin.
+  # spacing of the chain. The planned last buffer and any added after it
+  # stand beside the pin, so that the pin's slew is a buf_8's into a short
+  # wire, as the partition's views assume.
   set planned [expr {max(1, int(ceil(($target - $arrival) / 0.15)))}]
   set count 0
   set step 0.15
   while {$arrival + $step / 2.0 < $target && $count < 3 * $planned} {
     incr count
-    set fraction [expr {min($count, $planned) / double($planned + 1)}]
+    set fraction [expr {min($count, $planned) / double($planned)}]
     set x [expr {($root_x + $fraction * ($pin_x - $root_x)) / double($dbu)}]
     set y [expr {($root_y + $fraction * ($pin_y - $root_y)) / double($dbu)}]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pin -location [list $x $y] \
