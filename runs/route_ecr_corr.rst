@@ -91,22 +91,22 @@ The figures of both runs are compared in the following table. Slack is
 sign-off's own, from extracted wires, and the flow's figure is given
 where sign-off has none.
 
-=================================  ===================  ===================
-Figure                             First run            Second run
-=================================  ===================  ===================
-Setup slack, worst mode and corner +1.902 ns            +1.090 ns
-Hold slack, worst mode and corner  -0.007 ns            +0.060 ns
-Hold misses                        8 endpoints          0
-Global route overflow              0                    0
-Router violations                  0                    0
-Antenna violations (sign-off)      1                    0
-Ports without a buffer             23                   0
-DRC markers                        0                    0
-Cell area                          201,880 um2          202,710 um2
-Wire length                        536,630 um           538,230 um
-Power, typical                     12.23 mW             12.24 mW
-Verdict                            FAIL                 FAIL (gatesim)
-=================================  ===================  ===================
+==================================  ===================  ===================
+Figure                              First run            Second run
+==================================  ===================  ===================
+Setup slack, worst mode and corner  +1.902 ns            +1.090 ns
+Hold slack, worst mode and corner   -0.007 ns            +0.060 ns
+Hold misses                         8 endpoints          0
+Global route overflow               0                    0
+Router violations                   0                    0
+Antenna violations (sign-off)       1                    0
+Ports without a buffer              23                   0
+DRC markers                         0                    0
+Cell area                           201,880 um2          202,710 um2
+Wire length                         536,630 um           538,230 um
+Power, typical                      12.23 mW             12.24 mW
+Verdict                             FAIL                 FAIL (gatesim)
+==================================  ===================  ===================
 
 Setup slack fell by 0.8 ns because the worst path, the ``rst_n`` recovery
 into the result registers, now starts with the new input buffer. That

@@ -115,20 +115,20 @@ checks passed, the goal open by its pending row and three checks failed.
 
 The following table gives its figures.
 
-=================================  =========================
-Figure                             Value
-=================================  =========================
-Setup slack, worst mode and corner +0.213 ns (func, slow)
-Hold slack, worst mode and corner  +0.009 ns (fast)
-Clock checks                       pass (slew, port window)
-Router violations, antennas        0, 0
-LVS                                clean
-DRC markers counted                33 (local metal density)
-Cell area, without fill            513,140 um2
-Wire length                        2,606,100 um
-Power, typical, workload           78.95 mW
-IR drop                            within 2.0%
-=================================  =========================
+==================================  =========================
+Figure                              Value
+==================================  =========================
+Setup slack, worst mode and corner  +0.213 ns (func, slow)
+Hold slack, worst mode and corner   +0.009 ns (fast)
+Clock checks                        pass (slew, port window)
+Router violations, antennas         0, 0
+LVS                                 clean
+DRC markers counted                 33 (local metal density)
+Cell area, without fill             513,140 um2
+Wire length                         2,606,100 um
+Power, typical, workload            78.95 mW
+IR drop                             within 2.0%
+==================================  =========================
 
 The two latches are the scan lockup latches of chains 0 and 3. They are
 now listed in the configuration, and a run of the structure check alone
