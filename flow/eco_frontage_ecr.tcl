@@ -7,6 +7,7 @@ source [file dirname [info script]]/place_lib.tcl
 source [file dirname [info script]]/route_lib.tcl
 source [file dirname [info script]]/top_lib.tcl
 source [file dirname [info script]]/spef_corner.tcl
+source [file dirname [info script]]/hold_cells.tcl
 set flow_dir [file dirname [info script]]
 
 # The typical corner joins for the clock pins' slew limit
@@ -250,6 +251,9 @@ route_with_antennas
 # extracted in a session of its own (extraction drops the router's patches
 # from the database in memory), and setup and hold are repaired again on
 # those wires for up to two rounds, hold with scan_en and test_mode free.
+# Each round first gives the endpoints still short on the extracted wires a
+# delay cell of their own (hold_cells.tcl), and the stage stops if a miss
+# is left after the last round.
 proc extract_route {tag} {
   write_db $::level_dir/12_eco_$tag.odb
   exec env EXTRACT_DB=$::level_dir/12_eco_$tag.odb EXTRACT_SPEF=$::level_dir/12_eco_$tag.spef \
@@ -275,6 +279,7 @@ lassign [extract_route route1] setup_routed hold_routed
 while {($setup_routed < 0.0 || $hold_routed < 0.0) && $round < 2} {
   incr round
   set round_existing [hold_existing]
+  hold_delay_cells route$round 0.01
 
   # Antenna diodes joined their nets after the incremental route began, and
   # the resizer stopped on such a net (RSZ-0074, a route to one of its two
@@ -294,6 +299,11 @@ while {($setup_routed < 0.0 || $hold_routed < 0.0) && $round < 2} {
   route_with_antennas
   lassign [extract_route route[expr {$round + 1}]] setup_routed hold_routed
 }
+if {$setup_routed < 0.0 || $hold_routed < 0.0} {
+  error [format "12_eco: short on the extracted wires after %d rounds, setup %.3f ns, hold %.3f ns" \
+    $round $setup_routed $hold_routed]
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 place_connect_supplies
 check_placement -verbose

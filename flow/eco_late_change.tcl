@@ -8,6 +8,7 @@ source $flow_dir/place_lib.tcl
 source $flow_dir/route_lib.tcl
 source $flow_dir/top_lib.tcl
 source $flow_dir/spef_corner.tcl
+source $flow_dir/hold_cells.tcl
 
 set closed  $::env(ECO_CLOSED)
 set patch   $::env(ECO_PATCH)
@@ -41,7 +42,9 @@ proc read_corner_spef {spef} {
 set closed_spef [file rootname $closed].spef
 read_corner_spef $closed_spef
 set setup_before [sta::worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_before  [sta::worst_slack -min]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "eco: closed database, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
 
 set block [ord::get_db_block]
@@ -750,7 +753,10 @@ proc extract_round {tag} {
   read_corner_spef $::out_dir/eco_$tag.spef
   file delete $::out_dir/eco_$tag.odb
   set setup [sta::worst_slack -max]
-  set hold  [sta::worst_slack -min]
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  set hold [sta::worst_slack -min]
+  set_case_analysis 0 $static
   puts [format "eco: %s extracted, worst setup %.3f ns, worst hold %.3f ns" $tag $setup $hold]
   return [list $setup $hold]
 }
@@ -764,6 +770,7 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   incr extracted_rounds
   set round_nets [dict create]
   set before [inst_snapshot]
+  hold_delay_cells eco_route$extracted_rounds 0.01
   global_route -start_incremental
   lock_existing
 
@@ -802,6 +809,11 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   lassign [extract_round route[expr {$extracted_rounds + 1}]] setup_extracted hold_extracted
 }
 
+if {$setup_extracted < 0.0 || $hold_extracted < 0.0} {
+  error [format "eco: short on the extracted wires after %d rounds, setup %.3f ns, hold %.3f ns" \
+    $extracted_rounds $setup_extracted $hold_extracted]
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
@@ -838,7 +850,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 read_corner_spef $out_dir/eco.spef
 set setup_after [sta::worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_after  [sta::worst_slack -min]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set cells_added 0
 set cells_resized 0
