@@ -294,8 +294,11 @@ The partition's models are the ones that the top's layout and sign-off read. Eac
 the partition's extraction with that corner's capacitance unit and with the platform's standard cell views, which
 sign-off reads. Its input setup and hold constraints are tables over the slew at the pin, from 0.02 to 1.5 ns, and
 include the derates of the partition's SDC, which write_timing_model leaves out of a constraint; its clock-to-output
-arcs are nominal, and the reader's derates apply to them as to any cell arc. The clock pin's arcs are computed at
-the slew that the top's partition branch gives the pin (0.093 ns slow, 0.062 ns typical, 0.043 ns fast). The model
+arcs are nominal, and the reader's derates apply to them as to any cell arc. The partition's clock enters through an
+sg13g2_buf_16 beside the pin, so the pin carries that buffer's input alone (0.018 to 0.020 pF with its wire, by corner) and the view's
+lumped pin load equals the distributed one. The clock pin's arcs are computed at the slew that the top's last branch
+buffer, an sg13g2_buf_8 beside the pin, gives it (0.039 ns slow, 0.027 ns typical, 0.020 ns fast), and a reader
+must drive the pin the same way, since the first buffer's delay moves by about 0.6 ps for each ps of slew. The model
 carries scan_en's setup and hold for mode shift, and a reader that holds scan_en low in mode func turns those arcs
 off. make check-boundary-timing compares the top's slack through the models with flat timing of both netlists at
 every pin of the partition (runs/partition_views.rst).

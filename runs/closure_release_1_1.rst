@@ -8,7 +8,7 @@ folder, on the machine's 15 cores. Its sign-off of the two top levels was
 run again at commit 066393c, as section 2 describes. This record gives
 the times and results of each step, the release runs, the views, and what
 was not done. The figures and worst paths are in
-runs/signoff_*.rst, runs/release_*.rst and runs/paths_*.rst.
+runs/release-1.1/ (the first run) and runs/signoff_*.rst and runs/paths_*.rst (section 7).
 
 1. Development build
 ====================
@@ -122,7 +122,7 @@ had written, was not committed in the clone; it was committed there
 partition's recorded run is of 91cebdb and its release run had passed at
 12:16 (SIGNOFF PASS, 29 checks). Both passed the release bars
 with the recorded figures: frontage_ecr with 31 checks and
-frontage_ecr-eco with 33 (runs/release_*.rst).
+frontage_ecr-eco with 33 (runs/release-1.1/release_*.rst).
 
 5. Not done
 ===========
@@ -143,3 +143,110 @@ frontage_ecr-eco with 33 (runs/release_*.rst).
 - CI of the landing commit was tried in a scratch clone for its layout
   and own-check parts only (``make ci-layout ci-checks``), before the
   records were written.
+
+6. Second fresh clone, commit 8b908d7
+=====================================
+
+Commit 8b908d7 adds the partition's clock input buffer
+(runs/partition_views.rst, section 6) to the flow of release 1.1, and the
+whole design was built again by ``make -j3 signoff SIGNOFF_FLAGS=--record``
+in a fresh clone with an empty build folder, without a stop. The steps are
+given in the following table.
+
+========================================  ============  ==========================================
+Step                                      Time          Result
+========================================  ============  ==========================================
+Partition, synthesis to GDS and views     14:52-15:11   clock input buffer at 194.4, 790.2 um;
+                                                        bit-identical to the development build
+Top, floorplan to 12_eco                  15:10-16:17   three branch buffers; flow setup
+                                                        +0.136 ns, hold +0.029 ns (mode func)
+Top GDS                                   16:17-16:36
+Late change's ECO and GDS                 16:36-17:19   875 cells added, 284 removed, two rounds
+                                                        on extracted wires
+Sign-off ecr_corr (recorded)              16:36-16:50   SIGNOFF PASS, 28 checks, setup +1.196 ns,
+                                                        hold +0.068 ns
+Sign-off frontage_ecr (recorded)          16:50-17:41   SIGNOFF FAIL on slack: hold -0.019 ns in
+                                                        mode shift, fast corner; setup +0.136 ns
+Sign-off frontage_ecr-eco (recorded)      17:19-18:20   SIGNOFF FAIL on slack: hold -0.030 ns,
+                                                        same path; frozen passes; setup +0.071 ns
+Own checks                                18:20-18:36   every check passes but check-flat-timing
+                                                        and check-eco-flat-timing (the same miss)
+========================================  ============  ==========================================
+
+Both boundary timing checks passed: every pin of the partition lies within
+20 ps of flat timing at every corner and mode, the largest difference
+being 13 ps. The late change removed the same 284 cells that the frozen
+list names.
+
+Both top levels failed one item, the same path::
+
+   FAIL  slack  fail hold/shift/fast_1p32V_m40C: -0.019345 ns (at least 0), scan_en to
+                u_core.u_capture.tpl_read[162]$_DFF_PN0_/SCE; 2 of 12925 endpoints miss
+
+The closed top's ECO had found it. Its first extraction after routing read
+hold -0.011 ns at that pin, with scan_en free, and two repair rounds on the
+routed wires followed. Each round builds its global routes afresh before
+repair (the cure of RSZ-0074), and the resizer then timed the pin from
+those routes, where it met hold::
+
+   12_eco: route1 extracted, worst setup 0.136 ns, worst hold -0.011 ns
+       0 |       0 |       0 |            0 |    +0.0% |  -0.011 |  -0.022 | u_core.u_capture.tpl_read[162]$_DFF_PN0_/SCE
+   final |       0 |       0 |            0 |    +0.0% |   0.057 |   0.000 | u_core.u_map3.u_macro/A_BM[39]
+   12_eco: round 1 on routed wires, 0 cells added, 0 nets routed again
+   12_eco: route3 extracted, worst setup 0.136 ns, worst hold -0.019 ns
+
+The stage then ended without an error, and its closing report gave hold in
+mode func alone (+0.029 ns). The late change's ECO timed its extracted
+hold in mode func alone and inherited the miss.
+
+Commit 91f7d70 gives each endpoint still short of hold on the extracted
+wires an sg13g2_dlygate4sd1_1 of its own before each round, where its
+setup slack exceeds 0.5 ns (flow/hold_cells.tcl), in both ECO scripts.
+Both now time hold with scan_en and test_mode free and stop when a miss
+is left after the last round. On this database the closed top's ECO put
+cells before the two SCE pins in its first round, and its second
+extraction read setup +0.136 ns and hold +0.032 ns.
+
+7. Run of commit 91f7d70
+========================
+
+Commit 91f7d70 was run by ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout whose build folder held a copy of the 8b908d7 clone's
+partition and top stages. The content stamps rebuilt the closed top's ECO
+and everything after it, and the partition's views and both GDS streams,
+whose rules follow file dates; the views came out bit-identical. It is not
+a fresh clone. The steps are given in the following table.
+
+========================================  ============  ==========================================
+Step                                      Time          Result
+========================================  ============  ==========================================
+Top 12_eco (development build, same       17:50-18:09   two delay cells in round 1; second
+inputs)                                                 extraction setup +0.136 ns, hold +0.032 ns
+Views, GDS of both levels                 18:15-18:32
+Sign-off ecr_corr (recorded)              18:32-18:46   SIGNOFF PASS, 28 checks, as in section 6
+Late change's ECO and GDS                 18:32-19:13   876 cells added, 284 removed; one round
+Sign-off frontage_ecr (recorded)          18:46-19:32   SIGNOFF PASS, 30 checks, setup +0.136 ns,
+                                                        hold +0.029 ns
+Sign-off frontage_ecr-eco (recorded)      19:13-20:13   SIGNOFF PASS, 32 checks, setup
+                                                        +0.059 ns, hold +0.029 ns; frozen passes
+Own checks                                20:13-20:24   every check passes, with its bad case
+                                                        failing
+========================================  ============  ==========================================
+
+The make ended with "every level reads SIGNOFF PASS and every own check
+passes" (exit status 0). Flat timing read +0.136 ns setup and +0.029 ns
+hold on the closed top, in both modes at the fast corner, and +0.059 and
++0.029 ns on the late change's database. Both boundary timing checks
+passed with 13 ps at most, every input within 4 ps. The late change's
+frozen check passed with the 284 listed cells, and its ECO script of
+commit 0087ae5 ran one round on the extracted wires without a tool error.
+The worst grid current density was 53.1% of its limit on the closed top
+and 56.2% on the late change's database, and the static IR drop 0.94% on
+VDD (0.96% on the late change's database).
+
+Not done: ``make release``, ``make views`` and the pad list at this
+commit, and a fresh clone of it with an empty build folder. The setup
+margin of the closed top is +0.136 ns on the SPI read crossing, where the
+first run of release 1.1 had +0.318 ns: the ECO repairs setup to 0.10 ns
+of margin on the extracted wires, this layout's worst setup slack was
++0.105 ns before it, and repair found nothing to do.

@@ -127,12 +127,12 @@ lumped load, 10 ps slower than into the distributed wire of the flat
 netlist, and the wire to the pin adds 7 ps. The arc from there to the
 output was 4 ps longer than the flat path.
 
-5. Release 1.1
-==============
+5. First run of release 1.1
+===========================
 
 The top's layout of release 1.1 was built with the new views, and its
 recorded sign-off was compared with flat timing by the same check
-(runs/paths_boundary.rst). One pin of 78 stays over the bound, in both
+(runs/release-1.1/paths_boundary.rst). One pin of 78 stays over the bound, in both
 modes at the slow corner::
 
    violation: slow/func: res_data[13] setup differs by -0.021 ns (view 3.691, flat 3.711)
@@ -149,7 +149,51 @@ carries 0.09 pF, most of it the partition's wire from the pin to its
 first clock buffer, and the top's last partition clock buffer drives that
 as one lumped load, 10 ps slower than into the distributed wire of the
 flat netlist; the wire to the pin adds 7 ps and the clock-to-output arc
-4 ps more. The miss stands in signoff/pending. A clock pin capacitance of
-0.03 pF, tried on the development build, turned every output 31 ps
-optimistic, and a pin capacitance below the pin's own load was not
-adopted.
+4 ps more. A clock pin capacitance of 0.03 pF, tried on the development build,
+turned every output 31 ps optimistic, and a pin capacitance below the
+pin's own load was not adopted.
+
+6. Clock input buffer
+=====================
+
+The lumped load was removed at its cause. The partition's clock now
+enters through an sg13g2_buf_16 placed 3 um inside the pin, which drives
+the two first tree buffers (cts_ecr_corr.tcl), so the pin carries that
+buffer's input and a few microns of wire: 0.0184 pF in the slow view,
+0.0192 pF typical and 0.0203 pF fast, against 0.0899 pF before. The wire
+to the tree now lies behind the buffer, inside the view's arcs, where the
+partition's extraction times it. The insertion delay in the slow view
+rose from 1.167 to 1.257 ns, and the top's branch placed three buffers
+instead of four.
+
+The top's branch now puts its last sg13g2_buf_8 beside the pin (10 um
+away on the rebuilt top, with 0.0207 pF on the net), so the slew at the
+pin is that cell's into a short wire. The first buffer's delay moves by
+about 0.6 ps for each ps of input slew, so the views are written at that
+slew, read from the platform's cell views at 0.02 pF and 0.1 ns of input
+slew: 0.039 ns slow, 0.027 ns typical and 0.020 ns fast. The placed top
+read 0.04 and 0.02 ns at the slow and fast corners.
+
+The check ran in the fresh clone of commit 8b908d7 (make signoff, section
+6 of the release record), on the top's recorded sign-off there::
+
+   boundary timing: PASS, every difference within 20 ps
+
+The largest differences are given in the following table, in ns, view
+less flat.
+
+======  ===========  ================  =====  ========  =========
+Corner  Mode         Pin               Check  Before    After
+======  ===========  ================  =====  ========  =========
+slow    func         ``res_data[13]``  setup  -0.021    -0.013
+slow    func, shift  ``res_data[13]``  hold   +0.019    +0.012
+slow    func         ``res_data[25]``  setup  -         -0.011
+typ     func         ``res_data[13]``  setup  -0.015    -0.008
+fast    func         ``res_data[13]``  setup  -0.008    -0.005
+======  ===========  ================  =====  ========  =========
+
+"Before" is the first run of release 1.1 and "after" the run of 8b908d7;
+res_data[25] was not among the largest differences before. Every input
+lies within 4 ps (within 10 ps before). The remaining 13 ps on res_data[13] was
+not analysed further.
+

@@ -50,6 +50,18 @@ frontage    fresh clone   19     +0.318      0.000       +0.029    0          0 
             1.1                                                                                    clone
 late chg.   fresh clone   19     +0.123      0.000       +0.032    0          0      +877/-284     Release 1.1 from a fresh
             1.1                                                                                    clone
+ecr_corr    fresh clone   19     +1.196      0.000       +0.068    0          0      202,770 um2   Release 1.1 from a fresh
+            8b908d7                                                                                clone, section 6
+frontage    fresh clone   19     +0.136      0.000       -0.019    0          0      517,320 um2   Release 1.1 from a fresh
+            8b908d7                                                                                clone, section 6
+late chg.   fresh clone   19     +0.071      0.000       -0.030    0          0      +875/-284     Release 1.1 from a fresh
+            8b908d7                                                                                clone, section 6
+ecr_corr    make signoff  19     +1.196      0.000       +0.068    0          0      202,770 um2   Release 1.1 from a fresh
+            91f7d70                                                                                clone, section 7
+frontage    make signoff  19     +0.136      0.000       +0.029    0          0      517,350 um2   Release 1.1 from a fresh
+            91f7d70                                                                                clone, section 7
+late chg.   make signoff  19     +0.059      0.000       +0.029    0          0      +876/-284     Release 1.1 from a fresh
+            91f7d70                                                                                clone, section 7
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -62,4 +74,7 @@ cell area without fill. The row "views, 1.0 top" is the boundary check of
 the new partition views on release 1.0's top: 8 pin checks over 20 ps
 (largest 23 ps), against 472 with release 1.0's views. The development
 rows of release 1.1 give the flow's figures of its last stage, which
-sign-off's timing on the same database repeated to the picosecond.
+sign-off's timing on the same database repeated to the picosecond. The
+rows 8b908d7 and 91f7d70 are the runs of sections 6 and 7 of the release
+record: the first a fresh clone, the second a make signoff that reused the
+first one's layout stages up to the closed top's ECO.

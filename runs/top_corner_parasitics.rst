@@ -90,5 +90,5 @@ against +0.100 ns in release 1.0. Its worst hold is
 
 The fresh clone of release 1.1 rebuilt the closed top bit-identical to the
 development build, and its recorded sign-off read the same figures:
-setup +0.31778 ns and hold +0.028688 ns (runs/signoff_frontage_ecr.rst),
+setup +0.31778 ns and hold +0.028688 ns (runs/release-1.1/signoff_frontage_ecr.rst),
 against the flow's +0.318 and +0.029 ns in its 12_eco.rpt.

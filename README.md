@@ -17,6 +17,13 @@ touches no layout stage, after their first run in the clone was stopped; so rele
 partition pin (listed under Open).
 `signoff run --release` then passed on all three in the same clone (29, 31 and 33 checks).
 
+Since release 1.1 the partition's clock enters through a buffer beside its pin, and the boundary timing check
+passes. A second fresh-clone `make signoff` (commit 8b908d7, uninterrupted) then failed hold on both top levels by
+19 and 30 ps in mode shift, where the closed top's ECO had timed the miss from global routes and inserted nothing.
+Commit 91f7d70 fixes that, and its `make signoff`, which reused that clone's layout stages, reads SIGNOFF PASS on all
+three levels with every own check passing (Since release 1.1, below). It is not yet a release: no fresh clone and no
+`make release` has run at that commit.
+
 ## Releases
 
 The releases are given in the following table. Each commit stays buildable with `make signoff`.
@@ -51,7 +58,7 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 ## Targets and results
 
 The figures of release 1.1 come from the recorded runs of its fresh clone: layouts and the partition's sign-off of
-commit 91cebdb, the top levels' sign-off of commit 066393c (runs/signoff_*.rst). Those of release 1.0 come from the
+commit 91cebdb, the top levels' sign-off of commit 066393c (runs/release-1.1/). Those of release 1.0 come from the
 recorded runs of the fresh clone of d565d19 (runs/release-1.0/). The RTL and the bench are the same in both, so the
 bench's figures are equal. The commits after 066393c add the records of these runs and change the late change's
 ECO script (0087ae5), which no recorded run has used yet.
@@ -90,6 +97,29 @@ corner, and "same run" refers to the row above.
 | Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | frozen check passes | same run |
 | Late change: repair rounds end without a tool error | - | one round, no error | second round stopped with RSZ-0074 | flow/eco_late_change.tcl log |
 
+
+## Since release 1.1
+
+Two runs followed release 1.1, and their figures are given in the following table beside release 1.1's. The first
+is a fresh clone of commit 8b908d7 with an empty build folder, by `make -j3 signoff SIGNOFF_FLAGS=--record` without
+a stop. The second is the same command in a clean checkout of commit 91f7d70 whose build folder held that clone's
+stages, so that only the stages whose inputs changed (the closed top's ECO and everything after it) were built again;
+it is not a fresh clone (runs/closure_release_1_1.rst, sections 6 and 7).
+
+| Target | Bound | Release 1.1 | 8b908d7, fresh clone | 91f7d70 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS on all three | ecr_corr PASS; both tops FAIL on slack alone | ecr_corr PASS (28 checks), frontage_ecr PASS (30), frontage_ecr-eco PASS (32) |
+| Boundary paths, views against flat | 20 ps | 21 ps on one pin (res_data[13] setup, slow) | 13 ps (res_data[13] setup, slow); every input within 4 ps | 13 ps (res_data[13] setup, slow); every input within 4 ps |
+| Setup with OCV, partition | 0 ns | +1.090 ns | +1.196 ns | +1.196 ns |
+| Hold, partition | 0 ns | +0.060 ns | +0.068 ns | +0.068 ns |
+| Setup with OCV, top | 0 ns | +0.318 ns (func, slow) | +0.136 ns (func, slow) | +0.136 ns (func, slow) |
+| Hold, top | 0 ns | +0.029 ns (fast) | -0.019 ns (shift, fast; scan_en to two SCE pins) | +0.029 ns (fast) |
+| Flat setup and hold across the hierarchy | 0 ns | +0.318 ns, +0.029 ns | +0.136 ns, -0.019 ns | +0.136 ns, +0.029 ns; late change +0.059 ns, +0.029 ns |
+| Late change: setup and hold | 0 ns | +0.123 ns, +0.032 ns | +0.071 ns, -0.030 ns (the same pins) | +0.059 ns, +0.029 ns |
+| Late change: cells added | 1,000 | 877 (284 removed) | 875 (284 removed) | 876 (284 removed) |
+| Static IR drop, top (VDD, VSS) | 2.0% | 1.07%, 0.68% | 0.94%, 0.67% | 0.94%, 0.67% |
+| Power, typical corner, workload | - | 79.04 mW | 79.09 mW | 79.09 mW |
+| Own checks | every one passes | all but the two boundary checks | all but the two flat timing checks (the same miss) | every one passes, with its bad case failing |
 
 ## Closed and open
 
@@ -131,20 +161,19 @@ and +0.123 and +0.032 ns on the ECO database, equal to sign-off; scan shift pass
 flops; the worst grid current density was 53.2% of its limit on the closed top and 56.3% on the ECO database.
 
 Open:
-- Boundary timing misses its 20 ps bound by 1 ps on one of 78 partition pins: res_data[13]'s setup at the slow
-  corner reads 21 ps less through the view than flat (the view is pessimistic there). The view's clock pin lumps
-  0.09 pF of the partition's internal wire, which the top's last clock buffer drives 10 ps slower than the
-  distributed wire; the wire to the pin adds 7 ps and the clock-to-output arc 4 ps. The row stands in
-  signoff/pending. Attempts: corner parasitics, input slew tables, derated input constraints, scan enable arcs and the shift mode reset bound took
-  release 1.0's 472 pin checks over 20 ps to this one (runs/partition_views.rst); a clock pin capacitance of 0.03 pF
-  instead of 0.09 pF, tried on the development build, turned the outputs 31 ps optimistic, and a figure below the
-  pin's own load was not adopted.
+- Release 1.1's boundary timing missed its 20 ps bound by 1 ps on res_data[13], because the partition's clock pin
+  lumped 0.09 pF of internal wire. The clock input buffer of 8b908d7 removed that load, and the check passes there
+  with 13 ps at most (runs/partition_views.rst, section 6); no release has been declared with it yet.
 - Release 1.1 is not one uninterrupted `make signoff`: the late change's frozen list still named a hold buffer of
   release 1.0, its first sign-off in the clone failed on that name, and stopping it stopped the closed top's run
   too; both top levels were judged again at 066393c (runs/closure_release_1_1.rst).
-- The late change's ECO script after release 1.1 (commit 0087ae5) detaches the change's wires in its repair rounds,
-  the fix of release 1.0's RSZ-0074; on release 1.1's closed database it runs one round and gives the released
-  figures within 1 ps, but no recorded `make signoff` has run with it.
+- The fresh clone of 8b908d7 ran without a stop but failed hold on both top levels in mode shift (19 and 30 ps).
+  Commit 91f7d70 fixes the ECO rounds that left the miss, and its run reused that clone's layout stages, so no
+  fresh-clone `make signoff` and no `make release` has run at 91f7d70 (runs/closure_release_1_1.rst, section 7).
+- The closed top's setup margin after the rebuild is +0.136 ns, on the SPI read crossing, where release 1.1's first
+  run read +0.318 ns. The ECO repairs setup to a margin of 0.10 ns on the extracted wires, and this layout's worst
+  setup slack was +0.105 ns before it, so repair found nothing to do and the path's sg13g2_buf_1 fanout buffers
+  stayed as placed.
 - Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
   hand and read in the RTL, and none can change a value at the chip's pins (runs/mutants.rst); this rests on that
   reading and on simulation, not on a proof.
