@@ -96,7 +96,10 @@ $(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
 # project's Activ and GatPoly fill
 eco-gds: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/stream.gds: $(ECO_TOP)/eco.odb $(abspath $(PNR_CORR)/final.gds) flow/stream_gds.py
+$(eval $(call stamped,$(ECO_TOP)/stream.gds,$(ECO_TOP)/eco.odb $(ECO_TOP)/eco.def \
+  $(abspath $(PNR_CORR)/final.gds $(PNR_CORR)/ecr_corr.lef) flow/stream_gds.py,))
+
+$(ECO_TOP)/stream.gds:
 	klayout -zz -r flow/stream_gds.py \
 	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -104,33 +107,43 @@ $(ECO_TOP)/stream.gds: $(ECO_TOP)/eco.odb $(abspath $(PNR_CORR)/final.gds) flow/
 	  -rd in_def=$(ECO_TOP)/eco.def -rd top=frontage_ecr -rd out_gds=$@ \
 	  > $(ECO_TOP)/stream_gds.log 2>&1 || { tail $(ECO_TOP)/stream_gds.log; false; }
 
-$(ECO_TOP)/sealed.gds: $(ECO_TOP)/stream.gds
+$(eval $(call stamped,$(ECO_TOP)/sealed.gds,$(ECO_TOP)/stream.gds $(ECO_TOP)/eco.def,))
+
+$(ECO_TOP)/sealed.gds:
 	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit}' $(ECO_TOP)/eco.def); \
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
-	  -rd input=$< -rd output=$@ > $(ECO_TOP)/sealed.log 2>&1 || { tail $(ECO_TOP)/sealed.log; false; }
+	  -rd input=$(ECO_TOP)/stream.gds -rd output=$@ > $(ECO_TOP)/sealed.log 2>&1 || { tail $(ECO_TOP)/sealed.log; false; }
 
-$(ECO_TOP)/filled.gds: $(ECO_TOP)/sealed.gds
-	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+$(eval $(call stamped,$(ECO_TOP)/filled.gds,$(ECO_TOP)/sealed.gds,))
+
+$(ECO_TOP)/filled.gds:
+	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(ECO_TOP)/sealed.gds \
 	  > $(ECO_TOP)/filled.log 2>&1 || { tail $(ECO_TOP)/filled.log; false; }
 
 ECO_METAL_FILL := $(foreach metal,$(ROUTE_METALS),$(ECO_TOP)/metal$(metal)_fill.gds)
 
-$(ECO_METAL_FILL) &: $(ECO_TOP)/filled.gds flow/fill_metal.py
+$(eval $(call stamp_of,$(ECO_TOP)/metal_fill,$(ECO_TOP)/filled.gds flow/fill_metal.py,$(ROUTE_METALS)))
+
+$(ECO_METAL_FILL) &: $(ECO_TOP)/metal_fill.sha
 	for metal in $(ROUTE_METALS); do \
-	  klayout -zz -r flow/fill_metal.py -rd in_gds=$< -rd out_gds=$(ECO_TOP)/metal$${metal}_fill.gds \
+	  klayout -zz -r flow/fill_metal.py -rd in_gds=$(ECO_TOP)/filled.gds -rd out_gds=$(ECO_TOP)/metal$${metal}_fill.gds \
 	    -rd top=frontage_ecr -rd metal=$$metal > $(ECO_TOP)/metal$${metal}_fill.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	for metal in $(ROUTE_METALS); do tail -n 2 $(ECO_TOP)/metal$${metal}_fill.log; done; \
 	[ $$failed -eq 0 ]
 
-$(ECO_TOP)/activ.gds: $(ECO_TOP)/filled.gds $(ECO_METAL_FILL) flow/fill_gds.py
-	klayout -zz -r flow/fill_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+$(eval $(call stamped,$(ECO_TOP)/activ.gds,$(ECO_TOP)/filled.gds $(ECO_METAL_FILL) flow/fill_gds.py,))
+
+$(ECO_TOP)/activ.gds:
+	klayout -zz -r flow/fill_gds.py -rd in_gds=$(ECO_TOP)/filled.gds -rd out_gds=$@ -rd top=frontage_ecr \
 	  -rd metal_fill="$(ECO_METAL_FILL)" \
 	  > $(ECO_TOP)/activ.log 2>&1 || { tail $(ECO_TOP)/activ.log; false; }
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/activ.gds flow/finish_gds.py
-	klayout -zz -r flow/finish_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+$(eval $(call stamped,$(ECO_TOP)/final.gds,$(ECO_TOP)/activ.gds flow/finish_gds.py,))
+
+$(ECO_TOP)/final.gds:
+	klayout -zz -r flow/finish_gds.py -rd in_gds=$(ECO_TOP)/activ.gds -rd out_gds=$@ -rd top=frontage_ecr \
 	  > $(ECO_TOP)/final_gds.log 2>&1 || { tail $(ECO_TOP)/final_gds.log; false; }
 
 # ============================================================================

@@ -93,15 +93,21 @@ $(PNR_CORR)/scan_length.txt: $(PNR_CORR)/5_stitch.odb
 # stages are in route.mk.
 PNR_ABSTRACT_STAGE ?= final
 
-$(PNR_CORR)/ecr_corr.lef: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb flow/abstract_ecr_corr.tcl
+$(eval $(call stamped,$(PNR_CORR)/ecr_corr.lef,$(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb \
+  flow/abstract_ecr_corr.tcl flow/pnr_libs.tcl flow/spef_corner.tcl,$(PNR_ABSTRACT_STAGE)))
+
+$(PNR_CORR)/ecr_corr.lef:
 	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_VIEW=lef \
 	  $(PNR_OPENROAD) -log $(PNR_CORR)/abstract_lef.log flow/abstract_ecr_corr.tcl
 
 # Each corner's view is written at a series of input slews from that
 # corner's parasitics, and the series is merged into one view whose input
 # constraints are tables over the input slew.
-$(PNR_CORR)/ecr_corr_%.lib: $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb $(PNR_CORR)/final.spef \
-    flow/abstract_ecr_corr.tcl flow/spef_corner.tcl flow/liberty_slew_tables.py $(PNR_SDC_DIR)/ecr_corr_func.sdc
+$(foreach corner,$(PNR_CORNERS),$(eval $(call stamped,$(PNR_CORR)/ecr_corr_$(corner).lib, \
+  $(PNR_CORR)/$(PNR_ABSTRACT_STAGE).odb $(PNR_CORR)/final.spef flow/abstract_ecr_corr.tcl flow/pnr_libs.tcl \
+  flow/spef_corner.tcl flow/liberty_slew_tables.py $(PNR_SDC_DIR)/ecr_corr_func.sdc,$(PNR_ABSTRACT_STAGE))))
+
+$(PNR_CORR)/ecr_corr_%.lib:
 	$(call pnr_env,ecr_corr) PNR_STAGE=$(PNR_ABSTRACT_STAGE) PNR_CORNER=$* PNR_VIEW=lib \
 	  $(PNR_OPENROAD) -log $(PNR_CORR)/abstract_$*.log flow/abstract_ecr_corr.tcl
 	$(PYTHON) flow/liberty_slew_tables.py $(PNR_CORR)/abstract_$*/slews.txt $@
@@ -115,7 +121,10 @@ PNR_PICTURE_STAGE ?= 6_place
 pnr-pictures: runs/ecr_corr_placed.png runs/frontage_ecr_placed.png
 
 # Drawn at 1,000 pixels, then reduced to 32 colours
-runs/%_placed.png: $(PNR_BUILD)/%/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
+$(foreach level,ecr_corr frontage_ecr,$(eval $(call stamped,runs/$(level)_placed.png, \
+  $(PNR_BUILD)/$(level)/$(PNR_PICTURE_STAGE).odb flow/picture.tcl flow/pnr_libs.tcl,$(PNR_PICTURE_STAGE))))
+
+runs/%_placed.png:
 	PNR_LEVEL=$* PNR_BUILD=$(PNR_BUILD) PNR_STAGE=$(PNR_PICTURE_STAGE) PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/picture.tcl
 	convert $@ -colors 32 PNG8:$@

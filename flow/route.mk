@@ -58,7 +58,9 @@ $(PNR_TOP)/12_eco.def $(PNR_TOP)/12_eco.v $(PNR_TOP)/12_eco.spef: $(PNR_TOP)/12_
 # names them itself; otherwise the GDS loses its vias with only a warning.
 ROUTE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 
-$(PNR_CORR)/final.gds: $(PNR_CORR)/final.odb flow/stream_gds.py
+$(eval $(call stamped,$(PNR_CORR)/final.gds,$(PNR_CORR)/final.odb $(PNR_CORR)/final.def flow/stream_gds.py,))
+
+$(PNR_CORR)/final.gds:
 	klayout -zz -r flow/stream_gds.py \
 	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -85,7 +87,10 @@ ROUTE_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 route-frontage_ecr: $(PNR_TOP)/final.gds
 
-$(PNR_TOP)/stream.gds: $(PNR_TOP)/12_eco.odb $(PNR_CORR)/final.gds flow/stream_gds.py
+$(eval $(call stamped,$(PNR_TOP)/stream.gds,$(PNR_TOP)/12_eco.odb $(PNR_TOP)/12_eco.def \
+  $(PNR_CORR)/final.gds $(PNR_CORR)/ecr_corr.lef flow/stream_gds.py,))
+
+$(PNR_TOP)/stream.gds:
 	klayout -zz -r flow/stream_gds.py \
 	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -94,22 +99,28 @@ $(PNR_TOP)/stream.gds: $(PNR_TOP)/12_eco.odb $(PNR_CORR)/final.gds flow/stream_g
 	  > $(PNR_TOP)/stream_gds.log 2>&1 || { tail $(PNR_TOP)/stream_gds.log; false; }
 
 # The ring fills the die, whose side the DEF gives in database units
-$(PNR_TOP)/sealed.gds: $(PNR_TOP)/stream.gds
+$(eval $(call stamped,$(PNR_TOP)/sealed.gds,$(PNR_TOP)/stream.gds $(PNR_TOP)/12_eco.def,))
+
+$(PNR_TOP)/sealed.gds:
 	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit}' $(PNR_TOP)/12_eco.def); \
 	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
-	  -rd input=$< -rd output=$@ > $(PNR_TOP)/sealed.log 2>&1 || { tail $(PNR_TOP)/sealed.log; false; }
+	  -rd input=$(PNR_TOP)/stream.gds -rd output=$@ > $(PNR_TOP)/sealed.log 2>&1 || { tail $(PNR_TOP)/sealed.log; false; }
 
-$(PNR_TOP)/filled.gds: $(PNR_TOP)/sealed.gds
-	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+$(eval $(call stamped,$(PNR_TOP)/filled.gds,$(PNR_TOP)/sealed.gds,))
+
+$(PNR_TOP)/filled.gds:
+	$(ROUTE_KLAYOUT) -r $(ROUTE_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(PNR_TOP)/sealed.gds \
 	  > $(PNR_TOP)/filled.log 2>&1 || { tail $(PNR_TOP)/filled.log; false; }
 
 # Metal fill of the project's own in the gaps that the kit's fill left,
-# the five routing layers side by side
+# the five routing layers side by side, under one stamp
 ROUTE_METALS := 1 2 3 4 5
 
-$(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds) &: $(PNR_TOP)/filled.gds flow/fill_metal.py
+$(eval $(call stamp_of,$(PNR_TOP)/metal_fill,$(PNR_TOP)/filled.gds flow/fill_metal.py,$(ROUTE_METALS)))
+
+$(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds) &: $(PNR_TOP)/metal_fill.sha
 	for metal in $(ROUTE_METALS); do \
-	  klayout -zz -r flow/fill_metal.py -rd in_gds=$< -rd out_gds=$(PNR_TOP)/metal$${metal}_fill.gds \
+	  klayout -zz -r flow/fill_metal.py -rd in_gds=$(PNR_TOP)/filled.gds -rd out_gds=$(PNR_TOP)/metal$${metal}_fill.gds \
 	    -rd top=frontage_ecr -rd metal=$$metal > $(PNR_TOP)/metal$${metal}_fill.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
@@ -120,25 +131,32 @@ $(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds) &: $(PNR_TOP)
 # chip's density rules, with the metal fill merged
 ROUTE_METAL_FILL := $(foreach metal,$(ROUTE_METALS),$(PNR_TOP)/metal$(metal)_fill.gds)
 
-$(PNR_TOP)/activ.gds: $(PNR_TOP)/filled.gds $(ROUTE_METAL_FILL) flow/fill_gds.py
-	klayout -zz -r flow/fill_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+$(eval $(call stamped,$(PNR_TOP)/activ.gds,$(PNR_TOP)/filled.gds $(ROUTE_METAL_FILL) flow/fill_gds.py,))
+
+$(PNR_TOP)/activ.gds:
+	klayout -zz -r flow/fill_gds.py -rd in_gds=$(PNR_TOP)/filled.gds -rd out_gds=$@ -rd top=frontage_ecr \
 	  -rd metal_fill="$(ROUTE_METAL_FILL)" \
 	  > $(PNR_TOP)/activ.log 2>&1 || { tail $(PNR_TOP)/activ.log; false; }
 
-$(PNR_TOP)/final.gds: $(PNR_TOP)/activ.gds flow/finish_gds.py
-	klayout -zz -r flow/finish_gds.py -rd in_gds=$< -rd out_gds=$@ -rd top=frontage_ecr \
+$(eval $(call stamped,$(PNR_TOP)/final.gds,$(PNR_TOP)/activ.gds flow/finish_gds.py,))
+
+$(PNR_TOP)/final.gds:
+	klayout -zz -r flow/finish_gds.py -rd in_gds=$(PNR_TOP)/activ.gds -rd out_gds=$@ -rd top=frontage_ecr \
 	  > $(PNR_TOP)/final_gds.log 2>&1 || { tail $(PNR_TOP)/final_gds.log; false; }
 
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
-runs/frontage_ecr_routed.png: $(PNR_TOP)/12_eco.odb flow/route_picture.tcl
+$(eval $(call stamped,runs/frontage_ecr_routed.png,$(PNR_TOP)/12_eco.odb flow/route_picture.tcl flow/pnr_libs.tcl,))
+$(eval $(call stamped,runs/ecr_corr_routed.png,$(PNR_CORR)/final.odb flow/route_picture.tcl flow/pnr_libs.tcl,))
+
+runs/frontage_ecr_routed.png:
 	PNR_LEVEL=frontage_ecr PNR_BUILD=$(PNR_BUILD) PNR_STAGE=12_eco PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl
 	convert $@ -colors 32 PNG8:$@
 
-runs/ecr_corr_routed.png: $(PNR_CORR)/final.odb flow/route_picture.tcl
+runs/ecr_corr_routed.png:
 	PNR_LEVEL=ecr_corr PNR_BUILD=$(PNR_BUILD) PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl
 	convert $@ -colors 32 PNG8:$@

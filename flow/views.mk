@@ -4,8 +4,9 @@
 
 # The views read stage outputs that already exist and never rebuild the
 # layout. Each source is named by its absolute path, for which no stage
-# rule exists, so a missing one stops the run with its name and a newer one
-# only renews the views. VIEWS_DB, VIEWS_GDS and VIEWS_NAME point the top's
+# rule exists, so a missing one stops the run with its name. Each view
+# depends on a stamp of its sources' content, so a changed source renews
+# it and a newer date alone does not. VIEWS_DB, VIEWS_GDS and VIEWS_NAME point the top's
 # views at another database, such as the late change's.
 
 VIEWS_OUT      := $(BUILD)/views
@@ -63,20 +64,27 @@ pad-list: $(abspath $(VIEWS_DB)) flow/pad_list.py
 views-top: $(addprefix $(VIEWS_TOP)/frontage_ecr,.gds .lef .v _func.sdc _shift.sdc \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEWS_TOP)/pad_list.csv
 
-$(VIEWS_TOP)/frontage_ecr.gds: $(abspath $(VIEWS_GDS))
-	@mkdir -p $(@D)
-	cp $< $@
+VIEWS_SCRIPTS := flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
 
-$(VIEWS_TOP)/frontage_ecr.v: $(abspath $(VIEWS_DB)) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
+$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr.gds,$(abspath $(VIEWS_GDS)),))
+$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr.v,$(abspath $(VIEWS_DB)) $(VIEWS_SCRIPTS),abstract))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_$(corner).lib, \
+  $(abspath $(VIEWS_DB) $(VIEWS_CORR_DIR)/ecr_corr_$(corner).lib) $(VIEWS_SCRIPTS) \
+  constraints/frontage_ecr_func.sdc flow/views_model.py,$(corner))))
+$(foreach mode,func shift,$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_$(mode).sdc,constraints/frontage_ecr_$(mode).sdc,)))
+$(eval $(call stamped,$(VIEWS_TOP)/pad_list.csv,$(abspath $(VIEWS_DB)) flow/pad_list.py,))
+
+$(VIEWS_TOP)/frontage_ecr.gds:
+	@mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS_TOP)/frontage_ecr.v:
 	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),abstract,VIEWS_LEF=1,abstract)
 
 $(VIEWS_TOP)/frontage_ecr.lef: $(VIEWS_TOP)/frontage_ecr.v ;
 
 # The top's model reads the partition's model of the same corner
-$(VIEWS_TOP)/frontage_ecr_%.lib: $(abspath $(VIEWS_DB)) \
-    $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib) \
-    flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl constraints/frontage_ecr_func.sdc \
-    flow/views_model.py
+$(VIEWS_TOP)/frontage_ecr_%.lib:
 	$(call views_openroad,frontage_ecr,$(VIEWS_DB),$(@D),corner, \
 	  PNR_CORNER=$* VIEWS_SDC=constraints/frontage_ecr_func.sdc,$*)
 	$(PYTHON) flow/views_model.py $(@D)/frontage_ecr_$*_written.lib $@
@@ -84,11 +92,11 @@ $(VIEWS_TOP)/frontage_ecr_%.lib: $(abspath $(VIEWS_DB)) \
 
 $(VIEWS_TOP)/frontage_ecr_%.spef: $(VIEWS_TOP)/frontage_ecr_%.lib ;
 
-$(VIEWS_TOP)/frontage_ecr_%.sdc: constraints/frontage_ecr_%.sdc
+$(VIEWS_TOP)/frontage_ecr_%.sdc:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp constraints/frontage_ecr_$*.sdc $@
 
-$(VIEWS_TOP)/pad_list.csv: $(abspath $(VIEWS_DB)) flow/pad_list.py
+$(VIEWS_TOP)/pad_list.csv:
 	@mkdir -p $(@D) $(VIEWS_OUT)/logs
 	openroad -python -no_init -no_splash -exit flow/pad_list.py $(VIEWS_DB) $@ \
 	  > $(VIEWS_OUT)/logs/$(VIEWS_NAME)_pad_list.log 2>&1 \
@@ -125,24 +133,32 @@ check-views-model-bad: $(VIEWS_MODELS)
 views-ecr_corr: $(addprefix $(VIEWS_CORR)/ecr_corr,.gds .lef .v _func.sdc _shift.sdc \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
-$(VIEWS_CORR)/ecr_corr.gds: $(abspath $(VIEWS_CORR_DIR)/final.gds)
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call stamped,$(VIEWS_CORR)/ecr_corr.gds,$(abspath $(VIEWS_CORR_DIR)/final.gds),))
+$(eval $(call stamped,$(VIEWS_CORR)/ecr_corr.lef,$(abspath $(VIEWS_CORR_DIR)/ecr_corr.lef),))
+$(eval $(call stamped,$(VIEWS_CORR)/ecr_corr.v,$(abspath $(VIEWS_CORR_DIR)/final.odb) $(VIEWS_SCRIPTS),abstract))
+$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call stamped,$(VIEWS_CORR)/ecr_corr_$(corner).lib,$(abspath $(VIEWS_CORR_DIR)/ecr_corr_$(corner).lib),)) \
+  $(eval $(call stamped,$(VIEWS_CORR)/ecr_corr_$(corner).spef,$(abspath $(VIEWS_CORR_DIR)/final.odb) $(VIEWS_SCRIPTS),$(corner))))
+$(foreach mode,func shift,$(eval $(call stamped,$(VIEWS_CORR)/ecr_corr_$(mode).sdc,constraints/ecr_corr_$(mode).sdc,)))
 
-$(VIEWS_CORR)/ecr_corr.lef: $(abspath $(VIEWS_CORR_DIR)/ecr_corr.lef)
+$(VIEWS_CORR)/ecr_corr.gds:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_CORR_DIR)/final.gds $@
 
-$(VIEWS_CORR)/ecr_corr_%.lib: $(abspath $(VIEWS_CORR_DIR)/ecr_corr_%.lib)
+$(VIEWS_CORR)/ecr_corr.lef:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_CORR_DIR)/ecr_corr.lef $@
 
-$(VIEWS_CORR)/ecr_corr.v: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
+$(VIEWS_CORR)/ecr_corr_%.lib:
+	@mkdir -p $(@D)
+	cp $(VIEWS_CORR_DIR)/ecr_corr_$*.lib $@
+
+$(VIEWS_CORR)/ecr_corr.v:
 	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),abstract,VIEWS_LEF=0,abstract)
 
-$(VIEWS_CORR)/ecr_corr_%.spef: $(abspath $(VIEWS_CORR_DIR)/final.odb) flow/views.tcl flow/spef_corner.tcl flow/pnr_libs.tcl
+$(VIEWS_CORR)/ecr_corr_%.spef:
 	$(call views_openroad,ecr_corr,$(VIEWS_CORR_DIR)/final.odb,$(@D),corner,PNR_CORNER=$*,$*)
 
-$(VIEWS_CORR)/ecr_corr_%.sdc: constraints/ecr_corr_%.sdc
+$(VIEWS_CORR)/ecr_corr_%.sdc:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp constraints/ecr_corr_$*.sdc $@
