@@ -35,8 +35,9 @@ and the recorded sign-off by its configuration.
      - Command and commit
      - Result
    * - Model self-check
-     - ``python3 -m model.selfcheck`` at commit e1fa981
-     - 25 passed, 0 failed
+     - ``python3 -m model.selfcheck`` at commit e1fa981, and again at the commit that added its cases at the
+       RTL's 19 lanes for R3 and R10
+     - 25 passed, 0 failed; with the 19-lane cases 29 passed, 0 failed
    * - Bench
      - ``signoff run signoff/frontage_ecr.toml --only design,bench`` at commit e1fa981 (RTL of 1362fa7, bench of
        fc571ce, vectors of 6ba04d6)
@@ -103,9 +104,10 @@ The findings are given in the following table.
      - Partly covered. Bench runs workload and short compare all 8 x 1,024 map cells of their full pings with
        the model, bins 1,020 to 1,023 included. A write at bin 1,024 or 1,025 would land on bins 0 and 1 of
        its row. Workload measures 1,105 cycles a pass and 488,005 to the last detection byte, and the recorded
-       sign-off's goal (at most 538,947) passes. Model self-check R3 passes at 16, 32 and 48 lanes and rejects
-       floor(1,024 / 48) passes and a missing bin limit. Its list has no 19-lane case. Synthesis and
-       elaboration at 16 and 48 lanes were not run, since first synthesis covered 18 to 32 lanes.
+       sign-off's goal (at most 538,947) passes. Model self-check R3 passes at 16, 19 (the RTL's count), 32
+       and 48 lanes, and rejects floor(1,024 / 48) passes, floor(1,024 / 19) = 53 passes (bins 1,007 to 1,023
+       unwritten) and a missing bin limit. Synthesis and elaboration at 16 and 48 lanes were not run, since
+       first synthesis covered 18 to 32 lanes.
    * - R4
      - The skip window of the late change was centred on the detection's bin, but the echo lies after it. A
        target at bin 300 with a guard of 4 skipped bins 296 to 304 and still averaged 996 of its 1,016 echo
@@ -172,10 +174,11 @@ The findings are given in the following table.
      - The broadcast stream scales the lag grid inside a pass. At -1.4% the last lane of a 32-lane pass was 1.7
        samples from its bin, and the step across a pass seam was 5.7 samples.
      - minor
-     - Each pass starts half the drift early, so no lane is more than 0.87 samples from its bin (0.50 at
+     - Each pass starts half the drift early, so no lane is more than 0.87 samples from its bin (0.504 at
        19 lanes).
-     - Partly covered. Model self-check R10 at 32 lanes: 0.8685 samples against 0.9, and 1.7369 without the
-       start offset, which it rejects. It gives no figure at 19 lanes. Bench runs workload and short compare
+     - Covered. Model self-check R10 at 32 lanes: 0.8685 samples against 0.9, and 1.7369 without the
+       start offset, which it rejects; at 19 lanes (the RTL's count) 0.5043 samples, and 1.0085 without the
+       offset, which it rejects. Bench runs workload and short compare
        every map cell at 19 lanes with the model, whose stream positions carry the offset, so the RTL's offset
        is checked bit-exactly.
    * - C1

@@ -17,6 +17,8 @@ from .constants import (BINS, DITHER_PERIOD, DITHER_SEED, HYPOTHESES, MSEQ_SEED,
 from .correlator import lane_error, magnitude, run_passes
 from .memory import MapMemory, map_index, template_location, window_location
 from .resampler import coefficient_rows, interpolate_one
+# Apart from the constants above, whose lines the late change's patch edits
+from .constants import package_lanes
 
 # ----------------------------------------------------------------------------
 # Constants and generators
@@ -240,9 +242,13 @@ def main():
         ("NCO ticks", check_nco, {}, True),
         ("NCO ticks with phase loaded to 0", check_nco, {"load": 0}, False),
     ]
+    built = package_lanes()
     for lanes in (16, 32, 48):
         runs.append((f"R3 at {lanes} lanes", check_r3, {"lanes": lanes}, True))
     runs += [
+        (f"R3 at {built} lanes, the RTL's count", check_r3, {"lanes": built}, True),
+        (f"R3 at {built} lanes with floor(1024 / {built}) passes", check_r3,
+         {"lanes": built, "passes": BINS // built}, False),
         ("R3 at 48 lanes with floor(1024 / 48) passes", check_r3,
          {"lanes": 48, "passes": BINS // 48}, False),
         ("R3 at 48 lanes without the bin limit", check_r3,
@@ -250,6 +256,9 @@ def main():
         ("R10 at 32 lanes", check_r10, {"lanes": 32}, True),
         ("R10 at 32 lanes without the start offset", check_r10,
          {"lanes": 32, "centre": 0}, False),
+        (f"R10 at {built} lanes, the RTL's count", check_r10, {"lanes": built}, True),
+        (f"R10 at {built} lanes without the start offset", check_r10,
+         {"lanes": built, "centre": 0}, False),
         ("R6 fixed 10 LSB reflection, k = 8", check_r6, {}, True),
         ("R6 with the dither cut to k - 4 bits", check_r6, {"dither_bits": 4}, False),
         ("R2 short ping after a far echo", check_r2, {}, True),
@@ -270,7 +279,7 @@ def main():
         outcome = "holds" if ok else "rejected"
         print(f"{verdict:4}  {label}: {outcome}; {detail}")
 
-    for lanes in (16, 32, 48):
+    for lanes in sorted({16, 32, 48, built}):
         print(f"info  R10 figure at {lanes} lanes: {drift(lanes):.4f} samples")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
