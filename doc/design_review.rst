@@ -280,9 +280,11 @@ The findings are given in the following table.
      - serious for verification
      - None in the design. The bench lowers rst_n 1 ns after time 0 while spi_cs_n is still low and then raises
        spi_cs_n, which gives every reset of the SPI side a falling edge.
-     - Partly covered. Sign-off's gate-level simulation runs every bench run on both netlists from random
+     - Covered. Sign-off's gate-level simulation runs every bench run on both netlists from random
        starts 1 to 3, start 3 among them, and all ones: 14 of 14 items at the top and 6 of 6 in the partition
-       in the recorded sign-off. No run record holds starts 4 and 5 with the fix.
+       in the recorded sign-off. The record Bench runs from random starts 4 and 5 ran the seven bench runs on
+       the RTL and on both netlists of the top from starts 4 and 5: 42 of 42 pass. The partition's and the
+       late change's benches were not run from these starts.
    * - A7
      - On the top's final netlist after the closure changes, every run from random start seed 3 failed at
        0.05 ns with transmit pins active outside a ping. The random start state raised adc_clk at time 0, while
