@@ -8,6 +8,7 @@ source [file dirname [info script]]/route_lib.tcl
 source [file dirname [info script]]/top_lib.tcl
 source [file dirname [info script]]/spef_corner.tcl
 source [file dirname [info script]]/hold_cells.tcl
+source [file dirname [info script]]/setup_cells.tcl
 set flow_dir [file dirname [info script]]
 
 # The typical corner joins for the clock pins' slew limit
@@ -177,6 +178,12 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 read_corner_parasitics
 repair_timing -setup -setup_margin 0.10
+
+# The cells of paths still within 0.30 ns go one size up (setup_cells.tcl)
+setup_drive_up 0.30
+estimate_parasitics -placement
+read_corner_parasitics
+report_worst_slack -max -digits 3
 foreach {iterm net_name} $diodes {
   $iterm connect [$block findNet $net_name]
 }

@@ -47,7 +47,7 @@ $(PNR_TOP)/final.def $(PNR_TOP)/final.v $(PNR_TOP)/final.spef: $(PNR_TOP)/final.
 # Hold ECO on the routed and extracted database; its outputs are the top's
 # views for sign-off and hand-off
 PNR_THREADS_frontage_ecr_12_eco := 8
-$(eval $(call pnr_stage,frontage_ecr,12_eco,eco_frontage_ecr.tcl,final.odb,$(TOP_INPUTS) flow/extract_spef.tcl flow/hold_cells.tcl $(PNR_TOP)/final.spef,))
+$(eval $(call pnr_stage,frontage_ecr,12_eco,eco_frontage_ecr.tcl,final.odb,$(TOP_INPUTS) flow/extract_spef.tcl flow/hold_cells.tcl flow/setup_cells.tcl $(PNR_TOP)/final.spef,))
 $(PNR_TOP)/12_eco.def $(PNR_TOP)/12_eco.v $(PNR_TOP)/12_eco.spef: $(PNR_TOP)/12_eco.odb ;
 
 # ----------------------------------------------------------------------------
