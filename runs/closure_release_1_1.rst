@@ -2,13 +2,18 @@
 Release 1.1 from a fresh clone
 ==============================
 
-Release 1.1 was built by ``make -j3 signoff SIGNOFF_FLAGS=--record`` in
-a fresh clone of commit 91cebdb, with build/ linked to an empty cache
+Release 1.1 was first built by ``make -j3 signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of commit 91cebdb, with build/ linked to an empty cache
 folder, on the machine's 15 cores. Its sign-off of the two top levels was
-run again at commit 066393c, as section 2 describes. This record gives
-the times and results of each step, the release runs, the views, and what
-was not done. The figures and worst paths are in
-runs/release-1.1/ (the first run) and runs/signoff_*.rst and runs/paths_*.rst (section 7).
+run again at commit 066393c, as section 2 describes, and one own check
+missed its bound by 1 ps. Sections 2 to 5 give the times and results of
+each step of that first run, its release runs and views, and what was not
+done; its figures and worst paths are in runs/release-1.1-first-run/.
+Sections 6 and 7 give the two runs that followed, and section 8 the run
+that is release 1.1: one uninterrupted fresh clone of commit 46edb8a,
+with every level passing and every own check passing, then
+``make release``, ``make views`` and the pad list in the same clone. Its
+figures and worst paths are in runs/release-1.1/.
 
 1. Development build
 ====================
@@ -24,8 +29,8 @@ passed every check but three that need the partition's own run in the same
 folder (levels, and lvs of the partition inside the top) or compare with a
 recorded run (record).
 
-2. The fresh clone
-==================
+2. The first fresh clone
+========================
 
 The steps of the run are given in the following table.
 
@@ -122,7 +127,7 @@ had written, was not committed in the clone; it was committed there
 partition's recorded run is of 91cebdb and its release run had passed at
 12:16 (SIGNOFF PASS, 29 checks). Both passed the release bars
 with the recorded figures: frontage_ecr with 31 checks and
-frontage_ecr-eco with 33 (runs/release-1.1/release_*.rst).
+frontage_ecr-eco with 33 (runs/release-1.1-first-run/release_*.rst).
 
 5. Not done
 ===========
@@ -250,3 +255,155 @@ margin of the closed top is +0.136 ns on the SPI read crossing, where the
 first run of release 1.1 had +0.318 ns: the ECO repairs setup to 0.10 ns
 of margin on the extracted wires, this layout's worst setup slack was
 +0.105 ns before it, and repair found nothing to do.
+
+8. Release 1.1: fresh clone of commit 46edb8a
+=============================================
+
+Commit 46edb8a holds the flow of 91f7d70 and the records of sections 6
+and 7. It was cloned into an empty folder with build/ linked to an empty
+cache folder, and ``make -j3 signoff SIGNOFF_FLAGS=--record`` ran without a
+stop. Beside it ran two trials of the closed top's ECO on a copy of
+section 7's build (section 9), from 20:53 to 21:46 on eight threads, and
+from 21:47 the run of commit 6ef9826 at the lowest scheduling priority
+(``nice -n 15``). The steps are given in the following table.
+
+========================================  ============  ==========================================
+Step                                      Time          Result
+========================================  ============  ==========================================
+Partition, synthesis to GDS and views     20:48-21:04   every stage built
+Top, floorplan to 12_eco                  21:04-21:56   two delay cells in round 1; flow setup
+                                                        +0.136 ns, hold +0.029 ns; 12_eco.odb
+                                                        bit-identical to section 7's (MD5
+                                                        60e7a950)
+Top GDS                                   21:56-22:14
+Late change's ECO and GDS                 21:56-22:56   876 cells added, 284 removed, one round
+                                                        on extracted wires, no tool error
+Sign-off ecr_corr (recorded)              22:14-22:28   SIGNOFF PASS, 28 checks, setup +1.196 ns,
+                                                        hold +0.068 ns
+Sign-off frontage_ecr (recorded)          22:28-23:24   SIGNOFF PASS, 30 checks, setup +0.136 ns,
+                                                        hold +0.029 ns
+Sign-off frontage_ecr-eco (recorded)      22:56-00:10   SIGNOFF PASS, 32 checks, setup +0.059 ns,
+                                                        hold +0.029 ns; frozen passes
+Own checks                                00:10-00:36   every check passes, with its bad case
+                                                        failing
+``make release``                          00:36-02:04   SIGNOFF PASS with the release bars:
+                                                        ecr_corr 29 checks (00:36-00:53),
+                                                        frontage_ecr 31 (00:53-01:49),
+                                                        frontage_ecr-eco 33 (00:53-02:04)
+``make views``, model check, pad list     00:37-00:49   views of both levels and the ECO
+                                                        database; model check PASS on both top
+                                                        databases; both pad lists as
+                                                        doc/pad_list.csv
+========================================  ============  ==========================================
+
+The make ended with "every level reads SIGNOFF PASS and every own check
+passes". The recorded figures equal those that section 7's run wrote, so
+runs/signoff.csv was unchanged and the checkout stayed clean at 46edb8a;
+``make release`` accepted the recorded runs of that commit as current.
+The own checks are given in the following table.
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+check-scan                     PASS, chains of 1,375, 1,375, 1,373 and 1,374
+                               flops; partition chains of 830 and 831
+check-xprop                    PASS; its bad case failed
+check-flat-timing              PASS, setup +0.136 ns, hold +0.029 ns
+check-boundary-timing          PASS, every difference within 20 ps (13 ps at
+                               most, res_data[13] setup, slow corner)
+check-boundary-timing-bad      the bad input failed as expected
+check-floorplan                PASS, utilisation 51.9%; its bad case failed
+check-em                       PASS, worst 53.1% of the limit (top Metal1),
+                               12.1% in the partition
+check-tm2                      PASS
+check-clock-slew               no SDC sets a clock-path limit
+check-eco-scan                 PASS
+check-eco-flat-timing          PASS, setup +0.059 ns, hold +0.029 ns
+check-eco-boundary-timing      PASS, every difference within 20 ps
+check-eco-em                   PASS, worst 56.2% of the limit
+check-eco-tm2                  PASS
+eco-equiv                      the ECO netlist equals the patched synthesis
+                               at all 14,517 sink pins
+=============================  ==============================================
+
+``make release`` found each level's recorded run current, ran
+``signoff run --release`` on each configuration from the existing build
+into build/release, and ended with "every level passes the release bars".
+Each release run compared its figures with the recorded ones (record
+check: 17, 19 and 19 items passed). ``make views`` wrote the views of
+both levels and of the late change's database beside it; the partition's
+views in build/views are the files that the top was built with (MD5 of
+the slow view 6f91c511). ``make check-views-model`` passed on the closed
+top and on the late change's database, every output arc of the model
+within 0.1 ps of the database at 3 and 10 pF and every corner. The pad
+list written from the closed top (``make pad-list`` into the build
+folder) equals doc/pad_list.csv, and so do the views' pad lists of both
+databases but for the line that names the database.
+
+The figures and worst paths of this run are in runs/release-1.1/
+(signoff_*.rst, paths_*.rst, paths_boundary.rst, release_*.rst and the
+recorded signoff.csv). The layout picture runs/frontage_ecr_routed.png
+was drawn from section 7's 12_eco.odb, which is bit-identical to this
+run's.
+
+Not done in this run: a CI run of the commit (CI runs on the landing
+commit), and the strict antenna deck of the kit on the top's GDS.
+
+9. After release 1.1: commit 6ef9826
+====================================
+
+Commit 6ef9826 adds to release 1.1 the content stamps of d74071d, the
+model self-checks and bench record of b8c156a and b2e012c, and the
+closed top's one-size-up step for the closest setup paths
+(runs/top_corner_parasitics.rst, section 4). It was run by
+``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean checkout whose
+build folder was a copy of section 7's, at the lowest scheduling
+priority beside section 8's run. The content stamps rebuilt the closed
+top's ECO and everything after it; the partition's views, its GDS and
+the top's GDS steps, whose stamps were new in that folder, ran once more
+and the views came out bit-identical. It is not a fresh clone and not a
+release.
+
+A first start of the run, on an earlier version of these commits, stopped
+at the late change's source copy: the late change's patch edits the import
+lines of model/selfcheck.py, and the new self-check had changed one of
+them, so the patch no longer applied without fuzz. The self-check now
+imports that function on a line of its own (b8c156a), the patched copy's
+self-check passes 35 cases, and the run was started again at 22:44.
+
+The steps of the second start are given in the following table. The
+closed top's ECO, its GDS and the views had been built by the first start
+(21:47 to 22:43), whose 12_eco.odb was bit-identical to the trial's.
+
+========================================  ============  ==========================================
+Step                                      Time          Result
+========================================  ============  ==========================================
+Closed top's ECO (first start)            21:47-22:06   31 cells one size up; flow setup
+                                                        +0.549 ns, hold +0.029 ns
+Late change's ECO and GDS                 22:44-23:42   875 cells added, 284 removed, one round
+Sign-off ecr_corr (recorded)              22:44-23:01   SIGNOFF PASS, 28 checks, as release 1.1
+Sign-off frontage_ecr (recorded)          23:01-00:04   SIGNOFF PASS, 30 checks, setup +0.549 ns,
+                                                        hold +0.029 ns
+Sign-off frontage_ecr-eco (recorded)      23:42-01:12   SIGNOFF PASS, 32 checks, setup +0.052 ns,
+                                                        hold +0.027 ns; frozen passes
+Own checks                                01:12-01:36   every check passes, with its bad case
+                                                        failing
+========================================  ============  ==========================================
+
+The make ended with "every level reads SIGNOFF PASS and every own check
+passes". Flat timing read +0.546 ns setup and +0.029 ns hold on the
+closed top (sign-off +0.549 ns: flat timing reads both netlists with
+their own extractions), and +0.052 and +0.027 ns on the late change's
+database. Both boundary checks passed, 12 ps at most. The worst grid
+current density was 53.1% of its limit on the closed top and 56.5% on the
+late change's database. The top's cell area rose from 517,350 to
+517,510 um2 and its power at the typical corner read 79.08 mW.
+
+The late change's database reads only +0.052 ns: its worst setup path is
+again the SPI read crossing (``read_addr[2]`` to ``read_hold[4]``), whose
+read multiplexer the patch changes (the new SKIP_GUARD register), and the
+late change's ECO has no one-size-up step. This is listed as open.
+
+Not done: a fresh clone and ``make release`` of this commit, and
+``make views`` on its databases. Continuous integration (``.ci/run``) ran
+in a clean clone of 6ef9826 with an empty HOME and passed.

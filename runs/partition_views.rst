@@ -130,9 +130,9 @@ output was 4 ps longer than the flat path.
 5. First run of release 1.1
 ===========================
 
-The top's layout of release 1.1 was built with the new views, and its
+The top's layout of release 1.1's first run was built with the new views, and its
 recorded sign-off was compared with flat timing by the same check
-(runs/release-1.1/paths_boundary.rst). One pin of 78 stays over the bound, in both
+(runs/release-1.1-first-run/paths_boundary.rst). One pin of 78 stays over the bound, in both
 modes at the slow corner::
 
    violation: slow/func: res_data[13] setup differs by -0.021 ns (view 3.691, flat 3.711)

@@ -62,6 +62,18 @@ frontage    make signoff  19     +0.136      0.000       +0.029    0          0 
             91f7d70                                                                                clone, section 7
 late chg.   make signoff  19     +0.059      0.000       +0.029    0          0      +876/-284     Release 1.1 from a fresh
             91f7d70                                                                                clone, section 7
+ecr_corr    release 1.1   19     +1.196      0.000       +0.068    0          0      202,770 um2   Release 1.1 from a fresh
+            46edb8a                                                                                clone, section 8
+frontage    release 1.1   19     +0.136      0.000       +0.029    0          0      517,350 um2   Release 1.1 from a fresh
+            46edb8a                                                                                clone, section 8
+late chg.   release 1.1   19     +0.059      0.000       +0.029    0          0      +876/-284     Release 1.1 from a fresh
+            46edb8a                                                                                clone, section 8
+frontage    ECO trial,    19     +0.147      -           +0.029    0          -      -             The closed top's stages
+            margin 0.30                                                                            on corner parasitics, 4
+frontage    make signoff  19     +0.549      0.000       +0.029    0          0      517,510 um2   Release 1.1 from a fresh
+            6ef9826                                                                                clone, section 9
+late chg.   make signoff  19     +0.052      0.000       +0.027    0          0      +875/-284     Release 1.1 from a fresh
+            6ef9826                                                                                clone, section 9
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -77,4 +89,7 @@ rows of release 1.1 give the flow's figures of its last stage, which
 sign-off's timing on the same database repeated to the picosecond. The
 rows 8b908d7 and 91f7d70 are the runs of sections 6 and 7 of the release
 record: the first a fresh clone, the second a make signoff that reused the
-first one's layout stages up to the closed top's ECO.
+first one's layout stages up to the closed top's ECO. The rows 46edb8a are
+release 1.1's fresh clone. The ECO trial gives the flow's figures after
+its last extraction; the rows 6ef9826 are a make signoff that reused
+section 7's layout stages up to the closed top's final stage.

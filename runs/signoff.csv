@@ -17,34 +17,34 @@ ecr_corr,wire_length_um,538346
 frontage_ecr,bench_detect_cycles,488005
 frontage_ecr,bench_monitor_latency,6
 frontage_ecr,bench_pass_cycles,1105
-frontage_ecr,cell_area_um2,517345
+frontage_ecr,cell_area_um2,517510
 frontage_ecr,core_area_um2,4.35373e+06
 frontage_ecr,die_area_um2,8.12318e+06
 frontage_ecr,excepted_endpoints,8166
 frontage_ecr,exceptions,17
-frontage_ecr,hold_slack_ns,0.02929
+frontage_ecr,hold_slack_ns,0.029255
 frontage_ecr,max_delays_ns,18.51
 frontage_ecr,multicycles,10
 frontage_ecr,period_ns,8.51
-frontage_ecr,power_mw,79.0873
-frontage_ecr,setup_slack_ns,0.135818
+frontage_ecr,power_mw,79.0818
+frontage_ecr,setup_slack_ns,0.54906
 frontage_ecr,synth_cells,20573
 frontage_ecr,timed_endpoints,29731
-frontage_ecr,wire_length_um,2.60461e+06
+frontage_ecr,wire_length_um,2.60455e+06
 frontage_ecr-eco,bench_detect_cycles,488005
 frontage_ecr-eco,bench_monitor_latency,6
 frontage_ecr-eco,bench_pass_cycles,1105
-frontage_ecr-eco,cell_area_um2,524525
+frontage_ecr-eco,cell_area_um2,524630
 frontage_ecr-eco,core_area_um2,4.35373e+06
 frontage_ecr-eco,die_area_um2,8.12318e+06
 frontage_ecr-eco,excepted_endpoints,8260
 frontage_ecr-eco,exceptions,17
-frontage_ecr-eco,hold_slack_ns,0.029289
+frontage_ecr-eco,hold_slack_ns,0.026883
 frontage_ecr-eco,max_delays_ns,18.51
 frontage_ecr-eco,multicycles,10
 frontage_ecr-eco,period_ns,8.51
-frontage_ecr-eco,power_mw,80.3796
-frontage_ecr-eco,setup_slack_ns,0.058534
+frontage_ecr-eco,power_mw,80.3926
+frontage_ecr-eco,setup_slack_ns,0.052406
 frontage_ecr-eco,synth_cells,20807
 frontage_ecr-eco,timed_endpoints,29983
-frontage_ecr-eco,wire_length_um,2.67915e+06
+frontage_ecr-eco,wire_length_um,2.67937e+06

@@ -1,38 +1,38 @@
-.. Written by flow/signoff_summary.py from signoff_ecr_corr.log of commit 91f7d70; do not edit.
+.. Written by flow/signoff_summary.py from signoff_ecr_corr.log of commit 6ef9826; do not edit.
 
 ::
 
-  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fix_build/signoff/ecr_corr
-  PASS  lock         2 of 2 items passed, 0 s
+  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/exp_build/signoff/ecr_corr
   N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  size         2 of 2 items passed, 4 s
+  PASS  size         2 of 2 items passed, 2 s
   N/A   macros       the layout holds no macro
-  PASS  placement    3 of 3 items passed, 9 s
-  PASS  structure    7 of 7 items passed, 11 s
-  PASS  antenna      1 of 1 items passed, 19 s
-  PASS  grid         7 of 7 items passed, 24 s
-  PASS  equiv        5 of 5 items passed, 30 s
-  PASS  design       14 of 14 items passed, 31 s
-  PASS  crossings    4 of 4 items passed, 44 s
-  PASS  rtl          5 of 5 items passed, 109 s
-  PASS  lvs          9 of 9 items passed, 137 s
-  PASS  routing      6 of 6 items passed, 321 s
-  PASS  bench        6 of 6 items passed, 326 s
-  PASS  electrical   19 of 19 items passed, 401 s
-  PASS  parasitics   3 of 3 items passed, 402 s
-  PASS  slack        42 of 42 items passed, 402 s
-  PASS  corners      12 of 12 items passed, 402 s
-  PASS  coverage     3 of 3 items passed, 438 s
-  PASS  drc          3 of 3 items passed, 534 s
-  PASS  exceptions   3 of 3 items passed, 571 s
-  PASS  constrained  19 of 19 items passed, 571 s
-  PASS  clocks       10 of 10 items passed, 571 s
-  PASS  sdc          20 of 20 items passed, 571 s
-  PASS  gatesim      6 of 6 items passed, 579 s
-  PASS  power        3 of 3 items passed, 637 s
-  PASS  ir           2 of 2 items passed, 659 s
-  PASS  mutants      2 of 2 items passed, 834 s
+  PASS  structure    7 of 7 items passed, 7 s
+  PASS  placement    3 of 3 items passed, 7 s
+  PASS  antenna      1 of 1 items passed, 14 s
+  PASS  crossings    4 of 4 items passed, 18 s
+  PASS  design       14 of 14 items passed, 19 s
+  PASS  equiv        5 of 5 items passed, 20 s
+  PASS  rtl          5 of 5 items passed, 51 s
+  PASS  grid         7 of 7 items passed, 226 s
+  PASS  lvs          9 of 9 items passed, 233 s
+  PASS  parasitics   3 of 3 items passed, 285 s
+  PASS  electrical   19 of 19 items passed, 285 s
+  PASS  corners      12 of 12 items passed, 285 s
+  PASS  slack        42 of 42 items passed, 285 s
+  PASS  bench        6 of 6 items passed, 288 s
+  PASS  routing      6 of 6 items passed, 372 s
+  PASS  exceptions   3 of 3 items passed, 523 s
+  PASS  constrained  19 of 19 items passed, 523 s
+  PASS  clocks       10 of 10 items passed, 523 s
+  PASS  sdc          20 of 20 items passed, 523 s
+  PASS  coverage     3 of 3 items passed, 524 s
+  PASS  drc          3 of 3 items passed, 652 s
+  PASS  gatesim      6 of 6 items passed, 669 s
+  PASS  power        3 of 3 items passed, 794 s
+  PASS  ir           2 of 2 items passed, 824 s
+  PASS  mutants      2 of 2 items passed, 1028 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run

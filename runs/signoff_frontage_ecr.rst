@@ -1,41 +1,41 @@
-.. Written by flow/signoff_summary.py from signoff_frontage_ecr.log of commit 91f7d70; do not edit.
+.. Written by flow/signoff_summary.py from signoff_frontage_ecr.log of commit 6ef9826; do not edit.
 
 ::
 
-  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/fix_build/signoff/frontage_ecr
+  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/exp_build/signoff/frontage_ecr
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 6 s
-  PASS  structure    7 of 7 items passed, 40 s
-  PASS  equiv        6 of 6 items passed, 47 s
-  PASS  placement    3 of 3 items passed, 137 s
-  PASS  antenna      1 of 1 items passed, 156 s
-  PASS  parasitics   3 of 3 items passed, 409 s
-  PASS  electrical   19 of 19 items passed, 410 s
-  PASS  slack        42 of 42 items passed, 411 s
-  PASS  corners      12 of 12 items passed, 413 s
-  PASS  bench        11 of 11 items passed, 634 s
-  PASS  grid         11 of 11 items passed, 634 s
-  PASS  clocks       13 of 13 items passed, 687 s
-  PASS  constrained  19 of 19 items passed, 687 s
-  PASS  sdc          21 of 21 items passed, 688 s
-  PASS  exceptions   3 of 3 items passed, 688 s
-  PASS  crossings    11 of 11 items passed, 697 s
-  PASS  power        4 of 4 items passed, 736 s
-  PASS  coverage     3 of 3 items passed, 768 s
-  PASS  routing      6 of 6 items passed, 799 s
-  PASS  gatesim      14 of 14 items passed, 1416 s
-  PASS  ir           2 of 2 items passed, 1481 s
-  PASS  macros       11 of 11 items passed, 1504 s
-  PASS  lvs          25 of 25 items passed, 1778 s
-  PASS  rtl          6 of 6 items passed, 2322 s
-  PASS  drc          3 of 3 items passed, 2668 s
-  PASS  mutants      2 of 2 items passed, 2729 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 10 s
+  PASS  structure    7 of 7 items passed, 61 s
+  PASS  equiv        6 of 6 items passed, 65 s
+  PASS  antenna      1 of 1 items passed, 212 s
+  PASS  crossings    11 of 11 items passed, 255 s
+  PASS  grid         11 of 11 items passed, 336 s
+  PASS  placement    3 of 3 items passed, 336 s
+  PASS  routing      6 of 6 items passed, 581 s
+  PASS  bench        11 of 11 items passed, 878 s
+  PASS  parasitics   3 of 3 items passed, 964 s
+  PASS  electrical   19 of 19 items passed, 970 s
+  PASS  slack        42 of 42 items passed, 971 s
+  PASS  corners      12 of 12 items passed, 984 s
+  PASS  coverage     3 of 3 items passed, 984 s
+  PASS  macros       11 of 11 items passed, 1095 s
+  PASS  clocks       13 of 13 items passed, 1116 s
+  PASS  constrained  19 of 19 items passed, 1116 s
+  PASS  sdc          21 of 21 items passed, 1117 s
+  PASS  exceptions   3 of 3 items passed, 1117 s
+  PASS  power        4 of 4 items passed, 1861 s
+  PASS  ir           2 of 2 items passed, 2005 s
+  PASS  lvs          25 of 25 items passed, 2123 s
+  PASS  gatesim      14 of 14 items passed, 2989 s
+  PASS  rtl          6 of 6 items passed, 3358 s
+  PASS  drc          3 of 3 items passed, 3613 s
+  PASS  mutants      2 of 2 items passed, 3726 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        5 of 5 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       17 figures were written to runs/signoff.csv, not compared
-  figures: bench_monitor_latency=6 bench_pass_cycles=1105 bench_detect_cycles=4.88e+05 synth_cells=20573 die_area_um2=8.1232e+06 core_area_um2=4.3537e+06 cell_area_um2=5.1735e+05 wire_length_um=2.6046e+06 power_mw=79.087 period_ns=8.51 setup_slack_ns=0.13582 hold_slack_ns=0.02929 timed_endpoints=29731 exceptions=17 excepted_endpoints=8166 max_delays_ns=18.51 multicycles=10
+  figures: bench_monitor_latency=6 bench_pass_cycles=1105 bench_detect_cycles=4.88e+05 synth_cells=20573 die_area_um2=8.1232e+06 core_area_um2=4.3537e+06 cell_area_um2=5.1751e+05 wire_length_um=2.6045e+06 power_mw=79.082 period_ns=8.51 setup_slack_ns=0.54906 hold_slack_ns=0.029255 timed_endpoints=29731 exceptions=17 excepted_endpoints=8166 max_delays_ns=18.51 multicycles=10
   SIGNOFF PASS frontage_ecr: 30 passed; not applicable: frozen, rebuilt, faults, record

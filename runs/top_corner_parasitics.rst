@@ -88,7 +88,49 @@ against +0.100 ns in release 1.0. Its worst hold is
 ``u_core.map_lanes[9]`` to the mask input A_BM[31] of ``u_core.u_map2``, at
 +0.029 ns at the fast corner in both modes.
 
-The fresh clone of release 1.1 rebuilt the closed top bit-identical to the
+The first fresh clone of release 1.1 rebuilt the closed top bit-identical to the
 development build, and its recorded sign-off read the same figures:
-setup +0.31778 ns and hold +0.028688 ns (runs/release-1.1/signoff_frontage_ecr.rst),
+setup +0.31778 ns and hold +0.028688 ns (runs/release-1.1-first-run/signoff_frontage_ecr.rst),
 against the flow's +0.318 and +0.029 ns in its 12_eco.rpt.
+
+4. The SPI read crossing on release 1.1's layout
+================================================
+
+Release 1.1 rebuilt the top with the partition's clock input buffer. On
+that layout the closed top's ECO began with a worst setup slack of
++0.105 ns at the slow corner, above its repair margin of 0.10 ns, so
+repair found nothing to do, and sign-off read +0.136 ns on the SPI read
+crossing (``read_addr[3]`` to ``read_hold[3]``). The path runs through
+three sg13g2_buf_1 fanout buffers (0.52, 0.74 and 0.61 ns) and an
+sg13g2_nor3_1 that drives eight loads (73.8 fF, 1.36 ns). Two trials ran
+on a copy of the build of release 1.1's section 7, whose stages up to the
+closed top's final stage equal release 1.1's, each rebuilding the ECO
+alone. Their figures are given in the following table, in ns, at the slow
+corner; "flow" is the ECO's report after its last extraction.
+
+===============================================  ============  ==========  =========
+ECO                                              Cells         Flow setup  Flow hold
+===============================================  ============  ==========  =========
+Release 1.1: repair with a margin of 0.10        none changed  +0.136      +0.029
+Repair with a margin of 0.30                     2 resized     +0.147      +0.029
+Margin 0.10, then one size up within 0.30 ns     31 resized    +0.549      +0.029
+===============================================  ============  ==========  =========
+
+With a margin of 0.30 ns the resizer took two cells up, reached +0.218 ns
+on its estimate and stopped (RSZ-0062, unable to repair all setup
+violations); routed and extracted, the path read +0.147 ns. The third
+row takes every data cell of each path within 0.30 ns, from the launching
+register's output to the end, one drive strength up where the library has
+one (buf_1 and buf_2 to buf_4, inv, nor, nand, and, or, a21oi, a21o and
+mux2 cells to their next size), and leaves the clock network as built. On
+the four endpoints within the margin, all of them read_hold bits, it
+resized 31 cells, and the estimate rose to +0.529 ns. Its first
+extraction after routing gave the same two SCE pins a delay cell each,
+as in release 1.1, and its last extraction read
++0.549 ns setup, where the worst path is now the reset into the
+partition's rst_n pin, and +0.029 ns hold. The SPI read crossing reads
++0.591 ns.
+
+Commit 6ef9826 makes the third row the closed top's ECO. Its stage ran
+twice on the same inputs and wrote bit-identical databases (MD5
+1d747027). Its sign-off is in runs/closure_release_1_1.rst, section 9.

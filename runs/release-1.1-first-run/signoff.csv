@@ -1,0 +1,50 @@
+name,figure,value
+ecr_corr,bench_detect_cycles,488005
+ecr_corr,bench_monitor_latency,6
+ecr_corr,bench_pass_cycles,1105
+ecr_corr,cell_area_um2,202710
+ecr_corr,core_area_um2,306862
+ecr_corr,die_area_um2,320441
+ecr_corr,excepted_endpoints,0
+ecr_corr,exceptions,3
+ecr_corr,hold_slack_ns,0.060402
+ecr_corr,period_ns,8.51
+ecr_corr,power_mw,12.2428
+ecr_corr,setup_slack_ns,1.08956
+ecr_corr,synth_cells,9182
+ecr_corr,timed_endpoints,11857
+ecr_corr,wire_length_um,538231
+frontage_ecr,bench_detect_cycles,488005
+frontage_ecr,bench_monitor_latency,6
+frontage_ecr,bench_pass_cycles,1105
+frontage_ecr,cell_area_um2,516026
+frontage_ecr,core_area_um2,4.35373e+06
+frontage_ecr,die_area_um2,8.12318e+06
+frontage_ecr,excepted_endpoints,8176
+frontage_ecr,exceptions,17
+frontage_ecr,hold_slack_ns,0.028688
+frontage_ecr,max_delays_ns,18.51
+frontage_ecr,multicycles,10
+frontage_ecr,period_ns,8.51
+frontage_ecr,power_mw,79.0398
+frontage_ecr,setup_slack_ns,0.317781
+frontage_ecr,synth_cells,20573
+frontage_ecr,timed_endpoints,29736
+frontage_ecr,wire_length_um,2.60215e+06
+frontage_ecr-eco,bench_detect_cycles,488005
+frontage_ecr-eco,bench_monitor_latency,6
+frontage_ecr-eco,bench_pass_cycles,1105
+frontage_ecr-eco,cell_area_um2,523248
+frontage_ecr-eco,core_area_um2,4.35373e+06
+frontage_ecr-eco,die_area_um2,8.12318e+06
+frontage_ecr-eco,excepted_endpoints,8270
+frontage_ecr-eco,exceptions,17
+frontage_ecr-eco,hold_slack_ns,0.031552
+frontage_ecr-eco,max_delays_ns,18.51
+frontage_ecr-eco,multicycles,10
+frontage_ecr-eco,period_ns,8.51
+frontage_ecr-eco,power_mw,80.3359
+frontage_ecr-eco,setup_slack_ns,0.122908
+frontage_ecr-eco,synth_cells,20807
+frontage_ecr-eco,timed_endpoints,29988
+frontage_ecr-eco,wire_length_um,2.67618e+06

@@ -9,20 +9,18 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
 
-Release 1.1 was built by `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 91cebdb with an empty
-build folder (runs/closure_release_1_1.rst). ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32) read
-SIGNOFF PASS. The two top levels were judged at commit 066393c, which corrects the late change's frozen list and
-touches no layout stage, after their first run in the clone was stopped; so release 1.1 is not one uninterrupted
-`make signoff`. Every own check passes but the boundary timing check, which misses its 20 ps bound by 1 ps on one
-partition pin (listed under Open).
-`signoff run --release` then passed on all three in the same clone (29, 31 and 33 checks).
+Release 1.1 is commit 46edb8a. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
+build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32) read SIGNOFF PASS
+and every own check passed, each bad case failing as it must. In the same clone `make release` then passed on all
+three (29, 31 and 33 checks), and `make views`, `make check-views-model` on both top databases and the pad list
+ran (runs/closure_release_1_1.rst, section 8; figures in runs/release-1.1/). An earlier run towards release 1.1
+(layouts of 91cebdb, top levels judged at 066393c) was split in two and missed the boundary timing bound by 1 ps;
+its figures stay in runs/release-1.1-first-run/.
 
-Since release 1.1 the partition's clock enters through a buffer beside its pin, and the boundary timing check
-passes. A second fresh-clone `make signoff` (commit 8b908d7, uninterrupted) then failed hold on both top levels by
-19 and 30 ps in mode shift, where the closed top's ECO had timed the miss from global routes and inserted nothing.
-Commit 91f7d70 fixes that, and its `make signoff`, which reused that clone's layout stages, reads SIGNOFF PASS on all
-three levels with every own check passing (Since release 1.1, below). It is not yet a release: no fresh clone and no
-`make release` has run at that commit.
+The commits after release 1.1 make every build step follow its inputs' content, add model self-checks and a record of bench runs,
+and take the cells of the closest setup paths one size up in the closed top's ECO, which moves the top's setup slack
+from +0.136 to +0.549 ns. Their `make signoff` reused release 1.1's layout stages up to the closed top's ECO and is
+not a release (Since release 1.1, below).
 
 ## Releases
 
@@ -31,7 +29,7 @@ The releases are given in the following table. Each commit stays buildable with 
 | Release | Commit | Sign-off | What it brought |
 |---|---|---|---|
 | 1.0 | d565d19 | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32); `signoff run --release` PASS on all three; every own check passing | the signed-off design, its late change as an ECO, hand-off views and pad list |
-| 1.1 | 91cebdb (layouts), 066393c (top sign-off) | SIGNOFF PASS ecr_corr (28 checks, at 91cebdb), frontage_ecr (30) and frontage_ecr-eco (32, both at 066393c); `signoff run --release` PASS on all three (29, 31, 33 checks); own checks passing but the two boundary timing checks (one pin 1 ps over) | partition views per corner with slew tables and derated constraints, the top's stages on sign-off's views and corner parasitics, setup repair on the extracted wires, a correct top timing model, make release from the existing build |
+| 1.1 | 46edb8a | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32), from one fresh-clone `make signoff`; `make release` PASS on all three (29, 31, 33 checks); every own check passing | partition views per corner with slew tables and derated constraints, a clock input buffer in the partition, the top's stages on sign-off's views and corner parasitics, setup repair and hold delay cells on the extracted wires, a correct top timing model, make release from the existing build |
 
 Release 1.1 changes no RTL (frozen at 1362fa7), no patch of the late change, outline, pad ring, macro placement or
 locked limit. Its changes, each with its record:
@@ -40,9 +38,15 @@ locked limit. Its changes, each with its record:
   arcs for mode shift; the shift SDC counts the reset's bound to each flop's clock arrival
   (runs/partition_views.rst). `make check-boundary-timing` compares the top's slack through the views with flat
   timing at every partition pin.
+- The partition's clock enters through an sg13g2_buf_16 beside its pin, so the pin carries that buffer's input
+  (0.018 to 0.020 pF) instead of 0.09 pF of the tree's wire, which the views lumped at the pin; the largest
+  difference between views and flat timing fell from 21 to 13 ps (runs/partition_views.rst, section 6).
 - Every stage of the top reads sign-off's standard cell views, and the final stage and the closed top's ECO read the
-  extraction per corner. The ECO repairs setup on the extracted wires, which recovered the SPI read crossing from
-  +0.100 to +0.318 ns, and repairs again after its own route is extracted (runs/top_corner_parasitics.rst).
+  extraction per corner. The ECO repairs setup on the extracted wires, and repairs again after its own route is
+  extracted; before each of those rounds, each endpoint still short of hold on the extracted wires gets a delay cell
+  of its own, and the stage stops if a miss is left (runs/top_corner_parasitics.rst, runs/closure_release_1_1.rst,
+  section 6). On the first run's layout the repair took the SPI read crossing from +0.100 to +0.318 ns; on release
+  1.1's layout the path was at +0.105 ns before the ECO, above the repair margin of 0.10 ns, and ends at +0.136 ns.
 - The top's timing model gives host_clk one arc from clk with the timer's figures, and writes its arcs in a fixed
   order; `make check-views-model` reads it back (runs/views_top_model.rst).
 - `make release` judges the build that exists and refuses a recorded run of another commit; `make signoff` prints
@@ -57,11 +61,9 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 
 ## Targets and results
 
-The figures of release 1.1 come from the recorded runs of its fresh clone: layouts and the partition's sign-off of
-commit 91cebdb, the top levels' sign-off of commit 066393c (runs/release-1.1/). Those of release 1.0 come from the
-recorded runs of the fresh clone of d565d19 (runs/release-1.0/). The RTL and the bench are the same in both, so the
-bench's figures are equal. The commits after 066393c add the records of these runs and change the late change's
-ECO script (0087ae5), which no recorded run has used yet.
+The figures of release 1.1 come from the recorded runs of its fresh clone of commit 46edb8a (runs/release-1.1/).
+Those of release 1.0 come from the recorded runs of the fresh clone of d565d19 (runs/release-1.0/). The RTL and the
+bench are the same in both, so the bench's figures are equal.
 
 The targets are given in the following table. Timing figures are sign-off's, worst over both modes and every
 corner, and "same run" refers to the row above.
@@ -72,54 +74,60 @@ corner, and "same run" refers to the row above.
 | Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | 488,005 | same run |
 | Echo monitor latency, core edges | 9 | 6 | 6 | same run |
 | Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | 31,076 | runs/first_synthesis.rst |
-| Partition cells | 18,400 | 9,182 synthesised, 10,818 placed | the same | sign-off of ecr_corr |
+| Partition cells | 18,400 | 9,182 synthesised, 10,819 placed (the clock input buffer added) | 9,182, 10,818 | sign-off of ecr_corr |
 | Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both equal | both sign-off runs |
 | Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | 51.9% | `make check-floorplan` |
-| Setup with OCV, partition | 0 ns | +1.090 ns | +1.090 ns | sign-off of ecr_corr |
-| Hold, partition | 0 ns | +0.060 ns | +0.060 ns | same run |
-| Setup with OCV, top | 0 ns | +0.318 ns (func, slow) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
+| Setup with OCV, partition | 0 ns | +1.196 ns | +1.090 ns | sign-off of ecr_corr |
+| Hold, partition | 0 ns | +0.068 ns | +0.060 ns | same run |
+| Setup with OCV, top | 0 ns | +0.136 ns (func, slow; SPI read crossing) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
 | Hold, top | 0 ns | +0.029 ns (fast, both modes) | +0.016 ns (shift, fast) | same run |
 | Flow's last stage against sign-off, top | 30 ps | setup 0 ps, hold 0 ps | 313 ps, 56 ps | 12_eco.rpt and the same run |
-| Flat setup and hold across the hierarchy | 0 ns | +0.318 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
-| Boundary paths, views against flat | 20 ps | 21 ps on one of 78 pins (res_data[13] setup, slow, view pessimistic); the rest within 20 ps | not measured (472 pin checks over 20 ps on its layout) | `make check-boundary-timing` |
+| Flat setup and hold across the hierarchy | 0 ns | +0.136 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
+| Boundary paths, views against flat | 20 ps | 13 ps at most (res_data[13] setup, slow, view pessimistic), every input within 4 ps; 78 pins | not measured (472 pin checks over 20 ps on its layout) | `make check-boundary-timing` |
 | Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | 0 pins over | sign-off of frontage_ecr |
 | Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | clocks check passes | same run |
 | DRC and LVS, partition | no marker | 0 markers, LVS clean | the same | sign-off of ecr_corr |
 | DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | 0 markers, LVS clean | sign-off of frontage_ecr |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 1.07% (VDD), 0.68% (VSS) | top 1.08% | both sign-off runs |
-| Grid DC current density | the technology LEF's limits | worst 53.2% (top Metal1), 12.1% (partition) | worst 56.3% (top Metal1) | `make check-em` |
-| Power, typical corner, workload | - | 79.04 mW top, 12.2 mW partition | 79.07 mW top, 12.2 mW partition | both sign-off runs |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 0.94% (VDD), 0.67% (VSS); partition 0.04% | top 1.08% | both sign-off runs |
+| Grid DC current density | the technology LEF's limits | worst 53.1% (top Metal1), 12.1% (partition) | worst 56.3% (top Metal1) | `make check-em` |
+| Power, typical corner, workload | - | 79.09 mW top, 12.3 mW partition | 79.07 mW top, 12.2 mW partition | both sign-off runs |
 | Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top | 86.7%, 95.0% on the top | sign-off of frontage_ecr |
 | Line and branch coverage | 90% | 99.4%, 98.7% on the top | 99.4%, 98.7% on the top | same run |
 | Top timing model, host_clk and host bus arcs against the database | 20 ps | every arc within 0.1 ps, closed top and ECO database | host_clk arc of -8.40 ns | `make check-views-model` |
-| Late change: cells added | 1,000 | 877 added (840 of the patch), 284 removed, 3 resized in place | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
-| Late change: setup and hold, every mode and corner | 0 ns | setup +0.123 ns (func, slow), hold +0.032 ns (fast) | +0.081 ns, +0.052 ns | same run |
+| Late change: cells added | 1,000 | 876 added (840 of the patch), 284 removed, 1 resized in place | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
+| Late change: setup and hold, every mode and corner | 0 ns | setup +0.059 ns (func, slow), hold +0.029 ns (fast) | +0.081 ns, +0.052 ns | same run |
 | Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | frozen check passes | same run |
-| Late change: repair rounds end without a tool error | - | one round, no error | second round stopped with RSZ-0074 | flow/eco_late_change.tcl log |
-
+| Late change: repair rounds end without a tool error | - | one round, no error | second round stopped with RSZ-0074 | the late change's ECO log |
 
 ## Since release 1.1
 
-Two runs followed release 1.1, and their figures are given in the following table beside release 1.1's. The first
-is a fresh clone of commit 8b908d7 with an empty build folder, by `make -j3 signoff SIGNOFF_FLAGS=--record` without
-a stop. The second is the same command in a clean checkout of commit 91f7d70 whose build folder held that clone's
-stages, so that only the stages whose inputs changed (the closed top's ECO and everything after it) were built again;
-it is not a fresh clone (runs/closure_release_1_1.rst, sections 6 and 7).
+The commits after release 1.1 are the following.
+- d74071d: the partition's views, every GDS stream and fill step of both top databases, the hand-off views and the
+  pictures depend on stamps of their inputs' content, like every other stage, so a new checkout on a kept build
+  folder reruns none of them; stamps name files relative to the checkout.
+- b8c156a and b2e012c: model self-checks R3 and R10 at the RTL's 19 lanes (29 cases pass), and the top's seven bench
+  runs from random starts 4 and 5 on the RTL and both netlists (42 of 42 pass, runs/random_starts.rst); design
+  review cases R10 and A6 are now covered.
+- 6ef9826: after setup repair on the extracted wires, the closed top's ECO takes each data cell of a path still
+  within 0.30 ns one drive strength up (flow/setup_cells.tcl). On release 1.1's layout it resized 31 cells on the
+  SPI read crossing and took the top's setup slack from +0.136 to +0.549 ns (runs/top_corner_parasitics.rst,
+  section 4).
 
-| Target | Bound | Release 1.1 | 8b908d7, fresh clone | 91f7d70 |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS on all three | ecr_corr PASS; both tops FAIL on slack alone | ecr_corr PASS (28 checks), frontage_ecr PASS (30), frontage_ecr-eco PASS (32) |
-| Boundary paths, views against flat | 20 ps | 21 ps on one pin (res_data[13] setup, slow) | 13 ps (res_data[13] setup, slow); every input within 4 ps | 13 ps (res_data[13] setup, slow); every input within 4 ps |
-| Setup with OCV, partition | 0 ns | +1.090 ns | +1.196 ns | +1.196 ns |
-| Hold, partition | 0 ns | +0.060 ns | +0.068 ns | +0.068 ns |
-| Setup with OCV, top | 0 ns | +0.318 ns (func, slow) | +0.136 ns (func, slow) | +0.136 ns (func, slow) |
-| Hold, top | 0 ns | +0.029 ns (fast) | -0.019 ns (shift, fast; scan_en to two SCE pins) | +0.029 ns (fast) |
-| Flat setup and hold across the hierarchy | 0 ns | +0.318 ns, +0.029 ns | +0.136 ns, -0.019 ns | +0.136 ns, +0.029 ns; late change +0.059 ns, +0.029 ns |
-| Late change: setup and hold | 0 ns | +0.123 ns, +0.032 ns | +0.071 ns, -0.030 ns (the same pins) | +0.059 ns, +0.029 ns |
-| Late change: cells added | 1,000 | 877 (284 removed) | 875 (284 removed) | 876 (284 removed) |
-| Static IR drop, top (VDD, VSS) | 2.0% | 1.07%, 0.68% | 0.94%, 0.67% | 0.94%, 0.67% |
-| Power, typical corner, workload | - | 79.04 mW | 79.09 mW | 79.09 mW |
-| Own checks | every one passes | all but the two boundary checks | all but the two flat timing checks (the same miss) | every one passes, with its bad case failing |
+Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
+of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
+closed top's ECO and everything after it were built again; it is not a fresh clone and not a release
+(runs/closure_release_1_1.rst, section 9). Its figures are given in the following table beside release 1.1's.
+
+| Target | Bound | Release 1.1 (46edb8a) | 6ef9826 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS on all three (28, 30, 32 checks) | PASS on all three (28, 30, 32 checks) |
+| Setup with OCV, top | 0 ns | +0.136 ns (SPI read crossing) | +0.549 ns (rst_n into the partition); SPI read crossing +0.591 ns |
+| Hold, top | 0 ns | +0.029 ns | +0.029 ns |
+| Cell area, top | - | 517,350 um2 | 517,510 um2 |
+| Power, typical corner, workload | - | 79.09 mW | 79.08 mW |
+| Late change: setup and hold | 0 ns | +0.059 ns, +0.029 ns | +0.052 ns (the SPI read crossing of the patched register file), +0.027 ns |
+| Late change: cells added | 1,000 | 876 (284 removed) | 875 (284 removed) |
+| Own checks | every one passes | every one passes | every one passes, with its bad case failing; flat timing +0.546 and +0.052 ns setup; boundary 12 ps at most; current density 53.1% and 56.5% |
 
 ## Closed and open
 
@@ -142,6 +150,10 @@ Closed:
   its database (`make check-views-model`), and the pad list with bond map (doc/pad_list.csv).
 - `make release` judges the existing build and refuses a recorded run of another commit; `make signoff` prints
   each own check's verdict lines.
+- Release 1.1 from one uninterrupted fresh-clone `make signoff`, with `make release`, the views and the pad list in
+  the same clone (runs/closure_release_1_1.rst, section 8).
+- Every build step, the GDS streams, views and pictures included, is redone when its inputs change in content and
+  never for their dates alone (since release 1.1, d74071d).
 
 The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target:
 - floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI);
@@ -154,26 +166,21 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - boundary timing of the partition, views against flat, at every pin, corner and mode (`make check-boundary-timing`);
 - the top's timing model against its database (`make check-views-model`);
 - DC current density of the grid from sign-off's current files (`make check-em`).
-In release 1.1's run (`make signoff-checks` in the clone at 066393c, runs/closure_release_1_1.rst) every own check
-passed on both top databases but the two boundary timing checks, which fail on one pin by 1 ps (listed as open
-below), and every bad case failed as it must. Flat timing read +0.318 ns setup and +0.029 ns hold on the closed top
-and +0.123 and +0.032 ns on the ECO database, equal to sign-off; scan shift passed on four chains of 1,373 to 1,375
-flops; the worst grid current density was 53.2% of its limit on the closed top and 56.3% on the ECO database.
+In release 1.1's run (`make -j3 signoff` in the fresh clone of 46edb8a, runs/closure_release_1_1.rst, section 8)
+every own check passed on both top databases and every bad case failed as it must. Flat timing read +0.136 ns setup
+and +0.029 ns hold on the closed top and +0.059 and +0.029 ns on the ECO database, equal to sign-off; the views
+agreed with flat timing within 13 ps at every partition pin; scan shift passed on four chains of 1,373 to 1,375
+flops; the worst grid current density was 53.1% of its limit on the closed top and 56.2% on the ECO database.
 
 Open:
-- Release 1.1's boundary timing missed its 20 ps bound by 1 ps on res_data[13], because the partition's clock pin
-  lumped 0.09 pF of internal wire. The clock input buffer of 8b908d7 removed that load, and the check passes there
-  with 13 ps at most (runs/partition_views.rst, section 6); no release has been declared with it yet.
-- Release 1.1 is not one uninterrupted `make signoff`: the late change's frozen list still named a hold buffer of
-  release 1.0, its first sign-off in the clone failed on that name, and stopping it stopped the closed top's run
-  too; both top levels were judged again at 066393c (runs/closure_release_1_1.rst).
-- The fresh clone of 8b908d7 ran without a stop but failed hold on both top levels in mode shift (19 and 30 ps).
-  Commit 91f7d70 fixes the ECO rounds that left the miss, and its run reused that clone's layout stages, so no
-  fresh-clone `make signoff` and no `make release` has run at 91f7d70 (runs/closure_release_1_1.rst, section 7).
-- The closed top's setup margin after the rebuild is +0.136 ns, on the SPI read crossing, where release 1.1's first
-  run read +0.318 ns. The ECO repairs setup to a margin of 0.10 ns on the extracted wires, and this layout's worst
-  setup slack was +0.105 ns before it, so repair found nothing to do and the path's sg13g2_buf_1 fanout buffers
-  stayed as placed.
+- Release 1.1's setup margin on the closed top is +0.136 ns, on the SPI read crossing, where release 1.1's first run
+  read +0.318 ns: on the rebuilt layout the path was at +0.105 ns before the ECO, above its repair margin of 0.10 ns,
+  and a repair margin of 0.30 ns reached +0.147 ns. Commit 6ef9826 takes the cells of such paths one size up and
+  reads +0.549 ns, but only on a build that reused release 1.1's layout stages; no fresh clone and no
+  `make release` has run at that commit (runs/top_corner_parasitics.rst, section 4).
+- The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns at 6ef9826, on the
+  SPI read crossing, whose read multiplexer the patch widens (SKIP_GUARD); the late change's ECO repairs setup on
+  its extracted wires but has no one-size-up step (runs/closure_release_1_1.rst, section 9).
 - Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
   hand and read in the RTL, and none can change a value at the chip's pins (runs/mutants.rst); this rests on that
   reading and on simulation, not on a proof.
@@ -181,8 +188,10 @@ Open:
   floorplan left for them; design review case R5 assumed a longer skip link than the 0.6 mm built.
 - The top's timing model carries nominal late delays only, since write_timing_model leaves the SDC's derates out;
   its reader's derates give the host bus 8 to 85 ps less slack than the database (the integration notes, section 10).
-- The design review lists checks that are weak or missing for cases R3, R6, R7, R8, R10, A5, A6, C2 and C3
+- The design review lists checks that are weak or missing for cases R3, R6, R7, R8, A5, C2 and C3
   (doc/design_review.rst).
+- The late change's patch edits model/selfcheck.py, so a change to the model's self-checks must keep the patch
+  applying without fuzz; `make eco-src` stops when it does not, as it did once for an earlier version of b8c156a.
 
 
 ## Building
