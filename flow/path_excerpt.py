@@ -3,16 +3,37 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
 CHECKS = [("setup", "setup.rpt"), ("hold", "hold.rpt")]
+CHECKOUT = Path(__file__).resolve().parents[1]
+RUN_FOLDERS = ("signoff", "release")
 
 
 def fail(message):
     print(f"error: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def build_relative(path):
+    # build is a link as a rule, so its target's path is stripped too. A
+    # folder of another machine's build is placed by where sign-off writes
+    # its runs, BUILD/signoff/LEVEL and BUILD/release/LEVEL.
+    absolute = Path(os.path.abspath(path))
+    build = CHECKOUT / "build"
+    for given, base, prefix in ((absolute, build, "build"), (absolute, build.resolve(), "build"),
+                                (absolute.resolve(), build.resolve(), "build"), (absolute, CHECKOUT, "")):
+        if given.is_relative_to(base):
+            return Path(prefix, given.relative_to(base)).as_posix()
+
+    parts = absolute.parts
+    for index in range(len(parts) - 2, 0, -1):
+        if parts[index] in RUN_FOLDERS:
+            return Path("build", *parts[index:]).as_posix()
+    fail(f"{path}: neither below this checkout nor in a sign-off folder of a build")
 
 
 def paths_of(report):
@@ -56,7 +77,7 @@ def main():
     modes = sorted(path.name for path in timing.iterdir()) if timing.is_dir() else []
     if not modes:
         fail(f"{timing}: no timing reports")
-    lines = [f".. Written by flow/path_excerpt.py from {args.run}; do not edit.", ""]
+    lines = [f".. Written by flow/path_excerpt.py from {build_relative(args.run)}; do not edit.", ""]
     for mode in modes:
         for check, name in CHECKS:
             for corner in sorted(path.name for path in (timing / mode).iterdir()):

@@ -11,7 +11,10 @@ import re
 import sys
 from pathlib import Path
 
+from path_excerpt import build_relative
+
 CHECK = re.compile(r"^(PASS|FAIL|ERROR|N/A|OPEN|SKIP)\s+\S")
+LOG_FOLDER = re.compile(r"(; logs in )(/\S+)$")
 
 
 def main():
@@ -23,6 +26,8 @@ def main():
 
     lines = args.log.read_text().splitlines()
     heading = [line for line in lines if line.startswith("signoff ") and ": " in line][:1]
+    heading = [LOG_FOLDER.sub(lambda found: found.group(1) + build_relative(found.group(2)), line)
+               for line in heading]
     checks = [line for line in lines if CHECK.match(line)]
     figures = [line for line in lines if line.startswith("figures: ")]
     verdict = [line for line in lines if line.startswith("SIGNOFF ")]

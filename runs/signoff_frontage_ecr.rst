@@ -2,7 +2,7 @@
 
 ::
 
-  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/exp_build/signoff/frontage_ecr
+  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in build/signoff/frontage_ecr
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s

@@ -2,7 +2,7 @@
 
 ::
 
-  signoff 1.6d: frontage_ecr-eco (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel2_build/release/frontage_ecr-eco
+  signoff 1.6d: frontage_ecr-eco (block, ihp-sg13g2); logs in build/release/frontage_ecr-eco
   PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 2 s

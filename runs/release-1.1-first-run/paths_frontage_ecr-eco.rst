@@ -1,4 +1,4 @@
-.. Written by flow/path_excerpt.py from /var/cache/frontage-ecr/rel11_build/signoff/frontage_ecr-eco; do not edit.
+.. Written by flow/path_excerpt.py from build/signoff/frontage_ecr-eco; do not edit.
 
 func, setup, fast_1p32V_m40C
 

@@ -1,4 +1,4 @@
-.. Written by flow/path_excerpt.py from /work/rel14/build/signoff/ecr_corr; do not edit.
+.. Written by flow/path_excerpt.py from build/signoff/ecr_corr; do not edit.
 
 func, setup, fast_1p32V_m40C
 

@@ -2,7 +2,7 @@
 
 ::
 
-  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in /var/cache/frontage-ecr/rel14_build/release/ecr_corr
+  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in build/release/ecr_corr
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
