@@ -64,4 +64,6 @@ include flow/synth.mk
 -include flow/route.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/ovr.mk
+-include flow/ovr_gds.mk
 -include flow/signoff.mk

@@ -420,3 +420,72 @@ rst_n clears SKIP_GUARD to 0x0000 together with every other core register (the s
 frame reset (spi_cs_n high) clears only the SPI bit counter and shift register, so it never changes SKIP_GUARD. An
 SPI frame that overlaps the end of rst_n follows section 7 like a write to any other register. After a reset that
 ended a learning phase, LEARN is 0 and must be set again.
+
+9 Metal-only change: overrange interrupt
+========================================
+
+9.1 Registers
+-------------
+
+The metal-only change lets the host learn of ADC overrange without polling STATUS, so that it can lower the
+pulser drive before the next ping. It is built on the late change's design, and everything in sections 1 to 8
+holds for it unchanged, except CTRL, which gains bit 7. The register is given in the following table.
+
+============  =================  =======  ======  ======================================================================
+Address       Name               Access   Reset   Fields
+============  =================  =======  ======  ======================================================================
+0x01          CTRL               RW       0x0024  [0] START, [1] CONTINUOUS, [2] TX_EN, [3] MON_EN, [4] MAP_EN,
+                                                  [5] TPL_UPDATE_EN, [6] IRQ_EN, [7] OVR_IRQ_EN
+============  =================  =======  ======  ======================================================================
+
+OVR_IRQ_EN is 0 after reset, so CTRL still reads 0x0024. Bits [7:1] read back as written, bit 0 reads 0, and bits
+[15:8] read 0 and ignore writes. The new field is given in the following table.
+
+=======================  =================================================================================
+Field                    Meaning
+=======================  =================================================================================
+CTRL.OVR_IRQ_EN          Drive host_irq from OVR
+=======================  =================================================================================
+
+OVR_IRQ_EN acts at once, like IRQ_EN (section 3.3). It is not copied when a ping is armed. A write that sets START
+and OVR_IRQ_EN together arms the ping and sets OVR_IRQ_EN, as for every other CTRL bit of that write.
+
+9.2 Interrupt
+-------------
+
+host_irq is the registered level (STATUS.DONE and CTRL.IRQ_EN) or (STATUS.OVR and CTRL.OVR_IRQ_EN), loaded like
+the other east outputs. It rises on the first host_clk rising edge after its cause is set, that is, after DONE is
+set at the end of a ping, or after OVR is set by a sample with adc_ovr = 1. It falls within 8 core
+cycles of edge 32 of the SPI frame that removes the last cause. Each of these frames removes a cause:
+
+- a write of 1 to STATUS.DONE or to STATUS.OVR;
+- a CTRL write that clears IRQ_EN or OVR_IRQ_EN.
+
+While the other cause holds, host_irq stays high. The host finds the cause by reading STATUS, clears it, and
+lowers the pulser drive before it arms the next ping.
+
+9.3 Concurrent requests and resets
+----------------------------------
+
+The rows of section 7 hold for the change. The cases that involve the new field are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write of 1 to STATUS.OVR in the core cycle in which the core sets OVR, with OVR_IRQ_EN set
+     - The core event wins, as for DONE (section 7). OVR stays set and host_irq stays high, or rises at its next
+       host_clk edge.
+   * - CTRL write that clears OVR_IRQ_EN while OVR is set
+     - OVR stays set and reads 1 in STATUS. host_irq falls within 8 core cycles of edge 32 unless DONE and IRQ_EN
+       hold.
+   * - CTRL write that sets START and OVR_IRQ_EN together
+     - Both are taken. An overrange in that ping raises host_irq.
+   * - rst_n while host_irq is high
+     - host_irq goes low at once with the other east outputs. CTRL reads 0x0024 and STATUS 0x0004 after the
+       reset, so host_irq stays low until a cause and its enable are set again.
+   * - SPI access that starts in the first core cycle after reset ends
+     - Served normally (section 7). Its edge 8 or edge 32 falls more than 4 core cycles after reset, so a write
+       of OVR_IRQ_EN takes effect and a read returns the register value.

@@ -5,7 +5,7 @@
 .PHONY: eco-src
 
 ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/late_change*.patch))
 ECO_TREES   := rtl model tb tests/cases designs
 ECO_FILES    = design.json $(shell find $(ECO_TREES) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | LC_ALL=C sort)
 

@@ -236,7 +236,7 @@ def register_key(name):
 
 
 class Graph:
-    def __init__(self, netlist, masters, label):
+    def __init__(self, netlist, masters, label, renames=None):
         self.label = label
         self.netlist = netlist
         self.driver = {}
@@ -252,6 +252,7 @@ class Graph:
                 unknown.add(master_name)
                 continue
             key = register_key(name) if master.sequential else name
+            key = (renames or {}).get(key, key)
             self.keys[key] = name
             for pin, net in pins.items():
                 if base_pin(pin) in master.outputs:
@@ -447,7 +448,11 @@ def check(args, masters):
     # Every sink pin of the synthesised netlist against its twin in the
     # layout's netlist, in functional mode
     gold = Graph(Netlist(args.patched, masters), masters, "gold")
-    gate = Graph(Netlist(args.database, masters), masters, "gate")
+    renames = dict(item.split("=", 1) for item in args.rename)
+    gate = Graph(Netlist(args.database, masters), masters, "gate", renames)
+    unknown = sorted(spare for spare, register in renames.items() if register not in gate.keys)
+    if unknown:
+        raise SystemExit(f"eco_netlist: --rename names no register of {args.database}: {' '.join(unknown)}")
     simulator = Simulator(masters, args.seed)
     tests = {"gold": test_leaves(gold), "gate": test_leaves(gate)}
     leaf_names = {}
@@ -491,6 +496,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check", action="store_true", help="compare the two netlists' sinks only")
+    parser.add_argument("--rename", action="append", default=[], metavar="SPARE=REGISTER",
+                        help="a spare flop of the database that holds a register of the synthesis")
     args = parser.parse_args()
     started = time.time()
 

@@ -13,6 +13,7 @@ VIEWS_OUT      := $(BUILD)/views
 VIEWS_NAME     ?= frontage_ecr
 VIEWS_DB       ?= $(BUILD)/frontage_ecr/12_eco.odb
 VIEWS_GDS      ?= $(dir $(VIEWS_DB))final.gds
+VIEWS_EXTRA_SDC ?=
 VIEWS_CORNERS  := slow typ fast
 VIEWS_OPENROAD := nice -n 5 openroad -no_init -no_splash -threads 1 -exit
 PAD_LIST       := doc/pad_list.csv
@@ -21,13 +22,18 @@ VIEWS_TOP      := $(VIEWS_OUT)/$(VIEWS_NAME)
 VIEWS_CORR     := $(VIEWS_OUT)/ecr_corr
 VIEWS_CORR_DIR := $(BUILD)/ecr_corr
 
-.PHONY: views views-top views-ecr_corr views-eco pad-list check-views-model check-views-model-bad
+.PHONY: views views-top views-ecr_corr views-eco views-ovr pad-list check-views-model check-views-model-bad
 
-views: views-top views-ecr_corr views-eco
+views: views-top views-ecr_corr views-eco views-ovr
 
-# The late change's database gets the same views as the closed one
+# The late change's database gets the same views as the closed one, and so
+# does the metal-only change's, whose functional SDC adds its read bound
 views-eco:
 	$(MAKE) --no-print-directory views-top VIEWS_NAME=frontage_ecr-eco VIEWS_DB=$(BUILD)/eco/frontage_ecr/eco.odb
+
+views-ovr:
+	$(MAKE) --no-print-directory views-top VIEWS_NAME=frontage_ecr-ovr VIEWS_DB=$(BUILD)/ovr/frontage_ecr/ovr.odb \
+	  VIEWS_EXTRA_SDC=constraints/frontage_ecr_ovr_func.sdc
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -71,7 +77,8 @@ $(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr.v,$(abspath $(VIEWS_DB)) $(VIEWS
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_$(corner).lib, \
   $(abspath $(VIEWS_DB) $(VIEWS_CORR_DIR)/ecr_corr_$(corner).lib) $(VIEWS_SCRIPTS) \
   constraints/frontage_ecr_func.sdc flow/views_model.py,$(corner))))
-$(foreach mode,func shift,$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_$(mode).sdc,constraints/frontage_ecr_$(mode).sdc,)))
+$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_func.sdc,constraints/frontage_ecr_func.sdc $(VIEWS_EXTRA_SDC),))
+$(eval $(call stamped,$(VIEWS_TOP)/frontage_ecr_shift.sdc,constraints/frontage_ecr_shift.sdc,))
 $(eval $(call stamped,$(VIEWS_TOP)/pad_list.csv,$(abspath $(VIEWS_DB)) flow/pad_list.py,))
 
 $(VIEWS_TOP)/frontage_ecr.gds:
@@ -94,7 +101,7 @@ $(VIEWS_TOP)/frontage_ecr_%.spef: $(VIEWS_TOP)/frontage_ecr_%.lib ;
 
 $(VIEWS_TOP)/frontage_ecr_%.sdc:
 	@mkdir -p $(@D)
-	cp constraints/frontage_ecr_$*.sdc $@
+	cat constraints/frontage_ecr_$*.sdc $(if $(filter func,$*),$(VIEWS_EXTRA_SDC)) > $@
 
 $(VIEWS_TOP)/pad_list.csv:
 	@mkdir -p $(@D) $(VIEWS_OUT)/logs

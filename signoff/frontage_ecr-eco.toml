@@ -16,6 +16,18 @@ odb   = "build/eco/frontage_ecr/eco.odb"
 gds   = "build/eco/frontage_ecr/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frontage_ecr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frontage_ecr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
 

@@ -1,8 +1,9 @@
 # ============================================================================
-# frontage_ecr.shared.toml : corners, modes, macros and crossings of the top
+# frontage_ecr.shared.toml : corners, macros and crossings of the top
 # ============================================================================
 
-# Read by the closed top's configuration and by the late change's
+# Read by the closed top's configuration, the late change's and the
+# metal-only change's, each of which names its own modes
 
 # ----------------------------------------------------------------------------
 # Corners, with the pad cells' views
@@ -19,18 +20,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/frontage_ecr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/frontage_ecr_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

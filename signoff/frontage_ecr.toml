@@ -16,3 +16,15 @@ synth = "build/frontage_ecr/synth.v"
 odb   = "build/frontage_ecr/12_eco.odb"
 gds   = "build/frontage_ecr/final.gds"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frontage_ecr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frontage_ecr_shift.sdc"]
+

@@ -55,7 +55,7 @@ if {$::env(FLAT_SPEF) eq "yes"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) { read_sdc $sdc }
 if {$::env(FLAT_IDEAL) ne "yes"} {
   set_propagated_clock [all_clocks]
 }

@@ -48,6 +48,18 @@ def signoff_libraries(top, mode, corner):
     return cells, partition
 
 
+# The mode's own SDC, then those that a level adds to it
+def mode_sdc(args, mode):
+    files = [str(args.sdc_dir / f"frontage_ecr_{mode}.sdc")]
+    for item in args.extra_sdc:
+        extra_mode, _, name = item.partition("=")
+        if extra_mode not in MODES or not Path(name).is_file():
+            raise CannotRun(f"--extra-sdc {item}: no mode {extra_mode} or no file {name}")
+        if extra_mode == mode:
+            files.append(name)
+    return files
+
+
 def session(args, corner, mode, top_netlist, partition_netlist, log=None, settings=None):
     log = log or args.out / f"{corner}_{mode}.log"
     env = dict(os.environ, **(settings or {}),
@@ -55,7 +67,7 @@ def session(args, corner, mode, top_netlist, partition_netlist, log=None, settin
                FLAT_TOP_NETLIST=str(top_netlist),
                FLAT_PARTITION_NETLIST=str(partition_netlist),
                FLAT_INSTANCE=args.instance,
-               FLAT_SDC=str(args.sdc_dir / f"frontage_ecr_{mode}.sdc"),
+               FLAT_SDC=" ".join(mode_sdc(args, mode)),
                FLAT_SPEF="no" if args.no_spef else "yes",
                FLAT_IDEAL="yes" if args.ideal_clocks else "no")
     if not args.no_spef:
@@ -110,6 +122,8 @@ def arguments():
     parser.add_argument("--instance", default=INSTANCE)
     parser.add_argument("--sdc-dir", type=Path, default=Path("constraints"))
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--extra-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="read after the mode's own SDC, as sign-off's mode of that level does")
     return parser
 
 
