@@ -16,7 +16,8 @@ at that lane count.
 
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
 their figures are those of the runs named in each row. Cases A6 and A7 come from gate-level simulation from random
-start states.
+start states. Cases M1 and M2 come from the review of the plan for the metal-only change (the specification,
+section 14), and M3 to M6 were found while it was built.
 
 The last column of the findings names the check that now covers each case and quotes its result. Where a check
 covers only part of a case, or nothing covers it, the cell says so.
@@ -293,3 +294,62 @@ The findings are given in the following table.
      - None in the design. The bench judges ADC ticks only after rst_n has fallen once.
      - Covered. Gate-level run spi from seed 3 on the final netlist passes, repeated from its command and in
        the recorded sign-off (gatesim 14 of 14).
+   * - M1
+     - The read-back of CTRL bit 7 was to be built from spare gates beside the register file's read multiplexer,
+       but the nearest bank is 510 to 760 um away. A tap on read_addr's decode and the return wire load every
+       read_hold path, and the change's own read-back path through the bank is about 4.4 ns longer at the slow
+       corner, against +0.052 ns of slack on the SPI read crossing at one core cycle.
+     - serious
+     - read_addr and read_toggle leave on the same spi_sck edge, and read_hold loads on the second core edge after
+       u_read_sync's first stage takes the toggle. Only read_addr to read_hold is bounded, at two core cycles less
+       0.50 ns of skew (16.52 ns), with its reason in the change's SDC. The read-back reuses the buffered CTRL read
+       decode that bit 6 already reads.
+     - Covered. An assertion in ecr_spi requires read_addr to be steady for the two core edges before each
+       read_hold load. Bench run ovr_irq reads at 18 phases of spi_sck to the core clock and passes, and the
+       planted fault early_read_hold, which loads read_hold one edge early, fails it at the first read.
+       Sign-off timing of frontage_ecr-ovr in both modes (the record Metal-only change).
+   * - M2
+     - The spare flop was to take the CTRL flops' clock leaf, about 600 um from any bank. The stub would slow
+       that leaf's clock edge beyond the 150 ps clock-pin slew limit at the typical corner, delay every flop of
+       the leaf at the fast corner, where register-file hold is +0.027 ns, and a leaf of 8 sinks would break the
+       fanout limit of 8.
+     - serious
+     - The flop takes its clock, reset and scan enable from clknet_leaf_51, 30 um from its bank with five sinks,
+       and is stitched into chain 2 between two flops of that leaf. The distance lies on D, the write strobe and
+       the read and interrupt nets, which are data nets.
+     - Covered. Sign-off of frontage_ecr-ovr: clocks, electrical and timing pass, and [frozen] clock_tree passes
+       with the one flop as its only exception. ``make check-ovr-scan``: chain 2 returns its pattern at 1,410
+       flops, one more than the late change's.
+   * - M3
+     - The plan's bound of two core cycles less the skew between u_read_sync's first stage and read_hold leaves
+       out the SPI side. read_addr and read_toggle sit on different leaves of the SPI tree, and a read_addr that is
+       clocked later than the toggle reaches read_hold that much later.
+     - minor
+     - The bound subtracts both skews (the specification, section 14.5). On the late change's layout they are at
+       most 0.023 and 0.017 ns, and below 0.25 ns each with the derates on the whole latencies.
+     - Covered by the derivation and the measured skews only. No check recomputes the skews on a later layout.
+   * - M4
+     - No diode may be added in a metal-only change. The first route of the tapped CTRL read decode left an
+       antenna ratio of 251 against 200 on Metal3 at the a21oi input in the bank.
+     - serious
+     - Both inputs of a free spare nand2_1 of the bank join the net, which adds gate area, and the net is routed
+       again. The layout ECO does this for any net of the change that breaks the rule, up to three rounds, and
+       stops on a violation on a net that the change did not touch.
+     - Covered. Sign-off of frontage_ecr-ovr: antenna passes (check_antennas, no violation).
+   * - M5
+     - The sign-off tool refuses a bench that reaches inside the design, a bind statement included, so the M1
+       assertion cannot stand in the bench.
+     - minor
+     - The assertion stands in ecr_spi's RTL, added by the change's patch. Synthesis drops it, and the change's
+       netlist is the same with and without it.
+     - Covered for RTL runs (bench run ovr_irq and the fault early_read_hold). The gate-level runs cannot check
+       it, since the flat netlists hold no ecr_spi.
+   * - M6
+     - The plan has the new term drive host_irq's register in place of the old AND, left disconnected. In the
+       netlist that AND is a nand3 that also takes the host slot, so a spare NAND on the register's input would
+       have needed the slot net as well, whose buffer already drives 8 loads.
+     - minor
+     - The nand3 keeps its slot input, and its two inputs that took DONE and IRQ_EN both take the new level from
+       the bank. No gate is left unconnected.
+     - Covered. Equivalence of the layout's netlist with the twice-patched synthesis (``make ovr-equiv`` and
+       sign-off's equiv) and bench run ovr_irq.

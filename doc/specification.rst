@@ -704,3 +704,96 @@ its detection list.
 
 At 19 lanes the four scan chains average about 1,255 flops. Chains 0 and 1 pass through ecr_corr, chains 2 and 3
 hold top flops only, and the stitching balances the four to within 10% of each other (section 8).
+
+14 Metal-only change: overrange interrupt
+=========================================
+
+14.1 Function
+-------------
+
+The host must learn of ADC overrange without polling STATUS, so that it can lower the pulser drive before the next
+ping. CTRL bit 7 becomes OVR_IRQ_EN, and host_irq is the registered level (STATUS.DONE and CTRL.IRQ_EN) or
+(STATUS.OVR and CTRL.OVR_IRQ_EN). The register and its timing are given in the interface, section 9. The change
+is taken as it would be on a part whose base layers are fixed. It is built on the late change's final database
+from the spare cells already placed there, and only Metal1 to Metal5 and Via1 to Via4 change. Every cell, filler
+and tie keeps its master, place and orientation, and TopMetal1, TopMetal2, their vias and every layer below
+Metal1 stay as they are, the Activ and GatPoly fill included. The RTL and the reference model change by a patch
+applied after the late change's (eco/ovr_irq.patch).
+
+14.2 Bank and spare cells
+-------------------------
+
+No spare bank stands near the register file. The nine banks lie at the centres of the west strip, the channel
+and the east strip, at 20%, 50% and 80% of the core height. The register file, the SPI block and host_irq's
+register lie in the centre region above the partition, between x = 1,480 and 1,800 um and y = 1,470 and 1,660 um.
+The distances to the two nearest banks are given in the following table.
+
+=========================  ==================  ==================================================
+Bank                       Place, um           Distance to the register file and host_irq, um
+=========================  ==================  ==================================================
+channel, corridor          1,040, 1,425        510 to 760
+east strip, corridor       2,388, 1,425        590 to 840
+=========================  ==================  ==================================================
+
+The channel's corridor bank is used, because every net of the change is shorter from there and the SPI block,
+which drives the written data bit, lies on its side. The change takes eight of the bank's 44 cells. The functions
+are given in the following table.
+
+======================  ======================================================================================
+Spare cell              Function
+======================  ======================================================================================
+sdfrbpq_1               OVR_IRQ_EN register
+mux2_1                  its next state: wr_data[7] while the CTRL write strobe is low, else its own output
+nand2_1 (three)         NAND of STATUS.DONE and IRQ_EN, NAND of STATUS.OVR and OVR_IRQ_EN, and their NAND,
+                        the level of host_irq
+inv_1, a21oi_1          read-back of bit 7 into the inverted read terms ahead of read_hold[7]
+nand2_1                 gate area for the antenna rule on the tapped CTRL read decode (section 14.4)
+======================  ======================================================================================
+
+The old AND of host_irq's level is a nand3 that also takes the host slot, since the east output register loads
+only where host_clk rises. Its slot input is kept, and its other two inputs, which took DONE and IRQ_EN, both take
+the new level. No gate is left unconnected. The spare flop takes its clock, reset and scan enable from
+clknet_leaf_51, a leaf of the core tree 30 um from the bank with five sinks, never from the CTRL flops' leaf about
+600 um away, so that no clock wire is stretched and no other sink moves in time (the design review, case M2). It
+is stitched into scan chain 2 between two flops of that leaf, which lengthens the chain by one flop.
+
+14.3 Long nets
+--------------
+
+Nine nets run between the register file and the bank, from 670 to 850 um each. They are the three inputs of the
+level (DONE, IRQ_EN, OVR), the level back to the nand3, the CTRL write strobe and wr_data[7], the CTRL read
+decode and the inverted read terms of bit 7 into the bank, and the joined terms back to read_hold[7]. The taps use
+existing nets only. The write strobe is taken at the fanout buffer with four loads rather than at its twin with
+eight, whose fanout would then break the kit's limit of 8, and the read decode is the buffered decode that the
+read-back of IRQ_EN already uses (the design review, case M1). The worst slew on these nets at the slow corner is
+1.29 ns (a21oi_1 into 840 um), against the kit's limit of 2.51 ns, and every load stays within the cells' limits,
+so no spare inverter pair is needed as a repeater. The figures are those of the record Metal-only change.
+
+14.4 Antenna rule
+-----------------
+
+A diode cannot be added. The first route of the tapped read decode left a long Metal3 segment on the a21oi input
+before the net reached its driver in a higher metal, with an antenna ratio of 251 against 200. The free inputs of
+one more spare nand2_1 of the bank join the net, which adds gate area near the violating pin, and the net is
+routed again. The spare's output stays open.
+
+14.5 Read crossing
+------------------
+
+The read-back adds the bank's gates and about 1.7 mm of wire to every path from read_addr to read_hold[7]. At the
+late change's bound of one core cycle, that path had +0.052 ns, and the change costs it about 4.4 ns at the slow
+corner. The bound is pessimistic for this pair of registers. read_addr and read_toggle are launched by the same
+spi_sck edge at time t. The first stage of u_read_sync takes the toggle at a core edge E no earlier than
+t + L(toggle) - L(stage), with L the clock arrival at each register. read_hold loads on the second core edge after
+it, E + 2T, where T = 8.51 ns. read_addr therefore reaches read_hold in time when::
+
+    d(read_addr to read_hold) + setup <= 2T - (L(stage) - L(read_hold)) - (L(read_addr) - L(read_toggle))
+
+On the late change's layout the two skews are at most 0.023 ns and 0.017 ns without derates. With the 5% cell and
+net derates applied to the whole clock latencies (about 2.1 ns on the core tree and 1.6 ns on the SPI tree),
+they stay below 0.25 ns each. The change's functional constraints bound only the paths from read_addr to
+read_hold at 2 x 8.51 - 0.50 = 16.52 ns. Every other crossing keeps its bound of one core cycle, and the closed
+top's and the late change's constraints are unchanged. An assertion in ecr_spi, added by the change's patch,
+requires read_addr to be unchanged for the two core edges before every load of read_hold. Every testbench run on
+the RTL checks it, and the run ovr_irq reads at 18 phases of spi_sck to the core clock (the design review, case
+M1). The gate-level runs cannot check it, because the flat netlists hold no ecr_spi.

@@ -3,7 +3,9 @@ Metal-only change: overrange interrupt.
 CTRL bit 7 is the new field OVR_IRQ_EN (read and write, 0 after reset, so
 that CTRL still reads 0x0024). host_irq is the registered level of
 (STATUS.DONE and CTRL.IRQ_EN) or (STATUS.OVR and CTRL.OVR_IRQ_EN); the
-register file brings STATUS.OVR out beside STATUS.DONE. The reference
+register file brings STATUS.OVR out beside STATUS.DONE. ecr_spi asserts
+that read_addr is steady for the two core edges before each read_hold
+load, which the change's read bound of two core cycles counts on. The reference
 model gains the level and the CTRL fields, with a self-check shown failing
 when the OVR term ignores its enable.
 
@@ -111,6 +113,22 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
          ADDR_STATUS:      rd_data = {11'd0, det_ovf, status_ovr, init_busy, status_done, busy};
          ADDR_WIN_LEN:     rd_data = {3'd0, win_len};
          ADDR_TPL_SHIFT:   rd_data = {13'd0, tpl_shift};
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_spi.sv b/rtl/ecr_spi.sv
+--- a/rtl/ecr_spi.sv
++++ b/rtl/ecr_spi.sv
+@@ -172,6 +172,12 @@
+   assign reg_wr_data = write_data;
+   assign reg_rd_addr = read_addr;
+ 
++  // The read bound of two core cycles holds only while read_addr is steady
++  // for the two core edges before each read_hold load
++  read_addr_steady: assert property (@(posedge clk) disable iff (!rst_n)
++    read_event |-> read_addr == $past(read_addr) && read_addr == $past(read_addr, 2))
++    else $error("read_hold loads read_addr %02h, which changed within the two core edges before", read_addr);
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       write_seen <= 1'b0;
 diff -ruN -x __pycache__ -x '*.pyc' a/model/host.py b/model/host.py
 --- a/model/host.py
 +++ b/model/host.py

@@ -87,6 +87,29 @@ for instance in top_cell.each_inst():
         blocked.insert(instance.bbox())
 blocked = blocked.sized(um(METAL_SPACE))
 
+# ----------------------------------------------------------------------------
+# Fill window
+# ----------------------------------------------------------------------------
+
+# With -rd window_gds=FILE, only the area that the top cell of FILE holds on
+# this metal's drawing layer is filled. Fill already in the layout is kept
+# clear like any other metal.
+window = None
+if "window_gds" in globals():
+    window_layout = pya.Layout()
+    try:
+        window_layout.read(window_gds)
+    except RuntimeError as error:
+        fail(f"cannot read {window_gds}: {error}")
+    window_top = window_layout.cell(top)
+    if window_top is None:
+        fail(f"no cell {top} in {window_gds}")
+    window = pya.Region()
+    window_index = window_layout.find_layer(number, 0)
+    if window_index is not None:
+        window = pya.Region(window_top.begin_shapes_rec(window_index)).merged()
+    print(f"Metal{metal}: window of {window.area() * 1e-6:.1f} um2 from {window_gds}")
+
 metal_layers = [index for index in (layer_index(number, datatype) for datatype in (0, 2, 22, 24))
                 if index is not None]
 no_fill_layers = [index for index in (layer_index(number, 23), layer_index(160, 0)) if index is not None]
@@ -126,6 +149,8 @@ for column in range(die.left // tile, (die.right - 1) // tile + 1):
     for row in range(die.bottom // tile, (die.top - 1) // tile + 1):
         box = pya.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile)
         area = (pya.Region(box.enlarged(-inset, -inset)) & boundary) - blocked
+        if window is not None:
+            area &= window
         if area.is_empty():
             continue
         near = box.enlarged(reach, reach)

@@ -110,3 +110,30 @@ check-ovr-em:
 
 check-ovr-tm2: $(OVR_TOP)/final.gds
 	$(MAKE) --no-print-directory check-tm2 TM2_GDS=$(OVR_TOP)/final.gds TM2_NAME=frontage_ecr-ovr
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+.PHONY: ovr-pictures
+
+OVR_PICTURES := runs/frontage_ecr-ovr_routed.png runs/frontage_ecr-ovr_change.png runs/frontage_ecr-ovr_region.png
+
+ovr-pictures: $(OVR_PICTURES)
+
+$(eval $(call stamped,runs/frontage_ecr-ovr_routed.png,$(OVR_TOP)/ovr.odb flow/route_picture.tcl flow/pnr_libs.tcl,))
+$(eval $(call stamp_of,runs/frontage_ecr-ovr_change,$(OVR_TOP)/ovr.def flow/ovr_picture.py $(PNR_CORR)/ecr_corr.lef,))
+
+runs/frontage_ecr-ovr_routed.png:
+	PNR_LEVEL=frontage_ecr PNR_BUILD=$(BUILD)/ovr PNR_STAGE=ovr PNR_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
+# The change's nets and spare cells drawn alone over the macro outlines
+runs/frontage_ecr-ovr_change.png runs/frontage_ecr-ovr_region.png &: $(BUILD)/stamps/frontage_ecr-ovr_change.sha
+	klayout -zz -r flow/ovr_picture.py -rd in_def=$(OVR_TOP)/ovr.def \
+	  -rd sram_lef=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  -rd partition_lef=$(PNR_CORR)/ecr_corr.lef \
+	  -rd die_png=runs/frontage_ecr-ovr_change.png -rd region_png=runs/frontage_ecr-ovr_region.png
+	for picture in runs/frontage_ecr-ovr_change.png runs/frontage_ecr-ovr_region.png; do \
+	  convert $$picture -colors 16 PNG8:$$picture; done

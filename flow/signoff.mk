@@ -5,10 +5,12 @@
 SIGNOFF_JOBS    ?= 3
 SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS   ?=
-SIGNOFF_LEVELS  := ecr_corr frontage_ecr frontage_ecr-eco
+SIGNOFF_LEVELS  := ecr_corr frontage_ecr frontage_ecr-eco frontage_ecr-ovr
 SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-boundary-timing check-boundary-timing-bad \
                    check-floorplan check-em check-tm2 check-clock-slew check-eco-scan check-eco-flat-timing \
-                   check-eco-boundary-timing check-eco-em check-eco-tm2 eco-equiv
+                   check-eco-boundary-timing check-eco-em check-eco-tm2 eco-equiv check-ovr-scan \
+                   check-ovr-flat-timing check-ovr-boundary-timing check-ovr-em check-ovr-tm2 \
+                   check-ovr-base-layers check-ovr-base-layers-bad ovr-equiv
 SIGNOFF_LOG     := $(PYTHON) flow/signoff_log.py
 
 .PHONY: signoff signoff-run signoff-checks release signoff-verdicts-bad release-ready-bad
@@ -27,8 +29,8 @@ level_verdicts = unsigned=""; \
 	done
 
 # Every level is rebuilt to GDS first. Then the partition is judged, the
-# late change's ECO being built meanwhile from the closed top, and then the
-# closed top and the ECO side by side (a top's levels check reads the
+# late change's ECO and the metal-only change on it being built meanwhile
+# from the closed top, and then the closed top and both changes side by side (a top's levels check reads the
 # partition's own run, and its power adds the partition's). The own checks
 # run last, since they read what sign-off wrote. Every sign-off run and every own check runs even
 # after one has failed, and signoff-checks fails at the end if any did.
@@ -62,6 +64,7 @@ signoff-level-%:
 # power adds the partition's from it, so both tops wait for the partition
 signoff-level-frontage_ecr: signoff-level-ecr_corr
 signoff-level-frontage_ecr-eco: eco-gds signoff-level-ecr_corr
+signoff-level-frontage_ecr-ovr: ovr-gds signoff-level-ecr_corr
 
 # Each check's verdict lines are printed, with its bad case's where it runs
 # one. A log without a verdict line fails the check.
@@ -113,7 +116,7 @@ release:
 	[ -z "$$stale" ] || { echo "release: not of the current recorded sign-off:$$stale"; exit 1; }; \
 	echo "release: every level passes the release bars"
 
-release-level-frontage_ecr release-level-frontage_ecr-eco: release-level-ecr_corr
+release-level-frontage_ecr release-level-frontage_ecr-eco release-level-frontage_ecr-ovr: release-level-ecr_corr
 
 # A level whose release passed on the current recorded run is not run
 # again, so a repeated make release only reads the verdicts. Remove its

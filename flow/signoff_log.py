@@ -17,10 +17,11 @@ FIGURES = Path("runs/signoff.csv")
 VERDICT = re.compile(r"^(xprop: (PASS$|FAIL|compile failed|the bench gave no verdict)"
                      r"|scan: (PASS|FAIL) \("
                      r"|clock slew: (every tree pin|FAIL|the SDC sets no clock-path limit)"
-                     r"|(flat timing|boundary timing|current density|TopMetal2 spacing|floorplan check|eco-equiv): "
+                     r"|(flat timing|boundary timing|current density|TopMetal2 spacing|floorplan check|eco-equiv|ovr-equiv"
+                     r"|base layers): "
                      r"|eco_netlist: \d+ sink pins compared)")
 BAD_CASE = re.compile(r"^((xprop|scan): failure expected"
-                      r"|(flat timing|boundary timing|clock slew|current density|TopMetal2 spacing): "
+                      r"|(flat timing|boundary timing|clock slew|current density|TopMetal2 spacing|base layers): "
                       r"(the bad input|FAIL \(the bad input))")
 UNIT_TESTS = re.compile(r"^Ran \d+ tests? in ")
 UNIT_RESULT = re.compile(r"^(OK|FAILED)( \(.*\))?$")
@@ -193,10 +194,10 @@ def verdicts(args):
     found = []
     for number, line in enumerate(lines):
         if BAD_CASE.match(line):
-            # xprop and scan print the bad run's own verdict just before
-            # its expectation
+            # xprop, scan and the base layers print the bad run's own
+            # verdict just before its expectation
             tool = line.split(":")[0]
-            if tool in ("xprop", "scan") and found and not found[-1][0] and found[-1][1].startswith(tool + ":"):
+            if tool in ("xprop", "scan", "base layers") and found and not found[-1][0] and found[-1][1].startswith(tool + ":"):
                 found.pop()
             found.append(("bad case: ", line))
         elif VERDICT.match(line):

@@ -71,3 +71,23 @@ max    = 0
 
 # Each is planted in the patched copy under build/ovr/src, and the bench
 # must fail on it.
+
+[[fault]]
+patch = "tests/cases/ovr_faults/ovr_without_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ovr_faults/enable_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ovr_faults/no_read_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ovr_faults/ovr_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ovr_faults/early_read_hold.patch"
+fails = "bench"
