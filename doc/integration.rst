@@ -263,7 +263,9 @@ make views writes the hand-off views of both levels from routed databases that a
 layout stage. The top's views go to build/views/frontage_ecr and come from the closed top database,
 build/frontage_ecr/12_eco.odb (the routed top after its hold ECO). The same top views of the late change go to
 build/views/frontage_ecr-eco and come from its ECO database, build/eco/frontage_ecr/eco.odb (the specification's
-section 12; make views-eco alone). The partition's go to build/views/ecr_corr and come from
+section 12; make views-eco alone), and those of the metal-only change go to build/views/frontage_ecr-ovr from
+build/ovr/frontage_ecr/ovr.odb (section 14; make views-ovr alone). That change's functional SDC view holds the
+read bound of its own constraints after the late change's. The partition's go to build/views/ecr_corr and come from
 build/ecr_corr/final.odb. The views are given in the following table, in which LEVEL is frontage_ecr or
 ecr_corr, CORNER is slow, typ or fast, and MODE is func or shift.
 

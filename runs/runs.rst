@@ -74,6 +74,10 @@ frontage    make signoff  19     +0.549      0.000       +0.029    0          0 
             6ef9826                                                                                clone, section 9
 late chg.   make signoff  19     +0.052      0.000       +0.027    0          0      +875/-284     Release 1.1 from a fresh
             6ef9826                                                                                clone, section 9
+metal-only  layout ECO    19     +0.432      0.000       +0.027    0          0      +0/-0         Metal-only change
+            d2c6b20
+metal-only  sign-off      19     +0.432      0.000       +0.027    0          0      +0/-0         Metal-only change
+            a9cb0eb
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -92,4 +96,8 @@ record: the first a fresh clone, the second a make signoff that reused the
 first one's layout stages up to the closed top's ECO. The rows 46edb8a are
 release 1.1's fresh clone. The ECO trial gives the flow's figures after
 its last extraction; the rows 6ef9826 are a make signoff that reused
-section 7's layout stages up to the closed top's final stage.
+section 7's layout stages up to the closed top's final stage. The rows
+metal-only are the overrange interrupt built by metal on the late change's
+database of the 6ef9826 run: the layout ECO's own extracted figures, then
+sign-off of frontage_ecr-ovr, whose record check alone failed for want of a
+row in runs/signoff.csv.

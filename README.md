@@ -7,7 +7,11 @@ replays the window at eight time-scale hypotheses (±1.4%), correlates it in 19 
 and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a cell-averaging CFAR. The chip has
 53 pads, ten 512 x 64 SRAMs and one hardened partition, the correlator ecr_corr.
 
-<img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360">
+<img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360"> <img src="runs/frontage_ecr-ovr_change.png" alt="nets and spare cells of the metal-only change" width="360">
+
+The second picture shows the nets of the metal-only change (Metal2 blue, Metal3 green, Metal4 red, Metal5
+purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
+nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
 Release 1.1 is commit 46edb8a. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
 build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32) read SIGNOFF PASS
@@ -21,6 +25,11 @@ The commits after release 1.1 make every build step follow its inputs' content, 
 and take the cells of the closest setup paths one size up in the closed top's ECO, which moves the top's setup slack
 from +0.136 to +0.549 ns. Their `make signoff` reused release 1.1's layout stages up to the closed top's ECO and is
 not a release (Since release 1.1, below).
+
+The metal-only change, an overrange interrupt built from spare cells on the late change's database, is the fourth
+level, frontage_ecr-ovr (Metal-only change, below). It reads SIGNOFF PASS on the working build, beside the closed top
+and the late change, and every own check of the new database passes. Release 1.2 is not declared: no fresh clone
+has built the four levels in one run, and `make release` has not run on them.
 
 ## Releases
 
@@ -129,6 +138,48 @@ closed top's ECO and everything after it were built again; it is not a fresh clo
 | Late change: cells added | 1,000 | 876 (284 removed) | 875 (284 removed) |
 | Own checks | every one passes | every one passes | every one passes, with its bad case failing; flat timing +0.546 and +0.052 ns setup; boundary 12 ps at most; current density 53.1% and 56.5% |
 
+## Metal-only change
+
+CTRL bit 7 is a new field OVR_IRQ_EN, and host_irq also rises for STATUS.OVR while it is set (the interface,
+section 9). The change is taken as on a part whose base layers are fixed (the specification, section 14). Its RTL,
+model and bench changes are patches in eco/ applied after the late change's, and `make ovr-layout` builds it on
+the late change's final database from eight spare cells of the channel's corridor bank, with new Metal1 to Metal5
+wires alone: no cell is added, removed, resized or moved, fillers and ties included. `make ovr-gds` swaps the
+changed routing into the late change's final GDS and fills the metals again only in the windows around it. The
+record is runs/metal_only_change.rst, with the tools' own lines, the causes and fixes and what went unchecked.
+
+The figures come from sign-off of frontage_ecr-ovr and frontage_ecr-eco side by side at commit a9cb0eb on the
+working build, whose stages up to the late change's database are those of commit 6ef9826's run (not a fresh
+clone). They are given in the following table. The change's run passed 32 checks and failed only the check
+record, since runs/signoff.csv has no row for the new level yet; the closed top (31 checks) and the late change
+(33) read SIGNOFF PASS in the same run.
+
+| Target | Bound | Metal-only change (frontage_ecr-ovr) | Late change (frontage_ecr-eco) | Run |
+|---|---|---|---|---|
+| Setup, func, slow / typical / fast | 0 ns | +0.432 / +3.548 / +3.978 ns | +0.052 / +3.546 / +3.978 ns | sign-off of each level |
+| Setup, shift, slow / typical / fast | 0 ns | +1.813 / +4.728 / +6.404 ns | +1.811 / +4.727 / +6.403 ns | same runs |
+| Hold, func, slow / typical / fast | 0 ns | +0.163 / +0.082 / +0.027 ns | +0.163 / +0.082 / +0.027 ns | same runs |
+| Hold, shift, slow / typical / fast | 0 ns | +0.163 / +0.082 / +0.027 ns | +0.163 / +0.082 / +0.027 ns | same runs |
+| Worst setup path | - | rst_n's synchroniser into the partition (func, slow); the read-back path to read_hold[7] has +3.65 ns under its 16.52 ns bound in the flow's extraction | the SPI read crossing | same runs, flow/eco_ovr_irq.tcl |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes (13 of 13) | clocks check passes | same runs |
+| Slew, capacitance and fanout | Liberty and SDC limits | electrical passes (19 of 19); worst new net 1.29 ns at the slow corner | passes | same runs |
+| DRC with density rules, LVS | no marker | drc passes (3 of 3), lvs passes (25 of 25) | the same | same runs |
+| Static IR drop per rail | 2.0% (top's share) | 0.96% (VDD, 11.5 mV), 0.67% (VSS, 8.1 mV) | 0.96% (VDD) | same runs |
+| Power, typical corner, workload | - | 80.40 mW | 80.39 mW | same runs |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (goals pass; frozen keeps base_layers, outline, pins, pin order, ports and clock_tree, the spare flop its only exception) | 875, 284, 1, 0 (bound of 1,000 added) | same runs |
+| Nets rerouted | - | 23 by the layout ECO, the spare cells' tie nets among them | - | ovr_summary.rpt |
+| Spare cells used and left | - | 8 of the channel corridor bank's 44 used (sdfrbpq, mux2, inv, a21oi and four nand2, one of them for gate area against an antenna miss); 388 of 396 left in the nine banks | - | ovr_summary.rpt |
+| TopMetal1, TopMetal2 and their vias; every layer below Metal1 | unchanged | frozen layers pass; `make check-ovr-base-layers` finds every other layer equal | - | same runs |
+| Equivalence with the twice-patched synthesis | proved | equiv passes; `make ovr-equiv` 14,520 sink pins equal | - | same runs |
+| Bench, faults | every run passes, every fault caught | 12 runs pass (ovr_irq new), 5 of 5 faults caught | 11 runs, 7 of 7 | same runs |
+
+Own checks on the new database, each with its bad case where it has one, in the same build: scan shift through the
+four chains (chain 2 now 1,410 flops), flat timing against sign-off, boundary timing of the partition's views,
+grid current density, TopMetal2 spacing, the base-layer comparison against the late change's GDS (every layer
+but Metal1 to Metal5 and Via1 to Via4 equal, and a GDS with one cell moved by one site fails), and the
+equivalence of the layout's netlist with the twice-patched synthesis (14,520 sink pins). The hand-off views of
+the new database pass the model check, and its pad list equals doc/pad_list.csv.
+
 ## Closed and open
 
 Closed:
@@ -150,6 +201,11 @@ Closed:
   its database (`make check-views-model`), and the pad list with bond map (doc/pad_list.csv).
 - `make release` judges the existing build and refuses a recorded run of another commit; `make signoff` prints
   each own check's verdict lines.
+- The metal-only change (overrange interrupt) as patches in eco/, with its bench run, five planted faults that the
+  bench catches, the read_addr assertion in ecr_spi, its layout ECO from spare cells by metal alone, its GDS with
+  fill redone only where the routing changed, its views, and its sign-off configuration
+  (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS on the working build.
+- Committed run records name build folders relative to the checkout, never a machine's folder.
 - Release 1.1 from one uninterrupted fresh-clone `make signoff`, with `make release`, the views and the pad list in
   the same clone (runs/closure_release_1_1.rst, section 8).
 - Every build step, the GDS streams, views and pictures included, is redone when its inputs change in content and
@@ -173,6 +229,16 @@ agreed with flat timing within 13 ps at every partition pin; scan shift passed o
 flops; the worst grid current density was 53.1% of its limit on the closed top and 56.2% on the ECO database.
 
 Open:
+- Release 1.2 is not declared. The four levels have not been built by one `make signoff` in a fresh clone, and
+  `make release` has not run on the metal-only change. The commits since release 1.1 (d74071d, b8c156a, b2e012c,
+  6ef9826 and the change's) have not been built from a fresh clone.
+- The read bound of the metal-only change subtracts 0.50 ns for two clock skews that were measured on the late
+  change's layout only (0.023 and 0.017 ns without derates); no check recomputes them (design review, case M3).
+- The read_addr assertion of the metal-only change is checked in the RTL runs only; the gate-level runs hold no
+  ecr_spi (design review, case M5).
+- The kit's strict antenna deck was not run on the metal-only change's GDS either.
+- Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
+  flow/eco_late_change.tcl), because the late change's flow is kept as it is.
 - Release 1.1's setup margin on the closed top is +0.136 ns, on the SPI read crossing, where release 1.1's first run
   read +0.318 ns: on the rebuilt layout the path was at +0.105 ns before the ECO, above its repair margin of 0.10 ns,
   and a repair margin of 0.30 ns reached +0.147 ns. Commit 6ef9826 takes the cells of such paths one size up and
@@ -207,14 +273,16 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make` | every result: synthesis, placement, routing and GDS of both levels |
 | `make pnr` | floorplan, scan, power grid and placement of both levels, with the partition's views |
 | `make route-ecr_corr`, `make route-frontage_ecr` | clock trees, routing, ECO and GDS of each level |
-| `make signoff` | every level to GDS and the late change's layout ECO, the complete sign-off of the partition, the closed top and the ECO database side by side, then every own check on both top databases, printing each check's verdict lines and its bad case's; `SIGNOFF_FLAGS=--record` records the figures, and each run leaves a stamp of its commit beside its log |
+| `make signoff` | every level to GDS, the late change's layout ECO and the metal-only change on it, the complete sign-off of the partition, then of the closed top and both changes side by side, then every own check on the three top databases, printing each check's verdict lines and its bad case's; `SIGNOFF_FLAGS=--record` records the figures, and each run leaves a stamp of its commit beside its log |
 | `make release` | after a recorded `make signoff` on a clean checkout: stops at once unless each level's recorded run passed on a commit that differs from the checkout only in runs/signoff.csv, with its report and the files it read unchanged; then `signoff run --release` on each configuration from the existing build into build/release, rebuilding nothing; a level already released on the same recorded run is not run again |
-| `make views`, `make pad-list` | hand-off views of both levels and of the ECO database under build/views, and the pad list with bond map |
+| `make views`, `make pad-list` | hand-off views of both levels and of both changes' databases under build/views, and the pad list with bond map |
 | `make eco-src`, `make eco-layout`, `make eco-gds`, `make eco-equiv` | the late change: patched copy, layout ECO, its GDS and its equivalence proof |
+| `make ovr-src`, `make ovr-synth`, `make ovr-layout`, `make ovr-gds`, `make ovr-equiv`, `make ovr-pictures`, `make views-ovr` | the metal-only change: twice-patched copy and its synthesis, layout ECO from spare cells, GDS, equivalence proof, pictures and views |
 | `signoff run signoff/LEVEL.toml` | the complete sign-off of a level, the partition first |
 | `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
 | `make check-flat-timing`, `make check-boundary-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
 | `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-boundary-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
+| `make check-ovr-scan`, `make check-ovr-flat-timing`, `make check-ovr-boundary-timing`, `make check-ovr-em`, `make check-ovr-tm2`, `make check-ovr-base-layers` | the same checks on the metal-only change's database, and the comparison of its GDS below Metal1 and on TopMetal1, TopMetal2 and their vias with the late change's; `check-ovr-base-layers-bad` too |
 | `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
 | `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
@@ -227,7 +295,7 @@ link to a cache folder.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| eco/ | the late change, as patches on a copy of rtl/, model/ and tb/ |
+| eco/ | the late change and the metal-only change, as patches on copies of rtl/, model/ and tb/ |
 | tb/ | top-level testbench |
 | model/ | reference model and vector generator |
 | tests/ | own checks, vectors (tests/cases/) |
