@@ -4,8 +4,8 @@ Metal-only change: overrange interrupt
 The overrange interrupt (the specification, section 14; the interface,
 section 9) is built on the late change's final database,
 build/eco/frontage_ecr/eco.odb, by ``make ovr-layout`` and streamed by
-``make ovr-gds``. Every figure below comes from the build of commit 6ef9826's
-sign-off run (the exp build, not a fresh clone), on which the change's
+``make ovr-gds``. Every figure below comes from the working build of
+commit 6ef9826's sign-off run (not a fresh clone), on which the change's
 stages ran at commits d2c6b20 and a9cb0eb. No release has been made from it.
 
 Layout ECO
@@ -109,13 +109,17 @@ nets rerouted by the ECO script                -                      23
 power, typical, workload                       80.39 mW               80.40 mW
 IR drop, VDD                                   0.96%                  0.96%
 scan chain 2                                   1,409 flops            1,410 flops
-sign-off checks                                PASS, 33               32 pass, record fails
+nets rerouted, sign-off's frozen count         -                      38
+sign-off                                       PASS, 33 checks        PASS, 32 checks
 =============================================  =====================  =====================
 
-The change's record check fails only because runs/signoff.csv has no row
-for frontage_ecr-ovr. The run was made with ``--record`` on a checkout with
-uncommitted files, which wrote no row, and the report.json of the run was
-not written either.
+The change's first sign-off run, without ``--record``, failed only the check
+record, since runs/signoff.csv had no row for frontage_ecr-ovr. The second,
+``make signoff-level-frontage_ecr-ovr SIGNOFF_FLAGS=--record``, read SIGNOFF
+PASS and wrote the row (record not applicable, 17 figures written). Its
+console log was cut short, because a second start of the same target by
+mistake wrote to the same log file and was refused by sign-off ("another
+run is using ..."), so its verdict is taken from its report.json.
 
 Not checked
 -----------

@@ -99,5 +99,5 @@ its last extraction; the rows 6ef9826 are a make signoff that reused
 section 7's layout stages up to the closed top's final stage. The rows
 metal-only are the overrange interrupt built by metal on the late change's
 database of the 6ef9826 run: the layout ECO's own extracted figures, then
-sign-off of frontage_ecr-ovr, whose record check alone failed for want of a
-row in runs/signoff.csv.
+sign-off of frontage_ecr-ovr with --record (SIGNOFF PASS); a first run
+without --record failed only its record check, for want of a row.

@@ -48,3 +48,20 @@ frontage_ecr-eco,setup_slack_ns,0.052406
 frontage_ecr-eco,synth_cells,20807
 frontage_ecr-eco,timed_endpoints,29983
 frontage_ecr-eco,wire_length_um,2.67937e+06
+frontage_ecr-ovr,bench_detect_cycles,488005
+frontage_ecr-ovr,bench_monitor_latency,6
+frontage_ecr-ovr,bench_pass_cycles,1105
+frontage_ecr-ovr,cell_area_um2,524630
+frontage_ecr-ovr,core_area_um2,4.35373e+06
+frontage_ecr-ovr,die_area_um2,8.12318e+06
+frontage_ecr-ovr,excepted_endpoints,8280
+frontage_ecr-ovr,exceptions,18
+frontage_ecr-ovr,hold_slack_ns,0.026887
+frontage_ecr-ovr,max_delays_ns,35.03
+frontage_ecr-ovr,multicycles,10
+frontage_ecr-ovr,period_ns,8.51
+frontage_ecr-ovr,power_mw,80.4039
+frontage_ecr-ovr,setup_slack_ns,0.431665
+frontage_ecr-ovr,synth_cells,20769
+frontage_ecr-ovr,timed_endpoints,29990
+frontage_ecr-ovr,wire_length_um,2.68549e+06

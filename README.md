@@ -27,7 +27,7 @@ from +0.136 to +0.549 ns. Their `make signoff` reused release 1.1's layout stage
 not a release (Since release 1.1, below).
 
 The metal-only change, an overrange interrupt built from spare cells on the late change's database, is the fourth
-level, frontage_ecr-ovr (Metal-only change, below). It reads SIGNOFF PASS on the working build, beside the closed top
+level, frontage_ecr-ovr (Metal-only change, below). It reads SIGNOFF PASS on the working build, as do the closed top
 and the late change, and every own check of the new database passes. Release 1.2 is not declared: no fresh clone
 has built the four levels in one run, and `make release` has not run on them.
 
@@ -148,11 +148,13 @@ wires alone: no cell is added, removed, resized or moved, fillers and ties inclu
 changed routing into the late change's final GDS and fills the metals again only in the windows around it. The
 record is runs/metal_only_change.rst, with the tools' own lines, the causes and fixes and what went unchecked.
 
-The figures come from sign-off of frontage_ecr-ovr and frontage_ecr-eco side by side at commit a9cb0eb on the
-working build, whose stages up to the late change's database are those of commit 6ef9826's run (not a fresh
-clone). They are given in the following table. The change's run passed 32 checks and failed only the check
-record, since runs/signoff.csv has no row for the new level yet; the closed top (31 checks) and the late change
-(33) read SIGNOFF PASS in the same run.
+The figures come from sign-off of frontage_ecr-ovr and frontage_ecr-eco at commit a9cb0eb on the working build,
+whose stages up to the late change's database are those of commit 6ef9826's run (not a fresh clone). They are
+given in the following table. A first run of the change passed 32 checks and failed record, since runs/signoff.csv
+had no row for the new level. `make signoff-level-frontage_ecr-ovr SIGNOFF_FLAGS=--record` then read SIGNOFF PASS
+(32 checks passed; rebuilt and record not applicable, its 17 figures written to runs/signoff.csv). Only documents
+and records changed while it ran, up to commit 0b73424. The closed top (31 checks) and the late change (33) read
+SIGNOFF PASS beside the first run.
 
 | Target | Bound | Metal-only change (frontage_ecr-ovr) | Late change (frontage_ecr-eco) | Run |
 |---|---|---|---|---|
@@ -167,18 +169,21 @@ record, since runs/signoff.csv has no row for the new level yet; the closed top 
 | Static IR drop per rail | 2.0% (top's share) | 0.96% (VDD, 11.5 mV), 0.67% (VSS, 8.1 mV) | 0.96% (VDD) | same runs |
 | Power, typical corner, workload | - | 80.40 mW | 80.39 mW | same runs |
 | Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (goals pass; frozen keeps base_layers, outline, pins, pin order, ports and clock_tree, the spare flop its only exception) | 875, 284, 1, 0 (bound of 1,000 added) | same runs |
-| Nets rerouted | - | 23 by the layout ECO, the spare cells' tie nets among them | - | ovr_summary.rpt |
+| Nets rerouted | - | 38 in sign-off's frozen count; 23 whose wires the layout ECO destroyed, the spare cells' tie nets among them, and their neighbours that the router moved | - | sign-off of frontage_ecr-ovr, ovr_summary.rpt |
 | Spare cells used and left | - | 8 of the channel corridor bank's 44 used (sdfrbpq, mux2, inv, a21oi and four nand2, one of them for gate area against an antenna miss); 388 of 396 left in the nine banks | - | ovr_summary.rpt |
 | TopMetal1, TopMetal2 and their vias; every layer below Metal1 | unchanged | frozen layers pass; `make check-ovr-base-layers` finds every other layer equal | - | same runs |
 | Equivalence with the twice-patched synthesis | proved | equiv passes; `make ovr-equiv` 14,520 sink pins equal | - | same runs |
 | Bench, faults | every run passes, every fault caught | 12 runs pass (ovr_irq new), 5 of 5 faults caught | 11 runs, 7 of 7 | same runs |
 
-Own checks on the new database, each with its bad case where it has one, in the same build: scan shift through the
-four chains (chain 2 now 1,410 flops), flat timing against sign-off, boundary timing of the partition's views,
-grid current density, TopMetal2 spacing, the base-layer comparison against the late change's GDS (every layer
-but Metal1 to Metal5 and Via1 to Via4 equal, and a GDS with one cell moved by one site fails), and the
-equivalence of the layout's netlist with the twice-patched synthesis (14,520 sink pins). The hand-off views of
-the new database pass the model check, and its pad list equals doc/pad_list.csv.
+Own checks on the new database, each with its bad case where it has one, passed in the same build: scan shift
+through the four chains (chain 2 now 1,410 flops), flat timing (+0.429 ns setup and +0.027 ns hold, with the
+change's SDC), boundary timing of the partition's views (12 ps at most), grid current density (56.5% of the
+limit at worst, on Metal1), TopMetal2 spacing, the base-layer comparison against the late change's GDS (30
+layers, every one but Metal1 to Metal5 and Via1 to Via4, equal; a GDS with one cell moved by one site fails), and
+the equivalence of the layout's netlist with the twice-patched synthesis (14,520 sink pins; the late change's
+synthesis differs from it). The hand-off views of the new database pass the model check, and its pad list
+equals doc/pad_list.csv apart from the line that names its source. Every own check of the closed top and the
+late change passed again in the same build.
 
 ## Closed and open
 
@@ -204,7 +209,7 @@ Closed:
 - The metal-only change (overrange interrupt) as patches in eco/, with its bench run, five planted faults that the
   bench catches, the read_addr assertion in ecr_spi, its layout ECO from spare cells by metal alone, its GDS with
   fill redone only where the routing changed, its views, and its sign-off configuration
-  (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS on the working build.
+  (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS on the working build, its figures recorded in runs/signoff.csv.
 - Committed run records name build folders relative to the checkout, never a machine's folder.
 - Release 1.1 from one uninterrupted fresh-clone `make signoff`, with `make release`, the views and the pad list in
   the same clone (runs/closure_release_1_1.rst, section 8).
