@@ -122,6 +122,12 @@ The commits after release 1.1 are the following.
   SPI read crossing and took the top's setup slack from +0.136 to +0.549 ns (runs/top_corner_parasitics.rst,
   section 4).
 
+- 2990570: the committed run records name build folders relative to the checkout, and their generators write them
+  so.
+- d2c6b20, a9cb0eb, 0b73424 and aa8fe4e: the metal-only change, an overrange interrupt (Metal-only change, below),
+  with its patches, layout ECO, GDS, checks, sign-off configuration, records and recorded figures. The top
+  configurations now name their own modes, since the change's functional mode reads one more SDC.
+
 Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
 of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
 closed top's ECO and everything after it were built again; it is not a fresh clone and not a release
