@@ -8,10 +8,11 @@
 OVR_GDS_ODB ?= $(OVR_TOP)/ovr.odb
 OVR_GDS_DEF ?= $(OVR_TOP)/ovr.def
 
-# The late change's GDS is named by its absolute path, for which no rule
-# exists, so this chain never rebuilds the late change's layout or GDS.
-OVR_GDS_LATE_STREAM := $(abspath $(ECO_TOP)/stream.gds)
-OVR_GDS_LATE_FINAL  := $(abspath $(ECO_TOP)/final.gds)
+# The late change's GDS steps are prerequisites in their own right, so that
+# under make -j the change's chain waits for them, as make signoff runs the
+# two changes side by side.
+OVR_GDS_LATE_STREAM := $(ECO_TOP)/stream.gds
+OVR_GDS_LATE_FINAL  := $(ECO_TOP)/final.gds
 OVR_GDS_THREADS     ?= 4
 OVR_GDS_PYTHON      ?= $(PYTHON_EXE)
 OVR_GDS_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
