@@ -64,7 +64,7 @@ signoff-level-%:
 # power adds the partition's from it, so both tops wait for the partition
 signoff-level-frontage_ecr: signoff-level-ecr_corr
 signoff-level-frontage_ecr-eco: eco-gds signoff-level-ecr_corr
-signoff-level-frontage_ecr-ovr: ovr-gds signoff-level-ecr_corr
+signoff-level-frontage_ecr-ovr: ovr-gds ovr-synth signoff-level-ecr_corr
 
 # Each check's verdict lines are printed, with its bad case's where it runs
 # one. A log without a verdict line fails the check.
