@@ -326,8 +326,11 @@ The findings are given in the following table.
        clocked later than the toggle reaches read_hold that much later.
      - minor
      - The bound subtracts both skews (the specification, section 14.5). On the late change's layout they are at
-       most 0.023 and 0.017 ns, and below 0.25 ns each with the derates on the whole latencies.
-     - Covered by the derivation and the measured skews only. No check recomputes the skews on a later layout.
+       most 0.023 and 0.017 ns without derates.
+     - Covered. ``make check-ovr-read-skew``, run by ``make signoff``, recomputes both skews on the change's
+       sign-off parasitics at every corner, with the derates on the paths that the registers do not share:
+       0.173 ns together at the slow corner against 0.50 ns (0.517 ns if the derates are applied to the
+       whole latencies). Its bad cases, a budget of 1 ps and a group that names no register, fail.
    * - M4
      - No diode may be added in a metal-only change. The first route of the tapped CTRL read decode left an
        antenna ratio of 251 against 200 on Metal3 at the a21oi input in the bank.

@@ -789,10 +789,13 @@ it, E + 2T, where T = 8.51 ns. read_addr therefore reaches read_hold in time whe
 
     d(read_addr to read_hold) + setup <= 2T - (L(stage) - L(read_hold)) - (L(read_addr) - L(read_toggle))
 
-On the late change's layout the two skews are at most 0.023 ns and 0.017 ns without derates. With the 5% cell and
-net derates applied to the whole clock latencies (about 2.1 ns on the core tree and 1.6 ns on the SPI tree),
-they stay below 0.25 ns each. The change's functional constraints bound only the paths from read_addr to
-read_hold at 2 x 8.51 - 0.50 = 16.52 ns. Every other crossing keeps its bound of one core cycle, and the closed
+On the late change's layout the two skews are at most 0.023 ns and 0.017 ns without derates. The 5% cell and net
+derates are applied to the parts of the two trees that the registers do not share, since the shared part
+carries one edge to both, as the timer removes common path pessimism within one clock. On the change's layout
+the skews are then at most 0.125 ns and 0.048 ns at the slow corner, 0.173 ns together (``make
+check-ovr-read-skew``). Taken on the whole latencies, which counts the shared tree and the clock pad early for
+one register and late for the other, the sum would read 0.517 ns. The change's functional constraints bound
+only the paths from read_addr to read_hold at 2 x 8.51 - 0.50 = 16.52 ns. Every other crossing keeps its bound of one core cycle, and the closed
 top's and the late change's constraints are unchanged. An assertion in ecr_spi, added by the change's patch,
 requires read_addr to be unchanged for the two core edges before every load of read_hold. Every testbench run on
 the RTL checks it, and the run ovr_irq reads at 18 phases of spi_sck to the core clock (the design review, case

@@ -72,7 +72,8 @@ $(OVR_TOP)/ovr.def $(OVR_TOP)/ovr.v $(OVR_TOP)/ovr.spef: $(OVR_TOP)/ovr.odb ;
 # Checks
 # ============================================================================
 
-.PHONY: ovr-equiv check-ovr-scan check-ovr-flat-timing check-ovr-boundary-timing check-ovr-em check-ovr-tm2
+.PHONY: ovr-equiv check-ovr-scan check-ovr-flat-timing check-ovr-boundary-timing check-ovr-em check-ovr-tm2 \
+        check-ovr-read-skew check-ovr-read-skew-bad
 
 # The spare flop that holds OVR_IRQ_EN keeps its spare name in the layout
 OVR_SPARE_FLOP := spare_channel_corridor_sg13g2_sdfrbpq_1_0
@@ -110,6 +111,21 @@ check-ovr-em:
 
 check-ovr-tm2: $(OVR_TOP)/final.gds
 	$(MAKE) --no-print-directory check-tm2 TM2_GDS=$(OVR_TOP)/final.gds TM2_NAME=frontage_ecr-ovr
+
+# Clock skews that the read crossing's bound leaves room for
+READ_SKEW_OUT      = $(CHECKS_OUT)/read_skew_ovr
+READ_SKEW_THREADS ?= 3
+READ_SKEW_RUN      = $(PYTHON) tests/read_skew/run.py --top $(SIGNOFF_DIR)/frontage_ecr-ovr --threads $(READ_SKEW_THREADS)
+
+check-ovr-read-skew:
+	$(READ_SKEW_RUN) --out $(READ_SKEW_OUT)/run
+
+# A budget of 1 ps, which the skews must exceed, and a first-stage pattern
+# that names no register, which must stop the check
+check-ovr-read-skew-bad:
+	$(READ_SKEW_RUN) --out $(READ_SKEW_OUT)/tight --budget 0.001 --expect-fail over
+	$(READ_SKEW_RUN) --out $(READ_SKEW_OUT)/no_stage --pattern 'stage=u_core.u_spi.u_read_sync.no_stage*' \
+	  --expect-fail missing
 
 # ============================================================================
 # Pictures
