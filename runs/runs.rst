@@ -78,6 +78,14 @@ metal-only  layout ECO    19     +0.432      0.000       +0.027    0          0 
             d2c6b20
 metal-only  sign-off      19     +0.432      0.000       +0.027    0          0      +0/-0         Metal-only change
             a9cb0eb
+ecr_corr    fresh clone   19     +1.196      0.000       +0.068    0          0      202,770 um2   Release 1.2 from a fresh
+            278f38c                                                                                clone
+frontage    fresh clone   19     +0.549      0.000       +0.029    0          0      517,510 um2   Release 1.2 from a fresh
+            278f38c                                                                                clone
+late chg.   fresh clone   19     +0.052      0.000       +0.027    0          0      +875/-284     Release 1.2 from a fresh
+            278f38c                                                                                clone
+metal-only  fresh clone   19     +0.432      0.000       +0.027    0          0      +0/-0         Release 1.2 from a fresh
+            278f38c                                                                                clone
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -100,4 +108,6 @@ section 7's layout stages up to the closed top's final stage. The rows
 metal-only are the overrange interrupt built by metal on the late change's
 database of the 6ef9826 run: the layout ECO's own extracted figures, then
 sign-off of frontage_ecr-ovr with --record (SIGNOFF PASS); a first run
-without --record failed only its record check, for want of a row.
+without --record failed only its record check, for want of a row. The rows
+278f38c are the fresh clone towards release 1.2, whose four databases are
+bit-identical to the working build's.

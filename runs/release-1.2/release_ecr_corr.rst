@@ -1,0 +1,41 @@
+.. Written by flow/signoff_summary.py from release_ecr_corr.log of commit 278f38c; do not edit.
+
+::
+
+  signoff 1.6d: ecr_corr (block, ihp-sg13g2); logs in build/release/ecr_corr
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 5 s
+  N/A   macros       the layout holds no macro
+  PASS  placement    3 of 3 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 13 s
+  PASS  antenna      1 of 1 items passed, 28 s
+  PASS  crossings    4 of 4 items passed, 31 s
+  PASS  equiv        5 of 5 items passed, 34 s
+  PASS  grid         7 of 7 items passed, 162 s
+  PASS  lvs          9 of 9 items passed, 225 s
+  PASS  routing      6 of 6 items passed, 326 s
+  PASS  coverage     3 of 3 items passed, 431 s
+  PASS  parasitics   3 of 3 items passed, 458 s
+  PASS  electrical   19 of 19 items passed, 458 s
+  PASS  corners      12 of 12 items passed, 459 s
+  PASS  slack        42 of 42 items passed, 459 s
+  PASS  drc          3 of 3 items passed, 526 s
+  PASS  bench        6 of 6 items passed, 631 s
+  PASS  exceptions   3 of 3 items passed, 649 s
+  PASS  clocks       10 of 10 items passed, 649 s
+  PASS  constrained  19 of 19 items passed, 649 s
+  PASS  sdc          20 of 20 items passed, 650 s
+  PASS  rtl          5 of 5 items passed, 733 s
+  PASS  gatesim      6 of 6 items passed, 756 s
+  PASS  power        3 of 3 items passed, 834 s
+  PASS  ir           2 of 2 items passed, 878 s
+  PASS  mutants      2 of 2 items passed, 1174 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_monitor_latency=6 bench_pass_cycles=1105 bench_detect_cycles=4.88e+05 synth_cells=9182 die_area_um2=3.2044e+05 core_area_um2=3.0686e+05 cell_area_um2=2.0277e+05 wire_length_um=5.3835e+05 power_mw=12.278 period_ns=8.51 setup_slack_ns=1.1958 hold_slack_ns=0.067737 timed_endpoints=11857 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS ecr_corr: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

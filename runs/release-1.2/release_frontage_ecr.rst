@@ -1,0 +1,41 @@
+.. Written by flow/signoff_summary.py from release_frontage_ecr.log of commit 278f38c; do not edit.
+
+::
+
+  signoff 1.6d: frontage_ecr (block, ihp-sg13g2); logs in build/release/frontage_ecr
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    7 of 7 items passed, 51 s
+  PASS  equiv        6 of 6 items passed, 68 s
+  PASS  placement    3 of 3 items passed, 146 s
+  PASS  antenna      1 of 1 items passed, 208 s
+  PASS  crossings    11 of 11 items passed, 209 s
+  PASS  parasitics   3 of 3 items passed, 354 s
+  PASS  electrical   19 of 19 items passed, 357 s
+  PASS  slack        42 of 42 items passed, 358 s
+  PASS  corners      12 of 12 items passed, 360 s
+  PASS  routing      6 of 6 items passed, 661 s
+  PASS  grid         11 of 11 items passed, 786 s
+  PASS  bench        11 of 11 items passed, 845 s
+  PASS  constrained  19 of 19 items passed, 1119 s
+  PASS  clocks       13 of 13 items passed, 1119 s
+  PASS  exceptions   3 of 3 items passed, 1120 s
+  PASS  sdc          21 of 21 items passed, 1121 s
+  PASS  coverage     3 of 3 items passed, 1288 s
+  PASS  macros       11 of 11 items passed, 1344 s
+  PASS  power        4 of 4 items passed, 2503 s
+  PASS  gatesim      14 of 14 items passed, 2517 s
+  PASS  ir           2 of 2 items passed, 2744 s
+  PASS  rtl          6 of 6 items passed, 2756 s
+  PASS  drc          3 of 3 items passed, 3369 s
+  PASS  mutants      2 of 2 items passed, 3417 s
+  PASS  lvs          25 of 25 items passed, 3531 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  figures: bench_monitor_latency=6 bench_pass_cycles=1105 bench_detect_cycles=4.88e+05 synth_cells=20573 die_area_um2=8.1232e+06 core_area_um2=4.3537e+06 cell_area_um2=5.1751e+05 wire_length_um=2.6045e+06 power_mw=79.082 period_ns=8.51 setup_slack_ns=0.54906 hold_slack_ns=0.029255 timed_endpoints=29731 exceptions=17 excepted_endpoints=8166 max_delays_ns=18.51 multicycles=10
+  SIGNOFF PASS frontage_ecr: 31 passed; not applicable: frozen, rebuilt, faults

@@ -1,0 +1,67 @@
+name,figure,value
+ecr_corr,bench_detect_cycles,488005
+ecr_corr,bench_monitor_latency,6
+ecr_corr,bench_pass_cycles,1105
+ecr_corr,cell_area_um2,202766
+ecr_corr,core_area_um2,306862
+ecr_corr,die_area_um2,320441
+ecr_corr,excepted_endpoints,0
+ecr_corr,exceptions,3
+ecr_corr,hold_slack_ns,0.067737
+ecr_corr,period_ns,8.51
+ecr_corr,power_mw,12.2781
+ecr_corr,setup_slack_ns,1.19582
+ecr_corr,synth_cells,9182
+ecr_corr,timed_endpoints,11857
+ecr_corr,wire_length_um,538346
+frontage_ecr,bench_detect_cycles,488005
+frontage_ecr,bench_monitor_latency,6
+frontage_ecr,bench_pass_cycles,1105
+frontage_ecr,cell_area_um2,517510
+frontage_ecr,core_area_um2,4.35373e+06
+frontage_ecr,die_area_um2,8.12318e+06
+frontage_ecr,excepted_endpoints,8166
+frontage_ecr,exceptions,17
+frontage_ecr,hold_slack_ns,0.029255
+frontage_ecr,max_delays_ns,18.51
+frontage_ecr,multicycles,10
+frontage_ecr,period_ns,8.51
+frontage_ecr,power_mw,79.0818
+frontage_ecr,setup_slack_ns,0.54906
+frontage_ecr,synth_cells,20573
+frontage_ecr,timed_endpoints,29731
+frontage_ecr,wire_length_um,2.60455e+06
+frontage_ecr-eco,bench_detect_cycles,488005
+frontage_ecr-eco,bench_monitor_latency,6
+frontage_ecr-eco,bench_pass_cycles,1105
+frontage_ecr-eco,cell_area_um2,524630
+frontage_ecr-eco,core_area_um2,4.35373e+06
+frontage_ecr-eco,die_area_um2,8.12318e+06
+frontage_ecr-eco,excepted_endpoints,8260
+frontage_ecr-eco,exceptions,17
+frontage_ecr-eco,hold_slack_ns,0.026883
+frontage_ecr-eco,max_delays_ns,18.51
+frontage_ecr-eco,multicycles,10
+frontage_ecr-eco,period_ns,8.51
+frontage_ecr-eco,power_mw,80.3926
+frontage_ecr-eco,setup_slack_ns,0.052406
+frontage_ecr-eco,synth_cells,20807
+frontage_ecr-eco,timed_endpoints,29983
+frontage_ecr-eco,wire_length_um,2.67937e+06
+frontage_ecr-ovr,bench_detect_cycles,488005
+frontage_ecr-ovr,bench_monitor_latency,6
+frontage_ecr-ovr,bench_pass_cycles,1105
+frontage_ecr-ovr,cell_area_um2,524630
+frontage_ecr-ovr,core_area_um2,4.35373e+06
+frontage_ecr-ovr,die_area_um2,8.12318e+06
+frontage_ecr-ovr,excepted_endpoints,8280
+frontage_ecr-ovr,exceptions,18
+frontage_ecr-ovr,hold_slack_ns,0.026887
+frontage_ecr-ovr,max_delays_ns,35.03
+frontage_ecr-ovr,multicycles,10
+frontage_ecr-ovr,period_ns,8.51
+frontage_ecr-ovr,power_mw,80.4039
+frontage_ecr-ovr,setup_slack_ns,0.431665
+frontage_ecr-ovr,synth_cells,20769
+frontage_ecr-ovr,timed_endpoints,29990
+frontage_ecr-ovr,wire_length_um,2.68549e+06

@@ -22,14 +22,18 @@ ran (runs/closure_release_1_1.rst, section 8; figures in runs/release-1.1/). An 
 its figures stay in runs/release-1.1-first-run/.
 
 The commits after release 1.1 make every build step follow its inputs' content, add model self-checks and a record of bench runs,
-and take the cells of the closest setup paths one size up in the closed top's ECO, which moves the top's setup slack
-from +0.136 to +0.549 ns. Their `make signoff` reused release 1.1's layout stages up to the closed top's ECO and is
-not a release (Since release 1.1, below).
+take the cells of the closest setup paths one size up in the closed top's ECO, which moves the top's setup slack
+from +0.136 to +0.549 ns, and add the metal-only change, an overrange interrupt built from spare cells on the late
+change's database, as a fourth level, frontage_ecr-ovr (Since release 1.1 and Metal-only change, below).
 
-The metal-only change, an overrange interrupt built from spare cells on the late change's database, is the fourth
-level, frontage_ecr-ovr (Metal-only change, below). It reads SIGNOFF PASS on the working build, as do the closed top
-and the late change, and every own check of the new database passes. Release 1.2 is not declared: no fresh clone
-has built the four levels in one run, and `make release` has not run on them.
+Commit 278f38c is the candidate for release 1.2. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it
+with an empty build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
+frontage_ecr-ovr (32) read SIGNOFF PASS, every recorded figure equalled runs/signoff.csv, and every own check of the three top databases passed, each
+bad case failing as it must. In the
+same clone `make release-level-ecr_corr` (29 checks) and `make release-level-frontage_ecr` (31) passed, and
+`make views`, `make check-views-model` on the three top databases and the pad list ran and passed
+(runs/release_1_2.rst; figures in runs/release-1.2/). Release 1.2 is not declared yet: the release runs of the
+two changes, about an hour each, have not been made.
 
 ## Releases
 
@@ -127,6 +131,12 @@ The commits after release 1.1 are the following.
 - d2c6b20, a9cb0eb, 0b73424 and aa8fe4e: the metal-only change, an overrange interrupt (Metal-only change, below),
   with its patches, layout ECO, GDS, checks, sign-off configuration, records and recorded figures. The top
   configurations now name their own modes, since the change's functional mode reads one more SDC.
+- 8949560 and 278f38c: `make signoff -j` builds the late change's GDS before the change's GDS step reads it, and
+  builds the twice-patched copy and its synthesis before the change is judged; both were needed by a fresh clone.
+- After 278f38c: `make check-ovr-read-skew` recomputes the two clock skews that the change's read bound subtracts
+  and is one of `make signoff`'s own checks (4f06ddc); a bad input for the kit's strict antenna deck
+  (f46cad5); the record of the fresh clone (runs/release_1_2.rst). The fresh clone of 278f38c did not run the new
+  check inside its `make signoff`; it was run on that clone's sign-off folder afterwards (Metal-only change, below).
 
 Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
 of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
@@ -154,13 +164,10 @@ wires alone: no cell is added, removed, resized or moved, fillers and ties inclu
 changed routing into the late change's final GDS and fills the metals again only in the windows around it. The
 record is runs/metal_only_change.rst, with the tools' own lines, the causes and fixes and what went unchecked.
 
-The figures come from sign-off of frontage_ecr-ovr and frontage_ecr-eco at commit a9cb0eb on the working build,
-whose stages up to the late change's database are those of commit 6ef9826's run (not a fresh clone). They are
-given in the following table. A first run of the change passed 32 checks and failed record, since runs/signoff.csv
-had no row for the new level. `make signoff-level-frontage_ecr-ovr SIGNOFF_FLAGS=--record` then read SIGNOFF PASS
-(32 checks passed; rebuilt and record not applicable, its 17 figures written to runs/signoff.csv). Only documents
-and records changed while it ran, up to commit 0b73424. The closed top (31 checks) and the late change (33) read
-SIGNOFF PASS beside the first run.
+The figures come from the recorded sign-off runs of frontage_ecr-ovr and frontage_ecr-eco in the fresh clone of
+commit 278f38c (runs/release_1_2.rst), and are given in the following table. Both read SIGNOFF PASS with 32
+checks, and wrote the figures that an earlier recorded run on the working build had written to runs/signoff.csv;
+the fresh clone's databases of both changes are bit-identical to that build's.
 
 | Target | Bound | Metal-only change (frontage_ecr-ovr) | Late change (frontage_ecr-eco) | Run |
 |---|---|---|---|---|
@@ -181,7 +188,7 @@ SIGNOFF PASS beside the first run.
 | Equivalence with the twice-patched synthesis | proved | equiv passes; `make ovr-equiv` 14,520 sink pins equal | - | same runs |
 | Bench, faults | every run passes, every fault caught | 12 runs pass (ovr_irq new), 5 of 5 faults caught | 11 runs, 7 of 7 | same runs |
 
-Own checks on the new database, each with its bad case where it has one, passed in the same build: scan shift
+Own checks on the new database, each with its bad case where it has one, passed in the fresh clone: scan shift
 through the four chains (chain 2 now 1,410 flops), flat timing (+0.429 ns setup and +0.027 ns hold, with the
 change's SDC), boundary timing of the partition's views (12 ps at most), grid current density (56.5% of the
 limit at worst, on Metal1), TopMetal2 spacing, the base-layer comparison against the late change's GDS (30
@@ -190,6 +197,15 @@ the equivalence of the layout's netlist with the twice-patched synthesis (14,520
 synthesis differs from it). The hand-off views of the new database pass the model check, and its pad list
 equals doc/pad_list.csv apart from the line that names its source. Every own check of the closed top and the
 late change passed again in the same build.
+
+The read bound of 16.52 ns leaves 0.50 ns for two clock skews, between the first stage of u_read_sync and
+read_hold and between read_addr and read_toggle (the specification, section 14.5). `make check-ovr-read-skew`,
+added after 278f38c and run on the fresh clone's sign-off folder, reads them at every corner from sign-off's
+parasitics, with the 5% derates on the clock paths that the two registers do not share: 0.125 and 0.048 ns at the
+slow corner, 0.173 ns together. Taken on whole latencies, which counts the shared tree and the clock pad early for
+one register and late for the other, the sum reads 0.517 ns, above the budget; the specification had claimed
+0.25 ns a skew on that reading, which the check showed wrong. The read-back path to read_hold[7] keeps +3.65 ns
+under the bound in the flow's extraction at the slow corner (table above).
 
 ## Closed and open
 
@@ -215,7 +231,14 @@ Closed:
 - The metal-only change (overrange interrupt) as patches in eco/, with its bench run, five planted faults that the
   bench catches, the read_addr assertion in ecr_spi, its layout ECO from spare cells by metal alone, its GDS with
   fill redone only where the routing changed, its views, and its sign-off configuration
-  (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS on the working build, its figures recorded in runs/signoff.csv.
+  (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS in the fresh clone of 278f38c, its figures recorded in
+  runs/signoff.csv.
+- The four levels built and signed off by one uninterrupted fresh-clone `make signoff` of 278f38c, with every own
+  check passing, the views, model checks and pad list, and `make release` on the partition and the closed top
+  (runs/release_1_2.rst).
+- The clock skews of the change's read crossing are recomputed on its sign-off parasitics (design review, case M3).
+- The kit's antenna deck, made strict, finds no marker in the GDS of either change (runs/release_1_2.rst,
+  section 4).
 - Committed run records name build folders relative to the checkout, never a machine's folder.
 - Release 1.1 from one uninterrupted fresh-clone `make signoff`, with `make release`, the views and the pad list in
   the same clone (runs/closure_release_1_1.rst, section 8).
@@ -232,7 +255,10 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - flat timing of both final netlists with sign-off's parasitics and Liberty views (`make check-flat-timing`);
 - boundary timing of the partition, views against flat, at every pin, corner and mode (`make check-boundary-timing`);
 - the top's timing model against its database (`make check-views-model`);
-- DC current density of the grid from sign-off's current files (`make check-em`).
+- DC current density of the grid from sign-off's current files (`make check-em`);
+- the metal-only change's GDS below Metal1 and on TopMetal1, TopMetal2 and their vias against the late change's
+  (`make check-ovr-base-layers`);
+- the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`).
 In release 1.1's run (`make -j3 signoff` in the fresh clone of 46edb8a, runs/closure_release_1_1.rst, section 8)
 every own check passed on both top databases and every bad case failed as it must. Flat timing read +0.136 ns setup
 and +0.029 ns hold on the closed top and +0.059 and +0.029 ns on the ECO database, equal to sign-off; the views
@@ -240,22 +266,19 @@ agreed with flat timing within 13 ps at every partition pin; scan shift passed o
 flops; the worst grid current density was 53.1% of its limit on the closed top and 56.2% on the ECO database.
 
 Open:
-- Release 1.2 is not declared. The four levels have not been built by one `make signoff` in a fresh clone, and
-  `make release` has not run on the metal-only change. The commits since release 1.1 (d74071d, b8c156a, b2e012c,
-  6ef9826 and the change's) have not been built from a fresh clone.
-- The read bound of the metal-only change subtracts 0.50 ns for two clock skews that were measured on the late
-  change's layout only (0.023 and 0.017 ns without derates); no check recomputes them (design review, case M3).
+- Release 1.2 is not declared. The fresh clone of 278f38c passed sign-off on all four levels with every own check,
+  and `make release` passed on ecr_corr and frontage_ecr, but the release runs of frontage_ecr-eco and
+  frontage_ecr-ovr have not been made (runs/release_1_2.rst, section 5).
+- The change's GDS step writes the same shapes in another order from run to run (runs/release_1_2.rst, section 3),
+  so a rerun gives other bytes and the stages that hash the GDS are redone.
 - The read_addr assertion of the metal-only change is checked in the RTL runs only; the gate-level runs hold no
   ecr_spi (design review, case M5).
-- The kit's strict antenna deck was not run on the metal-only change's GDS either.
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
   flow/eco_late_change.tcl), because the late change's flow is kept as it is.
-- Release 1.1's setup margin on the closed top is +0.136 ns, on the SPI read crossing, where release 1.1's first run
-  read +0.318 ns: on the rebuilt layout the path was at +0.105 ns before the ECO, above its repair margin of 0.10 ns,
-  and a repair margin of 0.30 ns reached +0.147 ns. Commit 6ef9826 takes the cells of such paths one size up and
-  reads +0.549 ns, but only on a build that reused release 1.1's layout stages; no fresh clone and no
-  `make release` has run at that commit (runs/top_corner_parasitics.rst, section 4).
-- The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns at 6ef9826, on the
+- Release 1.1's setup margin on the closed top is +0.136 ns, on the SPI read crossing. Commit 6ef9826 takes the
+  cells of such paths one size up, and the fresh clone of 278f38c reads +0.549 ns (rst_n into the partition; the
+  read crossing at +0.591 ns), with `make release` passing on it (runs/release_1_2.rst).
+- The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns in the fresh clone of 278f38c, on the
   SPI read crossing, whose read multiplexer the patch widens (SKIP_GUARD); the late change's ECO repairs setup on
   its extracted wires but has no one-size-up step (runs/closure_release_1_1.rst, section 9).
 - Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
@@ -293,7 +316,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make check-floorplan`, `make check-scan`, `make check-xprop` | the project's own checks of the RTL and placement |
 | `make check-flat-timing`, `make check-boundary-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
 | `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-boundary-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
-| `make check-ovr-scan`, `make check-ovr-flat-timing`, `make check-ovr-boundary-timing`, `make check-ovr-em`, `make check-ovr-tm2`, `make check-ovr-base-layers` | the same checks on the metal-only change's database, and the comparison of its GDS below Metal1 and on TopMetal1, TopMetal2 and their vias with the late change's; `check-ovr-base-layers-bad` too |
+| `make check-ovr-scan`, `make check-ovr-flat-timing`, `make check-ovr-boundary-timing`, `make check-ovr-em`, `make check-ovr-tm2`, `make check-ovr-base-layers`, `make check-ovr-read-skew` | the same checks on the metal-only change's database, the comparison of its GDS below Metal1 and on TopMetal1, TopMetal2 and their vias with the late change's, and the clock skews of its read crossing; `check-ovr-base-layers-bad` and `check-ovr-read-skew-bad` too |
 | `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
 | `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
