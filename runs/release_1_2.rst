@@ -2,10 +2,11 @@
 Release 1.2 from a fresh clone
 ==============================
 
-Release 1.2 adds the metal-only change (the overrange interrupt) as a
-fourth level, frontage_ecr-ovr, and is to be made from one fresh clone
-whose ``make signoff`` builds and judges all four levels. This record gives
-that run.
+Release 1.2 is commit 278f38c. It adds the metal-only change (the
+overrange interrupt) as a fourth level, frontage_ecr-ovr, and was made from
+one fresh clone whose ``make signoff`` built and judged all four levels,
+followed by ``make release`` in the same clone. This record gives those
+runs.
 
 1. Fresh clone of commit 278f38c
 ================================
@@ -52,6 +53,9 @@ Own checks                                13:31-14:11   every check passes, with
                                                         checks
 ``make release-level-frontage_ecr``       12:18-13:17   SIGNOFF PASS with the release bars, 31
                                                         checks
+``make release`` (frontage_ecr-eco and    14:33-15:21   SIGNOFF PASS with the release bars, 33
+frontage_ecr-ovr, side by side)                         checks each (frontage_ecr-ovr ended 15:20);
+                                                        "every level passes the release bars"
 ``make views``, model checks, pad list    12:19-13:04   views of both levels and of both changes'
                                                         databases; model check PASS on all three
                                                         top databases; pad lists as
@@ -62,6 +66,15 @@ The make ended with "every level reads SIGNOFF PASS and every own check
 passes". Every recorded figure equals the one that runs/signoff.csv held, so the
 checkout stayed clean at 278f38c and each level's recorded run is current
 for ``make release``.
+
+``make release`` on the whole design was started at 14:33 the same day, in a
+later session, in the same clone and build folder, with the checkout still clean
+at 278f38c. Its guard found each level's recorded run current, printed
+that ecr_corr and frontage_ecr had passed already on it, and ran the two
+changes with ``signoff run --release``. Both read SIGNOFF PASS, their
+record checks (19 of 19 items) found every figure equal to
+runs/signoff.csv, and the make ended with "every level passes the release
+bars". The release summaries are in runs/release-1.2/.
 
 2. Own checks
 =============
@@ -109,12 +122,20 @@ ovr-equiv                      the layout's netlist equals the twice-patched
 ===========
 
 The change's GDS is not byte for byte the working build's, although every
-input of its step is. flow/ovr_patch_gds.py writes the same shapes and via
+input of its step is. flow/ovr_patch_gds.py wrote the same shapes and via
 instances in each cell and on each layer, in another order: a comparison of
 the sorted shapes of every cell and layer, in KLayout, found none of 2,109
-cell and layer pairs different, for both patched.gds and final.gds. The
-order comes from the layout difference that the script walks. A rerun
-therefore gives other bytes, and a stage that hashes the GDS would be redone.
+cell and layer pairs different, for both patched.gds and final.gds.
+
+The step was then run five more times by hand on the working build's
+inputs (their SHA-256 sums equal those in the stamp of its patched.gds and
+those of the fresh clone), three of them side by side. Each run wrote
+exactly the fresh clone's bytes (MD5 8fdb3810 for patched.gds, 702c4e8c for
+windows.gds). The working build's patched.gds, written by make earlier the
+same day, is the only one that differs. The cause was not found, and the
+script is not changed after the release commit. A run that writes the
+other order makes every stage that hashes the GDS run again, with the same
+shapes.
 
 4. Strict antenna deck
 ======================
@@ -132,12 +153,10 @@ TopMetal2.
 5. Not done
 ===========
 
-- ``make release`` on the late change and the metal-only change. Their
-  recorded runs ended at 13:24 and 13:31, and a release run of a top takes
-  about an hour, which the session did not have. Release 1.2 is therefore
-  not declared.
-- A CI run of the commit (CI runs on the landing commit).
+- A CI run of the release commit itself (CI runs on the landing commit).
 - ``make check-ovr-read-skew`` is not part of 278f38c. It was run after the
   make on the clone's sign-off folders, with the script of 4f06ddc: 0.173 ns
   at the slow corner against the budget of 0.50 ns on the change's layout,
   0.174 ns on the late change's (0.517 and 0.518 ns on whole latencies).
+- The strict antenna deck ran on the working build's GDS, whose shapes
+  equal the fresh clone's (section 3), not on the clone's own files.

@@ -86,6 +86,10 @@ late chg.   fresh clone   19     +0.052      0.000       +0.027    0          0 
             278f38c                                                                                clone
 metal-only  fresh clone   19     +0.432      0.000       +0.027    0          0      +0/-0         Release 1.2 from a fresh
             278f38c                                                                                clone
+late chg.   release 1.2   19     +0.052      0.000       +0.027    0          0      +875/-284     Release 1.2 from a fresh
+            278f38c                                                                                clone, section 1
+metal-only  release 1.2   19     +0.432      0.000       +0.027    0          0      +0/-0         Release 1.2 from a fresh
+            278f38c                                                                                clone, section 1
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -109,5 +113,7 @@ metal-only are the overrange interrupt built by metal on the late change's
 database of the 6ef9826 run: the layout ECO's own extracted figures, then
 sign-off of frontage_ecr-ovr with --record (SIGNOFF PASS); a first run
 without --record failed only its record check, for want of a row. The rows
-278f38c are the fresh clone towards release 1.2, whose four databases are
-bit-identical to the working build's.
+278f38c are release 1.2's fresh clone, whose four databases are
+bit-identical to the working build's; the rows "release 1.2" are the two
+changes' ``make release`` runs in that clone, which read the same
+databases and wrote the same figures.

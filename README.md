@@ -13,6 +13,16 @@ The second picture shows the nets of the metal-only change (Metal2 blue, Metal3 
 purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
 nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
+Release 1.2 is commit 278f38c. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
+build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
+frontage_ecr-ovr (32) read SIGNOFF PASS, every recorded figure equalled runs/signoff.csv, and every own check of the
+three top databases passed, each bad case failing as it must. In the same clone `make release` then passed on all
+four (29, 31, 33 and 33 checks), and `make views`, `make check-views-model` on the three top databases and
+the pad list ran and passed (runs/release_1_2.rst; figures in runs/release-1.2/). Release 1.2 adds the metal-only
+change, an overrange interrupt built from spare cells on the late change's database, as a fourth level,
+frontage_ecr-ovr, and takes the cells of the closed top's closest setup paths one size up, which moves the top's
+setup slack from +0.136 to +0.549 ns (Since release 1.1 and Metal-only change, below).
+
 Release 1.1 is commit 46edb8a. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
 build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30) and frontage_ecr-eco (32) read SIGNOFF PASS
 and every own check passed, each bad case failing as it must. In the same clone `make release` then passed on all
@@ -20,20 +30,6 @@ three (29, 31 and 33 checks), and `make views`, `make check-views-model` on both
 ran (runs/closure_release_1_1.rst, section 8; figures in runs/release-1.1/). An earlier run towards release 1.1
 (layouts of 91cebdb, top levels judged at 066393c) was split in two and missed the boundary timing bound by 1 ps;
 its figures stay in runs/release-1.1-first-run/.
-
-The commits after release 1.1 make every build step follow its inputs' content, add model self-checks and a record of bench runs,
-take the cells of the closest setup paths one size up in the closed top's ECO, which moves the top's setup slack
-from +0.136 to +0.549 ns, and add the metal-only change, an overrange interrupt built from spare cells on the late
-change's database, as a fourth level, frontage_ecr-ovr (Since release 1.1 and Metal-only change, below).
-
-Commit 278f38c is the candidate for release 1.2. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it
-with an empty build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
-frontage_ecr-ovr (32) read SIGNOFF PASS, every recorded figure equalled runs/signoff.csv, and every own check of the three top databases passed, each
-bad case failing as it must. In the
-same clone `make release-level-ecr_corr` (29 checks) and `make release-level-frontage_ecr` (31) passed, and
-`make views`, `make check-views-model` on the three top databases and the pad list ran and passed
-(runs/release_1_2.rst; figures in runs/release-1.2/). Release 1.2 is not declared yet: the release runs of the
-two changes, about an hour each, have not been made.
 
 ## Releases
 
@@ -43,6 +39,7 @@ The releases are given in the following table. Each commit stays buildable with 
 |---|---|---|---|
 | 1.0 | d565d19 | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32); `signoff run --release` PASS on all three; every own check passing | the signed-off design, its late change as an ECO, hand-off views and pad list |
 | 1.1 | 46edb8a | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32), from one fresh-clone `make signoff`; `make release` PASS on all three (29, 31, 33 checks); every own check passing | partition views per corner with slew tables and derated constraints, a clock input buffer in the partition, the top's stages on sign-off's views and corner parasitics, setup repair and hold delay cells on the extracted wires, a correct top timing model, make release from the existing build |
+| 1.2 | 278f38c | SIGNOFF PASS ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32), frontage_ecr-ovr (32), from one fresh-clone `make signoff`; `make release` PASS on all four (29, 31, 33, 33 checks); every own check passing | the metal-only change (overrange interrupt from spare cells, metal layers only) as a fourth level with its own checks, one-size-up cells on the closed top's closest setup paths, build steps that follow their inputs' content, model self-checks R3 and R10, bench runs from random starts, run records with relative paths |
 
 Release 1.1 changes no RTL (frozen at 1362fa7), no patch of the late change, outline, pad ring, macro placement or
 locked limit. Its changes, each with its record:
@@ -74,47 +71,51 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 
 ## Targets and results
 
-The figures of release 1.1 come from the recorded runs of its fresh clone of commit 46edb8a (runs/release-1.1/).
-Those of release 1.0 come from the recorded runs of the fresh clone of d565d19 (runs/release-1.0/). The RTL and the
-bench are the same in both, so the bench's figures are equal.
+The figures of release 1.2 come from the recorded runs of its fresh clone of commit 278f38c (runs/release-1.2/),
+those of release 1.1 from the fresh clone of 46edb8a (runs/release-1.1/) and those of release 1.0 from the fresh
+clone of d565d19 (runs/release-1.0/). The RTL and the bench of the closed top are the same in all three, so the
+bench's figures are equal; the partition's layout is the same in releases 1.1 and 1.2.
 
 The targets are given in the following table. Timing figures are sign-off's, worst over both modes and every
-corner, and "same run" refers to the row above.
+corner, and "same run" refers to the row above. The metal-only change's own figures, every mode and corner apart,
+are in the table of the section Metal-only change.
 
-| Target | Bound | Release 1.1 | Release 1.0 | Run (release 1.1) |
-|---|---|---|---|---|
-| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | 1,105 | sign-off of frontage_ecr, bench workload |
-| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | 488,005 | same run |
-| Echo monitor latency, core edges | 9 | 6 | 6 | same run |
-| Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | 31,076 | runs/first_synthesis.rst |
-| Partition cells | 18,400 | 9,182 synthesised, 10,819 placed (the clock input buffer added) | 9,182, 10,818 | sign-off of ecr_corr |
-| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both equal | both sign-off runs |
-| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | 51.9% | `make check-floorplan` |
-| Setup with OCV, partition | 0 ns | +1.196 ns | +1.090 ns | sign-off of ecr_corr |
-| Hold, partition | 0 ns | +0.068 ns | +0.060 ns | same run |
-| Setup with OCV, top | 0 ns | +0.136 ns (func, slow; SPI read crossing) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
-| Hold, top | 0 ns | +0.029 ns (fast, both modes) | +0.016 ns (shift, fast) | same run |
-| Flow's last stage against sign-off, top | 30 ps | setup 0 ps, hold 0 ps | 313 ps, 56 ps | 12_eco.rpt and the same run |
-| Flat setup and hold across the hierarchy | 0 ns | +0.136 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
-| Boundary paths, views against flat | 20 ps | 13 ps at most (res_data[13] setup, slow, view pessimistic), every input within 4 ps; 78 pins | not measured (472 pin checks over 20 ps on its layout) | `make check-boundary-timing` |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | 0 pins over | sign-off of frontage_ecr |
-| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | clocks check passes | same run |
-| DRC and LVS, partition | no marker | 0 markers, LVS clean | the same | sign-off of ecr_corr |
-| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | 0 markers, LVS clean | sign-off of frontage_ecr |
-| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 0.94% (VDD), 0.67% (VSS); partition 0.04% | top 1.08% | both sign-off runs |
-| Grid DC current density | the technology LEF's limits | worst 53.1% (top Metal1), 12.1% (partition) | worst 56.3% (top Metal1) | `make check-em` |
-| Power, typical corner, workload | - | 79.09 mW top, 12.3 mW partition | 79.07 mW top, 12.2 mW partition | both sign-off runs |
-| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top | 86.7%, 95.0% on the top | sign-off of frontage_ecr |
-| Line and branch coverage | 90% | 99.4%, 98.7% on the top | 99.4%, 98.7% on the top | same run |
-| Top timing model, host_clk and host bus arcs against the database | 20 ps | every arc within 0.1 ps, closed top and ECO database | host_clk arc of -8.40 ns | `make check-views-model` |
-| Late change: cells added | 1,000 | 876 added (840 of the patch), 284 removed, 1 resized in place | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
-| Late change: setup and hold, every mode and corner | 0 ns | setup +0.059 ns (func, slow), hold +0.029 ns (fast) | +0.081 ns, +0.052 ns | same run |
-| Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | frozen check passes | same run |
-| Late change: repair rounds end without a tool error | - | one round, no error | second round stopped with RSZ-0074 | the late change's ECO log |
+| Target | Bound | Release 1.2 | Release 1.1 | Release 1.0 | Run (release 1.2) |
+|---|---|---|---|---|---|
+| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | 1,105 | 1,105 | sign-off of frontage_ecr, bench workload |
+| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | 488,005 | 488,005 | same run |
+| Echo monitor latency, core edges | 9 | 6 | 6 | 6 | same run |
+| Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | 31,076 | 31,076 | runs/first_synthesis.rst |
+| Partition cells | 18,400 | 9,182 synthesised, 10,819 placed | 9,182, 10,819 | 9,182, 10,818 | sign-off of ecr_corr |
+| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both equal | both equal | both sign-off runs |
+| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | 51.9% | 51.9% | `make check-floorplan` |
+| Setup with OCV, partition | 0 ns | +1.196 ns | +1.196 ns | +1.090 ns | sign-off of ecr_corr |
+| Hold, partition | 0 ns | +0.068 ns | +0.068 ns | +0.060 ns | same run |
+| Setup with OCV, top | 0 ns | +0.549 ns (func, slow; rst_n into the partition); SPI read crossing +0.591 ns | +0.136 ns (func, slow; SPI read crossing) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
+| Hold, top | 0 ns | +0.029 ns (fast, both modes) | +0.029 ns | +0.016 ns (shift, fast) | same run |
+| Flow's last stage against sign-off, top | 30 ps | setup 0 ps, hold 0 ps (12_eco.rpt: +0.549, +0.029 ns) | 0 ps, 0 ps | 313 ps, 56 ps | 12_eco.rpt and the same run |
+| Flat setup and hold across the hierarchy | 0 ns | +0.546 ns, +0.029 ns | +0.136 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
+| Boundary paths, views against flat | 20 ps | 12 ps at most (res_data[13], slow) | 13 ps at most | not measured | `make check-boundary-timing` |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over | sign-off of frontage_ecr |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | clocks check passes | clocks check passes | same run |
+| DRC and LVS, partition | no marker | 0 markers, LVS clean | the same | the same | sign-off of ecr_corr |
+| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | the same | 0 markers, LVS clean | sign-off of frontage_ecr |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 0.94% (VDD), 0.66% (VSS); partition 0.04% | top 0.94%, 0.67%; partition 0.04% | top 1.08% | both sign-off runs |
+| Grid DC current density | the technology LEF's limits | worst 53.1% (top Metal1), 12.1% (partition) | 53.1%, 12.1% | 56.3% | `make check-em` |
+| Power, typical corner, workload | - | 79.08 mW top, 12.3 mW partition | 79.09 mW, 12.3 mW | 79.07 mW, 12.2 mW | both sign-off runs |
+| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top; 90.0%, 95.0% in the partition | the same on the top | the same on the top | both sign-off runs |
+| Line and branch coverage | 90% | 99.4%, 98.7% on the top; 94.4%, 91.7% in the partition | 99.4%, 98.7% on the top | 99.4%, 98.7% on the top | same runs |
+| Top timing model, host_clk and host bus arcs against the database | 20 ps | every arc within 0.1 ps, on all three top databases | within 0.1 ps, closed top and late change | host_clk arc of -8.40 ns | `make check-views-model` |
+| Late change: cells added | 1,000 | 875 added, 284 removed, 1 resized in place | 876, 284 removed, 1 resized | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
+| Late change: setup and hold, every mode and corner | 0 ns | setup +0.052 ns (func, slow; SPI read crossing), hold +0.027 ns (fast) | +0.059 ns, +0.029 ns | +0.081 ns, +0.052 ns | same run |
+| Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | passes | passes | same run |
+| Late change: repair rounds end without a tool error | - | one round on extracted wires, no error | one round, no error | second round stopped with RSZ-0074 | the late change's ECO log |
+| Metal-only change: sign-off | SIGNOFF PASS | PASS, 32 checks; setup +0.432 ns, hold +0.027 ns | - | - | sign-off of frontage_ecr-ovr |
+| Metal-only change: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; 8 spare cells used, 388 left | - | - | same run, ovr_summary.rpt |
 
 ## Since release 1.1
 
-The commits after release 1.1 are the following.
+The commits after release 1.1, up to release 1.2 (278f38c) and after it, are the following.
 - d74071d: the partition's views, every GDS stream and fill step of both top databases, the hand-off views and the
   pictures depend on stamps of their inputs' content, like every other stage, so a new checkout on a kept build
   folder reruns none of them; stamps name files relative to the checkout.
@@ -165,9 +166,10 @@ changed routing into the late change's final GDS and fills the metals again only
 record is runs/metal_only_change.rst, with the tools' own lines, the causes and fixes and what went unchecked.
 
 The figures come from the recorded sign-off runs of frontage_ecr-ovr and frontage_ecr-eco in the fresh clone of
-commit 278f38c (runs/release_1_2.rst), and are given in the following table. Both read SIGNOFF PASS with 32
-checks, and wrote the figures that an earlier recorded run on the working build had written to runs/signoff.csv;
-the fresh clone's databases of both changes are bit-identical to that build's.
+commit 278f38c, release 1.2 (runs/release_1_2.rst), and are given in the following table. Both read SIGNOFF PASS
+with 32 checks and wrote the figures that an earlier recorded run on the working build had written to
+runs/signoff.csv, and `make release` then passed on both with 33 checks. The fresh clone's databases of both
+changes are bit-identical to that build's.
 
 | Target | Bound | Metal-only change (frontage_ecr-ovr) | Late change (frontage_ecr-eco) | Run |
 |---|---|---|---|---|
@@ -233,9 +235,12 @@ Closed:
   fill redone only where the routing changed, its views, and its sign-off configuration
   (signoff/frontage_ecr-ovr.toml); SIGNOFF PASS in the fresh clone of 278f38c, its figures recorded in
   runs/signoff.csv.
-- The four levels built and signed off by one uninterrupted fresh-clone `make signoff` of 278f38c, with every own
-  check passing, the views, model checks and pad list, and `make release` on the partition and the closed top
-  (runs/release_1_2.rst).
+- Release 1.2 (278f38c): the four levels built and signed off by one uninterrupted fresh-clone `make signoff`, with
+  every own check passing, `make release` passing on all four, and the views, model checks and pad list in the
+  same clone (runs/release_1_2.rst).
+- The closed top's setup margin, +0.136 ns in release 1.1 on the SPI read crossing, is +0.549 ns in release 1.2
+  (rst_n into the partition; the read crossing at +0.591 ns), since the closed top's ECO takes the cells of the
+  closest paths one size up (6ef9826).
 - The clock skews of the change's read crossing are recomputed on its sign-off parasitics (design review, case M3).
 - The kit's antenna deck, made strict, finds no marker in the GDS of either change (runs/release_1_2.rst,
   section 4).
@@ -259,25 +264,23 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - the metal-only change's GDS below Metal1 and on TopMetal1, TopMetal2 and their vias against the late change's
   (`make check-ovr-base-layers`);
 - the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`).
-In release 1.1's run (`make -j3 signoff` in the fresh clone of 46edb8a, runs/closure_release_1_1.rst, section 8)
-every own check passed on both top databases and every bad case failed as it must. Flat timing read +0.136 ns setup
-and +0.029 ns hold on the closed top and +0.059 and +0.029 ns on the ECO database, equal to sign-off; the views
-agreed with flat timing within 13 ps at every partition pin; scan shift passed on four chains of 1,373 to 1,375
-flops; the worst grid current density was 53.1% of its limit on the closed top and 56.2% on the ECO database.
+In release 1.2's run (`make -j3 signoff` in the fresh clone of 278f38c, runs/release_1_2.rst, section 2) every own
+check passed on the three top databases and every bad case failed as it must. Flat timing read +0.546 ns setup and
++0.029 ns hold on the closed top, +0.052 and +0.027 ns on the late change's database and +0.429 and +0.027 ns on the
+metal-only change's; the views agreed with flat timing within 12 ps at every partition pin; scan shift passed on
+four chains of 1,373 to 1,375 flops (chain 2 of the metal-only change 1,410); the worst grid current density was
+53.1% of its limit on the closed top and 56.5% on both changes' databases. The read skew check, which 278f38c does
+not hold, read 0.173 ns against 0.50 ns on that run's sign-off folder.
 
 Open:
-- Release 1.2 is not declared. The fresh clone of 278f38c passed sign-off on all four levels with every own check,
-  and `make release` passed on ecr_corr and frontage_ecr, but the release runs of frontage_ecr-eco and
-  frontage_ecr-ovr have not been made (runs/release_1_2.rst, section 5).
-- The change's GDS step writes the same shapes in another order from run to run (runs/release_1_2.rst, section 3),
-  so a rerun gives other bytes and the stages that hash the GDS are redone.
+- The change's GDS step wrote the same shapes in another order once: the working build's patched GDS differs in
+  bytes from the fresh clone's, with equal shapes, although every input of the step is equal in content. Five
+  further runs of the step on those inputs each wrote the fresh clone's bytes; the cause was not found
+  (runs/release_1_2.rst, section 3). A stage that hashes that GDS is redone where such a run happens.
 - The read_addr assertion of the metal-only change is checked in the RTL runs only; the gate-level runs hold no
   ecr_spi (design review, case M5).
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
   flow/eco_late_change.tcl), because the late change's flow is kept as it is.
-- Release 1.1's setup margin on the closed top is +0.136 ns, on the SPI read crossing. Commit 6ef9826 takes the
-  cells of such paths one size up, and the fresh clone of 278f38c reads +0.549 ns (rst_n into the partition; the
-  read crossing at +0.591 ns), with `make release` passing on it (runs/release_1_2.rst).
 - The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns in the fresh clone of 278f38c, on the
   SPI read crossing, whose read multiplexer the patch widens (SKIP_GUARD); the late change's ECO repairs setup on
   its extracted wires but has no one-size-up step (runs/closure_release_1_1.rst, section 9).
