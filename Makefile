@@ -66,4 +66,5 @@ include flow/synth.mk
 -include flow/eco.mk
 -include flow/ovr.mk
 -include flow/ovr_gds.mk
+-include flow/sram_read.mk
 -include flow/signoff.mk

@@ -16,7 +16,7 @@ at that lane count.
 
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
 their figures are those of the runs named in each row. Cases A6 and A7 come from gate-level simulation from random
-start states. Cases M1 and M2 come from the review of the plan for the metal-only change (the specification,
+start states, and A8 from the check of the SRAM read registers on the routed top. Cases M1 and M2 come from the review of the plan for the metal-only change (the specification,
 section 14), and M3 to M6 were found while it was built.
 
 The last column of the findings names the check that now covers each case and quotes its result. Where a check
@@ -147,11 +147,13 @@ The findings are given in the following table.
        could not be reached.
      - serious
      - ecr_corr abuts the back of column 3, and every SRAM pin edge has at least 150 um of rows in front of it.
-     - Partly covered. The floorplan check requires 150 um of rows before every SRAM pin edge and fails a pin
+     - Covered. The floorplan check requires 150 um of rows before every SRAM pin edge and fails a pin
        edge that faces a macro within 160 um. Its bad case, u_map1 20 um from the partition, fails. CI runs it
        on the top floorplan (ci-floorplan-top), and ``make check-floorplan`` on the placed levels passes.
-       The 100 um from DOUT to the read registers is not checked. Placement moves the 640 read registers to
-       their pins (the placement record, Placement of both levels).
+       ``make check-sram-read`` traces every DOUT pin of the ten macros on the routed top and fails a read
+       register farther than 100 um from its pin, or one reached through logic. On release 1.2's build all 640
+       pins reach a register directly, at most 46.9 um away (u_map0), on the closed top and on both changes'
+       databases, and its bad case, one register moved 500 um, fails on that register alone.
    * - R8
      - The partition outline was too small and the core formula left it out. 12,000 cells take about
        0.31 mm\ :sup:`2`, 67% of a 560 x 820 um outline, and 48 lanes would fill it. Counting the outline as a
@@ -294,6 +296,17 @@ The findings are given in the following table.
      - None in the design. The bench judges ADC ticks only after rst_n has fallen once.
      - Covered. Gate-level run spi from seed 3 on the final netlist passes, repeated from its command and in
        the recorded sign-off (gatesim 14 of 14).
+   * - A8
+     - On the routed top the clocks of u_tpl0 and u_win1 reach the macros later than their read registers,
+       against the rule of the specification, section 10.1. At the slow corner the late arrival at A_CLK is
+       3.017 and 2.740 ns, against an early latency of 2.294 and 2.142 ns at the registers, so the read slack
+       is 0.656 and 0.769 ns, below the estimate of 0.85 ns in section 11.6.
+     - minor
+     - None in the closed layout, which every release keeps. Sign-off's setup passes at every corner with these
+       arrivals, and the other eight macros hold 1.089 to 1.233 ns.
+     - Not covered by a bound. ``make check-sram-read`` prints each macro's clock arrivals and worst read slack
+       without judging their order. On release 1.2's build it reads 0.656 ns at u_tpl0 on the closed top and
+       0.652 ns on both changes' databases, equal to sign-off's own slack within 0.1 ps.
    * - M1
      - The read-back of CTRL bit 7 was to be built from spare gates beside the register file's read multiplexer,
        but the nearest bank is 510 to 760 um away. A tap on read_addr's decode and the return wire load every

@@ -658,8 +658,10 @@ The read path from the macro clock to its read register holds about 0.85 ns of s
 0.1 ns clock slew and 10 fF load, with the 5% derate), about 0.33 ns of scan flop setup and about 0.3 ns for the
 wire and the clock-path derate. The figure holds only when the macro and its register are clocked together and
 the register sits within about 100 um of DOUT. Placement moves every read register to its DOUT pin, and the
-SRAM read paths are then absent from the worst placed paths (the placement record). No routed run has confirmed
-the figure yet. The pin inputs of the window and map macros come from port registers beside them (section 4), so
+SRAM read paths are then absent from the worst placed paths (the placement record). On the routed top of release
+1.2 every read register sits directly on its DOUT pin's net, at most 46.9 um away, and sign-off's slack of these
+paths at the slow corner is 1.089 to 1.233 ns at eight macros. At u_tpl0 and u_win1 it is 0.656 and 0.769 ns,
+because their macro clocks arrive later than their read registers' (the design review, case A8). The pin inputs of the window and map macros come from port registers beside them (section 4), so
 their paths hold no logic.
 
 11.7 SPI

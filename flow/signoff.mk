@@ -11,7 +11,8 @@ SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-boundary-timin
                    check-eco-boundary-timing check-eco-em check-eco-tm2 eco-equiv check-ovr-scan \
                    check-ovr-flat-timing check-ovr-boundary-timing check-ovr-em check-ovr-tm2 \
                    check-ovr-base-layers check-ovr-base-layers-bad check-ovr-read-skew \
-                   check-ovr-read-skew-bad ovr-equiv
+                   check-ovr-read-skew-bad ovr-equiv check-sram-read check-eco-sram-read check-ovr-sram-read \
+                   check-sram-read-bad
 SIGNOFF_LOG     := $(PYTHON) flow/signoff_log.py
 
 .PHONY: signoff signoff-run signoff-checks release signoff-verdicts-bad release-ready-bad

@@ -8,7 +8,7 @@ import re
 import subprocess
 from pathlib import Path
 
-from run import MODES, CannotRun, arguments, first_problems, one_file, session, signoff_libraries, verdict
+from run import MODES, CannotRun, arguments, first_problems, one_file, session, split_libraries, verdict
 
 CORNERS = ("slow", "typ", "fast")
 SIDES = ("max", "min")
@@ -35,7 +35,7 @@ def signoff_corners(top):
 # The view that sign-off's session read, or its new place when the build
 # was moved (--view, with CORNER for the corner)
 def partition_view(args, mode, corner):
-    read = signoff_libraries(args.top, mode, corner)[1]
+    read = split_libraries(args.top, mode, corner)[1]
     if len(read) != 1:
         raise CannotRun(f"{args.top}/timing/{mode}/{corner}: {len(read)} partition views in sign-off's list")
     view = Path(args.view.replace("CORNER", corner)) if args.view else Path(read[0])

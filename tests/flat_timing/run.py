@@ -10,6 +10,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from signoff_files import CannotRun, one_file, signoff_libraries  # noqa: E402
+
 HERE = Path(__file__).resolve().parent
 INSTANCE = "u_core.u_corr"
 CORNERS = ("slow", "fast")
@@ -19,32 +22,17 @@ MODES = ("func", "shift")
 PHYSICAL_ONLY = re.compile(r"^(bondpad_\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
 
 
-class CannotRun(Exception):
-    pass
-
-
-def one_file(pattern_folder, pattern):
-    found = sorted(pattern_folder.glob(pattern))
-    if len(found) != 1:
-        raise CannotRun(f"expected one {pattern_folder}/{pattern}, found {len(found)}")
-    return found[0]
-
-
 # The Liberty files that sign-off's own session of this mode and corner read,
 # split into the cells' views and the partition's, so that the flat chip
 # times the same cells alike (the platform's standard cell views differ from
 # the kit's in pin capacitance).
-def signoff_libraries(top, mode, corner):
-    script = one_file(top / "timing" / mode, f"{corner}*/sta.tcl")
-    found = re.search(r'^set ::so::libs \[list (.*)\]$', script.read_text(), re.M)
-    if found is None:
-        raise CannotRun(f"{script}: no list of Liberty files")
+def split_libraries(top, mode, corner):
     cells, partition = [], []
-    for name in re.findall(r'"([^"]+)"', found.group(1)):
+    for name in signoff_libraries(top, mode, corner):
         partition_view = name.endswith(".lib") and "ecr_corr" in Path(name).name
         (partition if partition_view else cells).append(name)
     if not cells:
-        raise CannotRun(f"{script}: empty list of Liberty files")
+        raise CannotRun(f"{top}: no cell views among sign-off's Liberty files of {mode} at {corner}")
     return cells, partition
 
 
@@ -73,7 +61,7 @@ def session(args, corner, mode, top_netlist, partition_netlist, log=None, settin
     if not args.no_spef:
         env["FLAT_TOP_SPEF"] = str(one_file(args.top / "parasitics", f"{corner}*.spef"))
         env["FLAT_PARTITION_SPEF"] = str(one_file(args.partition / "parasitics", f"{corner}*.spef"))
-        env["FLAT_LIBS"] = " ".join(signoff_libraries(args.top, mode, corner)[0])
+        env["FLAT_LIBS"] = " ".join(split_libraries(args.top, mode, corner)[0])
     with open(log, "w") as stream:
         done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                str(HERE / "flat_timing.tcl")],

@@ -10,6 +10,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from signoff_files import CannotRun, one_file, signoff_libraries  # noqa: E402
+
 HERE = Path(__file__).resolve().parent
 CORNERS = ("slow", "typ", "fast")
 TIMEOUT = 1800
@@ -43,31 +46,6 @@ LINES = {
     "done":     re.compile(r"^skew: done$"),
 }
 BLACK_BOX = re.compile(r"^Warning \d+: .* module (\S+) not found\. Creating black box for \S+\.$")
-
-
-class CannotRun(Exception):
-    pass
-
-
-def one_file(folder, pattern):
-    found = sorted(folder.glob(pattern))
-    if len(found) != 1:
-        raise CannotRun(f"expected one {folder}/{pattern}, found {len(found)}")
-    return found[0]
-
-
-# Every Liberty file that sign-off's functional session of the corner read,
-# the partition's view included
-def signoff_libraries(top, corner):
-    script = one_file(top / "timing" / "func", f"{corner}_*/sta.tcl")
-    found = re.search(r'^set ::so::libs \[list (.*)\]$', script.read_text(), re.M)
-    if found is None:
-        raise CannotRun(f"{script}: no list of Liberty files")
-    files = re.findall(r'"([^"]+)"', found.group(1))
-    missing = [name for name in files if not Path(name).is_file()]
-    if not files or missing:
-        raise CannotRun(f"{script}: Liberty files missing: {' '.join(missing) or 'the whole list'}")
-    return files
 
 
 # ----------------------------------------------------------------------------
@@ -112,7 +90,7 @@ def session(args, corner, sdc_files, log):
     env = dict(os.environ,
                SKEW_NETLIST=str(one_file(args.top / "layout", "final.v")),
                SKEW_SPEF=str(one_file(args.top / "parasitics", f"{corner}_*.spef")),
-               SKEW_LIBS=" ".join(signoff_libraries(args.top, corner)),
+               SKEW_LIBS=" ".join(signoff_libraries(args.top, "func", corner)),
                SKEW_SDC=" ".join(sdc_files),
                SKEW_GROUPS=" ".join(f"{group} {pattern}" for group, pattern in args.patterns.items()))
     with open(log, "w") as stream:

@@ -138,6 +138,8 @@ The commits after release 1.1, up to release 1.2 (278f38c) and after it, are the
   and is one of `make signoff`'s own checks (4f06ddc); a bad input for the kit's strict antenna deck
   (f46cad5); the record of the fresh clone (runs/release_1_2.rst). The fresh clone of 278f38c did not run the new
   check inside its `make signoff`; it was run on that clone's sign-off folder afterwards (Metal-only change, below).
+- After release 1.2: `make check-sram-read` and its forms for both changes trace every SRAM read register on the
+  routed tops and print each macro's read slack (runs/sram_read.rst); they are among `make signoff`'s own checks.
 
 Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
 of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
@@ -264,6 +266,9 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - the metal-only change's GDS below Metal1 and on TopMetal1, TopMetal2 and their vias against the late change's
   (`make check-ovr-base-layers`);
 - the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`).
+- every SRAM DOUT pin's read register, reached with no logic between and within 100 um of the pin, on the three
+  top databases, with each macro's read slack and clock arrivals (`make check-sram-read`, `check-eco-sram-read`,
+  `check-ovr-sram-read`).
 In release 1.2's run (`make -j3 signoff` in the fresh clone of 278f38c, runs/release_1_2.rst, section 2) every own
 check passed on the three top databases and every bad case failed as it must. Flat timing read +0.546 ns setup and
 +0.029 ns hold on the closed top, +0.052 and +0.027 ns on the late change's database and +0.429 and +0.027 ns on the
@@ -277,6 +282,11 @@ Open:
   bytes from the fresh clone's, with equal shapes, although every input of the step is equal in content. Five
   further runs of the step on those inputs each wrote the fresh clone's bytes; the cause was not found
   (runs/release_1_2.rst, section 3). A stage that hashes that GDS is redone where such a run happens.
+- The clocks of u_tpl0 and u_win1 reach the macros later than their read registers, against the specification's
+  rule (section 10.1), so their read slack at the slow corner is 0.656 and 0.769 ns, below the estimate of
+  0.85 ns; sign-off passes with it (design review, case A8). `make check-sram-read` prints these figures and
+  judges only the registers' connection and distance; it was added after release 1.2 and run on its
+  fresh-clone build (runs/sram_read.rst).
 - The read_addr assertion of the metal-only change is checked in the RTL runs only; the gate-level runs hold no
   ecr_spi (design review, case M5).
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
@@ -320,6 +330,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make check-flat-timing`, `make check-boundary-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
 | `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-boundary-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
 | `make check-ovr-scan`, `make check-ovr-flat-timing`, `make check-ovr-boundary-timing`, `make check-ovr-em`, `make check-ovr-tm2`, `make check-ovr-base-layers`, `make check-ovr-read-skew` | the same checks on the metal-only change's database, the comparison of its GDS below Metal1 and on TopMetal1, TopMetal2 and their vias with the late change's, and the clock skews of its read crossing; `check-ovr-base-layers-bad` and `check-ovr-read-skew-bad` too |
+| `make check-sram-read`, `make check-eco-sram-read`, `make check-ovr-sram-read` | the read register of every SRAM DOUT pin on each top database, its distance from the pin, and each macro's read slack at the slow corner from sign-off's parasitics; `check-sram-read-bad` too |
 | `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
 | `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
