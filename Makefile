@@ -67,4 +67,5 @@ include flow/synth.mk
 -include flow/ovr.mk
 -include flow/ovr_gds.mk
 -include flow/sram_read.mk
+-include flow/gates.mk
 -include flow/signoff.mk

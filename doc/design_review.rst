@@ -358,8 +358,13 @@ The findings are given in the following table.
      - minor
      - The assertion stands in ecr_spi's RTL, added by the change's patch. Synthesis drops it, and the change's
        netlist is the same with and without it.
-     - Covered for RTL runs (bench run ovr_irq and the fault early_read_hold). The gate-level runs cannot check
-       it, since the flat netlists hold no ecr_spi.
+     - Covered. RTL runs: bench run ovr_irq and the fault early_read_hold. Gate level:
+       ``make check-ovr-read-hold-gates`` runs bench run ovr_irq on the change's layout netlist in a zero-delay
+       Verilator simulation of its own, with a monitor on the netlist's read_addr and read_hold flops and on the
+       load enable, which it finds by function in the read_hold flops' input logic. On release 1.2's netlist it
+       checks 92 loads and finds none with read_addr moving. The fault early_read_hold, synthesised, trips it at
+       59 of 92 loads, while the bench alone passes that netlist. Clock skew is not simulated, and the monitor
+       compares values, so a change back to the same address is not seen.
    * - M6
      - The plan has the new term drive host_irq's register in place of the old AND, left disconnected. In the
        netlist that AND is a nand3 that also takes the host slot, so a spare NAND on the register's input would

@@ -12,7 +12,7 @@ SIGNOFF_CHECKS  := check-scan check-xprop check-flat-timing check-boundary-timin
                    check-ovr-flat-timing check-ovr-boundary-timing check-ovr-em check-ovr-tm2 \
                    check-ovr-base-layers check-ovr-base-layers-bad check-ovr-read-skew \
                    check-ovr-read-skew-bad ovr-equiv check-sram-read check-eco-sram-read check-ovr-sram-read \
-                   check-sram-read-bad
+                   check-sram-read-bad check-ovr-read-hold-gates check-ovr-read-hold-gates-bad
 SIGNOFF_LOG     := $(PYTHON) flow/signoff_log.py
 
 .PHONY: signoff signoff-run signoff-checks release signoff-verdicts-bad release-ready-bad

@@ -19,10 +19,12 @@ VERDICT = re.compile(r"^(xprop: (PASS$|FAIL|compile failed|the bench gave no ver
                      r"|clock slew: (every tree pin|FAIL|the SDC sets no clock-path limit)"
                      r"|(flat timing|boundary timing|current density|TopMetal2 spacing|floorplan check|eco-equiv|ovr-equiv"
                      r"|base layers|read skew|sram read): "
+                     r"|read_hold_gates: (PASS|FAIL)"
                      r"|eco_netlist: \d+ sink pins compared)")
 BAD_CASE = re.compile(r"^((xprop|scan): failure expected"
                       r"|(flat timing|boundary timing|clock slew|current density|TopMetal2 spacing|base layers|read skew|sram read): "
-                      r"(the bad input|FAIL \(the bad input))")
+                      r"(the bad input|FAIL \(the bad input)"
+                      r"|read_hold_gates: PASS, the fault was caught)")
 UNIT_TESTS = re.compile(r"^Ran \d+ tests? in ")
 UNIT_RESULT = re.compile(r"^(OK|FAILED)( \(.*\))?$")
 

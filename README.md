@@ -140,6 +140,8 @@ The commits after release 1.1, up to release 1.2 (278f38c) and after it, are the
   check inside its `make signoff`; it was run on that clone's sign-off folder afterwards (Metal-only change, below).
 - After release 1.2: `make check-sram-read` and its forms for both changes trace every SRAM read register on the
   routed tops and print each macro's read slack (runs/sram_read.rst); they are among `make signoff`'s own checks.
+  `make check-ovr-read-hold-gates` checks the read crossing's assertion in a gate-level simulation of the
+  change's layout netlist (design review, case M5; runs/read_hold_gates.rst), also in `make signoff`.
 
 Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
 of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
@@ -266,6 +268,8 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - the metal-only change's GDS below Metal1 and on TopMetal1, TopMetal2 and their vias against the late change's
   (`make check-ovr-base-layers`);
 - the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`).
+- read_addr steady over the two core edges before every read_hold load, in bench run ovr_irq on the metal-only
+  change's layout netlist (`make check-ovr-read-hold-gates`);
 - every SRAM DOUT pin's read register, reached with no logic between and within 100 um of the pin, on the three
   top databases, with each macro's read slack and clock arrivals (`make check-sram-read`, `check-eco-sram-read`,
   `check-ovr-sram-read`).
@@ -287,8 +291,6 @@ Open:
   0.85 ns; sign-off passes with it (design review, case A8). `make check-sram-read` prints these figures and
   judges only the registers' connection and distance; it was added after release 1.2 and run on its
   fresh-clone build (runs/sram_read.rst).
-- The read_addr assertion of the metal-only change is checked in the RTL runs only; the gate-level runs hold no
-  ecr_spi (design review, case M5).
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
   flow/eco_late_change.tcl), because the late change's flow is kept as it is.
 - The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns in the fresh clone of 278f38c, on the
@@ -330,6 +332,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make check-flat-timing`, `make check-boundary-timing`, `make check-em`, `make check-tm2`, `make check-clock-slew` | own checks on the sign-off runs' outputs; each has a `-bad` target |
 | `make check-eco-scan`, `make check-eco-flat-timing`, `make check-eco-boundary-timing`, `make check-eco-em`, `make check-eco-tm2` | the same checks on the ECO database and its sign-off run |
 | `make check-ovr-scan`, `make check-ovr-flat-timing`, `make check-ovr-boundary-timing`, `make check-ovr-em`, `make check-ovr-tm2`, `make check-ovr-base-layers`, `make check-ovr-read-skew` | the same checks on the metal-only change's database, the comparison of its GDS below Metal1 and on TopMetal1, TopMetal2 and their vias with the late change's, and the clock skews of its read crossing; `check-ovr-base-layers-bad` and `check-ovr-read-skew-bad` too |
+| `make check-ovr-read-hold-gates` | bench run ovr_irq on the metal-only change's layout netlist in a zero-delay gate-level simulation, with a monitor that requires read_addr to be steady for the two core edges before each read_hold load; `check-ovr-read-hold-gates-bad` runs it on a synthesis of the fault early_read_hold |
 | `make check-sram-read`, `make check-eco-sram-read`, `make check-ovr-sram-read` | the read register of every SRAM DOUT pin on each top database, its distance from the pin, and each macro's read slack at the slow corner from sign-off's parasitics; `check-sram-read-bad` too |
 | `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
 | `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
