@@ -246,6 +246,8 @@ Closed:
   (rst_n into the partition; the read crossing at +0.591 ns), since the closed top's ECO takes the cells of the
   closest paths one size up (6ef9826).
 - The clock skews of the change's read crossing are recomputed on its sign-off parasitics (design review, case M3).
+- The read crossing's assertion is checked at gate level on the change's layout netlist (design review, case M5),
+  and every SRAM read register is traced on the routed tops (case R7), both after release 1.2.
 - The kit's antenna deck, made strict, finds no marker in the GDS of either change (runs/release_1_2.rst,
   section 4).
 - Committed run records name build folders relative to the checkout, never a machine's folder.
@@ -267,7 +269,7 @@ The project's own checks, each seen to fail on a bad input kept in tests/cases/ 
 - DC current density of the grid from sign-off's current files (`make check-em`);
 - the metal-only change's GDS below Metal1 and on TopMetal1, TopMetal2 and their vias against the late change's
   (`make check-ovr-base-layers`);
-- the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`).
+- the clock skews that the change's read bound subtracts, against its budget (`make check-ovr-read-skew`);
 - read_addr steady over the two core edges before every read_hold load, in bench run ovr_irq on the metal-only
   change's layout netlist (`make check-ovr-read-hold-gates`);
 - every SRAM DOUT pin's read register, reached with no logic between and within 100 um of the pin, on the three
@@ -279,7 +281,11 @@ check passed on the three top databases and every bad case failed as it must. Fl
 metal-only change's; the views agreed with flat timing within 12 ps at every partition pin; scan shift passed on
 four chains of 1,373 to 1,375 flops (chain 2 of the metal-only change 1,410); the worst grid current density was
 53.1% of its limit on the closed top and 56.5% on both changes' databases. The read skew check, which 278f38c does
-not hold, read 0.173 ns against 0.50 ns on that run's sign-off folder.
+not hold, read 0.173 ns against 0.50 ns on that run's sign-off folder. The SRAM read check and the gate-level read crossing
+check came later still: the first ran on that clone's build and passed on all three databases, the second on the
+working build, whose netlists are bit-identical to the clone's (runs/sram_read.rst, runs/read_hold_gates.rst).
+`make signoff-checks` then ran all 31 own checks of e4b4091 on the working build, and each passed or, as a bad
+case, failed as it must.
 
 Open:
 - The change's GDS step wrote the same shapes in another order once: the working build's patched GDS differs in
@@ -303,7 +309,7 @@ Open:
   floorplan left for them; design review case R5 assumed a longer skip link than the 0.6 mm built.
 - The top's timing model carries nominal late delays only, since write_timing_model leaves the SDC's derates out;
   its reader's derates give the host bus 8 to 85 ps less slack than the database (the integration notes, section 10).
-- The design review lists checks that are weak or missing for cases R3, R6, R7, R8, A5, C2 and C3
+- The design review lists checks that are weak or missing for cases R3, R6, R8, A5, C2 and C3
   (doc/design_review.rst).
 - The late change's patch edits model/selfcheck.py, so a change to the model's self-checks must keep the patch
   applying without fuzz; `make eco-src` stops when it does not, as it did once for an earlier version of b8c156a.
