@@ -96,3 +96,10 @@ max    = 9
 figure = "die_area_um2"
 min    = 8123000
 max    = 8123400
+
+# Power at the typical corner on the workload, at every top level: 15% below
+# the closed top's 79.08 mW of release 1.2
+
+[[goal]]
+figure = "power_mw"
+max    = 67.0
