@@ -12,12 +12,14 @@ module ecr_sram (
   output logic [63:0] rdata
 );
 
-  // A_DLY is tied high as the macro datasheet requires; the BIST port is held inactive
+  // A_DLY is tied high as the macro datasheet requires; the BIST port is held inactive.
+  // A_REN is raised only for a read, because the macro draws clock power for
+  // a read enable even while A_MEN is low.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
