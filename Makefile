@@ -69,3 +69,4 @@ include flow/synth.mk
 -include flow/sram_read.mk
 -include flow/gates.mk
 -include flow/signoff.mk
+-include flow/power.mk
