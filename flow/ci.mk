@@ -36,6 +36,7 @@ ci-layout:
 # Own checks that need no layout
 ci-checks:
 	$(MAKE) --no-print-directory check-xprop
+	$(MAKE) --no-print-directory power-breakdown-bad
 	$(PYTHON) tests/test_pad_list.py
 	$(PYTHON) tests/views/test_views_model.py
 	$(PYTHON) tests/views/test_liberty_slew_tables.py
