@@ -5,6 +5,7 @@
 module ecr_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Sample timing
   input  logic         tick,
@@ -50,19 +51,40 @@ module ecr_capture (
   // --------------------------------------------------------------------------
 
   logic [8:0] init_addr;
+  logic [8:0] init_addr_next;
   logic       init_active;
+  logic       init_clk;
+
+  assign init_addr_next = init_active ? init_addr + 9'd1 : init_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_active <= 1'b1;
-      init_addr   <= 9'd0;
-    end else if (init_active) begin
-      init_addr <= init_addr + 9'd1;
-      if (init_addr == 9'd511) begin
-        init_active <= 1'b0;
-      end
+    end else if (init_active && init_addr == 9'd511) begin
+      init_active <= 1'b0;
     end
   end
+
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
+  ecr_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_addr <= 9'd0;
+    end else begin
+      init_addr <= init_addr_next;
+    end
+  end
+
+  init_hold: assert property (@(posedge clk) disable iff (!rst_n) !init_active |-> init_addr_next == init_addr)
+    else $error("template initialisation address would change while its gate is closed");
 
   assign init_busy = init_active;
 
@@ -98,27 +120,61 @@ module ecr_capture (
   end
 
   // Sample index and window position
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample    <= 13'd0;
-      win_macro <= 2'd0;
-      win_word  <= 9'd0;
-    end else if (ping_start) begin
-      sample    <= 13'd0;
-      win_macro <= 2'd0;
-      win_word  <= 9'd0;
+  // The index returns to 0 after the last sample of the window rather than
+  // at the ping start, so that its gate opens on stage 7 alone and needs no
+  // input from the sequencer. Only rst_n ends a ping early.
+  logic [12:0] sample_next;
+  logic [1:0]  win_macro_next;
+  logic [8:0]  win_word_next;
+  logic        sample_clk;
+
+  always_comb begin
+    sample_next    = sample;
+    win_macro_next = win_macro;
+    win_word_next  = win_word;
+    if (stage[7] && last_sample) begin
+      sample_next    = 13'd0;
+      win_macro_next = 2'd0;
+      win_word_next  = 9'd0;
     end else if (stage[7]) begin
-      sample <= sample + 13'd1;
+      sample_next = sample + 13'd1;
       if (sample[1:0] == 2'd3) begin
         if (win_macro == 2'd2) begin
-          win_macro <= 2'd0;
-          win_word  <= win_word + 9'd1;
+          win_macro_next = 2'd0;
+          win_word_next  = win_word + 9'd1;
         end else begin
-          win_macro <= win_macro + 2'd1;
+          win_macro_next = win_macro + 2'd1;
         end
       end
     end
   end
+
+  ecr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (stage[7] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample    <= 13'd0;
+      win_macro <= 2'd0;
+      win_word  <= 9'd0;
+    end else begin
+      sample    <= sample_next;
+      win_macro <= win_macro_next;
+      win_word  <= win_word_next;
+    end
+  end
+
+  sample_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !stage[7] |-> {sample_next, win_macro_next, win_word_next} == {sample, win_macro, win_word})
+    else $error("sample index would change while its gate is closed");
+
+  sample_start: assert property (@(posedge clk) disable iff (!rst_n)
+      ping_start |-> {sample, win_macro, win_word} == '0)
+    else $error("a ping starts with the sample index away from 0");
 
   // --------------------------------------------------------------------------
   // Template read
@@ -127,18 +183,42 @@ module ecr_capture (
   logic [63:0] tpl_read [3];
   logic [15:0] tpl_value;
   logic [63:0] tpl_word;
+  logic [2:0]  sample_macro;
 
-  // Read registers take DOUT directly
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tpl_read[0] <= 64'd0;
-      tpl_read[1] <= 64'd0;
-      tpl_read[2] <= 64'd0;
-    end else begin
-      tpl_read[0] <= tpl_rdata[63:0];
-      tpl_read[1] <= tpl_rdata[127:64];
-      tpl_read[2] <= tpl_rdata[191:128];
+  always_comb begin
+    sample_macro = 3'b000;
+    sample_macro[sample[12:11]] = 1'b1;
+  end
+
+  // Read registers take DOUT directly, one gate beside each macro. DOUT
+  // moves only after a read, which is issued in stage 1, so each register
+  // loads in stage 2 of the samples of its macro and holds otherwise.
+  for (genvar m = 0; m < 3; m++) begin : gen_tpl_read
+    logic [63:0] read_q;
+    logic        load;
+    logic        read_clk;
+
+    assign load = stage[2] & sample_macro[m];
+
+    ecr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_q <= 64'd0;
+      end else begin
+        read_q <= tpl_rdata[64*m +: 64];
+      end
     end
+
+    assign tpl_read[m] = read_q;
+
+    read_hold: assert property (@(posedge clk) disable iff (!rst_n) tpl_en[m] && !tpl_write |=> load)
+      else $error("template read register %0d would miss a read while its gate is closed", m);
   end
 
   always_comb begin
@@ -147,14 +227,6 @@ module ecr_capture (
       2'd2:    tpl_word = tpl_read[2];
       default: tpl_word = tpl_read[0];
     endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tpl_value <= 16'd0;
-    end else if (stage[3]) begin
-      tpl_value <= tpl_word[16*sample[1:0] +: 16];
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -185,25 +257,18 @@ module ecr_capture (
   logic signed [17:0] update_step;
   logic signed [17:0] template_sum;
   logic [15:0]        window_value;
+  logic [15:0]        diff_q;
   logic signed [17:0] update_q;
   logic               update_en_q;
+  logic signed [17:0] update_step_q;
   logic [15:0]        template_new;
 
-  // Local copy of the update shift. The sequencer's setting changes only
-  // when a ping is armed, so a copy taken every cycle is exact during the
-  // capture, and the shift and dither mask start from a register here.
+  // Local copy of the update shift, taken with the template value. The
+  // sequencer's setting changes only when a ping is armed, so the copy is
+  // exact during the capture, and the shift and dither mask start from a
+  // register here.
   logic [2:0] tpl_shift_local;
   logic [7:0] dither_mask;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tpl_shift_local <= 3'd0;
-      dither_mask     <= 8'h01;
-    end else begin
-      tpl_shift_local <= tpl_shift;
-      dither_mask     <= ~(8'hfe << tpl_shift);
-    end
-  end
 
   assign difference = $signed({1'b0, adc_code, 4'b0000}) - $signed({1'b0, tpl_value});
   assign update_sum = 18'(difference) + $signed({10'd0, dither[7:0] & dither_mask});
@@ -219,68 +284,152 @@ module ecr_capture (
     end
   end
 
-  // Dither LFSR, x^16 + x^14 + x^13 + x^11 + 1, one step per captured sample
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shift by k = tpl_shift_local + 1, as a fixed step of one and a step of 0 to 7
+  assign update_step  = (update_q >>> 1) >>> tpl_shift_local;
+  assign template_sum = $signed({2'b00, tpl_value}) + update_step_q;
+
+  // Stage 3: template value and update shift
+  logic [15:0] tpl_value_next;
+  logic [2:0]  tpl_shift_next;
+  logic [7:0]  dither_mask_next;
+  logic        stage3_clk;
+
+  assign tpl_value_next   = stage[3] ? tpl_word[16*sample[1:0] +: 16] : tpl_value;
+  assign tpl_shift_next   = stage[3] ? tpl_shift : tpl_shift_local;
+  assign dither_mask_next = stage[3] ? ~(8'hfe << tpl_shift) : dither_mask;
+
+  ecr_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage[3] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dither <= 16'hace1;
-    end else if (stage[4]) begin
-      dither <= {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]};
+      tpl_value       <= 16'd0;
+      tpl_shift_local <= 3'd0;
+      dither_mask     <= 8'h01;
+    end else begin
+      tpl_value       <= tpl_value_next;
+      tpl_shift_local <= tpl_shift_next;
+      dither_mask     <= dither_mask_next;
     end
   end
 
-  logic [15:0] diff_q;
+  stage3_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !stage[3] |-> {tpl_value_next, tpl_shift_next, dither_mask_next} == {tpl_value, tpl_shift_local, dither_mask})
+    else $error("stage 3 registers would change while their gate is closed");
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stage 4: difference, update sum, dither step and monitor index
+  // The dither LFSR is x^16 + x^14 + x^13 + x^11 + 1, one step per captured sample
+  logic [15:0]        dither_next;
+  logic [15:0]        diff_next;
+  logic signed [17:0] update_next;
+  logic               update_en_next;
+  logic [4:0]         mon_index_next;
+  logic               stage4_clk;
+
+  assign dither_next    = stage[4] ? {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]} : dither;
+  assign diff_next      = stage[4] ? window_value : diff_q;
+  assign update_next    = stage[4] ? update_sum : update_q;
+  assign update_en_next = stage[4] ? tpl_update_en & ~adc_over : update_en_q;
+  assign mon_index_next = stage[4] ? sample[4:0] : mon_index;
+
+  ecr_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage[4] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
     if (!rst_n) begin
+      dither      <= 16'hace1;
       diff_q      <= 16'd0;
       update_q    <= 18'sd0;
       update_en_q <= 1'b0;
-    end else if (stage[4]) begin
-      diff_q      <= window_value;
-      update_q    <= update_sum;
-      update_en_q <= tpl_update_en & ~adc_over;
+      mon_index   <= 5'd0;
+    end else begin
+      dither      <= dither_next;
+      diff_q      <= diff_next;
+      update_q    <= update_next;
+      update_en_q <= update_en_next;
+      mon_index   <= mon_index_next;
     end
   end
 
-  // New template value, clamped to 0..65535
-  logic signed [17:0] update_step_q;
+  stage4_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !stage[4] |-> {dither_next, diff_next, update_next, update_en_next, mon_index_next}
+                    == {dither, diff_q, update_q, update_en_q, mon_index})
+    else $error("stage 4 registers would change while their gate is closed");
 
-  // Shift by k = tpl_shift_local + 1, as a fixed step of one and a step of 0 to 7
-  assign update_step = (update_q >>> 1) >>> tpl_shift_local;
-  assign template_sum = $signed({2'b00, tpl_value}) + update_step_q;
+  // Stage 5: update step
+  logic signed [17:0] update_step_next;
+  logic               stage5_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign update_step_next = stage[5] ? update_step : update_step_q;
+
+  ecr_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (stage[5] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_step_q <= 18'sd0;
-    end else if (stage[5]) begin
-      update_step_q <= update_step;
+    end else begin
+      update_step_q <= update_step_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      template_new <= 16'd0;
-    end else if (stage[6]) begin
+  stage5_hold: assert property (@(posedge clk) disable iff (!rst_n) !stage[5] |-> update_step_next == update_step_q)
+    else $error("update step would change while its gate is closed");
+
+  // Stage 6: new template value, clamped to 0..65535
+  logic [15:0] template_next;
+  logic        stage6_clk;
+
+  always_comb begin
+    template_next = template_new;
+    if (stage[6]) begin
       if (template_sum < 18'sd0) begin
-        template_new <= 16'h0000;
+        template_next = 16'h0000;
       end else if (template_sum > 18'sd65535) begin
-        template_new <= 16'hffff;
+        template_next = 16'hffff;
       end else begin
-        template_new <= template_sum[15:0];
+        template_next = template_sum[15:0];
       end
     end
   end
+
+  ecr_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (stage[6] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_new <= 16'd0;
+    end else begin
+      template_new <= template_next;
+    end
+  end
+
+  stage6_hold: assert property (@(posedge clk) disable iff (!rst_n) !stage[6] |-> template_next == template_new)
+    else $error("new template value would change while its gate is closed");
 
   // --------------------------------------------------------------------------
   // Template port
   // --------------------------------------------------------------------------
 
-  logic [2:0]  sample_macro;
   logic [63:0] lane_mask;
 
   always_comb begin
-    sample_macro = 3'b000;
-    sample_macro[sample[12:11]] = 1'b1;
     // A shift, because Yosys writes a variable part-select back with a
     // negative index that Verilator misreads
     lane_mask = 64'hffff << {sample[1:0], 4'b0000};
@@ -339,12 +488,10 @@ module ecr_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mon_valid   <= 1'b0;
-      mon_index   <= 5'd0;
       ovr_event   <= 1'b0;
       window_done <= 1'b0;
     end else begin
       mon_valid   <= stage[4] & mon_en;
-      mon_index   <= sample[4:0];
       ovr_event   <= stage[4] & adc_over;
       window_done <= stage[6] & last_sample;
     end

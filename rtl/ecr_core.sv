@@ -258,6 +258,7 @@ module ecr_core
   ecr_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .tick          (tick),
     .ping_start    (ping_start),
     .win_len       (cfg_win_len),
@@ -581,6 +582,7 @@ module ecr_core
   ecr_monitor u_monitor (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (cap_mon_valid),
     .in_index  (cap_mon_index),
     .in_data   (cap_mon_data),
