@@ -135,6 +135,7 @@ module ecr_core
   ecr_regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .wr                 (reg_wr),
     .wr_addr            (reg_wr_addr),
     .wr_data            (reg_wr_data),
@@ -170,6 +171,7 @@ module ecr_core
   ecr_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .start              (start),
     .init_busy          (init_busy),
     .ctrl_continuous    (ctrl_continuous),

@@ -7,6 +7,7 @@ module ecr_regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Access from the SPI crossing
   input  logic        wr,
@@ -77,7 +78,74 @@ module ecr_regfile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start              <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      start <= wr & (wr_addr == ADDR_CTRL) & wr_data[0];
+    end
+  end
+
+  // Configuration registers, clocked only in the cycle of a write
+  logic        continuous_next;
+  logic        tx_en_next;
+  logic        mon_en_next;
+  logic        map_en_next;
+  logic        tpl_update_en_next;
+  logic        irq_en_next;
+  logic [12:0] win_len_next;
+  logic [2:0]  tpl_shift_next;
+  logic [31:0] nco_freq_next;
+  logic [3:0]  mag_shift_next;
+  logic [7:0]  cfar_alpha_next;
+  logic [15:0] cfar_min_next;
+  logic        config_clk;
+
+  always_comb begin
+    continuous_next    = ctrl_continuous;
+    tx_en_next         = ctrl_tx_en;
+    mon_en_next        = ctrl_mon_en;
+    map_en_next        = ctrl_map_en;
+    tpl_update_en_next = ctrl_tpl_update_en;
+    irq_en_next        = ctrl_irq_en;
+    win_len_next       = win_len;
+    tpl_shift_next     = tpl_shift;
+    nco_freq_next      = nco_freq;
+    mag_shift_next     = mag_shift;
+    cfar_alpha_next    = cfar_alpha;
+    cfar_min_next      = cfar_min;
+    if (wr) begin
+      case (wr_addr)
+        ADDR_CTRL: begin
+          continuous_next    = wr_data[1];
+          tx_en_next         = wr_data[2];
+          mon_en_next        = wr_data[3];
+          map_en_next        = wr_data[4];
+          tpl_update_en_next = wr_data[5];
+          irq_en_next        = wr_data[6];
+        end
+        ADDR_WIN_LEN:     win_len_next         = wr_data[12:0];
+        ADDR_TPL_SHIFT:   tpl_shift_next       = wr_data[2:0];
+        ADDR_NCO_FREQ_LO: nco_freq_next[15:0]  = wr_data;
+        ADDR_NCO_FREQ_HI: nco_freq_next[31:16] = wr_data;
+        ADDR_MAG_SHIFT:   mag_shift_next       = wr_data[3:0];
+        ADDR_CFAR_ALPHA:  cfar_alpha_next      = wr_data[7:0];
+        ADDR_CFAR_MIN:    cfar_min_next        = wr_data;
+        default: ;
+      endcase
+    end
+  end
+
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
+  ecr_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (wr | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctrl_continuous    <= 1'b0;
       ctrl_tx_en         <= 1'b1;
       ctrl_mon_en        <= 1'b0;
@@ -91,29 +159,27 @@ module ecr_regfile
       cfar_alpha         <= 8'h40;
       cfar_min           <= 16'h0100;
     end else begin
-      start <= wr & (wr_addr == ADDR_CTRL) & wr_data[0];
-      if (wr) begin
-        case (wr_addr)
-          ADDR_CTRL: begin
-            ctrl_continuous    <= wr_data[1];
-            ctrl_tx_en         <= wr_data[2];
-            ctrl_mon_en        <= wr_data[3];
-            ctrl_map_en        <= wr_data[4];
-            ctrl_tpl_update_en <= wr_data[5];
-            ctrl_irq_en        <= wr_data[6];
-          end
-          ADDR_WIN_LEN:     win_len          <= wr_data[12:0];
-          ADDR_TPL_SHIFT:   tpl_shift        <= wr_data[2:0];
-          ADDR_NCO_FREQ_LO: nco_freq[15:0]   <= wr_data;
-          ADDR_NCO_FREQ_HI: nco_freq[31:16]  <= wr_data;
-          ADDR_MAG_SHIFT:   mag_shift        <= wr_data[3:0];
-          ADDR_CFAR_ALPHA:  cfar_alpha       <= wr_data[7:0];
-          ADDR_CFAR_MIN:    cfar_min         <= wr_data;
-          default: ;
-        endcase
-      end
+      ctrl_continuous    <= continuous_next;
+      ctrl_tx_en         <= tx_en_next;
+      ctrl_mon_en        <= mon_en_next;
+      ctrl_map_en        <= map_en_next;
+      ctrl_tpl_update_en <= tpl_update_en_next;
+      ctrl_irq_en        <= irq_en_next;
+      win_len            <= win_len_next;
+      tpl_shift          <= tpl_shift_next;
+      nco_freq           <= nco_freq_next;
+      mag_shift          <= mag_shift_next;
+      cfar_alpha         <= cfar_alpha_next;
+      cfar_min           <= cfar_min_next;
     end
   end
+
+  config_hold: assert property (@(posedge clk) disable iff (!rst_n) !wr |->
+      {continuous_next, tx_en_next, mon_en_next, map_en_next, tpl_update_en_next, irq_en_next, win_len_next,
+       tpl_shift_next, nco_freq_next, mag_shift_next, cfar_alpha_next, cfar_min_next}
+      == {ctrl_continuous, ctrl_tx_en, ctrl_mon_en, ctrl_map_en, ctrl_tpl_update_en, ctrl_irq_en, win_len,
+          tpl_shift, nco_freq, mag_shift, cfar_alpha, cfar_min})
+    else $error("configuration registers would change while their gate is closed");
 
   // --------------------------------------------------------------------------
   // Sticky status and ping count
@@ -130,11 +196,9 @@ module ecr_regfile
     if (!rst_n) begin
       status_done <= 1'b0;
       status_ovr  <= 1'b0;
-      ping_count  <= 16'd0;
     end else begin
       if (done_set) begin
         status_done <= 1'b1;
-        ping_count  <= ping_count + 16'd1;
       end else if (clear_done) begin
         status_done <= 1'b0;
       end
@@ -145,6 +209,30 @@ module ecr_regfile
       end
     end
   end
+
+  // Ping count
+  logic [15:0] ping_count_next;
+  logic        count_clk;
+
+  assign ping_count_next = done_set ? ping_count + 16'd1 : ping_count;
+
+  ecr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (done_set | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_count <= 16'd0;
+    end else begin
+      ping_count <= ping_count_next;
+    end
+  end
+
+  count_hold: assert property (@(posedge clk) disable iff (!rst_n) !done_set |-> ping_count_next == ping_count)
+    else $error("ping count would change while its gate is closed");
 
   // --------------------------------------------------------------------------
   // Read multiplexer
