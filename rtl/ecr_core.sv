@@ -232,6 +232,7 @@ module ecr_core
   ecr_tx u_tx (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .tick_next  (tick_next),
     .ping_start (ping_start),
     .tx_enable  (cfg_tx_en),
