@@ -342,26 +342,83 @@ module ecr_core
   // cycle after they present their request. Write data and lane enables
   // load only with a write to their macro, which also keeps synthesis from
   // merging them with the monitor's copy of the difference, and are widened
-  // to the 64-bit word at the pins.
+  // to the 64-bit word at the pins. The address loads only with a request,
+  // since the macro ignores it while not enabled. The gates also open while
+  // the core reset is low, so that simulation resets their flops at power-on.
   for (genvar m = 0; m < 3; m++) begin : gen_win_port
+    logic        request;
+    logic [8:0]  addr_next;
+    logic [15:0] data_next;
+    logic [3:0]  lanes_next;
+    logic        addr_clk;
+    logic        data_clk;
+
+    assign request = cap_win_en[m] | rs_win_en[m];
+
+    always_comb begin
+      if (cap_win_en[m]) begin
+        addr_next = cap_win_addr;
+      end else if (rs_win_en[m]) begin
+        addr_next = rs_win_addr[9*m +: 9];
+      end else begin
+        addr_next = win_addr[m];
+      end
+    end
+
+    assign data_next  = cap_win_en[m] ? cap_win_data : win_data[m];
+    assign lanes_next = cap_win_en[m] ? cap_win_lanes : win_lanes[m];
+
     (* keep *)
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         win_en[m]    <= 1'b0;
         win_write[m] <= 1'b0;
-        win_addr[m]  <= 9'd0;
+      end else begin
+        win_en[m]    <= request;
+        win_write[m] <= cap_win_en[m];
+      end
+    end
+
+    ecr_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (request | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge addr_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        win_addr[m] <= 9'd0;
+      end else begin
+        win_addr[m] <= addr_next;
+      end
+    end
+
+    addr_hold: assert property (@(posedge clk) disable iff (!core_rst_n) !request |-> addr_next == win_addr[m])
+      else $error("window %0d address would change while its gate is closed", m);
+
+    ecr_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (cap_win_en[m] | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge data_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         win_data[m]  <= 16'd0;
         win_lanes[m] <= 4'd0;
       end else begin
-        win_en[m]    <= rs_win_en[m] | cap_win_en[m];
-        win_write[m] <= cap_win_en[m];
-        win_addr[m]  <= cap_win_en[m] ? cap_win_addr : rs_win_addr[9*m +: 9];
-        if (cap_win_en[m]) begin
-          win_data[m]  <= cap_win_data;
-          win_lanes[m] <= cap_win_lanes;
-        end
+        win_data[m]  <= data_next;
+        win_lanes[m] <= lanes_next;
       end
     end
+
+    data_hold: assert property (@(posedge clk) disable iff (!core_rst_n)
+        !cap_win_en[m] |-> {data_next, lanes_next} == {win_data[m], win_lanes[m]})
+      else $error("window %0d write data would change while its gate is closed", m);
   end
 
   ecr_sram u_win0 (
