@@ -28,3 +28,11 @@ sdc  = ["constraints/frontage_ecr_func.sdc"]
 name = "shift"
 sdc  = ["constraints/frontage_ecr_shift.sdc"]
 
+# ----------------------------------------------------------------------------
+# Faults of the clock gates
+# ----------------------------------------------------------------------------
+
+# Each is planted in a copy of the project, and the bench must fail on it.
+[[fault]]
+patch = "tests/cases/gate_faults/pass_clear_dropped.patch"
+fails = "bench"
