@@ -443,6 +443,7 @@ module ecr_core
   ecr_magnitude u_magnitude (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .pass_start (pass_start),
     .hyp        (pass_hyp),
     .l0         (pass_l0),
@@ -473,35 +474,84 @@ module ecr_core
   logic [255:0]     map_dout;
   logic [255:0]     map_rd_q;
 
+  logic [3:0]       map_request;
+  logic [3:0]       map_read_done;
+
   // Port registers, one set for each macro. The magnitude writes during
   // passes, the CFAR reads after them and the host reads during map
   // readout, never two in the same cycle, so each macro takes whichever unit
   // requests it. Every request reaches the pins one cycle after the unit
   // presents it. The magnitude's value and lane mask are replicated over the
   // word, so their 16 and 4 distinct bits are kept and widened at the pins.
+  // Each unit's request is a flop of that unit, and their OR opens the gate
+  // of the address and write data. Enable and write load on every edge, so
+  // that they fall after each request.
   for (genvar m = 0; m < 4; m++) begin : gen_map_port
+    logic        port_clk;
+    logic [8:0]  addr;
+    logic [15:0] data;
+    logic [3:0]  lanes;
+    logic [8:0]  addr_next;
+    logic [15:0] data_next;
+    logic [3:0]  lanes_next;
+
+    assign map_request[m] = mag_en[m] | cfar_rd_en[m] | host_rd_en[m];
+
+    always_comb begin
+      addr_next  = addr;
+      data_next  = data;
+      lanes_next = lanes;
+      if (mag_en[m]) begin
+        addr_next  = mag_addr;
+        data_next  = mag_wdata[15:0];
+        lanes_next = {mag_wmask[48], mag_wmask[32], mag_wmask[16], mag_wmask[0]};
+      end else if (cfar_rd_en[m]) begin
+        addr_next = cfar_rd_addr;
+      end else if (host_rd_en[m]) begin
+        addr_next = host_rd_addr;
+      end
+    end
+
     (* keep *)
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        map_en[m]    <= 1'b0;
-        map_write[m] <= 1'b0;
-        map_addr[m]  <= 9'd0;
-        map_data[m]  <= 16'd0;
-        map_lanes[m] <= 4'd0;
+        map_en[m]        <= 1'b0;
+        map_write[m]     <= 1'b0;
+        map_read_done[m] <= 1'b0;
       end else begin
-        map_en[m]    <= mag_en[m] | cfar_rd_en[m] | host_rd_en[m];
-        map_write[m] <= mag_en[m];
-        if (mag_en[m]) begin
-          map_addr[m]  <= mag_addr;
-          map_data[m]  <= mag_wdata[15:0];
-          map_lanes[m] <= {mag_wmask[48], mag_wmask[32], mag_wmask[16], mag_wmask[0]};
-        end else if (cfar_rd_en[m]) begin
-          map_addr[m]  <= cfar_rd_addr;
-        end else begin
-          map_addr[m]  <= host_rd_addr;
-        end
+        map_en[m]        <= map_request[m];
+        map_write[m]     <= mag_en[m];
+        map_read_done[m] <= map_en[m] & ~map_write[m];
       end
     end
+
+    ecr_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (map_request[m]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge port_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        addr  <= 9'd0;
+        data  <= 16'd0;
+        lanes <= 4'd0;
+      end else begin
+        addr  <= addr_next;
+        data  <= data_next;
+        lanes <= lanes_next;
+      end
+    end
+
+    assign map_addr[m]  = addr;
+    assign map_data[m]  = data;
+    assign map_lanes[m] = lanes;
+
+    port_hold: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !map_request[m] |-> {addr_next, data_next, lanes_next} == {addr, data, lanes})
+      else $error("map port %0d address or data would change while its gate is closed", m);
   end
 
   ecr_sram u_map0 (
@@ -544,13 +594,33 @@ module ecr_core
     .rdata  (map_dout[255:192])
   );
 
-  // Read registers take DOUT directly, one per macro, shared by CFAR and host
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      map_rd_q <= '0;
-    end else begin
-      map_rd_q <= map_dout;
+  // Read registers take DOUT directly, one per macro, shared by CFAR and host.
+  // Each loads only in the cycle after a read of its macro, through its gate
+  // and with no logic on DOUT.
+  for (genvar m = 0; m < 4; m++) begin : gen_map_read
+    logic        read_clk;
+    logic [63:0] word;
+
+    ecr_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (map_read_done[m]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= map_dout[64*m +: 64];
+      end
     end
+
+    assign map_rd_q[64*m +: 64] = word;
+
+    read_taken: assert property (@(posedge clk) disable iff (!core_rst_n)
+      map_en[m] && !map_write[m] |=> map_read_done[m])
+      else $error("map read register %0d would miss the read of its macro", m);
   end
 
   // ==========================================================================
@@ -560,6 +630,7 @@ module ecr_core
   ecr_cfar u_cfar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (cfar_start),
     .n_bins      (n_bins),
     .alpha       (cfg_cfar_alpha),
@@ -592,6 +663,7 @@ module ecr_core
   ecr_host u_host (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .mon_valid      (mon_valid),
     .mon_index      (mon_index),
     .mon_data       (mon_data),

@@ -7,6 +7,7 @@ module ecr_host
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Echo monitor
   input  logic         mon_valid,
@@ -168,108 +169,198 @@ module ecr_host
     endcase
   end
 
+  // Frame state, with the next state of every register it steps
+  source_t     source_next;
+  logic [1:0]  det_byte_next;
+  logic        det_done_next;
+  logic [3:0]  det_index_next;
+  logic [10:0] map_bins_next;
+  logic [10:0] map_final_next;
+  logic [2:0]  map_row_next;
+  logic [9:0]  map_bin_next;
+  logic [7:0]  map_low_next;
+
+  // The index returns to 0 with the last byte of each frame, so det_start
+  // finds it there while the list gate is closed.
+  always_comb begin
+    source_next    = source;
+    det_byte_next  = det_byte;
+    det_done_next  = 1'b0;
+    det_index_next = det_index;
+    map_bins_next  = map_bins;
+    map_final_next = map_final;
+    map_row_next   = map_row;
+    map_bin_next   = map_bin;
+    map_low_next   = map_low;
+    case (source)
+      SRC_IDLE: begin
+        if (det_start) begin
+          det_index_next = 4'd0;
+          det_byte_next  = 2'd0;
+          source_next    = DET_HEADER;
+        end else if (map_start) begin
+          map_bins_next  = n_bins;
+          map_final_next = n_bins - 11'd1;
+          map_row_next   = 3'd0;
+          map_bin_next   = 10'd0;
+          source_next    = MAP_FETCH;
+        end
+      end
+      DET_HEADER: begin
+        if (src_take) begin
+          if (det_kept == 5'd0) begin
+            det_done_next = 1'b1;
+            source_next   = SRC_IDLE;
+          end else begin
+            source_next = DET_BYTE;
+          end
+        end
+      end
+      DET_BYTE: begin
+        if (src_take) begin
+          det_byte_next = det_byte + 2'd1;
+          if (det_last) begin
+            det_done_next  = 1'b1;
+            det_index_next = 4'd0;
+            source_next    = SRC_IDLE;
+          end else if (det_byte == 2'd3) begin
+            det_index_next = det_index + 4'd1;
+          end
+        end
+      end
+      MAP_FETCH: begin
+        if (value_ready || map_bins == 11'd0) begin
+          source_next = MAP_HEADER;
+        end
+      end
+      MAP_HEADER: begin
+        if (src_take) begin
+          if (map_bins != 11'd0) begin
+            source_next = MAP_HIGH;
+          end else if (map_row == 3'd7) begin
+            source_next = SRC_IDLE;
+          end else begin
+            map_row_next = map_row + 3'd1;
+            source_next  = MAP_FETCH;
+          end
+        end
+      end
+      MAP_HIGH: begin
+        if (src_take) begin
+          map_low_next = map_value[7:0];
+          source_next  = MAP_LOW;
+        end
+      end
+      MAP_LOW: begin
+        if (src_take) begin
+          if (!map_last_bin) begin
+            map_bin_next = map_bin + 10'd1;
+            source_next  = MAP_HIGH;
+          end else if (map_row == 3'd7) begin
+            source_next = SRC_IDLE;
+          end else begin
+            map_row_next = map_row + 3'd1;
+            map_bin_next = 10'd0;
+            source_next  = MAP_FETCH;
+          end
+        end
+      end
+      default: begin
+        source_next = SRC_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      source    <= SRC_IDLE;
+      source   <= SRC_IDLE;
+      det_byte <= 2'd0;
+      det_done <= 1'b0;
+    end else begin
+      source   <= source_next;
+      det_byte <= det_byte_next;
+      det_done <= det_done_next;
+    end
+  end
+
+  assign map_busy = (source == MAP_FETCH) | (source == MAP_HEADER) | (source == MAP_HIGH) | (source == MAP_LOW);
+
+  // Detection list index and entry
+  // The entry is registered so that the list multiplexer stays off the
+  // output path. det_list_open is the one enable of this bank, both its
+  // gate and the entry load.
+  logic        det_list_open;
+  logic        det_list_clk;
+  logic [28:0] det_entry_next;
+
+  assign det_list_open  = (source == DET_HEADER) | (source == DET_BYTE);
+  assign det_entry_next = det_list_open ? det_list[29*det_index +: 29] : det_entry;
+
+  ecr_clock_gate u_det_list_gate (
+    .clk         (clk),
+    .enable      (det_list_open),
+    .test_enable (scan_en),
+    .gated_clk   (det_list_clk)
+  );
+
+  always_ff @(posedge det_list_clk or negedge rst_n) begin
+    if (!rst_n) begin
       det_index <= 4'd0;
-      det_byte  <= 2'd0;
-      det_done  <= 1'b0;
+      det_entry <= 29'd0;
+    end else begin
+      det_index <= det_index_next;
+      det_entry <= det_entry_next;
+    end
+  end
+
+  det_list_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !det_list_open |-> {det_index_next, det_entry_next} == {det_index, det_entry})
+    else $error("detection list index or entry would change while its gate is closed");
+
+  // Map readout position
+  // map_start follows map_start_next by exactly one cycle, so its flop here
+  // opens the gate for the readout's first load.
+  logic map_start_seen;
+  logic readout_open;
+  logic readout_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_start_seen <= 1'b0;
+    end else begin
+      map_start_seen <= map_start_next;
+    end
+  end
+
+  assign readout_open = map_start_seen | map_busy;
+
+  ecr_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_open),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk or negedge rst_n) begin
+    if (!rst_n) begin
       map_bins  <= 11'd0;
       map_final <= 11'h7ff;
       map_row   <= 3'd0;
       map_bin   <= 10'd0;
       map_low   <= 8'd0;
     end else begin
-      det_done  <= 1'b0;
-      case (source)
-        SRC_IDLE: begin
-          if (det_start) begin
-            det_index <= 4'd0;
-            det_byte  <= 2'd0;
-            source    <= DET_HEADER;
-          end else if (map_start) begin
-            map_bins  <= n_bins;
-            map_final <= n_bins - 11'd1;
-            map_row   <= 3'd0;
-            map_bin   <= 10'd0;
-            source    <= MAP_FETCH;
-          end
-        end
-        DET_HEADER: begin
-          if (src_take) begin
-            if (det_kept == 5'd0) begin
-              det_done <= 1'b1;
-              source   <= SRC_IDLE;
-            end else begin
-              source <= DET_BYTE;
-            end
-          end
-        end
-        DET_BYTE: begin
-          if (src_take) begin
-            det_byte <= det_byte + 2'd1;
-            if (det_last) begin
-              det_done <= 1'b1;
-              source   <= SRC_IDLE;
-            end else if (det_byte == 2'd3) begin
-              det_index <= det_index + 4'd1;
-            end
-          end
-        end
-        MAP_FETCH: begin
-          if (value_ready || map_bins == 11'd0) begin
-            source <= MAP_HEADER;
-          end
-        end
-        MAP_HEADER: begin
-          if (src_take) begin
-            if (map_bins != 11'd0) begin
-              source <= MAP_HIGH;
-            end else if (map_row == 3'd7) begin
-              source <= SRC_IDLE;
-            end else begin
-              map_row <= map_row + 3'd1;
-              source  <= MAP_FETCH;
-            end
-          end
-        end
-        MAP_HIGH: begin
-          if (src_take) begin
-            map_low <= map_value[7:0];
-            source  <= MAP_LOW;
-          end
-        end
-        MAP_LOW: begin
-          if (src_take) begin
-            if (!map_last_bin) begin
-              map_bin <= map_bin + 10'd1;
-              source  <= MAP_HIGH;
-            end else if (map_row == 3'd7) begin
-              source <= SRC_IDLE;
-            end else begin
-              map_row <= map_row + 3'd1;
-              map_bin <= 10'd0;
-              source  <= MAP_FETCH;
-            end
-          end
-        end
-        default: begin
-          source <= SRC_IDLE;
-        end
-      endcase
+      map_bins  <= map_bins_next;
+      map_final <= map_final_next;
+      map_row   <= map_row_next;
+      map_bin   <= map_bin_next;
+      map_low   <= map_low_next;
     end
   end
 
-  assign map_busy = (source == MAP_FETCH) | (source == MAP_HEADER) | (source == MAP_HIGH) | (source == MAP_LOW);
-
-  // The entry is registered so that the list multiplexer stays off the output path
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      det_entry <= 29'd0;
-    end else begin
-      det_entry <= det_list[29*det_index +: 29];
-    end
-  end
+  readout_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !readout_open |-> {map_bins_next, map_final_next, map_row_next, map_bin_next, map_low_next}
+                      == {map_bins, map_final, map_row, map_bin, map_low})
+    else $error("map readout position would change while its gate is closed");
 
   // --------------------------------------------------------------------------
   // Map fetch
@@ -319,44 +410,113 @@ module ecr_host
   // The request leaves from the early registers, a cycle ahead of the fetch
   // registers, because the map port registers present it a cycle later. The
   // word is read two cycles before the lane is taken from the read register.
+  // The early registers move only on map_start_next, which comes with
+  // det_done, and during the readout.
+  logic        fetch_early_open;
+  logic        fetch_early_clk;
+  logic        fetch_clk;
+  logic        value_clk;
+  logic [2:0]  fetch_row_next;
+  logic [9:0]  fetch_bin_next;
+  logic [15:0] map_value_next;
+
+  assign fetch_early_open = det_done | map_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_req_early <= 1'b0;
-      fetch_row_early <= 3'd0;
-      fetch_bin_early <= 10'd0;
       map_rd_en       <= 4'd0;
       fetch_req       <= 1'b0;
-      fetch_row       <= 3'd0;
-      fetch_bin       <= 10'd0;
     end else begin
       fetch_req_early <= fetch_req_ahead;
-      fetch_row_early <= fetch_row_ahead;
-      fetch_bin_early <= fetch_bin_ahead;
       map_rd_en       <= 4'd0;
       map_rd_en[fetch_row_ahead[2:1]] <= fetch_req_ahead;
       fetch_req       <= fetch_req_early;
-      fetch_row       <= fetch_row_early;
-      fetch_bin       <= fetch_bin_early;
     end
   end
 
+  ecr_clock_gate u_fetch_early_gate (
+    .clk         (clk),
+    .enable      (fetch_early_open),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_early_clk)
+  );
+
+  always_ff @(posedge fetch_early_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_row_early <= 3'd0;
+      fetch_bin_early <= 10'd0;
+    end else begin
+      fetch_row_early <= fetch_row_ahead;
+      fetch_bin_early <= fetch_bin_ahead;
+    end
+  end
+
+  fetch_early_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !fetch_early_open |-> {fetch_row_ahead, fetch_bin_ahead} == {fetch_row_early, fetch_bin_early})
+    else $error("early fetch registers would change while their gate is closed");
+
   assign map_rd_addr = {fetch_row_early[0], fetch_bin_early[9:2]};
+
+  assign fetch_row_next = fetch_req_early ? fetch_row_early : fetch_row;
+  assign fetch_bin_next = fetch_req_early ? fetch_bin_early : fetch_bin;
+
+  ecr_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_req_early),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_row <= 3'd0;
+      fetch_bin <= 10'd0;
+    end else begin
+      fetch_row <= fetch_row_next;
+      fetch_bin <= fetch_bin_next;
+    end
+  end
+
+  fetch_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !fetch_req_early |-> {fetch_row_next, fetch_bin_next} == {fetch_row, fetch_bin})
+    else $error("fetch registers would change while their gate is closed");
+
+  // Fetched value
+  assign map_value_next = fetch_pipe[1] ? map_rd_q[64*fetch_row[2:1] + 16*fetch_bin[1:0] +: 16] : map_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pipe  <= 2'd0;
-      map_value   <= 16'd0;
       value_ready <= 1'b0;
     end else begin
       fetch_pipe <= {fetch_pipe[0], fetch_req};
       if (fetch_pipe[1]) begin
-        map_value   <= map_rd_q[64*fetch_row[2:1] + 16*fetch_bin[1:0] +: 16];
         value_ready <= 1'b1;
       end else if (source == MAP_HIGH && src_take) begin
         value_ready <= 1'b0;
       end
     end
   end
+
+  ecr_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (fetch_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_value <= 16'd0;
+    end else begin
+      map_value <= map_value_next;
+    end
+  end
+
+  value_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !fetch_pipe[1] |-> map_value_next == map_value)
+    else $error("fetched map value would change while its gate is closed");
 
   // --------------------------------------------------------------------------
   // East output registers
