@@ -28,3 +28,12 @@ sdc  = ["constraints/frontage_ecr_func.sdc"]
 name = "shift"
 sdc  = ["constraints/frontage_ecr_shift.sdc"]
 
+
+# ----------------------------------------------------------------------------
+# Faults of the clock gates
+# ----------------------------------------------------------------------------
+
+# Each is planted in a copy of the project, where the bench must fail
+[[fault]]
+patch = "tests/cases/gate_faults/map_port_without_host.patch"
+fails = "bench"
