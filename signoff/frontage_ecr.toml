@@ -36,3 +36,7 @@ sdc  = ["constraints/frontage_ecr_shift.sdc"]
 [[fault]]
 patch = "tests/cases/gate_faults/pass_clear_dropped.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_faults/map_port_without_host.patch"
+fails = "bench"
