@@ -403,6 +403,7 @@ module ecr_core
   ecr_resampler u_resampler (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (pass_start),
     .hyp        (pass_hyp),
     .l0         (pass_l0),

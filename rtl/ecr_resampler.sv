@@ -7,6 +7,7 @@ module ecr_resampler #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            start,
   input  logic [2:0]                      hyp,
   input  logic [10:0]                     l0,
@@ -149,12 +150,19 @@ module ecr_resampler #(
   // The four taps span the word before (word - 1) and the word itself, held
   // in two different macros. A word outside the window is not read and its
   // taps are zero.
-  logic [10:0] words;
-  logic        word_valid;
-  logic        prior_valid;
-  logic [1:0]  prior_macro;
-  logic [8:0]  prior_addr;
+  logic [10:0]     words;
+  logic            word_valid;
+  logic            prior_valid;
+  logic [1:0]      prior_macro;
+  logic [8:0]      prior_addr;
+  logic [2:0][8:0] need_addr;
+  logic [2:0]      need;
+  logic [2:0]      read;
+  logic [2:0]      held;
 
+  // win_addr keeps the address of each macro's last read, and held marks the
+  // macros read since the pass began. A macro is read only for a word that
+  // its read register does not hold or is not already fetching.
   always_comb begin
     words = win_len[12:2];
     word_valid = (word < words);
@@ -165,6 +173,11 @@ module ecr_resampler #(
     end else begin
       prior_macro = word_macro - 1'b1;
       prior_addr = word_addr;
+    end
+    for (int m = 0; m < 3; m++) begin
+      need[m] = ((word_macro == 2'(m)) && word_valid) || ((prior_macro == 2'(m)) && prior_valid);
+      need_addr[m] = (word_macro == 2'(m)) ? word_addr : prior_addr;
+      read[m] = p_valid && need[m] && !(held[m] && (win_addr[9*m +: 9] == need_addr[m]));
     end
   end
 
@@ -182,6 +195,7 @@ module ecr_resampler #(
     if (!rst_n) begin
       win_en <= '0;
       win_addr <= '0;
+      held <= '0;
       a_valid <= 1'b0;
       a_first <= 1'b0;
       a_last <= 1'b0;
@@ -192,12 +206,11 @@ module ecr_resampler #(
       a_word_valid <= 1'b0;
       a_prior_valid <= 1'b0;
     end else begin
+      win_en <= read;
+      held <= setup ? 3'b000 : (held | read);
       for (int m = 0; m < 3; m++) begin
-        win_en[m] <= p_valid && (((word_macro == 2'(m)) && word_valid) || ((prior_macro == 2'(m)) && prior_valid));
-        if (word_macro == 2'(m)) begin
-          win_addr[9*m +: 9] <= word_addr;
-        end else begin
-          win_addr[9*m +: 9] <= prior_addr;
+        if (read[m]) begin
+          win_addr[9*m +: 9] <= need_addr[m];
         end
       end
       a_valid <= p_valid;
@@ -227,6 +240,7 @@ module ecr_resampler #(
   logic [1:0] w_prior_macro;
   logic       w_word_valid;
   logic       w_prior_valid;
+  logic [2:0] w_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,6 +253,7 @@ module ecr_resampler #(
       w_prior_macro <= '0;
       w_word_valid <= 1'b0;
       w_prior_valid <= 1'b0;
+      w_read <= '0;
     end else begin
       w_valid <= a_valid;
       w_first <= a_first;
@@ -249,6 +264,7 @@ module ecr_resampler #(
       w_prior_macro <= a_prior_macro;
       w_word_valid <= a_word_valid;
       w_prior_valid <= a_prior_valid;
+      w_read <= win_en;
     end
   end
 
@@ -267,13 +283,13 @@ module ecr_resampler #(
   logic [1:0]   r_prior_macro;
   logic         r_word_valid;
   logic         r_prior_valid;
+  logic [2:0]   r_read;
   logic [191:0] read_data;
   logic         d_valid;
   logic         d_first;
   logic         d_last;
   logic [3:0]   d_phase;
 
-  // The macros' outputs go straight into read_data with no logic between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
@@ -285,7 +301,7 @@ module ecr_resampler #(
       r_prior_macro <= '0;
       r_word_valid <= 1'b0;
       r_prior_valid <= 1'b0;
-      read_data <= '0;
+      r_read <= '0;
       d_valid <= 1'b0;
       d_first <= 1'b0;
       d_last <= 1'b0;
@@ -300,12 +316,43 @@ module ecr_resampler #(
       r_prior_macro <= w_prior_macro;
       r_word_valid <= w_word_valid;
       r_prior_valid <= w_prior_valid;
-      read_data <= win_rdata;
+      r_read <= w_read;
       d_valid <= r_valid;
       d_first <= r_first;
       d_last <= r_last;
       d_phase <= r_phase;
     end
+  end
+
+  // Each macro's read register loads only in the cycle after that macro
+  // reads. DOUT goes straight into the register, and the clock gate alone
+  // picks the cycle, so that no logic sits between the two.
+  for (genvar m = 0; m < 3; m++) begin : gen_read
+    logic        read_clk;
+    logic [63:0] word_held;
+    logic [63:0] word_held_next;
+
+    assign word_held_next = r_read[m] ? win_rdata[64*m +: 64] : word_held;
+
+    ecr_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (r_read[m]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_held <= '0;
+      end else begin
+        word_held <= win_rdata[64*m +: 64];
+      end
+    end
+
+    read_hold: assert property (@(posedge clk) disable iff (!rst_n) !r_read[m] |-> word_held_next == word_held)
+      else $error("read register would change while its gate is closed");
+
+    assign read_data[64*m +: 64] = word_held;
   end
 
   // Tap selects, decoded one cycle ahead. Each flop drives the 16 bits of
