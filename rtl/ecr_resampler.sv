@@ -46,59 +46,83 @@ module ecr_resampler #(
   localparam int ORIGIN [8] = '{origin(0), origin(1), origin(2), origin(3),
                                 origin(4), origin(5), origin(6), origin(7)};
 
+  // Control that travels with each sample from the address registers to the
+  // read registers
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [1:0] lane;
+    logic [3:0] phase;
+    logic [1:0] macro;
+    logic [1:0] prior_macro;
+    logic       word_valid;
+    logic       prior_valid;
+  } control_t;
+
   // ==========================================================================
   // Pass setup
   // ==========================================================================
 
-  logic              setup;
-  logic              smp_last;
-  logic [16:0]       step;
-  logic [31:0]       origin_now;
-  logic [10:0]       word_start;
-  logic [10:0]       word_quotient;
-  logic [10:0]       word_remainder;
-  logic [21:0]       word_scaled;
+  logic        setup;
+  logic [31:0] origin_now;
+  logic [10:0] word_start;
+  logic [10:0] word_quotient;
+  logic [10:0] word_remainder;
+  logic [21:0] word_scaled;
 
   assign origin_now = 32'(ORIGIN[hyp]);
 
   // Word index of the second read word, and its macro and address.
   // The multiply by 683 / 2048 is an exact division by 3 below 2048.
   always_comb begin
+    word_start = l0 + 11'(origin_now[31:18]) + 11'd1;
     word_scaled = 22'(word_start) * 22'd683;
     word_quotient = 11'(word_scaled >> 11);
     word_remainder = word_start - 11'(word_quotient * 11'd3);
   end
 
+  // The position registers take hyp and l0 in the cycle after start, so that
+  // their clock gate opens on a flop of this unit. The sequencer holds both
+  // until the pass is done.
+  setup_stable: assert property (@(posedge clk) disable iff (!rst_n) setup |-> $stable(hyp) && $stable(l0))
+    else $error("hyp or l0 changed in the cycle after start");
+
   // ==========================================================================
-  // Position and read addresses
+  // Valid bits and read strobes
   // ==========================================================================
 
-  logic                  p_valid;
-  logic                  p_first;
-  logic                  p_last;
-  logic [COUNT_BITS-1:0] remaining;
-  logic [17:0]           frac;
-  logic [18:0]           frac_sum;
-  logic [10:0]           word;
-  logic [8:0]            word_addr;
-  logic [1:0]            word_macro;
-
-  assign frac_sum = {1'b0, frac} + {2'b00, step};
+  logic       p_valid;
+  logic       p_last;
+  logic       a_valid;
+  logic       w_valid;
+  logic       r_valid;
+  logic       d_valid;
+  logic       t_valid;
+  logic       h_valid;
+  logic       m_valid;
+  logic       s_valid;
+  logic       smp_last;
+  logic [2:0] read;
+  logic [2:0] w_read;
+  logic [2:0] r_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       setup <= 1'b0;
-      step <= '0;
-      word_start <= '0;
-      frac <= '0;
       p_valid <= 1'b0;
-      p_first <= 1'b0;
-      p_last <= 1'b0;
-      remaining <= '0;
-      word <= '0;
-      word_addr <= '0;
-      word_macro <= '0;
+      a_valid <= 1'b0;
+      w_valid <= 1'b0;
+      r_valid <= 1'b0;
+      d_valid <= 1'b0;
+      t_valid <= 1'b0;
+      h_valid <= 1'b0;
+      m_valid <= 1'b0;
+      s_valid <= 1'b0;
+      smp_valid <= 1'b0;
+      win_en <= '0;
+      w_read <= '0;
+      r_read <= '0;
     end else begin
       setup <= start;
       if (start) begin
@@ -107,45 +131,57 @@ module ecr_resampler #(
         busy <= 1'b0;
       end
 
-      if (start) begin
-        step <= 17'(STEP[hyp]);
-        frac <= origin_now[17:0];
-        word_start <= l0 + 11'(origin_now[31:18]) + 11'd1;
-      end else if (p_valid) begin
-        frac <= frac_sum[17:0];
-      end
-
       if (setup) begin
         p_valid <= 1'b1;
-        p_first <= 1'b1;
-        p_last <= 1'b0;
-        remaining <= COUNT_BITS'(STREAM - 1);
-        word <= word_start;
-        word_addr <= word_quotient[8:0];
-        word_macro <= word_remainder[1:0];
-      end else if (p_valid) begin
-        p_first <= 1'b0;
-        p_last <= (remaining == COUNT_BITS'(1));
-        remaining <= remaining - 1'b1;
-        if (p_last) begin
-          p_valid <= 1'b0;
-        end
-        if (frac_sum[18]) begin
-          word <= word + 1'b1;
-          if (word_macro == 2'd2) begin
-            word_macro <= 2'd0;
-            word_addr <= word_addr + 1'b1;
-          end else begin
-            word_macro <= word_macro + 1'b1;
-          end
-        end
+      end else if (p_valid && p_last) begin
+        p_valid <= 1'b0;
       end
+
+      a_valid <= p_valid;
+      w_valid <= a_valid;
+      r_valid <= w_valid;
+      d_valid <= r_valid;
+      t_valid <= d_valid;
+      h_valid <= t_valid;
+      m_valid <= h_valid;
+      s_valid <= m_valid;
+      smp_valid <= s_valid;
+
+      win_en <= read;
+      w_read <= win_en;
+      r_read <= w_read;
     end
   end
 
   // ==========================================================================
-  // Window read
+  // Position and read addresses
   // ==========================================================================
+
+  logic                  position_open;
+  logic                  position_clk;
+  logic                  p_first;
+  logic [COUNT_BITS-1:0] remaining;
+  logic [16:0]           step;
+  logic [17:0]           frac;
+  logic [18:0]           frac_sum;
+  logic [10:0]           word;
+  logic [8:0]            word_addr;
+  logic [1:0]            word_macro;
+  logic [2:0]            held;
+  control_t              a_control;
+  logic                  p_first_next;
+  logic                  p_last_next;
+  logic [COUNT_BITS-1:0] remaining_next;
+  logic [16:0]           step_next;
+  logic [17:0]           frac_next;
+  logic [10:0]           word_next;
+  logic [8:0]            word_addr_next;
+  logic [1:0]            word_macro_next;
+  logic [2:0]            held_next;
+  logic [26:0]           win_addr_next;
+  control_t              a_control_next;
+
+  assign frac_sum = {1'b0, frac} + {2'b00, step};
 
   // The four taps span the word before (word - 1) and the word itself, held
   // in two different macros. A word outside the window is not read and its
@@ -157,8 +193,6 @@ module ecr_resampler #(
   logic [8:0]      prior_addr;
   logic [2:0][8:0] need_addr;
   logic [2:0]      need;
-  logic [2:0]      read;
-  logic [2:0]      held;
 
   // win_addr keeps the address of each macro's last read, and held marks the
   // macros read since the pass began. A macro is read only for a word that
@@ -181,49 +215,107 @@ module ecr_resampler #(
     end
   end
 
-  logic       a_valid;
-  logic       a_first;
-  logic       a_last;
-  logic [1:0] a_lane;
-  logic [3:0] a_phase;
-  logic [1:0] a_macro;
-  logic [1:0] a_prior_macro;
-  logic       a_word_valid;
-  logic       a_prior_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      win_en <= '0;
-      win_addr <= '0;
-      held <= '0;
-      a_valid <= 1'b0;
-      a_first <= 1'b0;
-      a_last <= 1'b0;
-      a_lane <= '0;
-      a_phase <= '0;
-      a_macro <= '0;
-      a_prior_macro <= '0;
-      a_word_valid <= 1'b0;
-      a_prior_valid <= 1'b0;
-    end else begin
-      win_en <= read;
-      held <= setup ? 3'b000 : (held | read);
-      for (int m = 0; m < 3; m++) begin
-        if (read[m]) begin
-          win_addr[9*m +: 9] <= need_addr[m];
+  // Next position
+  always_comb begin
+    p_first_next = p_first;
+    p_last_next = p_last;
+    remaining_next = remaining;
+    step_next = step;
+    frac_next = frac;
+    word_next = word;
+    word_addr_next = word_addr;
+    word_macro_next = word_macro;
+    if (setup) begin
+      p_first_next = 1'b1;
+      p_last_next = 1'b0;
+      remaining_next = COUNT_BITS'(STREAM - 1);
+      step_next = 17'(STEP[hyp]);
+      frac_next = origin_now[17:0];
+      word_next = word_start;
+      word_addr_next = word_quotient[8:0];
+      word_macro_next = word_remainder[1:0];
+    end else if (p_valid) begin
+      p_first_next = 1'b0;
+      p_last_next = (remaining == COUNT_BITS'(1));
+      remaining_next = remaining - 1'b1;
+      frac_next = frac_sum[17:0];
+      if (frac_sum[18]) begin
+        word_next = word + 1'b1;
+        if (word_macro == 2'd2) begin
+          word_macro_next = 2'd0;
+          word_addr_next = word_addr + 1'b1;
+        end else begin
+          word_macro_next = word_macro + 1'b1;
         end
       end
-      a_valid <= p_valid;
-      a_first <= p_valid && p_first;
-      a_last <= p_valid && p_last;
-      a_lane <= frac[17:16];
-      a_phase <= frac[15:12];
-      a_macro <= word_macro;
-      a_prior_macro <= prior_macro;
-      a_word_valid <= word_valid;
-      a_prior_valid <= prior_valid;
     end
   end
+
+  // Next read addresses and sample control
+  always_comb begin
+    held_next = setup ? 3'b000 : (held | read);
+    win_addr_next = win_addr;
+    for (int m = 0; m < 3; m++) begin
+      if (read[m]) begin
+        win_addr_next[9*m +: 9] = need_addr[m];
+      end
+    end
+    a_control_next = a_control;
+    if (p_valid) begin
+      a_control_next.first = p_first;
+      a_control_next.last = p_last;
+      a_control_next.lane = frac[17:16];
+      a_control_next.phase = frac[15:12];
+      a_control_next.macro = word_macro;
+      a_control_next.prior_macro = prior_macro;
+      a_control_next.word_valid = word_valid;
+      a_control_next.prior_valid = prior_valid;
+    end
+  end
+
+  assign position_open = setup || p_valid;
+
+  ecr_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_open),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_first <= 1'b0;
+      p_last <= 1'b0;
+      remaining <= '0;
+      step <= '0;
+      frac <= '0;
+      word <= '0;
+      word_addr <= '0;
+      word_macro <= '0;
+      held <= '0;
+      win_addr <= '0;
+      a_control <= '0;
+    end else begin
+      p_first <= p_first_next;
+      p_last <= p_last_next;
+      remaining <= remaining_next;
+      step <= step_next;
+      frac <= frac_next;
+      word <= word_next;
+      word_addr <= word_addr_next;
+      word_macro <= word_macro_next;
+      held <= held_next;
+      win_addr <= win_addr_next;
+      a_control <= a_control_next;
+    end
+  end
+
+  position_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !position_open |-> {p_first_next, p_last_next, remaining_next, step_next, frac_next, word_next,
+                        word_addr_next, word_macro_next, held_next, win_addr_next, a_control_next}
+                    == {p_first, p_last, remaining, step, frac, word,
+                        word_addr, word_macro, held, win_addr, a_control})
+    else $error("position registers would change while their gate is closed");
 
   // ==========================================================================
   // Window port
@@ -231,112 +323,74 @@ module ecr_resampler #(
 
   // win_en and win_addr are registered once more beside each macro, so a
   // read reaches the pins one cycle after the address registers.
-  logic       w_valid;
-  logic       w_first;
-  logic       w_last;
-  logic [1:0] w_lane;
-  logic [3:0] w_phase;
-  logic [1:0] w_macro;
-  logic [1:0] w_prior_macro;
-  logic       w_word_valid;
-  logic       w_prior_valid;
-  logic [2:0] w_read;
+  logic     port_open;
+  logic     port_clk;
+  control_t w_control;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign port_open = a_valid;
+
+  ecr_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_open),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
-      w_first <= 1'b0;
-      w_last <= 1'b0;
-      w_lane <= '0;
-      w_phase <= '0;
-      w_macro <= '0;
-      w_prior_macro <= '0;
-      w_word_valid <= 1'b0;
-      w_prior_valid <= 1'b0;
-      w_read <= '0;
+      w_control <= '0;
     end else begin
-      w_valid <= a_valid;
-      w_first <= a_first;
-      w_last <= a_last;
-      w_lane <= a_lane;
-      w_phase <= a_phase;
-      w_macro <= a_macro;
-      w_prior_macro <= a_prior_macro;
-      w_word_valid <= a_word_valid;
-      w_prior_valid <= a_prior_valid;
-      w_read <= win_en;
+      w_control <= a_control;
     end
   end
 
-  assign read_first = w_first;
+  port_hold: assert property (@(posedge clk) disable iff (!rst_n) !port_open |-> a_control == w_control)
+    else $error("window port control would change while its gate is closed");
+
+  assign read_first = w_control.first;
 
   // ==========================================================================
   // Read registers
   // ==========================================================================
 
-  logic         r_valid;
-  logic         r_first;
-  logic         r_last;
-  logic [1:0]   r_lane;
-  logic [3:0]   r_phase;
-  logic [1:0]   r_macro;
-  logic [1:0]   r_prior_macro;
-  logic         r_word_valid;
-  logic         r_prior_valid;
-  logic [2:0]   r_read;
+  logic         arrival_open;
+  logic         arrival_clk;
+  control_t     r_control;
   logic [191:0] read_data;
-  logic         d_valid;
-  logic         d_first;
-  logic         d_last;
-  logic [3:0]   d_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign arrival_open = w_valid;
+
+  ecr_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (arrival_open),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
-      r_first <= 1'b0;
-      r_last <= 1'b0;
-      r_lane <= '0;
-      r_phase <= '0;
-      r_macro <= '0;
-      r_prior_macro <= '0;
-      r_word_valid <= 1'b0;
-      r_prior_valid <= 1'b0;
-      r_read <= '0;
-      d_valid <= 1'b0;
-      d_first <= 1'b0;
-      d_last <= 1'b0;
-      d_phase <= '0;
+      r_control <= '0;
     end else begin
-      r_valid <= w_valid;
-      r_first <= w_first;
-      r_last <= w_last;
-      r_lane <= w_lane;
-      r_phase <= w_phase;
-      r_macro <= w_macro;
-      r_prior_macro <= w_prior_macro;
-      r_word_valid <= w_word_valid;
-      r_prior_valid <= w_prior_valid;
-      r_read <= w_read;
-      d_valid <= r_valid;
-      d_first <= r_first;
-      d_last <= r_last;
-      d_phase <= r_phase;
+      r_control <= w_control;
     end
   end
+
+  arrival_hold: assert property (@(posedge clk) disable iff (!rst_n) !arrival_open |-> w_control == r_control)
+    else $error("read stage control would change while its gate is closed");
 
   // Each macro's read register loads only in the cycle after that macro
   // reads. DOUT goes straight into the register, and the clock gate alone
   // picks the cycle, so that no logic sits between the two.
   for (genvar m = 0; m < 3; m++) begin : gen_read
+    logic        read_open;
     logic        read_clk;
     logic [63:0] word_held;
-    logic [63:0] word_held_next;
 
-    assign word_held_next = r_read[m] ? win_rdata[64*m +: 64] : word_held;
+    assign read_open = r_read[m];
 
     ecr_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (r_read[m]),
+      .enable      (read_open),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
@@ -349,48 +403,96 @@ module ecr_resampler #(
       end
     end
 
-    read_hold: assert property (@(posedge clk) disable iff (!rst_n) !r_read[m] |-> word_held_next == word_held)
-      else $error("read register would change while its gate is closed");
+    // DOUT is undefined until the macro first reads, so the check is that it
+    // moves only in a cycle when the register loads.
+    read_hold: assert property (@(posedge clk) disable iff (!rst_n) !read_open |-> $stable(win_rdata[64*m +: 64]))
+      else $error("read data arrived while the read register's gate was closed");
 
     assign read_data[64*m +: 64] = word_held;
   end
 
   // Tap selects, decoded one cycle ahead. Each flop drives the 16 bits of
   // one lane or one tap, so the selects need no fanout tree.
+  logic            select_open;
+  logic            select_clk;
+  logic            d_first;
+  logic            d_last;
+  logic            d_span;
+  logic [3:0]      d_phase;
   logic [3:0][2:0] word_pick;
   logic [3:0][2:0] prior_pick;
   logic [3:0][3:0] lane_pick;
+  logic [2:0]      word_pick_next;
+  logic [2:0]      prior_pick_next;
+  logic [3:0]      lane_pick_next;
+  logic            span_next;
+
+  // With neither word in the window every tap is zero, so the lane selects
+  // and the weights are cleared as well. Each bank below then loads zero
+  // from zero, which keeps its hold check true where simulation starts a
+  // flop at zero behind a closed gate and no reset edge reaches it.
+  always_comb begin
+    span_next = r_control.word_valid || r_control.prior_valid;
+    for (int m = 0; m < 3; m++) begin
+      word_pick_next[m] = r_control.word_valid && (r_control.macro == 2'(m));
+      prior_pick_next[m] = r_control.prior_valid && (r_control.prior_macro == 2'(m));
+    end
+    for (int j = 0; j < 4; j++) begin
+      lane_pick_next[j] = span_next && (r_control.lane == 2'(j));
+    end
+  end
+
+  assign select_open = r_valid;
+
+  ecr_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_open),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_first <= 1'b0;
+      d_last <= 1'b0;
+      d_span <= 1'b0;
+      d_phase <= '0;
+    end else begin
+      d_first <= r_control.first;
+      d_last <= r_control.last;
+      d_span <= span_next;
+      d_phase <= r_control.phase;
+    end
+  end
 
   for (genvar q = 0; q < 4; q++) begin : gen_pick
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int m = 0; m < 3; m++) begin
-          word_pick[q][m] <= 1'b0;
-          prior_pick[q][m] <= 1'b0;
-        end
-        for (int j = 0; j < 4; j++) begin
-          lane_pick[q][j] <= 1'b0;
-        end
+        word_pick[q] <= '0;
+        prior_pick[q] <= '0;
+        lane_pick[q] <= '0;
       end else begin
-        for (int m = 0; m < 3; m++) begin
-          word_pick[q][m] <= r_word_valid && (r_macro == 2'(m));
-          prior_pick[q][m] <= r_prior_valid && (r_prior_macro == 2'(m));
-        end
-        for (int j = 0; j < 4; j++) begin
-          lane_pick[q][j] <= (r_lane == 2'(j));
-        end
+        word_pick[q] <= word_pick_next;
+        prior_pick[q] <= prior_pick_next;
+        lane_pick[q] <= lane_pick_next;
       end
     end
   end
+
+  select_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !select_open |-> {r_control.first, r_control.last, span_next, r_control.phase} == {d_first, d_last, d_span, d_phase}
+                 && {4{word_pick_next}} == word_pick && {4{prior_pick_next}} == prior_pick
+                 && {4{lane_pick_next}} == lane_pick)
+    else $error("tap selects would change while their gate is closed");
 
   // ==========================================================================
   // Tap selection and weights
   // ==========================================================================
 
-  logic [7:0][SAMPLE_BITS-1:0]         span;
-  logic [3:0][SAMPLE_BITS-1:0]         tap_next;
-  logic [3:0][WEIGHT_BITS-1:0]         weight_next;
+  logic [7:0][SAMPLE_BITS-1:0] span;
+  logic [3:0][SAMPLE_BITS-1:0] tap_next;
+  logic [3:0][WEIGHT_BITS-1:0] weight_next;
 
   // span[0..3] are the lanes of the word before, span[4..7] those of the
   // word itself; tap t of lane offset j is span[j + t].
@@ -433,22 +535,33 @@ module ecr_resampler #(
       4'd14:   weight_next = {9'd12, 9'd247, 9'd23,  9'd2};
       default: weight_next = {9'd7,  9'd254, 9'd9,   9'd0};
     endcase
+    if (!d_span) begin
+      weight_next = '0;
+    end
   end
 
-  logic                                t_valid;
-  logic                                t_first;
-  logic                                t_last;
-  logic [3:0][SAMPLE_BITS-1:0]         tap;
-  logic [1:0][3:0][WEIGHT_BITS-1:0]    weight;
+  logic                             tap_open;
+  logic                             tap_clk;
+  logic                             t_first;
+  logic                             t_last;
+  logic [3:0][SAMPLE_BITS-1:0]      tap;
+  logic [1:0][3:0][WEIGHT_BITS-1:0] weight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign tap_open = d_valid;
+
+  ecr_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_open),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
-      t_valid <= 1'b0;
       t_first <= 1'b0;
       t_last <= 1'b0;
       tap <= '0;
     end else begin
-      t_valid <= d_valid;
       t_first <= d_first;
       t_last <= d_last;
       tap <= tap_next;
@@ -459,7 +572,7 @@ module ecr_resampler #(
   // drives more than eight partial product bits
   for (genvar b = 0; b < 2; b++) begin : gen_weight
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         weight[b] <= '0;
       end else begin
@@ -468,70 +581,145 @@ module ecr_resampler #(
     end
   end
 
+  tap_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !tap_open |-> {d_first, d_last, tap_next, weight_next, weight_next} == {t_first, t_last, tap, weight})
+    else $error("tap and weight registers would change while their gate is closed");
+
   // ==========================================================================
   // Multiply, sum, round and saturate
   // ==========================================================================
 
-  logic                                h_valid;
-  logic                                h_first;
-  logic                                h_last;
-  logic [3:0][PART_BITS-1:0]           part_low;
-  logic [3:0][PART_BITS-1:0]           part_high;
-  logic                                m_valid;
-  logic                                m_first;
-  logic                                m_last;
-  logic [3:0][PRODUCT_BITS-1:0]        product;
-  logic                                s_valid;
-  logic                                s_first;
-  logic                                s_last;
-  logic signed [SUM_BITS-1:0]          sum;
-  logic signed [SUM_BITS-1:0]          sum_next;
-  logic signed [SUM_BITS-9:0]          scaled;
-  logic [SAMPLE_BITS-1:0]              clipped;
+  logic                         part_open;
+  logic                         part_clk;
+  logic                         h_first;
+  logic                         h_last;
+  logic [3:0][PART_BITS-1:0]    part_low;
+  logic [3:0][PART_BITS-1:0]    part_high;
+  logic [3:0][PART_BITS-1:0]    part_low_next;
+  logic [3:0][PART_BITS-1:0]    part_high_next;
 
   // Products of the low tap byte (unsigned) and the high tap byte (signed),
   // added in the next stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      part_low_next[t] = PART_BITS'(tap[t][7:0] * weight[0][t]);
+      part_high_next[t] = PART_BITS'($signed(tap[t][15:8]) * $signed({1'b0, weight[1][t]}));
+    end
+  end
+
+  assign part_open = t_valid;
+
+  ecr_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (part_open),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk or negedge rst_n) begin
     if (!rst_n) begin
-      h_valid <= 1'b0;
       h_first <= 1'b0;
       h_last <= 1'b0;
       part_low <= '0;
       part_high <= '0;
     end else begin
-      h_valid <= t_valid;
       h_first <= t_first;
       h_last <= t_last;
-      for (int t = 0; t < 4; t++) begin
-        part_low[t] <= PART_BITS'(tap[t][7:0] * weight[0][t]);
-        part_high[t] <= PART_BITS'($signed(tap[t][15:8]) * $signed({1'b0, weight[1][t]}));
-      end
+      part_low <= part_low_next;
+      part_high <= part_high_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  part_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !part_open |-> {t_first, t_last, part_low_next, part_high_next} == {h_first, h_last, part_low, part_high})
+    else $error("partial products would change while their gate is closed");
+
+  // Products
+  logic                         product_open;
+  logic                         product_clk;
+  logic                         m_first;
+  logic                         m_last;
+  logic [3:0][PRODUCT_BITS-1:0] product;
+  logic [3:0][PRODUCT_BITS-1:0] product_next;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      product_next[t] = PRODUCT_BITS'({part_high[t], 8'd0}) + PRODUCT_BITS'(part_low[t]);
+    end
+  end
+
+  assign product_open = h_valid;
+
+  ecr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_open),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_valid <= 1'b0;
       m_first <= 1'b0;
       m_last <= 1'b0;
       product <= '0;
     end else begin
-      m_valid <= h_valid;
       m_first <= h_first;
       m_last <= h_last;
-      for (int t = 0; t < 4; t++) begin
-        product[t] <= PRODUCT_BITS'({part_high[t], 8'd0}) + PRODUCT_BITS'(part_low[t]);
-      end
+      product <= product_next;
     end
   end
 
+  product_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !product_open |-> {h_first, h_last, product_next} == {m_first, m_last, product})
+    else $error("products would change while their gate is closed");
+
+  // Sum, rounded in the next stage
+  logic                         sum_open;
+  logic                         sum_clk;
+  logic                         s_first;
+  logic                         s_last;
+  logic signed [SUM_BITS-1:0]   sum;
+  logic signed [SUM_BITS-1:0]   sum_next;
+
   always_comb begin
-    sum_next = SUM_BITS'(128) + SUM_BITS'($signed(product[1])) + SUM_BITS'($signed(product[2]))
+    sum_next = SUM_BITS'($signed(product[1])) + SUM_BITS'($signed(product[2]))
              - SUM_BITS'($signed(product[0])) - SUM_BITS'($signed(product[3]));
   end
 
+  assign sum_open = m_valid;
+
+  ecr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_open),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_first <= 1'b0;
+      s_last <= 1'b0;
+      sum <= '0;
+    end else begin
+      s_first <= m_first;
+      s_last <= m_last;
+      sum <= sum_next;
+    end
+  end
+
+  sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !sum_open |-> {m_first, m_last, sum_next} == {s_first, s_last, sum})
+    else $error("sum would change while its gate is closed");
+
+  // Round, saturate and send. Adding bit 7 after the shift rounds as adding
+  // 128 before it would, and leaves the sum at zero for zero products.
+  logic                         output_open;
+  logic                         output_clk;
+  logic signed [SUM_BITS-9:0]   scaled;
+  logic [SAMPLE_BITS-1:0]       clipped;
+
   always_comb begin
-    scaled = sum[SUM_BITS-1:8];
+    scaled = sum[SUM_BITS-1:8] + (SUM_BITS-8)'(sum[7]);
     if (scaled > $signed((SUM_BITS-8)'(32767))) begin
       clipped = 16'h7FFF;
     end else if (scaled < -$signed((SUM_BITS-8)'(32768))) begin
@@ -541,26 +729,29 @@ module ecr_resampler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign output_open = s_valid;
+
+  ecr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_open),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_valid <= 1'b0;
-      s_first <= 1'b0;
-      s_last <= 1'b0;
-      sum <= '0;
-      smp_valid <= 1'b0;
       smp_first <= 1'b0;
       smp_last <= 1'b0;
       smp_data <= '0;
     end else begin
-      s_valid <= m_valid;
-      s_first <= m_first;
-      s_last <= m_last;
-      sum <= sum_next;
-      smp_valid <= s_valid;
       smp_first <= s_first;
       smp_last <= s_last;
       smp_data <= clipped;
     end
   end
+
+  output_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !output_open |-> {s_first, s_last, clipped} == {smp_first, smp_last, smp_data})
+    else $error("output registers would change while their gate is closed");
 
 endmodule
