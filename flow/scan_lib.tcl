@@ -240,7 +240,10 @@ proc scan_lockup {block name from_flop to_pin} {
 }
 
 # Keeps each clock root's flops together in a chain, in their order, so that
-# a chain changes root as few times as possible.
+# a chain changes root as few times as possible. The root with the most
+# flops, the core clock's, leads: the chain input is an ADC data pad timed
+# on the core clock, and a chain that began on an SPI flop put that pad's
+# 14 ns input delay on a crossing bounded at one core cycle.
 proc scan_group_roots {flops root_of} {
   set roots {}
   foreach flop $flops {
@@ -248,8 +251,10 @@ proc scan_group_roots {flops root_of} {
     if {$root ni $roots} { lappend roots $root }
     lappend members($root) $flop
   }
+  set ranked [lsort -stable -integer -decreasing -index 1 \
+    [lmap root $roots {list $root [llength $members($root)]}]]
   set grouped {}
-  foreach root $roots { lappend grouped {*}$members($root) }
+  foreach entry $ranked { lappend grouped {*}$members([lindex $entry 0]) }
   return $grouped
 }
 
