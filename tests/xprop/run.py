@@ -30,7 +30,7 @@ def kit_models():
 # Icarus workarounds
 # ============================================================================
 
-# Icarus 13 rejects four constructs that Verilator and Yosys accept.
+# Icarus 13 rejects five constructs that Verilator and Yosys accept.
 # Each is rewritten in the bench's copy of the RTL, never in rtl/, to an
 # equivalent form, and every rewrite is listed in the run's output.
 
@@ -197,11 +197,50 @@ def packed_arrays(source):
     return source, notes
 
 
+def concurrent_assertions(source):
+    # Icarus 13 cannot parse assert property. The assertions check the RTL
+    # in the testbench's runs and drive nothing, so the copy leaves them out:
+    # each labelled statement is removed up to its closing semicolon.
+    pattern = re.compile(r"^[ \t]*(?:\w+\s*:\s*)?assert\s+property\b", re.M)
+    notes = []
+    count = 0
+
+    def remove(code):
+        nonlocal count
+        result, position = "", 0
+        for match in pattern.finditer(code):
+            if match.start() < position:
+                continue
+            depth, end, quoted = 0, match.end(), False
+            while True:
+                char = code[end]
+                if quoted:
+                    quoted = char != '"' or code[end - 1] == "\\"
+                elif char == '"':
+                    quoted = True
+                elif char in "([{":
+                    depth += 1
+                elif char in ")]}":
+                    depth -= 1
+                elif char == ";" and depth == 0:
+                    break
+                end += 1
+            result += code[position:match.start()]
+            position = end + 1
+            count += 1
+        return result + code[position:]
+
+    source = outside_comments(source, remove)
+    if count:
+        notes.append(f"{count} concurrent assertions left out")
+    return source, notes
+
+
 def icarus_copy(source_path, target_path, is_top):
     with open(source_path) as handle:
         source = handle.read()
     notes = []
-    for rewrite in (unpacked_parameters, enum_conditionals, packed_arrays):
+    for rewrite in (concurrent_assertions, unpacked_parameters, enum_conditionals, packed_arrays):
         source, added = rewrite(source)
         notes += added
     if is_top:
@@ -233,10 +272,10 @@ def prove(build, design, rewritten):
         gate = [copy if path == os.path.join(ROOT, name) else path for path in originals]
         script = "; ".join([
             f"read_liberty -lib {liberty}",
-            f"read_slang {' '.join(originals)} --top {module}",
+            f"read_slang {' '.join(originals)} --top {module} --ignore-assertions",
             f"hierarchy -top {module}", "flatten", f"rename {module} gold", "design -stash gold",
             f"read_liberty -lib {liberty}",
-            f"read_slang {' '.join(gate)} --top {module}",
+            f"read_slang {' '.join(gate)} --top {module} --ignore-assertions",
             f"hierarchy -top {module}", "flatten", f"rename {module} gate", "design -stash gate",
             "design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
             "proc", "memory", "opt_clean", "async2sync",

@@ -136,8 +136,8 @@ module xprop_tb;
     #(PERIOD_NS / 4);
     check_outputs("final");
 
-    // The map read registers take the SRAMs' outputs every cycle, so they
-    // hold the macros' unknown start contents here.
+    // The map read registers load only in the cycle after a read of their
+    // macro, so no read in this run leaves them at their reset value.
     unknown_map_bits = 0;
     for (int i = 0; i < 256; i++) begin
       if ($isunknown(dut.u_core.map_rd_q[i])) unknown_map_bits++;
