@@ -251,7 +251,7 @@ proc scan_group_roots {flops root_of} {
     if {$root ni $roots} { lappend roots $root }
     lappend members($root) $flop
   }
-  set ranked [lsort -stable -integer -decreasing -index 1 \
+  set ranked [lsort -integer -decreasing -index 1 \
     [lmap root $roots {list $root [llength $members($root)]}]]
   set grouped {}
   foreach entry $ranked { lappend grouped {*}$members([lindex $entry 0]) }
