@@ -71,9 +71,12 @@ module ecr_cfar
     end
   end
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
   ecr_clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (walk_active[0]),
+    .enable      (walk_active[0] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
@@ -136,7 +139,7 @@ module ecr_cfar
 
     ecr_clock_gate u_walk_gate (
       .clk         (clk),
-      .enable      (walk_active[w]),
+      .enable      (walk_active[w] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (walk_clk)
     );
@@ -251,7 +254,7 @@ module ecr_cfar
 
   ecr_clock_gate u_stream_gate (
     .clk         (clk),
-    .enable      (run),
+    .enable      (run | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (stream_clk)
   );
@@ -299,7 +302,7 @@ module ecr_cfar
 
     ecr_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (load_pipe[3][s]),
+      .enable      (load_pipe[3][s] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -420,7 +423,7 @@ module ecr_cfar
 
   ecr_clock_gate u_test1_gate (
     .clk         (clk),
-    .enable      (walk_active[3]),
+    .enable      (walk_active[3] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (test1_clk)
   );
@@ -466,7 +469,7 @@ module ecr_cfar
 
   ecr_clock_gate u_test2_gate (
     .clk         (clk),
-    .enable      (test2_open),
+    .enable      (test2_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (test2_clk)
   );
@@ -504,7 +507,7 @@ module ecr_cfar
 
   ecr_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (test2_valid),
+    .enable      (test2_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
@@ -564,7 +567,7 @@ module ecr_cfar
 
   ecr_clock_gate u_list_gate (
     .clk         (clk),
-    .enable      (detect),
+    .enable      (detect | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );

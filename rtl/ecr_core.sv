@@ -587,9 +587,11 @@ module ecr_core
       end
     end
 
+    // The gates also open while core_rst_n is low, so that simulation
+    // resets their flops at power-on
     ecr_clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (map_request[m]),
+      .enable      (map_request[m] | ~core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
@@ -665,7 +667,7 @@ module ecr_core
 
     ecr_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (map_read_done[m]),
+      .enable      (map_read_done[m] | ~core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );

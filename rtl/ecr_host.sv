@@ -296,9 +296,12 @@ module ecr_host
   assign det_list_open  = (source == DET_HEADER) | (source == DET_BYTE);
   assign det_entry_next = det_list_open ? det_list[29*det_index +: 29] : det_entry;
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
   ecr_clock_gate u_det_list_gate (
     .clk         (clk),
-    .enable      (det_list_open),
+    .enable      (det_list_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (det_list_clk)
   );
@@ -336,7 +339,7 @@ module ecr_host
 
   ecr_clock_gate u_readout_gate (
     .clk         (clk),
-    .enable      (readout_open),
+    .enable      (readout_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (readout_clk)
   );
@@ -437,7 +440,7 @@ module ecr_host
 
   ecr_clock_gate u_fetch_early_gate (
     .clk         (clk),
-    .enable      (fetch_early_open),
+    .enable      (fetch_early_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_early_clk)
   );
@@ -463,7 +466,7 @@ module ecr_host
 
   ecr_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_req_early),
+    .enable      (fetch_req_early | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );
@@ -501,7 +504,7 @@ module ecr_host
 
   ecr_clock_gate u_value_gate (
     .clk         (clk),
-    .enable      (fetch_pipe[1]),
+    .enable      (fetch_pipe[1] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (value_clk)
   );

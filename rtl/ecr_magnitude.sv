@@ -67,9 +67,12 @@ module ecr_magnitude #(
   assign bin_limit_next = pass_begin ? n_bins : bin_limit;
   assign shift_next = pass_begin ? mag_shift : shift;
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
   ecr_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (pass_begin),
+    .enable      (pass_begin | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
   );
@@ -139,7 +142,7 @@ module ecr_magnitude #(
 
   ecr_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (pass_active),
+    .enable      (pass_active | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -204,7 +207,7 @@ module ecr_magnitude #(
 
   ecr_clock_gate u_larger_gate (
     .clk         (clk),
-    .enable      (a_valid),
+    .enable      (a_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (larger_clk)
   );
@@ -249,7 +252,7 @@ module ecr_magnitude #(
 
   ecr_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (b_valid),
+    .enable      (b_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -312,7 +315,7 @@ module ecr_magnitude #(
 
   ecr_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (c_valid),
+    .enable      (c_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

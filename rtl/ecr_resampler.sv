@@ -275,9 +275,12 @@ module ecr_resampler #(
 
   assign position_open = setup || p_valid;
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // core reset can start low at power-on with no such edge.
   ecr_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (position_open),
+    .enable      (position_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
@@ -331,7 +334,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_open),
+    .enable      (port_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -362,7 +365,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_arrival_gate (
     .clk         (clk),
-    .enable      (arrival_open),
+    .enable      (arrival_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (arrival_clk)
   );
@@ -390,7 +393,7 @@ module ecr_resampler #(
 
     ecr_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_open),
+      .enable      (read_open | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
@@ -446,7 +449,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (select_open),
+    .enable      (select_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
@@ -551,7 +554,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_tap_gate (
     .clk         (clk),
-    .enable      (tap_open),
+    .enable      (tap_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
@@ -611,7 +614,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_part_gate (
     .clk         (clk),
-    .enable      (part_open),
+    .enable      (part_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (part_clk)
   );
@@ -652,7 +655,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (product_open),
+    .enable      (product_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -690,7 +693,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (sum_open),
+    .enable      (sum_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -733,7 +736,7 @@ module ecr_resampler #(
 
   ecr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_open),
+    .enable      (output_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
