@@ -82,19 +82,42 @@ proc sram_clocks_attach {} {
       error "sram clocks: [$macro getName] has no read register"
     }
 
-    # Two buffers up from the leaf that clocks most of them
+    # The read registers load only after a read, behind a clock gate of
+    # their own, and the macro must see every edge. Its buffer hangs one
+    # tree buffer above the net that feeds that gate, so that it arrives
+    # ahead of its registers; where no gate lies on the way up, two tree
+    # buffers above the leaf that clocks most of them.
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
     set feed [$block findNet $leaf]
-    foreach level {1 2} {
+    set gate ""
+    while {$gate eq ""} {
+      set driver [driver_of $feed]
+      if {$driver eq "NULL"} { break }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_*lgcp* $cell]} {
+        set gate [$driver getInst]
+        set feed [[$gate findITerm CLK] getNet]
+      } elseif {[string match sg13g2_buf_* $cell]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$gate eq ""} {
+      set feed [$block findNet $leaf]
+      set climb 2
+    } else {
+      set climb 1
+    }
+    for {set level 0} {$level < $climb} {incr level} {
       set buffer [driver_of $feed]
-      set upper [[[$buffer getInst] findITerm A] getNet]
-      if {![string match clk* [[$buffer getInst] getName]]} { break }
-      set feed $upper
+      if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[[$buffer getInst] getMaster] getName]]} { break }
+      set feed [[[$buffer getInst] findITerm A] getNet]
     }
 
     set name [$macro getName]_clock
     set local [odb::dbInst_create $block $master [string map {. _} $name]]
-    set net [odb::dbNet_create $block [string map {. _} $name]]
+    set net [odb::dbNet_create $block [string map {. _} $name]_net]
     $net setSigType CLOCK
     [$local findITerm A] connect $feed
     [$local findITerm X] connect $net
@@ -102,8 +125,9 @@ proc sram_clocks_attach {} {
     lassign [$pin getAvgXY] found x y
     $local setLocation $x $y
     $local setPlacementStatus PLACED
+    set behind [expr {$gate eq "" ? "no clock gate" : "gate [$gate getName]"}]
     puts "sram clocks: [$macro getName] on [$feed getName] through [$local getName],\
-          leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] read registers)"
+          leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] read registers), $behind"
   }
 }
 
