@@ -27,8 +27,11 @@ module ecr_corr #(
   logic                                  in_first;
   logic [SAMPLE_BITS-1:0]                in_data;
   logic [SAMPLE_BITS-1:0]                broadcast;
+  logic                                  clk_broadcast;
   logic [1:0]                            phase;
   logic                                  finish;
+  logic                                  line_open;
+  logic                                  control_open;
   logic [LANES-1:0]                      lane_chip;
   logic [LANES-1:0]                      lane_active;
   logic [LANES-1:0]                      lane_begin;
@@ -39,6 +42,9 @@ module ecr_corr #(
   assign scan_out = '0;
 
   // Input register
+  // It stays on the free clock, since no register of the partition can see a
+  // first sample a cycle ahead. It loads valid samples only, so that the
+  // broadcast registers behind it can hold between passes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -47,12 +53,23 @@ module ecr_corr #(
     end else begin
       in_valid <= smp_valid;
       in_first <= smp_valid && smp_first;
-      in_data <= smp_data;
+      if (smp_valid) begin
+        in_data <= smp_data;
+      end
     end
   end
 
   // Broadcast, first level
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Its gate follows the reference line's, which covers every valid sample and
+  // is also open during reset.
+  ecr_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (line_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_broadcast)
+  );
+
+  always_ff @(posedge clk_broadcast or negedge rst_n) begin
     if (!rst_n) begin
       broadcast <= '0;
     end else begin
@@ -60,16 +77,22 @@ module ecr_corr #(
     end
   end
 
+  broadcast_hold: assert property (@(posedge clk) disable iff (!rst_n) !line_open |-> in_data == broadcast)
+    else $error("broadcast register would change while its gate is closed");
+
   // Reference code and lane delay line
   ecr_corr_reference #(
     .LANES (LANES)
   ) u_reference (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sample_valid (in_valid),
     .sample_first (in_first),
     .phase        (phase),
     .finish       (finish),
+    .line_open    (line_open),
+    .control_open (control_open),
     .lane_chip    (lane_chip),
     .lane_active  (lane_active),
     .lane_begin   (lane_begin)
@@ -79,34 +102,57 @@ module ecr_corr #(
   // Every bit, the sign copies included, is a flop of its own, kept apart so
   // that no net drives more than the 16 accumulators of one group.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-    for (genvar b = 0; b < ACC_BITS; b++) begin : gen_bit
-      localparam int SOURCE = (b < SAMPLE_BITS) ? b : SAMPLE_BITS - 1;
+    logic                clk_group;
+    logic [ACC_BITS-1:0] extended;
+    logic [ACC_BITS-1:0] copy;
 
+    assign extended = ACC_BITS'($signed(broadcast));
+
+    ecr_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (control_open),
+      .test_enable (scan_en),
+      .gated_clk   (clk_group)
+    );
+
+    for (genvar b = 0; b < ACC_BITS; b++) begin : gen_bit
       (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_group or negedge rst_n) begin
         if (!rst_n) begin
-          group_sample[g][b] <= 1'b0;
+          copy[b] <= 1'b0;
         end else begin
-          group_sample[g][b] <= broadcast[SOURCE];
+          copy[b] <= extended[b];
         end
       end
     end
+
+    assign group_sample[g] = copy;
+
+    group_hold: assert property (@(posedge clk) disable iff (!rst_n) !control_open |-> extended == copy)
+      else $error("group %0d sample register would change while its gate is closed", g);
   end
 
   // Lanes
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
     ecr_corr_lane u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .chip       (lane_chip[k]),
-      .active     (lane_active[k]),
-      .first      (lane_begin[k]),
-      .phase      (phase),
-      .sample     (group_sample[k/8]),
-      .in_phase   (lane_result[k][RESULT_BITS-1:ACC_BITS]),
-      .quadrature (lane_result[k][ACC_BITS-1:0])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .control_open (control_open),
+      .chip         (lane_chip[k]),
+      .active       (lane_active[k]),
+      .first        (lane_begin[k]),
+      .phase        (phase),
+      .sample       (group_sample[k/8]),
+      .in_phase     (lane_result[k][RESULT_BITS-1:ACC_BITS]),
+      .quadrature   (lane_result[k][ACC_BITS-1:0])
     );
+
+    // No accumulator gate opens once the reference line has stopped, 4 L - 1
+    // cycles after the last sample of a stream
+    lane_drained: assert property (@(posedge clk) disable iff (!rst_n)
+        (u_lane.enable_i || u_lane.enable_q) |-> line_open)
+      else $error("lane %0d accumulator gate open after the reference line stopped", k);
   end
 
   // Result bus

@@ -6,6 +6,7 @@ module ecr_corr_lane (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         control_open,
   input  logic                         chip,
   input  logic                         active,
   input  logic                         first,
@@ -23,6 +24,12 @@ module ecr_corr_lane (
   logic                enable_q;
   logic [1:0]          take_i;
   logic [1:0]          take_q;
+  logic                negate_next;
+  logic                enable_i_next;
+  logic                enable_q_next;
+  logic                take_i_next;
+  logic                take_q_next;
+  logic                clk_control;
   logic [ACC_BITS-1:0] negate_bits;
   logic [ACC_BITS-1:0] take_i_bits;
   logic [ACC_BITS-1:0] take_q_bits;
@@ -32,35 +39,57 @@ module ecr_corr_lane (
   logic [ACC_BITS-1:0] base;
   logic [ACC_BITS:0]   sum;
 
-  // Clock gate enables, one cycle ahead of the add
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Accumulator gate enables and adder controls, one cycle ahead of the add
+  // Samples 2 and 3 of every four carry the negated carrier, a chip of -1
+  // negates again, and the first sample of each accumulator adds to zero.
+  always_comb begin
+    enable_i_next = active && !phase[0];
+    enable_q_next = active && phase[0];
+    negate_next = !chip ^ phase[1];
+    take_i_next = !first && !phase[0];
+    take_q_next = !first && phase[0];
+  end
+
+  ecr_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       enable_i <= 1'b0;
       enable_q <= 1'b0;
     end else begin
-      enable_i <= active && !phase[0];
-      enable_q <= active && phase[0];
+      enable_i <= enable_i_next;
+      enable_q <= enable_q_next;
     end
   end
 
-  // Adder controls, one cycle ahead of the add
-  // Each is kept as two flops, one for each half word, to halve its fanout.
-  // Samples 2 and 3 of every four carry the negated carrier, a chip of -1
-  // negates again, and the first sample of each accumulator adds to zero.
+  // Each adder control is kept as two flops, one for each half word, to
+  // halve its fanout.
   for (genvar h = 0; h < 2; h++) begin : gen_half
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_control or negedge rst_n) begin
       if (!rst_n) begin
         negate[h] <= 1'b0;
         take_i[h] <= 1'b0;
         take_q[h] <= 1'b0;
       end else begin
-        negate[h] <= !chip ^ phase[1];
-        take_i[h] <= !first && !phase[0];
-        take_q[h] <= !first && phase[0];
+        negate[h] <= negate_next;
+        take_i[h] <= take_i_next;
+        take_q[h] <= take_q_next;
       end
     end
   end
+
+  control_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !control_open |-> {enable_i_next, enable_q_next} == {enable_i, enable_q}
+                        && {2{negate_next}} == negate
+                        && {2{take_i_next}} == take_i
+                        && {2{take_q_next}} == take_q)
+    else $error("lane controls would change while their gate is closed");
 
   always_comb begin
     negate_bits = {{(ACC_BITS-LOW_BITS){negate[1]}}, {LOW_BITS{negate[0]}}};
@@ -68,7 +97,7 @@ module ecr_corr_lane (
     take_q_bits = {{(ACC_BITS-LOW_BITS){take_q[1]}}, {LOW_BITS{take_q[0]}}};
   end
 
-  // Clock gates
+  // Accumulator clock gates
   ecr_clock_gate u_gate_i (
     .clk         (clk),
     .enable      (enable_i),

@@ -7,10 +7,13 @@ module ecr_corr_reference #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             sample_valid,
   input  logic             sample_first,
   output logic [1:0]       phase,
   output logic             finish,
+  output logic             line_open,
+  output logic             control_open,
   output logic [LANES-1:0] lane_chip,
   output logic [LANES-1:0] lane_active,
   output logic [LANES-1:0] lane_begin
@@ -21,19 +24,27 @@ module ecr_corr_reference #(
 
   // Lane k reads the entry 4k samples old. Two more entries of the active bit
   // mark the first two samples of the last lane (I and Q start).
-  localparam int DEPTH = 4 * (LANES - 1) + 3;
+  localparam int DEPTH      = 4 * (LANES - 1) + 3;
+  localparam int DRAIN_BITS = $clog2(DEPTH + 1);
 
   logic [INDEX_BITS-1:0] index;
   logic [INDEX_BITS-1:0] index_now;
+  logic [INDEX_BITS-1:0] index_next;
   logic [1:0]            quarter;
   logic [1:0]            quarter_now;
+  logic [1:0]            quarter_next;
+  logic [1:0]            phase_next;
   logic [6:0]            code;
   logic [6:0]            code_now;
   logic [6:0]            code_next;
   logic                  chip_now;
   logic                  active_now;
+  logic [DRAIN_BITS-1:0] drain;
+  logic                  clk_line;
   logic [DEPTH-1:0]      chip_line;
+  logic [DEPTH-1:0]      chip_line_next;
   logic [DEPTH-1:0]      active_line;
+  logic [DEPTH-1:0]      active_line_next;
 
   // Sample index and code state of the incoming sample
   always_comb begin
@@ -42,47 +53,108 @@ module ecr_corr_reference #(
     code_now = sample_first ? 7'h7F : code;
     chip_now = code_now[6];
     active_now = sample_valid && (index_now < INDEX_BITS'(REF_SAMPLES));
-    code_next = code_now;
-    if (index_now[2:0] == 3'd7) begin
-      code_next = {code_now[5:0], code_now[6] ^ code_now[5]};
+  end
+
+  // Line drain count
+  // The line runs on for DEPTH cycles after the last sample, so that it holds
+  // idle entries alone when its clock stops, whatever the stream length.
+  // Stopped with the stream, it would leave the last lane active on a frozen
+  // sample. The count starts full at reset, because the cleared chip line
+  // differs from the generator's first chip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= DRAIN_BITS'(DEPTH);
+    end else if (sample_valid) begin
+      drain <= DRAIN_BITS'(DEPTH);
+    end else if (drain != '0) begin
+      drain <= drain - 1'b1;
     end
   end
 
-  // Sample counters and m-sequence generator
+  assign line_open = sample_valid || (drain != '0);
+
+  // Registers fed by the line load one cycle behind it. The flag is set at
+  // reset, because the lane controls' reset values differ from those that
+  // the cleared line asks for.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_open <= 1'b1;
+    end else begin
+      control_open <= line_open;
+    end
+  end
+
+  ecr_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_line)
+  );
+
+  // Sample counters and m-sequence generator
+  always_comb begin
+    index_next = index;
+    quarter_next = quarter;
+    code_next = code;
+    phase_next = phase;
+    if (sample_valid) begin
+      index_next = active_now ? index_now + 1'b1 : index_now;
+      quarter_next = quarter_now + 1'b1;
+      code_next = code_now;
+      if (index_now[2:0] == 3'd7) begin
+        code_next = {code_now[5:0], code_now[6] ^ code_now[5]};
+      end
+      phase_next = quarter_now;
+    end
+  end
+
+  always_ff @(posedge clk_line or negedge rst_n) begin
     if (!rst_n) begin
       index <= INDEX_BITS'(REF_SAMPLES);
       quarter <= 2'd0;
       code <= 7'h7F;
       phase <= 2'd0;
+    end else begin
+      index <= index_next;
+      quarter <= quarter_next;
+      code <= code_next;
+      phase <= phase_next;
+    end
+  end
+
+  count_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !line_open |-> {index_next, quarter_next, code_next, phase_next} == {index, quarter, code, phase})
+    else $error("reference counters would change while their gate is closed");
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       finish <= 1'b0;
     end else begin
-      if (sample_valid) begin
-        quarter <= quarter_now + 1'b1;
-        code <= code_next;
-        phase <= quarter_now;
-        if (active_now) begin
-          index <= index_now + 1'b1;
-        end else begin
-          index <= index_now;
-        end
-      end
       finish <= sample_valid && (index_now == INDEX_BITS'(REF_SAMPLES - 1));
     end
   end
 
-  // Delay line, shifted every cycle
+  // Delay line
   // The stream of a pass has no gaps, so one shift per cycle is one shift per
-  // sample, and idle cycles between passes fill the line with inactive entries.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample.
+  always_comb begin
+    chip_line_next = {chip_line[DEPTH-2:0], chip_now};
+    active_line_next = {active_line[DEPTH-2:0], active_now};
+  end
+
+  always_ff @(posedge clk_line or negedge rst_n) begin
     if (!rst_n) begin
       chip_line <= '0;
       active_line <= '0;
     end else begin
-      chip_line <= {chip_line[DEPTH-2:0], chip_now};
-      active_line <= {active_line[DEPTH-2:0], active_now};
+      chip_line <= chip_line_next;
+      active_line <= active_line_next;
     end
   end
+
+  line_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !line_open |-> chip_line_next == chip_line && active_line_next == active_line)
+    else $error("reference line would change while its gate is closed");
 
   // Lane taps
   for (genvar k = 0; k < LANES; k++) begin : gen_tap

@@ -22,6 +22,9 @@ module ecr_corr_result #(
   logic [LANES-1:0]                   lane_select;
   logic [LANES-1:0]                   token_in;
   logic [LANES-1:0]                   token_load;
+  logic [LANES-1:0]                   token_next;
+  logic                               token_open;
+  logic                               clk_token;
   logic [GROUPS-1:0]                  advance;
   logic [1:0]                         read_step;
   logic                               capture;
@@ -74,27 +77,40 @@ module ecr_corr_result #(
     end
   end
 
-  assign token_in = {lane_select[LANES-2:0], start_delayed};
+  // The start of a readout also clears the lanes behind the token. A
+  // simulated reset with no falling edge clears only registers that see a
+  // clock edge, and the gated token line sees none until its first readout.
+  assign token_in = {lane_select[LANES-2:0] & {(LANES-1){!start_delayed}}, start_delayed};
 
   for (genvar k = 0; k < LANES; k++) begin : gen_token
-    if (k == 0) begin : gen_head
-      assign token_load[k] = advance[0] || start_delayed;
-    end else begin : gen_body
-      assign token_load[k] = advance[k/8];
-    end
+    assign token_load[k] = advance[k/8] || start_delayed;
+    assign token_next[k] = token_load[k] ? token_in[k] : lane_select[k];
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_select[k] <= 1'b0;
-      end else if (token_load[k]) begin
-        lane_select[k] <= token_in[k];
-      end
+  // Token clock gate
+  assign token_open = start_delayed || advance[0];
+
+  ecr_clock_gate u_gate_token (
+    .clk         (clk),
+    .enable      (token_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_token)
+  );
+
+  always_ff @(posedge clk_token or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_select <= '0;
+    end else begin
+      lane_select <= token_next;
     end
   end
 
+  token_hold: assert property (@(posedge clk) disable iff (!rst_n) !token_open |-> token_next == lane_select)
+    else $error("lane token would change while its gate is closed");
+
   assign capture = reading && (read_step == 2'd0);
 
-  // Clock gates
+  // Result register clock gates
   ecr_clock_gate u_gate_group (
     .clk         (clk),
     .enable      (capture),
