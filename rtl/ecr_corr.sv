@@ -62,9 +62,12 @@ module ecr_corr #(
   // Broadcast, first level
   // Its gate follows the reference line's, which covers every valid sample and
   // is also open during reset.
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // partition's reset can start low at power-on with no such edge.
   ecr_clock_gate u_broadcast_gate (
     .clk         (clk),
-    .enable      (line_open),
+    .enable      (line_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_broadcast)
   );
@@ -110,7 +113,7 @@ module ecr_corr #(
 
     ecr_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (control_open),
+      .enable      (control_open | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_group)
     );

@@ -50,9 +50,12 @@ module ecr_corr_lane (
     take_q_next = !first && phase[0];
   end
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // partition's reset can start low at power-on with no such edge.
   ecr_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (control_open),
+    .enable      (control_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_control)
   );

@@ -84,9 +84,12 @@ module ecr_corr_reference #(
     end
   end
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // partition's reset can start low at power-on with no such edge.
   ecr_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_open),
+    .enable      (line_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_line)
   );

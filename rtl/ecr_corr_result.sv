@@ -90,9 +90,12 @@ module ecr_corr_result #(
   // Token clock gate
   assign token_open = start_delayed || advance[0];
 
+  // Every gate here also opens while rst_n is low. In simulation a flop
+  // behind a closed gate is reset only by a falling edge of rst_n, and the
+  // partition's reset can start low at power-on with no such edge.
   ecr_clock_gate u_gate_token (
     .clk         (clk),
-    .enable      (token_open),
+    .enable      (token_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_token)
   );
