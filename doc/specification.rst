@@ -165,12 +165,16 @@ leaves about 51,300.
 
 All ten memories are RM_IHPSG13_1P_512x64_c2_bm_bist macros (784.48 x 191.34 um, 150,102 um\ :sup:`2` each,
 pins on one long edge, Metal1 to Metal4 blocked) behind ecr_sram. A_DLY is tied to 1 and the BIST inputs are
-tied to 0. A macro reads at the clock edge where enable is 1 and write is 0. The data is valid at DOUT after that
-edge and is loaded at the next edge into a register beside the macro, with no logic between DOUT and that
-register. Each window and map macro takes its enable, write, address, write data and mask straight from a set of
+tied to 0. A macro reads at the clock edge where enable is 1 and write is 0. A_REN is 1 only in such a cycle,
+because the macro draws clock power for a read enable even while it is not enabled. The data is valid at DOUT
+after that edge and is loaded at the next edge into a register beside the macro, with no logic between DOUT and
+that register. The read register is clocked only in that cycle and holds its word until the next read of its
+macro. Each window and map macro takes its enable, write, address, write data and mask straight from a set of
 port registers beside it. The set loads the request of the one unit that uses the macro in that cycle (the
 capture or the resampler for the window, the magnitude, the CFAR or the host for the map), because no two of them
-access a macro in the same cycle. The write mask has a 1 for every bit to be written. Lane l of a 64-bit word is
+access a macro in the same cycle. The address and write data registers are clocked only when a request is
+presented, and the enable and write registers in every cycle, so that the macro is enabled only in the cycle
+after a request. The write mask has a 1 for every bit to be written. Lane l of a 64-bit word is
 bits [16 l + 15 : 16 l], and every word holds four 16-bit values.
 
 The organisation is given in the following table.
@@ -187,7 +191,9 @@ Per sample, the capture reads one template word, writes the updated template lan
 update applies, and writes the difference into its window lane with a masked write. The template address depends
 only on the sample index, so the read is issued before the sample arrives. Interleaving the window words over
 three macros places any two adjacent words in different macros, so the four taps of an interpolation, which span
-at most two adjacent words, are read in one cycle. The magnitude unit writes one map lane per finished lag with
+at most two adjacent words, are held in two different read registers. The resampler reads a window word only when
+its span needs a word that the read register of its macro does not hold (section 5.4), and the window is never
+written while a pass runs. The magnitude unit writes one map lane per finished lag with
 the value replicated in all four lanes and a mask on the one written. The CFAR and the map readout read the map
 after the passes. The map is never cleared, and bins of n_bins and above keep old contents.
 
@@ -294,8 +300,12 @@ mu   c0    c1    c2    c3       mu   c0    c1    c2    c3
 7    -18   166   122   -14      15   0     9     254   -7
 ===  ====  ====  ====  ====     ===  ====  ====  ====  ====
 
-The two words that hold the four taps are read in the same cycle from two different window macros. The
-resampler sends its S samples on S consecutive cycles, with no gap inside a pass.
+The two words that hold the four taps lie in two different window macros. Each window macro's read register keeps
+the last word read from that macro, and the resampler records that word's address with a valid bit, which is
+cleared at the start of every pass. A macro is enabled only when the span needs a word from it that its read
+register does not hold. Positions rise through a pass, so each window word is read once, and a pass of S samples
+makes about S (1 + a) / 4 + 2 reads instead of 2 S, 269 to 278 at S = 1,088. The resampler sends its S samples
+on S consecutive cycles, with no gap inside a pass.
 
 5.5 Correlator
 --------------
@@ -385,6 +395,66 @@ The only crossings are between the SPI and core domains, and they use two scheme
   its shift register if the two toggles are equal, or 0x0000 if they are not.
 
 In mode func the two domains are asynchronous clock groups. In mode shift they are one clock (section 8).
+
+6.1 Clock gates
+---------------
+
+Register banks that load under one condition and hold otherwise are clocked through ecr_clock_gate. A gate is
+opened by every condition under which its bank loads, so that it serves every user of the bank, and its enable is
+a register of its own unit or a shallow function of such registers. The test enable of every gate is scan_en, so
+all gates are open in scan shift. Every gate is also open while its unit's reset is low: the simulation models of
+the kit's flops clear only on a falling edge of the reset or on a clock edge while it is low, and the core reset
+can start low at power-on with no falling edge. Beside each gated bank an assertion requires the bank's next
+state to equal its present state in every cycle in which its gate is closed, so a gate that misses one of its
+users fails the testbench.
+
+The gated banks of the top are given in the following table. Counted with temporary counters in the RTL's run
+test=workload, the gates of the capture, monitor, register file, transmit unit, CFAR, host and ports are open in
+under 4% of the core cycles each, and those of the resampler, the magnitude's result bank and the sequencer's time
+counters in 49 to 59%, about the share of the cycles in which the passes run.
+
+=============  ===============================================  ======  =========================================
+Unit           Bank                                             Flops   Gate opens on
+=============  ===============================================  ======  =========================================
+ecr_capture    template initialisation address                  9       template initialisation
+ecr_capture    sample index and window position                 24      stage 7 of each sample
+ecr_capture    template read register, one per macro            3 x 64  the cycle after a read of that macro
+ecr_capture    update pipeline, stages 3 to 6                   117     its own stage of each sample
+ecr_monitor    index and data of each of the two stages         2 x 21  the stage's input valid
+ecr_regfile    configuration registers, CTRL among them         82      a register write
+ecr_regfile    PING_COUNT                                       16      STATUS.DONE being set
+ecr_sequencer  configuration copied at arm                      48      the cycles in which a ping can be armed
+ecr_sequencer  bin count                                        11      ARMED
+ecr_sequencer  pass position and longest pass                   30      the start of the passes and each pass end
+ecr_sequencer  pass and detection time counters                 48      while each counter runs
+ecr_tx         sample and code position                         17      NCO ticks
+ecr_resampler  position, addresses and held words               114     pass setup and the position stream
+ecr_resampler  pipeline, one gate a stage (8 gates)             500     the valid of the stage before
+ecr_resampler  window read register, one per macro              3 x 64  the cycle after a read of that macro
+ecr_magnitude  pass context                                     18      the pass start
+ecr_magnitude  result bank and three stages                     208     the pass, and each stage's valid
+ecr_cfar       start delay, walkers, read pipes, window         583     while a walker runs
+ecr_cfar       slot data, one per macro                         3 x 64  the cycle after a read of that slot
+ecr_cfar       test stages and detection list                   628     a candidate, a local maximum, a detection
+ecr_host       detection-list index and entry                   33      a detection frame
+ecr_host       map readout, fetch address and value             85      map start, readout and each fetch
+ecr_core       window port address, one per macro               3 x 9   a capture or resampler request
+ecr_core       window port write data and lanes, one per macro  3 x 20  a capture write
+ecr_core       map port address and write data, one per macro   4 x 29  a magnitude, CFAR or host request
+ecr_core       map read register, one per macro                 4 x 64  the cycle after a read of that macro
+=============  ===============================================  ======  =========================================
+
+The NCO, the synchronisers, the reset synchroniser, the SPI registers, the host_clk divider, the west capture
+register, the transmit and east output registers and every state machine and valid flag stay on the ungated
+clock, as do the map and window ports' enable and write flags, which must fall after each request. No gate adds a
+cycle to a pass, to the detection time or to the echo monitor (section 11).
+
+The partition gates its broadcast side in the same way. The input register loads valid samples only, and the
+broadcast register, the reference code counters and the lane delay line are clocked while a sample arrived within
+the last 4 L - 1 cycles, so the line stays open for its 75 stages after the stream ends and every lane's active
+flag clears before it stops (the design review, case P5). The group copies of the broadcast sample and the lane
+controls run one cycle behind it, and the result token only while it moves. The accumulators keep their own
+gates, open on their lane's active samples. An assertion requires every lane to have drained when the line stops.
 
 7 Resets
 ========
@@ -561,10 +631,12 @@ first two columns.
 ---------------
 
 The clk pad sits on the north side above the centre region. The clock tree root is placed at the core centre,
-which is about 1,100 um from the farthest register in each direction. SRAM clock pins hang on the register tree,
-not on a separate macro tree, and each macro is clocked no later than its read registers, so that clock skew never
-shortens the SRAM read path. The clock gates of the accumulators (2 L of them) are part of the partition's own
-tree. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
+which is about 1,100 um from the farthest register in each direction. Every clock gate is a sink of the tree and
+drives a subtree of its own, which the tree builder balances against the ungated leaves. SRAM clock pins hang on
+the register tree, not on a separate macro tree. Each macro's clock buffer takes the tree one buffer above the net
+that feeds the clock gate of its read registers, so that the macro sees every edge and is clocked no later than
+its read registers, and clock skew never shortens the SRAM read path. The clock gates of the partition are part
+of its own tree. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
 from its divide-by-2 register straight to the east pad.
 
 10.2 Power grid
