@@ -49,7 +49,7 @@ $(OVR_TOP)/synth.v: $(OVR_TOP)/synth.sha
 # Layout ECO on the late change's database, metal layers only
 # ============================================================================
 
-.PHONY: ovr-layout
+.PHONY: ovr-layout ovr-lookup
 
 OVR_BASE    := $(ECO_TOP)/eco
 OVR_THREADS ?= 8
@@ -67,6 +67,13 @@ $(OVR_TOP)/ovr.odb: $(OVR_TOP)/ovr.sha
 	  openroad -no_init -no_splash -threads $(OVR_THREADS) -exit -log $(OVR_TOP)/ovr.log flow/eco_ovr_irq.tcl
 
 $(OVR_TOP)/ovr.def $(OVR_TOP)/ovr.v $(OVR_TOP)/ovr.spef: $(OVR_TOP)/ovr.odb ;
+
+# The registers, nets, cells and clock leaf that the change would take,
+# printed from the late change's database, which stays as it is
+ovr-lookup:
+	mkdir -p $(OVR_TOP)
+	$(call pnr_env,frontage_ecr) OVR_BASE=$(OVR_BASE).odb OVR_OUT=$(OVR_TOP) OVR_SDC=$(OVR_SDC) OVR_LOOKUP_ONLY=1 \
+	  openroad -no_init -no_splash -exit -log $(OVR_TOP)/ovr_lookup.log flow/eco_ovr_irq.tcl
 
 # ============================================================================
 # Checks
