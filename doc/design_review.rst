@@ -17,7 +17,8 @@ at that lane count.
 Cases A1 to A5 come from the review of the architecture changes made after first synthesis and placement, and
 their figures are those of the runs named in each row. Cases A6 and A7 come from gate-level simulation from random
 start states, and A8 from the check of the SRAM read registers on the routed top. Cases M1 and M2 come from the review of the plan for the metal-only change (the specification,
-section 14), and M3 to M6 were found while it was built.
+section 14), and M3 to M6 were found while it was built. Cases P1 to P5 come from the review of the plan for the
+power recovery of release 1.3 (the specification, section 6.1, and the record Power recovery).
 
 The last column of the findings names the check that now covers each case and quotes its result. Where a check
 covers only part of a case, or nothing covers it, the cell says so.
@@ -374,3 +375,61 @@ The findings are given in the following table.
        the bank. No gate is left unconnected.
      - Covered. Equivalence of the layout's netlist with the twice-patched synthesis (``make ovr-equiv`` and
        sign-off's equiv) and bench run ovr_irq.
+   * - P1
+     - The map port was to stop outside the passes, but the CFAR and the host's map readout use it after the last
+       pass. With its gate closed, map_en and map_addr keep their last values, so the CFAR would see one word
+       8,192 times and the map frame would repeat it; a gate that closed after a write was loaded would leave the
+       macro rewriting one word every cycle (about 9.4 mW).
+     - serious
+     - The port's address and write data gate opens on the magnitude's write, the CFAR's read or the host's read
+       request, each a register of its unit one cycle ahead. The enable and write flags stay on the ungated
+       clock, so they fall after every request, and each map read register loads only in the cycle after a read
+       of its macro.
+     - Covered in RTL. The seven bench runs pass with detections, map frames and monitor bytes equal to the
+       model's, and the assertions port_hold and read_taken hold. The planted fault map_port_without_host (the
+       gate without the host's request) fails bench runs workload, short, resets, bins and status at the first
+       map byte, and sign-off's faults check lists it caught. The netlists of release 1.3 are not yet simulated.
+   * - P2
+     - The estimate counted the partition's 1,661 flops twice (they are inside its 12.3 mW) and left out the
+       change levels: the top has 3,839 flops, and the late change and the metal-only change at 80.4 mW need
+       13.4 mW of cuts to reach 67.0 mW, of which the listed items gave 7.7 mW.
+     - serious
+     - Each level is budgeted on its own, and the breakdown of release 1.2 comes before any RTL change.
+     - Covered for the breakdown. Sign-off's power of release 1.2 at all four levels and its sums by unit and
+       cell kind (the record Power recovery, section 1) show the clock tree at 30.0 mW and the idle units'
+       flops at most of the top's power, which the gates remove. Release 1.3's figures at each level are open.
+   * - P3
+     - The late change stepped the host's detection-list index every cycle outside a detection frame. With the
+       host's index and entry registers gated to the detection frame, that scan would stop, no skip decision
+       would be published, and every sample would update the template; with targets at bins 5 and 14 and
+       k = 1, both would be lost within a few pings.
+     - serious
+     - The rebased late change steps its scan only while a sample's skip decision is pending, and opens the
+       gate of the host's index and entry registers from each scan step until the decision is published.
+     - Covered in RTL. The late change's bench runs, its held-target cases among them, pass on the rebased
+       patches with the bank assertions active, and its seven planted faults are caught. Its layout is not yet
+       rebuilt.
+   * - P4
+     - The metal-only change's script checked and took nets by names that the late change's synthesis and
+       repair generated (fanout and repair buffers, numbered nets and cells, a flop name with its mapping
+       suffix), so on a new synthesis it would stop at its first check; its clock-leaf query by net name could
+       also pick a gated leaf.
+     - serious
+     - Every register, net and cell is found by function: registers by their RTL names, the CTRL write select,
+       the CTRL read decode, the bit-7 read term and host_irq's gate by tracing the cones and evaluating the
+       cells' Liberty functions over random patterns, each lookup stopping on no match or several. The spare
+       flop's leaf must reach the core clock's port through buffers alone, with no clock gate.
+     - Covered on release 1.2's late-change database: ``make ovr-lookup`` finds the objects that the old names
+       gave, and the whole script writes a database equal to release 1.2's byte for byte. A database with a
+       clock gate inserted above the chosen leaf makes it take another leaf. Not yet run on release 1.3's
+       database.
+   * - P5
+     - If the partition's reference delay line stopped when the stream ended, lane 18's active flag would stay
+       set and its Q accumulator would add a frozen sample on every idle cycle; the results stay correct, but
+       about a third of the partition's gain would be lost.
+     - minor
+     - The delay line and the reference counters stay clocked for 4 L - 1 = 75 cycles after the last sample of a
+       stream, and the lane controls one cycle longer.
+     - Covered in RTL. The assertion lane_drained requires every lane's accumulator gates to be closed when the
+       line stops, and line_hold its state to be held; with the tail removed in a scratch copy both fire and the
+       results stay correct. The partition's power run of release 1.3 is open.
