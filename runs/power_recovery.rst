@@ -106,3 +106,58 @@ sizes. A leaf buffer of sg13g2_buf_4 (3.7 fF input) in place of sg13g2_buf_16 (1
 within the clock slew limit, and the levels above it then drive a quarter of the load. It needs no RTL change;
 it is a setting of the tree scripts of both levels, judged at the clock tree stage with the workload's activity.
 The host_clk pad (7.3 mW) is left as it is, since the interface gives a free-running forwarded clock.
+
+2 Changes, judged at the clock tree stage
+=========================================
+
+2.1 What was built
+------------------
+
+The RTL changes follow the specification's section 6.1 and the design review's cases P1 to P5:
+
+- Window word reuse in ecr_resampler (section 5.4). A temporary counter in the RTL's run test=workload, since
+  removed, counted 1,880,040 window reads before and 236,720 after, 269 to 278 a pass instead of 2,176.
+- A_REN raised only with A_MEN and no write, in ecr_sram.
+- Clock gates on every register bank that holds most of the time: 25 gates over 723 flops in the capture,
+  monitor, register file, sequencer, transmit unit and window port, 12 gates over 806 flops in the resampler,
+  about 30 gates over 2,119 flops in the magnitude, CFAR, host, map port and map read registers, and 25 new gates
+  over 434 flops of the partition's broadcast side, whose delay line stays open for 75 cycles after a stream.
+  Synthesis of the top grew from 20,600 to 22,910 cells (68 clock gates and the hold multiplexers of the
+  enables), 1% more area with the SRAMs and pads; the partition from 9,182 to 9,248 cells.
+- In the flow, the SRAM clock buffers hang above the read registers' clock gates (section 10.1 of the
+  specification), and the scan chains put the core clock's flops first (section 4.3 below).
+
+2.2 Estimate with the workload's activity
+-----------------------------------------
+
+Sign-off's power check needs a routed layout, so each change was judged at the clock tree stage by
+flow/power_estimate.tcl: the stage's database at the typical corner on sign-off's standard cell views, with
+propagated clocks, the placement's wire estimate, and the activity of the whole run test=workload simulated by
+sign-off on that stage's own netlist (its power check, run on the stage, writes the activity file before it
+stops for want of routed wires). On release 1.2's clock tree stage with release 1.2's activity the estimate read
+66.953 mW for the top's instances against sign-off's 66.804 mW on the routed layout, so it is within 0.2% there.
+
+The top's instances at the clock tree stage are given in the following table, in mW, without the partition.
+
+===============  =======================  =======================  =========
+Group            Release 1.2 (7_cts.odb)  Gated RTL (7_cts.odb)    Change
+===============  =======================  =======================  =========
+sequential                        18.393                    3.713    -14.680
+combinational                      0.993                    1.202     +0.209
+clock                             30.162                    7.806    -22.356
+macro                              8.609                    0.096     -8.513
+pad                                8.795                    8.798     +0.003
+total                             66.953                   21.615    -45.338
+===============  =======================  =======================  =========
+
+The clock tree buffers fell from 30.16 to 7.64 mW and the flops from 18.39 to 3.71 mW, because the idle banks'
+flops and the leaf buffers behind their gates stop. The pad figure is host_clk's pad and stays.
+
+The macro figure of the gated RTL is too low, and it is kept here only as the estimate gives it. The macro's
+Liberty gives read and write energy under conditions on A_MEN, A_WEN and A_REN, which the timer evaluates with
+each pin's duty as if the pins were independent. With A_REN equal to A_MEN and not A_WEN, the read condition's
+probability is then taken as roughly the square of the read rate. From the activity file, whose A_REN duty is the
+read rate itself (0.0407 at each window macro), the window reads draw 3 x 0.0407 x 117.5 MHz x 68.9 pJ =
+0.99 mW, and the template and map traffic about 0.3 mW more, about 1.2 mW above the figure. Sign-off's power
+check reads the same Liberty the same way, so its macro group of release 1.3 will be low by about as much; the
+record of the sign-off runs gives the correction beside it.
