@@ -119,8 +119,8 @@ The RTL changes follow the specification's section 6.1 and the design review's c
   removed, counted 1,880,040 window reads before and 236,720 after, 269 to 278 a pass instead of 2,176.
 - A_REN raised only with A_MEN and no write, in ecr_sram.
 - Clock gates on every register bank that holds most of the time: 25 gates over 723 flops in the capture,
-  monitor, register file, sequencer, transmit unit and window port, 12 gates over 806 flops in the resampler,
-  about 30 gates over 2,119 flops in the magnitude, CFAR, host, map port and map read registers, and 25 new gates
+  monitor, register file, sequencer, transmit unit and window port, 12 gates over 765 of the resampler's 786 flops,
+  31 gates over 2,119 flops in the magnitude, CFAR, host, map port and map read registers, and 25 new gates
   over 434 flops of the partition's broadcast side, whose delay line stays open for 75 cycles after a stream.
   Synthesis of the top grew from 20,600 to 22,910 cells (68 clock gates and the hold multiplexers of the
   enables), 1% more area with the SRAMs and pads; the partition from 9,182 to 9,248 cells.
