@@ -2,19 +2,23 @@ Late change: template skip around the previous ping's detections.
 
 The capture leaves the template word of a sample in bin s unwritten when
 b - g <= s <= b + 257 + g for a kept detection bin b of the previous ping,
-with the guard g and the LEARN bit in the new register SKIP_GUARD (0x0A).
-ecr_skip compares one list entry a cycle beside the detection list, reading
-the entries through the host's entry register, and its skip bit travels
-west to the capture through two repeater registers, as the capture's step
-requests travel east. The reference model skips alike, and its self-check
-and case writer gain the cases of the late change.
+with the guard g and the LEARN bit in the new register SKIP_GUARD (0x0A),
+which joins the register file's gated configuration bank. ecr_skip
+compares one list entry a cycle beside the detection list, reading the
+entries through the host's entry register, and its skip bit travels west
+to the capture through two repeater registers, as the capture's step
+requests travel east. The scan runs only while a decision is pending, from
+a step or the end of the CFAR run until the decision is published: the
+host's list gate opens for it and its index returns to 0 with the decision,
+and an empty list decides without a scan. The reference model skips alike,
+and its self-check and case writer gain the cases of the late change.
 
 Applied by make eco-src to a copy of the design under build/eco/src.
 
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_capture.sv b/rtl/ecr_capture.sv
 --- a/rtl/ecr_capture.sv
 +++ b/rtl/ecr_capture.sv
-@@ -16,6 +16,10 @@
+@@ -17,6 +17,10 @@
    input  logic         tpl_update_en,
    input  logic         mon_en,
  
@@ -25,7 +29,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_capture.sv b/rtl/ecr_capture.sv
    // West pads
    input  logic [11:0]  adc_data,
    input  logic         adc_ovr,
-@@ -176,6 +180,31 @@
+@@ -248,6 +252,31 @@
    end
  
    // --------------------------------------------------------------------------
@@ -57,15 +61,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_capture.sv b/rtl/ecr_capture.sv
    // Subtraction and template update
    // --------------------------------------------------------------------------
  
-@@ -238,7 +267,7 @@
-     end else if (stage[4]) begin
-       diff_q      <= window_value;
-       update_q    <= update_sum;
--      update_en_q <= tpl_update_en & ~adc_over;
-+      update_en_q <= tpl_update_en & ~adc_over & ~skip_bin;
-     end
-   end
+@@ -333,7 +362,7 @@
+   assign dither_next    = stage[4] ? {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]} : dither;
+   assign diff_next      = stage[4] ? window_value : diff_q;
+   assign update_next    = stage[4] ? update_sum : update_q;
+-  assign update_en_next = stage[4] ? tpl_update_en & ~adc_over : update_en_q;
++  assign update_en_next = stage[4] ? tpl_update_en & ~adc_over & ~skip_bin : update_en_q;
+   assign mon_index_next = stage[4] ? sample[4:0] : mon_index;
  
+   ecr_clock_gate u_stage4_gate (
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
 --- a/rtl/ecr_core.sv
 +++ b/rtl/ecr_core.sv
@@ -78,7 +82,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    logic        status_done;
  
    logic        cfg_tx_en;
-@@ -153,6 +155,8 @@
+@@ -154,6 +156,8 @@
      .mag_shift          (mag_shift),
      .cfar_alpha         (cfar_alpha),
      .cfar_min           (cfar_min),
@@ -87,7 +91,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .busy               (busy),
      .init_busy          (init_busy),
      .done_set           (done_set),
-@@ -255,6 +259,13 @@
+@@ -258,6 +262,13 @@
    logic [4:0]   cap_mon_index;
    logic [15:0]  cap_mon_data;
  
@@ -101,7 +105,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    ecr_capture u_capture (
      .clk           (clk),
      .rst_n         (core_rst_n),
-@@ -264,6 +275,8 @@
+@@ -268,6 +279,8 @@
      .tpl_shift     (cfg_tpl_shift),
      .tpl_update_en (cfg_tpl_update_en),
      .mon_en        (cfg_mon_en),
@@ -110,22 +114,27 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .adc_data      (adc_data),
      .adc_ovr       (adc_ovr),
      .tpl_en        (tpl_en),
-@@ -574,6 +587,22 @@
+@@ -707,6 +720,27 @@
      .det_list    (det_list)
    );
  
 +  logic [3:0] scan_index;
 +  logic [9:0] scan_bin;
++  logic       scan_open;
++  logic       scan_end;
 +
 +  ecr_skip u_skip (
 +    .clk        (clk),
 +    .rst_n      (core_rst_n),
++    .scan_en    (scan_en),
 +    .guard      (skip_guard),
 +    .learn      (skip_learn),
-+    .cfar_start (cfar_start),
++    .cfar_done  (cfar_done),
 +    .det_kept   (det_kept),
 +    .scan_index (scan_index),
 +    .scan_bin   (scan_bin),
++    .scan_open  (scan_open),
++    .scan_end   (scan_end),
 +    .step       (step_east_stage),
 +    .skip       (skip_east)
 +  );
@@ -133,16 +142,18 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    logic        mon_valid;
    logic [4:0]  mon_index;
    logic [15:0] mon_data;
-@@ -599,6 +628,8 @@
+@@ -734,6 +768,10 @@
      .det_kept       (det_kept),
      .det_list       (det_list),
      .det_done       (det_done),
++    .scan_open      (scan_open),
++    .scan_end       (scan_end),
 +    .scan_index     (scan_index),
 +    .scan_bin       (scan_bin),
      .map_start      (map_start),
      .map_start_next (map_start_next),
      .n_bins         (n_bins),
-@@ -614,4 +645,24 @@
+@@ -749,4 +787,24 @@
      .host_irq       (host_irq)
    );
  
@@ -170,43 +181,72 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_host.sv b/rtl/ecr_host.sv
 --- a/rtl/ecr_host.sv
 +++ b/rtl/ecr_host.sv
-@@ -19,6 +19,10 @@
+@@ -20,6 +20,12 @@
    input  logic [DET_ENTRIES*29-1:0] det_list,
    output logic         det_done,
  
 +  // Detection list scan for the template skip
++  input  logic         scan_open,
++  input  logic         scan_end,
 +  output logic [3:0]   scan_index,
 +  output logic [9:0]   scan_bin,
 +
    // Map readout
    input  logic         map_start,
    input  logic         map_start_next,
-@@ -181,6 +185,11 @@
-       map_low   <= 8'd0;
-     end else begin
-       det_done  <= 1'b0;
-+      // Outside a detection frame the entry register steps through the list,
-+      // one entry a cycle, for the template skip compare
-+      if ((source != DET_HEADER) && (source != DET_BYTE)) begin
-+        det_index <= det_index + 4'd1;
-+      end
-       case (source)
-         SRC_IDLE: begin
-           if (det_start) begin
-@@ -271,6 +280,9 @@
-     end
-   end
+@@ -180,8 +186,10 @@
+   logic [9:0]  map_bin_next;
+   logic [7:0]  map_low_next;
+ 
+-  // The index returns to 0 with the last byte of each frame, so det_start
+-  // finds it there while the list gate is closed.
++  // The index returns to 0 with the last byte of each frame and with each
++  // skip decision, so det_start finds it there while the list gate is
++  // closed. Between frames the skip compare steps it, one entry a cycle,
++  // while its decision is pending.
+   always_comb begin
+     source_next    = source;
+     det_byte_next  = det_byte;
+@@ -192,6 +200,9 @@
+     map_row_next   = map_row;
+     map_bin_next   = map_bin;
+     map_low_next   = map_low;
++    if (scan_open && (source != DET_HEADER) && (source != DET_BYTE)) begin
++      det_index_next = scan_end ? 4'd0 : det_index + 4'd1;
++    end
+     case (source)
+       SRC_IDLE: begin
+         if (det_start) begin
+@@ -288,12 +299,13 @@
+   // Detection list index and entry
+   // The entry is registered so that the list multiplexer stays off the
+   // output path. det_list_open is the one enable of this bank, both its
+-  // gate and the entry load.
++  // gate and the entry load. It opens for a frame and for a pending skip
++  // decision.
+   logic        det_list_open;
+   logic        det_list_clk;
+   logic [28:0] det_entry_next;
+ 
+-  assign det_list_open  = (source == DET_HEADER) | (source == DET_BYTE);
++  assign det_list_open  = (source == DET_HEADER) | (source == DET_BYTE) | scan_open;
+   assign det_entry_next = det_list_open ? det_list[29*det_index +: 29] : det_entry;
+ 
+   ecr_clock_gate u_det_list_gate (
+@@ -317,6 +329,9 @@
+     !det_list_open |-> {det_index_next, det_entry_next} == {det_index, det_entry})
+     else $error("detection list index or entry would change while its gate is closed");
  
 +  assign scan_index = det_index;
 +  assign scan_bin   = det_entry[25:16];
 +
-   // --------------------------------------------------------------------------
-   // Map fetch
-   // --------------------------------------------------------------------------
+   // Map readout position
+   // map_start follows map_start_next by exactly one cycle, so its flop here
+   // opens the gate for the readout's first load.
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 --- a/rtl/ecr_regfile.sv
 +++ b/rtl/ecr_regfile.sv
-@@ -29,6 +29,8 @@
+@@ -30,6 +30,8 @@
    output logic [3:0]  mag_shift,
    output logic [7:0]  cfar_alpha,
    output logic [15:0] cfar_min,
@@ -215,7 +255,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
  
    // Status
    input  logic        busy,
-@@ -59,6 +61,7 @@
+@@ -60,6 +62,7 @@
    localparam logic [6:0] ADDR_MAG_SHIFT     = 7'h07;
    localparam logic [6:0] ADDR_CFAR_ALPHA    = 7'h08;
    localparam logic [6:0] ADDR_CFAR_MIN      = 7'h09;
@@ -223,27 +263,65 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    localparam logic [6:0] ADDR_N_BINS        = 7'h10;
    localparam logic [6:0] ADDR_DET_COUNT     = 7'h11;
    localparam logic [6:0] ADDR_PING_COUNT    = 7'h12;
-@@ -90,6 +93,8 @@
+@@ -97,6 +100,8 @@
+   logic [3:0]  mag_shift_next;
+   logic [7:0]  cfar_alpha_next;
+   logic [15:0] cfar_min_next;
++  logic [9:0]  skip_guard_next;
++  logic        skip_learn_next;
+   logic        config_clk;
+ 
+   always_comb begin
+@@ -112,6 +117,8 @@
+     mag_shift_next     = mag_shift;
+     cfar_alpha_next    = cfar_alpha;
+     cfar_min_next      = cfar_min;
++    skip_guard_next    = skip_guard;
++    skip_learn_next    = skip_learn;
+     if (wr) begin
+       case (wr_addr)
+         ADDR_CTRL: begin
+@@ -129,6 +136,10 @@
+         ADDR_MAG_SHIFT:   mag_shift_next       = wr_data[3:0];
+         ADDR_CFAR_ALPHA:  cfar_alpha_next      = wr_data[7:0];
+         ADDR_CFAR_MIN:    cfar_min_next        = wr_data;
++        ADDR_SKIP_GUARD: begin
++          skip_guard_next = wr_data[9:0];
++          skip_learn_next = wr_data[15];
++        end
+         default: ;
+       endcase
+     end
+@@ -158,6 +169,8 @@
        mag_shift          <= 4'd8;
        cfar_alpha         <= 8'h40;
        cfar_min           <= 16'h0100;
 +      skip_guard         <= 10'd0;
 +      skip_learn         <= 1'b0;
      end else begin
-       start <= wr & (wr_addr == ADDR_CTRL) & wr_data[0];
-       if (wr) begin
-@@ -109,6 +114,10 @@
-           ADDR_MAG_SHIFT:   mag_shift        <= wr_data[3:0];
-           ADDR_CFAR_ALPHA:  cfar_alpha       <= wr_data[7:0];
-           ADDR_CFAR_MIN:    cfar_min         <= wr_data;
-+          ADDR_SKIP_GUARD: begin
-+            skip_guard <= wr_data[9:0];
-+            skip_learn <= wr_data[15];
-+          end
-           default: ;
-         endcase
-       end
-@@ -178,6 +187,7 @@
+       ctrl_continuous    <= continuous_next;
+       ctrl_tx_en         <= tx_en_next;
+@@ -171,14 +184,17 @@
+       mag_shift          <= mag_shift_next;
+       cfar_alpha         <= cfar_alpha_next;
+       cfar_min           <= cfar_min_next;
++      skip_guard         <= skip_guard_next;
++      skip_learn         <= skip_learn_next;
+     end
+   end
+ 
+   config_hold: assert property (@(posedge clk) disable iff (!rst_n) !wr |->
+       {continuous_next, tx_en_next, mon_en_next, map_en_next, tpl_update_en_next, irq_en_next, win_len_next,
+-       tpl_shift_next, nco_freq_next, mag_shift_next, cfar_alpha_next, cfar_min_next}
++       tpl_shift_next, nco_freq_next, mag_shift_next, cfar_alpha_next, cfar_min_next, skip_guard_next,
++       skip_learn_next}
+       == {ctrl_continuous, ctrl_tx_en, ctrl_mon_en, ctrl_map_en, ctrl_tpl_update_en, ctrl_irq_en, win_len,
+-          tpl_shift, nco_freq, mag_shift, cfar_alpha, cfar_min})
++          tpl_shift, nco_freq, mag_shift, cfar_alpha, cfar_min, skip_guard, skip_learn})
+     else $error("configuration registers would change while their gate is closed");
+ 
+   // --------------------------------------------------------------------------
+@@ -266,6 +282,7 @@
          ADDR_MAG_SHIFT:   rd_data = {12'd0, mag_shift};
          ADDR_CFAR_ALPHA:  rd_data = {8'd0, cfar_alpha};
          ADDR_CFAR_MIN:    rd_data = cfar_min;
@@ -254,7 +332,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 --- a/rtl/ecr_skip.sv
 +++ b/rtl/ecr_skip.sv
-@@ -0,0 +1,103 @@
+@@ -0,0 +1,189 @@
 +// ============================================================================
 +// ecr_skip.sv : template skip compare beside the detection list
 +// ============================================================================
@@ -262,16 +340,19 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +module ecr_skip (
 +  input  logic        clk,
 +  input  logic        rst_n,
++  input  logic        scan_en,
 +
 +  // Guard register
 +  input  logic [9:0]  guard,
 +  input  logic        learn,
 +
 +  // Detection list of the previous ping, one entry a cycle from the host
-+  input  logic        cfar_start,
++  input  logic        cfar_done,
 +  input  logic [4:0]  det_kept,
 +  input  logic [3:0]  scan_index,
 +  input  logic [9:0]  scan_bin,
++  output logic        scan_open,
++  output logic        scan_end,
 +
 +  // Link to the capture
 +  input  logic        step,
@@ -279,22 +360,46 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +);
 +
 +  // --------------------------------------------------------------------------
++  // Decision requests
++  // --------------------------------------------------------------------------
++
++  // A decision is requested by each step of the capture and by the end of
++  // the CFAR run, whose list is final only then. No step comes between the
++  // CFAR's end and the first step of the next ping.
++  logic renew;
++  logic step_seen;
++  logic request;
++  logic empty;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      renew     <= 1'b0;
++      step_seen <= 1'b0;
++    end else begin
++      renew     <= cfar_done;
++      step_seen <= step;
++    end
++  end
++
++  assign request = renew | step_seen;
++  assign empty   = (det_kept == 5'd0);
++
++  // --------------------------------------------------------------------------
 +  // Bin ahead of the capture
 +  // --------------------------------------------------------------------------
 +
 +  // The capture sends a step each time it takes a skip bit, so this is
-+  // always the bin that it takes next. The CFAR run of every ping comes
-+  // between its last skip bit and the first of the next ping. The counter
-+  // holds the bin less 129, so that the window below is symmetric.
++  // always the bin that it takes next. The counter holds the bin less 129,
++  // so that the window below is symmetric.
 +  logic signed [11:0] origin;
++  logic signed [11:0] origin_next;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      origin <= -12'sd129;
-+    end else if (cfar_start) begin
-+      origin <= -12'sd129;
-+    end else if (step) begin
-+      origin <= origin + 12'sd1;
++  always_comb begin
++    origin_next = origin;
++    if (renew) begin
++      origin_next = -12'sd129;
++    end else if (step_seen) begin
++      origin_next = origin + 12'sd1;
 +    end
 +  end
 +
@@ -319,10 +424,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // Scan of the kept entries
 +  // --------------------------------------------------------------------------
 +
-+  // The host's entry register holds the entry of scan_index one cycle late.
-+  // A pass runs from entry 0 to the last kept entry and is published once.
-+  // A step or a CFAR start drops the pass in progress, because its earlier
-+  // entries were tested for another bin or came from the old list.
++  // The scan runs only while a decision is pending. An empty list decides
++  // at once, without a scan. Otherwise the host steps its index from entry
++  // 0, one entry a cycle, and its entry register holds the entry of
++  // scan_index one cycle late, which fresh marks. A pass runs from entry 0
++  // to the last kept entry and is published once; the host then returns its
++  // index to 0. The CFAR's request meets the detection frame, which takes
++  // the index from the cycle after: the frame presents the entries in the
++  // same order, each for several cycles, and the pass follows it.
++  logic       pending;
++  logic       fresh;
 +  logic [3:0] index;
 +  logic       hit_any;
 +  logic       whole;
@@ -330,32 +441,85 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  logic       last;
 +  logic       hit;
 +  logic       pass_hit;
++  logic       decide;
 +
 +  assign first    = (index == 4'd0);
 +  assign last     = ({1'b0, index} + 5'd1 >= det_kept);
 +  assign hit      = ({1'b0, index} < det_kept) & near;
 +  assign pass_hit = (~first & hit_any) | hit;
++  assign decide   = fresh & last & (first | whole);
++
++  assign scan_open = pending;
++  assign scan_end  = decide;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      index   <= 4'd0;
-+      hit_any <= 1'b0;
-+      whole   <= 1'b0;
++      pending <= 1'b0;
++      fresh   <= 1'b0;
 +      skip    <= 1'b0;
 +    end else begin
-+      index <= scan_index;
-+      if (cfar_start || step) begin
-+        hit_any <= 1'b0;
-+        whole   <= 1'b0;
-+      end else begin
-+        hit_any <= pass_hit;
-+        whole   <= first | (whole & ~last);
-+        if (last && (first || whole)) begin
-+          skip <= pass_hit & ~learn;
-+        end
++      if (request) begin
++        pending <= ~empty;
++      end else if (decide) begin
++        pending <= 1'b0;
++      end
++      fresh <= pending & ~request & ~decide;
++      if (request && empty) begin
++        skip <= 1'b0;
++      end else if (decide) begin
++        skip <= pass_hit & ~learn;
 +      end
 +    end
 +  end
++
++  // Bin and pass registers
++  logic [3:0] index_next;
++  logic       hit_any_next;
++  logic       whole_next;
++  logic       scan_run;
++  logic       scan_clk;
++
++  assign scan_run   = request | pending;
++  assign index_next = pending ? scan_index : index;
++
++  always_comb begin
++    hit_any_next = hit_any;
++    whole_next   = whole;
++    if (request) begin
++      hit_any_next = 1'b0;
++      whole_next   = 1'b0;
++    end else if (fresh) begin
++      hit_any_next = pass_hit;
++      whole_next   = first | (whole & ~last);
++    end
++  end
++
++  // The gate also opens while rst_n is low, so that simulation resets the
++  // bank at power-on without a falling edge of rst_n.
++  ecr_clock_gate u_scan_gate (
++    .clk         (clk),
++    .enable      (scan_run | ~rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (scan_clk)
++  );
++
++  always_ff @(posedge scan_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      origin  <= -12'sd129;
++      index   <= 4'd0;
++      hit_any <= 1'b0;
++      whole   <= 1'b0;
++    end else begin
++      origin  <= origin_next;
++      index   <= index_next;
++      hit_any <= hit_any_next;
++      whole   <= whole_next;
++    end
++  end
++
++  scan_hold: assert property (@(posedge clk) disable iff (!rst_n)
++    !scan_run |-> {origin_next, index_next, hit_any_next, whole_next} == {origin, index, hit_any, whole})
++    else $error("skip scan registers would change while their gate is closed");
 +
 +endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/model/capture.py b/model/capture.py
@@ -604,7 +768,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/selfcheck.py b/model/selfcheck.py
  from .correlator import lane_error, magnitude, run_passes
  from .memory import MapMemory, map_index, template_location, window_location
  from .resampler import coefficient_rows, interpolate_one
-@@ -194,6 +194,52 @@
+@@ -196,6 +196,52 @@
                  f"{short_ping.n_bins}, detections above it {above or 'none'}")
  
  # ----------------------------------------------------------------------------
@@ -657,7 +821,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/selfcheck.py b/model/selfcheck.py
  # Targets of the workload
  # ----------------------------------------------------------------------------
  
-@@ -255,6 +301,12 @@
+@@ -264,6 +310,12 @@
          ("R2 short ping after a far echo", check_r2, {}, True),
          ("R2 with all bins and no read guard", check_r2,
           {"faults": {1: {"n_bins": BINS, "read_limit": WINDOW_MAX}}}, False),

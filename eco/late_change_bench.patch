@@ -95,7 +95,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
  
    localparam int LANES          = ecr_pkg::ECR_LANES;
    localparam int STREAM_SAMPLES = REF_SAMPLES + 4 * (LANES - 1);
-@@ -184,6 +186,9 @@
+@@ -188,6 +190,9 @@
      return !missing;
    endfunction
  
@@ -105,7 +105,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
    // Loads tests/cases/NAME; a reflect-type case has one input and the last
    // ping's monitor only
    function automatic bit load_case(string name, bit single_input);
-@@ -191,7 +196,7 @@
+@@ -195,7 +200,7 @@
      string path;
      int    files;
      bit    good;
@@ -114,7 +114,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
      path           = {directory, "params.hex"};
      case_params[0] = MISSING;
      $readmemh(path, case_params);
-@@ -259,6 +264,12 @@
+@@ -263,6 +268,12 @@
      int overrange_period;
      int overrange_sample;
      int seed;
@@ -127,7 +127,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
    } plan_t;
  
    plan_t plans [$];
-@@ -280,6 +291,12 @@
+@@ -284,6 +295,12 @@
      plan.overrange_period = 0;
      plan.overrange_sample = -1;
      plan.seed             = 1;
@@ -140,7 +140,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
      return plan;
    endfunction
  
-@@ -339,11 +356,29 @@
+@@ -343,11 +360,29 @@
      return {1'b0, 12'(value)};
    endfunction
  
@@ -170,7 +170,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
        default:         code = scene_code(plan.seed, ping, n);
      endcase
      if (plan.overrange_period > 0 && (n % plan.overrange_period) == plan.overrange_period - 1)
-@@ -396,6 +431,17 @@
+@@ -400,6 +435,17 @@
    bit          overrange_seen   = 1'b0;
    int          pings_done       = 0;
  
@@ -188,7 +188,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
    function automatic void compare_reference_to_case(int slot, int case_ping);
      int mismatches;
      int bin_count;
-@@ -558,6 +604,7 @@
+@@ -570,6 +616,7 @@
        ping_tick        = 0;
        ping_start_cycle = tick_cycle;
        ping_start_time  = tick_time;
@@ -196,7 +196,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
        -> ping_began;
      end
  
-@@ -746,6 +793,9 @@
+@@ -758,6 +805,9 @@
        last_result_slot   = slot;
        rows_next[slot]    = 0;
        pings_done++;
@@ -206,7 +206,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
        if (slot_plan[slot].map == 0 || slot_bins[slot] == 0) begin
          optional_rows   = (slot_plan[slot].map != 0);
          slot_busy[slot] = 1'b0;
-@@ -835,6 +885,8 @@
+@@ -847,6 +897,8 @@
            if (monitor_value !== entry.value)
              fail($sformatf("monitor ping %0d sample %0d: D %04h, expected %04h", entry.ping, entry.index,
                             monitor_value, entry.value));
@@ -215,7 +215,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
            if (monitor_launch - entry.capture > longint'(monitor_latency_max))
              monitor_latency_max = int'(monitor_launch - entry.capture);
          end
-@@ -914,6 +966,7 @@
+@@ -926,6 +978,7 @@
        REG_MAG_SHIFT:  return 16'h000f;
        REG_CFAR_ALPHA: return 16'h00ff;
        REG_CFAR_MIN:   return 16'hffff;
@@ -223,7 +223,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
        default:        return 16'h0000;
      endcase
    endfunction
-@@ -988,6 +1041,8 @@
+@@ -1000,6 +1053,8 @@
      #($urandom_range(0, 8500) * 0.001);
      spi_frame({1'b0, address}, data, unused);
      shadow[address] = (shadow[address] & ~writable(address)) | (data & writable(address));
@@ -232,7 +232,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
    endtask
  
    task automatic spi_read(logic [6:0] address, output logic [15:0] data);
-@@ -1003,7 +1058,7 @@
+@@ -1015,7 +1070,7 @@
    endtask
  
    task automatic expect_configuration();
@@ -241,7 +241,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
        if (a != REG_STATUS)
          expect_register(7'(a), shadow[a]);
    endtask
-@@ -1031,6 +1086,7 @@
+@@ -1043,6 +1098,7 @@
      pings_done       = 0;
      nco_word         = NCO_DEFAULT;
      west_spacing     = 58;
@@ -249,7 +249,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
      reference.reset();
      shadow_reset();
    endfunction
-@@ -1464,15 +1520,19 @@
+@@ -1483,15 +1539,19 @@
      expect_register(REG_NCO_LO, 16'hffff);
      spi_write(REG_NCO_HI, 16'h0000);
      expect_register(REG_NCO_HI, 16'h0000);
@@ -271,7 +271,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
                7'h40, 7'h7f};
      foreach (fixed[i]) begin
        spi_write(fixed[i], 16'hffff);
-@@ -1924,6 +1984,281 @@
+@@ -1961,6 +2021,281 @@
    endtask
  
    // ==========================================================================
@@ -553,7 +553,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
    // Test selection
    // ==========================================================================
  
-@@ -1932,14 +2267,18 @@
+@@ -1969,14 +2304,18 @@
  
    task automatic run_selected();
      case (test_name)
@@ -580,7 +580,7 @@ diff -ruN a/tb/frontage_ecr_tb.sv b/tb/frontage_ecr_tb.sv
      endcase
    endtask
  
-@@ -1966,6 +2305,7 @@
+@@ -2003,6 +2342,7 @@
  
    initial begin
      shadow_reset();
