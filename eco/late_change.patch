@@ -332,7 +332,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 --- a/rtl/ecr_skip.sv
 +++ b/rtl/ecr_skip.sv
-@@ -0,0 +1,189 @@
+@@ -0,0 +1,200 @@
 +// ============================================================================
 +// ecr_skip.sv : template skip compare beside the detection list
 +// ============================================================================
@@ -520,6 +520,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  scan_hold: assert property (@(posedge clk) disable iff (!rst_n)
 +    !scan_run |-> {origin_next, index_next, hit_any_next, whole_next} == {origin, index, hit_any, whole})
 +    else $error("skip scan registers would change while their gate is closed");
++
++  // A step arrives three cycles after the capture's take that sent it, and
++  // the take needs the decision three cycles ahead for the repeaters, so no
++  // decision may be pending in the three cycles up to the take.
++  logic busy;
++
++  assign busy = request | pending;
++
++  decision_ready: assert property (@(posedge clk) disable iff (!rst_n)
++    step |-> !$past(busy, 3) && !$past(busy, 4) && !$past(busy, 5))
++    else $error("skip decision published too late for the capture's take");
 +
 +endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/model/capture.py b/model/capture.py
