@@ -1,7 +1,10 @@
 Metal-only change: overrange interrupt.
 
 CTRL bit 7 is the new field OVR_IRQ_EN (read and write, 0 after reset, so
-that CTRL still reads 0x0024). host_irq is the registered level of
+that CTRL still reads 0x0024). Its flop stays on the core clock with a
+hold multiplexer, outside the register file's gated configuration bank,
+because the layout builds it from a spare flop on an ungated clock leaf.
+host_irq is the registered level of
 (STATUS.DONE and CTRL.IRQ_EN) or (STATUS.OVR and CTRL.OVR_IRQ_EN); the
 register file brings STATUS.OVR out beside STATUS.DONE. ecr_spi asserts
 that read_addr is steady for the two core edges before each read_hold
@@ -32,7 +35,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
  
    logic        cfg_tx_en;
    logic        cfg_mon_en;
-@@ -149,6 +151,7 @@
+@@ -150,6 +152,7 @@
      .ctrl_map_en        (ctrl_map_en),
      .ctrl_tpl_update_en (ctrl_tpl_update_en),
      .ctrl_irq_en        (ctrl_irq_en),
@@ -40,7 +43,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .win_len            (win_len),
      .tpl_shift          (tpl_shift),
      .nco_freq           (nco_freq),
-@@ -168,7 +171,8 @@
+@@ -169,7 +172,8 @@
      .pass_cycles        (pass_cycles),
      .detect_cycles      (detect_cycles),
      .det_list           (det_list),
@@ -50,7 +53,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    );
  
    ecr_sequencer u_sequencer (
-@@ -637,7 +641,7 @@
+@@ -779,7 +783,7 @@
      .map_rd_en      (host_rd_en),
      .map_rd_addr    (host_rd_addr),
      .map_rd_q       (map_rd_q),
@@ -62,7 +65,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 --- a/rtl/ecr_regfile.sv
 +++ b/rtl/ecr_regfile.sv
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
    output logic        ctrl_map_en,
    output logic        ctrl_tpl_update_en,
    output logic        ctrl_irq_en,
@@ -70,7 +73,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    output logic [12:0] win_len,
    output logic [2:0]  tpl_shift,
    output logic [31:0] nco_freq,
-@@ -44,7 +45,8 @@
+@@ -45,7 +46,8 @@
    input  logic [15:0] pass_cycles,
    input  logic [31:0] detect_cycles,
    input  logic [DET_ENTRIES*29-1:0] det_list,
@@ -80,7 +83,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -75,7 +77,6 @@
+@@ -76,7 +78,6 @@
    // Writable registers
    // --------------------------------------------------------------------------
  
@@ -88,23 +91,24 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    logic [15:0] ping_count;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -87,6 +88,7 @@
-       ctrl_map_en        <= 1'b0;
-       ctrl_tpl_update_en <= 1'b1;
-       ctrl_irq_en        <= 1'b0;
-+      ctrl_ovr_irq_en    <= 1'b0;
-       win_len            <= 13'd6144;
-       tpl_shift          <= 3'd7;
-       nco_freq           <= 32'h022d_c0d1;
-@@ -106,6 +108,7 @@
-             ctrl_map_en        <= wr_data[4];
-             ctrl_tpl_update_en <= wr_data[5];
-             ctrl_irq_en        <= wr_data[6];
-+            ctrl_ovr_irq_en    <= wr_data[7];
-           end
-           ADDR_WIN_LEN:     win_len          <= wr_data[12:0];
-           ADDR_TPL_SHIFT:   tpl_shift        <= wr_data[2:0];
-@@ -178,7 +181,7 @@
+@@ -197,6 +198,16 @@
+           tpl_shift, nco_freq, mag_shift, cfar_alpha, cfar_min, skip_guard, skip_learn})
+     else $error("configuration registers would change while their gate is closed");
+ 
++  // CTRL.OVR_IRQ_EN stays on the core clock with a hold multiplexer, as the
++  // metal-only change builds it from a spare flop outside the gated bank.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ctrl_ovr_irq_en <= 1'b0;
++    end else if (wr && (wr_addr == ADDR_CTRL)) begin
++      ctrl_ovr_irq_en <= wr_data[7];
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // Sticky status and ping count
+   // --------------------------------------------------------------------------
+@@ -273,7 +284,7 @@
      end else begin
        case (rd_addr)
          ADDR_ID:          rd_data = CHIP_ID;
