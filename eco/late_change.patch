@@ -8,10 +8,11 @@ compares one list entry a cycle beside the detection list, reading the
 entries through the host's entry register, and its skip bit travels west
 to the capture through two repeater registers, as the capture's step
 requests travel east. The scan runs only while a decision is pending, from
-a step or the end of the CFAR run until the decision is published: the
-host's list gate opens for it and its index returns to 0 with the decision,
-and an empty list decides without a scan. The reference model skips alike,
-and its self-check and case writer gain the cases of the late change.
+a step or the end of the CFAR run until the decision is published. The
+host's list gate opens for it, the host's index returns to 0 with the
+decision, and an empty list decides without a scan. The reference model
+skips alike, and its self-check and case writer gain the cases of the late
+change.
 
 Applied by make eco-src to a copy of the design under build/eco/src.
 
@@ -424,14 +425,14 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // Scan of the kept entries
 +  // --------------------------------------------------------------------------
 +
-+  // The scan runs only while a decision is pending. An empty list decides
-+  // at once, without a scan. Otherwise the host steps its index from entry
-+  // 0, one entry a cycle, and its entry register holds the entry of
-+  // scan_index one cycle late, which fresh marks. A pass runs from entry 0
-+  // to the last kept entry and is published once; the host then returns its
-+  // index to 0. The CFAR's request meets the detection frame, which takes
-+  // the index from the cycle after: the frame presents the entries in the
-+  // same order, each for several cycles, and the pass follows it.
++  // The scan runs only while a decision is pending, and an empty list
++  // decides at once. The host steps its index from entry 0, one entry a
++  // cycle, and its entry register holds the entry of scan_index one cycle
++  // late, when fresh is set. A pass runs from entry 0 to the last kept
++  // entry and is published once, and the host then returns its index to 0.
++  // The request at the CFAR's end meets the detection frame, which takes
++  // the index a cycle later and presents the same entries in order, each
++  // for several cycles, so the pass follows the frame.
 +  logic       pending;
 +  logic       fresh;
 +  logic [3:0] index;
