@@ -115,7 +115,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .adc_data      (adc_data),
      .adc_ovr       (adc_ovr),
      .tpl_en        (tpl_en),
-@@ -707,6 +720,27 @@
+@@ -709,6 +722,27 @@
      .det_list    (det_list)
    );
  
@@ -143,7 +143,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    logic        mon_valid;
    logic [4:0]  mon_index;
    logic [15:0] mon_data;
-@@ -734,6 +768,10 @@
+@@ -736,6 +770,10 @@
      .det_kept       (det_kept),
      .det_list       (det_list),
      .det_done       (det_done),
@@ -154,7 +154,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .map_start      (map_start),
      .map_start_next (map_start_next),
      .n_bins         (n_bins),
-@@ -749,4 +787,24 @@
+@@ -751,4 +789,24 @@
      .host_irq       (host_irq)
    );
  
@@ -233,8 +233,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_host.sv b/rtl/ecr_host.sv
 +  assign det_list_open  = (source == DET_HEADER) | (source == DET_BYTE) | scan_open;
    assign det_entry_next = det_list_open ? det_list[29*det_index +: 29] : det_entry;
  
-   ecr_clock_gate u_det_list_gate (
-@@ -317,6 +329,9 @@
+   // Every gate here also opens while rst_n is low. In simulation a flop
+@@ -320,6 +332,9 @@
      !det_list_open |-> {det_index_next, det_entry_next} == {det_index, det_entry})
      else $error("detection list index or entry would change while its gate is closed");
  

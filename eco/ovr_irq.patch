@@ -53,7 +53,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    );
  
    ecr_sequencer u_sequencer (
-@@ -779,7 +783,7 @@
+@@ -781,7 +785,7 @@
      .map_rd_en      (host_rd_en),
      .map_rd_addr    (host_rd_addr),
      .map_rd_q       (map_rd_q),
