@@ -19,6 +19,13 @@ gds   = "build/ecr_corr/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's own bench compares every lane's raw I and Q, whose signs
+# the chip's magnitude cannot show.
+[[extra_bench]]
+top      = "ecr_corr_tb"
+files    = ["tests/ecr_corr_tb.sv"]
+plusargs = ["+test=random", "+test=random +seed=2", "+test=extremes", "+test=gaps", "+test=resets"]
+
 [[corner]]
 name      = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
