@@ -14,15 +14,23 @@ place_setup
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Leaf clusters hold at most 8 sinks for the kit's fanout limit. Trunk
-# buffers stand 300 um apart: at 100 um the tree across the 2 mm core was 17
-# buffers deep, with 3.9 ns of insertion at the slow corner.
+# Leaf clusters hold at most 8 sinks, within 80 um, for the kit's fanout
+# limit. Trunk buffers stand 300 um apart: at 100 um the tree across the 2 mm
+# core was 17 buffers deep, with 3.9 ns of insertion at the slow corner.
+# Left to choose, the builder made every buffer an sg13g2_buf_16 and hung
+# dummy loads on the leaves, 30 mW at the workload; leaves of sg13g2_buf_4
+# and a tree of sg13g2_buf_8 take 9 mW.
+
+# The placement blockages between the SRAM columns span the core, and a tree
+# that avoided them ran leaf nets up to 1.4 mm around them (1.1 ns of skew at
+# the slow corner). Wires cross them, so the tree ignores obstructions and
+# legalisation moves any buffer out of a macro.
 sram_clocks_detach
 partition_clock_detach
-clock_tree_synthesis -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 300 -repair_clock_nets
+clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 300 -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
 sram_clocks_attach
 
 set ::clock_tree_built 1
