@@ -31,11 +31,16 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_cluster
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -distance_between_buffers 300 -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
-sram_clocks_attach
+detailed_placement
 
+# The SRAM and partition clocks are timed on the legal tree. Each SRAM
+# leads its read registers by 5% of their arrival here: with no lead, three
+# SRAMs that led by 4 to 32 ps here were up to 85 ps behind on the
+# extracted layout, about 4% of the registers' arrival at the slow corner.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+sram_clocks_attach 0.05
 partition_clock_branch
 detailed_placement
 place_connect_supplies

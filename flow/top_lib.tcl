@@ -34,11 +34,11 @@ proc top_load {stage} {
 # The tree builder gives macros a tree of their own, which clocks an SRAM
 # apart from the registers that read it. The SRAM clock pins are taken off
 # before the tree is built. Afterwards each SRAM gets a buffer of its own
-# beside its clock pin, fed from the net two buffers above the leaf that
-# clocks its read registers. The SRAM is then clocked ahead of them, which
-# its address and data pins need: their hold time is 1.7 ns at the fast
-# corner, and a clock pin joined straight to a tree net far away arrived
-# 0.7 ns late once routed.
+# beside its clock pin, fed from a net of the register tree on the path to
+# its earliest read register, so that the SRAM is clocked no later than any
+# of them. Its address and data pins need that too: their hold time is
+# 1.7 ns at the fast corner, and a clock pin joined straight to a tree net
+# far away arrived 0.7 ns late once routed.
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,55 +55,103 @@ proc sram_clocks_detach {} {
   }
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
+# Clock pins of the read registers, the flops that A_DOUT drives
+proc sram_read_clock_pins {macro} {
+  set pins {}
+  foreach dout [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"] {
+    set net [get_nets -quiet -of_objects $dout]
+    if {$net eq ""} { continue }
+    foreach load [get_pins -of_objects $net -filter "direction == input && lib_pin_name == D"] {
+      lappend pins [get_pins -of_objects [get_cells -of_objects $load] -filter "is_register_clock"]
+    }
   }
-  return "NULL"
+  return $pins
 }
 
-proc sram_clocks_attach {} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  foreach pin [sram_clock_pins] {
-    set macro [$pin getInst]
-
-    # Leaf nets of the read registers, the flops that A_DOUT drives
-    set leaves {}
-    foreach iterm [$macro getITerms] {
-      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] ne "D"} { continue }
-        set clock_net [[[$load getInst] findITerm CLK] getNet]
-        dict incr leaves [$clock_net getName]
+# Nets from a register's clock pin up to the root, lowest first, that a
+# buffer drives with no clock gate or inverter above it. The walk follows
+# each cell's clocked input, so it passes clock gates too.
+proc ungated_tree_nets {pin} {
+  set nets {}
+  set net [get_nets -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { break }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_buffer]} {
+      lappend nets $net
+    } elseif {[get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+      set nets {}
+    } else {
+      break
+    }
+    set next ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $input clocks]]} {
+        set next [get_nets -quiet -of_objects $input]
+        break
       }
     }
-    if {[dict size $leaves] == 0} {
-      error "sram clocks: [$macro getName] has no read register"
+    set net $next
+  }
+  return $nets
+}
+
+# Each SRAM tries the nets above its earliest read register from the lowest
+# up and keeps the first whose arrival at A_CLK leads every read register's
+# by the given share of it, late at the slow corner and early at the fast
+# one. Nets at the kit's fanout limit of 8 are passed over. Clocks must be
+# propagated.
+proc sram_clocks_attach {lead} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach macro [get_cells * -filter "ref_name == $::sram"] {
+    set name [get_full_name $macro]
+    set registers [sram_read_clock_pins $macro]
+    if {[llength $registers] == 0} {
+      error "sram clocks: $name has no read register"
     }
 
-    # Two buffers up from the leaf that clocks most of them
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set feed [$block findNet $leaf]
-    foreach level {1 2} {
-      set buffer [driver_of $feed]
-      set upper [[[$buffer getInst] findITerm A] getNet]
-      if {![string match clk* [[$buffer getInst] getName]]} { break }
-      set feed $upper
-    }
-
-    set name [$macro getName]_clock
-    set local [odb::dbInst_create $block $master [string map {. _} $name]]
-    set net [odb::dbNet_create $block [string map {. _} $name]]
+    # Local buffer beside the clock pin
+    set macro_pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
+    set pin [sta::sta_to_db_pin $macro_pin]
+    set local [odb::dbInst_create $block $master [string map {. _} ${name}_clock]]
+    set net [odb::dbNet_create $block [string map {. _} ${name}_clock]]
     $net setSigType CLOCK
-    [$local findITerm A] connect $feed
     [$local findITerm X] connect $net
     $pin connect $net
     lassign [$pin getAvgXY] found x y
     $local setLocation $x $y
     $local setPlacementStatus PLACED
-    puts "sram clocks: [$macro getName] on [$feed getName] through [$local getName],\
-          leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] read registers)"
+
+    # Lowest tree net that clocks it in time
+    estimate_parasitics -placement
+    set earliest [lindex [lsort -real -index 1 [lmap register $registers {
+      list $register [get_property $register arrival_max_rise]}]] 0 0]
+    set level 0
+    set feed ""
+    foreach candidate [ungated_tree_nets $earliest] {
+      incr level
+      set tree_net [sta::sta_to_db_net $candidate]
+      if {[llength [$tree_net getITerms]] > 8} { continue }
+      [$local findITerm A] connect $tree_net
+      estimate_parasitics -placement
+      set late  [get_property $macro_pin arrival_max_rise]
+      set early [get_property $macro_pin arrival_min_rise]
+      set register_late  [tcl::mathfunc::min {*}[lmap register $registers {get_property $register arrival_max_rise}]]
+      set register_early [tcl::mathfunc::min {*}[lmap register $registers {get_property $register arrival_min_rise}]]
+      if {$late <= (1.0 - $lead) * $register_late && $early <= (1.0 - $lead) * $register_early} {
+        set feed [$tree_net getName]
+        break
+      }
+      [$local findITerm A] disconnect
+    }
+    if {$feed eq ""} {
+      error "sram clocks: no tree net above the read registers of $name clocks it ahead of them"
+    }
+    puts [format "sram clocks: %s on %s, %d nets above its earliest read register; A_CLK at %.3f ns\
+      late and %.3f early, its %d read registers from %.3f and %.3f" \
+      $name $feed [expr {$level - 1}] $late $early [llength $registers] $register_late $register_early]
   }
 }
 
