@@ -27,11 +27,14 @@ place_setup
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks, and the root is buffered every 100 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# most 8 sinks, and the root is buffered every 100 um. Left to choose, the
+# builder made every buffer an sg13g2_buf_16 with dummy loads on the leaves,
+# 4.9 mW at the workload; leaves of sg13g2_buf_4 and a tree of sg13g2_buf_8
+# take 2.3 mW.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets
 
 # The top reads the clock pin as one lumped load. Straight from the tree,
 # the pin carried 0.09 pF of wire to the first tree buffers 200 to 400 um
