@@ -16,20 +16,28 @@ set dbu   [$block getDefUnits]
 
 # In the top floorplan the partition stands in the centre region beside 150
 # um of rows (and two halos) in front of the map column. The top's core side
-# fixes that region, so the width follows from it and the height from the
-# partition's cell area.
-set area    [netlist_area ecr_corr]
-set outline [expr {$area / $plan_corr_utilisation}]
-lassign [plan_core_side $outline] side
+# fixes that region, so the width follows from it; the height is the frozen
+# outline's. The clock gates of release 1.3 took the cells to 55.3% of it, and
+# a netlist more than three points over the planned utilisation stops here.
+lassign $plan_corr_outline frozen_width height
+set area [netlist_area ecr_corr]
+if {$area / ($frozen_width * $height) > $plan_corr_utilisation + 0.03} {
+  error [format "ecr_corr: cell area %.0f um2 fills %.1f%% of the frozen %.2f x %.2f um" \
+    $area [expr {100.0 * $area / ($frozen_width * $height)}] $frozen_width $height]
+}
+lassign [plan_core_side [expr {$frozen_width * $height}]] side
 set sram_short [expr {[[[ord::get_db] findMaster $sram] getHeight] / double($dbu)}]
 set taken [expr {$plan_west_strip + 5 * $sram_short + 3 * $plan_back_gap + $plan_channel \
                  + $plan_east_strip + $plan_pin_rows + 2 * $plan_halo}]
 set width [expr {floor(($side - $taken) / 0.48) * 0.48}]
 
+if {abs($width - $frozen_width) > 0.005} {
+  error [format "ecr_corr: the centre region gives a width of %.2f um, not the frozen %.2f um" $width $frozen_width]
+}
+
 set row_height 3.78
 set margin_x   4.80
 set margin_y   7.56
-set height [expr {ceil($outline / $width / $row_height) * $row_height}]
 puts [format "ecr_corr: cell area %.0f um2, outline %.2f x %.2f um, utilisation %.1f%%" \
   $area $width $height [expr {100.0 * $area / ($width * $height)}]]
 

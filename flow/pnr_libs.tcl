@@ -75,6 +75,13 @@ set plan_utilisation      0.53
 set plan_cell_growth      1.08
 set plan_corr_utilisation 0.55
 
+# The outline of both levels was fixed at the first RTL freeze and stays for
+# every later revision: the partition 403.68 x 793.80 um, the top's core
+# 2,086.56 um square. A netlist that no longer fits them at the planned
+# utilisation stops the floorplan.
+set plan_corr_outline     {403.68 793.80}
+set plan_frozen_side      2086.56
+
 # Widths across the core from west to east, in um
 set plan_west_strip       156.0
 set plan_channel          220.0
@@ -102,15 +109,19 @@ proc netlist_area {name} {
   return $area
 }
 
-# Core side, rounded up to 30.24 um: a whole number of rows (3.78) and
-# sites (0.48)
+# Core side: the frozen side, which the side that the SRAMs, the partition
+# outline and the top's cells need at the planned utilisation, rounded up to
+# 30.24 um (a whole number of rows of 3.78 and sites of 0.48), must not exceed
 proc plan_core_side {corr_outline_area} {
   set sram [[ord::get_db] findMaster $::sram]
   set dbu  [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set sram_area [expr {10 * [$sram getWidth] * [$sram getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {[netlist_area frontage_ecr] * $::plan_cell_growth}]
   set needed [expr {sqrt(($sram_area + $corr_outline_area + $cell_area) / $::plan_utilisation)}]
-  return [list [expr {ceil($needed / 30.24) * 30.24}] $needed $sram_area $cell_area]
+  if {ceil($needed / 30.24) * 30.24 > $::plan_frozen_side + 0.005} {
+    error [format "floorplan: the core needs %.2f um, more than the frozen %.2f um" $needed $::plan_frozen_side]
+  }
+  return [list $::plan_frozen_side $needed $sram_area $cell_area]
 }
 
 # ----------------------------------------------------------------------------
