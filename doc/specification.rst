@@ -632,11 +632,14 @@ first two columns.
 
 The clk pad sits on the north side above the centre region. The clock tree root is placed at the core centre,
 which is about 1,100 um from the farthest register in each direction. Every clock gate is a sink of the tree and
-drives a subtree of its own, which the tree builder balances against the ungated leaves. SRAM clock pins hang on
-the register tree, not on a separate macro tree. Each macro's clock buffer takes the tree one buffer above the net
-that feeds the clock gate of its read registers, so that the macro sees every edge and is clocked no later than
-its read registers, and clock skew never shortens the SRAM read path. The clock gates of the partition are part
-of its own tree. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
+drives a subtree of its own, which the tree builder balances against the ungated leaves. Leaf buffers are
+sg13g2_buf_4 and every other tree buffer sg13g2_buf_8, with no dummy loads; a tree of sg13g2_buf_16 throughout
+drew 30 mW of release 1.2's 79 mW. SRAM clock pins hang on the register tree, not on a separate macro tree. Each
+macro has a clock buffer of its own beside its clock pin, fed from the lowest net above the clock gate of its
+read registers on the path to the earliest of them whose arrival at A_CLK leads every read register by 5% of its
+latency, late at the slow corner and early at the fast one. The macro therefore sees every edge and is clocked
+no later than its read registers, and clock skew never shortens the SRAM read path. The clock gates of the
+partition are part of its own tree, which is built of the same buffers. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
 from its divide-by-2 register straight to the east pad.
 
 10.2 Power grid
