@@ -145,7 +145,7 @@ $(PNR_TOP)/final.gds:
 	  > $(PNR_TOP)/final_gds.log 2>&1 || { tail $(PNR_TOP)/final_gds.log; false; }
 
 # ----------------------------------------------------------------------------
-# Picture
+# Pictures
 # ----------------------------------------------------------------------------
 
 $(eval $(call stamped,runs/frontage_ecr_routed.png,$(PNR_TOP)/12_eco.odb flow/route_picture.tcl flow/pnr_libs.tcl,))
@@ -160,3 +160,16 @@ runs/ecr_corr_routed.png:
 	PNR_LEVEL=ecr_corr PNR_BUILD=$(PNR_BUILD) PNR_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) flow/route_picture.tcl
 	convert $@ -colors 32 PNG8:$@
+
+# Each clock gate joined to the flops below it, and a table of the banks'
+# spread beside the picture
+GATES_DRAWING := $(PNR_TOP)/gates_drawing.txt
+
+$(eval $(call stamp_of,runs/frontage_ecr_gates,$(PNR_TOP)/12_eco.odb flow/gates_picture.tcl flow/gates_picture.py flow/pnr_libs.tcl,))
+
+runs/frontage_ecr_gates.png runs/frontage_ecr_gates.txt &: $(BUILD)/stamps/frontage_ecr_gates.sha
+	PNR_LEVEL=frontage_ecr PNR_BUILD=$(PNR_BUILD) PNR_STAGE=12_eco GATES_DRAWING=$(GATES_DRAWING) \
+	  GATES_SUMMARY=runs/frontage_ecr_gates.txt $(PNR_OPENROAD) flow/gates_picture.tcl
+	klayout -zz -r flow/gates_picture.py -rd in_drawing=$(GATES_DRAWING) -rd stage=12_eco \
+	  -rd out_png=runs/frontage_ecr_gates.png
+	convert runs/frontage_ecr_gates.png -colors 16 PNG8:runs/frontage_ecr_gates.png
