@@ -13,6 +13,9 @@ The second picture shows the nets of the metal-only change (Metal2 blue, Metal3 
 purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
 nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
+Release 1.3, the power recovery, is being built and is not released: its RTL, flow and checks are on main, and
+its layouts and sign-off runs are in progress (Release 1.3, below). Release 1.2 stays the released design.
+
 Release 1.2 is commit 278f38c. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
 build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
 frontage_ecr-ovr (32) read SIGNOFF PASS, every recorded figure equalled runs/signoff.csv, and every own check of the
@@ -63,11 +66,51 @@ locked limit. Its changes, each with its record:
   each own check's verdict lines (flow/signoff.mk).
 - The design review table names the run or check that covers each case (doc/design_review.rst).
 
-RTL freeze: the RTL is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198), the last change to rtl/.
-Later RTL changes need a reason from a report, a review or a failing test. At 53% utilisation of the placed areas
+RTL freeze: the RTL of releases 1.0 to 1.2 is frozen at commit 1362fa7 (1362fa7c52d818bea270338d74d1efedbd91d198).
+Release 1.3 changes it for the power recovery, with the breakdown of runs/power_recovery.rst, section 1, as its
+reason; its RTL is frozen at commit 8286c11, the last change to rtl/. Later RTL changes need a reason from a
+report, a review or a failing test. At 53% utilisation of the placed areas
 (10 SRAMs 1,501,024 um2, partition outline 320,441 um2, top cells as placed), the core side needs 2,064.36 um, which
 is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.12 um square (core plus 2 x (140 +
 180 + 60) um, rounded to rows). The floorplan uses exactly this outline, and `make check-floorplan` requires it.
+Since release 1.3 the floorplan scripts hold the outline as fixed figures (flow/pnr_libs.tcl) and stop on a netlist
+that no longer fits it: the gated RTL's partition cells fill 55.3% of its outline, against 54.8% before.
+
+## Release 1.3, power recovery
+
+The specification's power bound is 67.0 mW on the workload at every top level (typical corner, mode func, the
+whole run test=workload on the final netlist with extracted parasitics), against 79.08, 80.39 and 80.40 mW in
+release 1.2. Sign-off's power of release 1.2, rerun alone from a clean checkout of bc471b9 on release 1.2's layouts,
+gave those figures again, and flow/power_breakdown.py summed it by unit and cell kind (runs/power/, and
+runs/power_recovery.rst, section 1): the clock tree drew 30.0 mW, all of it sg13g2_buf_16, the flops 18.4 mW, the
+window reads 8.0 mW, the partition 12.3 mW and host_clk's pad 7.3 mW. The changes follow the specification's
+sections 4, 5.4, 6.1 and 10.1 and the design review's cases P1 to P5:
+
+- window word reuse in the resampler (1,880,040 reads on the workload down to 236,720);
+- A_REN raised only for a read;
+- 68 clock gates at the top and 25 more in the partition over the banks that hold most of the time, each beside
+  an assertion that its bank's next state equals its state while the gate is closed, and two planted faults
+  (tests/cases/gate_faults) that the bench catches;
+- the partition's delay line open for its 75 stages after a stream;
+- a clock tree of sg13g2_buf_4 leaves and sg13g2_buf_8 elsewhere, with no dummy loads and not bent around the
+  placement blockages, at both levels;
+- SRAM clocks fed from the tree above their read registers' clock gates, chosen by timing so that every macro is
+  clocked ahead of its read registers at both corners (design review case A8);
+- the late change's skip scan stepping only while a decision is pending (P3), and the metal-only change's script
+  finding every net and cell by function (P4).
+
+The figures so far are given in the following table. None is a sign-off figure of a release 1.3 layout yet.
+
+| Target | Bound | Release 1.3 so far | Run |
+|---|---|---|---|
+| Cycles per pass | 1,250 | 1,105 | sign-off's bench check at the top, commit 5d731d6 |
+| Window end to last detection byte | 538,947 | 488,005 | same run |
+| Echo monitor latency, core edges | 9 | 6 | same run |
+| Mutants caught, all modules and control logic | locked limits | top 86.7%, 85.0%; partition 86.7%, 80.0% with its own testbench (80.0%, 80.0% with the chip testbench alone) | top: `make ci` of d869962; partition: sign-off's mutants check at 0892108, with tests/ecr_corr_tb.sv |
+| Line and branch coverage, top | 90% | 99.5%, 99.0% | `make ci` of d869962 |
+| Cells at synthesis | - | top 22,910 (20,600 in release 1.2), partition 9,224 (9,182) | synthesis of 8286c11 |
+| Power of the top's cells at the clock tree stage, workload | - | 21.62 mW with release 1.2's tree, against 66.95 mW for release 1.2 by the same estimate | runs/power_recovery.rst, section 2 |
+| Power at every top level, sign-off | 67.0 mW | open | - |
 
 ## Targets and results
 
