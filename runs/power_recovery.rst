@@ -161,3 +161,50 @@ read rate itself (0.0407 at each window macro), the window reads draw 3 x 0.0407
 0.99 mW, and the template and map traffic about 0.3 mW more, about 1.2 mW above the figure. Sign-off's power
 check reads the same Liberty the same way, so its macro group of release 1.3 will be low by about as much; the
 record of the sign-off runs gives the correction beside it.
+
+3 First layout run of the gated RTL
+===================================
+
+The gated RTL was first taken through the flow of release 1.2 (commit 0740e00 and after, on a working build).
+Three faults showed there, each fixed in the flow before the run of section 4.
+
+3.1 Scan chain into an SPI flop
+-------------------------------
+
+The clock tree stage reported a setup miss of 10.67 ns:
+
+::
+
+    Startpoint: adc_data[3] (input port clocked by core_clk)
+    Endpoint: u_core.u_spi.frame_addr[3]$_DFFE_PN0P_ (rising edge-triggered flip-flop clocked by spi_clk)
+    18.656   data arrival time
+    -10.669  slack (VIOLATED)
+
+Chain 3 began on an SPI flop, because the stitching kept each clock root's flops together in the order of their
+first appearance, and on the gated RTL an SPI flop came first. The chain input is an ADC data pad with 14 ns of
+input delay on the core clock, and the crossing into the SPI domain is bounded at one core cycle. The chains now
+put the root with the most flops, the core clock's, first (flow/scan_lib.tcl); chain 3 then ends on the SPI
+flops, as in release 1.2.
+
+3.2 SRAM clocks behind the read registers' gates
+------------------------------------------------
+
+The workload failed in sign-off's simulation of the clock tree stage's netlist from the first sample
+("monitor ping 0 sample 0: D 7fff, expected 7ff0"), while the RTL passed. The stage had hung each SRAM's clock
+buffer two tree buffers above the leaf of its read registers, and those registers now sit behind a clock gate of
+their own, so every macro's clock was that gate's output and the macro saw an edge only when a read arrived. Each
+SRAM's clock now comes from the tree above that gate, chosen by timing (section 10.1 of the specification), and
+the workload passes on the stage's netlist.
+
+3.3 Partition outline
+---------------------
+
+The partition's floorplan derived its height from its cell area at 55% utilisation. The gated partition's
+177,212 um2 of cells (175,601 before) raised the outline from 403.68 x 793.80 to 403.68 x 801.36 um, and the
+partition's sign-off on that layout failed its locked die area (3.2349e+05 um2 against at most 3.205e+05). The
+outline of both levels is now held as fixed figures in flow/pnr_libs.tcl, and the floorplan stops on a netlist
+that does not fit it; the gated partition fills 55.3% of its outline. The top's core side did not move
+(2,086.56 um, 2,071.98 needed).
+
+That run's partition sign-off also read 11.63 mW for the gated partition with release 1.2's clock tree, against
+12.28 mW, and passed its other 27 checks, mutants among them with the partition's own testbench.
