@@ -85,7 +85,7 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.sha
 	$(call pnr_env,frontage_ecr) ECO_CLOSED=$(ECO_BASE).odb ECO_PATCH=$(ECO_TOP)/patch.txt ECO_OUT=$(ECO_TOP) \
 	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(ECO_TOP)/eco.log flow/eco_late_change.tcl
 
-$(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
+$(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef $(ECO_TOP)/frozen_except.toml: $(ECO_TOP)/eco.odb ;
 
 # ----------------------------------------------------------------------------
 # Stream-out

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] { dict set start_masters [$inst getName] [[$inst 
 remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
@@ -127,7 +127,7 @@ foreach record $records {
 set groups  [dict create]
 set added   {}
 set flops   [dict create]
-set removed 0
+set removed {}
 set sinks   0
 foreach record $records {
   set kind [lindex $record 0]
@@ -177,7 +177,7 @@ foreach record $records {
       }
       foreach iterm [$inst getITerms] { touch [$iterm getNet] }
       odb::dbInst_destroy $inst
-      incr removed
+      lappend removed $name
     }
     default {
       error "eco: unknown patch record $kind"
@@ -195,7 +195,7 @@ foreach name [dict keys $touched] {
     incr emptied
   }
 }
-puts "eco: [llength $added] cells added, $sinks sink pins reconnected, $removed dead cells and $emptied nets removed"
+puts "eco: [llength $added] cells added, $sinks sink pins reconnected, [llength $removed] dead cells and $emptied nets removed"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -837,6 +837,54 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Frozen cells
+# ----------------------------------------------------------------------------
+
+# Sign-off's frozen check allows only the removed cells that its except key
+# lists, and synthesis names them afresh in every closed database. The list
+# is written here from the patch's remove lines, for the configuration to
+# include, once the existing cells that are gone are found to be exactly
+# those and no other existing cell has moved or turned.
+set gone {}
+set shifted {}
+dict for {name place} $existing {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend gone $name
+  } elseif {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend shifted $name
+  }
+}
+set listed [lsort -unique $removed]
+set gone   [lsort $gone]
+if {$gone ne $listed} {
+  set unlisted {}
+  foreach name $gone {
+    if {$name ni $listed} { lappend unlisted $name }
+  }
+  set present {}
+  foreach name $listed {
+    if {$name ni $gone} { lappend present $name }
+  }
+  error "eco: removed cells differ from the patch's remove lines,\
+         [llength $unlisted] not in the patch ([lrange $unlisted 0 9]),\
+         [llength $present] of the patch still present ([lrange $present 0 9])"
+}
+if {[llength $shifted] > 0} {
+  error "eco: [llength $shifted] existing cells moved or turned ([lrange $shifted 0 9])"
+}
+set channel [open $out_dir/frozen_except.toml w]
+puts $channel "# Cells that [file tail $patch] removes, written by flow/eco_late_change.tcl"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+foreach name $listed {
+  puts $channel "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+}
+puts $channel "\]"
+close $channel
+puts "eco: [llength $listed] removed cells listed in frozen_except.toml"
+
+# ----------------------------------------------------------------------------
 # Views and report
 # ----------------------------------------------------------------------------
 
@@ -869,7 +917,7 @@ set report [open $out_dir/eco_summary.rpt w]
 puts $report "late change on [file tail $closed]"
 puts $report [format "%-34s %10d" "cells added, fill excluded" $cells_added]
 puts $report [format "%-34s %10d" "  of them from the patch" [llength $added]]
-puts $report [format "%-34s %10d" "cells removed" $removed]
+puts $report [format "%-34s %10d" "cells removed" [llength $removed]]
 puts $report [format "%-34s %10d" "existing cells resized in place" $cells_resized]
 puts $report [format "%-34s %10d" "sink pins reconnected" $sinks]
 puts $report [format "%-34s %10d" "nets rerouted" [dict size $touched]]
