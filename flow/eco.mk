@@ -69,7 +69,8 @@ ECO_BASE    := $(abspath $(basename $(ECO_CLOSED)))
 
 STAGE_INPUTS_eco_frontage_ecr_patch   = flow/eco_netlist.py $(ECO_TOP)/synth.v $(ECO_FROZEN) $(ECO_BASE).v \
                                         $(ECO_LIBERTY) $(ECO_MACROS)
-STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/extract_spef.tcl flow/hold_cells.tcl flow/spef_corner.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
+STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/extract_spef.tcl flow/hold_cells.tcl flow/setup_cells.tcl \
+                                        flow/spef_corner.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
                                         flow/route_lib.tcl flow/top_lib.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc \
                                         $(ECO_TOP)/patch.txt $(ECO_BASE).odb $(ECO_BASE).spef $(abspath $(PNR_VIEWS))
 STAGE_SETTINGS_eco_frontage_ecr_eco   = $(ECO_THREADS)

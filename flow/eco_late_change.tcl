@@ -9,6 +9,7 @@ source $flow_dir/route_lib.tcl
 source $flow_dir/top_lib.tcl
 source $flow_dir/spef_corner.tcl
 source $flow_dir/hold_cells.tcl
+source $flow_dir/setup_cells.tcl
 
 set closed  $::env(ECO_CLOSED)
 set patch   $::env(ECO_PATCH)
@@ -677,6 +678,39 @@ proc destroy_wires {names} {
   }
 }
 
+# The change's nets are unrouted while repair runs, and get their wires
+# back where the round leaves them alone. On a design with every net
+# routed, repair_timing switches to detailed-routing parasitics and builds
+# the nets it repairs from their global routes, but the global router
+# keeps the route of a net with a wire unchanged while it moves the net's
+# pins to their access points (RSZ-0074 in release 1.0's second round).
+# Unrouted, the nets keep their extracted parasitics and repair estimates
+# from placement, as before the first route.
+proc detach_change_wires {} {
+  set block [ord::get_db_block]
+  set detached [dict create]
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+    set wire [$net getWire]
+    $wire detach
+    dict set detached $name $wire
+  }
+  return $detached
+}
+
+proc attach_change_wires {detached} {
+  set block [ord::get_db_block]
+  dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $::round_nets $name]} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+    }
+  }
+}
+
 # The patch's nets get their global routes
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -773,34 +807,11 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   hold_delay_cells eco_route$extracted_rounds 0.01
   global_route -start_incremental
   lock_existing
-
-  # The change's nets are unrouted while repair runs, and get their wires
-  # back where the round leaves them alone. On a design with every net
-  # routed, repair_timing switches to detailed-routing parasitics and
-  # builds the nets it repairs from their global routes, but the global
-  # router keeps the route of a net with a wire unchanged while it moves
-  # the net's pins to their access points (RSZ-0074 in release 1.0's
-  # second round). Unrouted, the nets keep their extracted parasitics and
-  # repair estimates from placement, as before the first route.
-  set detached [dict create]
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
-    set wire [$net getWire]
-    $wire detach
-    dict set detached $name $wire
-  }
+  set detached [detach_change_wires]
   size_up_new_cells $extracted_margin
   repair_round $extracted_margin
   legalise_round $before
-  dict for {name wire} $detached {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $round_nets $name]} {
-      odb::dbWire_destroy $wire
-    } else {
-      $wire attach $net
-    }
-  }
+  attach_change_wires $detached
   destroy_wires [dict keys $round_nets]
   global_route -end_incremental
   place_connect_supplies
@@ -812,6 +823,57 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
 if {$setup_extracted < 0.0 || $hold_extracted < 0.0} {
   error [format "eco: short on the extracted wires after %d rounds, setup %.3f ns, hold %.3f ns" \
     $extracted_rounds $setup_extracted $hold_extracted]
+}
+
+# ----------------------------------------------------------------------------
+# One size up on the extracted wires
+# ----------------------------------------------------------------------------
+
+# As in the closed database's own ECO, each data cell of a path still
+# within 0.30 ns at any corner goes one drive strength up after the last
+# setup repair (setup_cells.tcl). Without it release 1.2's late change
+# kept only +0.052 ns on the SPI read crossing at sign-off; on the same
+# inputs with it, 42 of 48 cells kept their larger size and the crossing
+# read +0.848 ns. Existing cells stay locked, so a resized one keeps its
+# place, and its larger size stays only where it fits there
+# (settle_sizes); new cells make room. The faster cells shorten hold paths
+# too, so hold is repaired after them.
+set drive_margin 0.30
+set drive_cells {}
+set drive_before [dict create]
+if {$setup_extracted < $drive_margin} {
+  set round_nets [dict create]
+  set drive_before [inst_snapshot]
+  global_route -start_incremental
+  lock_existing
+  set detached [detach_change_wires]
+  set drive_cells [setup_drive_up $drive_margin]
+  set static [get_ports {scan_en test_mode}]
+  unset_case_analysis $static
+  repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_case_analysis 0 $static
+  legalise_round $drive_before
+  attach_change_wires $detached
+  destroy_wires [dict keys $round_nets]
+  global_route -end_incremental
+  place_connect_supplies
+  puts "eco: [dict size $round_nets] nets routed again after one size up"
+  route_with_antennas
+  lassign [extract_round sized] setup_extracted hold_extracted
+  if {$setup_extracted < 0.0 || $hold_extracted < 0.0} {
+    error [format "eco: short on the extracted wires after one size up, setup %.3f ns, hold %.3f ns" \
+      $setup_extracted $hold_extracted]
+  }
+}
+
+# Cells of the step whose larger size stayed
+set drive_kept {}
+foreach name $drive_cells {
+  set inst [$block findInst $name]
+  lassign [dict get $drive_before $name] master
+  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+    lappend drive_kept [list $name [$master getName] [[$inst getMaster] getName]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -925,6 +987,12 @@ puts $report [format "%-34s %10.3f %10.3f" "worst setup, ns, before and after" $
 puts $report [format "%-34s %10.3f %10.3f" "worst hold, ns, before and after" $hold_before $hold_after]
 puts $report [format "%-34s %10.3f %10.3f" "setup and hold after first route, ns" $setup_route1 $hold_route1]
 puts $report [format "%-34s %10d" "repair rounds on extracted wires" $extracted_rounds]
+puts $report [format "%-34s %10d %10d" "cells one size up, taken and kept" [llength $drive_cells] [llength $drive_kept]]
+foreach entry $drive_kept {
+  lassign $entry name from to
+  set kind [expr {[dict exists $existing $name] ? "existing" : "new"}]
+  puts $report [format "  %-32s %-16s %-16s %s" $name $from $to $kind]
+}
 close $report
 puts [read [open $out_dir/eco_summary.rpt]]
 route_report eco
