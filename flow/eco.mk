@@ -69,7 +69,8 @@ ECO_BASE    := $(abspath $(basename $(ECO_CLOSED)))
 
 STAGE_INPUTS_eco_frontage_ecr_patch   = flow/eco_netlist.py $(ECO_TOP)/synth.v $(ECO_FROZEN) $(ECO_BASE).v \
                                         $(ECO_LIBERTY) $(ECO_MACROS)
-STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/extract_spef.tcl flow/hold_cells.tcl flow/spef_corner.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
+STAGE_INPUTS_eco_frontage_ecr_eco     = flow/eco_late_change.tcl flow/extract_spef.tcl flow/hold_cells.tcl flow/setup_cells.tcl \
+                                        flow/spef_corner.tcl flow/pnr_libs.tcl flow/place_lib.tcl \
                                         flow/route_lib.tcl flow/top_lib.tcl $(PNR_SDC_DIR)/frontage_ecr_func.sdc \
                                         $(ECO_TOP)/patch.txt $(ECO_BASE).odb $(ECO_BASE).spef $(abspath $(PNR_VIEWS))
 STAGE_SETTINGS_eco_frontage_ecr_eco   = $(ECO_THREADS)
@@ -85,7 +86,7 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.sha
 	$(call pnr_env,frontage_ecr) ECO_CLOSED=$(ECO_BASE).odb ECO_PATCH=$(ECO_TOP)/patch.txt ECO_OUT=$(ECO_TOP) \
 	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(ECO_TOP)/eco.log flow/eco_late_change.tcl
 
-$(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
+$(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef $(ECO_TOP)/frozen_except.toml: $(ECO_TOP)/eco.odb ;
 
 # ----------------------------------------------------------------------------
 # Stream-out
