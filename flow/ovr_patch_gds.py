@@ -200,6 +200,19 @@ def erase_shape(shapes, item, prop_id, label):
     fail(f"{label} {item} of the late change's stream is not in {base_gds}")
 
 
+# The differences are applied sorted by net name and shape. LayoutDiff
+# gives them in the order of their property IDs, which are memory addresses
+# and change order with the size of the process's environment.
+def properties_key(prop_id):
+    return sorted(repr(pair) for pair in new.properties(prop_id))
+
+
+for collection in (removed, added):
+    for items in collection.values():
+        items.sort(key=lambda entry: (properties_key(entry[1]), type(entry[0]).__name__, str(entry[0])))
+for layout, arrays in ((old, removed_instances), (new, added_instances)):
+    arrays.sort(key=lambda entry: (properties_key(entry[1]), layout.cell(entry[0].cell_index).name, str(entry[0])))
+
 for (number, datatype), items in sorted(removed.items()):
     index = base.find_layer(number, datatype)
     if index is None:
