@@ -268,5 +268,7 @@ for kind, target, maximum in (("Activ", ACTIV_TARGET, ACTIV_MAXIMUM),
 
 if errors:
     fail(f"{errors} density targets missed")
-layout.write(out_gds)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"wrote {out_gds} in {time.time() - start:.0f} s")
