@@ -208,3 +208,30 @@ that does not fit it; the gated partition fills 55.3% of its outline. The top's 
 
 That run's partition sign-off also read 11.63 mW for the gated partition with release 1.2's clock tree, against
 12.28 mW, and passed its other 27 checks, mutants among them with the partition's own testbench.
+
+5 Left from release 1.2: byte order of the metal-only change's GDS
+=================================================================
+
+Release 1.2's record (its section 3) left open why the metal-only change's patched GDS once came out with the same
+shapes in another byte order from inputs equal in content. The cause is the order in which flow/ovr_patch_gds.py
+applied the differences that KLayout's LayoutDiff reported. LayoutDiff sorts the shapes that differ by their
+property set first, and in KLayout 0.30.8 a property set's identifier is its address in memory, which moves with
+the size of the process's environment. The script added the new routing to the top cell in that order, and the
+GDS writer writes shapes in the order they were added.
+
+On release 1.2's inputs the unchanged script wrote release 1.2's bytes (SHA-256 632a66b7...) with PYTHONHASHSEED
+1 and 2 alike, so string hashing plays no part, and the other order (SHA-256 ecc9d7a8...) under ``env -i`` with a
+small environment or with two extra 60 KB variables; that file equals, byte for byte, the working build's
+patched.gds of that day. The 65 permuted elements are whole nets of the added Metal2 to Metal4 routing in the top
+cell.
+
+The script now sorts the removed and added shapes by their properties' content (the net name), shape type and
+shape, and the via instances by properties, via cell and placement, before it applies them. Five runs of the fixed
+step (PYTHONHASHSEED 11 and 12 side by side, a plain rerun, ``env -i``, and one with the nets' property sets made
+in reverse order) each wrote the same patched.gds (SHA-256 538f3a65cb3dacfa4c34cd42f7bf8c619bba8dc6105e53791199b23534afb27b)
+and windows.gds equal to release 1.2's. Its shapes equal release 1.2's in every cell and layer, by a sorted list of
+shapes with properties and by LayoutDiff, and the fill and final GDS made from it by the rest of the chain have
+release 1.2's shapes; comparing with the late change's final GDS, which must differ, found the differences.
+Reading the other GDS steps found one more source of changing bytes: flow/fill_gds.py wrote time stamps into its
+Activ and GatPoly fill, which finish_gds.py zeroes in the final GDS but which made every stage stamped on the fill
+run again. It now writes none.
