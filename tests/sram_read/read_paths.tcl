@@ -1,14 +1,13 @@
 # ============================================================================
-# read_paths.tcl : setup slack of the SRAM read paths
+# read_paths.tcl : SRAM read slack and clock order at one corner
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Libraries, netlist and parasitics
+# Libraries, database and parasitics
 # ----------------------------------------------------------------------------
 
 foreach file $::env(SRAM_LIBS) { read_liberty $file }
-read_verilog $::env(SRAM_NETLIST)
-link_design frontage_ecr
+read_db $::env(SRAM_DATABASE)
 read_spef $::env(SRAM_SPEF)
 
 # ----------------------------------------------------------------------------
@@ -52,7 +51,23 @@ proc open_drivers {pins} {
   return $open
 }
 
+# Last pin that the macro's clock path shares with the register's, both
+# lists running from the sink back to the clock port
+proc branch {launch capture} {
+  set shared {}
+  foreach pin $launch {
+    dict set shared [get_full_name $pin] 1
+  }
+  foreach pin $capture {
+    if {[dict exists $shared [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  return {}
+}
+
 set macros [get_cells -quiet -filter "ref_name == $::env(SRAM_MASTER)" *]
+set orders {}
 foreach cell $macros {
   set macro [get_full_name $cell]
   set douts {}
@@ -70,14 +85,13 @@ foreach cell $macros {
     continue
   }
 
-  # The clock pin's arrival is read ahead of the path search, because this
-  # OpenSTA crashed on reading it after the search
   set clock_arrival [get_property $clock_pin arrival_max_rise]
   set ends [find_timing_paths -through $douts -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   foreach end $ends {
     set path [$end path]
     set pins [$path pins]
-    set open [open_drivers [concat $pins [[$end target_clk_path] pins]]]
+    set capture_pins [[$end target_clk_path] pins]
+    set open [open_drivers [concat $pins $capture_pins]]
     puts [join [list "sram: path $macro" [get_full_name [get_property $end startpoint]] \
                   [get_full_name [get_property $end endpoint]] \
                   [get_full_name [get_property $end startpoint_clock]] \
@@ -85,6 +99,34 @@ foreach cell $macros {
                   [ns [$end slack]] [ns [$end data_arrival_time]] [ns [$end data_required_time]] \
                   [format %.4f $clock_arrival] [ns [$end target_clk_delay]] [ns [$end margin]] \
                   [llength $open] [expr {$open eq "" ? "-" : [join $open ,]}]] " "]
+
+    # Pins are kept for the order below, paths are not, since the timer
+    # drops them when the derates change. The data path's pins run on back
+    # through the macro's clock path.
+    lappend orders [list $macro $clock_pin [lindex $capture_pins 0] [branch $pins $capture_pins]]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock order
+# ----------------------------------------------------------------------------
+
+# The order is read on the tree's own delays, so sign-off's derates, which
+# the slack above holds, are removed. The part of the tree that the macro
+# and the register share gives back its late less early arrival, as the
+# timer's reconvergence credit does, since one edge passes it.
+unset_timing_derate
+with_output_to_variable slack { report_worst_slack -max }
+
+foreach order $orders {
+  lassign $order macro clock_pin register_pin shared
+  set common {- - -}
+  if {$shared ne ""} {
+    set common [list [format %.4f [get_property $shared arrival_max_rise]] \
+                  [format %.4f [get_property $shared arrival_min_rise]] [get_full_name $shared]]
+  }
+  puts [join [list "sram: order $macro" [get_full_name $register_pin] \
+                [format %.4f [get_property $clock_pin arrival_max_rise]] \
+                [format %.4f [get_property $register_pin arrival_min_rise]] {*}$common] " "]
 }
 puts "sram: done [llength $macros]"
