@@ -526,6 +526,9 @@ def run_sessions(args, problems):
 
 def verdict(args, change, problems, rule, far, late, summary):
     if args.expect_fail:
+        if change is None:
+            print("sram read: FAIL (the bad input was not made, so the check could not run)")
+            sys.exit(1)
         kind, name = change
         if kind == "far register":
             caught = [end["inst"] for end in far] == [name] and not late
