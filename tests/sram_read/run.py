@@ -7,6 +7,7 @@ import collections
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -158,13 +159,17 @@ def sinks_session(database, libraries, log):
     return read_log(log, SINK_LINES, run_tool(command, log, env), "openroad")
 
 
+def signoff_spef(args, corner):
+    return one_file(args.signoff / "parasitics", f"{CORNERS[corner]}_*.spef")
+
+
 # Sign-off's own database and parasitics at one corner
-def paths_session(args, corner, database, libraries, log):
+def paths_session(database, spef, libraries, sdc, log):
     env = dict(os.environ,
                SRAM_DATABASE=str(database),
-               SRAM_SPEF=str(one_file(args.signoff / "parasitics", f"{CORNERS[corner]}_*.spef")),
+               SRAM_SPEF=str(spef),
                SRAM_LIBS=" ".join(libraries),
-               SRAM_SDC=" ".join(args.sdc),
+               SRAM_SDC=" ".join(sdc),
                SRAM_MASTER=MASTER)
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(HERE / "read_paths.tcl")]
     return read_log(log, PATH_LINES, run_tool(command, log, env), "openroad")
@@ -457,7 +462,8 @@ def arguments():
                         help="DOUT bits from 0 up that must reach a register; those above may be unused")
     parser.add_argument("--edit", type=Path, metavar="SCRIPT",
                         help="run as: openroad -python SCRIPT DATABASE COPY on the routed database and on "
-                             "sign-off's, and check the copies")
+                             "sign-off's, and check the copies; on sign-off's, SRAM_PARASITICS names its SPEF "
+                             "files, and a script that changes nets writes them edited to SRAM_PARASITICS_OUT")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the check fails on what --edit changed, and on nothing else")
     parser.add_argument("--threads", type=int, default=2, choices=(1, 2))
@@ -468,15 +474,21 @@ def arguments():
     return args
 
 
-# The same script edits both databases, and must name the same change in each
-def edit(args, databases):
+# The same script edits both databases, and must name the same change in
+# each. Sign-off's parasitics are kept unless the script wrote its own.
+def edit(args, databases, spefs):
     copies, changes = [], set()
+    folder = args.out / "parasitics_edited"
+    shutil.rmtree(folder, ignore_errors=True)
     for role, database in databases.items():
         copy = args.out / f"{role}_edited.odb"
         log = args.out / f"edit_{role}.log"
         copy.unlink(missing_ok=True)
+        env = None
+        if role == "signoff":
+            env = dict(os.environ, SRAM_PARASITICS=" ".join(map(str, spefs.values())), SRAM_PARASITICS_OUT=str(folder))
         returncode = run_tool(["openroad", "-python", "-no_init", "-no_splash", "-exit",
-                               str(args.edit), str(database), str(copy)], log)
+                               str(args.edit), str(database), str(copy)], log, env)
         found = [(kind, match) for line in log.read_text().splitlines()
                  for kind, pattern in EDITS.items() if (match := pattern.match(line))]
         if returncode != 0 or len(found) != 1 or not copy.is_file():
@@ -487,6 +499,10 @@ def edit(args, databases):
         changes.add((kind, plain(match.group(1))))
     if len(changes) != 1:
         raise CannotRun(f"{args.edit} changed different things in the two databases")
+    for corner, spef in spefs.items():
+        if (folder / spef.name).is_file():
+            spefs[corner] = folder / spef.name
+            print(f"edit of sign-off's {corner} parasitics: {spefs[corner]}")
     return copies, changes.pop()
 
 
@@ -498,17 +514,18 @@ def run_sessions(args, problems):
     for database in databases.values():
         if not database.is_file():
             raise CannotRun(f"no database {database}")
+    spefs = {corner: signoff_spef(args, corner) for corner in CORNERS}
     for corner in CORNERS:
         libraries[corner] = listed_files(args.signoff, corner, "libs", args.root)
         check_sdc(args.signoff, args.sdc, corner, args.root)
     if args.edit:
-        (databases["routed"], databases["signoff"]), change = edit(args, databases)
+        (databases["routed"], databases["signoff"]), change = edit(args, databases, spefs)
 
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
         jobs = {"sinks": pool.submit(sinks_session, databases["routed"], libraries[TIMED], args.out / "sinks.log")}
         for corner in CORNERS:
-            jobs[corner] = pool.submit(paths_session, args, corner, databases["signoff"], libraries[corner],
-                                       args.out / f"paths_{corner}.log")
+            jobs[corner] = pool.submit(paths_session, databases["signoff"], spefs[corner], libraries[corner],
+                                       args.sdc, args.out / f"paths_{corner}.log")
         for name, job in jobs.items():
             try:
                 found = job.result()
