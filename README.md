@@ -299,6 +299,17 @@ Closed:
 - Every build step, the GDS streams, views and pictures included, is redone when its inputs change in content and
   never for their dates alone (since release 1.1, d74071d).
 
+- Release 1.3 so far: sign-off's power of release 1.2 at all four levels summed by unit and cell kind
+  (flow/power_breakdown.py, `make power-breakdown`, refusing an unknown column or an instance it cannot place,
+  `make power-breakdown-bad` in CI), the power-recovered RTL frozen at 8286c11 with a hold assertion beside every
+  gated bank and two planted gate faults that the bench catches, the four-state reset check reading RTL with
+  assertions, the partition's own testbench (tests/ecr_corr_tb.sv), the late change and the metal-only change
+  rebased without fuzz with their benches and planted faults passing (P3 and P4 of the design review), the
+  frozen outline held by the floorplan scripts, and a stage power estimate with the workload's activity
+  (flow/power_estimate.tcl, flow/power_judge.tcl).
+- The metal-only change's GDS step writes identical bytes from equal inputs; the cause of the other order seen
+  in release 1.2 was found (runs/power_recovery.rst, section 5).
+
 The project's own checks, each seen to fail on a bad input kept in tests/cases/ or made by the check's bad target:
 - floorplan and scan rules, utilisation and outline of the placed levels (`make check-floorplan`, in CI);
 - four-state reset check in Icarus (`make check-xprop`, in CI);
@@ -331,20 +342,30 @@ working build, whose netlists are bit-identical to the clone's (runs/sram_read.r
 case, failed as it must.
 
 Open:
-- The change's GDS step wrote the same shapes in another order once: the working build's patched GDS differs in
-  bytes from the fresh clone's, with equal shapes, although every input of the step is equal in content. Five
-  further runs of the step on those inputs each wrote the fresh clone's bytes; the cause was not found
-  (runs/release_1_2.rst, section 3). A stage that hashes that GDS is redone where such a run happens.
-- The clocks of u_tpl0 and u_win1 reach the macros later than their read registers, against the specification's
-  rule (section 10.1), so their read slack at the slow corner is 0.656 and 0.769 ns, below the estimate of
-  0.85 ns; sign-off passes with it (design review, case A8). `make check-sram-read` prints these figures and
-  judges only the registers' connection and distance; it was added after release 1.2 and run on its
-  fresh-clone build (runs/sram_read.rst).
+- Release 1.3 is not signed off. Its layouts of both levels are being built on a working build, and its sign-off
+  runs, the late change's and the metal-only change's layouts on the new closed database, their sign-off, the own
+  checks, `make release` and the fresh-clone run are open. power_mw stands in signoff/pending at the three top
+  levels with release 1.2's figures until then.
+- Sign-off's power reads the SRAMs' read energy as if A_REN were independent of A_MEN, so with A_REN raised only
+  for a read it counts about the square of the read rate; at the clock tree stage the window reads draw 0.99 mW by
+  their counted rate against about 0.01 mW by the timer (runs/power_recovery.rst, section 2.2). The figures of
+  release 1.3 are to be given with this correction beside them.
+- At `signoff run --release`, which counts the chip testbench alone, the partition's mutant draw catches 24 of 30
+  against its bar of 85%: the gated RTL moved the draw onto lines that only the partition's own testbench
+  reaches (sign flips of a lane that the magnitude hides), and the chip testbench is locked for the power
+  recovery. The other four survivors change no output (runs/power_recovery.rst, section 3).
+- In release 1.2 the clocks of u_tpl0 and u_win1 reach the macros 0.40 and 0.30 ns later than their earliest read
+  registers at the slow corner, and those of u_map2 and u_win2 up to 22 ps later, against the specification's rule
+  (section 10.1); sign-off passes with it (design review, case A8). `make check-sram-read` now judges that order at
+  every corner and fails on release 1.2's build naming those four macros. Release 1.3's tree feeds every SRAM
+  clock by timing ahead of its read registers; its check on the routed top is open.
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
   flow/eco_late_change.tcl), because the late change's flow is kept as it is.
-- The late change's database keeps a small setup margin: +0.059 ns in release 1.1 and +0.052 ns in the fresh clone of 278f38c, on the
-  SPI read crossing, whose read multiplexer the patch widens (SKIP_GUARD); the late change's ECO repairs setup on
-  its extracted wires but has no one-size-up step (runs/closure_release_1_1.rst, section 9).
+- The late change's database kept a small setup margin in release 1.2: +0.052 ns on the SPI read crossing, whose
+  read multiplexer the patch widens (SKIP_GUARD). Its ECO now takes the cells of paths within 0.30 ns one size up,
+  keeping every kept cell in place, and derives its frozen check's except list from the patch; on release 1.2's
+  inputs that gave +0.463 ns of setup at sign-off (the crossing +0.848 ns), 24 cells resized in place and 0 moved,
+  and the frozen check passed with the derived list. It is still to run on release 1.3's closed database.
 - Nine mutants survive the bench (five at the top, four in the partition), within sign-off's bars. Each was built by
   hand and read in the RTL, and none can change a value at the chip's pins (runs/mutants.rst); this rests on that
   reading and on simulation, not on a proof.
