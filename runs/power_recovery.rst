@@ -235,3 +235,42 @@ release 1.2's shapes; comparing with the late change's final GDS, which must dif
 Reading the other GDS steps found one more source of changing bytes: flow/fill_gds.py wrote time stamps into its
 Activ and GatPoly fill, which finish_gds.py zeroes in the final GDS but which made every stage stamped on the fill
 run again. It now writes none.
+
+6 Tests of the gated RTL
+========================
+
+The locked testbench passes unchanged on the gated RTL at both levels: its seven runs at the top with pass_cycles
+1105, detect_cycles 488005 and monitor_latency 6, as in release 1.2, and its three runs through the partition.
+The workload and short runs also pass from random starts 1 to 3 and from all ones in an own Verilator build of the
+RTL, which the first version of the gates failed: a gate that stayed closed while a reset with no falling edge was
+held left its bank's start value, and the resampler's output_hold assertion fired at seed 1. Every gate now also
+opens while its unit's reset is low.
+
+Sign-off's mutants and coverage, in ``make ci`` of commit d869962 and sign-off's own runs, are given in the
+following table.
+
+============  ==============================  ==============================  ===================
+Level         Mutants, all (bar)              Mutants, control (bar)          Lines, branches
+============  ==============================  ==============================  ===================
+top           26 of 30, 86.7% (26)            17 of 20, 85.0% (14)            99.5%, 99.0%
+partition     24 of 30, 80.0% (85%)           16 of 20, 80.0% (70%)           94.2%, 91.5%
+partition     26 of 30, 86.7% with its own    16 of 20, 80.0%                 -
+              testbench
+============  ==============================  ==============================  ===================
+
+The gated partition's draw landed on lines that the chip testbench cannot see. Two survivors flip the sign of one
+lane's I and Q together (its negate control inverted), which the magnitude hides; the partition's own testbench,
+tests/ecr_corr_tb.sv, written from the specification's sections 3 and 5.5, compares every lane's raw I and Q with
+a model of its own and catches both. The other four change no output: a lost reset of a gated group copy and of
+three lane enables (their gates are open during reset, so they load before use), the delay line's drain stuck or
+inverted (the line then stops with the stream or never stops, which changes only power; the RTL assertions
+line_hold and lane_drained catch it, but sign-off simulates mutants without the design's assertions), a stuck
+negate_bits bit whose error cancels modulo 2^26 over a pass, and 'sample_valid stuck at 1' in the finish logic,
+already a survivor in release 1.2. At ``signoff run --release`` the partition's own testbench does not count,
+and the draw reads 24 of 30 there.
+
+The planted faults: pass_clear_dropped (the sequencer's pass gate without its clear) fails bench runs workload,
+short, bins and status, and map_port_without_host (the map port's gate without the host's request) fails runs
+workload, short, resets, bins and status at the first map byte; sign-off's faults check lists both as caught.
+The late change's bench (11 runs) and its seven planted faults, and the metal-only change's bench (12 runs) and
+its five, pass on the rebased patches, with the bank assertions active.
