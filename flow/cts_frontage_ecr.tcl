@@ -31,6 +31,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_cluster
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -distance_between_buffers 300 -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
+clock_fanout_split
 detailed_placement
 
 # The SRAM and partition clocks are timed on the legal tree. Each SRAM

@@ -156,6 +156,48 @@ proc sram_clocks_attach {lead} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# Below a clock gate of 64 or more registers the tree builder roots the
+# gate's subtree in one buffer that drives 16 leaf buffers, twice the kit's
+# fanout limit (21 such roots in the first layout of release 1.3). Each clock
+# net over the limit has its loads split along their longer spread into
+# groups of at most 8, each behind a buffer of its own at the group's
+# centre, so that every sink of the net gains the same one buffer.
+proc clock_fanout_split {} {
+  set dbu   [[ord::get_db_block] getDefUnits]
+  set split 0
+  foreach buffer [get_cells * -filter "ref_name =~ sg13g2_buf_*"] {
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    if {[llength [get_property $input clocks]] == 0} { continue }
+    set net   [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= 8} { continue }
+    set placed [lmap pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      list $pin $x $y}]
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -real -index $along $placed]
+    set groups [expr {([llength $placed] + 7) / 8}]
+    set size   [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name clock_fanout_$split -net_name clock_fanout_${split}_net
+      [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+      incr split
+    }
+  }
+  puts "clock fanout: $split buffers added on nets over 8 loads"
+}
+
+# ----------------------------------------------------------------------------
 # Partition clock pin
 # ----------------------------------------------------------------------------
 
