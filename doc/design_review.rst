@@ -298,16 +298,21 @@ The findings are given in the following table.
      - Covered. Gate-level run spi from seed 3 on the final netlist passes, repeated from its command and in
        the recorded sign-off (gatesim 14 of 14).
    * - A8
-     - On the routed top the clocks of u_tpl0 and u_win1 reach the macros later than their read registers,
-       against the rule of the specification, section 10.1. At the slow corner the late arrival at A_CLK is
-       3.017 and 2.740 ns, against an early latency of 2.294 and 2.142 ns at the registers, so the read slack
-       is 0.656 and 0.769 ns, below the estimate of 0.85 ns in section 11.6.
+     - On the routed top of release 1.2 the clocks of u_tpl0 and u_win1 reach the macros 0.40 and 0.30 ns later
+       than their earliest read registers at the slow corner, against the rule of the specification, section
+       10.1, and those of u_map2 and u_win2 up to 22 ps later. Their read slack at the slow corner is 0.656 and
+       0.769 ns at u_tpl0 and u_win1, below the estimate of 0.85 ns in section 11.6. The tree script had hung each
+       macro's clock buffer two buffers above the leaf of its read registers by instance name, and at u_tpl0 and
+       u_win1 it met the wire buffers of clock-net repair and fed the macro across 636 and 1,030 um.
      - minor
-     - None in the closed layout, which every release keeps. Sign-off's setup passes at every corner with these
-       arrivals, and the other eight macros hold 1.089 to 1.233 ns.
-     - Not covered by a bound. ``make check-sram-read`` prints each macro's clock arrivals and worst read slack
-       without judging their order. On release 1.2's build it reads 0.656 ns at u_tpl0 on the closed top and
-       0.652 ns on both changes' databases, equal to sign-off's own slack within 0.1 ps.
+     - None in the closed layouts of releases 1.0 to 1.2, which sign-off passes. From release 1.3 each macro's
+       clock buffer is fed from the lowest tree net above its read registers' clock gate whose arrival at A_CLK
+       leads every read register by 5% of its latency, late at the slow corner and early at the fast one
+       (flow/top_lib.tcl).
+     - Covered by ``make check-sram-read``, which now judges the order at every corner, on the tree's own delays:
+       on release 1.2's build it fails naming the four macros above. On release 1.3's clock tree stage every
+       macro leads its registers by about 0.5 ns (slow, late) and 0.18 ns (fast, early). The check on release
+       1.3's routed top is open.
    * - M1
      - The read-back of CTRL bit 7 was to be built from spare gates beside the register file's read multiplexer,
        but the nearest bank is 510 to 760 um away. A tap on read_addr's decode and the return wire load every
