@@ -67,3 +67,28 @@ left open.
 The check judges neither the slack nor the clock order, and it measures
 placement, not routed wire length. Hold on the read paths is not looked at
 here; sign-off times it.
+
+Clock order judged
+==================
+
+The check now also compares, at the slow, typical and fast corners, each macro's late arrival at A_CLK with the
+early arrival of each of its read registers, on the tree's own delays (sign-off's 5% derates taken off after the
+slack is measured, and the shared part of the two clock paths credited), and fails where a register is clocked
+before its macro. Run on release 1.2's build (``SRAM_OPTIONS="--root ..."`` pointing at a checkout whose build is
+that build's), it fails on four macros, with the lead in ns at slow, typical and fast:
+
+=======  ======  =======  ======  ======================
+Macro    slow    typical  fast    Registers ahead of it
+=======  ======  =======  ======  ======================
+u_tpl0   -0.404  -0.296   -0.233  44 of 64
+u_win1   -0.300  -0.228   -0.185  60 of 64
+u_map2   -0.006  -0.011   -0.013  5 of 64
+u_win2   +0.007  -0.013   -0.022  17 of 64
+=======  ======  =======  ======  ======================
+
+The other six lead by +0.007 to +0.139 ns, and the late change's and the metal-only change's databases give the
+same four. Its new bad case (tests/cases/sram_read_late_macro.py) moves u_map0's clock buffer onto the clock net
+of its lowest read register, below that register's clock gate; on release 1.2 u_map0 then reads -0.227, -0.145
+and -0.100 ns and fails at all three corners, but the case's verdict, which requires the failure on that macro
+alone, cannot pass on a build that already fails on four. Both bad cases are still to be seen on a build that
+passes.
