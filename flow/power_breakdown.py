@@ -39,7 +39,8 @@ class Refusal(Exception):
 # ----------------------------------------------------------------------------
 
 SRAM_GROUPS = {"win": "window SRAMs", "tpl": "template SRAMs", "map": "map SRAMs"}
-CORE_PORTS = (("win_", "window port"), ("map_", "map port"), ("skip_", "skip"), ("step_", "skip"))
+CORE_PORTS = (("win_", "window port"), ("map_", "map port"), ("gen_win_port[", "window port"),
+              ("gen_map_port[", "map port"), ("gen_map_read[", "map port"), ("skip_", "skip"), ("step_", "skip"))
 
 
 def top_unit(name):
@@ -67,7 +68,7 @@ def partition_unit(name):
         return "reference"
     if name.startswith("u_result."):
         return "result"
-    if re.match(r"(in_valid|in_first|in_data|broadcast|group_sample)\b", name):
+    if re.match(r"(in_valid|in_first|in_data|broadcast|group_sample)\b", name) or name.startswith(("gen_group[", "u_broadcast_gate.")):
         return "input and broadcast"
     if re.match(r"(u_|gen_)\w*(\[\d+\])*\.", name):
         raise Refusal(f"{name}: a hierarchical name that no rule places")
@@ -80,9 +81,10 @@ RULES = [
     ("fill, decap and tap cells, I/O fillers and corners, bond pads", "physical-only"),
     ("I/O pad cells", "pads"),
     ("top: u_core.u_NAME.*", "NAME, but u_win*, u_tpl*, u_map* to their SRAM group, u_corr to partition"),
-    ("top: core registers u_core.win_*, map_*, skip_*, step_*", "window port, map port, skip"),
+    ("top: core registers u_core.win_*, map_*, gen_win_port[*], gen_map_port[*], gen_map_read[*], skip_*, step_*",
+     "window port, map port, skip"),
     ("partition: gen_lane[*], u_reference.*, u_result.*", "lanes, reference, result"),
-    ("partition: in_*, broadcast*, group_sample* registers", "input and broadcast"),
+    ("partition: in_*, broadcast*, group_sample*, gen_group[*], u_broadcast_gate.*", "input and broadcast"),
     ("flop or latch without a hierarchical name", "as rows 9 to 11, seeing through logic and such flops"),
     ("buffer, inverter, mux or clock gate on a clock path", "the unit of the clock pins it reaches if "
      "they are in one, else clock tree"),
