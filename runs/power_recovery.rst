@@ -209,6 +209,64 @@ that does not fit it; the gated partition fills 55.3% of its outline. The top's 
 That run's partition sign-off also read 11.63 mW for the gated partition with release 1.2's clock tree, against
 12.28 mW, and passed its other 27 checks, mutants among them with the partition's own testbench.
 
+4 Layout of release 1.3 on the working build
+============================================
+
+The flow of commit 39385a4 (the gated RTL, the clock tree of sg13g2_buf_4 leaves and sg13g2_buf_8 elsewhere, the
+SRAM clocks by timing, the frozen outline and the clock fanout split) built both levels on a working build, not
+from a fresh clone.
+
+4.1 Clock tree
+--------------
+
+The clock tree options were first judged on release 1.2's placed database with release 1.2's activity, where the
+tree's buffers fell from 30.16 to 9.05 mW at the clock tree stage and from 30.03 to 9.12 mW once routed and
+extracted, the skew at the slow corner from 1.111 to 0.618 ns at that stage, and the hold delay cells from 978 to
+421. The tree builder had taken the root buffer, sg13g2_buf_16, for every buffer and hung 546 dummy loads, and it
+had bent 72 leaf nets up to 1.4 mm around the placement blockages between the SRAM columns, which wires may
+cross. Leaves of sg13g2_buf_4 and a trunk of sg13g2_buf_4 were tried: the trunk saved 0.46 mW more but added
+0.44 ns of insertion delay and 47 hold cells, and was not taken; nor were clusters of 100 um (0.04 mW, 54 more
+hold cells), or a partition root of sg13g2_buf_4 (0.38 mW, with a register 0.22 ns off the mean of a 0.3 ns
+window).
+
+On the gated RTL the first clock tree stage left 21 nets above the kit's fanout limit of 8: the roots of the
+subtrees below clock gates of 64 or more registers, each driving 16 leaf buffers. The flow's last stage reported
+them ("clkbuf_0_u_core.gen_map_read[0].read_clk/X 8 16 -8 (VIOLATED)"), and sign-off's electrical check would
+fail on them. The tree stage now splits every clock net over the limit into groups of at most 8, each behind an
+sg13g2_buf_8 at its centre (flow/top_lib.tcl, clock_fanout_split): 44 buffers on that database. The partition
+had no such net.
+
+The top's cells at the clock tree stage, by the estimate of section 2.2 with each stage's own workload activity,
+are given in the following table, in mW.
+
+===============  ===========  ========================  ========================
+Group            Release 1.2  Gated RTL, release 1.2's  Gated RTL, release 1.3's
+                              tree                      tree
+===============  ===========  ========================  ========================
+sequential            18.393                     3.713                     3.713
+combinational          0.993                     1.202                     1.126
+clock                 30.162                     7.806                     3.432
+macro                  8.609                     0.096                     0.096
+pad                    8.795                     8.798                     8.794
+total                 66.953                    21.615                    17.160
+===============  ===========  ========================  ========================
+
+The clock tree buffers drew 3.289 mW of it (204 sg13g2_buf_4, 776 sg13g2_buf_8). The macro figure is low by
+about 1.2 mW for the reason of section 2.2. Every SRAM hangs on the tree net that feeds its read registers' clock
+gate and leads its earliest read register by about 0.5 ns at the slow corner (late arrivals) and 0.18 ns at the
+fast one (early arrivals).
+
+4.2 Partition
+-------------
+
+The partition's sign-off on this build (``make signoff-level-ecr_corr``, without --record) passed 28 checks and
+failed only its record check, whose figures are release 1.2's until a recorded run writes release 1.3's:
+power_mw 9.369 mW against 12.278, setup +0.310 ns against +1.196, cell area 196,452 um2 against 202,770. Its die
+area is 320,441 um2 again. Its power by unit and cell kind is in runs/power/release_1_3_ecr_corr.rst: the lanes
+7.05 mW, the reference 0.83 mW, the input and broadcast registers 0.78 mW, the clock tree 2.70 mW in all (4.85 in
+release 1.2), and 8 delay cells (19). The setup slack moved from the result bus to the gated broadcast side; it
+stays positive at every corner.
+
 5 Left from release 1.2: byte order of the metal-only change's GDS
 =================================================================
 
