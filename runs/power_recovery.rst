@@ -264,8 +264,8 @@ failed only its record check, whose figures are release 1.2's until a recorded r
 power_mw 9.369 mW against 12.278, setup +0.310 ns against +1.196, cell area 196,452 um2 against 202,770. Its die
 area is 320,441 um2 again. Its power by unit and cell kind is in runs/power/release_1_3_ecr_corr.rst: the lanes
 7.05 mW, the reference 0.83 mW, the input and broadcast registers 0.78 mW, the clock tree 2.70 mW in all (4.85 in
-release 1.2), and 8 delay cells (19). The setup slack moved from the result bus to the gated broadcast side; it
-stays positive at every corner.
+release 1.2), and 8 delay cells (19). The worst setup path at the slow corner still starts at rst_n, whose input
+budget is 4.0 ns, and now ends at a lane's accumulator (+0.310 ns) rather than at a lane control (+1.196 ns).
 
 5 Left from release 1.2: byte order of the metal-only change's GDS
 =================================================================
