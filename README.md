@@ -109,7 +109,8 @@ The figures so far are given in the following table. None is a sign-off figure o
 | Mutants caught, all modules and control logic | locked limits | top 86.7%, 85.0%; partition 86.7%, 80.0% with its own testbench (80.0%, 80.0% with the chip testbench alone) | top: `make ci` of d869962; partition: sign-off's mutants check at 0892108, with tests/ecr_corr_tb.sv |
 | Line and branch coverage, top | 90% | 99.5%, 99.0% | `make ci` of d869962 |
 | Cells at synthesis | - | top 22,910 (20,600 in release 1.2), partition 9,224 (9,182) | synthesis of 8286c11 |
-| Power of the top's cells at the clock tree stage, workload | - | 21.62 mW with release 1.2's tree, against 66.95 mW for release 1.2 by the same estimate | runs/power_recovery.rst, section 2 |
+| Power of the top's cells at the clock tree stage, workload | - | 17.16 mW (21.62 mW with release 1.2's tree), against 66.95 mW for release 1.2 by the same estimate; the SRAMs' share is read about 1.2 mW low | flow/power_estimate.tcl, runs/power_recovery.rst, sections 2 and 4 |
+| Power of the partition, sign-off | - | 9.369 mW (12.278 mW in release 1.2) | `make signoff-level-ecr_corr` on the working build of 39385a4: 28 checks pass, record fails on the new figures |
 | Power at every top level, sign-off | 67.0 mW | open | - |
 
 ## Targets and results
