@@ -90,6 +90,10 @@ late chg.   release 1.2   19     +0.052      0.000       +0.027    0          0 
             278f38c                                                                                clone, section 1
 metal-only  release 1.2   19     +0.432      0.000       +0.027    0          0      +0/-0         Release 1.2 from a fresh
             278f38c                                                                                clone, section 1
+ecr_corr    routed,       19     +0.310      0.000       +0.040    0          0      196,452 um2   Power recovery, release
+            1.3 work                                                                               1.3, section 4
+frontage    clock tree,   19     0.000       0.000       -0.043    -          -      17.16 mW est. Power recovery, release
+            1.3 work                                                                               1.3, section 4
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -117,3 +121,7 @@ without --record failed only its record check, for want of a row. The rows
 bit-identical to the working build's; the rows "release 1.2" are the two
 changes' ``make release`` runs in that clone, which read the same
 databases and wrote the same figures.
+The rows "1.3 work" are release 1.3's first layouts on a working build of
+commit 39385a4: the partition's sign-off (28 checks pass, record fails on
+the new figures) and the top's clock tree stage with its power estimate on
+the workload's activity instead of an area.
