@@ -121,6 +121,7 @@ without --record failed only its record check, for want of a row. The rows
 bit-identical to the working build's; the rows "release 1.2" are the two
 changes' ``make release`` runs in that clone, which read the same
 databases and wrote the same figures.
+
 The rows "1.3 work" are release 1.3's first layouts on a working build of
 commit 39385a4: the partition's sign-off (28 checks pass, record fails on
 the new figures) and the top's clock tree stage with its power estimate on
