@@ -332,3 +332,22 @@ short, bins and status, and map_port_without_host (the map port's gate without t
 workload, short, resets, bins and status at the first map byte; sign-off's faults check lists both as caught.
 The late change's bench (11 runs) and its seven planted faults, and the metal-only change's bench (12 runs) and
 its five, pass on the rebased patches, with the bank assertions active.
+
+7 The late change on the new closed database
+============================================
+
+The late change's layout ECO was started on the closed top of section 4 (``make eco-layout``). Its patch step
+(flow/eco_netlist.py) stopped before any layout change:
+
+::
+
+    eco_netlist: registers gone from the patched netlist: ['u_core.u_cfar.test1_low\\[0\\]', ...,
+      'u_core.u_cfar.test2_threshold\\[5\\]']
+
+The CFAR is the same in both designs, but the synthesis of the patched RTL left out the flops of test1_low[3:0]
+and test2_threshold[5:0], which the closed synthesis kept. They cannot change an output: the detection compares
+{value, 8'd0} with the threshold, so the threshold's low eight bits, of which test1_low[3:0] are the low four,
+never decide it, and one synthesis found that where the other did not. The patch step requires every register of
+the closed netlist to stay in the patched one, so it refuses. Either the step must accept a register that the
+patched synthesis drops when it reaches no output, or the two syntheses must be made to agree; this is the first
+item of the next run, and the late change's and the metal-only change's layouts, GDS and sign-off wait on it.
