@@ -343,10 +343,13 @@ working build, whose netlists are bit-identical to the clone's (runs/sram_read.r
 case, failed as it must.
 
 Open:
-- Release 1.3 is not signed off. Its layouts of both levels are being built on a working build, and its sign-off
-  runs, the late change's and the metal-only change's layouts on the new closed database, their sign-off, the own
-  checks, `make release` and the fresh-clone run are open. power_mw stands in signoff/pending at the three top
-  levels with release 1.2's figures until then.
+- Release 1.3 is not signed off. Both levels are built on a working build and the partition's sign-off passes but
+  for its record; the top's sign-off, the late change's and the metal-only change's layouts on the new closed
+  database, their sign-off, the own checks, `make release` and the fresh-clone run are open. power_mw stands in
+  signoff/pending at the three top levels with release 1.2's figures until then.
+- The late change's patch step stops on the new closed database: the patched synthesis drops CFAR registers that
+  no output depends on (the threshold's low bits), which the closed synthesis kept, and the step refuses any
+  register that vanishes (runs/power_recovery.rst, section 7).
 - Sign-off's power reads the SRAMs' read energy as if A_REN were independent of A_MEN, so with A_REN raised only
   for a read it counts about the square of the read rate; at the clock tree stage the window reads draw 0.99 mW by
   their counted rate against about 0.01 mW by the timer (runs/power_recovery.rst, section 2.2). The figures of
