@@ -393,7 +393,9 @@ The findings are given in the following table.
      - Covered in RTL. The seven bench runs pass with detections, map frames and monitor bytes equal to the
        model's, and the assertions port_hold and read_taken hold. The planted fault map_port_without_host (the
        gate without the host's request) fails bench runs workload, short, resets, bins and status at the first
-       map byte, and sign-off's faults check lists it caught. The netlists of release 1.3 are not yet simulated.
+       map byte, and sign-off's faults check lists it caught. On the top's clock tree stage, sign-off's simulation
+       of run test=workload on that stage's netlist passes (the record Power recovery, section 2.2); the full
+       gate-level runs of both netlists are open.
    * - P2
      - The estimate counted the partition's 1,661 flops twice (they are inside its 12.3 mW) and left out the
        change levels: the top has 3,839 flops, and the late change and the metal-only change at 80.4 mW need
@@ -437,4 +439,5 @@ The findings are given in the following table.
        stream, and the lane controls one cycle longer.
      - Covered in RTL. The assertion lane_drained requires every lane's accumulator gates to be closed when the
        line stops, and line_hold its state to be held; with the tail removed in a scratch copy both fire and the
-       results stay correct. The partition's power run of release 1.3 is open.
+       results stay correct. The partition's sign-off on release 1.3's working build reads 9.369 mW against
+       12.278 mW, with gatesim 6 of 6 (the record Power recovery, section 4.2).
