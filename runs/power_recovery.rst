@@ -351,3 +351,54 @@ never decide it, and one synthesis found that where the other did not. The patch
 the closed netlist to stay in the patched one, so it refuses. Either the step must accept a register that the
 patched synthesis drops when it reaches no output, or the two syntheses must be made to agree; this is the first
 item of the next run, and the late change's and the metal-only change's layouts, GDS and sign-off wait on it.
+
+8 The closed top's sign-off on the working build
+================================================
+
+``signoff run signoff/frontage_ecr.toml -j 5`` on the working build of section 4 (without --record) started at
+23:34. Its power check passed and gave the closed top at RESULT_POWER mW on the workload, against 79.08 mW in
+release 1.2; flow/power_breakdown.py sums it in runs/power/release_1_3_frontage_ecr.rst. The top's power by cell
+kind is given in the following table, in mW.
+
+==================  ===========  ===========
+Kind                Release 1.2  Release 1.3
+==================  ===========  ===========
+clock tree buffers       30.029        3.374
+flops                    18.387        3.701
+partition                12.278        9.369
+pads                      8.766        8.766
+SRAMs                     8.611        0.098
+other logic               0.970        1.061
+clock gates                   -        0.144
+delay cells               0.040        0.120
+total                    79.082       26.632
+==================  ===========  ===========
+
+The units that drew most in release 1.2 now draw: the CFAR 0.27 mW (12.65), the resampler 4.12 mW (9.03), the
+shared clock tree 1.55 mW (13.72), the capture 0.25 mW (4.22) and the map port 0.20 mW (3.70). The SRAM figure is
+low by about 1.2 mW for the reason of section 2.2, so the closed top draws about 27.8 mW on the workload. The
+delay cells number 754 (12,309 um2) against 980 (15,999 um2) in release 1.2.
+
+Every check passed but two:
+
+::
+
+    FAIL  clocks  port_skew/func/slow_1p08V_125C/core_clk: 0.75891 ns (at most 0.5),
+          u_core.u_host.host_valid$_DFFE_PN0N_/CLK at 1.717, mean 2.476; 19 of 30 port registers over
+    FAIL  slack   hold/shift/slow_1p08V_125C: -0.93022 ns (at least 0), spi_mosi to
+          u_core.u_spi.mosi_shift[0]$_DFF_PN0_/D; 4 of 13268 endpoints miss
+
+The first is the gates' own effect on the tree. Most registers now sit behind a clock gate and its subtree, which
+raised the mean clock arrival at the slow corner to 2.476 ns, while the port registers stay on ungated leaves
+near 1.72 ns, and sign-off requires them within 0.5 ns of that mean. The tree must delay the port registers'
+leaves towards the mean (as the partition's clock branch is delayed towards its target), which the tree script
+does not do yet.
+
+The second is an input hold check of mode shift alone. There the SPI registers are clocked by clk through the
+SPI clock mux, and the tree of sg13g2_buf_4 and sg13g2_buf_8 brings clk to mosi_shift[0] at 2.541 ns at the slow
+corner, against 1.387 ns of data path from the spi_mosi pad with no input delay. The flow repairs hold only with
+the functional constraints, in which spi_mosi is timed against spi_clk, so it never saw this check; with release
+1.2's tree of sg13g2_buf_16 the clock came early enough. The repair must also time the shift constraints.
+
+Both need the flow changed and the top rebuilt from its clock tree stage, and they stand open with the late
+change and the metal-only change.

@@ -113,7 +113,9 @@ The figures so far are given in the following table. None is a sign-off figure o
 | Cells at synthesis | - | top 22,910 (20,600 in release 1.2), partition 9,224 (9,182) | synthesis of 8286c11 |
 | Power of the top's cells at the clock tree stage, workload | - | 17.16 mW (21.62 mW with release 1.2's tree), against 66.95 mW for release 1.2 by the same estimate; the SRAMs' share is read about 1.2 mW low | flow/power_estimate.tcl, runs/power_recovery.rst, sections 2 and 4 |
 | Power of the partition, sign-off | - | 9.369 mW (12.278 mW in release 1.2) | `make signoff-level-ecr_corr` on the working build of 39385a4: 28 checks pass, record fails on the new figures |
-| Power at every top level, sign-off | 67.0 mW | open | - |
+| Power of the closed top, sign-off | 67.0 mW | 26.63 mW (79.08 mW in release 1.2); about 27.8 mW with the SRAMs' read energy counted at its simulated rate | sign-off of frontage_ecr on the working build of 39385a4, without --record (runs/power_recovery.rst, section 8) |
+| Sign-off of the closed top | SIGNOFF PASS | fails on two items, both listed in signoff/pending: port registers 0.759 ns from the mean clock arrival (0.5 ns allowed), and input hold of four SPI inputs in mode shift (-0.930 ns at slow) | same run |
+| Power of the late change and the metal-only change, sign-off | 67.0 mW | open: the late change's patch step stops on the new closed database | runs/power_recovery.rst, section 7 |
 
 ## Targets and results
 
@@ -345,10 +347,13 @@ working build, whose netlists are bit-identical to the clone's (runs/sram_read.r
 case, failed as it must.
 
 Open:
-- Release 1.3 is not signed off. Both levels are built on a working build and the partition's sign-off passes but
-  for its record; the top's sign-off, the late change's and the metal-only change's layouts on the new closed
-  database, their sign-off, the own checks, `make release` and the fresh-clone run are open. power_mw stands in
-  signoff/pending at the three top levels with release 1.2's figures until then.
+- Release 1.3 is not signed off. Both levels are built on a working build; the partition's sign-off passes but for
+  its record, and the closed top's reads 26.63 mW on the workload against the bound of 67.0 mW but fails on the
+  port registers' clock window (0.759 ns against 0.5 ns, as the gates raised the mean arrival) and on the input
+  hold of four SPI inputs in mode shift (-0.930 ns), both in signoff/pending with their causes
+  (runs/power_recovery.rst, section 8). The late change's and the metal-only change's layouts on the new closed
+  database, their sign-off (power_mw pending with release 1.2's figures), the own checks, `make release` and the
+  fresh-clone run are open.
 - The late change's patch step stops on the new closed database: the patched synthesis drops CFAR registers that
   no output depends on (the threshold's low bits), which the closed synthesis kept, and the step refuses any
   register that vanishes (runs/power_recovery.rst, section 7).
