@@ -64,3 +64,33 @@ power-breakdown-bad:
 	  fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Estimate at a stage before routing
+# ----------------------------------------------------------------------------
+
+# The top's cells at a placed or clock tree stage (POWER_STAGE, 7_cts by
+# default) with the workload's activity. Sign-off's power check simulates
+# run test=workload on the stage's own netlist and then stops, since an
+# unrouted database has no wires to extract; its activity file is what the
+# estimate reads, and the target fails if the simulation wrote none.
+POWER_STAGE ?= 7_cts
+POWER_JUDGE := $(POWER_OUT)/judge
+
+.PHONY: power-estimate
+
+power-estimate: $(PNR_TOP)/$(POWER_STAGE).odb
+	mkdir -p $(POWER_JUDGE)/frontage_ecr
+	ln -sfn $(abspath $(PNR_CORR)) $(POWER_JUDGE)/ecr_corr
+	JUDGE_IN=$< JUDGE_OUT=$(POWER_JUDGE)/frontage_ecr/$(POWER_STAGE).odb \
+	  openroad -no_init -no_splash -exit -log $(POWER_JUDGE)/rename_$(POWER_STAGE).log flow/power_judge.tcl
+	sed -e 's|^odb .*|odb   = "$(POWER_JUDGE)/frontage_ecr/$(POWER_STAGE).odb"|' \
+	  signoff/frontage_ecr.toml > $(POWER_JUDGE)/frontage_ecr_$(POWER_STAGE).toml
+	-signoff run $(POWER_JUDGE)/frontage_ecr_$(POWER_STAGE).toml -j 3 --only power \
+	  --out $(POWER_JUDGE)/power_$(POWER_STAGE) > $(POWER_JUDGE)/power_$(POWER_STAGE).log 2>&1
+	test -s $(POWER_JUDGE)/power_$(POWER_STAGE)/activity/activity.tcl
+	PNR_LEVEL=frontage_ecr PNR_BUILD=$(POWER_JUDGE) PNR_SDC=constraints/frontage_ecr_func.sdc \
+	  PNR_STAGE=$(POWER_STAGE) PNR_ACTIVITY=$(POWER_JUDGE)/power_$(POWER_STAGE)/activity/activity.tcl \
+	  PNR_POWER_TABLE=$(POWER_JUDGE)/estimate_$(POWER_STAGE).tsv \
+	  openroad -no_init -no_splash -threads 4 -exit -log $(POWER_JUDGE)/estimate_$(POWER_STAGE).log \
+	  flow/power_estimate.tcl

@@ -356,7 +356,7 @@ item of the next run, and the late change's and the metal-only change's layouts,
 ================================================
 
 ``signoff run signoff/frontage_ecr.toml -j 5`` on the working build of section 4 (without --record) started at
-23:34. Its power check passed and gave the closed top at RESULT_POWER mW on the workload, against 79.08 mW in
+23:34. Its power check passed and gave the closed top at 26.632 mW on the workload, against 79.08 mW in
 release 1.2; flow/power_breakdown.py sums it in runs/power/release_1_3_frontage_ecr.rst. The top's power by cell
 kind is given in the following table, in mW.
 
