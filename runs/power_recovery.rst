@@ -379,7 +379,12 @@ shared clock tree 1.55 mW (13.72), the capture 0.25 mW (4.22) and the map port 0
 low by about 1.2 mW for the reason of section 2.2, so the closed top draws about 27.8 mW on the workload. The
 delay cells number 754 (12,309 um2) against 980 (15,999 um2) in release 1.2.
 
-Every check passed but two:
+Of its 32 checks, 26 passed. Three failed for reasons of the working run alone: record (the figures differ from
+release 1.2's in runs/signoff.csv until a recorded run), levels (the partition's run failed only its record) and
+goals (the pending row of the top's power, which this run's figure no longer needs, was removed after the run
+started). The faults check could not apply the planted fault map_port_without_host, whose context the gates'
+reset terms had moved; the patch was redone, and ``--only faults`` then caught both gate faults. Two failures are
+the design's:
 
 ::
 
