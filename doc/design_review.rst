@@ -312,7 +312,8 @@ The findings are given in the following table.
      - Covered by ``make check-sram-read``, which now judges the order at every corner, on the tree's own delays:
        on release 1.2's build it fails naming the four macros above. On release 1.3's clock tree stage every
        macro leads its registers by about 0.5 ns (slow, late) and 0.18 ns (fast, early). The check on release
-       1.3's routed top is open.
+       1.3's routed top passes: every macro leads by 0.208 ns at least (u_map2, fast), and the worst read
+       slack at the slow corner is 1.612 ns.
    * - M1
      - The read-back of CTRL bit 7 was to be built from spare gates beside the register file's read multiplexer,
        but the nearest bank is 510 to 760 um away. A tap on read_addr's decode and the return wire load every

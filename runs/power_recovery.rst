@@ -407,3 +407,9 @@ the functional constraints, in which spi_mosi is timed against spi_clk, so it ne
 
 Both need the flow changed and the top rebuilt from its clock tree stage, and they stand open with the late
 change and the metal-only change.
+
+Two own checks ran on that build. ``make check-sram-read`` passed: all 640 read registers sit on their DOUT nets
+at most 42.7 um away, the worst read slack at the slow corner is 1.612 ns (0.656 ns in release 1.2), and every
+macro's clock leads its earliest read register at every corner, by 0.208 ns at least (u_map2, fast). ``make
+check-scan`` passed: every chain of both levels (the partition's two of 834 flops, the top's four of 1,393 to
+1,394) shifts 256 or 257 bits through unchanged. The other own checks were not run.

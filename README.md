@@ -115,6 +115,8 @@ The figures so far are given in the following table. None is a sign-off figure o
 | Power of the partition, sign-off | - | 9.369 mW (12.278 mW in release 1.2) | `make signoff-level-ecr_corr` on the working build of 39385a4: 28 checks pass, record fails on the new figures |
 | Power of the closed top, sign-off | 67.0 mW | 26.63 mW (79.08 mW in release 1.2); about 27.8 mW with the SRAMs' read energy counted at its simulated rate | sign-off of frontage_ecr on the working build of 39385a4, without --record (runs/power_recovery.rst, section 8) |
 | Sign-off of the closed top | SIGNOFF PASS | fails on two items, both listed in signoff/pending: port registers 0.759 ns from the mean clock arrival (0.5 ns allowed), and input hold of four SPI inputs in mode shift (-0.930 ns at slow) | same run |
+| SRAM read registers and clock order, closed top | 100 um; each macro clocked ahead | 640 registers within 42.7 um; worst read slack 1.612 ns at slow (0.656 ns in release 1.2); least lead 0.208 ns (u_map2, fast) | `make check-sram-read` on the same build |
+| Scan shift through every chain | every bit returned | partition 2 chains of 834 flops, top 4 chains of 1,393 to 1,394, all bits returned | `make check-scan` on the same build |
 | Power of the late change and the metal-only change, sign-off | 67.0 mW | open: the late change's patch step stops on the new closed database | runs/power_recovery.rst, section 7 |
 
 ## Targets and results
@@ -369,7 +371,7 @@ Open:
   registers at the slow corner, and those of u_map2 and u_win2 up to 22 ps later, against the specification's rule
   (section 10.1); sign-off passes with it (design review, case A8). `make check-sram-read` now judges that order at
   every corner and fails on release 1.2's build naming those four macros. Release 1.3's tree feeds every SRAM
-  clock by timing ahead of its read registers; its check on the routed top is open.
+  clock by timing ahead of its read registers, and the check passes on its working build's closed top.
 - Some set-up code of the metal-only change's layout ECO repeats the late change's (flow/eco_ovr_irq.tcl against
   flow/eco_late_change.tcl), because the late change's flow is kept as it is.
 - The late change's database kept a small setup margin in release 1.2: +0.052 ns on the SPI read crossing, whose
