@@ -419,6 +419,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IH
 | `make check-sram-read`, `make check-eco-sram-read`, `make check-ovr-sram-read` | the read register of every SRAM DOUT pin on each top database, its distance from the pin, and each macro's read slack at the slow corner from sign-off's parasitics; `check-sram-read-bad` too |
 | `make check-views-model` | the top's timing models read back in a wrapper netlist against their database; `-bad` target too |
 | `make signoff-verdicts-bad`, `make release-ready-bad` | the verdict reader and the release guard refusing bad inputs |
+| `make power-breakdown`, `make power-breakdown-bad` | sign-off's power of each level summed by unit and cell kind (POWER_SIGNOFF_DIR for one folder), and the script refusing its bad inputs |
+| `make power-estimate POWER_STAGE=7_cts` | the top's cells at a stage before routing, with the workload's activity simulated by sign-off on that stage's netlist |
+| `make ovr-lookup` | the metal-only change's lookups by function on the late change's database, printed, with nothing written |
 | `python3 -m model.gen_cases` | writes the testbench vectors from the model |
 
 Stages redo themselves when the content of their inputs changes. Build products go to build/, which may be a
