@@ -35,6 +35,7 @@ class Master:
         self.outputs = {}
         self.buses = set()
         self.sequential = False
+        self.macro = False
 
 
 def block_end(text, start):
@@ -92,6 +93,7 @@ def read_liberty(path, masters, macro=False):
         end = block_end(text, match.end() - 1)
         body = text[match.end():end]
         master = masters.setdefault(match.group(1), Master(match.group(1)))
+        master.macro = macro
         master.sequential = macro or bool(re.search(r"\b(ff|latch|statetable)\s*\(", body)) \
             or "clock_gating_integrated_cell" in body
         for pin in re.finditer(r'\b(pin|bus)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
@@ -407,9 +409,10 @@ def write_blif(path, graph, simulator, outputs, inputs, constants):
         handle.write("\n".join(lines) + "\n")
 
 
-def prove(label, pairs, graph_a, graph_b, simulator, leaf_names, test_free, folder):
+def prove(label, pairs, graph_a, graph_b, simulator, leaf_names, test_free, folder, tied=()):
     # ABC's combinational equivalence of the listed net pairs; a pair that
-    # fails is reported and the proof runs again without it.
+    # fails is reported and the proof runs again without it. The leaves in
+    # tied read 0 on the second side only.
     pending = list(pairs)
     failed = []
     for attempt in range(64):
@@ -422,6 +425,8 @@ def prove(label, pairs, graph_a, graph_b, simulator, leaf_names, test_free, fold
             for net in graph.leaves:
                 constants[net] = leaf_names.get((graph.label, net), "zero")
                 if not test_free and constants[net].startswith("test_"):
+                    constants[net] = "zero"
+                if tag == "b" and net in tied:
                     constants[net] = "zero"
             path = os.path.join(folder, f"{label}_{tag}.blif")
             write_blif(path, graph, simulator, [pair[column] for pair in pending], inputs, constants)
@@ -566,18 +571,122 @@ def main():
     for sink in sorted(changed):
         say(f"  changed {sink[0]}/{sink[1]}")
 
-    # A register that the patched RTL no longer has would leave its flop and
-    # its scan link behind, which this patch does not handle
-    if removed:
-        raise SystemExit(f"eco_netlist: registers gone from the patched netlist: {removed[:10]}")
+    # ------------------------------------------------------------------------
+    # Registers that the patched synthesis drops
+    # ------------------------------------------------------------------------
+
+    # Synthesis drops a register that no output observes, and one run may
+    # find that where the other did not. Such a flop is removed with the
+    # logic that only it feeds, and every sink that reads it is rebuilt from
+    # its patched cone, once the frozen function of that sink is proved not
+    # to depend on any dropped register.
+    dropped = {}
+    for key in removed:
+        cell = database.keys.get(key)
+        if cell is None:
+            continue
+        master_name = database.netlist.cells[cell][0]
+        if not master_name.startswith("sg13g2_sdf"):
+            raise SystemExit(f"eco_netlist: {key} is gone from the patched netlist, and it is a {master_name}, "
+                             f"which the patch cannot remove")
+        dropped[cell] = key
+    dropped_nets = {net for cell in dropped for pin, net in database.netlist.cells[cell][1].items()
+                    if base_pin(pin) in masters[database.netlist.cells[cell][0]].outputs}
+
+    # Scan links through a dropped flop are closed around it: the next
+    # scan input takes the scan input of the first dropped flop of the run.
+    # Scan inputs are the flops' SCD, the lockup latches' D, the
+    # partition's scan_in and the chain ends at the scan multiplexers.
+    def scan_input(cell, pin):
+        master_name = database.netlist.cells[cell][0]
+        return (pin == "SCD" and master_name.startswith("sg13g2_sdf")) or base_pin(pin) == "scan_in" \
+            or (pin == "D" and cell.startswith("scan_lockup_")) \
+            or (pin == "A1" and re.match(r"u_scan_mux_\d+$", cell) is not None)
+
+    def scan_source(net):
+        while net in database.driver:
+            cell = database.driver[net][0]
+            if not re.match(r"sg13g2_(buf|dlygate)", database.netlist.cells[cell][0]):
+                return cell
+            net = database.netlist.cells[cell][1].get("A")
+        return None
+
+    stitched = {}
+    for cell, (_, pins) in database.netlist.cells.items():
+        if cell in dropped:
+            continue
+        for pin, net in pins.items():
+            if net not in database.driver or not scan_input(cell, pin):
+                continue
+            source = scan_source(net)
+            while source in dropped:
+                net = database.netlist.cells[source][1]["SCD"]
+                source = scan_source(net)
+            if net != pins[pin]:
+                stitched[(cell, pin)] = net
+
+    # Sinks in the fanout of each dropped flop, through gates
+    tainted = set()
+    readers = defaultdict(set)
+    refused = []
+    for cell, key in sorted(dropped.items()):
+        stack = [net for pin, net in database.netlist.cells[cell][1].items()
+                 if base_pin(pin) in masters[database.netlist.cells[cell][0]].outputs]
+        seen = set(stack)
+        while stack:
+            net = stack.pop()
+            if database.netlist.ports.get(net) == "output":
+                refused.append(f"{key} drives port {net}")
+            for load, pin in database.loads[net]:
+                if load in dropped or (load, pin) in stitched:
+                    continue
+                master = masters[database.netlist.cells[load][0]]
+                if load in database.gates:
+                    for output in master.outputs:
+                        out = database.netlist.cells[load][1].get(output)
+                        if out is not None and out not in seen:
+                            seen.add(out)
+                            stack.append(out)
+                elif master.macro:
+                    refused.append(f"{key} drives macro pin {load}/{pin}")
+                elif master.sequential:
+                    readers[(register_key(load), pin)].add(key)
+        tainted |= seen
+    for sink, keys in sorted(readers.items()):
+        if sink not in patched.sinks or sink not in frozen.sinks:
+            refused.append(f"{', '.join(sorted(keys))} read by {sink[0]}/{sink[1]}, which the patched netlist lacks")
+    if refused:
+        raise SystemExit("eco_netlist: registers gone from the patched netlist cannot be removed:\n  "
+                         + "\n  ".join(refused))
+
+    # Each reader's frozen cone must give the same with every dropped
+    # register at 0, so that its patched cone, which lacks them, can stand in
+    frozen_dropped = {net for net, leaf in frozen.leaves.items() if leaf[0] in dropped.values()}
+    pairs = [(frozen.sinks[sink], frozen.sinks[sink]) for sink in sorted(readers)]
+    dependent = set(prove("dropped", pairs, frozen, frozen, simulator, leaf_names, False, folder, frozen_dropped))
+    needed = [f"{sink[0]}/{sink[1]} depends on {', '.join(sorted(readers[sink]))}"
+              for sink in sorted(readers) if (frozen.sinks[sink], frozen.sinks[sink]) in dependent]
+    if needed:
+        raise SystemExit("eco_netlist: registers gone from the patched netlist still decide sinks of the frozen "
+                         "netlist:\n  " + "\n  ".join(needed))
+    rebuilt = sorted(sink for sink in readers if sink not in changed)
+    changed += rebuilt
+    if dropped:
+        say(f"{len(dropped)} registers gone from the patched netlist are removed, {len(readers)} sink pins read "
+            f"them, {len(stitched)} scan inputs are linked around them")
+    for key in sorted(dropped.values()):
+        say(f"  removed {key}")
+    for sink in rebuilt:
+        say(f"  changed {sink[0]}/{sink[1]}, reads a removed register")
 
     # ------------------------------------------------------------------------
     # Database nets by function
     # ------------------------------------------------------------------------
 
     # A database net can stand in for a patched net when both agree in
-    # every mode. Buffer, delay and clock tree outputs are taken last, so
-    # that the patch taps a net at its source.
+    # every mode and it reads no dropped register. Buffer, delay and clock
+    # tree outputs are taken last, so that the patch taps a net at its
+    # source.
     def rank(net):
         driver = database.driver.get(net)
         if driver is None:
@@ -590,7 +699,7 @@ def main():
     by_function = defaultdict(list)
     for net in database.driver:
         value = functional["database"].get(net)
-        if value is None or value in (0, MASK):
+        if value is None or value in (0, MASK) or net in tainted:
             continue
         by_function[(value, every_mode["database"][net])].append(net)
     for nets in by_function.values():
@@ -694,6 +803,7 @@ def main():
         banned |= set(failed)
     else:
         raise SystemExit("eco_netlist: taps still rejected after 8 rounds")
+    reconnect += [(cell, pin, net) for (cell, pin), net in sorted(stitched.items())]
 
     # ------------------------------------------------------------------------
     # Clock and reset of the new flops
@@ -707,13 +817,14 @@ def main():
         members_by_function = defaultdict(list)
         for sink, net in database.sinks.items():
             cell = database.keys[sink[0]]
-            if sink[1] == pin and database.netlist.cells[cell][0].startswith("sg13g2_sdf"):
+            if sink[1] == pin and cell not in dropped and database.netlist.cells[cell][0].startswith("sg13g2_sdf"):
                 members_by_function[(functional["database"].get(net), every_mode["database"].get(net))].append(cell)
         for name, flop in new_flops.items():
             net = flop[pin]
             members = members_by_function.get((functional["patched"].get(net), every_mode["patched"].get(net)))
             if not members:
-                raise SystemExit(f"eco_netlist: no database flop shares the {pin} net of {name}")
+                source = f", from {patched.driver[net][0]}" if net in patched.driver else ""
+                raise SystemExit(f"eco_netlist: no database flop shares the {pin} net of {name} ({net}{source})")
             members = sorted(members)
             tag = f"{pin.lower()}_{len(groups)}"
             for known, known_members in groups.items():
@@ -731,12 +842,12 @@ def main():
     # Dead cells
     # ------------------------------------------------------------------------
 
-    def live_cells(reconnected, extra_loads):
+    def live_cells(reconnected, extra_loads, gone):
         moved = {(cell, pin) for cell, pin, _ in reconnected}
         live_nets = set(extra_loads)
         for name, (master_name, pins) in database.netlist.cells.items():
             master = masters.get(master_name)
-            if master is None or not master.sequential:
+            if master is None or not master.sequential or name in gone:
                 continue
             for pin, net in pins.items():
                 if base_pin(pin) in master.inputs and (name, pin) not in moved:
@@ -752,7 +863,7 @@ def main():
             live.add(driver[0])
             master = database.gates[driver[0]]
             for pin, source in database.netlist.cells[driver[0]][1].items():
-                if base_pin(pin) in master.inputs and source not in live_nets:
+                if base_pin(pin) in master.inputs and source not in live_nets and (driver[0], pin) not in moved:
                     live_nets.add(source)
                     stack.append(source)
         return live, live_nets
@@ -760,11 +871,20 @@ def main():
     used = {net for _, connections in new_cells.values() for net in connections.values()}
     used |= {flop[pin] for flop in new_flops.values() for pin in ("D", "Q")}
     used |= {net for _, _, net in reconnect}
-    live_before, _ = live_cells([], set())
-    live_after, nets_after = live_cells(reconnect, used)
+    live_before, _ = live_cells([], set(), ())
+    live_after, nets_after = live_cells(reconnect, used, dropped)
     dead = sorted(live_before - live_after)
     dead_nets = {database.netlist.cells[cell][1][pin] for cell in dead
                  for pin in database.gates[cell].outputs if pin in database.netlist.cells[cell][1]}
+    dead_nets |= dropped_nets
+
+    # Nothing that stays may read a removed flop
+    moved = {(cell, pin) for cell, pin, _ in reconnect}
+    left = sorted(f"{load}/{pin}" for net in dropped_nets & nets_after for load, pin in database.loads[net]
+                  if (load, pin) not in moved and load not in dropped
+                  and (load in live_after or masters[database.netlist.cells[load][0]].sequential))
+    if left:
+        raise SystemExit(f"eco_netlist: removed registers would still be read by {left[:10]}")
     diodes = sorted(name for name, (master_name, pins) in database.netlist.cells.items()
                     if master_name == "sg13g2_antennanp" and pins.get("A") in dead_nets)
 
@@ -788,7 +908,7 @@ def main():
             handle.write(f"flop {braced([name, NEW_FLOP] + pairs)}\n")
         for cell, pin, net in reconnect:
             handle.write(f"connect {braced([cell, pin, net])}\n")
-        for cell in dead + diodes:
+        for cell in dead + sorted(dropped) + diodes:
             handle.write(f"remove {braced([cell, database.netlist.cells[cell][0]])}\n")
 
     say(f"patch: {len(new_cells)} gates and {len(new_flops)} flops added, {len(reconnect)} sink pins "
