@@ -660,12 +660,20 @@ def main():
                          + "\n  ".join(refused))
 
     # Each reader's frozen cone must give the same with every dropped
-    # register at 0, so that its patched cone, which lacks them, can stand in
+    # register at 0, so that its patched cone, which lacks them, can stand
+    # in. Random patterns find the readers that plainly depend on one, and
+    # ABC proves the others independent.
     frozen_dropped = {net for net, leaf in frozen.leaves.items() if leaf[0] in dropped.values()}
-    pairs = [(frozen.sinks[sink], frozen.sinks[sink]) for sink in sorted(readers)]
-    dependent = set(prove("dropped", pairs, frozen, frozen, simulator, leaf_names, False, folder, frozen_dropped))
-    needed = [f"{sink[0]}/{sink[1]} depends on {', '.join(sorted(readers[sink]))}"
-              for sink in sorted(readers) if (frozen.sinks[sink], frozen.sinks[sink]) in dependent]
+    held = {frozen.leaves[net]: simulator.leaf_values[frozen.leaves[net]] for net in frozen_dropped}
+    simulator.leaf_values.update({leaf: 0 for leaf in held})
+    zeroed = simulator.run(frozen, False, tests["frozen"])
+    simulator.leaf_values.update(held)
+    dependent = {sink for sink in readers if zeroed.get(frozen.sinks[sink], 0)
+                 != functional["frozen"].get(frozen.sinks[sink], 0)}
+    pairs = [(frozen.sinks[sink], frozen.sinks[sink]) for sink in sorted(readers) if sink not in dependent]
+    failed = set(prove("dropped", pairs, frozen, frozen, simulator, leaf_names, False, folder, frozen_dropped))
+    dependent |= {sink for sink in readers if (frozen.sinks[sink], frozen.sinks[sink]) in failed}
+    needed = [f"{sink[0]}/{sink[1]} depends on {', '.join(sorted(readers[sink]))}" for sink in sorted(dependent)]
     if needed:
         raise SystemExit("eco_netlist: registers gone from the patched netlist still decide sinks of the frozen "
                          "netlist:\n  " + "\n  ".join(needed))
