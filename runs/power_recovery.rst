@@ -347,10 +347,26 @@ The late change's layout ECO was started on the closed top of section 4 (``make 
 The CFAR is the same in both designs, but the synthesis of the patched RTL left out the flops of test1_low[3:0]
 and test2_threshold[5:0], which the closed synthesis kept. They cannot change an output: the detection compares
 {value, 8'd0} with the threshold, so the threshold's low eight bits, of which test1_low[3:0] are the low four,
-never decide it, and one synthesis found that where the other did not. The patch step requires every register of
-the closed netlist to stay in the patched one, so it refuses. Either the step must accept a register that the
-patched synthesis drops when it reaches no output, or the two syntheses must be made to agree; this is the first
-item of the next run, and the late change's and the metal-only change's layouts, GDS and sign-off wait on it.
+never decide it, and one synthesis found that where the other did not. The patch step required every register of
+the closed netlist to stay in the patched one, so it refused.
+
+The step now removes a register that the patched synthesis drops, with the logic that only it feeds, once every
+register pin that reads it in the closed database is shown to give the same result with the dropped registers at
+0 (random patterns, then a proof by ABC); those pins are rebuilt from the patched cones and the scan chain is
+relinked around the removed flops. It refuses a dropped register that still decides a register, drives a port or
+a macro pin, or whose reader has no twin in the patched netlist. On release 1.3's inputs it removes twelve flops
+(test1_low[3:0], test2_threshold[7:0]) and rebuilds detect/D; three planted losses (a bit of the CFAR's
+detect_entry, of the host's det_entry, and a window address bit) are refused; on release 1.2's inputs it writes
+release 1.2's patch record for record.
+
+The step then stops at a second item: the rebased late change puts ecr_skip's 18 scan flops behind a clock gate of
+their own (u_core.u_skip.u_scan_gate), and the patch format cannot add a clock gate or clock new flops from one.
+On a scratch copy of the patched synthesis with that bank on the core clock, the step wrote a patch (1,449 gates
+and 40 flops added) that its own check found equal to that synthesis at all 14,904 pins, and the layout stage
+placed and routed it but stopped after three repair rounds at -0.972 ns of setup, every miss on the SPI read
+crossing into read_hold (-1.957 ns at read_hold[13] after the first route), whose read decode the patch widens.
+The late change's layout therefore needs the ECO script to place a clock gate and more room on the SPI read
+crossing; its layout, GDS and sign-off, and the metal-only change's, wait on it.
 
 8 The closed top's sign-off on the working build
 ================================================

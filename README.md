@@ -356,9 +356,10 @@ Open:
   (runs/power_recovery.rst, section 8). The late change's and the metal-only change's layouts on the new closed
   database, their sign-off (power_mw pending with release 1.2's figures), the own checks, `make release` and the
   fresh-clone run are open.
-- The late change's patch step stops on the new closed database: the patched synthesis drops CFAR registers that
-  no output depends on (the threshold's low bits), which the closed synthesis kept, and the step refuses any
-  register that vanishes (runs/power_recovery.rst, section 7).
+- The late change's layout on the new closed database: its patch step now removes the CFAR registers that the
+  patched synthesis drops because no output depends on them, but the rebased late change's new clock gate (ecr_skip's
+  scan bank) cannot yet be expressed in the patch, and a trial with that bank on the core clock missed setup on
+  the SPI read crossing by 0.972 ns after three repair rounds (runs/power_recovery.rst, section 7).
 - Sign-off's power reads the SRAMs' read energy as if A_REN were independent of A_MEN, so with A_REN raised only
   for a read it counts about the square of the read rate; at the clock tree stage the window reads draw 0.99 mW by
   their counted rate against about 0.01 mW by the timer (runs/power_recovery.rst, section 2.2). The figures of
