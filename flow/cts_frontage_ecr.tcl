@@ -43,6 +43,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 sram_clocks_attach 0.05
 partition_clock_branch
+port_register_leaves core_clk 0.2
 detailed_placement
 place_connect_supplies
 
@@ -51,6 +52,7 @@ place_connect_supplies
 # out here and balanced in a session with the fast corner alone.
 set host_outputs [get_ports {host_data[*] host_valid host_frame host_irq}]
 set_false_path -to $host_outputs
+test_input_references
 estimate_parasitics -placement
 
 pad_input_buffers
@@ -61,7 +63,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Hold is repaired with scan_en and test_mode free, so that the shift paths
-# and the core clock through the SPI clock mux get their hold buffers too.
+# and the core clock through the SPI clock mux get their hold buffers too,
+# the SPI inputs against clk among them (test_input_references).
 repair_timing -setup -setup_margin 0.05
 set static [get_ports {scan_en test_mode}]
 unset_case_analysis $static

@@ -24,6 +24,7 @@ set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
 # Shift mode times scan_en against the clock from its pin, which the
 # functional SDC leaves free; the ECO repairs its hold paths too.
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+test_input_references
 place_setup
 
 # Each corner reads the extraction with its own capacitance unit, as

@@ -128,6 +128,7 @@ foreach record $records {
 set groups  [dict create]
 set added   {}
 set flops   [dict create]
+set gates   [dict create]
 set removed {}
 set sinks   0
 foreach record $records {
@@ -146,11 +147,25 @@ foreach record $records {
       }
       lappend added $inst
     }
+    gate {
+      lassign $record kind name master_name
+      set inst [patch_inst $name $master_name]
+      set pins [dict create {*}[lrange $record 3 end]]
+      foreach pin {GATE GCLK} {
+        set net [patch_net [dict get $pins $pin]]
+        [$inst findITerm $pin] connect $net
+        touch $net
+      }
+      dict set gates $name [list $inst [dict get $pins CLK] [dict get $pins SCE] [dict get $pins GCLK]]
+      lappend added $inst
+    }
     flop {
       lassign $record kind name master_name
       set inst [patch_inst $name $master_name]
       set pins [dict create {*}[lrange $record 3 end]]
-      foreach pin {D Q} {
+      set connected {D Q}
+      if {[dict exists $fresh [dict get $pins CLK]]} { lappend connected CLK }
+      foreach pin $connected {
         set net [patch_net [dict get $pins $pin]]
         [$inst findITerm $pin] connect $net
         touch $net
@@ -381,13 +396,83 @@ proc nearest_leaf {inst names pin} {
   return [[[lindex $ranked 0 1] findITerm $pin] getNet]
 }
 
-dict for {name entry} $flops {
-  lassign $entry inst clock_group reset_group
-  foreach {pin group} [list CLK $clock_group SCE $clock_group RESET_B $reset_group] {
+# A new clock gate takes its clock and test enable so too. A flop behind
+# it has its clock already, and takes its scan enable from the group that
+# clocks the gate.
+set gate_clocks [dict create]
+dict for {name entry} $gates {
+  lassign $entry inst clock_group enable_group output
+  foreach {pin group} [list CLK $clock_group SCE $enable_group] {
     set net [nearest_leaf $inst [dict get $groups $group] $pin]
     [$inst findITerm $pin] connect $net
     touch $net
   }
+  dict set gate_clocks $output $clock_group
+  [$block findNet $output] setSigType CLOCK
+}
+dict for {name entry} $flops {
+  lassign $entry inst clock_group reset_group
+  set connections [list RESET_B $reset_group]
+  if {[dict exists $gate_clocks $clock_group]} {
+    lappend connections SCE [dict get $gate_clocks $clock_group]
+  } else {
+    lappend connections CLK $clock_group SCE $clock_group
+  }
+  foreach {pin group} $connections {
+    set net [nearest_leaf $inst [dict get $groups $group] $pin]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# A new gate's output over the kit's fanout limit of 8 has its flops split
+# along their longer spread into groups of at most 8, each behind a buffer
+# at its centre, as the closed database's tree does (clock_fanout_split).
+# The buffers are made in the database itself: insert_buffer's nets stopped
+# the incremental global router (signal 11 in updateDirtyRoutes).
+set gate_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+dict for {name entry} $gates {
+  set output [$block findNet [lindex $entry 3]]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= 8} { continue }
+  set placed [lmap iterm $loads {
+    lassign [pin_xy $iterm] x y
+    list $iterm $x $y}]
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -real -index $along $placed]
+  set count [expr {([llength $placed] + 7) / 8}]
+  set size  [expr {([llength $placed] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $buffer_master eco_gate_clock_$gate_buffers]
+    set net [odb::dbNet_create $block eco_gate_clock_${gate_buffers}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $output
+    incr gate_buffers
+  }
+}
+if {[dict size $gates] > 0} {
+  detailed_placement
+  puts "eco: [dict size $gates] new clock gates, $gate_buffers buffers behind them"
 }
 
 # The new flops are chained behind the last flop of the nearest chain that
@@ -429,7 +514,12 @@ foreach inst $new_flops {
 }
 set centre_x [expr {$sum_x / [llength $new_flops]}]
 set centre_y [expr {$sum_y / [llength $new_flops]}]
-set core_clock [lindex [dict get $flops [lindex [dict keys $flops] 0]] 1]
+set core_clock ""
+dict for {name entry} $flops {
+  set group [lindex $entry 1]
+  if {[dict exists $gate_clocks $group]} { set group [dict get $gate_clocks $group] }
+  if {$core_clock eq ""} { set core_clock $group }
+}
 set core_flops [dict create]
 foreach name [dict get $groups $core_clock] { dict set core_flops $name 1 }
 
@@ -792,6 +882,8 @@ proc extract_round {tag} {
   set hold [sta::worst_slack -min]
   set_case_analysis 0 $static
   puts [format "eco: %s extracted, worst setup %.3f ns, worst hold %.3f ns" $tag $setup $hold]
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew input_pin} -digits 3
   return [list $setup $hold]
 }
 

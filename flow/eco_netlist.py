@@ -719,6 +719,14 @@ def main():
 
     database_nets = set(database.driver) | set(database.loads)
 
+    # Clock gates of the patched netlist that the database lacks. Each is
+    # added under its patched name; its enable is built like a changed
+    # sink's cone, and its clock and test enable join nets of the database
+    # below.
+    new_gates = sorted(cell for cell, (master_name, pins) in patched.netlist.cells.items()
+                       if master_name in masters and "GCLK" in masters[master_name].outputs
+                       and cell not in database.keys and pins.get("GCLK") in patched.loads)
+
     # A tap that the proof rejects is banned and the cones are built again
     banned = set()
     for attempt in range(8):
@@ -802,6 +810,7 @@ def main():
             if cell is None:
                 raise SystemExit(f"eco_netlist: changed sink {key} is not in the database")
             reconnect.append((cell, pin, realize(patched.sinks[sink])))
+        enables = {gate: realize(patched.netlist.cells[gate][1]["GATE"]) for gate in new_gates}
 
         # Every net taken from the database is proved equal to its patched twin
         failed = prove("taps", reused, database, patched, simulator, leaf_names, True, folder)
@@ -820,31 +829,51 @@ def main():
     # A new flop takes its clock and reset from an existing flop that has the
     # same ones, the nearest once placed, and so joins a leaf of each tree.
     # Every such net is proved equal to the patched one.
+    # A new flop behind a new clock gate takes the gate's output, and the
+    # gate takes its clock and test enable from the nets of an existing flop
+    # in the same way, both proved equal to the patched ones.
+    gate_output = {patched.netlist.cells[gate][1]["GCLK"]: gate for gate in new_gates}
+    new_gate_pins = {gate: {"GATE": enables[gate], "GCLK": new_net()} for gate in new_gates}
     groups = {}
-    for pin in ("CLK", "RESET_B"):
+
+    def group_of(pin, net, name, members_by_function):
+        members = members_by_function.get((functional["patched"].get(net), every_mode["patched"].get(net)))
+        if not members:
+            source = f", from {patched.driver[net][0]}" if net in patched.driver else ""
+            raise SystemExit(f"eco_netlist: no database flop shares the {pin} net of {name} ({net}{source})")
+        members = sorted(members)
+        tag = f"{pin.lower()}_{len(groups)}"
+        for known, known_members in groups.items():
+            if known_members == members and known.startswith(pin.lower()):
+                tag = known
+        if tag not in groups:
+            groups[tag] = members
+            pairs = [(database.netlist.cells[member][1][pin], net) for member in members]
+            failed = prove(tag, sorted(set(pairs)), database, patched, simulator, leaf_names, True, folder)
+            if failed:
+                raise SystemExit(f"eco_netlist: {pin} nets differ from the patched one: {failed[:5]}")
+        return tag
+
+    for pin in ("CLK", "RESET_B", "SCE"):
         members_by_function = defaultdict(list)
         for sink, net in database.sinks.items():
             cell = database.keys[sink[0]]
             if sink[1] == pin and cell not in dropped and database.netlist.cells[cell][0].startswith("sg13g2_sdf"):
                 members_by_function[(functional["database"].get(net), every_mode["database"].get(net))].append(cell)
-        for name, flop in new_flops.items():
-            net = flop[pin]
-            members = members_by_function.get((functional["patched"].get(net), every_mode["patched"].get(net)))
-            if not members:
-                source = f", from {patched.driver[net][0]}" if net in patched.driver else ""
-                raise SystemExit(f"eco_netlist: no database flop shares the {pin} net of {name} ({net}{source})")
-            members = sorted(members)
-            tag = f"{pin.lower()}_{len(groups)}"
-            for known, known_members in groups.items():
-                if known_members == members and known.startswith(pin.lower()):
-                    tag = known
-            if tag not in groups:
-                groups[tag] = members
-                pairs = [(database.netlist.cells[member][1][pin], net) for member in members]
-                failed = prove(tag, sorted(set(pairs)), database, patched, simulator, leaf_names, True, folder)
-                if failed:
-                    raise SystemExit(f"eco_netlist: {pin} nets differ from the patched one: {failed[:5]}")
-            flop[pin] = tag
+        if pin != "SCE":
+            for name, flop in new_flops.items():
+                if pin == "CLK" and flop[pin] in gate_output:
+                    flop[pin] = new_gate_pins[gate_output[flop[pin]]]["GCLK"]
+                    continue
+                flop[pin] = group_of(pin, flop[pin], name, members_by_function)
+        if pin != "RESET_B":
+            for gate in new_gates:
+                new_gate_pins[gate][pin] = group_of(pin, patched.netlist.cells[gate][1][pin], gate,
+                                                    members_by_function)
+    unclocked = sorted(gate for gate in new_gates
+                       if new_gate_pins[gate]["GCLK"] not in {flop["CLK"] for flop in new_flops.values()})
+    if unclocked:
+        raise SystemExit(f"eco_netlist: new clock gates {unclocked} clock no new flop")
 
     # ------------------------------------------------------------------------
     # Dead cells
@@ -878,6 +907,7 @@ def main():
 
     used = {net for _, connections in new_cells.values() for net in connections.values()}
     used |= {flop[pin] for flop in new_flops.values() for pin in ("D", "Q")}
+    used |= {pins["GATE"] for pins in new_gate_pins.values()}
     used |= {net for _, _, net in reconnect}
     live_before, _ = live_cells([], set(), ())
     live_after, nets_after = live_cells(reconnect, used, dropped)
@@ -911,6 +941,9 @@ def main():
         for name, (master_name, connections) in sorted(new_cells.items()):
             pairs = [item for pin, net in sorted(connections.items()) for item in (pin, net)]
             handle.write(f"cell {braced([name, master_name] + pairs)}\n")
+        for gate in new_gates:
+            pairs = [item for pin in ("GATE", "GCLK", "CLK", "SCE") for item in (pin, new_gate_pins[gate][pin])]
+            handle.write(f"gate {braced([gate, patched.netlist.cells[gate][0]] + pairs)}\n")
         for name, flop in sorted(new_flops.items()):
             pairs = [item for pin in ("D", "Q", "CLK", "RESET_B") for item in (pin, flop[pin])]
             handle.write(f"flop {braced([name, NEW_FLOP] + pairs)}\n")
@@ -919,6 +952,10 @@ def main():
         for cell in dead + sorted(dropped) + diodes:
             handle.write(f"remove {braced([cell, database.netlist.cells[cell][0]])}\n")
 
+    for gate in new_gates:
+        clocked = sum(1 for flop in new_flops.values() if flop["CLK"] == new_gate_pins[gate]["GCLK"])
+        say(f"new clock gate {gate} ({patched.netlist.cells[gate][0]}) clocks {clocked} new flops, its clock "
+            f"from group {new_gate_pins[gate]['CLK']}, its test enable from group {new_gate_pins[gate]['SCE']}")
     say(f"patch: {len(new_cells)} gates and {len(new_flops)} flops added, {len(reconnect)} sink pins "
         f"reconnected, {len(reused)} database nets tapped ({len(taps)} behind a buffer), {len(dead)} dead "
         f"cells and {len(diodes)} diodes removed ({time.time() - started:.0f} s)")

@@ -19,6 +19,7 @@ proc top_constraints {} {
   read_constraints
   set_propagated_clock [all_clocks]
   set_false_path -to [get_ports $::host_ports]
+  test_input_references
   place_setup
 }
 

@@ -277,6 +277,97 @@ proc partition_clock_branch {} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that a signal input reaches or that reach an output, on the
+# given clock, through arcs that the mode's case analysis leaves enabled:
+# the port registers whose clock arrival sign-off holds to within 0.5 ns of
+# the mean arrival of all the clock's registers. The partition is left to
+# partition_clock_branch.
+proc port_register_clock_pins {clock} {
+  set inputs {}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk spi_sck rst_n scan_en test_mode}} { lappend inputs $port }
+  }
+  set cells [get_cells -quiet -of_objects [sta::get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]]
+  foreach pin [sta::get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+    lappend cells [get_cells -of_objects $pin]
+  }
+  set pins [dict create]
+  foreach cell $cells {
+    if {![string match sg13g2_* [get_property $cell ref_name]]} { continue }
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+      if {[lsearch -exact [lmap item [get_property $pin clocks] {get_full_name $item}] $clock] >= 0} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+# The clock gates put most core_clk registers behind a gate and its own
+# subtree, and the tree builder balances those branches against the free
+# leaves only coarsely: on the first closed layout of release 1.3 the mean
+# arrival rose to 2.476 ns at the slow corner, while the port registers on
+# free leaves came at about 1.72 ns, 0.76 ns early. Each port register's
+# leaf is extended here by a chain of buffers beside its registers, one at
+# a time, until every port register of the leaf arrives within the given
+# distance below the mean of all the clock's registers.
+proc port_register_leaves {clock distance} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  set mean   [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set target [expr {$mean - $distance}]
+  set dbu    [[ord::get_db_block] getDefUnits]
+  set leaves [dict create]
+  foreach pin [port_register_clock_pins $clock] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  set chains 0
+  set late 0.0
+  dict for {net pins} $leaves {
+    set names  [lmap pin $pins {get_full_name $pin}]
+    set early  [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$early >= $target} { continue }
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]] / double([llength $pins]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]] / double([llength $pins]) / $dbu}]
+    set steps 0
+    while {$early < $target} {
+      if {$steps == 8} { error "port registers: [lindex $names 0] still at $early ns after 8 buffers, target $target" }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] -location [list $x $y] \
+        -buffer_name port_clock_${chains}_$steps -net_name port_clock_${chains}_${steps}_net
+      [[sta::sta_to_db_pin [get_pins [lindex $names 0]]] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      set early [tcl::mathfunc::min {*}[lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
+      incr steps
+      incr added
+    }
+    incr chains
+  }
+  set spread [lmap pin [port_register_clock_pins $clock] {get_property $pin arrival_max_rise}]
+  puts [format "port registers: %d of %d leaves extended by %d buffers; %d registers from %.3f to %.3f ns,\
+    mean %.3f, target %.3f" $chains [dict size $leaves] $added [llength $spread] \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $mean $target]
+}
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+# Shift mode times every tester input against clk at its pin, and test_mode
+# moves the SPI registers onto clk through their clock mux, after the core
+# tree. The functional SDC times spi_mosi and spi_cs_n against spi_clk
+# alone, so hold repair, with scan_en and test_mode free, never saw them
+# against clk: on the first closed layout of release 1.3 spi_mosi missed
+# hold by 0.930 ns at the slow corner in mode shift. Both inputs, and
+# scan_en, get a minimum delay of 0 against core_clk at the pin for repair;
+# no maximum is added, so setup keeps the functional budgets.
+proc test_input_references {} {
+  set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {spi_mosi spi_cs_n scan_en}]
+}
+
+# ----------------------------------------------------------------------------
 # Input pad buffers
 # ----------------------------------------------------------------------------
 
