@@ -334,6 +334,53 @@ foreach inst $added {
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }
+# A new gate's output over the kit's fanout limit of 8 has its flops split
+# along their longer spread into groups of at most 8, each behind a buffer
+# at its centre, as the closed database's tree does (clock_fanout_split).
+# The buffers are made in the database itself. These nets become clock
+# nets only once the patch has its global routes: set so before, they
+# stopped the incremental global router (signal 11 in updateDirtyRoutes).
+set gate_buffers 0
+set gate_clock_nets {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+dict for {name entry} $gates {
+  set output [$block findNet [lindex $entry 3]]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= 8} { continue }
+  set placed [lmap iterm $loads {
+    lassign [pin_xy $iterm] x y
+    list $iterm $x $y}]
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -real -index $along $placed]
+  set count [expr {([llength $placed] + 7) / 8}]
+  set size  [expr {([llength $placed] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $buffer_master eco_gate_clock_$gate_buffers]
+    set net [odb::dbNet_create $block eco_gate_clock_${gate_buffers}_net]
+    lappend gate_clock_nets [$net getName]
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $output
+    incr gate_buffers
+  }
+}
 detailed_placement
 set moved 0.0
 foreach inst $added {
@@ -342,6 +389,9 @@ foreach inst $added {
   set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 puts [format "eco: new cells legalised, largest move %.1f um" [expr {$moved / $dbu}]]
+if {[dict size $gates] > 0} {
+  puts "eco: [dict size $gates] new clock gates, $gate_buffers buffers behind them"
+}
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan of the new flops
@@ -408,7 +458,7 @@ dict for {name entry} $gates {
     touch $net
   }
   dict set gate_clocks $output $clock_group
-  [$block findNet $output] setSigType CLOCK
+  lappend gate_clock_nets $output
 }
 dict for {name entry} $flops {
   lassign $entry inst clock_group reset_group
@@ -425,55 +475,6 @@ dict for {name entry} $flops {
   }
 }
 
-# A new gate's output over the kit's fanout limit of 8 has its flops split
-# along their longer spread into groups of at most 8, each behind a buffer
-# at its centre, as the closed database's tree does (clock_fanout_split).
-# The buffers are made in the database itself: insert_buffer's nets stopped
-# the incremental global router (signal 11 in updateDirtyRoutes).
-set gate_buffers 0
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-dict for {name entry} $gates {
-  set output [$block findNet [lindex $entry 3]]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] <= 8} { continue }
-  set placed [lmap iterm $loads {
-    lassign [pin_xy $iterm] x y
-    list $iterm $x $y}]
-  set xs [lmap entry $placed {lindex $entry 1}]
-  set ys [lmap entry $placed {lindex $entry 2}]
-  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set placed [lsort -real -index $along $placed]
-  set count [expr {([llength $placed] + 7) / 8}]
-  set size  [expr {([llength $placed] + $count - 1) / $count}]
-  for {set first 0} {$first < [llength $placed]} {incr first $size} {
-    set group [lrange $placed $first [expr {$first + $size - 1}]]
-    set x [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $block $buffer_master eco_gate_clock_$gate_buffers]
-    set net [odb::dbNet_create $block eco_gate_clock_${gate_buffers}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm X] connect $net
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    touch $net
-    touch $output
-    incr gate_buffers
-  }
-}
-if {[dict size $gates] > 0} {
-  detailed_placement
-  puts "eco: [dict size $gates] new clock gates, $gate_buffers buffers behind them"
-}
 
 # The new flops are chained behind the last flop of the nearest chain that
 # ends on the core clock, in nearest-neighbour order, so that full scan
@@ -808,6 +809,7 @@ foreach inst [$block getInsts] {
 destroy_wires [dict keys $touched]
 global_route -end_incremental
 place_connect_supplies
+foreach name $gate_clock_nets { [$block findNet $name] setSigType CLOCK }
 
 estimate_parasitics -placement
 read_corner_spef $closed_spef
