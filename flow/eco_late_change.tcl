@@ -889,6 +889,25 @@ proc extract_round {tag} {
   return [list $setup $hold]
 }
 
+# Sizes are judged on the extracted wires, before the change's wires are
+# detached for repair. Judged after, on placement estimates, the SPI read
+# crossing read +0.144 ns to repair and -1.108 ns once routed, three rounds
+# running: the patch taps the existing read decode, whose nets then carried
+# up to 0.20 pF behind sg13g2_buf_1 and nor2_1 cells. Where setup is
+# still missed, each data cell of a path within the drive margin also goes
+# one size up in the round (setup_cells.tcl), existing cells too, which
+# keep their larger size only where it fits in place (settle_sizes).
+set drive_margin 0.30
+set drive_cells {}
+set drive_before [dict create]
+proc drive_up_round {margin} {
+  set snapshot [inst_snapshot]
+  foreach name [setup_drive_up $margin] {
+    if {![dict exists $::drive_before $name]} { dict set ::drive_before $name [dict get $snapshot $name] }
+    if {$name ni $::drive_cells} { lappend ::drive_cells $name }
+  }
+}
+
 lassign [extract_round route1] setup_route1 hold_route1
 set setup_extracted $setup_route1
 set hold_extracted  $hold_route1
@@ -901,8 +920,9 @@ while {($setup_extracted < $extracted_margin || $hold_extracted < 0.0) && $extra
   hold_delay_cells eco_route$extracted_rounds 0.01
   global_route -start_incremental
   lock_existing
-  set detached [detach_change_wires]
   size_up_new_cells $extracted_margin
+  if {$setup_extracted < 0.0} { drive_up_round $drive_margin }
+  set detached [detach_change_wires]
   repair_round $extracted_margin
   legalise_round $before
   attach_change_wires $detached
@@ -932,21 +952,18 @@ if {$setup_extracted < 0.0 || $hold_extracted < 0.0} {
 # place, and its larger size stays only where it fits there
 # (settle_sizes); new cells make room. The faster cells shorten hold paths
 # too, so hold is repaired after them.
-set drive_margin 0.30
-set drive_cells {}
-set drive_before [dict create]
 if {$setup_extracted < $drive_margin} {
   set round_nets [dict create]
-  set drive_before [inst_snapshot]
+  set before [inst_snapshot]
   global_route -start_incremental
   lock_existing
+  drive_up_round $drive_margin
   set detached [detach_change_wires]
-  set drive_cells [setup_drive_up $drive_margin]
   set static [get_ports {scan_en test_mode}]
   unset_case_analysis $static
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set_case_analysis 0 $static
-  legalise_round $drive_before
+  legalise_round $before
   attach_change_wires $detached
   destroy_wires [dict keys $round_nets]
   global_route -end_incremental
