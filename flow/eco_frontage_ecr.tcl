@@ -25,6 +25,16 @@ set_false_path -to [get_ports {host_data[*] host_valid host_frame host_irq}]
 # functional SDC leaves free; the ECO repairs its hold paths too.
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
 test_input_references
+
+# With test_mode free, spi_mosi and spi_cs_n reach the SPI registers on
+# core_clk too, and their functional budget against spi_clk (40 ns of the
+# 100 ns period) then reads as a setup miss of some 34 ns into core_clk,
+# under which repair adds no hold delay (the first run of this stage on
+# release 1.3 left spi_mosi 0.896 ns short of hold in this way). No mode
+# has that path: in func the SPI registers run on spi_clk, and in shift the
+# tester's budgets against clk apply. Setup from both inputs into core_clk
+# is cut here, for repair only.
+set_false_path -setup -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks core_clk]
 place_setup
 
 # Each corner reads the extraction with its own capacitance unit, as
