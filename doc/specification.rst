@@ -638,7 +638,12 @@ drew 30 mW of release 1.2's 79 mW. SRAM clock pins hang on the register tree, no
 macro has a clock buffer of its own beside its clock pin, fed from the lowest net above the clock gate of its
 read registers on the path to the earliest of them whose arrival at A_CLK leads every read register by 5% of its
 latency, late at the slow corner and early at the fast one. The macro therefore sees every edge and is clocked
-no later than its read registers, and clock skew never shortens the SRAM read path. The clock gates of the
+no later than its read registers, and clock skew never shortens the SRAM read path. The clock gates raise the
+mean arrival of the core clock's registers (2.47 ns at the slow corner on the closed top), and the tree builder
+leaves the free leaves of the port registers earlier than that by up to 0.76 ns. Each port register's leaf is
+therefore extended by a chain of sg13g2_buf_4 beside its registers, one buffer at a time, until every port
+register of the leaf arrives within 0.2 ns below the mean on the placement's estimate; sign-off holds the port
+registers within 0.5 ns of the mean at every corner. The clock gates of the
 partition are part of its own tree, which is built of the same buffers. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
 from its divide-by-2 register straight to the east pad.
 

@@ -853,6 +853,11 @@ proc new_net {name} {
   return [odb::dbNet_create $block $name]
 }
 
+# The late change's database must meet the antenna rule, so that a later
+# violation comes from this change's routing
+set base_antennas [check_antennas -report_file $out_dir/ovr_base_antenna.rpt]
+if {$base_antennas > 0} { error "ovr: the late change's database has $base_antennas antenna violations" }
+
 global_route -start_incremental
 
 # OVR_IRQ_EN register: CTRL bit 7 through a mux on the CTRL write select.
@@ -949,7 +954,11 @@ detailed_route {*}$route_options
 
 # No diode may be added, so a long new net that breaks the antenna rule
 # gets more gate area instead: both inputs of a free spare nand2 of the
-# bank, whose output stays open. Up to three rounds.
+# bank, whose output stays open. Up to three rounds. The router also
+# reroutes neighbours of the changed nets; on release 1.3 one of them
+# (0 violations in the late change's database) came out at a Metal3 ratio
+# of 244 against 200, and such a net is repaired the same way and listed.
+set rerouted_neighbours {}
 proc antenna_nets {report} {
   set names {}
   set channel [open $report]
@@ -967,7 +976,10 @@ while {[set antennas [check_antennas -report_file $out_dir/ovr_antenna.rpt]] > 0
   set rerouted {}
   global_route -start_incremental
   foreach name [antenna_nets $out_dir/ovr_antenna.rpt] {
-    if {![dict exists $touched $name]} { error "ovr: antenna violation on $name, which the change left alone" }
+    if {![dict exists $touched $name]} {
+      lappend rerouted_neighbours $name
+      puts "ovr: antenna violation on $name, which the change left alone and the router rerouted"
+    }
     set net [find_net $name]
     set load [spare sg13g2_nand2_1]
     foreach pin {A B} { lappend rerouted [[[$load findITerm $pin] getNet] getName] }
@@ -1026,6 +1038,9 @@ foreach name [lsort [dict keys $taken]] {
 }
 foreach entry $antenna_loads {
   puts $report "antenna load $entry"
+}
+foreach name $rerouted_neighbours {
+  puts $report "antenna violation on a neighbour that the router rerouted: $name"
 }
 foreach name $changed {
   puts $report "changed $name"

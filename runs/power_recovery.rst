@@ -421,11 +421,142 @@ corner, against 1.387 ns of data path from the spi_mosi pad with no input delay.
 the functional constraints, in which spi_mosi is timed against spi_clk, so it never saw this check; with release
 1.2's tree of sg13g2_buf_16 the clock came early enough. The repair must also time the shift constraints.
 
-Both need the flow changed and the top rebuilt from its clock tree stage, and they stand open with the late
-change and the metal-only change.
+Both need the flow changed and the top rebuilt from its clock tree stage; section 9 gives that rebuild, in which
+both pass.
 
 Two own checks ran on that build. ``make check-sram-read`` passed: all 640 read registers sit on their DOUT nets
 at most 42.7 um away, the worst read slack at the slow corner is 1.612 ns (0.656 ns in release 1.2), and every
 macro's clock leads its earliest read register at every corner, by 0.208 ns at least (u_map2, fast). ``make
 check-scan`` passed: every chain of both levels (the partition's two of 834 flops, the top's four of 1,393 to
 1,394) shifts 256 or 257 bits through unchanged. The other own checks were not run.
+
+9 The closed top rebuilt from its clock tree stage
+==================================================
+
+The working build of section 4 was copied to a new folder and the top rebuilt from 7_cts to its GDS with the flow
+of 05e20f7, the partition and every earlier stage reused by their content stamps. Two changes went in.
+
+9.1 Port registers' leaves
+--------------------------
+
+flow/top_lib.tcl's port_register_leaves, called by the tree stage after the SRAM and partition clocks are
+attached, finds the core_clk registers that a signal input reaches or that reach an output (through the arcs that
+the functional case analysis leaves enabled; the partition is left to its own branch), groups them by leaf net and
+extends each leaf whose earliest port register arrives more than 0.2 ns below the mean arrival of all core_clk
+registers by a chain of sg13g2_buf_4 beside its registers, one buffer at a time, on the placement's estimate. The
+stage printed:
+
+::
+
+    port registers: 12 of 13 leaves extended by 29 buffers; 31 registers from 2.716 to 3.230 ns,
+      mean 2.909, target 2.709
+
+Sign-off (section 9.3) found the 30 port registers within 0.385 ns of the mean at the slow corner (0.759 ns
+before), 0.246 ns at the typical and 0.167 ns at the fast one, none over the 0.5 ns allowed. The farthest is now a
+scan chain's last flop, read_q[61] of a template read bank, which sign-off counts as a port register through the
+scan multiplexer ahead of host_data and which sits 0.38 ns above the mean; the function finds it too and leaves it,
+since it is not early.
+
+9.2 SPI inputs in mode shift
+----------------------------
+
+test_input_references (flow/top_lib.tcl) gives spi_mosi, spi_cs_n and scan_en a minimum input delay of 0 against
+core_clk at the pin, for repair only, so that hold repair with test_mode free sees the SPI registers clocked by
+clk through their mux, as mode shift has them. The tree stage, the global route stages and the routed top's ECO
+call it. The first run of the ECO still left spi_mosi 0.896 ns short: with test_mode free, the functional budget of
+spi_mosi and spi_cs_n against spi_clk (40 ns of 100) also reached those registers on core_clk and read as a setup
+miss of about 34 ns, under which repair adds no hold delay (flow/hold_cells.tcl printed setup slack -34.1 ns at
+mosi_shift[0]/D). No mode has that path: in func the SPI registers run on spi_clk, and in shift the tester's budgets
+against clk apply. The ECO (flow/eco_frontage_ecr.tcl) now cuts setup from both inputs into core_clk for its
+repair, and its first route read hold +0.059 ns. At the tree and global route stages the cut is not made, so their
+hold repair still passes over these endpoints and the ECO alone repairs them; folding the cut into
+test_input_references would restamp every top stage, and is left to the next full rebuild.
+
+9.3 Sign-off
+------------
+
+``signoff run signoff/frontage_ecr.toml -j 5`` on that build (without --record, 03:35 to 04:27) passed 28 of its 32
+checks. slack and clocks failed only on the two pending rows of section 8, whose items now pass ("nothing fails
+under the pending row"), and the rows were removed. levels failed because the partition's working run fails its
+record, and record because the figures are not release 1.2's. The closed top's figures:
+
+==============================  ==============  ==============================================================
+Item                            Section 8       Rebuilt (section 9)
+==============================  ==============  ==============================================================
+power_mw                        26.632          26.777
+setup, slow, func               +0.267 ns       +0.244 ns, SPI read crossing into read_hold[8]
+hold, worst of modes            -0.930 ns       +0.059 ns, fast, map3 A_DIN[45]
+hold, shift, slow               -0.930 ns       +0.121 ns, win_addr[3] to u_win0's A_ADDR[3]
+port skew, slow                 0.759 ns        0.385 ns
+clock tree buffers              3.374 mW        3.521 mW (1,057 cells)
+delay cells                     754, 12,309 um2 760, 12,410 um2, 0.122 mW
+==============================  ==============  ==============================================================
+
+runs/power/release_1_3_frontage_ecr_rebuilt.rst gives its power by unit and cell kind (flow/power_breakdown.py). The
+29 port leaf buffers and the shift hold cells cost about 0.15 mW.
+
+The own checks of the closed top were run on that build in turn (build/signoff_CHECK.log): check-scan (every chain
+of both levels shifts through; top chains of 1,393 and 1,394 flops), check-xprop (and its bad case fails) and
+check-flat-timing (both levels' netlists and extractions together: setup +0.244 ns slow func, hold +0.039 ns fast)
+passed; the others are given in section 12.
+
+10 The late change on the rebuilt closed top
+============================================
+
+10.1 A clock gate in the patch
+------------------------------
+
+The patch step (flow/eco_netlist.py) now adds a clock gate that the patched synthesis has and the database lacks:
+the gate keeps its patched name, its enable is built like a changed sink's cone (every tapped net proved by ABC),
+and its clock and test enable join nets of existing flops whose functions equal the patched gate's inputs, each
+group proved equal to the patched net, as new flops' clocks and resets already were. New flops behind the gate
+take its output. The patch record names the gate and its two groups, and the step refuses a new gate that clocks
+no new flop. On release 1.3's inputs it wrote:
+
+::
+
+    eco_netlist: new clock gate u_core.u_skip.u_scan_gate.u_cell (sg13g2_slgcp_1) clocks 18 new flops,
+      its clock from group clk_0, its test enable from group sce_3
+    eco_netlist: patch: 1450 gates and 40 flops added, 53 sink pins reconnected, 241 database nets tapped
+      (241 behind a buffer), 1074 dead cells and 0 diodes removed (10 s)
+
+flow/eco_late_change.tcl places the gate with the other new cells, gives its clock and test enable the nearest
+free leaf of its groups, and splits its output, which drives 18 flops against the kit's fanout limit of 8, into
+three groups along their longer spread, each behind an sg13g2_buf_4 at its centre, as the closed top's tree does.
+The split first used insert_buffer after the new cells were legalised, and then set the gate's nets to clock nets
+at once; both runs stopped with signal 11 in the incremental global router (GlobalRouter::updateDirtyRoutes) at
+the end of the patch's routing. The buffers are now made in the database with the other new cells before their
+legalisation, and the nets become clock nets once the patch has its global routes; the run then went through.
+
+10.2 The SPI read crossing
+--------------------------
+
+The patch rebuilds read_hold's 16 inputs, since the late change widens the register map, and taps the existing
+read decode. The first route on the rebuilt closed top read -2.865 ns on the SPI read crossing (read_addr[3] to
+read_hold[13], bound to 8.51 ns by set_max_delay), after the repair on placement estimates had read +0.368 ns. The
+path ran through existing cells whose nets the patch had touched: the net of _24979_ (an sg13g2_nor2_1 of the read
+decode) carried 0.202 pF once rerouted, against 0.032 pF in the closed top with its pins in the same places
+(eco_route1.spef and 12_eco.spef), and the nets of fanout80 and _24887_ 0.16 and 0.15 pF, so that three cells of
+drive 1 took 4.5 ns. In the previous trial the same repair rounds, which judged sizes after the change's wires
+were detached, on the placement's estimate, read +0.144 ns for repair and -1.1 to -0.9 ns once routed, three
+rounds running.
+
+Sizes are now judged on the extracted wires, before the change's wires are detached: the new cells on short
+paths go one size up where that raises their endpoint's slack, and where setup is still missed each data cell of
+a path within 0.30 ns goes one size up too, existing cells included, which keep the larger size only where it fits
+in place. The rounds of the run on the rebuilt closed top (build/eco/frontage_ecr/eco.log, flow of 855cfa3):
+
+===========  ==================  ================
+Route        Worst setup (ns)    Worst hold (ns)
+===========  ==================  ================
+route1       -2.865              +0.020
+route2       -0.640              +0.020
+route3       -0.091              +0.020
+route4       +0.007              +0.026
+final        +0.001              +0.026
+===========  ==================  ================
+
+The ECO added 1,669 cells (1,491 from the patch), removed 1,086, resized 52 existing cells in place and rerouted
+2,946 nets; 59 of the 78 cells taken one size up kept it (build/eco/frontage_ecr/eco_summary.rpt). The step wrote
+its frozen except list of the 1,086 removed cells. The margin of +0.001 ns on the flow's extraction leaves no room:
+sign-off's reading of the same path decides (section 10.3).

@@ -152,9 +152,24 @@ def follow(net, visited):
     return None, None
 
 
+def pad_nets(mux):
+    """The mux's output net and, through buffers that repair put on the way,
+    the nets after it"""
+    nets = []
+    stack = [mux.findITerm("X").getNet()]
+    while stack:
+        net = stack.pop()
+        if net is None or net in nets:
+            continue
+        nets.append(net)
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and re.match(r"sg13g2_buf_", iterm.getInst().getMaster().getName()):
+                stack.append(iterm.getInst().findITerm("X").getNet())
+    return nets
+
+
 def drives_pad(mux):
-    out = mux.findITerm("X").getNet()
-    return out is not None and any(iterm.getMTerm().getName() == "c2p" for iterm in out.getITerms())
+    return any(iterm.getMTerm().getName() == "c2p" for net in pad_nets(mux) for iterm in net.getITerms())
 
 
 def trace_chain(start_net, partition_chains):
@@ -182,11 +197,11 @@ def trace_chain(start_net, partition_chains):
             last = None
             net = item.getInst().findITerm("scan_out[%d]" % index).getNet()
         elif kind == "mux":
-            out = item.findITerm("X").getNet()
             port = None
-            for iterm in out.getITerms():
-                if iterm.getMTerm().getName() == "c2p":
-                    port = pad_port(iterm.getInst())
+            for out in pad_nets(item):
+                for iterm in out.getITerms():
+                    if iterm.getMTerm().getName() == "c2p":
+                        port = pad_port(iterm.getInst())
             return {"length": length, "output": port, "through_partition": through,
                     "last": last.getName() if last else "partition",
                     "ends_on_first_stage": first_stage(last) if last else
