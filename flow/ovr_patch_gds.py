@@ -35,6 +35,9 @@ FILL    = 22
 # other fill (MFil.c, MxFil.b), so no old square stays too close.
 WINDOW_MARGIN = 1.0
 
+# Half the widest gap between parts of a refill region that is closed
+REFILL_CLOSE = 0.25
+
 for name in ("base_stream", "base_gds", "in_gds", "top", "out_gds", "windows_gds"):
     if name not in globals():
         fail(f"missing -rd {name}=...")
@@ -348,7 +351,11 @@ for metal, number in METALS:
         for shape in doomed.values():
             dropped.insert(shape.polygon)
             shapes.erase(shape)
-    refill = (window + dropped).merged()
+    # Gaps narrower than the fill spacing between parts of the region are
+    # closed, since fill_metal.py fills each part up to its edge: on release
+    # 1.3 a window and a dropped square 0.065 um apart took new squares
+    # 0.30 um apart (MxFil.b wants 0.42).
+    refill = (window + dropped).merged().sized(um(REFILL_CLOSE)).sized(-um(REFILL_CLOSE)).merged()
     if not refill.is_empty():
         windows_top.shapes(windows.layer(number, 0)).insert(refill)
     print(f"Metal{metal:<3d} {window.area() * 1e-6:11.3f} {dropped.count():13d} {refill.area() * 1e-6:11.3f}")

@@ -9,8 +9,9 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360"> <img src="runs/frontage_ecr-ovr_change.png" alt="nets and spare cells of the metal-only change" width="360">
 
-The first picture is release 1.3's routed top on its working build (commit 39385a4's flow), and
-runs/frontage_ecr_gates.png shows its 68 clock gates with the flops of their banks. The second picture shows the
+The first picture is release 1.3's routed top on its working build, rebuilt from the clock tree stage with the flow
+of 05e20f7 (runs/power_recovery.rst, section 9), and runs/frontage_ecr_gates.png shows its 68 clock gates with the
+flops of their banks. The second picture shows the
 nets of the metal-only change of release 1.2 (Metal2 blue, Metal3 green, Metal4 red, Metal5
 purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
 nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
