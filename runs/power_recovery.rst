@@ -560,3 +560,77 @@ The ECO added 1,669 cells (1,491 from the patch), removed 1,086, resized 52 exis
 2,946 nets; 59 of the 78 cells taken one size up kept it (build/eco/frontage_ecr/eco_summary.rpt). The step wrote
 its frozen except list of the 1,086 removed cells. The margin of +0.001 ns on the flow's extraction leaves no room:
 sign-off's reading of the same path decides (section 10.3).
+
+10.3 Sign-off
+-------------
+
+``signoff run signoff/frontage_ecr-eco.toml -j 5`` on that build (without --record, 04:47 to 05:50) passed 29 of
+its 34 checks. The late change reads 26.891 mW on the workload (80.39 mW in release 1.2), its setup +0.001 ns on
+the SPI read crossing into read_hold[13] and its hold +0.026 ns (u_skip.skip into skip_guard[0]'s scan input, fast
+corner); frozen passes with the derived list of 1,086 removed cells, the bench's seven planted faults are caught,
+and mutants, LVS, DRC and IR pass. runs/power/release_1_3_frontage_ecr-eco.rst gives its power by unit and cell
+kind. It failed on:
+
+::
+
+    FAIL  electrical  fanout/shift/*: 6 pins over; worst fanout4047/X 12 (at most 8), fanout4028/X 11
+                      capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout3711/X 301.3 fF (at most 300)
+    FAIL  goals       cells_added: 1659 (at most 1000)
+    FAIL  goals       pending/power_mw: nothing fails under the pending row ...: remove the row
+
+and on levels and record for the reasons of section 9.3. The pending row of its power was removed.
+
+The three nets over the limits are scan enable nets (their loads are SCE pins). The ECO joins each new flop's scan
+enable to the nearest leaf of its group with room and takes the nearest leaf where none has room, and its repair
+ran with scan_en held at 0 by the functional constraints, under which those nets are constant and repair passes
+over them; the closed top repairs its own with scan_en free. 0db06a1 makes the ECO's repair do the same, and adds
+a count of slew, capacitance and fanout misses with the scan enable free to its summary; it is not yet run.
+
+The added cells are 1,659 against the specification's bound of 1,000 (875 in release 1.2). The patch reconnects 53
+sink pins against 16 in release 1.2: besides the SPI read multiplexer and the detection index, the 29 inputs of the
+host's detection entry registers, whose clock gate the rebased change opens from each scan step (P3), so that
+their inputs must now hold the registers whenever the gate is open without a fetch. The patch builds those cones
+from the patched synthesis, tapping the existing logic only where a net's function equals a patched net's: 1,450
+gates and 241 isolation buffers are added and 1,086 cells of the old logic removed. How the added gates divide
+between the entry registers' cones and the read multiplexer was not measured. This is the first attempt at the bound; the item is in signoff/pending. A patch that keeps
+the entry registers' fetch multiplexer and adds only the hold term, or a late change that leaves the entry bank's
+gate as it is and holds the registers by their own enable, are the next attempts.
+
+The late change's own checks ran on that build: check-eco-scan, check-eco-flat-timing, check-eco-em, check-eco-tm2
+and eco-equiv (the ECO netlist equals the patched synthesis at 14,907 sink pins; the frozen netlist differs at 46)
+passed, and check-eco-boundary-timing failed as the closed top's did (section 12).
+
+12 Own checks of the closed top, and the partition's clock pin
+==============================================================
+
+The own checks of the closed top of section 9 were run in turn on that build (build/signoff_CHECK.log). check-scan,
+check-xprop (its bad case failing), check-flat-timing, check-em, check-tm2, check-clock-slew (no SDC sets a clock
+path limit, as before), check-sram-read (640 read registers within 38.6 um, worst read slack 1.607 ns at the slow
+corner, least clock lead 0.209 ns, u_map2 at the fast corner; both bad cases failing) and check-boundary-timing-bad
+passed.
+
+check-floorplan first failed: "chain 0 runs from adc_data[0] to None". Placement repair had put a buffer
+(wire793, sg13g2_buf_8) between chain 0's scan multiplexer and the host_data[0] pad, and the check looked for the
+pad on the multiplexer's own net. It now follows repair buffers after the multiplexer, as it already did between
+the chain's flops (tests/check_floorplan.py), and passed: four chains of 1,393 and 1,394 flops, utilisation 52.6%.
+Its unit test, which plants a chain ending on a synchroniser's first stage, still fails that case.
+
+check-boundary-timing failed: at 265 pins, corners and modes the partition's timing views differ from flat timing
+by more than 20 ps, by 27 ps at most, the views early (setup better and hold worse on the outputs, the reverse on
+the inputs, by about the same amount everywhere). The partition's clock pin hung on the root buffer's own net,
+about 260 um of wire from the buffer: partition_clock_branch adds buffers only while the pin's arrival is below
+its target, and the root's net alone already reached it (1.369 ns against 1.199 ns at the tree stage), so no
+buffer stood beside the pin. On the routed top the pin's slew read 0.082 ns at the slow corner, against the 0.039
+ns of an sg13g2_buf_8 beside the pin that the partition's views are written for (flow/abstract_ecr_corr.tcl), and
+the partition's own tree then runs about 25 ps later than its views say. Release 1.1 had met the same effect with a
+buffer beside the pin (the README, Releases); the tree of release 1.3 lost it. 36e2b45 puts one sg13g2_buf_8
+beside the pin whenever the chain would be empty. At the tree stage of a new rebuild of the top with that change
+the stage printed:
+
+::
+
+    partition clock: 1 buffers from clkbuf_regs_0_core_clk, arrival 1.499 ns, target 1.199
+      (register mean 2.909 less 1.710 inside)
+
+That rebuild, and the late change and the metal-only change on it, were still running at the time of this
+record; the closed top, the late change and the metal-only change of sections 9 to 11 are without the buffer.
