@@ -638,7 +638,12 @@ drew 30 mW of release 1.2's 79 mW. SRAM clock pins hang on the register tree, no
 macro has a clock buffer of its own beside its clock pin, fed from the lowest net above the clock gate of its
 read registers on the path to the earliest of them whose arrival at A_CLK leads every read register by 5% of its
 latency, late at the slow corner and early at the fast one. The macro therefore sees every edge and is clocked
-no later than its read registers, and clock skew never shortens the SRAM read path. The clock gates of the
+no later than its read registers, and clock skew never shortens the SRAM read path. The clock gates raise the
+mean arrival of the core clock's registers (2.47 ns at the slow corner on the closed top), and the tree builder
+leaves the free leaves of the port registers earlier than that by up to 0.76 ns. Each port register's leaf is
+therefore extended by a chain of sg13g2_buf_4 beside its registers, one buffer at a time, until every port
+register of the leaf arrives within 0.2 ns below the mean on the placement's estimate; sign-off holds the port
+registers within 0.5 ns of the mean at every corner. The clock gates of the
 partition are part of its own tree, which is built of the same buffers. The SPI clock enters on spi_sck and reaches the SPI registers through ecr_clock_mux, and host_clk leaves
 from its divide-by-2 register straight to the east pad.
 
@@ -829,10 +834,13 @@ nand2_1                 gate area for the antenna rule on the tapped CTRL read d
 
 The old AND of host_irq's level is a nand3 that also takes the host slot, since the east output register loads
 only where host_clk rises. Its slot input is kept, and its other two inputs, which took DONE and IRQ_EN, both take
-the new level. No gate is left unconnected. The spare flop takes its clock, reset and scan enable from
-clknet_leaf_51, a leaf of the core tree 30 um from the bank with five sinks, never from the CTRL flops' leaf about
-600 um away, so that no clock wire is stretched and no other sink moves in time (the design review, case M2). It
-is stitched into scan chain 2 between two flops of that leaf, which lengthens the chain by one flop.
+the new level. No gate is left unconnected. The spare flop takes its clock, reset and scan enable from the
+nearest leaf of the core tree's ungated part with at most seven sinks and a chain pair, within 150 um of the flop,
+never from the CTRL flops' leaf about 600 um away, so that no clock wire is stretched far and no other sink moves
+much in time (the design review, case M2). In release 1.2 that was clknet_leaf_51, 30 um from the bank with five
+sinks; in release 1.3, whose clock gates leave few ungated leaves, it is a leaf of the capture's ADC word
+registers 120 um away. It is stitched into a scan chain between two flops of that leaf, which lengthens the chain
+by one flop.
 
 14.3 Long nets
 --------------
