@@ -272,6 +272,20 @@ proc partition_clock_branch {} {
     set step [expr {$next - $arrival}]
     set arrival $next
   }
+
+  # Where the root's net alone already reaches the target, one buffer still
+  # stands beside the pin. Without it the pin hung on the root's net, 260 um
+  # of wire away, with 0.082 ns of slew at the slow corner against the 0.039
+  # ns that the views assume, and the partition's inside clock came about
+  # 25 ps later in flat timing than its views give (check-boundary-timing
+  # failed at 20 ps on release 1.3's first closed top).
+  if {$count == 0} {
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pin -location [list [expr {$pin_x / double($dbu)}] \
+      [expr {$pin_y / double($dbu)}]] -buffer_name partition_clock_$count -net_name partition_clock_${count}_net
+    estimate_parasitics -placement
+    set arrival [get_property $sta_pin arrival_max_rise]
+  }
   puts [format "partition clock: %d buffers from %s, arrival %.3f ns, target %.3f\
     (register mean %.3f less %.3f inside)" $count [$root getName] $arrival $target $mean $inside]
 }
