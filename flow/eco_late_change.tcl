@@ -663,13 +663,21 @@ proc repair_round {setup_margin} {
       lappend held_nets $net
     }
   }
+  # Slew, capacitance and fanout are repaired with scan_en and test_mode
+  # free, as at the closed top: under the functional case analysis the scan
+  # enable nets are constant and repair passes over them, and the new flops
+  # on full leaves of that tree left six pins over the fanout limit of 8
+  # (up to 12) and one at 301 fF in mode shift at sign-off.
+  set static [get_ports {scan_en test_mode}]
   set failed [catch {
+    unset_case_analysis $static
     repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $static
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   } message options]
+  set_case_analysis 0 $static
   foreach net $held_nets { $net setDoNotTouch 0 }
   if {$failed} { return -options $options $message }
-  set static [get_ports {scan_en test_mode}]
   unset_case_analysis $static
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set_case_analysis 0 $static
