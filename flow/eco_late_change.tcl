@@ -1081,6 +1081,10 @@ read_corner_spef $out_dir/eco.spef
 set setup_after [sta::worst_slack -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_after  [sta::worst_slack -min]
+# Slew, capacitance and fanout with the scan enable free, as mode shift has
+# them, on the final extraction
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.rpt
+set electrical_lines [llength [regexp -all -inline -line {\(VIOLATED\)} [read [open $out_dir/eco_electrical.rpt]]]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set cells_added 0
@@ -1106,6 +1110,7 @@ puts $report [format "%-34s %10.3f %10.3f" "worst setup, ns, before and after" $
 puts $report [format "%-34s %10.3f %10.3f" "worst hold, ns, before and after" $hold_before $hold_after]
 puts $report [format "%-34s %10.3f %10.3f" "setup and hold after first route, ns" $setup_route1 $hold_route1]
 puts $report [format "%-34s %10d" "repair rounds on extracted wires" $extracted_rounds]
+puts $report [format "%-34s %10d" "slew, cap, fanout misses, scan free" $electrical_lines]
 puts $report [format "%-34s %10d %10d" "cells one size up, taken and kept" [llength $drive_cells] [llength $drive_kept]]
 foreach entry $drive_kept {
   lassign $entry name from to
