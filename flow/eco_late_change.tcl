@@ -663,13 +663,21 @@ proc repair_round {setup_margin} {
       lappend held_nets $net
     }
   }
+  # Slew, capacitance and fanout are repaired with scan_en and test_mode
+  # free, as at the closed top: under the functional case analysis the scan
+  # enable nets are constant and repair passes over them, and the new flops
+  # on full leaves of that tree left six pins over the fanout limit of 8
+  # (up to 12) and one at 301 fF in mode shift at sign-off.
+  set static [get_ports {scan_en test_mode}]
   set failed [catch {
+    unset_case_analysis $static
     repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $static
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   } message options]
+  set_case_analysis 0 $static
   foreach net $held_nets { $net setDoNotTouch 0 }
   if {$failed} { return -options $options $message }
-  set static [get_ports {scan_en test_mode}]
   unset_case_analysis $static
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set_case_analysis 0 $static
@@ -1073,6 +1081,10 @@ read_corner_spef $out_dir/eco.spef
 set setup_after [sta::worst_slack -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_after  [sta::worst_slack -min]
+# Slew, capacitance and fanout with the scan enable free, as mode shift has
+# them, on the final extraction
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.rpt
+set electrical_lines [llength [regexp -all -inline -line {\(VIOLATED\)} [read [open $out_dir/eco_electrical.rpt]]]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set cells_added 0
@@ -1098,6 +1110,7 @@ puts $report [format "%-34s %10.3f %10.3f" "worst setup, ns, before and after" $
 puts $report [format "%-34s %10.3f %10.3f" "worst hold, ns, before and after" $hold_before $hold_after]
 puts $report [format "%-34s %10.3f %10.3f" "setup and hold after first route, ns" $setup_route1 $hold_route1]
 puts $report [format "%-34s %10d" "repair rounds on extracted wires" $extracted_rounds]
+puts $report [format "%-34s %10d" "slew, cap, fanout misses, scan free" $electrical_lines]
 puts $report [format "%-34s %10d %10d" "cells one size up, taken and kept" [llength $drive_cells] [llength $drive_kept]]
 foreach entry $drive_kept {
   lassign $entry name from to
