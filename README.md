@@ -17,7 +17,7 @@ purple) and its spare cells in the channel's corridor bank, over the outlines of
 nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
 Release 1.3, the power recovery, is being built and is not released: its RTL, flow and checks are on main, and on
-a working build the three top levels read 26.8 to NN.N mW on the workload against the bound of 67.0 mW (79.1 to
+a working build the three top levels read 26.8 to 26.9 mW on the workload against the bound of 67.0 mW (79.1 to
 80.4 mW in release 1.2), but not every level signs off yet (Release 1.3, below). Release 1.2 stays the released
 design.
 
@@ -122,10 +122,11 @@ the metal-only change with that of 24dc6bc. Release 1.3's fresh-clone run is sti
 | Power of the closed top, sign-off | 67.0 mW | 26.78 mW (79.08 mW in release 1.2); about 28 mW with the SRAMs' read energy counted at its simulated rate | sign-off of frontage_ecr on the working build rebuilt from its clock tree stage with the flow of 05e20f7, without --record (runs/power_recovery.rst, section 9) |
 | Sign-off of the closed top | SIGNOFF PASS | every design check passes (28 of 32); levels fails on the partition's working run, whose record fails, and record on the new figures; setup +0.244 ns (SPI read crossing), hold +0.059 ns, port registers within 0.385 ns of the mean arrival | same run |
 | SRAM read registers and clock order, closed top | 100 um; each macro clocked ahead | 640 registers within 38.6 um; worst read slack 1.607 ns at slow; least lead 0.209 ns (u_map2, fast) | `make check-sram-read` on the same build |
-| Own checks of the closed top | pass, bad cases fail | scan, xprop, flat timing (+0.244, +0.039 ns), floorplan, current density, TopMetal2, clock slew, SRAM read pass; boundary timing fails: the views are 27 ps early against flat timing at 20 ps allowed (partition clock pin slew 0.082 ns against the views' 0.039 ns; fixed in 36e2b45, not yet signed off) | `make check-*` on the same build (runs/power_recovery.rst, section 12) |
+| Own checks of the closed top | pass, bad cases fail | scan, xprop, flat timing (+0.244, +0.039 ns), floorplan, current density, TopMetal2, clock slew, SRAM read pass; boundary timing fails: the views are 27 ps early against flat timing at 20 ps allowed (partition clock pin slew 0.082 ns against the views' 0.039 ns) | `make check-*` on the same build (runs/power_recovery.rst, section 12) |
+| Closed top with a buffer beside the partition's clock pin | SIGNOFF PASS, 20 ps | every design check passes (30 of 32; levels and record fail as above); 26.83 mW, setup +0.400 ns, hold +0.057 ns, port registers within 0.407 ns; boundary timing passes at 18 ps | a second working build with the flow of 36e2b45, its sign-off without --record and `make check-boundary-timing` (runs/power_recovery.rst, section 12) |
 | Power of the late change, sign-off | 67.0 mW | 26.89 mW (80.39 mW in release 1.2) | sign-off of frontage_ecr-eco on the same build, late change with the flow of 855cfa3 (runs/power_recovery.rst, section 10) |
 | Sign-off of the late change | SIGNOFF PASS | fails on cells added (1,659 against 1,000) and on fanout and capacitance of four scan enable nets in mode shift (up to 12 loads; fixed in 0db06a1, not yet run); setup +0.001 ns (SPI read crossing), frozen check passes with the derived list of 1,086 removed cells | same run |
-| Power and sign-off of the metal-only change | 67.0 mW, SIGNOFF PASS | OVR_RESULT | sign-off of frontage_ecr-ovr on the same build (runs/power_recovery.rst, section 11) |
+| Power and sign-off of the metal-only change | 67.0 mW, SIGNOFF PASS | 26.90 mW (80.40 mW in release 1.2); fails only on the late change's scan enable nets in mode shift (signoff/pending), with levels and record as above; no cell added, removed, resized or moved, 10 spare cells used; setup +0.436 ns, hold +0.021 ns | sign-off of frontage_ecr-ovr on the same build (runs/power_recovery.rst, section 11) |
 
 ## Closed and open
 
@@ -219,13 +220,25 @@ Open:
     which extended the port registers' leaves and repairs the SPI inputs' hold in mode shift; its boundary timing
     check fails, as the partition's clock pin hung on the root buffer's net with 0.082 ns of slew against the
     0.039 ns that the partition's views assume, so the views are up to 27 ps early against flat timing (20 ps
-    allowed). 36e2b45 puts a buffer beside the pin again; that top was being rebuilt when this was written;
+    allowed). 36e2b45 puts a buffer beside the pin again, and on a second working build with it the closed top
+    passes every design check of sign-off (26.83 mW, setup +0.400 ns) and boundary timing (18 ps at most);
   - the late change is laid out on that closed top with its new clock gate (26.89 mW, setup +0.001 ns) but
     misses the specification's bound of 1,000 added cells with 1,659 (signoff/pending): the rebased change widens
     the gate of the host's detection entry registers, so the patch rebuilds their 29 inputs and the read
     multiplexer (1,450 gates against 804 in release 1.2, 1,086 cells removed). Its scan enable nets also exceed
-    the fanout limit in mode shift, which 0db06a1 repairs and which is not yet run;
-  - the metal-only change: OVR_OPEN
+    the fanout and capacitance limits in mode shift (signoff/pending); 0db06a1 repairs them with the scan enable
+    free, and on the second build the ECO's own count still shows one net at 0.33 pF against 0.30 pF; its
+    sign-off there was not run;
+  - the metal-only change is laid out on that late change by metal alone (26.90 mW) and fails only on the late
+    change's scan enable nets; its script needed three changes on release 1.3 (bit 7's term among a nor4's
+    equal inputs, a clock leaf reach of 150 um, antenna repair of a rerouted neighbour) and its GDS step one (gaps
+    in a refill region) (runs/power_recovery.rst, section 11).
+- Noticed on release 1.3's working build and left: the cut of the SPI inputs' setup into core_clk that lets hold
+  repair reach them in mode shift is made in the closed top's ECO only, not at the tree and global route stages
+  (runs/power_recovery.rst, section 9.2); the late change's split of its new gate's output repeats the grouping
+  of the tree's fanout split (flow/eco_late_change.tcl against flow/top_lib.tcl); the late change's count of
+  slew, capacitance and fanout misses takes in the board-facing pads and antenna diodes, which sign-off does not
+  judge.
 - Sign-off's power reads the SRAMs' read energy as if A_REN were independent of A_MEN, so with A_REN raised only
   for a read it counts about the square of the read rate; at the clock tree stage the window reads draw 0.99 mW by
   their counted rate against about 0.01 mW by the timer (runs/power_recovery.rst, section 2.2). The figures of
