@@ -122,11 +122,156 @@ the metal-only change with that of 24dc6bc. Release 1.3's fresh-clone run is sti
 | Power of the closed top, sign-off | 67.0 mW | 26.78 mW (79.08 mW in release 1.2); about 28 mW with the SRAMs' read energy counted at its simulated rate | sign-off of frontage_ecr on the working build rebuilt from its clock tree stage with the flow of 05e20f7, without --record (runs/power_recovery.rst, section 9) |
 | Sign-off of the closed top | SIGNOFF PASS | every design check passes (28 of 32); levels fails on the partition's working run, whose record fails, and record on the new figures; setup +0.244 ns (SPI read crossing), hold +0.059 ns, port registers within 0.385 ns of the mean arrival | same run |
 | SRAM read registers and clock order, closed top | 100 um; each macro clocked ahead | 640 registers within 38.6 um; worst read slack 1.607 ns at slow; least lead 0.209 ns (u_map2, fast) | `make check-sram-read` on the same build |
+| Scan shift through every chain | every bit returned | partition 2 chains of 834 flops, top 4 chains of 1,393 to 1,394, all bits returned | `make check-scan` on the rebuilt closed top's build |
 | Own checks of the closed top | pass, bad cases fail | scan, xprop, flat timing (+0.244, +0.039 ns), floorplan, current density, TopMetal2, clock slew, SRAM read pass; boundary timing fails: the views are 27 ps early against flat timing at 20 ps allowed (partition clock pin slew 0.082 ns against the views' 0.039 ns) | `make check-*` on the same build (runs/power_recovery.rst, section 12) |
 | Closed top with a buffer beside the partition's clock pin | SIGNOFF PASS, 20 ps | every design check passes (30 of 32; levels and record fail as above); 26.83 mW, setup +0.400 ns, hold +0.057 ns, port registers within 0.407 ns; boundary timing passes at 18 ps | a second working build with the flow of 36e2b45, its sign-off without --record and `make check-boundary-timing` (runs/power_recovery.rst, section 12) |
 | Power of the late change, sign-off | 67.0 mW | 26.89 mW (80.39 mW in release 1.2) | sign-off of frontage_ecr-eco on the same build, late change with the flow of 855cfa3 (runs/power_recovery.rst, section 10) |
 | Sign-off of the late change | SIGNOFF PASS | fails on cells added (1,659 against 1,000) and on fanout and capacitance of four scan enable nets in mode shift (up to 12 loads; fixed in 0db06a1, not yet run); setup +0.001 ns (SPI read crossing), frozen check passes with the derived list of 1,086 removed cells | same run |
 | Power and sign-off of the metal-only change | 67.0 mW, SIGNOFF PASS | 26.90 mW (80.40 mW in release 1.2); fails only on the late change's scan enable nets in mode shift (signoff/pending), with levels and record as above; no cell added, removed, resized or moved, 10 spare cells used; setup +0.436 ns, hold +0.021 ns | sign-off of frontage_ecr-ovr on the same build (runs/power_recovery.rst, section 11) |
+
+## Targets and results
+
+The figures of release 1.2 come from the recorded runs of its fresh clone of commit 278f38c (runs/release-1.2/),
+those of release 1.1 from the fresh clone of 46edb8a (runs/release-1.1/) and those of release 1.0 from the fresh
+clone of d565d19 (runs/release-1.0/). The RTL and the bench of the closed top are the same in all three, so the
+bench's figures are equal; the partition's layout is the same in releases 1.1 and 1.2.
+
+The targets are given in the following table. Timing figures are sign-off's, worst over both modes and every
+corner, and "same run" refers to the row above. The metal-only change's own figures, every mode and corner apart,
+are in the table of the section Metal-only change.
+
+| Target | Bound | Release 1.2 | Release 1.1 | Release 1.0 | Run (release 1.2) |
+|---|---|---|---|---|---|
+| Cycles per pass (ECR_LANES lags, one hypothesis) | 1,250 | 1,105 | 1,105 | 1,105 | sign-off of frontage_ecr, bench workload |
+| Window end to last detection byte | 538,947 at 19 lanes (320,000 at 32) | 488,005 | 488,005 | 488,005 | same run |
+| Echo monitor latency, core edges | 9 | 6 | 6 | 6 | same run |
+| Cells, both levels at first synthesis | about 31,000 (estimate) | 31,076 | 31,076 | 31,076 | runs/first_synthesis.rst |
+| Partition cells | 18,400 | 9,182 synthesised, 10,819 placed | 9,182, 10,819 | 9,182, 10,818 | sign-off of ecr_corr |
+| Die area, frozen outline | 2,850.12 um square; partition 403.68 x 793.80 um | both equal | both equal | both equal | both sign-off runs |
+| Core utilisation (placed top) | 53% | 51.9%, outline as 53% gives | 51.9% | 51.9% | `make check-floorplan` |
+| Setup with OCV, partition | 0 ns | +1.196 ns | +1.196 ns | +1.090 ns | sign-off of ecr_corr |
+| Hold, partition | 0 ns | +0.068 ns | +0.068 ns | +0.060 ns | same run |
+| Setup with OCV, top | 0 ns | +0.549 ns (func, slow; rst_n into the partition); SPI read crossing +0.591 ns | +0.136 ns (func, slow; SPI read crossing) | +0.100 ns (func, slow) | sign-off of frontage_ecr |
+| Hold, top | 0 ns | +0.029 ns (fast, both modes) | +0.029 ns | +0.016 ns (shift, fast) | same run |
+| Flow's last stage against sign-off, top | 30 ps | setup 0 ps, hold 0 ps (12_eco.rpt: +0.549, +0.029 ns) | 0 ps, 0 ps | 313 ps, 56 ps | 12_eco.rpt and the same run |
+| Flat setup and hold across the hierarchy | 0 ns | +0.546 ns, +0.029 ns | +0.136 ns, +0.029 ns | +0.100 ns, +0.016 ns | `make check-flat-timing` |
+| Boundary paths, views against flat | 20 ps | 12 ps at most (res_data[13], slow) | 13 ps at most | not measured | `make check-boundary-timing` |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over | sign-off of frontage_ecr |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes | clocks check passes | clocks check passes | same run |
+| DRC and LVS, partition | no marker | 0 markers, LVS clean | the same | the same | sign-off of ecr_corr |
+| DRC and LVS, top | no marker | 0 markers with density rules, LVS clean | the same | 0 markers, LVS clean | sign-off of frontage_ecr |
+| Static IR drop per rail | 3% (2.0% top, 1.0% partition) | top 0.94% (VDD), 0.66% (VSS); partition 0.04% | top 0.94%, 0.67%; partition 0.04% | top 1.08% | both sign-off runs |
+| Grid DC current density | the technology LEF's limits | worst 53.1% (top Metal1), 12.1% (partition) | 53.1%, 12.1% | 56.3% | `make check-em` |
+| Power, typical corner, workload | - | 79.08 mW top, 12.3 mW partition | 79.09 mW, 12.3 mW | 79.07 mW, 12.2 mW | both sign-off runs |
+| Mutants caught, all modules and control logic | locked limits | 86.7%, 95.0% on the top; 90.0%, 95.0% in the partition | the same on the top | the same on the top | both sign-off runs |
+| Line and branch coverage | 90% | 99.4%, 98.7% on the top; 94.4%, 91.7% in the partition | 99.4%, 98.7% on the top | 99.4%, 98.7% on the top | same runs |
+| Top timing model, host_clk and host bus arcs against the database | 20 ps | every arc within 0.1 ps, on all three top databases | within 0.1 ps, closed top and late change | host_clk arc of -8.40 ns | `make check-views-model` |
+| Late change: cells added | 1,000 | 875 added, 284 removed, 1 resized in place | 876, 284 removed, 1 resized | 882, 285 removed, 2 resized | sign-off of frontage_ecr-eco |
+| Late change: setup and hold, every mode and corner | 0 ns | setup +0.052 ns (func, slow; SPI read crossing), hold +0.027 ns (fast) | +0.059 ns, +0.029 ns | +0.081 ns, +0.052 ns | same run |
+| Late change: outline, pins, pin order, ports, placement of every kept cell | unchanged | frozen check passes, the 284 removed cells listed | passes | passes | same run |
+| Late change: repair rounds end without a tool error | - | one round on extracted wires, no error | one round, no error | second round stopped with RSZ-0074 | the late change's ECO log |
+| Metal-only change: sign-off | SIGNOFF PASS | PASS, 32 checks; setup +0.432 ns, hold +0.027 ns | - | - | sign-off of frontage_ecr-ovr |
+| Metal-only change: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; 8 spare cells used, 388 left | - | - | same run, ovr_summary.rpt |
+
+## Since release 1.1
+
+The commits after release 1.1, up to release 1.2 (278f38c) and after it, are the following.
+- d74071d: the partition's views, every GDS stream and fill step of both top databases, the hand-off views and the
+  pictures depend on stamps of their inputs' content, like every other stage, so a new checkout on a kept build
+  folder reruns none of them; stamps name files relative to the checkout.
+- b8c156a and b2e012c: model self-checks R3 and R10 at the RTL's 19 lanes (29 cases pass), and the top's seven bench
+  runs from random starts 4 and 5 on the RTL and both netlists (42 of 42 pass, runs/random_starts.rst); design
+  review cases R10 and A6 are now covered.
+- 6ef9826: after setup repair on the extracted wires, the closed top's ECO takes each data cell of a path still
+  within 0.30 ns one drive strength up (flow/setup_cells.tcl). On release 1.1's layout it resized 31 cells on the
+  SPI read crossing and took the top's setup slack from +0.136 to +0.549 ns (runs/top_corner_parasitics.rst,
+  section 4).
+
+- 2990570: the committed run records name build folders relative to the checkout, and their generators write them
+  so.
+- d2c6b20, a9cb0eb, 0b73424 and aa8fe4e: the metal-only change, an overrange interrupt (Metal-only change, below),
+  with its patches, layout ECO, GDS, checks, sign-off configuration, records and recorded figures. The top
+  configurations now name their own modes, since the change's functional mode reads one more SDC.
+- 8949560 and 278f38c: `make signoff -j` builds the late change's GDS before the change's GDS step reads it, and
+  builds the twice-patched copy and its synthesis before the change is judged; both were needed by a fresh clone.
+- After 278f38c: `make check-ovr-read-skew` recomputes the two clock skews that the change's read bound subtracts
+  and is one of `make signoff`'s own checks (4f06ddc); a bad input for the kit's strict antenna deck
+  (f46cad5); the record of the fresh clone (runs/release_1_2.rst). The fresh clone of 278f38c did not run the new
+  check inside its `make signoff`; it was run on that clone's sign-off folder afterwards (Metal-only change, below).
+- After release 1.2: `make check-sram-read` and its forms for both changes trace every SRAM read register on the
+  routed tops and print each macro's read slack (runs/sram_read.rst); they are among `make signoff`'s own checks.
+  `make check-ovr-read-hold-gates` checks the read crossing's assertion in a gate-level simulation of the
+  change's layout netlist (design review, case M5; runs/read_hold_gates.rst), also in `make signoff`.
+
+Commit 6ef9826 was run by `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean checkout whose build folder was a copy
+of the build of release 1.1's section 7 (stages equal to release 1.1's up to the closed top's final stage), so the
+closed top's ECO and everything after it were built again; it is not a fresh clone and not a release
+(runs/closure_release_1_1.rst, section 9). Its figures are given in the following table beside release 1.1's.
+
+| Target | Bound | Release 1.1 (46edb8a) | 6ef9826 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS on all three (28, 30, 32 checks) | PASS on all three (28, 30, 32 checks) |
+| Setup with OCV, top | 0 ns | +0.136 ns (SPI read crossing) | +0.549 ns (rst_n into the partition); SPI read crossing +0.591 ns |
+| Hold, top | 0 ns | +0.029 ns | +0.029 ns |
+| Cell area, top | - | 517,350 um2 | 517,510 um2 |
+| Power, typical corner, workload | - | 79.09 mW | 79.08 mW |
+| Late change: setup and hold | 0 ns | +0.059 ns, +0.029 ns | +0.052 ns (the SPI read crossing of the patched register file), +0.027 ns |
+| Late change: cells added | 1,000 | 876 (284 removed) | 875 (284 removed) |
+| Own checks | every one passes | every one passes | every one passes, with its bad case failing; flat timing +0.546 and +0.052 ns setup; boundary 12 ps at most; current density 53.1% and 56.5% |
+
+## Metal-only change
+
+CTRL bit 7 is a new field OVR_IRQ_EN, and host_irq also rises for STATUS.OVR while it is set (the interface,
+section 9). The change is taken as on a part whose base layers are fixed (the specification, section 14). Its RTL,
+model and bench changes are patches in eco/ applied after the late change's, and `make ovr-layout` builds it on
+the late change's final database from eight spare cells of the channel's corridor bank, with new Metal1 to Metal5
+wires alone: no cell is added, removed, resized or moved, fillers and ties included. `make ovr-gds` swaps the
+changed routing into the late change's final GDS and fills the metals again only in the windows around it. The
+record is runs/metal_only_change.rst, with the tools' own lines, the causes and fixes and what went unchecked.
+
+The figures come from the recorded sign-off runs of frontage_ecr-ovr and frontage_ecr-eco in the fresh clone of
+commit 278f38c, release 1.2 (runs/release_1_2.rst), and are given in the following table. Both read SIGNOFF PASS
+with 32 checks and wrote the figures that an earlier recorded run on the working build had written to
+runs/signoff.csv, and `make release` then passed on both with 33 checks. The fresh clone's databases of both
+changes are bit-identical to that build's.
+
+| Target | Bound | Metal-only change (frontage_ecr-ovr) | Late change (frontage_ecr-eco) | Run |
+|---|---|---|---|---|
+| Setup, func, slow / typical / fast | 0 ns | +0.432 / +3.548 / +3.978 ns | +0.052 / +3.546 / +3.978 ns | sign-off of each level |
+| Setup, shift, slow / typical / fast | 0 ns | +1.813 / +4.728 / +6.404 ns | +1.811 / +4.727 / +6.403 ns | same runs |
+| Hold, func, slow / typical / fast | 0 ns | +0.163 / +0.082 / +0.027 ns | +0.163 / +0.082 / +0.027 ns | same runs |
+| Hold, shift, slow / typical / fast | 0 ns | +0.163 / +0.082 / +0.027 ns | +0.163 / +0.082 / +0.027 ns | same runs |
+| Worst setup path | - | rst_n's synchroniser into the partition (func, slow); the read-back path to read_hold[7] has +3.65 ns under its 16.52 ns bound in the flow's extraction | the SPI read crossing | same runs, flow/eco_ovr_irq.tcl |
+| Clock-pin slew at typical, port registers within the window | 150 ps | clocks check passes (13 of 13) | clocks check passes | same runs |
+| Slew, capacitance and fanout | Liberty and SDC limits | electrical passes (19 of 19); worst new net 1.29 ns at the slow corner | passes | same runs |
+| DRC with density rules, LVS | no marker | drc passes (3 of 3), lvs passes (25 of 25) | the same | same runs |
+| Static IR drop per rail | 2.0% (top's share) | 0.96% (VDD, 11.5 mV), 0.67% (VSS, 8.1 mV) | 0.96% (VDD) | same runs |
+| Power, typical corner, workload | - | 80.40 mW | 80.39 mW | same runs |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (goals pass; frozen keeps base_layers, outline, pins, pin order, ports and clock_tree, the spare flop its only exception) | 875, 284, 1, 0 (bound of 1,000 added) | same runs |
+| Nets rerouted | - | 38 in sign-off's frozen count; 23 whose wires the layout ECO destroyed, the spare cells' tie nets among them, and their neighbours that the router moved | - | sign-off of frontage_ecr-ovr, ovr_summary.rpt |
+| Spare cells used and left | - | 8 of the channel corridor bank's 44 used (sdfrbpq, mux2, inv, a21oi and four nand2, one of them for gate area against an antenna miss); 388 of 396 left in the nine banks | - | ovr_summary.rpt |
+| TopMetal1, TopMetal2 and their vias; every layer below Metal1 | unchanged | frozen layers pass; `make check-ovr-base-layers` finds every other layer equal | - | same runs |
+| Equivalence with the twice-patched synthesis | proved | equiv passes; `make ovr-equiv` 14,520 sink pins equal | - | same runs |
+| Bench, faults | every run passes, every fault caught | 12 runs pass (ovr_irq new), 5 of 5 faults caught | 11 runs, 7 of 7 | same runs |
+
+Own checks on the new database, each with its bad case where it has one, passed in the fresh clone: scan shift
+through the four chains (chain 2 now 1,410 flops), flat timing (+0.429 ns setup and +0.027 ns hold, with the
+change's SDC), boundary timing of the partition's views (12 ps at most), grid current density (56.5% of the
+limit at worst, on Metal1), TopMetal2 spacing, the base-layer comparison against the late change's GDS (30
+layers, every one but Metal1 to Metal5 and Via1 to Via4, equal; a GDS with one cell moved by one site fails), and
+the equivalence of the layout's netlist with the twice-patched synthesis (14,520 sink pins; the late change's
+synthesis differs from it). The hand-off views of the new database pass the model check, and its pad list
+equals doc/pad_list.csv apart from the line that names its source. Every own check of the closed top and the
+late change passed again in the same build.
+
+The read bound of 16.52 ns leaves 0.50 ns for two clock skews, between the first stage of u_read_sync and
+read_hold and between read_addr and read_toggle (the specification, section 14.5). `make check-ovr-read-skew`,
+added after 278f38c and run on the fresh clone's sign-off folder, reads them at every corner from sign-off's
+parasitics, with the 5% derates on the clock paths that the two registers do not share: 0.125 and 0.048 ns at the
+slow corner, 0.173 ns together. Taken on whole latencies, which counts the shared tree and the clock pad early for
+one register and late for the other, the sum reads 0.517 ns, above the budget; the specification had claimed
+0.25 ns a skew on that reading, which the check showed wrong. The read-back path to read_hold[7] keeps +3.65 ns
+under the bound in the flow's extraction at the slow corner (table above).
 
 ## Closed and open
 
