@@ -126,7 +126,7 @@ the metal-only change with that of 24dc6bc. Release 1.3's fresh-clone run is sti
 | Own checks of the closed top | pass, bad cases fail | scan, xprop, flat timing (+0.244, +0.039 ns), floorplan, current density, TopMetal2, clock slew, SRAM read pass; boundary timing fails: the views are 27 ps early against flat timing at 20 ps allowed (partition clock pin slew 0.082 ns against the views' 0.039 ns) | `make check-*` on the same build (runs/power_recovery.rst, section 12) |
 | Closed top with a buffer beside the partition's clock pin | SIGNOFF PASS, 20 ps | every design check passes (30 of 32; levels and record fail as above); 26.83 mW, setup +0.400 ns, hold +0.057 ns, port registers within 0.407 ns; boundary timing passes at 18 ps | a second working build with the flow of 36e2b45, its sign-off without --record and `make check-boundary-timing` (runs/power_recovery.rst, section 12) |
 | Power of the late change, sign-off | 67.0 mW | 26.89 mW (80.39 mW in release 1.2) | sign-off of frontage_ecr-eco on the same build, late change with the flow of 855cfa3 (runs/power_recovery.rst, section 10) |
-| Sign-off of the late change | SIGNOFF PASS | fails on cells added (1,659 against 1,000) and on fanout and capacitance of four scan enable nets in mode shift (up to 12 loads; fixed in 0db06a1, not yet run); setup +0.001 ns (SPI read crossing), frozen check passes with the derived list of 1,086 removed cells | same run |
+| Sign-off of the late change | SIGNOFF PASS | fails on cells added (1,659 against 1,000) and on fanout and capacitance of four scan enable nets in mode shift (up to 12 loads; 0db06a1 repairs them with the scan enable free, and on the second build its own count still shows one net over, not signed off there); setup +0.001 ns (SPI read crossing), frozen check passes with the derived list of 1,086 removed cells | same run |
 | Power and sign-off of the metal-only change | 67.0 mW, SIGNOFF PASS | 26.90 mW (80.40 mW in release 1.2); fails only on the late change's scan enable nets in mode shift (signoff/pending), with levels and record as above; no cell added, removed, resized or moved, 10 spare cells used; setup +0.436 ns, hold +0.021 ns | sign-off of frontage_ecr-ovr on the same build (runs/power_recovery.rst, section 11) |
 
 ## Targets and results
