@@ -448,6 +448,30 @@ module ecr_sequencer
   detect_hold: assert property (@(posedge clk) disable iff (!rst_n) !detect_open |-> detect_count_next == detect_count)
     else $error("detection time would change while its gate is closed");
 
-  assign detect_cycles = detect_count;
+  // DETECT_CYCLES holds the last finished ping's count: it is loaded when the
+  // detection frame ends, so the next ping's running count never shows and
+  // the two halves read by two frames agree until that ping's frame ends.
+  logic [31:0] detect_result;
+  logic        result_clk;
+
+  ecr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (det_done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_result <= 32'd0;
+    end else begin
+      detect_result <= detect_count;
+    end
+  end
+
+  result_hold: assert property (@(posedge clk) disable iff (!rst_n) !det_done |=> $stable(detect_result))
+    else $error("DETECT_CYCLES changed before the detection frame ended");
+
+  assign detect_cycles = detect_result;
 
 endmodule
