@@ -66,9 +66,9 @@ Read data bit 15 is launched on edge 16 and bit 0 on edge 31. After edge 32 and 
 is 0.
 
 A write takes effect in the register within 6 core cycles (51 ns) of edge 32. For a read the address is passed to
-the core after edge 8, and the core copies the register value within a few core cycles. The value read is the
-register contents at that moment. A read returns 0x0000 when the core has not answered by edge 16, which happens
-only when the core was in reset (section 7). Reads have no side effects.
+the core after edge 8, and the core copies the register value within 4 core cycles (34 ns) of edge 8. The value
+read is the register contents at that moment. A read returns 0x0000 when the core has not answered by edge 16,
+which happens only when the core was in reset (section 7). Reads have no side effects.
 
 2.2 Timing
 ----------
@@ -79,6 +79,8 @@ The timing limits at the pins are given in the following table. They hold at eve
 Parameter                                                           Min       Max
 ==================================================================  ========  ========
 spi_sck period                                                      100 ns
+spi_sck high time                                                   40 ns
+spi_sck low time                                                    40 ns
 spi_mosi setup to a spi_sck rising edge                             60 ns
 spi_mosi hold after a spi_sck rising edge                           0 ns
 spi_cs_n low to the first spi_sck rising edge                       50 ns
@@ -120,7 +122,8 @@ Address       Name               Access   Reset   Fields
 0x10          N_BINS             RO       0x0000  [10:0] bins of the last ping
 0x11          DET_COUNT          RO       0x0000  [4:0] detections kept, [15:8] detections in total, saturating at 255
 0x12          PING_COUNT         RO       0x0000  [15:0] pings completed, wrapping from 0xFFFF to 0
-0x13          PASS_CYCLES        RO       0x0000  [15:0] longest pass of the last ping, in core cycles
+0x13          PASS_CYCLES        RO       0x0000  [15:0] longest pass of the last ping, in core cycles, 0 after a ping
+                                                  without passes (N_BINS 0)
 0x14          DETECT_CYCLES_LO   RO       0x0000  [15:0] detection time of the last ping, low half
 0x15          DETECT_CYCLES_HI   RO       0x0000  [15:0] detection time of the last ping, high half
 0x20 + 2 i    DET_POS[i]         RO       0x0000  [14:12] row, [9:0] bin of detection i (i = 0 to 15)
@@ -147,9 +150,11 @@ CTRL.MAP_EN              Send the map rows after the detection frame
 CTRL.TPL_UPDATE_EN       Update the template from each sample without overrange
 CTRL.IRQ_EN              Drive host_irq from DONE
 STATUS.BUSY              1 from the accepted START until DONE is set
-STATUS.DONE              Set at the end of a ping, after the detection frame. Write 1 to clear.
+STATUS.DONE              Set on the second core edge after the edge that loads the last byte of the detection
+                         frame into the east output register. Write 1 to clear.
 STATUS.INIT_BUSY         1 while the template is being initialised after reset
-STATUS.OVR               Set when any sample has adc_ovr = 1. Write 1 to clear.
+STATUS.OVR               Set on the second core edge after the edge that captures a sample of a ping with
+                         adc_ovr = 1. Write 1 to clear.
 STATUS.DET_OVF           The last CFAR run found more than 16 detections. Cleared when the next CFAR run starts.
 =======================  =================================================================================
 
@@ -175,14 +180,17 @@ NCO_FREQ_LO, NCO_FREQ_HI                                              at once, e
 ====================================================================  =============================================
 
 The NCO runs continuously, so the two halves of NCO_FREQ must be written while no ping is armed or running. The
-fixed phase load at the start of every ping makes a change between pings harmless. The default word gives the ADC's
-1 MS/s. Words up to four times the default (0x08B70344, about 29 core cycles a sample) are allowed for test and
-are used by the testbench to shorten its runs. They keep adc_clk edges at least 14 core cycles apart, which covers
-the four-cycle timing of the west and south pins, and every monitor frame still leaves before the next sample.
+fixed phase load at the start of every ping makes a change between pings harmless. NCO_FREQ takes words from the
+default to four times the default (0x08B70344, about 29 core cycles a sample). The default word gives the ADC's
+1 MS/s, and the higher words are for test and are used by the testbench to shorten its runs. They keep adc_clk
+edges at least 14 core cycles apart, which covers the four-cycle timing of the west and south pins, and every
+monitor frame still leaves before the next sample. Lower words are not supported. A word of 0 gives no tick, and
+the armed ping never starts.
 
-The result registers are final when DONE is set. During a ping they may show the ping in progress. N_BINS is set
-when the ping is armed. DET_POS, DET_MAG, DET_COUNT and STATUS.DET_OVF are cleared when the CFAR starts and fill
-while it runs. PASS_CYCLES and DETECT_CYCLES are updated by the passes and the detection frame.
+The result registers are final when DONE is set. N_BINS is set when the ping is armed. PASS_CYCLES is cleared
+after the capture and updated at the end of each pass. DET_POS, DET_MAG, DET_COUNT and STATUS.DET_OVF are cleared
+when the CFAR starts and fill while it runs. DETECT_CYCLES keeps the value of the last ping until the next ping
+ends its detection frame, so it never shows a ping in progress.
 
 4 Host bus
 ==========
@@ -219,8 +227,8 @@ row). A monitor frame is 3 bytes, a detection frame 1 + 4 x count bytes and a ma
 A ping with no bins sends a detection frame of its header alone, and with MAP_EN eight map row frames of their
 headers alone.
 
-In every ping the detection frame is sent once after the CFAR. With MAP_EN set the map row frames for rows 0 to 7
-follow in order, after DONE has been set.
+In every ping the detection frame is sent once after the CFAR. The monitor frame of the ping's last sample is
+sent before it. With MAP_EN set the map row frames for rows 0 to 7 follow in order, after DONE has been set.
 
 4.3 Priority and interleaving
 -----------------------------
@@ -229,8 +237,9 @@ A monitor frame is sent ahead of any other traffic. It can interrupt a detection
 bytes. The interrupted frame then resumes with its next byte, with host_frame 0 and no new header. A monitor frame
 is never interrupted, and its three bytes go out in three consecutive host_clk cycles. A receiver therefore
 recognises a monitor frame by host_frame = 1 with a header from 0x20 to 0x3F, takes the next two valid bytes as its
-D, and continues any interrupted frame with the valid bytes after them. The bytes of a detection or map row frame
-can also be separated by idle cycles.
+D, and continues any interrupted frame with the valid bytes after them. Apart from monitor frames, the bytes of a
+map readout follow in consecutive host_clk cycles, with at most 2 idle host_clk cycles between two rows. The bytes
+of a detection frame can also be separated by idle cycles.
 
 Detection and map row frames never interleave with each other. The map row frames of one ping always end before
 the detection frame of the next ping, because that ping's passes do not start until the readout has finished.
@@ -275,15 +284,19 @@ testbench must accept both.
    * - SPI read of a register in the cycle in which the core updates it
      - The read returns either the old or the new value, never a mix of the two. The order is free.
    * - Register reads during a ping
-     - Live values are returned (section 3.3). DET_POS, DET_MAG, DET_COUNT and DET_OVF change while the CFAR runs.
-       The two halves of DETECT_CYCLES are read by two frames and are consistent when both are read after DONE
-       and before the next ping ends its detection frame.
+     - The values at the moment of the read are returned (section 3.3). DET_POS, DET_MAG, DET_COUNT and DET_OVF
+       change while the CFAR runs. DETECT_CYCLES changes only when a ping ends its detection frame. Its two halves
+       are read by two frames and are consistent when no detection frame ends between the two reads, which holds
+       when both are read after DONE and before the next ping ends its detection frame.
    * - START while STATUS.BUSY is 1
      - START is ignored. The other CTRL bits of the write are stored and act at the next ping.
    * - START while STATUS.INIT_BUSY is 1
      - START is ignored. The other CTRL bits of the write are stored.
    * - START in the core cycle in which DONE is set
      - The START is either taken as the next ping or ignored. The order is free, and STATUS.BUSY shows the outcome.
+   * - CTRL or a configuration register written in the core cycle in which DONE is set, with CTRL.CONTINUOUS set
+     - The order is free. The next ping takes the old or the new value of each written register, and a write that
+       clears CONTINUOUS arms one more ping or none.
    * - START while the map rows of the previous ping are still being sent
      - The ping is armed. Its capture and monitor frames run beside the map readout, and its passes wait until
        the readout has ended.
@@ -296,8 +309,9 @@ testbench must accept both.
    * - Detection frame against map row frames
      - They never meet. Map row frames of ping P end before the passes of ping P + 1 start.
    * - rst_n during an SPI frame
-     - The SPI domain is cleared at once and spi_miso goes to 0. The frame has no effect, since it ends with fewer
-       than 32 edges counted.
+     - The SPI domain is cleared at once and spi_miso goes to 0. The edges of that frame after the reset are
+       counted as a new frame, which ends with fewer than 32 edges counted, so nothing is written. spi_miso can
+       carry read data until spi_cs_n rises, and the master discards it.
    * - SPI frame whose edge 32 (write) or edge 8 (read) falls while the core is in reset or within its first 4
        cycles after reset
      - The write is dropped and the read returns 0x0000. For a toggle that flips in the last 2 core cycles of
@@ -382,11 +396,12 @@ When the new window is shorter, the part of the window beyond it has no effect.
 ------------------------
 
 GUARD and LEARN are not copied when a ping is armed. The compare reads them while it prepares the skip bit of each
-bin. The capture takes the bit of bin 0 at the first tick of the ping and the bit of bin s + 1 with the last sample
-of bin s. A bin takes at least 116 core cycles at the largest NCO word that section 3.3 allows. A write to SKIP_GUARD
-applies to every bin whose bit is taken 40 or more core cycles after the write has taken effect in the register
-(section 2.1), and to no bin whose bit was taken before it. The outcome for each case is given in the following
-table.
+bin, and a write to SKIP_GUARD starts a new preparation of the bit that the capture takes next. The capture takes
+the bit of bin 0 on the tick edge of sample 0 (the core edge that raises adc_clk for it) and the bit of bin s + 1
+on the eighth core edge after the tick edge of sample 4s + 3, the last sample of bin s. A bin takes at least
+116 core cycles at the largest NCO word that section 3.3 allows. A write to SKIP_GUARD applies to every bin whose
+bit is taken 40 or more core cycles after the write has taken effect in the register (section 2.1), and to no bin
+whose bit was taken before it. The outcome for each case is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +414,8 @@ table.
        950 ns (111 core cycles) later.
    * - SKIP_GUARD written during a ping but outside its capture (passes, CFAR, detection frame, or the wait for
        the first tick)
-     - The new value applies to the whole capture of the next ping. A write within 40 core cycles of its first
-       tick may leave bin 0 with the old value.
+     - The new value applies to the whole of the next capture. A write within 40 core cycles of that capture's
+       first tick edge may leave bin 0 with the old value.
    * - SKIP_GUARD written during a capture, as the host does in CTRL.CONTINUOUS
      - Bins taken before the write keep the old value, and bins taken 40 or more core cycles after it use the new
        one. The one bin between may take either skip bit. The order is free, and the testbench must accept both

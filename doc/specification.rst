@@ -507,9 +507,10 @@ frame begins after the previous write has taken effect.
 
 After every release of the core reset the sequencer writes 0x8000 (mid-scale, 2,048.0 in 12.4) to all four lanes
 of all 512 words of u_tpl0, u_tpl1 and u_tpl2, the three macros in parallel. This takes 512 core cycles
-(4.36 us). STATUS.INIT_BUSY is 1 from reset until the last word is written, and a START written meanwhile is
-ignored. Without it the template would start from the random power-up contents of the macros, and an error of
-half the ADC range (2,048 LSB) needs ln(2,048) / -ln(1 - 2\ :sup:`-8`) = 1,948 pings at k = 8 to decay to 1 LSB.
+(4.36 us). STATUS.INIT_BUSY is 1 from reset. It falls on the 512th core edge after the core leaves reset,
+counting the edge on which host_clk first rises as edge 1. A START written meanwhile is ignored. Without the
+initialisation the template would start from the random power-up contents of the macros, and an error of half the
+ADC range (2,048 LSB) needs ln(2,048) / -ln(1 - 2\ :sup:`-8`) = 1,948 pings at k = 8 to decay to 1 LSB.
 
 8 Modes
 =======
@@ -684,8 +685,9 @@ The time from the last window write of a ping to its last detection byte in the 
 is 320,000 x 32 / 19 = 538,947 cycles (section 3.3). The workload run of the testbench measures about 487,600
 cycles (DETECT_CYCLES), which meets the bound.
 
-The sign-off goal bench_max_detect_cycles still carries the 32-lane figure of 320,000 rather than the scaled
-bound. It therefore stands on the pending list until it follows the lane count.
+DETECT_CYCLES is E - C - 3 core cycles, with C the core edge that captures the ping's last sample and E the edge
+that loads its last detection byte into the east output register. Edge C + 3 writes the last window word. The
+register is loaded on edge E + 1.
 
 11.3 Echo monitor latency
 -------------------------
