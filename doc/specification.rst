@@ -427,6 +427,7 @@ ecr_sequencer  configuration copied at arm                      48      the cycl
 ecr_sequencer  bin count                                        11      ARMED
 ecr_sequencer  pass position and longest pass                   30      the start of the passes and each pass end
 ecr_sequencer  pass and detection time counters                 48      while each counter runs
+ecr_sequencer  DETECT_CYCLES                                    32      the end of the detection frame
 ecr_tx         sample and code position                         17      NCO ticks
 ecr_resampler  position, addresses and held words               114     pass setup and the position stream
 ecr_resampler  pipeline, one gate a stage (8 gates)             500     the valid of the stage before

@@ -98,8 +98,12 @@ reason = "the core reset asserts asynchronously and is released through ecr_rese
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
+to     = ["u_core.u_spi.bit_count*", "u_core.u_spi.mosi_shift*", "u_core.u_spi.miso_shift*",
+          "u_core.u_spi.miso_q*", "u_core.u_spi.frame_rw*", "u_core.u_spi.frame_addr*",
+          "u_core.u_spi.read_addr*", "u_core.u_spi.read_toggle*", "u_core.u_spi.write_addr*",
+          "u_core.u_spi.write_data*", "u_core.u_spi.write_toggle*", "u_core.u_spi.u_ack_sync.*"]
 modes  = ["func"]
-reason = "the SPI registers are reset directly by rst_n; spi_sck is idle while rst_n is asserted and released, so no SPI flop sees the release near a clock edge"
+reason = "the SPI registers are reset directly by rst_n, whose release may fall on an spi_sck rising edge in the middle of a frame. At that edge the bit counter is 0, so only bit_count[0] and mosi_shift[0] have D unlike Q: frame_rw, frame_addr, read_addr, read_toggle, write_addr, write_data and write_toggle load only at bit counts 7 and 31, miso_q and miso_shift hold at count 0, and u_ack_sync samples read_ack, which the core reset still holds at 0. At worst one edge is counted or lost, and the frame still ends short of 32 edges"
 
 [[crossing]]
 scheme = "other"
