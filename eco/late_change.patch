@@ -7,8 +7,13 @@ which joins the register file's gated configuration bank. ecr_skip
 compares one list entry a cycle beside the detection list, reading the
 entries through the host's entry register, and its skip bit travels west
 to the capture through two repeater registers, as the capture's step
-requests travel east. The scan runs only while a decision is pending, from
-a step or the end of the CFAR run until the decision is published. The
+requests travel east. A decision of the bin taken next is requested by
+each step, by the end of the CFAR run and by each SKIP_GUARD write, which
+the register file signals to the compare. A write that finds a pass
+running lets it finish and requests the next pass when it has. Each entry
+is compared with the guard and LEARN of its own cycle, so a pass that a
+write overtakes decides as with the old or the new value. The scan runs
+only while a decision is pending, until the decision is published. The
 host's list gate opens for it, the host's index returns to 0 with the
 decision, and an empty list decides without a scan. The reference model
 skips alike, and its self-check and case writer gain the cases of the late
@@ -74,25 +79,27 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_capture.sv b/rtl/ecr_capture.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
 --- a/rtl/ecr_core.sv
 +++ b/rtl/ecr_core.sv
-@@ -72,6 +72,8 @@
+@@ -72,6 +72,9 @@
    logic [3:0]  mag_shift;
    logic [7:0]  cfar_alpha;
    logic [15:0] cfar_min;
 +  logic [9:0]  skip_guard;
 +  logic        skip_learn;
++  logic        skip_write;
    logic        status_done;
  
    logic        cfg_tx_en;
-@@ -154,6 +156,8 @@
+@@ -154,6 +157,9 @@
      .mag_shift          (mag_shift),
      .cfar_alpha         (cfar_alpha),
      .cfar_min           (cfar_min),
 +    .skip_guard         (skip_guard),
 +    .skip_learn         (skip_learn),
++    .skip_write         (skip_write),
      .busy               (busy),
      .init_busy          (init_busy),
      .done_set           (done_set),
-@@ -258,6 +262,13 @@
+@@ -258,6 +264,13 @@
    logic [4:0]   cap_mon_index;
    logic [15:0]  cap_mon_data;
  
@@ -106,7 +113,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    ecr_capture u_capture (
      .clk           (clk),
      .rst_n         (core_rst_n),
-@@ -268,6 +279,8 @@
+@@ -268,6 +281,8 @@
      .tpl_shift     (cfg_tpl_shift),
      .tpl_update_en (cfg_tpl_update_en),
      .mon_en        (cfg_mon_en),
@@ -115,7 +122,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .adc_data      (adc_data),
      .adc_ovr       (adc_ovr),
      .tpl_en        (tpl_en),
-@@ -709,6 +722,27 @@
+@@ -709,6 +724,28 @@
      .det_list    (det_list)
    );
  
@@ -130,6 +137,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
 +    .scan_en    (scan_en),
 +    .guard      (skip_guard),
 +    .learn      (skip_learn),
++    .guard_wr   (skip_write),
 +    .cfar_done  (cfar_done),
 +    .det_kept   (det_kept),
 +    .scan_index (scan_index),
@@ -143,7 +151,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    logic        mon_valid;
    logic [4:0]  mon_index;
    logic [15:0] mon_data;
-@@ -736,6 +770,10 @@
+@@ -736,6 +773,10 @@
      .det_kept       (det_kept),
      .det_list       (det_list),
      .det_done       (det_done),
@@ -154,7 +162,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .map_start      (map_start),
      .map_start_next (map_start_next),
      .n_bins         (n_bins),
-@@ -751,4 +789,24 @@
+@@ -751,4 +792,24 @@
      .host_irq       (host_irq)
    );
  
@@ -247,16 +255,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_host.sv b/rtl/ecr_host.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 --- a/rtl/ecr_regfile.sv
 +++ b/rtl/ecr_regfile.sv
-@@ -30,6 +30,8 @@
+@@ -30,6 +30,9 @@
    output logic [3:0]  mag_shift,
    output logic [7:0]  cfar_alpha,
    output logic [15:0] cfar_min,
 +  output logic [9:0]  skip_guard,
 +  output logic        skip_learn,
++  output logic        skip_write,
  
    // Status
    input  logic        busy,
-@@ -60,6 +62,7 @@
+@@ -60,6 +63,7 @@
    localparam logic [6:0] ADDR_MAG_SHIFT     = 7'h07;
    localparam logic [6:0] ADDR_CFAR_ALPHA    = 7'h08;
    localparam logic [6:0] ADDR_CFAR_MIN      = 7'h09;
@@ -264,7 +273,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    localparam logic [6:0] ADDR_N_BINS        = 7'h10;
    localparam logic [6:0] ADDR_DET_COUNT     = 7'h11;
    localparam logic [6:0] ADDR_PING_COUNT    = 7'h12;
-@@ -97,6 +100,8 @@
+@@ -97,6 +101,8 @@
    logic [3:0]  mag_shift_next;
    logic [7:0]  cfar_alpha_next;
    logic [15:0] cfar_min_next;
@@ -273,7 +282,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    logic        config_clk;
  
    always_comb begin
-@@ -112,6 +117,8 @@
+@@ -112,6 +118,8 @@
      mag_shift_next     = mag_shift;
      cfar_alpha_next    = cfar_alpha;
      cfar_min_next      = cfar_min;
@@ -282,7 +291,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
      if (wr) begin
        case (wr_addr)
          ADDR_CTRL: begin
-@@ -129,6 +136,10 @@
+@@ -129,11 +137,17 @@
          ADDR_MAG_SHIFT:   mag_shift_next       = wr_data[3:0];
          ADDR_CFAR_ALPHA:  cfar_alpha_next      = wr_data[7:0];
          ADDR_CFAR_MIN:    cfar_min_next        = wr_data;
@@ -293,7 +302,14 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
          default: ;
        endcase
      end
-@@ -158,6 +169,8 @@
+   end
+ 
++  assign skip_write = wr & (wr_addr == ADDR_SKIP_GUARD);
++
+   // Every gate here also opens while rst_n is low. In simulation a flop
+   // behind a closed gate is reset only by a falling edge of rst_n, and the
+   // core reset can start low at power-on with no such edge.
+@@ -158,6 +172,8 @@
        mag_shift          <= 4'd8;
        cfar_alpha         <= 8'h40;
        cfar_min           <= 16'h0100;
@@ -302,7 +318,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
      end else begin
        ctrl_continuous    <= continuous_next;
        ctrl_tx_en         <= tx_en_next;
-@@ -171,14 +184,17 @@
+@@ -171,14 +187,17 @@
        mag_shift          <= mag_shift_next;
        cfar_alpha         <= cfar_alpha_next;
        cfar_min           <= cfar_min_next;
@@ -322,7 +338,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
      else $error("configuration registers would change while their gate is closed");
  
    // --------------------------------------------------------------------------
-@@ -266,6 +282,7 @@
+@@ -266,6 +285,7 @@
          ADDR_MAG_SHIFT:   rd_data = {12'd0, mag_shift};
          ADDR_CFAR_ALPHA:  rd_data = {8'd0, cfar_alpha};
          ADDR_CFAR_MIN:    rd_data = cfar_min;
@@ -333,7 +349,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 --- a/rtl/ecr_skip.sv
 +++ b/rtl/ecr_skip.sv
-@@ -0,0 +1,200 @@
+@@ -0,0 +1,224 @@
 +// ============================================================================
 +// ecr_skip.sv : template skip compare beside the detection list
 +// ============================================================================
@@ -346,6 +362,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // Guard register
 +  input  logic [9:0]  guard,
 +  input  logic        learn,
++  input  logic        guard_wr,
 +
 +  // Detection list of the previous ping, one entry a cycle from the host
 +  input  logic        cfar_done,
@@ -364,11 +381,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // Decision requests
 +  // --------------------------------------------------------------------------
 +
-+  // A decision is requested by each step of the capture and by the end of
-+  // the CFAR run, whose list is final only then. No step comes between the
-+  // CFAR's end and the first step of the next ping.
++  // A decision is requested by each step of the capture, by the end of the
++  // CFAR run, whose list is final only then, and by each SKIP_GUARD write.
++  // No step comes between the CFAR's end and the first step of the next
++  // ping. A write never restarts a running pass, and its own request waits
++  // until that pass is published. A restart could leave bin 0 with no
++  // decision from its own list, because the detection frame holds the index
++  // until just before the next ping can start.
 +  logic renew;
 +  logic step_seen;
++  logic stale;
++  logic pending;
 +  logic request;
 +  logic empty;
 +
@@ -376,13 +399,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +    if (!rst_n) begin
 +      renew     <= 1'b0;
 +      step_seen <= 1'b0;
++      stale     <= 1'b0;
 +    end else begin
 +      renew     <= cfar_done;
 +      step_seen <= step;
++      stale     <= guard_wr | (stale & ~request);
 +    end
 +  end
 +
-+  assign request = renew | step_seen;
++  assign request = renew | step_seen | (stale & ~pending);
 +  assign empty   = (det_kept == 5'd0);
 +
 +  // --------------------------------------------------------------------------
@@ -432,8 +457,10 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // entry and is published once, and the host then returns its index to 0.
 +  // The request at the CFAR's end meets the detection frame, which takes
 +  // the index a cycle later and presents the same entries in order, each
-+  // for several cycles, so the pass follows the frame.
-+  logic       pending;
++  // for several cycles, so the pass follows the frame. LEARN is applied to
++  // each entry together with the guard of the same cycle, so a pass that a
++  // write overtakes still gives the old or the new decision, because a
++  // larger guard only widens the window.
 +  logic       fresh;
 +  logic [3:0] index;
 +  logic       hit_any;
@@ -446,7 +473,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +
 +  assign first    = (index == 4'd0);
 +  assign last     = ({1'b0, index} + 5'd1 >= det_kept);
-+  assign hit      = ({1'b0, index} < det_kept) & near;
++  assign hit      = ({1'b0, index} < det_kept) & near & ~learn;
 +  assign pass_hit = (~first & hit_any) | hit;
 +  assign decide   = fresh & last & (first | whole);
 +
@@ -468,7 +495,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +      if (request && empty) begin
 +        skip <= 1'b0;
 +      end else if (decide) begin
-+        skip <= pass_hit & ~learn;
++        skip <= pass_hit;
 +      end
 +    end
 +  end
@@ -524,10 +551,23 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +
 +  // A step arrives three cycles after the capture's take that sent it, and
 +  // the take needs the decision three cycles ahead for the repeaters, so no
-+  // decision may be pending in the three cycles up to the take.
++  // decision requested by a step or the CFAR's end may be pending in the
++  // three cycles up to the take. One requested by a write may be, and the
++  // take then gets the bin's previous decision, with the old or new value.
++  logic owed;
 +  logic busy;
 +
-+  assign busy = request | pending;
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      owed <= 1'b0;
++    end else if (renew || step_seen) begin
++      owed <= ~empty;
++    end else if (decide) begin
++      owed <= 1'b0;
++    end
++  end
++
++  assign busy = renew | step_seen | owed;
 +
 +  decision_ready: assert property (@(posedge clk) disable iff (!rst_n)
 +    step |-> !$past(busy, 3) && !$past(busy, 4) && !$past(busy, 5))

@@ -27,15 +27,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    logic [12:0] win_len;
    logic [2:0]  tpl_shift;
    logic [31:0] nco_freq;
-@@ -75,6 +76,7 @@
-   logic [9:0]  skip_guard;
+@@ -76,6 +77,7 @@
    logic        skip_learn;
+   logic        skip_write;
    logic        status_done;
 +  logic        status_ovr;
  
    logic        cfg_tx_en;
    logic        cfg_mon_en;
-@@ -150,6 +152,7 @@
+@@ -151,6 +153,7 @@
      .ctrl_map_en        (ctrl_map_en),
      .ctrl_tpl_update_en (ctrl_tpl_update_en),
      .ctrl_irq_en        (ctrl_irq_en),
@@ -43,7 +43,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
      .win_len            (win_len),
      .tpl_shift          (tpl_shift),
      .nco_freq           (nco_freq),
-@@ -169,7 +172,8 @@
+@@ -171,7 +174,8 @@
      .pass_cycles        (pass_cycles),
      .detect_cycles      (detect_cycles),
      .det_list           (det_list),
@@ -53,7 +53,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_core.sv b/rtl/ecr_core.sv
    );
  
    ecr_sequencer u_sequencer (
-@@ -781,7 +785,7 @@
+@@ -784,7 +788,7 @@
      .map_rd_en      (host_rd_en),
      .map_rd_addr    (host_rd_addr),
      .map_rd_q       (map_rd_q),
@@ -73,7 +73,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    output logic [12:0] win_len,
    output logic [2:0]  tpl_shift,
    output logic [31:0] nco_freq,
-@@ -45,7 +46,8 @@
+@@ -46,7 +47,8 @@
    input  logic [15:0] pass_cycles,
    input  logic [31:0] detect_cycles,
    input  logic [DET_ENTRIES*29-1:0] det_list,
@@ -83,7 +83,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -76,7 +78,6 @@
+@@ -77,7 +79,6 @@
    // Writable registers
    // --------------------------------------------------------------------------
  
@@ -91,7 +91,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    logic [15:0] ping_count;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -197,6 +198,16 @@
+@@ -200,6 +201,16 @@
            tpl_shift, nco_freq, mag_shift, cfar_alpha, cfar_min, skip_guard, skip_learn})
      else $error("configuration registers would change while their gate is closed");
  
@@ -108,7 +108,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
    // --------------------------------------------------------------------------
    // Sticky status and ping count
    // --------------------------------------------------------------------------
-@@ -273,7 +284,7 @@
+@@ -276,7 +287,7 @@
      end else begin
        case (rd_addr)
          ADDR_ID:          rd_data = CHIP_ID;
