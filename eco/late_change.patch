@@ -10,7 +10,10 @@ to the capture through two repeater registers, as the capture's step
 requests travel east. A decision of the bin taken next is requested by
 each step, by the end of the CFAR run and by each SKIP_GUARD write, which
 the register file signals to the compare. A write that finds a pass
-running lets it finish and requests the next pass when it has. Each entry
+running lets it finish and requests the next pass when it has, except
+that a write waiting for the pass of the CFAR's end decides bin 0 at once
+from the least kept bin, so that a write during the detection frame still
+reaches bin 0 when CONTINUOUS starts the next ping at once. Each entry
 is compared with the guard and LEARN of its own cycle, so a pass that a
 write overtakes decides as with the old or the new value. The scan runs
 only while a decision is pending, until the decision is published. The
@@ -349,7 +352,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_regfile.sv b/rtl/ecr_regfile.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 --- a/rtl/ecr_skip.sv
 +++ b/rtl/ecr_skip.sv
-@@ -0,0 +1,224 @@
+@@ -0,0 +1,246 @@
 +// ============================================================================
 +// ecr_skip.sv : template skip compare beside the detection list
 +// ============================================================================
@@ -387,13 +390,18 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  // ping. A write never restarts a running pass, and its own request waits
 +  // until that pass is published. A restart could leave bin 0 with no
 +  // decision from its own list, because the detection frame holds the index
-+  // until just before the next ping can start.
++  // until just before the next ping can start. For the same reason a write
++  // that waits for the pass of the CFAR's end decides bin 0 at once, from
++  // the least kept bin, since bin 0 is in a window exactly when its bin is
++  // at most the guard.
 +  logic renew;
 +  logic step_seen;
 +  logic stale;
 +  logic pending;
 +  logic request;
 +  logic empty;
++  logic start_bin;
++  logic direct;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -403,11 +411,12 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +    end else begin
 +      renew     <= cfar_done;
 +      step_seen <= step;
-+      stale     <= guard_wr | (stale & ~request);
++      stale     <= guard_wr | (stale & ~request & ~direct);
 +    end
 +  end
 +
-+  assign request = renew | step_seen | (stale & ~pending);
++  assign direct  = stale & ~pending & ~renew & ~step_seen & start_bin & ~empty;
++  assign request = renew | step_seen | (stale & ~pending & ~direct);
 +  assign empty   = (det_kept == 5'd0);
 +
 +  // --------------------------------------------------------------------------
@@ -428,6 +437,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +      origin_next = origin + 12'sd1;
 +    end
 +  end
++
++  assign start_bin = (origin == -12'sd129);
 +
 +  // --------------------------------------------------------------------------
 +  // Window test
@@ -467,13 +478,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  logic       whole;
 +  logic       first;
 +  logic       last;
++  logic       valid;
 +  logic       hit;
 +  logic       pass_hit;
 +  logic       decide;
++  logic [9:0] least;
++  logic [9:0] least_next;
 +
 +  assign first    = (index == 4'd0);
 +  assign last     = ({1'b0, index} + 5'd1 >= det_kept);
-+  assign hit      = ({1'b0, index} < det_kept) & near & ~learn;
++  assign valid    = ({1'b0, index} < det_kept);
++  assign hit      = valid & near & ~learn;
 +  assign pass_hit = (~first & hit_any) | hit;
 +  assign decide   = fresh & last & (first | whole);
 +
@@ -496,6 +511,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +        skip <= 1'b0;
 +      end else if (decide) begin
 +        skip <= pass_hit;
++      end else if (direct) begin
++        skip <= ~learn & (least <= guard);
 +      end
 +    end
 +  end
@@ -513,12 +530,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +  always_comb begin
 +    hit_any_next = hit_any;
 +    whole_next   = whole;
++    least_next   = least;
 +    if (request) begin
 +      hit_any_next = 1'b0;
 +      whole_next   = 1'b0;
++      least_next   = 10'h3FF;
 +    end else if (fresh) begin
 +      hit_any_next = pass_hit;
 +      whole_next   = first | (whole & ~last);
++      if (valid && (scan_bin < least)) begin
++        least_next = scan_bin;
++      end
 +    end
 +  end
 +
@@ -537,16 +559,19 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/ecr_skip.sv b/rtl/ecr_skip.sv
 +      index   <= 4'd0;
 +      hit_any <= 1'b0;
 +      whole   <= 1'b0;
++      least   <= 10'h3FF;
 +    end else begin
 +      origin  <= origin_next;
 +      index   <= index_next;
 +      hit_any <= hit_any_next;
 +      whole   <= whole_next;
++      least   <= least_next;
 +    end
 +  end
 +
 +  scan_hold: assert property (@(posedge clk) disable iff (!rst_n)
-+    !scan_run |-> {origin_next, index_next, hit_any_next, whole_next} == {origin, index, hit_any, whole})
++    !scan_run |-> {origin_next, index_next, hit_any_next, whole_next, least_next} ==
++                  {origin, index, hit_any, whole, least})
 +    else $error("skip scan registers would change while their gate is closed");
 +
 +  // A step arrives three cycles after the capture's take that sent it, and
