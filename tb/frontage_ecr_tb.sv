@@ -1867,14 +1867,22 @@ module frontage_ecr_tb;
   endtask
 
   // ==========================================================================
-  // Run status: window limits, overrange, detection overflow, START while busy
+  // Run status: window limits, overrange, detection overflow, START while
+  // busy, DETECT_CYCLES through the next ping
   // ==========================================================================
 
   task automatic run_status();
     plan_t       plan;
     logic [15:0] unused;
+    logic [15:0] low;
+    logic [15:0] high;
     int          lengths [5];
+    int          offsets [3];
     int          count;
+    int          earlier;
+    longint      held;
+    longint      capture;
+    longint      least;
     chip_reset();
     wait_init();
     set_nco(4 * NCO_DEFAULT);
@@ -1957,6 +1965,43 @@ module frontage_ecr_tb;
     expect_register(REG_CTRL, CTRL_TX_EN, " (bits of the ignored START)");
     repeat (3)
       @(posedge adc_clk);
+
+    // DETECT_CYCLES keeps the last ping's count until the next ping ends its
+    // detection frame. Its halves are read by two frames during the passes of
+    // a 2,048-sample ping, once at the time when that ping's own count passes
+    // 65,536, and both must give the previous ping's value.
+    plan         = listen_plan(1300);
+    plan.monitor = 0;
+    plan.source  = SOURCE_ECHOES;
+    write_plan_registers(plan);
+    spi_write(REG_STATUS, STATUS_DONE);
+    run_ping(plan, CTRL_IRQ_EN);
+    check_ping_registers(1'b1);
+    held = last_detect_cycles;
+    plan.samples = 2048;
+    spi_write(REG_WIN_LEN, 16'(plan.samples));
+    spi_write(REG_STATUS, STATUS_DONE);
+    count   = ping_number + 1;
+    earlier = results_done;
+    start_ping(plan, plan_ctrl(plan, 1'b1, 1'b0));
+    wait (ping_number >= count);
+    wait (!capturing);
+    capture = slot_capture[ping_number % 2];
+    least   = longint'(ROWS * ((bins_of(plan.samples) + LANES - 1) / LANES)) * STREAM_SAMPLES;
+    offsets = '{2000, 65286, int'(least) - 1000};
+    foreach (offsets[i]) begin
+      while (cycle < capture + offsets[i])
+        @(negedge clk);
+      spi_read(REG_DETECT_LO, low);
+      spi_read(REG_DETECT_HI, high);
+      $display("INFO DETECT_CYCLES read as %04h_%04h from %0d core cycles after the last capture edge of ping %0d",
+               high, low, offsets[i], ping_number);
+      if ({high, low} !== 32'(held))
+        fail($sformatf("DETECT_CYCLES read as %04h_%04h by two frames from %0d core cycles after ping %0d's last capture edge, during its passes; the previous ping's %08h must hold until its detection frame ends",
+                       high, low, offsets[i], ping_number, 32'(held)));
+    end
+    wait_results(earlier + 1, ping_limit(plan));
+    check_ping_registers(1'b1);
     set_nco(NCO_DEFAULT);
   endtask
 
