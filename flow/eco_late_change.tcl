@@ -477,8 +477,9 @@ dict for {name entry} $flops {
 
 
 # The new flops are chained behind the last flop of the nearest chain that
-# ends on the core clock, in nearest-neighbour order, so that full scan
-# holds. Each chain leaves through the scan multiplexer ahead of its
+# ends on the core clock, gated or not, in nearest-neighbour order, so that
+# full scan holds. A flop is on the core clock when its clock traces up
+# through buffers and clock gates to the root of the new flops' clock. Each chain leaves through the scan multiplexer ahead of its
 # host_data pad; the chains of the frozen design keep their order.
 proc chain_end {index} {
   set net [[[ord::get_db_block] findInst u_pad_host_data_$index] findITerm c2p]
@@ -491,6 +492,23 @@ proc chain_end {index} {
     set net [[$driver findITerm A] getNet]
   }
   error "eco: no scan multiplexer ahead of host_data\[$index\]"
+}
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+  error "eco: no clock root within 64 stages of [$net getName]"
 }
 
 proc last_flop {pin} {
@@ -521,14 +539,14 @@ dict for {name entry} $flops {
   if {[dict exists $gate_clocks $group]} { set group [dict get $gate_clocks $group] }
   if {$core_clock eq ""} { set core_clock $group }
 }
-set core_flops [dict create]
-foreach name [dict get $groups $core_clock] { dict set core_flops $name 1 }
+set core_flop [[ord::get_db_block] findInst [lindex [dict get $groups $core_clock] 0]]
+set core_root [clock_root [[$core_flop findITerm CLK] getNet]]
 
 set chain -1
 set best_distance 1e30
 foreach index {0 1 2 3} {
   set last [last_flop [chain_end $index]]
-  if {$last eq "NULL" || ![dict exists $core_flops [$last getName]]} { continue }
+  if {$last eq "NULL" || [clock_root [[$last findITerm CLK] getNet]] ne $core_root} { continue }
   lassign [inst_xy $last] x y
   set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
   if {$distance < $best_distance} {
