@@ -58,7 +58,49 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+
+# Dead cells go before the incremental router starts, and the nets that
+# they leave empty with them. Destroyed under the router, a clock buffer
+# whose flops had all died stopped it later (signal 11 in
+# updateDirtyRoutes). The nets that keep pins are marked for rerouting by
+# connecting a pin of each again once the router watches.
+set removed {}
+set removed_from {}
+set channel [open $patch]
+while {[gets $channel line] >= 0} {
+  if {[lindex $line 0] ne "remove"} { continue }
+  lassign $line kind name master_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+    error "eco: dead cell $name ($master_name) is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend removed_from [$net getName] }
+  }
+  odb::dbInst_destroy $inst
+  lappend removed $name
+}
+close $channel
+
+set emptied 0
+set rerouted {}
+foreach name [lsort -unique $removed_from] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  } else {
+    lappend rerouted $net
+  }
+}
+
 global_route -start_incremental
+foreach net $rerouted {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -129,8 +171,8 @@ set groups  [dict create]
 set added   {}
 set flops   [dict create]
 set gates   [dict create]
-set removed {}
 set sinks   0
+foreach net $rerouted { touch $net }
 foreach record $records {
   set kind [lindex $record 0]
   switch $kind {
@@ -186,14 +228,7 @@ foreach record $records {
       incr sinks
     }
     remove {
-      lassign $record kind name master_name
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
-        error "eco: dead cell $name ($master_name) is not in the database"
-      }
-      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-      odb::dbInst_destroy $inst
-      lappend removed $name
+      # done before the router started
     }
     default {
       error "eco: unknown patch record $kind"
@@ -201,8 +236,7 @@ foreach record $records {
   }
 }
 
-# Nets left without any pin by the removed cells go too
-set emptied 0
+# Nets that reconnected sinks leave without any pin go too
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {

@@ -2,18 +2,18 @@ name,figure,value
 ecr_corr,bench_detect_cycles,488005
 ecr_corr,bench_monitor_latency,6
 ecr_corr,bench_pass_cycles,1105
-ecr_corr,cell_area_um2,202766
+ecr_corr,cell_area_um2,196452
 ecr_corr,core_area_um2,306862
 ecr_corr,die_area_um2,320441
 ecr_corr,excepted_endpoints,0
 ecr_corr,exceptions,3
-ecr_corr,hold_slack_ns,0.067737
+ecr_corr,hold_slack_ns,0.039581
 ecr_corr,period_ns,8.51
-ecr_corr,power_mw,12.2781
-ecr_corr,setup_slack_ns,1.19582
-ecr_corr,synth_cells,9182
-ecr_corr,timed_endpoints,11857
-ecr_corr,wire_length_um,538346
+ecr_corr,power_mw,9.3687
+ecr_corr,setup_slack_ns,0.310318
+ecr_corr,synth_cells,9224
+ecr_corr,timed_endpoints,11988
+ecr_corr,wire_length_um,555240
 frontage_ecr,bench_detect_cycles,488005
 frontage_ecr,bench_monitor_latency,6
 frontage_ecr,bench_pass_cycles,1105
