@@ -838,12 +838,12 @@ nand2_1                 gate area for the antenna rule on the tapped CTRL read d
 The old AND of host_irq's level is a nand3 that also takes the host slot, since the east output register loads
 only where host_clk rises. Its slot input is kept, and its other two inputs, which took DONE and IRQ_EN, both take
 the new level. No gate is left unconnected. The spare flop takes its clock, reset and scan enable from the
-nearest leaf of the core tree's ungated part with at most seven sinks and a chain pair, within 150 um of the flop,
-never from the CTRL flops' leaf about 600 um away, so that no clock wire is stretched far and no other sink moves
-much in time (the design review, case M2). In release 1.2 that was clknet_leaf_51, 30 um from the bank with five
-sinks; in release 1.3, whose clock gates leave few ungated leaves, it is a leaf of the capture's ADC word
-registers 120 um away. It is stitched into a scan chain between two flops of that leaf, which lengthens the chain
-by one flop.
+nearest leaf of the core tree's ungated part with at most seven sinks and a flop B whose scan input comes straight
+from another flop's Q through buffers or delay cells alone, within 270 um of the flop, never from the CTRL flops'
+leaf about 600 um away, so that no clock wire is stretched far and no other sink moves much in time (the design
+review, case M2, whose 740 um stub scales to about 12 ps of wire delay at 270 um). In release 1.2 that was
+clknet_leaf_51, 30 um from the bank with five sinks. It is stitched into the scan chain just ahead of B, so
+that the link into it keeps the clock skew that it had to B, and the chain grows by one flop.
 
 14.3 Long nets
 --------------

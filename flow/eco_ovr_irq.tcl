@@ -732,13 +732,17 @@ proc clock_source {net} {
   return $source
 }
 
-# Chain pairs A -> B with both flops on such a leaf of at most seven sinks,
-# B's scan input straight from A's Q, and room on B's reset and scan enable
-# nets: the nearest pair to the spare flop is taken. A pair farther than
-# 150 um stops the run, so that the clock stub stays short (the design
-# review, case M2). Release 1.2's pair stood 30 um away; in release 1.3 the
-# clock gates leave few ungated leaves, and the nearest stood 120 um away.
-set leaf_reach 150
+# Chain pairs A -> B with B on such a leaf of at most seven sinks, B's scan
+# input from the Q of a flop A through buffers or delay cells alone, and
+# room on B's reset and scan enable nets: the pair whose B is nearest to
+# the spare flop is taken, and the spare flop goes between A and B on B's
+# leaf, so that the link from A keeps the clock skew that it had to B. A B
+# farther than 270 um stops the run, so that the clock stub stays short
+# (the design review, case M2, whose 740 um stub of about 1.8 kohm and
+# 107 fF scales to about 0.65 kohm and 38 fF, some 12 ps of RC). Release
+# 1.2's pair stood 30 um away; in release 1.3 the clock gates leave few
+# ungated leaves, and on a later build the nearest stood 262 um away.
+set leaf_reach 270
 set leaves [dict create]
 dict for {name instances} $flops {
   foreach inst $instances {
@@ -763,8 +767,13 @@ foreach net [dict keys $leaves] {
   foreach sink $sinks {
     if {[$sink findITerm SCD] eq "NULL" || [$sink findITerm SCE] eq "NULL"} { continue }
     set scan_driver [driver_pin [pin_net $sink SCD]]
-    if {$scan_driver eq "NULL" || [lsearch -exact $sinks [$scan_driver getInst]] < 0 ||
-        [[$scan_driver getMTerm] getName] ne "Q"} { continue }
+    for {set depth 0} {$depth < 8 && $scan_driver ne "NULL"} {incr depth} {
+      set master [[[$scan_driver getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} { break }
+      set scan_driver [driver_pin [pin_net [$scan_driver getInst] A]]
+    }
+    if {$scan_driver eq "NULL" || [[$scan_driver getMTerm] getName] ne "Q" ||
+        ![string match sg13g2_sdf* [[[$scan_driver getInst] getMaster] getName]]} { continue }
     if {[loads_of [pin_net $sink RESET_B]] > 7 || [loads_of [pin_net $sink SCE]] > 7} { continue }
     set here [distance $flop $sink]
     if {$here < $best_distance} {
@@ -775,11 +784,11 @@ foreach net [dict keys $leaves] {
 }
 set refused [join [lmap {reason count} $refused { format "%d %s" $count $reason }] {, }]
 puts "ovr: leaves of seven sinks or fewer off the core clock's ungated tree: [expr {$refused eq "" ? "none" : $refused}]"
-if {$best eq ""} { error "ovr: no ungated clock leaf of seven sinks or fewer with a chain pair" }
+if {$best eq ""} { error "ovr: no ungated clock leaf of seven sinks or fewer with a chain link into it" }
 lassign $best leaf chain_from chain_to
 set best_distance [expr {$best_distance / double($dbu)}]
 if {$best_distance > $leaf_reach} {
-  error [format "ovr: the nearest ungated leaf with a chain pair, %s, is %.1f um from the spare flop" \
+  error [format "ovr: the nearest ungated leaf with a chain link into it, %s, is %.1f um from the spare flop" \
     [$leaf getName] $best_distance]
 }
 puts [format "ovr: spare flop %s on %s, chained between %s and %s, %.1f um away" \

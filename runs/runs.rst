@@ -94,6 +94,14 @@ ecr_corr    routed,       19     +0.310      0.000       +0.040    0          0 
             1.3 work                                                                               1.3, section 4
 frontage    clock tree,   19     0.000       0.000       -0.043    -          -      17.16 mW est. Power recovery, release
             1.3 work                                                                               1.3, section 4
+ecr_corr    make signoff  19     +0.310      0.000       +0.040    0          0      196,450 um2   Defect repairs at the
+            0f2bbfc                                                                                ports, section 4
+frontage    make signoff  19     +0.491      0.000       +0.026    0          0      516,600 um2   Defect repairs at the
+            0f2bbfc                                                                                ports, section 4
+late chg.   layout ECO    19     -           -           -         -          -      stopped       Defect repairs at the
+            209d59b                                                                                ports, section 4
+late chg.   layout ECO    19     -           -           -         -          -      stopped       Defect repairs at the
+            0f2bbfc                                                                                ports, section 4
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -126,3 +134,8 @@ The rows "1.3 work" are release 1.3's first layouts on a working build of
 commit 39385a4: the partition's sign-off (28 checks pass, record fails on
 the new figures) and the top's clock tree stage with its power estimate on
 the workload's activity instead of an area.
+
+The rows 209d59b, 0f2bbfc and 24e8bde are the layouts of the defect
+repairs on an empty build folder: the partition's and the closed top's
+sign-off with --record, and the late change's layout stage, which stopped
+first on its scan stitching and then in the incremental global router.

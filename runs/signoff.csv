@@ -17,20 +17,20 @@ ecr_corr,wire_length_um,555240
 frontage_ecr,bench_detect_cycles,488005
 frontage_ecr,bench_monitor_latency,6
 frontage_ecr,bench_pass_cycles,1105
-frontage_ecr,cell_area_um2,517510
+frontage_ecr,cell_area_um2,516596
 frontage_ecr,core_area_um2,4.35373e+06
 frontage_ecr,die_area_um2,8.12318e+06
-frontage_ecr,excepted_endpoints,8166
+frontage_ecr,excepted_endpoints,8520
 frontage_ecr,exceptions,17
-frontage_ecr,hold_slack_ns,0.029255
+frontage_ecr,hold_slack_ns,0.026319
 frontage_ecr,max_delays_ns,18.51
 frontage_ecr,multicycles,10
 frontage_ecr,period_ns,8.51
-frontage_ecr,power_mw,79.0818
-frontage_ecr,setup_slack_ns,0.54906
-frontage_ecr,synth_cells,20573
-frontage_ecr,timed_endpoints,29731
-frontage_ecr,wire_length_um,2.60455e+06
+frontage_ecr,power_mw,26.9147
+frontage_ecr,setup_slack_ns,0.490862
+frontage_ecr,synth_cells,22762
+frontage_ecr,timed_endpoints,30651
+frontage_ecr,wire_length_um,2.68387e+06
 frontage_ecr-eco,bench_detect_cycles,488005
 frontage_ecr-eco,bench_monitor_latency,6
 frontage_ecr-eco,bench_pass_cycles,1105

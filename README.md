@@ -9,17 +9,18 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 <img src="runs/frontage_ecr_routed.png" alt="routed top level" width="360"> <img src="runs/frontage_ecr-ovr_change.png" alt="nets and spare cells of the metal-only change" width="360">
 
-The first picture is release 1.3's routed top on its working build, rebuilt from the clock tree stage with the flow
-of 05e20f7 (runs/power_recovery.rst, section 9), and runs/frontage_ecr_gates.png shows its 68 clock gates with the
-flops of their banks. The second picture shows the
+The first picture is the routed closed top of the build described below (commit 0f2bbfc), and
+runs/frontage_ecr_gates.png shows its 69 clock gates with the flops of their banks. The second picture shows the
 nets of the metal-only change of release 1.2 (Metal2 blue, Metal3 green, Metal4 red, Metal5
 purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
 nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
-Release 1.3, the power recovery, is being built and is not released: its RTL, flow and checks are on main, and on
-a working build the three top levels read 26.8 to 26.9 mW on the workload against the bound of 67.0 mW (79.1 to
-80.4 mW in release 1.2), but not every level signs off yet (Release 1.3, below). Release 1.2 stays the released
-design.
+Release 1.3, the power recovery, is not released. Its design now carries three repairs at the ports (Repairs at
+the ports, below): DETECT_CYCLES holds the last ping's value until the next ping ends its detection frame, and a
+SKIP_GUARD write starts a new skip decision in the late change. Every level was laid out again from the RTL on an
+empty build folder and signed off with --record: ecr_corr and frontage_ecr read SIGNOFF PASS, at 9.37 and
+26.92 mW on the workload against the bound of 67.0 mW (79.1 mW in release 1.2), and the two changes' figures are
+given in that section. Release 1.2 stays the released design.
 
 Release 1.2 is commit 278f38c. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
 build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
@@ -80,6 +81,36 @@ is 2,086.56 um on the grid of whole rows and sites (30.24 um); the die is 2,850.
 180 + 60) um, rounded to rows). The floorplan uses exactly this outline, and `make check-floorplan` requires it.
 Since release 1.3 the floorplan scripts hold the outline as fixed figures (flow/pnr_libs.tcl) and stop on a netlist
 that no longer fits it: the gated RTL's partition cells fill 55.3% of its outline, against 54.8% before.
+
+## Repairs at the ports
+
+Three defects seen at the pins are repaired, with a bench check for each that fails on the design before the
+repair (runs/defect_repairs.rst):
+- DETECT_CYCLES is a register loaded from the detection time counter when the detection frame ends, so it keeps
+  the last ping's value, and its two halves agree, until the next ping ends its detection frame (bench run
+  status);
+- in the late change, a SKIP_GUARD write starts a new decision of the skip bit that the capture takes next, and a
+  write that waits for the decision pass at the end of the CFAR run decides bin 0 at once from the least kept bin,
+  so every bin taken 46 or more core cycles after the write's edge 32 uses the new value, bin 0 of the next ping
+  included, with CONTINUOUS too (bench run eco_guard);
+- the crossing waiver of rst_n into the SPI registers names those registers and gives the reason that holds with
+  spi_sck running at the release.
+The interface and the specification give the figures that a reader needs at the ports, among them the edge on
+which each skip bit is taken and the moment DETECT_CYCLES changes.
+
+The build folder of this machine was empty, so every level was laid out again from the RTL with the committed
+flow: the partition and the closed top by one make started at 6e89ea7, the late change and the metal-only
+change on that closed top with the flow of the commits named in runs/defect_repairs.rst, section 4. The late change's layout stage needed two changes for the new
+closed top, one in its scan stitching and one around the incremental global router (runs/defect_repairs.rst,
+section 4). Each level's sign-off ran with --record, from a clean checkout of the commit named in the following
+table, and wrote its figures to runs/signoff.csv.
+
+| Level | Sign-off | Power, workload | Setup, hold | Commit of the run |
+|---|---|---|---|---|
+| ecr_corr | SIGNOFF PASS, 28 checks | 9.369 mW | +0.310 ns, +0.040 ns | 0f2bbfc |
+| frontage_ecr | SIGNOFF PASS, 31 checks | 26.915 mW | +0.491 ns, +0.026 ns | 0f2bbfc |
+| frontage_ecr-eco | not yet run on this build | - | - | - |
+| frontage_ecr-ovr | not yet run on this build | - | - | - |
 
 ## Release 1.3, power recovery
 
