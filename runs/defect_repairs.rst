@@ -138,3 +138,30 @@ chains of 1,401 and 1,402 flops (256 or 257 bits returned unchanged), the four-s
 slow, against 20 ps), the floorplan check, current density (14.3% of the limit at worst, Metal1 of the top),
 TopMetal2 spacing, clock slew (the SDC sets no clock-path limit, so nothing to judge) and the SRAM read check
 (640 registers within 39.6 um, worst read slack 1.605 ns at slow, least clock lead 0.208 ns).
+
+With them the late change's stage ran through (build/eco/frontage_ecr/eco_summary.rpt):
+
+::
+
+    cells added, fill excluded               1805
+      of them from the patch                 1616
+    cells removed                            1109
+    existing cells resized in place            43
+    worst setup, ns, before and after       0.491      0.325
+    worst hold, ns, before and after        0.026      0.026
+    setup and hold after first route, ns     -1.613      0.026
+    repair rounds on extracted wires            2
+
+The first route read -1.613 ns, the second -0.022 ns, the third +0.298 ns, and one size up on its closest paths
+ended at +0.325 ns. The patch holds 1,564 gates and 51 flops (the new bit 0 path among them), against 1,450 gates
+and about 1,659 cells added on release 1.3's earlier working build, so the bound of 1,000 added cells stays
+missed (signoff/pending).
+
+The metal-only change's stage then stopped on the new late change: the nearest ungated clock leaf with a chain
+pair on it stood 430.5 um from the spare flop, against its reach of 150 um. The spare flop now joins the leaf of a
+chain flop B whose scan input comes from another flop's Q, through buffers or delay cells alone, and goes just
+ahead of B, so that the link into it keeps the clock skew that it had to B. The nearest such leaf,
+clknet_leaf_12_core_clk_regs with two sinks, stood 262.2 um away; the design review's stub of 740 um (about
+1.8 kohm, 107 fF) scales to about 0.65 kohm and 38 fF there, some 12 ps of wire delay, so the reach is now 270 um
+and sign-off's clocks and hold checks judge the result (146678f).
+

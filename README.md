@@ -11,9 +11,9 @@ and reports up to 16 detections from an 8 x 1,024 range-Doppler map through a ce
 
 The first picture is the routed closed top of the build described below (commit 0f2bbfc), and
 runs/frontage_ecr_gates.png shows its 69 clock gates with the flops of their banks. The second picture shows the
-nets of the metal-only change of release 1.2 (Metal2 blue, Metal3 green, Metal4 red, Metal5
-purple) and its spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the
-nine spare banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
+nets of the metal-only change on the same build (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple) and its
+spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the nine spare
+banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
 Release 1.3, the power recovery, is not released. Its design now carries three repairs at the ports (Repairs at
 the ports, below): DETECT_CYCLES holds the last ping's value until the next ping ends its detection frame, and a
