@@ -88,6 +88,14 @@ With the repair every check reads 0 against the writes, the seven planted faults
 caught (their patches follow the moved LEARN term and the new entry test), and the metal-only change's bench
 passes.
 
+A further check in the same run writes SKIP_GUARD in the detection frames of pings that CONTINUOUS starts back
+to back, with edge 32 52.25 core cycles before the next ping's first tick, moving bin 0 into and out of the window
+of a detection at bin 1. On the late change of 40b1644, which waited for the frame's pass, it fails
+(``ping 11 bin 0 (sample 0): template word updated, but SKIP_GUARD 0005 skips it; its bit was taken 52.25 core
+cycles after edge 32``), and with the bin 0 path it passes. It catches that defect only while the next first tick
+follows the frame's last byte by about 10 core cycles, as in its scene. No run writes SKIP_GUARD within 46 core
+cycles of a ping's first tick.
+
 3 Crossing waiver of rst_n into the SPI registers
 =================================================
 
@@ -164,4 +172,19 @@ ahead of B, so that the link into it keeps the clock skew that it had to B. The 
 clknet_leaf_12_core_clk_regs with two sinks, stood 262.2 um away; the design review's stub of 740 um (about
 1.8 kohm, 107 fF) scales to about 0.65 kohm and 38 fF there, some 12 ps of wire delay, so the reach is now 270 um
 and sign-off's clocks and hold checks judge the result (146678f).
+
+The late change was signed off with --record from 7c09548: 30 checks passed, goals stayed open on cells added
+(1,796 against 1,000), and electrical failed only on the two pending rows of its scan enable nets, for which
+nothing failed any more (``nothing fails under the pending row ...: remove the row``); power 27.030 mW, setup
++0.325 ns, hold +0.026 ns. The metal-only change, signed off with --record from 7c09548, passed 31 checks and
+failed electrical on the same two stale rows alone; power 27.044 mW, setup +0.317 ns, hold +0.026 ns, no cell
+added, removed, resized or moved. The four rows were removed (ef2e2ab). A rerun of the late change's sign-off was
+started after that and had not ended when this record was written; the metal-only change's was not rerun.
+
+Own checks of the two changes that passed, each bad case failing as it must: scan shift and equivalence with the
+patched synthesis (15,039 sink pins for the late change, 15,042 for the metal-only change), TopMetal2 spacing,
+flat timing of the late change, the metal-only change's base layers against the late change's GDS (30 layers
+equal) and its gate-level read crossing check (92 read_hold loads). Not run before this record: the late change's
+boundary timing, current density and SRAM read checks (started), and the metal-only change's flat timing,
+boundary timing, current density, read skew and SRAM read checks.
 

@@ -34,34 +34,34 @@ frontage_ecr,wire_length_um,2.68387e+06
 frontage_ecr-eco,bench_detect_cycles,488005
 frontage_ecr-eco,bench_monitor_latency,6
 frontage_ecr-eco,bench_pass_cycles,1105
-frontage_ecr-eco,cell_area_um2,524630
+frontage_ecr-eco,cell_area_um2,525592
 frontage_ecr-eco,core_area_um2,4.35373e+06
 frontage_ecr-eco,die_area_um2,8.12318e+06
-frontage_ecr-eco,excepted_endpoints,8260
+frontage_ecr-eco,excepted_endpoints,8624
 frontage_ecr-eco,exceptions,17
-frontage_ecr-eco,hold_slack_ns,0.026883
+frontage_ecr-eco,hold_slack_ns,0.026329
 frontage_ecr-eco,max_delays_ns,18.51
 frontage_ecr-eco,multicycles,10
 frontage_ecr-eco,period_ns,8.51
-frontage_ecr-eco,power_mw,80.3926
-frontage_ecr-eco,setup_slack_ns,0.052406
-frontage_ecr-eco,synth_cells,20807
-frontage_ecr-eco,timed_endpoints,29983
-frontage_ecr-eco,wire_length_um,2.67937e+06
+frontage_ecr-eco,power_mw,27.0302
+frontage_ecr-eco,setup_slack_ns,0.325246
+frontage_ecr-eco,synth_cells,23030
+frontage_ecr-eco,timed_endpoints,30927
+frontage_ecr-eco,wire_length_um,2.82733e+06
 frontage_ecr-ovr,bench_detect_cycles,488005
 frontage_ecr-ovr,bench_monitor_latency,6
 frontage_ecr-ovr,bench_pass_cycles,1105
-frontage_ecr-ovr,cell_area_um2,524630
+frontage_ecr-ovr,cell_area_um2,525592
 frontage_ecr-ovr,core_area_um2,4.35373e+06
 frontage_ecr-ovr,die_area_um2,8.12318e+06
-frontage_ecr-ovr,excepted_endpoints,8280
+frontage_ecr-ovr,excepted_endpoints,8644
 frontage_ecr-ovr,exceptions,18
-frontage_ecr-ovr,hold_slack_ns,0.026887
+frontage_ecr-ovr,hold_slack_ns,0.026255
 frontage_ecr-ovr,max_delays_ns,35.03
 frontage_ecr-ovr,multicycles,10
 frontage_ecr-ovr,period_ns,8.51
-frontage_ecr-ovr,power_mw,80.4039
-frontage_ecr-ovr,setup_slack_ns,0.431665
-frontage_ecr-ovr,synth_cells,20769
-frontage_ecr-ovr,timed_endpoints,29990
-frontage_ecr-ovr,wire_length_um,2.68549e+06
+frontage_ecr-ovr,power_mw,27.0439
+frontage_ecr-ovr,setup_slack_ns,0.317082
+frontage_ecr-ovr,synth_cells,23051
+frontage_ecr-ovr,timed_endpoints,30934
+frontage_ecr-ovr,wire_length_um,2.83511e+06

@@ -109,8 +109,8 @@ table, and wrote its figures to runs/signoff.csv.
 |---|---|---|---|---|
 | ecr_corr | SIGNOFF PASS, 28 checks | 9.369 mW | +0.310 ns, +0.040 ns | 0f2bbfc |
 | frontage_ecr | SIGNOFF PASS, 31 checks | 26.915 mW | +0.491 ns, +0.026 ns | 0f2bbfc |
-| frontage_ecr-eco | not yet run on this build | - | - | - |
-| frontage_ecr-ovr | not yet run on this build | - | - | - |
+| frontage_ecr-eco | SIGNOFF FAIL: 30 checks pass; goals open on cells added (1,796 against 1,000, signoff/pending); electrical failed only because two pending rows named scan enable misses that no longer occur, rows removed in ef2e2ab (a rerun was started and had not ended when this landed) | 27.030 mW | +0.325 ns, +0.026 ns | 7c09548 |
+| frontage_ecr-ovr | SIGNOFF FAIL: 31 checks pass; electrical failed only on the same two stale pending rows, removed in ef2e2ab, not rerun; no cell added, removed, resized or moved, 9 spare cells used | 27.044 mW | +0.317 ns, +0.026 ns | 7c09548 |
 
 ## Release 1.3, power recovery
 
@@ -135,7 +135,9 @@ sections 4, 5.4, 6.1 and 10.1 and the design review's cases P1 to P5:
 - the late change's skip scan stepping only while a decision is pending (P3), and the metal-only change's script
   finding every net and cell by function (P4).
 
-The figures so far are given in the following table. The layout figures come from sign-off runs of a working build
+The figures of the earlier working build are given in the following table; the design as it now stands, with the
+repairs at the ports, was laid out again and its figures are in the section Repairs at the ports. The layout figures
+below come from sign-off runs of a working build
 (without --record, not a fresh clone): the partition and the top up to placement of the flow of 39385a4, the
 closed top rebuilt from its clock tree stage with the flow of 05e20f7, the late change with that of 855cfa3 and
 the metal-only change with that of 24dc6bc. Release 1.3's fresh-clone run is still to come.
@@ -390,25 +392,24 @@ working build, whose netlists are bit-identical to the clone's (runs/sram_read.r
 case, failed as it must.
 
 Open:
-- Release 1.3 is not signed off, and its fresh-clone run, `make release`, the views and the model check are still
-  to run. On the working build (runs/power_recovery.rst, sections 9 to 12):
-  - the closed top passes every design check of sign-off (26.78 mW) after its rebuild from the clock tree stage,
-    which extended the port registers' leaves and repairs the SPI inputs' hold in mode shift; its boundary timing
-    check fails, as the partition's clock pin hung on the root buffer's net with 0.082 ns of slew against the
-    0.039 ns that the partition's views assume, so the views are up to 27 ps early against flat timing (20 ps
-    allowed). 36e2b45 puts a buffer beside the pin again, and on a second working build with it the closed top
-    passes every design check of sign-off (26.83 mW, setup +0.400 ns) and boundary timing (18 ps at most);
-  - the late change is laid out on that closed top with its new clock gate (26.89 mW, setup +0.001 ns) but
-    misses the specification's bound of 1,000 added cells with 1,659 (signoff/pending): the rebased change widens
-    the gate of the host's detection entry registers, so the patch rebuilds their 29 inputs and the read
-    multiplexer (1,450 gates against 804 in release 1.2, 1,086 cells removed). Its scan enable nets also exceed
-    the fanout and capacitance limits in mode shift (signoff/pending); 0db06a1 repairs them with the scan enable
-    free, and on the second build the ECO's own count still shows one net at 0.33 pF against 0.30 pF; its
-    sign-off there was not run;
-  - the metal-only change is laid out on that late change by metal alone (26.90 mW) and fails only on the late
-    change's scan enable nets; its script needed three changes on release 1.3 (bit 7's term among a nor4's
-    equal inputs, a clock leaf reach of 150 um, antenna repair of a rerouted neighbour) and its GDS step one (gaps
-    in a refill region) (runs/power_recovery.rst, section 11).
+- Release 1.3 is not released: `make release`, the views and the model check have not been run on the rebuilt
+  design, and its build was made step by step on one build folder rather than by one `make signoff` in a fresh
+  clone (Repairs at the ports). On that build:
+  - the partition and the closed top read SIGNOFF PASS with --record, and every own check of the closed top
+    passes;
+  - the late change misses the specification's bound of 1,000 added cells with 1,796 (signoff/pending), its one
+    open item: the rebased change widens the gate of the host's detection entry registers, so the patch rebuilds
+    their 29 inputs and the read multiplexer (1,564 gates and 51 flops against 804 gates in release 1.2, 1,109
+    cells removed). Its scan enable nets now pass the fanout and capacitance limits in mode shift;
+  - the metal-only change is laid out on that late change by metal alone, with its spare flop on a clock leaf
+    262 um away, which the design review's case M2 allows at about 12 ps of wire delay (its result is in the
+    table of Repairs at the ports).
+- No bench run writes SKIP_GUARD within 46 core cycles of a ping's first tick, and the check of a write in the
+  detection frame under CONTINUOUS catches the defect before the repair only while the next first tick follows the
+  frame's last byte by about 10 core cycles, as it does in its scene (runs/defect_repairs.rst, section 2.3).
+- Mutant 94 of the closed top, which drops the reset of the detection time counter, survives: the counter is
+  loaded with 1 at each window's end before any detection frame loads DETECT_CYCLES, so no test at the pins can
+  catch it.
 - Noticed on release 1.3's working build and left: the cut of the SPI inputs' setup into core_clk that lets hold
   repair reach them in mode shift is made in the closed top's ECO only, not at the tree and global route stages
   (runs/power_recovery.rst, section 9.2); the late change's split of its new gate's output repeats the grouping
