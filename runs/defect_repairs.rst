@@ -130,7 +130,10 @@ The late change's layout stage needed two changes on the new closed top:
 =========================
 
 The partition and the closed top were signed off by ``make signoff-level-frontage_ecr SIGNOFF_FLAGS=--record``
-from a clean checkout of 0f2bbfc (build/signoff_ecr_corr.log, build/signoff_frontage_ecr.log):
+from a clean checkout of 0f2bbfc (build/signoff_ecr_corr.log, build/signoff_frontage_ecr.log). The closed top's
+run ended at cb59d75, and its bench ran before the DETECT_CYCLES check of section 1 joined the status run; that
+check passed in ``make ci`` of cb59d75 in a clean clone (rc 0), which ran the benches, mutants and coverage of both
+levels and the early layout checks:
 
 ::
 
@@ -173,7 +176,7 @@ clknet_leaf_12_core_clk_regs with two sinks, stood 262.2 um away; the design rev
 1.8 kohm, 107 fF) scales to about 0.65 kohm and 38 fF there, some 12 ps of wire delay, so the reach is now 270 um
 and sign-off's clocks and hold checks judge the result (146678f).
 
-The late change was signed off with --record from 7c09548: 30 checks passed, goals stayed open on cells added
+The late change was signed off with --record from 146678f (ending at 7c09548): 30 checks passed, goals stayed open on cells added
 (1,796 against 1,000), and electrical failed only on the two pending rows of its scan enable nets, for which
 nothing failed any more (``nothing fails under the pending row ...: remove the row``); power 27.030 mW, setup
 +0.325 ns, hold +0.026 ns. The metal-only change, signed off with --record from 7c09548, passed 31 checks and

@@ -102,14 +102,16 @@ The build folder of this machine was empty, so every level was laid out again fr
 flow: the partition and the closed top by one make started at 6e89ea7, the late change and the metal-only
 change on that closed top with the flow of the commits named in runs/defect_repairs.rst, section 4. The late change's layout stage needed two changes for the new
 closed top, one in its scan stitching and one around the incremental global router (runs/defect_repairs.rst,
-section 4). Each level's sign-off ran with --record, from a clean checkout of the commit named in the following
-table, and wrote its figures to runs/signoff.csv.
+section 4). Each level's sign-off ran with --record from a clean checkout of the commit named in the following table, and
+wrote its figures to runs/signoff.csv. Commits landed on main while some runs were in progress (the stamps beside
+the logs name the commits at start and end): the closed top's bench ran before the DETECT_CYCLES check joined the
+status run (cb59d75), which `make ci` of cb59d75 ran and passed, and the late change's run started at 146678f.
 
 | Level | Sign-off | Power, workload | Setup, hold | Commit of the run |
 |---|---|---|---|---|
 | ecr_corr | SIGNOFF PASS, 28 checks | 9.369 mW | +0.310 ns, +0.040 ns | 0f2bbfc |
 | frontage_ecr | SIGNOFF PASS, 31 checks | 26.915 mW | +0.491 ns, +0.026 ns | 0f2bbfc |
-| frontage_ecr-eco | SIGNOFF FAIL: 30 checks pass; goals open on cells added (1,796 against 1,000, signoff/pending); electrical failed only because two pending rows named scan enable misses that no longer occur, rows removed in ef2e2ab (a rerun was started and had not ended when this landed) | 27.030 mW | +0.325 ns, +0.026 ns | 7c09548 |
+| frontage_ecr-eco | SIGNOFF FAIL: 30 checks pass; goals open on cells added (1,796 against 1,000, signoff/pending); electrical failed only because two pending rows named scan enable misses that no longer occur, rows removed in ef2e2ab (a rerun was started and had not ended when this landed) | 27.030 mW | +0.325 ns, +0.026 ns | 146678f to 7c09548 |
 | frontage_ecr-ovr | SIGNOFF FAIL: 31 checks pass; electrical failed only on the same two stale pending rows, removed in ef2e2ab, not rerun; no cell added, removed, resized or moved, 9 spare cells used | 27.044 mW | +0.317 ns, +0.026 ns | 7c09548 |
 
 ## Release 1.3, power recovery
