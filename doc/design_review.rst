@@ -334,11 +334,13 @@ The findings are given in the following table.
        the leaf at the fast corner, where register-file hold is +0.027 ns, and a leaf of 8 sinks would break the
        fanout limit of 8.
      - serious
-     - The flop takes its clock, reset and scan enable from clknet_leaf_51, 30 um from its bank with five sinks,
-       and is stitched into chain 2 between two flops of that leaf. The distance lies on D, the write strobe and
-       the read and interrupt nets, which are data nets.
+     - The flop takes its clock, reset and scan enable from an ungated leaf of at most seven sinks within 270 um,
+       where the stub adds about 12 ps of wire delay: clknet_leaf_12_core_clk_regs, 262 um from its bank with two
+       sinks. It is stitched into chain 3 just ahead of a flop of that leaf, so the link into it keeps that
+       flop's skew. The distance to the CTRL flops lies on D, the write strobe and the read and interrupt
+       nets, which are data nets.
      - Covered. Sign-off of frontage_ecr-ovr: clocks, electrical and timing pass, and [frozen] clock_tree passes
-       with the one flop as its only exception. ``make check-ovr-scan``: chain 2 returns its pattern at 1,410
+       with the one flop as its only exception. ``make check-ovr-scan``: chain 3 returns its pattern at 1,390
        flops, one more than the late change's.
    * - M3
      - The plan's bound of two core cycles less the skew between u_read_sync's first stage and read_hold leaves

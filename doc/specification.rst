@@ -841,8 +841,8 @@ the new level. No gate is left unconnected. The spare flop takes its clock, rese
 nearest leaf of the core tree's ungated part with at most seven sinks and a flop B whose scan input comes straight
 from another flop's Q through buffers or delay cells alone, within 270 um of the flop, never from the CTRL flops'
 leaf about 600 um away, so that no clock wire is stretched far and no other sink moves much in time (the design
-review, case M2, whose 740 um stub scales to about 12 ps of wire delay at 270 um). In release 1.2 that was
-clknet_leaf_51, 30 um from the bank with five sinks. It is stitched into the scan chain just ahead of B, so
+review, case M2, whose 740 um stub scales to about 12 ps of wire delay at 270 um). On release 1.3's late change
+that is clknet_leaf_12_core_clk_regs, 262 um from the bank with two sinks. It is stitched into the scan chain just ahead of B, so
 that the link into it keeps the clock skew that it had to B, and the chain grows by one flop.
 
 14.3 Long nets

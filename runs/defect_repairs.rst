@@ -131,9 +131,10 @@ The late change's layout stage needed two changes on the new closed top:
 
 The partition and the closed top were signed off by ``make signoff-level-frontage_ecr SIGNOFF_FLAGS=--record``
 from a clean checkout of 0f2bbfc (build/signoff_ecr_corr.log, build/signoff_frontage_ecr.log). The closed top's
-run ended at cb59d75, and its bench ran before the DETECT_CYCLES check of section 1 joined the status run; that
-check passed in ``make ci`` of cb59d75 in a clean clone (rc 0), which ran the benches, mutants and coverage of both
-levels and the early layout checks:
+run ended at cb59d75, since commits landed while it ran. Both read the testbench of 0f2bbfc, which holds the
+DETECT_CYCLES check of section 1 (a1a839c). An earlier version of this record said that the closed top's bench
+ran without that check, which the commit history does not bear out. ``make ci`` of cb59d75 passed in a clean
+clone (rc 0), with the benches, mutants and coverage of both levels and the early layout checks:
 
 ::
 
@@ -191,3 +192,54 @@ equal) and its gate-level read crossing check (92 read_hold loads). Not run befo
 boundary timing, current density and SRAM read checks (started), and the metal-only change's flat timing,
 boundary timing, current density, read skew and SRAM read checks.
 
+
+6 Sign-off of b872935
+=====================
+
+Once the stale rows were removed, the closed top, the late change and the metal-only change were signed off
+again with --record from a clean checkout of b872935, on the same build folder. ``make`` rebuilt no stage, since
+every stage's stamp matched the content of its inputs. The partition's run of 0f2bbfc stands, since its RTL,
+testbench, vectors, constraints and sign-off configuration are equal at b872935. The late change's first run of
+this set was killed by the kernel's out-of-memory handler 16 minutes in (``exit status 137``), with three top runs and a
+gate-level simulation side by side, and was run again alone next to the own checks.
+
+::
+
+    SIGNOFF PASS frontage_ecr: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF OPEN frontage_ecr-eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, record
+    SIGNOFF PASS frontage_ecr-ovr: 32 passed; not applicable: rebuilt, record
+
+The recorded figures equal those of the runs of section 5, so runs/signoff.csv did not change. The check lines
+and worst paths of each run are in runs/repairs-1.3/. The results are given in the following table.
+
+================  ====================  ==========  ==========  =========  ===========================
+Level             Verdict               Power (mW)  Setup (ns)  Hold (ns)  Cells added, removed
+================  ====================  ==========  ==========  =========  ===========================
+ecr_corr          SIGNOFF PASS (28)     9.369       +0.310      +0.040     -
+frontage_ecr      SIGNOFF PASS (31)     26.915      +0.491      +0.026     -
+frontage_ecr-eco  SIGNOFF OPEN (31)     27.030      +0.325      +0.026     1,796 (bound 1,000), 1,109
+frontage_ecr-ovr  SIGNOFF PASS (32)     27.044      +0.317      +0.026     0, 0 (9 spare cells used)
+================  ====================  ==========  ==========  =========  ===========================
+
+Every own check of the three tops was then run on these sign-off folders, and each passed, each bad case failing
+as it must. Their figures are given in the following table.
+
+==================  ==========================  ==========================  ==========================
+Check               frontage_ecr                frontage_ecr-eco            frontage_ecr-ovr
+==================  ==========================  ==========================  ==========================
+Scan shift          4 chains, 1,401 to 1,402    4 chains, 1,389 to 1,453    4 chains, 1,390 to 1,453
+Flat timing (ns)    +0.491 setup, +0.026 hold   +0.325 setup, +0.026 hold   +0.317 setup, +0.026 hold
+Boundary timing     18 ps at most               18 ps at most               18 ps at most
+Current density     14.3% (Metal1)              14.3% (Metal1)              14.3% (Metal1)
+SRAM read           640 registers, 39.6 um,     640 registers, 39.6 um,     640 registers, 39.6 um,
+                    slack 1.605 ns              slack 1.607 ns              slack 1.607 ns
+TopMetal2 spacing   passes                      passes                      passes
+Equivalence         -                           15,039 sink pins equal      15,042 sink pins equal
+Other checks        four-state reset,           -                           base layers (30 equal),
+                    floorplan and clock                                     read skew 0.230 ns of
+                    slew pass                                               0.500 ns, read hold gates
+                                                                            (92 loads)
+==================  ==========================  ==========================  ==========================
+
+The clock slew check reports that no SDC sets a clock-path limit, so it has nothing to judge; sign-off's clocks
+check holds the 150 ps limit at the typical corner.

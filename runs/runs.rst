@@ -92,7 +92,7 @@ metal-only  release 1.2   19     +0.432      0.000       +0.027    0          0 
             278f38c                                                                                clone, section 1
 ecr_corr    routed,       19     +0.310      0.000       +0.040    0          0      196,452 um2   Power recovery, release
             1.3 work                                                                               1.3, section 4
-frontage    clock tree,   19     0.000       0.000       -0.043    -          -      17.16 mW est. Power recovery, release
+frontage    clock tree,   19     0.000       0.000       -0.043    -          -      17.16 mW      Power recovery, release
             1.3 work                                                                               1.3, section 4
 ecr_corr    make signoff  19     +0.310      0.000       +0.040    0          0      196,450 um2   Defect repairs at the
             0f2bbfc                                                                                ports, section 4
@@ -102,6 +102,22 @@ late chg.   layout ECO    19     -           -           -         -          - 
             209d59b                                                                                ports, section 4
 late chg.   layout ECO    19     -           -           -         -          -      stopped       Defect repairs at the
             0f2bbfc                                                                                ports, section 4
+late chg.   layout ECO    19     +0.325      0.000       +0.026    -          0      +1805/-1109   Defect repairs at the
+            24e8bde                                                                                ports, section 4
+metal-only  layout ECO    19     -           -           -         -          -      stopped       Defect repairs at the
+            24e8bde                                                                                ports, section 4
+metal-only  layout ECO    19     +0.317      0.000       +0.026    -          0      +0/-0         Defect repairs at the
+            146678f                                                                                ports, section 4
+late chg.   sign-off      19     +0.325      0.000       +0.026    0          0      +1796/-1109   Defect repairs at the
+            146678f                                                                                ports, section 5
+metal-only  sign-off      19     +0.317      0.000       +0.026    0          0      +0/-0         Defect repairs at the
+            7c09548                                                                                ports, section 5
+frontage    sign-off      19     +0.491      0.000       +0.026    0          0      516,600 um2   Defect repairs at the
+            b872935                                                                                ports, section 6
+late chg.   sign-off      19     +0.325      0.000       +0.026    0          0      +1796/-1109   Defect repairs at the
+            b872935                                                                                ports, section 6
+metal-only  sign-off      19     +0.317      0.000       +0.026    0          0      +0/-0         Defect repairs at the
+            b872935                                                                                ports, section 6
 ==========  ============  =====  ==========  ==========  ========  =========  =====  ============  ==========================
 
 The routed top's figures are sign-off's, worst over both modes and all
@@ -135,7 +151,15 @@ commit 39385a4: the partition's sign-off (28 checks pass, record fails on
 the new figures) and the top's clock tree stage with its power estimate on
 the workload's activity instead of an area.
 
-The rows 209d59b, 0f2bbfc and 24e8bde are the layouts of the defect
-repairs on an empty build folder: the partition's and the closed top's
-sign-off with --record, and the late change's layout stage, which stopped
-first on its scan stitching and then in the incremental global router.
+The rows 209d59b to b872935 are the layouts of the defect repairs on an
+empty build folder, each named by the commit of its flow or of its
+sign-off run. The late change's layout stage stopped twice, first on its
+scan stitching and then in the incremental global router, and ran
+through with the flow of 24e8bde. The metal-only change's stage stopped
+on that late change for want of a clock leaf within its reach and ran
+through with the flow of 146678f. The layout rows give the flow's own
+figures after its last extraction (the ECO logs print no overflow); the
+sign-off rows give sign-off's, with the cells added and removed that its
+goals and frozen checks count. The runs of 146678f and 7c09548 failed on
+two stale pending rows, since removed, and the first also on its cells
+added; those of b872935 are the recorded result.

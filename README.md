@@ -15,12 +15,10 @@ nets of the metal-only change on the same build (Metal2 blue, Metal3 green, Meta
 spare cells in the channel's corridor bank, over the outlines of the SRAMs, the partition and the nine spare
 banks; runs/frontage_ecr-ovr_region.png enlarges the region between the bank and the register file.
 
-Release 1.3, the power recovery, is not released. Its design now carries three repairs at the ports (Repairs at
-the ports, below): DETECT_CYCLES holds the last ping's value until the next ping ends its detection frame, and a
-SKIP_GUARD write starts a new skip decision in the late change. Every level was laid out again from the RTL on an
-empty build folder and signed off with --record: ecr_corr and frontage_ecr read SIGNOFF PASS, at 9.37 and
-26.92 mW on the workload against the bound of 67.0 mW (79.1 mW in release 1.2), and the two changes' figures are
-given in that section. Release 1.2 stays the released design.
+Release 1.3, the power recovery, is not released, and release 1.2 stays the released design. Release 1.3's
+design holds the repairs at the ports (below). On the build of commit b872935, ecr_corr, frontage_ecr and
+frontage_ecr-ovr read SIGNOFF PASS and frontage_ecr-eco reads SIGNOFF OPEN on its cells added (1,796 against
+1,000). The closed top draws 26.92 mW on the workload against the bound of 67.0 mW (79.08 mW in release 1.2).
 
 Release 1.2 is commit 278f38c. `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of it with an empty
 build folder ran without a stop: ecr_corr (28 checks), frontage_ecr (30), frontage_ecr-eco (32) and
@@ -84,35 +82,28 @@ that no longer fits it: the gated RTL's partition cells fill 55.3% of its outlin
 
 ## Repairs at the ports
 
-Three defects seen at the pins are repaired, with a bench check for each that fails on the design before the
-repair (runs/defect_repairs.rst):
-- DETECT_CYCLES is a register loaded from the detection time counter when the detection frame ends, so it keeps
-  the last ping's value, and its two halves agree, until the next ping ends its detection frame (bench run
-  status);
-- in the late change, a SKIP_GUARD write starts a new decision of the skip bit that the capture takes next, and a
-  write that waits for the decision pass at the end of the CFAR run decides bin 0 at once from the least kept bin,
-  so every bin taken 46 or more core cycles after the write's edge 32 uses the new value, bin 0 of the next ping
-  included, with CONTINUOUS too (bench run eco_guard);
-- the crossing waiver of rst_n into the SPI registers names those registers and gives the reason that holds with
-  spi_sck running at the release.
-The interface and the specification give the figures that a reader needs at the ports, among them the edge on
-which each skip bit is taken and the moment DETECT_CYCLES changes.
+Release 1.3's design holds three repairs at the ports, each with a bench check that fails on the design without
+it (runs/defect_repairs.rst):
+- DETECT_CYCLES is a register that the end of each detection frame loads (the interface, sections 3.3 and 7; bench
+  run status);
+- in the late change, a SKIP_GUARD write starts a new decision of the skip bit that the capture takes next (the
+  interface, section 8.3; bench run eco_guard);
+- the crossing waiver of rst_n into the SPI registers lists the registers that it covers, with the reason that
+  holds when spi_sck runs at the release (signoff/frontage_ecr.shared.toml).
 
-The build folder of this machine was empty, so every level was laid out again from the RTL with the committed
-flow: the partition and the closed top by one make started at 6e89ea7, the late change and the metal-only
-change on that closed top with the flow of the commits named in runs/defect_repairs.rst, section 4. The late change's layout stage needed two changes for the new
-closed top, one in its scan stitching and one around the incremental global router (runs/defect_repairs.rst,
-section 4). Each level's sign-off ran with --record from a clean checkout of the commit named in the following table, and
-wrote its figures to runs/signoff.csv. Commits landed on main while some runs were in progress (the stamps beside
-the logs name the commits at start and end): the closed top's bench ran before the DETECT_CYCLES check joined the
-status run (cb59d75), which `make ci` of cb59d75 ran and passed, and the late change's run started at 146678f.
+Every level of the build was laid out from the RTL by the committed flow, and `make` of b872935 on that build
+rebuilds no stage. The partition's sign-off ran from a clean checkout of 0f2bbfc, whose RTL, testbench, test
+vectors, constraints and sign-off configuration equal b872935's; the three tops' ran from a clean checkout of
+b872935. Every run used --record, and its figures are in runs/signoff.csv, its check lines and worst paths in
+runs/repairs-1.3/, and the own checks' figures in runs/defect_repairs.rst, section 6. The results are given in
+the following table.
 
-| Level | Sign-off | Power, workload | Setup, hold | Commit of the run |
-|---|---|---|---|---|
-| ecr_corr | SIGNOFF PASS, 28 checks | 9.369 mW | +0.310 ns, +0.040 ns | 0f2bbfc |
-| frontage_ecr | SIGNOFF PASS, 31 checks | 26.915 mW | +0.491 ns, +0.026 ns | 0f2bbfc |
-| frontage_ecr-eco | SIGNOFF FAIL: 30 checks pass; goals open on cells added (1,796 against 1,000, signoff/pending); electrical failed only because two pending rows named scan enable misses that no longer occur, rows removed in ef2e2ab (a rerun was started and had not ended when this landed) | 27.030 mW | +0.325 ns, +0.026 ns | 146678f to 7c09548 |
-| frontage_ecr-ovr | SIGNOFF FAIL: 31 checks pass; electrical failed only on the same two stale pending rows, removed in ef2e2ab, not rerun; no cell added, removed, resized or moved, 9 spare cells used | 27.044 mW | +0.317 ns, +0.026 ns | 7c09548 |
+| Level | Sign-off | Power, workload | Setup, hold | Own checks | Commit of the run |
+|---|---|---|---|---|---|
+| ecr_corr | SIGNOFF PASS, 28 checks | 9.369 mW | +0.310 ns, +0.040 ns | - | 0f2bbfc |
+| frontage_ecr | SIGNOFF PASS, 31 checks | 26.915 mW | +0.491 ns, +0.026 ns | all 11 pass, bad cases included | b872935 |
+| frontage_ecr-eco | SIGNOFF OPEN, 31 checks pass; goals open on cells added, 1,796 against 1,000 (signoff/pending) | 27.030 mW | +0.325 ns, +0.026 ns | all 7 pass | b872935 |
+| frontage_ecr-ovr | SIGNOFF PASS, 32 checks; no cell added, removed, resized or moved, 9 spare cells used | 27.044 mW | +0.317 ns, +0.026 ns | all 13 pass, bad cases included | b872935 |
 
 ## Release 1.3, power recovery
 
@@ -359,6 +350,8 @@ Closed:
   rebased without fuzz with their benches and planted faults passing (P3 and P4 of the design review), the
   frozen outline held by the floorplan scripts, and a stage power estimate with the workload's activity
   (flow/power_estimate.tcl, flow/power_judge.tcl).
+- Release 1.3's build with the repairs at the ports (b872935): SIGNOFF PASS at ecr_corr, frontage_ecr and
+  frontage_ecr-ovr, and every own check of the three tops passing (Repairs at the ports).
 - The metal-only change's GDS step writes identical bytes from equal inputs; the cause of the other order seen
   in release 1.2 was found (runs/power_recovery.rst, section 5).
 
@@ -394,18 +387,14 @@ working build, whose netlists are bit-identical to the clone's (runs/sram_read.r
 case, failed as it must.
 
 Open:
-- Release 1.3 is not released: `make release`, the views and the model check have not been run on the rebuilt
-  design, and its build was made step by step on one build folder rather than by one `make signoff` in a fresh
-  clone (Repairs at the ports). On that build:
-  - the partition and the closed top read SIGNOFF PASS with --record, and every own check of the closed top
-    passes;
-  - the late change misses the specification's bound of 1,000 added cells with 1,796 (signoff/pending), its one
-    open item: the rebased change widens the gate of the host's detection entry registers, so the patch rebuilds
-    their 29 inputs and the read multiplexer (1,564 gates and 51 flops against 804 gates in release 1.2, 1,109
-    cells removed). Its scan enable nets now pass the fanout and capacitance limits in mode shift;
-  - the metal-only change is laid out on that late change by metal alone, with its spare flop on a clock leaf
-    262 um away, which the design review's case M2 allows at about 12 ps of wire delay (its result is in the
-    table of Repairs at the ports).
+- Release 1.3 is not released: its build was made stage by stage on one build folder, not by one `make signoff`
+  in a fresh clone, and `make release`, the views and the model check have not been run on it.
+- The late change misses the specification's bound of 1,000 added cells with 1,796 (signoff/pending), after one
+  attempt. The rebased change widens the clock gate of the host's detection entry registers, so its patch rebuilds
+  their 29 inputs and the SPI read multiplexer (1,564 gates and 51 flops against 804 gates in release 1.2, and
+  1,109 cells removed).
+- The metal-only change's spare flop sits on a clock leaf 262 um away, which the design review's case M2 allows at
+  about 12 ps of wire delay.
 - No bench run writes SKIP_GUARD within 46 core cycles of a ping's first tick, and the check of a write in the
   detection frame under CONTINUOUS catches the defect before the repair only while the next first tick follows the
   frame's last byte by about 10 core cycles, as it does in its scene (runs/defect_repairs.rst, section 2.3).
